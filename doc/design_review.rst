@@ -1,0 +1,205 @@
+=====================================
+DRAM-Cache Controller: Design Review
+=====================================
+
+.. sectnum::
+
+Findings
+========
+
+Before design work the architecture was checked against the requirements by
+working concrete cases through it, in ordinary operation, at its limits, in
+error and reset, and against its budgets. Only faults that could be shown
+with a failing case were kept. Cases DR-1 to DR-15 come from the first
+check and R-1 to R-5 from a second check of the revised architecture. The
+fixes are part of the Specification, and sections named below are its
+sections.
+
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Testbench runs are selected by
+plusargs. A run marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Two writes to one line, two cycles apart. The first write became
+       visible only when its DRAM write won arbitration, so the second was
+       decided on the old line and the first write's bytes were lost after
+       both had completed. A miss of another tag behind it evicted the line
+       without them.
+     - high
+     - Per-index chains decided in order on one line register, and no
+       lookup of an index with a queued write-back or install (section 4,
+       rule 2).
+     - ``+test=same_line``, ``make model`` (planned)
+   * - DR-2
+     - A stream of writes to one line completed one write per DRAM round
+       trip, about 1.8 GB/s at 30 cycles against 32 GB/s.
+     - high
+     - The chains of DR-1 decide such a stream at one request every two
+       cycles with one write-back per chain.
+     - ``+test=workload``, ``+test=same_line`` (planned)
+   * - DR-3
+     - A retried lookup was overtaken by a younger one to the same line,
+       which was decided first. The older write then overwrote the younger.
+     - high
+     - Retried requests stay in their chain and keep its order, and a chain
+       retries as a whole (rules 1 and 3).
+     - ``+test=retry_order``, ``make model`` (planned)
+   * - DR-4
+     - L3 waited on ``dram_cmd`` for a write command while a lookup read
+       held the port and the DRAM controller refused it until ``dram_rd``
+       drained. Nothing moved again.
+     - high
+     - L3 never waits on ``dram_cmd``. A chain with a write reserves a
+       write-back buffer line at its head's decision or retries (rule 1).
+     - ``+test=same_line``, ``+test=stress``, ``make model`` (planned)
+   * - DR-5
+     - Under a steady miss load a freed MSHR went to a fresh miss, so a
+       retried chain could wait forever.
+     - high
+     - Freed MSHRs and victim entries go to the oldest waiting chain, and
+       new misses that need one retry while any chain waits (rule 4).
+     - ``+test=miss_storm``, ``make model`` (planned)
+   * - DR-6
+     - At one write hit every two cycles the staging RAMs were busy in every
+       cycle, so a fill read for a write target never got one and every
+       MSHR behind it stalled for the whole burst.
+     - medium
+     - L2 reads first, then a fill read that has waited 8 cycles, with
+       ``host_req_ready`` low for that cycle, then ingress writes through a
+       one-beat buffer (section 5).
+     - ``+test=miss_storm``, ``+test=stress`` (planned)
+   * - DR-7
+     - Merged misses held all 64 slots for about 1 us (16 lines with 4
+       reads each), and parked write targets left too few slots to cover
+       the DRAM round trip, so hits starved.
+     - high
+     - A read target frees its slot at merge, and at most 16 slots are held
+       by write targets, which keeps full hit throughput up to a 96-cycle
+       round trip (rule 7, section 11.4).
+     - ``+test=workload``, ``+test=miss_storm`` (planned)
+   * - DR-8
+     - After a reset of clk_core alone the DRAM and media controllers still
+       returned data of commands from before it, onto new requests, and a
+       write command could be split from its data. Ready flops were still 1
+       in the first cycle of the reset.
+     - high
+     - Neighbour rule on ``rst_core_n``, write command presented with its
+       first data beat, ready and valid outputs gated by the asynchronously
+       asserted reset (sections 4 and 7.2).
+     - ``+test=resets`` (planned)
+   * - DR-9
+     - A reset of clk_core alone dropped a victim whose line had already
+       been replaced in DRAM, and write misses already completed from
+       staging. Completed writes were lost.
+     - high
+     - An install waits until its own victim is accepted by ``media_wq``
+       (rule 5), and a write completes only after ``dram_wr`` has accepted
+       its line (rule 8).
+     - ``+test=resets`` (planned)
+   * - DR-10
+     - A poisoned line made dirty by a partial write was evicted as good
+       data and later read back from the media without an error.
+     - high
+     - Poison on each victim, the ``media_wq_poison`` port, and a media
+       controller rule to return it as ``media_rd_error``.
+     - ``+test=errors`` (planned)
+   * - DR-11
+     - An AHB transfer in the first cycle after ``hresetn`` rose was lost
+       with an OKAY response, because a synchronizer held the slave in reset
+       for two more cycles.
+     - medium
+     - The hclk flops use ``hresetn`` directly, since AHB-Lite releases it
+       synchronously. Only the clk_core copy is synchronized (section 7.2).
+     - ``+test=ahb``, ``+test=resets`` (planned)
+   * - DR-12
+     - Macro rows along the north and south edges did not fit. With pin
+       channels the north row needed 111 to 125 um and the south row 128 to
+       142 um against 60 um, and the rows put the port registers 49 um from
+       their pins.
+     - medium
+     - Two macro columns along the west edge with pins facing the logic,
+       leaving the three busy edges to the port registers (section 9).
+     - floorplan check in CI (planned)
+   * - DR-13
+     - The stage budget of 870 ps left out clock to output and setup at SS,
+       and the 10% SRAM derate was far below the kit's SS-to-TT ratio.
+     - medium
+     - Budgets derived from SS figures (about 795 ps), and the RTL
+       pipelined for a 320 ps SRAM read, marked as an estimate (sections 5,
+       8 and 11).
+     - placed timing at SS (planned)
+   * - DR-14
+     - The idle power estimate counted always-clocked flops against all
+       flops, while full load clocks only about 2,500. With 610 free-running
+       flops and SLVT leakage at SS, idle came to 15 to 22% of full load.
+     - high
+     - About 150 flops clocked at idle, unit gates enabled from request
+       valid, no SLVT on flops with its leakage counted, and the ratio
+       judged at SS 100 C and at TT (sections 7 and 8).
+     - ``+test=workload`` activity with the idle power script (planned)
+   * - DR-15
+     - The 3% IR limit was not shared with the top level's M8 and M9 grid,
+       and the kit's Liberty charges a 128x64 SRAM about 2.8 mW against the
+       1.5 mW used for IR.
+     - medium
+     - None. The requirements set 3% as this block's own limit, measured
+       from its M7 pins, and fix the SRAM power for IR at 4 and 1.5 mW. The
+       IR run also reports the drop with the Liberty's SRAM power.
+     - IR analysis in a full sign-off run (planned)
+   * - R-1
+     - DRAM after power-up holds random bits. A line that decodes as valid
+       and dirty with some tag returns garbage as a hit, or is evicted to
+       the media as a dirty victim.
+     - high
+     - A neighbour rule has every DRAM line written with zeros after
+       power-up, never on ``rst_core_n`` alone. An all-zero beat is a valid
+       codeword of an invalid line.
+     - ``+test=workload``, ``+test=resets`` (planned)
+   * - R-2
+     - Beat 0 of a line is uncorrectable, so its tag and state are unknown
+       and the lookup decided on corrupted metadata, with a false hit or the
+       eviction of a wrong line.
+     - high
+     - Beat 1 repeats the tag and state bits and is used when beat 0 is
+       uncorrectable. With both beats uncorrectable a read is answered with
+       poison, a write is completed with poison and dropped, and the line is
+       neither evicted nor refilled (rule 9).
+     - ``+test=errors`` (planned)
+   * - R-3
+     - The wait on a queued write-back or install covered new requests only.
+       A retried head read its index while a write-back was queued, decided
+       on the old line and lost the merged bytes.
+     - high
+     - No lookup read, new or retried, is issued to an index while a
+       write-back or install of it is queued and not accepted by
+       ``dram_cmd`` (rule 2).
+     - ``+test=same_line``, ``+test=retry_order``, ``make model`` (planned)
+   * - R-4
+     - Write-backs and installs set poison by different rules. A partial
+       write to a line with an uncorrectable beat or a media error was
+       written to DRAM with fresh ECC and no poison, so the bad bytes read
+       back as good.
+     - high
+     - One rule for both. Poison is the OR of the stored poison, any
+       uncorrectable beat and, for an install, ``media_rd_error``, and is
+       cleared only when host writes have replaced all 64 bytes (rule 6).
+     - ``+test=errors`` (planned)
+   * - R-5
+     - A reset of clk_core alone left the host interface undefined. A host
+       between the beats of a write, or waiting for responses to requests
+       that the reset cleared, could send beat 1 as a new request or wait
+       forever.
+     - high
+     - ``rst_core_n`` also resets the host interface. Partial transfers are
+       dropped on both sides, and the host issues again every request
+       without a complete response (Integration Notes, section 1).
+     - ``+test=resets`` (planned)

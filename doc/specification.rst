@@ -1,0 +1,772 @@
+=========================================
+DRAM-Cache Controller: Specification
+=========================================
+
+.. sectnum::
+
+Overview
+========
+
+The DRAM-cache controller (level ``dcc``, top module ``dcc``) connects the
+CXL.mem transaction layer of the memory expander to its DDR5 controller. The
+DRAM caches the NVM media. It is direct-mapped and write-back, and the block
+reaches the media through the media controller.
+
+A 64-byte line is kept in DRAM as two 288-bit beats. A beat holds 256 data
+bits, 22 metadata bits and a 10-bit extended Hamming (288,278) code that
+covers both. The metadata (tag, valid, dirty and poison) is written into
+both beats, so the hit decision normally needs beat 0 only and falls back to
+beat 1 when beat 0 cannot be corrected. No tag store exists. Every lookup
+reads the line from DRAM, and a write becomes a read, a merge and a write of
+the whole line.
+
+The DRAM holds 2^28 lines (16 GiB). A host byte address ``addr[45:0]`` gives
+the DRAM index ``addr[33:6]`` and the 12-bit tag ``addr[45:34]``. Bits 5:0
+are ignored, because each request moves a whole line. The widths are RTL
+parameters, and the design is sized for the values above.
+
+The design is one flat level without hardened partitions. Timing, the skew
+schedule and sign-off all run on one database. The ports, the channel rules,
+the line format, the reset behaviour at each port and the registers are
+given in DRAM-Cache Controller: Ports and Registers.
+
+Units
+=====
+
+The design is split into the units below. Each unit is one module in its own
+file and has its own clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Function
+   * - ingress
+     - ``dcc_ingress``
+     - host request register, slot allocation, index check, staging RAM
+       writes
+   * - lookup tracker
+     - ``dcc_tracker``
+     - one entry for each of the 64 staging slots (index, tag, id, op,
+       state), per-index chains, the retry queue and the index match ports
+   * - DRAM command
+     - ``dcc_dram_cmd``
+     - lookup reads, write-backs and installs onto ``dram_cmd``, with the
+       two-line write-back buffer
+   * - ECC decode and tag compare
+     - ``dcc_ecc_dec``
+     - syndrome, correction and tag compare on ``dram_rd`` beats
+   * - lookup decision
+     - ``dcc_lookup``
+     - hit, miss, merge and retry decisions for a chain at one request every
+       two cycles, with the 512-bit line register
+   * - MSHR file
+     - ``dcc_mshr``
+     - MSHR_ENTRIES entries with index and tag match, the target list RAM and
+       media read requests
+   * - victim buffer
+     - ``dcc_victim``
+     - 32 dirty lines with address match and poison, the victim RAM and the
+       media write queue
+   * - fill
+     - ``dcc_fill``
+     - fill RAMs, target service in arrival order, line merge and install
+   * - write path
+     - ``dcc_wr_path``
+     - byte merge, ECC encode and ``dram_wr`` beats
+   * - response merge
+     - ``dcc_rsp_merge``
+     - hit data, fill data and write completions onto ``host_rsp``
+   * - registers
+     - ``dcc_regs``
+     - AHB-Lite slave on hclk, counters and error log on clk_core, and the
+       crossings between them
+   * - wrappers
+     - ``dcc_sram_*``, ``dcc_clock_gate``, ``dcc_clock_mux``, ``dcc_sync``,
+       ``dcc_reset_sync``
+     - every SRAM, clock gate, clock mux and synchronizer
+
+The tracker, the lookup decision and the MSHR file carry the ordering rules
+of section 4. They are the hardest units and are written first.
+
+Pipeline and latency
+====================
+
+A request accepted in cycle 0 moves through the clk_core stages below, one
+stage a cycle for each beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - I0
+     - ``host_req`` input register
+   * - I1
+     - slot allocation, index match against the tracker and the write-back
+       buffer, staging RAM writes
+   * - I2
+     - DRAM command arbitration and the ``dram_cmd`` output register
+   * - L0
+     - ``dram_rd`` input register
+   * - L1
+     - syndrome of the beat
+   * - L2
+     - correction, tag compare, read of the staged write beat and its byte
+       mask
+   * - L3
+     - decision on the line register. A read hit goes to the response merge,
+       a write hit to the byte merge, and a miss to the MSHR and victim match
+       with merge, allocate or retry.
+   * - L4
+     - ECC encode of a write beat into the write-back buffer, ``host_rsp``
+       output register
+   * - L5
+     - ``dram_wr`` output register
+
+Without contention, ``host_req`` to ``dram_cmd`` takes 4 cycles at most and
+``dram_rd`` to ``host_rsp`` 6 cycles at most. Both bounds are assertions of
+the testbench.
+
+Every port is registered at the boundary, and no input reaches an output
+through logic alone. The one exception is the gating of ready and valid
+outputs by the reset (section 7.2), which comes from flops of the reset
+synchronizer.
+
+A hit holds L3 for two cycles, one for each beat. One 64-byte hit every two
+cycles gives 32 GB/s. The two ``dram_wr`` beats of a write hit run on their
+own port, and a stream of write hits uses every ``dram_cmd`` cycle with one
+read and one write command for each line.
+
+Ordering rules
+==============
+
+Chains
+------
+
+All undecided requests to one DRAM index form one chain, in arrival order.
+Only the head of a chain has a DRAM read in flight. At I1 a request whose
+index matches an undecided tracker entry is chained behind the youngest
+such entry and issues no DRAM read. When the head's line reaches L3, it is
+loaded into the line register, and the head and then each chained request
+are decided in order against it, two cycles each. A read hit is answered
+from the register, and a write hit merges its bytes into it. If any write
+merged, one write-back of the line is queued at the end of the chain.
+
+The line's metadata is taken from beat 0 when beat 0 is clean or corrected,
+else from beat 1 when beat 1 is. Beat 1 carries a copy of beat 0's tag and
+state bits for this purpose. The line's poison as seen by a decision is its
+stored poison OR any uncorrectable beat, cleared as in rule 6.
+
+Rules
+-----
+
+The rules below hold in addition to the chains.
+
+1. L3 holds ``dram_rd`` only for ``host_rsp`` back-pressure and while it
+   decides chained requests, never for a resource. A chain that holds a
+   write reserves one entry of the two-line write-back buffer when its head
+   reaches L3. If none is free, the whole chain is retried. A retried chain
+   keeps its slots and its order, and its head is issued again once the
+   resource that it lacked is free.
+2. While a write-back or install of index I is queued and not yet accepted
+   by ``dram_cmd``, no lookup read of index I is issued. This covers new
+   requests and retried heads alike, and both wait in the retry queue
+   without a DRAM read. When an install of index I is accepted, an
+   in-flight head of index I issued before it is marked stale, and its
+   chain is retried.
+3. At L3 an index match on an active MSHR overrides the tag compare and the
+   metadata. The same tag merges into the MSHR's target list. Another tag, a
+   full target list or an MSHR that has begun to serve its targets retries
+   the rest of the chain.
+4. A miss without an MSHR match allocates an MSHR. If the line is valid and
+   dirty, both beats go to the victim buffer with the line's current poison.
+   An invalid or clean line is dropped. Without a free MSHR, or without a
+   free victim entry when one is needed, the rest of the chain is retried.
+   Freed MSHRs and victim entries go to the oldest retried chain that waits
+   for one. A new miss that needs one is retried while any chain waits, so
+   that no chain starves.
+5. A miss whose line address matches a victim entry allocates an MSHR whose
+   media read waits until that victim has been accepted by ``media_wq``. An
+   install also waits until its own victim, if any, has been accepted by
+   ``media_wq``. The dirty line thus stays in DRAM until the media holds it.
+6. When the media data of an MSHR has arrived, its targets are served in
+   arrival order on the fill unit's line register. A read target is answered
+   from it, and a write target merges its staged bytes into it and frees its
+   slot. The line is then installed with its tag, valid = 1 and dirty = 1 if
+   any write merged. The MSHR is freed when the install is accepted. The
+   poison of every line written to DRAM, by write-back or install, is the OR
+   of the old stored poison, any uncorrectable beat of the line and, for an
+   install, ``media_rd_error``. It is cleared only when host writes have
+   together replaced all 64 bytes, counting the writes of the chain for a
+   write-back and the write targets of the MSHR for an install. A read
+   decided between those writes sees the value at its turn.
+7. A read target keeps its id and op in its target word, so its slot is
+   freed when it merges. A write target keeps its slot until its MSHR is
+   served. At most 16 slots are held this way, and a write miss beyond that
+   is retried. At least 48 slots therefore serve lookups, which sustains
+   full hit throughput for a DRAM round trip of up to 96 cycles
+   (section 11.4).
+8. A write is completed on ``host_rsp`` once its line has been accepted by
+   ``dram_wr`` as a write-back or an install, so a reset of clk_core never
+   loses a completed write. A read miss is answered when its MSHR is
+   served.
+9. When neither beat of a line can be corrected, the line's metadata is
+   unknown. A read is answered with the data as received and with poison,
+   and a write is completed with poison and changes nothing. The line is
+   neither evicted nor refilled, and the rest of the chain is decided the
+   same way.
+
+Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review.
+The neighbours of the block must follow the rules given in the Integration
+Notes, section 1.
+
+Model checking
+--------------
+
+The ordering and retry rules are model-checked in Murphi before the RTL of
+the tracker, the lookup decision and the MSHR file is written. Two models
+are kept, and ``make model`` runs them outside CI.
+
+* The message model works at two or three requests to one index. A message
+  that a state does not expect is an error.
+* The pipeline model follows the stages cycle by cycle, with the tracker,
+  chain, write-back, MSHR, victim and retry tables at their smallest sizes,
+  the stalls and bypasses of this section only, and ``dram_cmd``
+  back-pressure.
+
+Both models check data, order, ownership and deadlock. Each counterexample
+becomes a testbench run. The sizes at which each model runs, what it leaves
+out and the decisions that its writing forced are recorded in this section.
+
+Memories
+========
+
+The seven SRAMs are fakeram7 macros of the ASAP7 kit. Each one stands behind
+a wrapper with its own behavioural model, because the kit has no model for
+these sizes. They are single-ported with one read or one write a cycle. The
+instances are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 14 22
+
+   * - Memory
+     - Macro
+     - Instances
+     - Word
+     - Use
+   * - fill buffer
+     - fakeram7_64x256
+     - ``u_fill_ram0``, ``u_fill_ram1``
+     - MSHR
+     - media data of beat 0 and beat 1
+   * - write staging
+     - fakeram7_64x256
+     - ``u_stage_ram0``, ``u_stage_ram1``
+     - slot
+     - host write data of beat 0 and beat 1
+   * - byte mask
+     - fakeram7_128x64
+     - ``u_stage_mask_ram``
+     - slot
+     - 64-bit byte mask of a staged line (words 64 to 127 unused)
+   * - victim buffer
+     - fakeram7_64x256
+     - ``u_victim_ram``
+     - {entry, beat}
+     - 32 dirty lines
+   * - target list
+     - fakeram7_128x64, fakeram_256x64 above 32 MSHRs
+     - ``u_target_ram``
+     - {MSHR, target}
+     - 4 targets of each MSHR
+
+A staged line costs one write and one read in each staging RAM, so the byte
+mask is stored as one 64-bit word for each line. At one write hit every two
+cycles each staging RAM is busy in every cycle. The arbitration is as
+follows. An L2 read goes first. An ingress write that meets it waits one
+cycle in a one-beat buffer. A fill read that has waited 8 cycles takes the
+next cycle, and ``host_req_ready`` is low in that cycle.
+
+The kit's model gives 218 ps from clock to read data and 50 ps of setup at
+every corner. Sign-off derates these by 10%. The model does not slow down at
+SS as the kit's logic does, so the RTL is pipelined for a 320 ps read, which
+is the kit's SS-to-TT ratio of about 1.46 applied to 218 ps. Every figure that
+rests on this model is an estimate.
+
+Interfaces
+==========
+
+Every data port is a valid/ready channel on clk_core. The ports are grouped
+by edge as shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Edge
+     - Channel
+     - Function
+   * - north
+     - ``host_req_``
+     - host requests, reads in one beat and writes in two
+   * - north
+     - ``host_rsp_``
+     - read data in two beats, write completions in one
+   * - east
+     - ``dram_cmd_``
+     - line read and write commands at a DRAM index
+   * - east
+     - ``dram_wr_``, ``dram_rd_``
+     - 288-bit line beats to and from DRAM
+   * - south
+     - ``media_req_``, ``media_rd_``
+     - media line reads and their returns, by MSHR number
+   * - south
+     - ``media_wq_``
+     - victim lines to the media write queue
+   * - west
+     - ``ahb_``
+     - AHB-Lite register slave on hclk
+   * - west
+     - (none)
+     - clocks, resets and scan
+
+A DRAM write command is presented together with its first data beat, and
+both beats leave the write-back buffer on consecutive cycles. Port delays
+are taken against the mean clock arrival at the port registers. The
+constraints drive every input with BUFx2_ASAP7_75t_R and load every output
+with 10 fF. DRAM-Cache Controller: Ports and Registers gives every port, its
+rules and the register map.
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+The block has three clocks, listed below.
+
+============ =========== ======== ==============================================
+Clock        Port        Period   Domain
+============ =========== ======== ==============================================
+clk_core     clk_core    1.0 ns   every data port and the datapath
+hclk         hclk        5.0 ns   AHB slave, asynchronous to clk_core
+scan_clk     scan_clk    10 ns    both trees in shift mode
+============ =========== ======== ==============================================
+
+The two modes and their constraints are listed below.
+
+======= ========================= ===================================
+Mode    Constraints               Case analysis
+======= ========================= ===================================
+func    ``constraints/func.sdc``  ``test_mode`` 0, ``scan_en`` 0
+shift   ``constraints/shift.sdc`` ``test_mode`` 1, ``scan_en`` 1
+======= ========================= ===================================
+
+A clock mux (``dcc_clock_mux``) in each domain selects ``scan_clk`` when
+``test_mode`` is 1.
+
+Resets
+------
+
+The functional flops take their reset synchronously, because no ASAP7 scan
+flop has an asynchronous reset. ``rst_core_n`` is asserted asynchronously and
+released through a two-stage ``dcc_reset_sync``. Every ready and valid
+output of the data ports is gated by the asynchronously asserted reset, so
+no transfer is taken or offered while the logic behind a port is in reset.
+
+``hresetn`` is released synchronously to hclk, as AHB-Lite requires. The hclk
+flops therefore use it directly, and an AHB transfer in the first cycle after
+the release is taken. Only the copy of ``hresetn`` that reaches clk_core goes
+through a synchronizer.
+
+A reset of clk_core alone clears every request, chain, MSHR, victim and slot.
+No completed write is lost, because every dirty line is still in DRAM
+(rule 5) and a write completes only after its line is in DRAM (rule 8). The
+reset also resets the host interface, so the host issues again every request
+that had no complete response. A reset of hclk alone returns the registers
+to their defaults, and the core sees the defaults through its synchronizers.
+An AHB access that needs clk_core while that domain is in reset ends with an
+ERROR response.
+
+The counters and the error log cross to hclk by a request and acknowledge
+handshake into held snapshot registers. The control bits cross to clk_core
+through two-flop synchronizers.
+
+Clock gating
+------------
+
+Clock gating has two levels. A gate high in the tree stops each unit, and
+its enable comes from the unit's request valid and busy state. A leaf gate
+sits on every multi-bit register that has a load enable. The full-load run
+clocks only about 2,500 flops of the hit path, so the flops that stay
+clocked while the block is idle are held to about 150 (state bits, valids
+and synchronizers). The test enable of every gate is ``scan_en``.
+
+Scan
+----
+
+Scan uses 16 chains, stitched by location after global placement. Chains 0
+to 14 hold clk_core flops and chain 15 holds hclk flops, so no chain crosses
+between clock trees. The reset synchronizers are built from asynchronous
+flops, which have no scan version, and stay out of the chains. No chain ends
+on the first stage of a synchronizer.
+
+Timing budgets and skew schedule
+================================
+
+Budgets
+-------
+
+At SS (0.63 V, 100 C) a clk_core path between scan flops has about 795 ps for
+logic and wire, and the derivation is in section 11.1. An input path has
+about 520 ps (host), 470 ps (DRAM) and 420 ps (media) to its first register.
+An output path has about 510, 460 and 410 ps from its register's clock edge
+to the pin, clock to output included (section 11.2). Port registers stand
+at the edge of the logic area nearest their pins. Synthesis is constrained to
+these figures.
+
+Clock tree
+----------
+
+The clk_core tree is rooted at the west edge. Unscheduled flops are balanced
+within 80 ps at an insertion delay of at most 300 ps at SS. That leaves 50 ps
+of the 350 ps cap for late offsets.
+
+Skew schedule
+-------------
+
+Scheduled offsets fall into the two classes below. Each offset is listed with
+its reason in ``constraints/skew_schedule.tsv``. The offsets are built after
+the tree, by moving sinks to earlier taps or by delay buffers on single
+sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Sinks
+     - Offset
+     - Reason
+   * - SRAM clock pins
+     - up to 100 ps early
+     - reads into the response merge, the byte merge and the ECC encoder.
+       The SRAM address and data registers stand beside each macro to pay
+       for the earlier capture.
+   * - L3 lookup registers
+     - up to 60 ps early
+     - MSHR and victim match, merge decision and allocate in one cycle
+
+Each routed arrival must lie within 15 ps of its schedule. An early launch
+adds hold repair at FF, and hold buffers must stay under 10% of the
+standard-cell area.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT. SLVT is used by repair only and never on
+flops. It is limited to 25% of the cells, and its leakage counts in the idle
+power.
+
+Floorplan, power grid and layers
+================================
+
+Outline and macros
+------------------
+
+The outline is a rectangle, 1.3 wide to 1 high. It is fixed at RTL freeze at
+52% utilization of the scan netlist with its macros, which the size estimate
+puts at about 200 by 155 um (an estimate until RTL freeze, section 11.7).
+
+The SRAMs have all their signal pins on one side edge, on M4 (about 520 pins
+on the 46.8 um edge of the 64x256). The macros therefore stand in columns
+with their pins facing the logic, and no channel has two pin edges facing
+it. The three busy edges stay free for the port registers, so the columns
+stand along the west edge.
+
+* The west column is flush with the core edge, orientation MY. It holds
+  ``u_fill_ram0``, ``u_fill_ram1`` and ``u_victim_ram``, with the victim RAM
+  at the south end nearest the media pins.
+* The second column stands about 15 um east of the first, orientation MY.
+  It holds ``u_stage_ram0`` and ``u_stage_ram1`` at the north end nearest
+  the host request pins, then ``u_stage_mask_ram`` and ``u_target_ram``.
+* The logic is east of the columns. Host ingress and the tracker run along
+  the north edge. The DRAM registers, ECC decode, byte merge and ECC encoder
+  run along the east edge, with the response merge in the north-east corner.
+  The media registers run along the south edge, and the lookup decision, the
+  MSHR file and the fill unit sit in the centre.
+* The west edge pins (AHB, clocks, resets and scan) cross the columns on M6.
+  The AHB registers and the reset synchronizers stand at the west side of
+  the logic area.
+
+Macros have 2 um halos, and the pin channel of a column is at least 12 um
+wide.
+
+Column fit
+----------
+
+The macro sizes below are those of the kit's LEF files. In R0 the signal
+pins of every macro lie on its west edge, so orientation MY turns them east
+toward the logic.
+
+================= ============== ============ ===========
+Macro             Width (um)     Height (um)  Area (um2)
+================= ============== ============ ===========
+fakeram7_64x256   33.25          46.80        1,556.1
+fakeram7_128x64   16.72          21.60        361.2
+fakeram_256x64    16.72          42.00        702.2
+================= ============== ============ ===========
+
+The height of each column, with a 2 um halo on both sides of every macro, is
+compared with the outline height of about 155 um below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 16 14 14
+
+   * - Column
+     - Macros
+     - Macro height (um)
+     - With halos (um)
+     - Spare (um)
+   * - west
+     - 3 x 64x256
+     - 140.4
+     - 152.4
+     - 2.6
+   * - second, 32 MSHRs
+     - 2 x 64x256, 2 x 128x64
+     - 136.8
+     - 152.8
+     - 2.2
+   * - second, above 32 MSHRs
+     - 2 x 64x256, 128x64, 256x64
+     - 157.2
+     - 173.2
+     - -18.2
+
+Both columns fit at 32 MSHRs, with about 2 um to spare. The outline can
+therefore not be lower than about 153 um, whatever the first synthesis
+gives. Above 32 MSHRs the second column is 18 um taller than the outline, so
+a larger MSHR_ENTRIES needs either an outline at least about 174 um high or
+another place for the target list. It is adopted only with a floorplan that
+passes the floorplan check against the LEF sizes.
+
+Across the outline, the west column takes 33.25 um, the channel between the
+columns 15 um, the second column 33.25 um and its pin channel at least
+12 um. The logic area then starts about 94 um from the west edge and is
+about 106 um wide. The staging RAM reads cross about 120 um to the byte
+merge and ECC encoder at the east edge, and every SRAM read path stays
+within about 150 um, inside the 795 ps stage with the 320 ps read
+(section 11.3).
+
+Pins and layers
+---------------
+
+Pins sit on M4 and M6 on the east edge and on M5 and M7 on the north and
+south edges. The macros obstruct M1 to M4, and the west column is flush with
+the west edge, so the west pins use M6 only. The pin count of each edge is
+given below.
+
+======= ====== ================== =========================================
+Edge    Pins   Layers             Channels
+======= ====== ================== =========================================
+north   631    M5, M7             ``host_req``, ``host_rsp``
+east    613    M4, M6             ``dram_cmd``, ``dram_wr``, ``dram_rd``
+south   614    M5, M7             ``media_req``, ``media_rd``, ``media_wq``
+west    125    M6                 AHB, clocks, resets, test, scan
+======= ====== ================== =========================================
+
+The 631 host pins spread over the 106 um of the north edge in front of the
+logic area come to one pin every 0.34 um on each of the two layers, or about
+seven M5 tracks (48 nm pitch). The east edge has one pin every 0.5 um on
+each layer, and the 125 west pins on M6 fill a small part of the 155 um edge
+(64 nm pitch).
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 belong to the top level. The grid
+has M1 and M2 rails, M5 and M6 straps, and M7 straps that form the block's
+supply pins. M5 straps over each macro reach its M4 supply pins. For IR
+analysis each 64x256 draws 4 mW and each 128x64 1.5 mW, the figures of the
+requirements. The static drop must stay within 3% on VDD and on VSS,
+measured from the block's M7 pins.
+
+Size
+====
+
+Estimate
+--------
+
+The planned size is about 50,000 placed cells. The estimate by unit at 32
+MSHRs is given below. It is an estimate, and the counts of the first
+synthesis replace it.
+
+=========================================================== ======= =======
+Unit                                                        Flops   Cells
+=========================================================== ======= =======
+ingress and lookup tracker (64 entries)                     4,500   12,000
+ECC decode, tag compare, lookup decision, line register     1,700   7,000
+MSHR file (32 entries)                                      1,800   6,000
+victim buffer control (32 entries)                          1,500   4,000
+fill, target service and line register                      1,100   5,000
+write path, write-back buffer, ECC encode, DRAM command     2,200   7,000
+response merge                                              600     2,500
+registers and crossings                                     500     2,000
+total                                                       13,900  45,500
+=========================================================== ======= =======
+
+The parameter MSHR_ENTRIES (24 to 48) is set after the first synthesis to
+bring the count nearest 50,000. Above 32 the target list uses
+fakeram_256x64, which needs the floorplan change of section 9.2.
+
+Measured size
+-------------
+
+The cell and flop counts of the first synthesis and the chosen MSHR_ENTRIES
+are recorded in this subsection. Until then every size figure of this
+document rests on the estimate of section 10.1.
+
+Derived sizes and margins
+=========================
+
+Stage budget at SS
+------------------
+
+The logic and wire time of a clk_core stage between scan flops at SS is
+derived below.
+
+=================================================== ===========
+Term                                                ps
+=================================================== ===========
+clock period                                        1000
+setup uncertainty                                   -30
+clock to output                                     about -90
+setup                                               about -30
+clock OCV outside the common trunk                  about -15
+subtotal                                            835
+5% OCV on the data path (835 / 1.05)                about 795
+=================================================== ===========
+
+Port budgets
+------------
+
+The budget of a port path at SS is the period less the port delay, the
+uncertainty and about 20 ps of OCV. An input path also loses the setup of
+its register. An output path loses 40 ps for its register's clock against
+the mean arrival, and its figure includes clock to output. The budgets are
+derived below.
+
+======= ========== ============ ============= ==============
+Port    Clock      Port delay   Input budget  Output budget
+======= ========== ============ ============= ==============
+host    clk_core   400 ps       about 520 ps  about 510 ps
+DRAM    clk_core   450 ps       about 470 ps  about 460 ps
+media   clk_core   500 ps       about 420 ps  about 410 ps
+AHB     hclk       2.0 ns       about 2.7 ns  about 2.7 ns
+======= ========== ============ ============= ==============
+
+The AHB figures use the 150 ps uncertainty of hclk and 5% OCV on a path of
+about 2.8 ns.
+
+SRAM read budget
+----------------
+
+The SRAM read figures are derived below. All of them rest on the kit's
+abstract SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Figure
+     - Value
+   * - clock to read data, kit model, every corner
+     - 218 ps
+   * - with the sign-off derate of 10%
+     - about 240 ps
+   * - design figure, 218 ps x 1.46 (SS to TT)
+     - about 320 ps (estimate)
+   * - logic and wire after a read, (1000 - 30 - 30 - 15 - 320) / 1.05
+     - about 575 ps (estimate)
+   * - the same with the SRAM clock 100 ps early
+     - about 670 ps (estimate)
+   * - logic and wire into an SRAM input (50 ps setup), clock 100 ps early
+     - about 680 ps (estimate)
+
+The last row is (1000 - 30 - 90 - 50 - 15) / 1.05 less the 100 ps early
+capture, which is why the address and data registers stand beside each
+macro.
+
+Slots and DRAM round trip
+-------------------------
+
+A slot is held from acceptance until its request is decided, which spans
+the DRAM round trip. Of the 64 slots at most 16 are held by write targets,
+so at least 48 serve lookups. At one request every two cycles, 48 slots
+cover 48 x 2 = 96 cycles. Full hit throughput therefore holds for a DRAM
+round trip of up to 96 cycles.
+
+MSHR count and miss bandwidth
+-----------------------------
+
+Each MSHR holds one line for one media read of about 1 us, so the miss
+bandwidth is the entry count times 64 bytes per microsecond. The figures
+for the accepted range are given below.
+
+============= =================================
+MSHR_ENTRIES  Miss bandwidth (1 us media read)
+============= =================================
+24            1.5 GB/s
+32            2.0 GB/s (32 x 64 B / 1 us)
+48            3.1 GB/s
+============= =================================
+
+Hit throughput
+--------------
+
+A 64-byte hit every two cycles at 1.0 GHz gives 64 B / 2 ns = 32 GB/s. This
+matches the x8 CXL port at 32 GT/s.
+
+Outline
+-------
+
+The outline figures below follow from the size estimate and are estimates
+until RTL freeze.
+
+=================================================== =================
+Figure                                              Value
+=================================================== =================
+outline at 52% and 1.3:1 (size estimate)            about 200 x 155 um
+outline area                                        about 31,000 um2
+placed area at 52%                                  about 16,100 um2
+macro area (5 x 64x256, 2 x 128x64)                 8,503 um2
+standard-cell area left                             about 7,600 um2
+mean area of one of 50,000 cells                    about 0.15 um2
+lowest outline height for the macro columns         about 153 um
+=================================================== =================
+
+Verification and sign-off
+=========================
+
+The specification and a SystemVerilog reference model come before the RTL.
+The testbench is written from this specification by an author other than
+the RTL's, runs in the simulator, and has at most twelve runs, short enough
+for mutants in CI. One run is a sustained hit workload that reports the hit
+throughput over a steady window and then idles, so one activity file gives
+both full-load and idle power. Each reset is tested alone, in mid-traffic,
+with an access in the first cycle after it ends. The fixed latencies and
+the ordering rules are assertions, and every counterexample of the Murphi
+models becomes a test.
+
+Sign-off uses one configuration with the modes func and shift and the
+kit's SS, TT and FF corners. The project's own scripts measure insertion
+delay, skew, the scheduled offsets, the SLVT share, the hold-buffer area,
+idle power (at SS 100 C, the targets' corner, and at TT), utilization and
+the scan shift through every chain.
