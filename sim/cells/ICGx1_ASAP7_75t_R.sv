@@ -1,0 +1,24 @@
+// ----------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.sv
+// Simulation model of the integrated clock gate
+// ----------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // Enable latch, open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
