@@ -1,0 +1,166 @@
+# ----------------------------------------------------------------------
+# flow.mk
+# Tool commands of the dcc build
+# ----------------------------------------------------------------------
+
+THREADS   ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+
+DESIGN    := dcc
+BUILD_DIR ?= $(CURDIR)/build
+SYNTH_DIR := $(BUILD_DIR)/synth
+FLOW_DIR  := $(BUILD_DIR)/flow
+WORK_HOME := $(BUILD_DIR)/orfs
+RESULTS   := $(WORK_HOME)/results/asap7/$(DESIGN)/base
+LOGS      := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MACROS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
+
+# Top-level parameters for a trial, as NAME=VALUE words
+SYNTH_PARAMETERS ?=
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+# ----------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ----------------------------------------------------------------------
+
+$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	env SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+	    DESIGN_NAME=$(DESIGN) SYNTH_SOURCES="$(abspath $(RTL_FILES))" \
+	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_MACROS="$(SRAM_MACROS)" \
+	    SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
+	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|SEQ-011" $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------
+# Layout stages (ORFS on laypnr)
+# ----------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+       FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# A stage reruns only when its database or scripts change; ORFS's own
+# do- targets then run its steps without looking at dependencies
+$(RESULTS)/1_synth.odb: $(NETLIST) flow/config.mk
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/outline.tcl \
+                            flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
+	$(ORFS) do-floorplan
+	@mkdir -p $(FLOW_DIR)
+	env ODB_FILE=$@ DEF_FILE=$(FLOW_DIR)/floorplan.def $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+	$(ORFS) do-place
+	@mkdir -p $(FLOW_DIR)
+	env ODB_FILE=$@ DEF_FILE=$(FLOW_DIR)/placed.def $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+# ----------------------------------------------------------------------
+# Checks and reports on the placed design (laypnr)
+# ----------------------------------------------------------------------
+
+$(FLOW_DIR)/place_checks.log: $(RESULTS)/3_place.odb flow/place_checks.tcl constraints/func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+	    PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc > $@.tmp 2>&1 \
+	    || { grep -E "^FAIL|ERROR" $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep "Placement checks" $@
+
+# The checks must fail on constraints that name a port the design lacks
+$(FLOW_DIR)/place_checks_fault.log: $(FLOW_DIR)/place_checks.log tests/cases/unmatched_name.sdc
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_fault \
+	    PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/tests/cases/unmatched_name.sdc > $@.tmp 2>&1
+	grep -q "^FAIL constraints" $@.tmp
+	mv $@.tmp $@
+	@grep -E "^FAIL|Placement checks" $@
+
+$(FLOW_DIR)/place_report_%.log: $(RESULTS)/3_place.odb flow/place_report.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report_$* \
+	    CORNERS=$* > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(FLOW_DIR)/check_floorplan.log: $(RESULTS)/3_place.odb scripts/check_floorplan.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    CHECK_DEF=$(FLOW_DIR)/placed.def > $@.tmp 2>&1 || { grep -E "^FAIL|^ {8}|Error" $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep -E "^PASS|^FAIL|Floorplan check" $@
+
+# The check must fail on a placed design with one pin on the wrong edge
+$(FLOW_DIR)/check_floorplan_fault.log: $(FLOW_DIR)/check_floorplan.log tests/cases/floorplan_moved_pin.tcl
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
+	    CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_FAULT=$(CURDIR)/tests/cases/floorplan_moved_pin.tcl > $@.tmp 2>&1
+	grep -q "^FAIL  pins" $@.tmp
+	mv $@.tmp $@
+	@grep -E "^PASS|^FAIL|^ {8}|Floorplan check" $@
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL (eqcheck)
+# ----------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one level below
+EQ_DIR  := $(BUILD_DIR)/eqcheck
+SS_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+             $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+           $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(EQ_DIR)/verdict.txt: $(RESULTS)/3_place.odb $(NETLIST) $(RTL_FILES) flow/compare_netlist.tcl tools/eqcheck_job.yaml
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	env PLACED_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$(EQ_DIR)/in/placed.v \
+	    $(LAYPNR) -exit -no_init flow/compare_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
+	    $(SYNTH_PARAMETERS:%=-G %) --findings $(EQ_DIR)/in/findings.txt \
+	    -o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$$(printf "'%s', " $(SS_LIBS) | sed 's/, $$//')|" -e "s|@THREADS@|$(THREADS)|" \
+	    tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/run.log; exit 1; }
+	grep -h "Verdict: EQUIVALENT" $(EQ_DIR)/run.log > $@
+	@cat $@
+
+# ----------------------------------------------------------------------
+# Early sign-off on the placed DEF
+# ----------------------------------------------------------------------
+
+EARLY_DIR := build/signoff-early
+
+$(EARLY_DIR)/verdict.txt: $(RESULTS)/3_place.odb constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(dir $(EARLY_DIR))
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/placed.def \
+	    --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1 || { tail -30 $(EARLY_DIR).log; exit 1; }
+	tail -1 $(EARLY_DIR).log > $@
+	@cat $@
+
+# ----------------------------------------------------------------------
+# Cell counts by unit and layout picture
+# ----------------------------------------------------------------------
+
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(SYNTH_DIR)/unit_counts.txt: $(NETLIST) scripts/unit_counts.py
+	python3 scripts/unit_counts.py $(NETLIST) $(CELL_LEFS) > $@
+	cat $@
+
+runs/placed.png: $(RESULTS)/3_place.odb flow/image.tcl
+	env LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	    DEF_FILE=$(FLOW_DIR)/placed.def IMAGE_FILE=$(CURDIR)/$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	    timeout 300 openroad -gui -no_init flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+	test -s $@
