@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Layout settings of the dcc level
+# ----------------------------------------------------------------------
+
+LAYOUT_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR    := $(abspath $(LAYOUT_SCRIPTS)/..)
+
+export DESIGN_NAME     = dcc
+export DESIGN_NICKNAME = dcc
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------
+# Netlist, constraints, libraries
+# ----------------------------------------------------------------------
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Synthesis maps to RVT and LVT only; RVT comes first, so taps, ties,
+# fill and clock buffers are RVT
+export ASAP7_USE_VT = RVT LVT
+
+export SRAM_MACROS     = fakeram7_64x256 fakeram7_128x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Setup is judged at SS and hold at FF; the SRAM views serve both
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform's list is replaced, not extended. DFFHQx4 and DFFLQx4
+# have no scan twin, and scan flops and clock gates enter only by script.
+# SLVT is not loaded, so no flop can take it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The outline is derived from the netlist until it is frozen
+export CORE_UTILIZATION_TARGET = 0.52
+export CORE_ASPECT             = 1.3
+export CORE_MARGIN_UM          = 1.08
+
+export MACRO_HALO_UM       = 2.0
+export MACRO_COLUMN_GAP_UM = 15.0
+export MACRO_ROW_GAP_UM    = 4.32
+export MACRO_ROWS_HALO_X   = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y   = $(MACRO_HALO_UM)
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export PRE_FLOORPLAN_TCL  = $(LAYOUT_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL      = $(LAYOUT_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS)/scan_insert.tcl
+export PDN_TCL            = $(LAYOUT_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL       = $(LAYOUT_SCRIPTS)/pins.tcl
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export PRE_GLOBAL_PLACE_TCL  = $(LAYOUT_SCRIPTS)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
+
+export SCAN_CHAINS = 16
+
+# Hooks and settings of every stage stay visible to every step
+export KEEP_VARS = 1
+
+export SKIP_REPORT_METRICS = 1

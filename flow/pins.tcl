@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------
+# pins.tcl
+# Port placement by edge and layer
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+set die_left    [expr {double([$die xMin]) / $dbu}]
+
+# The logic area starts east of the SRAM columns
+set logic_left 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set logic_left [expr {max($logic_left, double([[$inst getBBox] xMax]) / $dbu)}]
+    }
+}
+set logic_left [expr {$logic_left + $::env(MACRO_HALO_UM)}]
+set logic_width [expr {$core_right - $logic_left}]
+
+proc ports {patterns {direction ""}} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]
+                && ($direction eq "" || [$bterm getIoType] eq $direction)} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# ----------------------------------------------------------------------
+# West edge: AHB, clocks, resets, scan on M6
+# ----------------------------------------------------------------------
+
+# These pins cross both SRAM columns, whose obstructions cover M1 to M4,
+# so they are placed one by one on M6 tracks clear of the M6 straps
+set strap_spans {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+                lappend strap_spans [list [expr {double([$box yMin]) / $dbu - 0.1}] \
+                                          [expr {double([$box yMax]) / $dbu + 0.1}]]
+            }
+        }
+    }
+}
+
+proc clear_of_straps {y spans} {
+    foreach span $spans {
+        lassign $span low high
+        if {$y > $low && $y < $high} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Clocks, resets and AHB pins gather at mid height, where the clock
+# trees are rooted and the AHB registers stand. Scan ports of chain N sit
+# at the height of that chain's band; chain 15 (hclk) joins the AHB pins.
+set m6_pitch  0.064
+set m6_offset 0.016
+set spacing   [expr {8 * $m6_pitch}]
+
+set west_names [concat \
+    [ports {clk_core hclk scan_clk rst_core_n hresetn test_mode scan_en}] \
+    [ports {ahb_*} INPUT] [ports {ahb_*} OUTPUT]]
+set chains [expr {$::env(SCAN_CHAINS) - 1}]
+lappend west_names "scan_in\[$chains\]" "scan_out\[$chains\]"
+
+set wanted {}
+set y [expr {($core_bottom + $core_top) / 2 - [llength $west_names] * $spacing / 2}]
+foreach name $west_names {
+    lappend wanted [list $y $name]
+    set y [expr {$y + $spacing}]
+}
+set band [expr {($core_top - $core_bottom) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set y [expr {$core_bottom + ($chain + 0.5) * $band}]
+    lappend wanted [list $y "scan_in\[$chain\]"] [list [expr {$y + $spacing}] "scan_out\[$chain\]"]
+}
+
+# From south to north, each pin takes the first free track at or above
+# its wanted height
+set last -1.0
+foreach item [lsort -real -index 0 $wanted] {
+    lassign $item y name
+    set y [expr {max($y, $last + $spacing)}]
+    set track [expr {ceil(($y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
+    while {![clear_of_straps $track $strap_spans]} {
+        set track [expr {$track + $m6_pitch}]
+    }
+    place_pin -pin_name $name -layer M6 -location [list $die_left $track] -force_to_die_boundary
+    set last $track
+}
+
+# ----------------------------------------------------------------------
+# North, east and south edges
+# ----------------------------------------------------------------------
+
+# Host requests enter above the ingress and tracker, and responses leave
+# from the north-east corner above the response merge
+set split [expr {$logic_left + 0.55 * $logic_width}]
+set_io_pin_constraint -pin_names [ports {host_req_* host_rsp_ready}] \
+    -region [format "top:%.2f-%.2f" $logic_left $split]
+set_io_pin_constraint -pin_names [ports {host_rsp_valid host_rsp_write host_rsp_id* host_rsp_data* host_rsp_last host_rsp_poison}] \
+    -region [format "top:%.2f-%.2f" $split $core_right]
+
+# Read data feeds the ECC decode and the response merge in the north
+# half; commands and write data leave from the south half
+set middle [expr {($core_bottom + $core_top) / 2}]
+set_io_pin_constraint -pin_names [ports {dram_rd_*}] \
+    -region [format "right:%.2f-%.2f" $middle $core_top]
+set_io_pin_constraint -pin_names [ports {dram_cmd_* dram_wr_*}] \
+    -region [format "right:%.2f-%.2f" $core_bottom $middle]
+
+# The write queue leaves next to the victim RAM at the west end; read
+# requests and returns serve the fill unit in the centre
+set split [expr {$logic_left + 0.45 * $logic_width}]
+set_io_pin_constraint -pin_names [ports {media_wq_*}] \
+    -region [format "bottom:%.2f-%.2f" $logic_left $split]
+set_io_pin_constraint -pin_names [ports {media_req_* media_rd_*}] \
+    -region [format "bottom:%.2f-%.2f" $split $core_right]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+
+# Fixed, so that no later step moves them
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus FIRM
+    }
+}
