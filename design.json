@@ -25,12 +25,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "dcc_tb",
     "files": [
@@ -39,6 +61,10 @@
       "rtl/macros/fakeram_256x64.sv",
       "tb/dcc_tb_pkg.sv",
       "tb/dcc_ref_model.sv",
+      "tb/dcc_tb_host.sv",
+      "tb/dcc_tb_dram.sv",
+      "tb/dcc_tb_media.sv",
+      "tb/dcc_tb_ahb.sv",
       "tb/dcc_tb.sv"
     ],
     "inc": [],
@@ -60,9 +86,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/dcc_ref_model.sv",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

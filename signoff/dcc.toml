@@ -28,6 +28,23 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------
 
 [[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
 name    = "*"
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 10
