@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Murphi checks of the ordering and retry rules
+# ----------------------------------------------------------------------
+
+BUILD      ?= ../build/model
+THREADS    ?= 4
+TIME_LIMIT ?= 300
+export TIME_LIMIT
+
+# Verifier generation and compilation
+RUMUR          := rumur
+RUMUR_FLAGS    := --deadlock-detection off --pack-state off
+VERIFIER_CC    := cc
+VERIFIER_FLAGS := -std=c11 -O2 -mcx16
+
+# Hazard switches, each run alone and expected to fail
+MESSAGES_HAZARDS := RULE2_RETRIED CHAINING RETRY_KEEPS_CHAIN INSTALL_AFTER_VICTIM \
+                    COMPLETE_AT_DRAM_WR STALE_ON_INSTALL WB_IN_ORDER NEIGHBOUR_RESET
+PIPELINE_HAZARDS := RULE2_RETRIED CHAINING RETRY_KEEPS_CHAIN WB_RESERVED_AT_HEAD \
+                    MSHR_TO_WAITING INSTALL_AFTER_VICTIM COMPLETE_AT_DRAM_WR \
+                    STALE_AT_L3 WB_IN_ORDER
+
+HAZARD_RUNS := $(MESSAGES_HAZARDS:%=hazard-messages-%) $(PIPELINE_HAZARDS:%=hazard-pipeline-%)
+
+.PHONY: all messages pipeline hazards $(HAZARD_RUNS) counterexample model-counterexample clean
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+# One verifier at a time, to keep to THREADS cores
+.NOTPARALLEL:
+
+all: messages pipeline hazards
+
+# ----------------------------------------------------------------------
+# Models as designed
+# ----------------------------------------------------------------------
+
+messages: $(BUILD)/dcc_messages
+	./verify.sh pass $< $<.log
+
+pipeline: $(BUILD)/dcc_pipeline
+	./verify.sh pass $< $<.log
+
+# ----------------------------------------------------------------------
+# Hazards of the design review, one switch at a time
+# ----------------------------------------------------------------------
+
+hazards: $(HAZARD_RUNS)
+
+$(MESSAGES_HAZARDS:%=hazard-messages-%): hazard-messages-%: $(BUILD)/messages_%
+	./verify.sh fail $< $<.log
+
+$(PIPELINE_HAZARDS:%=hazard-pipeline-%): hazard-pipeline-%: $(BUILD)/pipeline_%
+	./verify.sh fail $< $<.log
+
+# A switch can make a path of the design unreachable, so the hazard runs
+# drop the cover statements.
+$(BUILD)/messages_%.m: dcc_messages.m | $(BUILD)
+	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
+	grep -q '^  $* *: false;' $@
+
+$(BUILD)/pipeline_%.m: dcc_pipeline.m | $(BUILD)
+	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
+	grep -q '^  $* *: false;' $@
+
+# ----------------------------------------------------------------------
+# Lost write with rule 2 on new requests only
+# ----------------------------------------------------------------------
+
+# One thread gives the shortest trace. The run is expected to fail.
+counterexample model-counterexample: $(BUILD)/counterexample
+	@echo "expected: invariant \"completed write survives a core reset\" fails"
+	$< > $<.log; status=$$?; cat $<.log; exit $$status
+
+$(BUILD)/counterexample.c: $(BUILD)/pipeline_RULE2_RETRIED.m
+	$(RUMUR) $(RUMUR_FLAGS) --threads 1 --output $@ $<
+
+# ----------------------------------------------------------------------
+# Verifiers
+# ----------------------------------------------------------------------
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/dcc_%.m: dcc_%.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(THREADS) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(VERIFIER_CC) $(VERIFIER_FLAGS) -o $@ $< -lpthread
+
+clean:
+	rm -rf $(BUILD)

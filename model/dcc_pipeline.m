@@ -1,0 +1,1255 @@
+-- ----------------------------------------------------------------------
+-- dcc_pipeline.m
+-- Cycle model of the lookup pipeline at one index
+-- ----------------------------------------------------------------------
+
+-- ----------------------------------------------------------------------
+-- Sizes and switches
+-- ----------------------------------------------------------------------
+
+const
+  REQUESTS             : 3;
+  SLOTS                : 2;
+  CHAINS               : 2;
+  WB_LINES             : 2;
+  TARGETS              : 2;
+  WRITE_TARGET_SLOTS   : 1;
+  CMD_DEPTH            : 2;
+  OTHER_COMMANDS       : 1;
+
+  -- Every switch is true in the design. Setting one false restores the
+  -- hazard that the rule removes (see README.rst).
+  RULE2_RETRIED        : true;
+  CHAINING             : true;
+  RETRY_KEEPS_CHAIN    : true;
+  WB_RESERVED_AT_HEAD  : true;
+  MSHR_TO_WAITING      : true;
+  INSTALL_AFTER_VICTIM : true;
+  COMPLETE_AT_DRAM_WR  : true;
+  STALE_AT_L3          : true;
+  WB_IN_ORDER          : true;
+
+  -- Line values: 0 is the zeroed line, 1 the dirty line present at start,
+  -- and request k writes value k + 1, so values grow in acceptance order.
+  ZERO                 : 0;
+  START_DIRTY          : 1;
+  VALUES               : REQUESTS + 1;
+
+type
+  Tag        : 0..1;
+  Part       : 0..1;
+  Value      : 0..VALUES;
+  RequestId  : 1..REQUESTS;
+  SlotId     : 0..SLOTS - 1;
+  ChainId    : 0..CHAINS - 1;
+  TargetId   : 0..TARGETS - 1;
+  WbId       : 0..WB_LINES - 1;
+  Data       : array [Part] of Value;
+  RequestSet : array [RequestId] of boolean;
+
+  -- Host choice in one cycle: none, read of a tag, or write of a tag's half
+  HostChoice : 0..6;
+  -- I2 preference: lookup read, write-back, read of another index
+  ArbChoice  : 0..2;
+
+  Line : record
+    valid : boolean;
+    tag   : Tag;
+    dirty : boolean;
+    data  : Data;
+  end;
+
+  Request : record
+    state  : enum { UNSENT, OUTSTANDING, ANSWERED };
+    write  : boolean;
+    tag    : Tag;
+    part   : Part;
+    expect : Data;
+  end;
+
+  Slot : record
+    state   : enum { FREE, MEMBER, TARGET };
+    request : RequestId;
+    chain   : ChainId;
+  end;
+
+  Reason : enum { NONE, WB_FULL, MSHR_FULL, VICTIM_FULL, INDEX_MSHR, TARGET_SLOTS };
+
+  Chain : record
+    state   : enum { IDLE, WAITING, ISSUED, LOADED };
+    reason  : Reason;
+    stale   : boolean;
+    retried : boolean;
+    visible : boolean;
+  end;
+
+  WriteBack : record
+    state    : enum { RESERVED, QUEUED, FOREIGN };
+    install  : boolean;
+    sent     : boolean;
+    chain    : ChainId;
+    line     : Line;
+    complete : RequestSet;
+  end;
+
+  Mshr : record
+    state       : enum { M_FREE, M_OTHER, M_READY, M_SENT, M_RETURNED, M_SERVED, M_QUEUED };
+    tag         : Tag;
+    count       : 0..TARGETS;
+    targets     : array [TargetId] of RequestId;
+    victim_wait : boolean;
+    own_victim  : boolean;
+    fill        : Line;
+    complete    : RequestSet;
+  end;
+
+  Victim : record
+    state : enum { V_FREE, V_OTHER, V_HELD };
+    tag   : Tag;
+    data  : Data;
+  end;
+
+  CommandKind : enum { C_NONE, C_READ, C_WRITE, C_DIRECT, C_OTHER, C_FOREIGN };
+
+  Register : record
+    kind  : CommandKind;
+    chain : ChainId;
+  end;
+
+  Command : record
+    kind  : CommandKind;
+    chain : ChainId;
+    line  : Line;
+  end;
+
+  L3State : enum { L3_IDLE, L3_DECIDE, L3_WAIT_CMD };
+
+-- ----------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------
+
+var
+  next_request : 1..REQUESTS + 1;
+  requests     : array [RequestId] of Request;
+  golden       : array [Tag] of Data;
+  floor        : array [Tag] of Data;
+  overtaken    : boolean;
+
+  slots        : array [SlotId] of Slot;
+  chains       : array [ChainId] of Chain;
+  wb_count     : 0..WB_LINES;
+  wb           : array [WbId] of WriteBack;
+  mshr         : Mshr;
+  victim       : Victim;
+
+  i2           : Register;
+  other_commands : 0..OTHER_COMMANDS;
+
+  l3           : L3State;
+  l3_chain     : ChainId;
+  l3_line      : Line;
+  l3_written   : boolean;
+  l3_complete  : RequestSet;
+
+  dram         : Line;
+  cmd_count    : 0..CMD_DEPTH;
+  cmd          : array [0..CMD_DEPTH - 1] of Command;
+  rd_valid     : boolean;
+  rd           : Command;
+
+  media        : array [Tag] of Data;
+  media_data   : Data;
+
+-- ----------------------------------------------------------------------
+-- Helpers
+-- ----------------------------------------------------------------------
+
+function WriteValue(k : RequestId) : Value;
+begin
+  return k + 1;
+end;
+
+function Max(a : Value; b : Value) : Value;
+begin
+  if a > b then
+    return a;
+  endif;
+  return b;
+end;
+
+procedure EmptySet(var s : RequestSet);
+begin
+  for k : RequestId do
+    s[k] := false;
+  endfor;
+end;
+
+procedure Respond(k : RequestId; d : Data);
+begin
+  assert requests[k].state = OUTSTANDING "response for a request that is not outstanding";
+  if requests[k].write then
+    floor[requests[k].tag][requests[k].part] :=
+      Max(floor[requests[k].tag][requests[k].part], WriteValue(k));
+  else
+    assert d = requests[k].expect "read returned a stale or future value";
+  endif;
+  requests[k].state := ANSWERED;
+end;
+
+procedure CompleteSet(s : RequestSet);
+var d : Data;
+begin
+  for p : Part do
+    d[p] := ZERO;
+  endfor;
+  for k : RequestId do
+    if s[k] then
+      Respond(k, d);
+    endif;
+  endfor;
+end;
+
+procedure FreeSlot(s : SlotId);
+begin
+  undefine slots[s];
+  slots[s].state := FREE;
+end;
+
+function SlotOf(k : RequestId) : SlotId;
+begin
+  for s : SlotId do
+    if slots[s].state != FREE then
+      if slots[s].request = k then
+        return s;
+      endif;
+    endif;
+  endfor;
+  error "request without a slot";
+end;
+
+function MshrOurs() : boolean;
+begin
+  return mshr.state != M_FREE & mshr.state != M_OTHER;
+end;
+
+function TargetSlots() : 0..SLOTS;
+var n : 0..SLOTS;
+begin
+  n := 0;
+  for s : SlotId do
+    if slots[s].state = TARGET then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function IsMember(s : SlotId; c : ChainId) : boolean;
+begin
+  if slots[s].state = MEMBER then
+    return slots[s].chain = c;
+  endif;
+  return false;
+end;
+
+function ChainHasMembers(c : ChainId) : boolean;
+begin
+  return exists s : SlotId do IsMember(s, c) endexists;
+end;
+
+function ChainHasWrite(c : ChainId) : boolean;
+begin
+  return exists s : SlotId do IsMember(s, c) & requests[slots[s].request].write endexists;
+end;
+
+function OldestMember(c : ChainId) : SlotId;
+var best : SlotId;
+    found : boolean;
+begin
+  found := false;
+  best := 0;
+  for s : SlotId do
+    if IsMember(s, c) then
+      if !found then
+        best := s;
+        found := true;
+      elsif slots[s].request < slots[best].request then
+        best := s;
+      endif;
+    endif;
+  endfor;
+  assert found "chain without a member";
+  return best;
+end;
+
+function OldestRequest(c : ChainId) : RequestId;
+begin
+  return slots[OldestMember(c)].request;
+end;
+
+procedure ClearChain(c : ChainId);
+begin
+  undefine chains[c];
+  chains[c].state := IDLE;
+end;
+
+procedure RetryChain(c : ChainId; why : Reason);
+begin
+  cover "chain retried as stale" why = NONE;
+  cover "chain retried for a write-back line" why = WB_FULL;
+  cover "chain retried for the MSHR" why = MSHR_FULL;
+  cover "chain retried for the victim entry" why = VICTIM_FULL;
+  cover "chain retried on the index's MSHR" why = INDEX_MSHR;
+  cover "chain retried for write-target slots" why = TARGET_SLOTS;
+  chains[c].state := WAITING;
+  chains[c].reason := why;
+  chains[c].stale := false;
+  chains[c].retried := true;
+  chains[c].visible := RETRY_KEEPS_CHAIN;
+end;
+
+function ReasonCleared(why : Reason) : boolean;
+begin
+  switch why
+  case NONE:         return true;
+  case WB_FULL:      return wb_count < WB_LINES;
+  case MSHR_FULL:    return mshr.state = M_FREE;
+  case VICTIM_FULL:  return victim.state = V_FREE;
+  case INDEX_MSHR:   return !MshrOurs();
+  case TARGET_SLOTS: return TargetSlots() < WRITE_TARGET_SLOTS;
+  endswitch;
+  return false;
+end;
+
+-- A chain that lacked a resource keeps its reason until it is loaded at L3
+-- again, so that rule 4 holds the freed resource for it meanwhile.
+function ChainWaitsFor(why : Reason) : boolean;
+begin
+  return exists c : ChainId do
+    (chains[c].state = WAITING | chains[c].state = ISSUED) & chains[c].reason = why
+  endexists;
+end;
+
+function OtherChainWaitsFor(c : ChainId; why : Reason) : boolean;
+begin
+  return exists j : ChainId do
+    j != c & (chains[j].state = WAITING | chains[j].state = ISSUED) & chains[j].reason = why
+  endexists;
+end;
+
+-- Rule 2: a write-back or install of the index that dram_cmd has not taken
+function WriteBackPending() : boolean;
+begin
+  return l3 = L3_WAIT_CMD
+       | exists j : WbId do j < wb_count & wb[j].state != FOREIGN endexists;
+end;
+
+-- Chain whose head read may go to I2, oldest head first
+function ReadyChain(var c : ChainId) : boolean;
+var found : boolean;
+begin
+  found := false;
+  for j : ChainId do
+    if chains[j].state = WAITING then
+      if ReasonCleared(chains[j].reason)
+         & (!WriteBackPending() | (!RULE2_RETRIED & chains[j].retried)) then
+        if !found then
+          c := j;
+          found := true;
+        elsif OldestRequest(j) < OldestRequest(c) then
+          c := j;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return found;
+end;
+
+function ReadyWriteBack(i : WbId) : boolean;
+begin
+  if i >= wb_count then
+    return false;
+  endif;
+  if WB_IN_ORDER & i != 0 then
+    return false;
+  endif;
+  return wb[i].state != RESERVED & !wb[i].sent;
+end;
+
+function SentLine() : WbId;
+begin
+  for j : WbId do
+    if j < wb_count then
+      if wb[j].sent then
+        return j;
+      endif;
+    endif;
+  endfor;
+  error "write-back command without its line";
+end;
+
+procedure ReserveWriteBack(c : ChainId);
+begin
+  assert wb_count < WB_LINES "write-back buffer overflow";
+  undefine wb[wb_count];
+  wb[wb_count].state := RESERVED;
+  wb[wb_count].install := false;
+  wb[wb_count].sent := false;
+  wb[wb_count].chain := c;
+  wb_count := wb_count + 1;
+end;
+
+function ReservedLine(c : ChainId; var i : WbId) : boolean;
+begin
+  for j : WbId do
+    if j < wb_count then
+      if wb[j].state = RESERVED then
+        if wb[j].chain = c then
+          i := j;
+          return true;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+procedure RemoveWriteBack(i : WbId);
+begin
+  for j : WbId do
+    if j >= i & j + 1 < wb_count then
+      wb[j] := wb[j + 1];
+    endif;
+  endfor;
+  wb_count := wb_count - 1;
+  undefine wb[wb_count];
+end;
+
+function Eventual() : Line;
+var l : Line;
+begin
+  l := dram;
+  for j : 0..CMD_DEPTH - 1 do
+    if j < cmd_count then
+      if cmd[j].kind = C_WRITE then
+        l := cmd[j].line;
+      endif;
+    endif;
+  endfor;
+  for j : WbId do
+    if j < wb_count then
+      if wb[j].state = QUEUED then
+        l := wb[j].line;
+      elsif wb[j].state = RESERVED & l3 = L3_DECIDE then
+        if wb[j].chain = l3_chain & l3_written then
+          l := l3_line;
+        endif;
+      endif;
+    endif;
+  endfor;
+  if l3 = L3_WAIT_CMD then
+    l := l3_line;
+  elsif l3 = L3_DECIDE & !WB_RESERVED_AT_HEAD then
+    if l3_written then
+      l := l3_line;
+    endif;
+  endif;
+  return l;
+end;
+
+function Survivor(t : Tag; p : Part) : Value;
+var l : Line;
+begin
+  l := dram;
+  for j : 0..CMD_DEPTH - 1 do
+    if j < cmd_count then
+      if cmd[j].kind = C_WRITE then
+        l := cmd[j].line;
+      endif;
+    endif;
+  endfor;
+  if l.valid then
+    if l.tag = t then
+      return l.data[p];
+    endif;
+  endif;
+  return media[t][p];
+end;
+
+function CleanMatches() : boolean;
+var l : Line;
+begin
+  l := Eventual();
+  if l.valid then
+    if !l.dirty then
+      return l.data = media[l.tag];
+    endif;
+  endif;
+  return true;
+end;
+
+function Quiet() : boolean;
+begin
+  return (forall k : RequestId do requests[k].state != OUTSTANDING endforall)
+       & (forall c : ChainId do chains[c].state = IDLE endforall)
+       & wb_count = 0 & cmd_count = 0 & !rd_valid & i2.kind = C_NONE
+       & l3 = L3_IDLE & !MshrOurs() & victim.state != V_HELD;
+end;
+
+-- ----------------------------------------------------------------------
+-- Stage actions
+-- ----------------------------------------------------------------------
+
+procedure PushCommand(kind : CommandKind; c : ChainId; l : Line);
+begin
+  assert cmd_count < CMD_DEPTH "dram_cmd overflow";
+  undefine cmd[cmd_count];
+  cmd[cmd_count].kind := kind;
+  if kind = C_READ then
+    cmd[cmd_count].chain := c;
+  elsif kind = C_WRITE then
+    cmd[cmd_count].line := l;
+  endif;
+  cmd_count := cmd_count + 1;
+end;
+
+procedure PopCommand();
+begin
+  for j : 0..CMD_DEPTH - 2 do
+    if j + 1 < cmd_count then
+      cmd[j] := cmd[j + 1];
+    endif;
+  endfor;
+  cmd_count := cmd_count - 1;
+  undefine cmd[cmd_count];
+end;
+
+procedure MarkStale();
+begin
+  for j : ChainId do
+    if chains[j].state = ISSUED | (STALE_AT_L3 & chains[j].state = LOADED) then
+      chains[j].stale := true;
+    endif;
+  endfor;
+end;
+
+-- dram_cmd handshake on the I2 register
+procedure CommandAccepted();
+var nothing : Line;
+    entry : WriteBack;
+    i : WbId;
+begin
+  undefine nothing;
+  switch i2.kind
+  case C_READ:
+    PushCommand(C_READ, i2.chain, nothing);
+  case C_OTHER:
+    PushCommand(C_OTHER, 0, nothing);
+  case C_DIRECT:
+    PushCommand(C_WRITE, 0, l3_line);
+    CompleteSet(l3_complete);
+    l3 := L3_IDLE;
+    undefine l3_chain;
+    undefine l3_line;
+    undefine l3_written;
+    undefine l3_complete;
+  case C_WRITE:
+    i := SentLine();
+    entry := wb[i];
+    RemoveWriteBack(i);
+    if entry.state = FOREIGN then
+      PushCommand(C_FOREIGN, 0, nothing);
+    else
+      PushCommand(C_WRITE, 0, entry.line);
+      CompleteSet(entry.complete);
+    endif;
+    if entry.state != FOREIGN & entry.install then
+      assert mshr.state = M_QUEUED "install accepted without its MSHR";
+      undefine mshr;
+      mshr.state := M_FREE;
+      MarkStale();
+    endif;
+  endswitch;
+  undefine i2;
+  i2.kind := C_NONE;
+end;
+
+procedure DramExecutes();
+var old : Line;
+begin
+  switch cmd[0].kind
+  case C_WRITE:
+    old := dram;
+    if old.valid & old.dirty then
+      if !cmd[0].line.valid | cmd[0].line.tag != old.tag then
+        assert media[old.tag] = old.data
+             | (victim.state = V_HELD & victim.tag = old.tag & victim.data = old.data)
+          "dirty line replaced without a copy";
+      endif;
+    endif;
+    dram := cmd[0].line;
+  case C_READ:
+    rd_valid := true;
+    undefine rd;
+    rd.kind := C_READ;
+    rd.chain := cmd[0].chain;
+    rd.line := dram;
+  case C_OTHER:
+    rd_valid := true;
+    undefine rd;
+    rd.kind := C_OTHER;
+  case C_FOREIGN:
+    -- another index, no effect on this line
+  endswitch;
+  PopCommand();
+end;
+
+procedure VictimAccepted();
+begin
+  media[victim.tag] := victim.data;
+  if MshrOurs() then
+    if mshr.tag = victim.tag then
+      mshr.victim_wait := false;
+    endif;
+    mshr.own_victim := false;
+  endif;
+  undefine victim;
+  victim.state := V_FREE;
+end;
+
+-- Rule 6: targets served in arrival order on the fill line
+procedure Serve();
+var fill : Line;
+    written : boolean;
+    k : RequestId;
+begin
+  fill.valid := true;
+  fill.tag := mshr.tag;
+  fill.data := media_data;
+  undefine media_data;
+  written := false;
+  EmptySet(mshr.complete);
+  for i : TargetId do
+    if i < mshr.count then
+      k := mshr.targets[i];
+      if requests[k].write then
+        cover "write target served" true;
+        fill.data[requests[k].part] := WriteValue(k);
+        written := true;
+        FreeSlot(SlotOf(k));
+        if COMPLETE_AT_DRAM_WR then
+          mshr.complete[k] := true;
+        else
+          Respond(k, fill.data);
+        endif;
+      else
+        Respond(k, fill.data);
+      endif;
+    endif;
+  endfor;
+  undefine mshr.targets;
+  fill.dirty := written;
+  mshr.fill := fill;
+  mshr.state := M_SERVED;
+end;
+
+procedure QueueInstall();
+begin
+  undefine wb[wb_count];
+  wb[wb_count].state := QUEUED;
+  wb[wb_count].install := true;
+  wb[wb_count].sent := false;
+  wb[wb_count].line := mshr.fill;
+  wb[wb_count].complete := mshr.complete;
+  wb_count := wb_count + 1;
+  mshr.state := M_QUEUED;
+  undefine mshr.fill;
+  undefine mshr.complete;
+end;
+
+-- End of the decided part of a chain: queue its write-back or release
+-- its reserved line
+procedure EndDecided(c : ChainId);
+var i : WbId;
+begin
+  if ReservedLine(c, i) then
+    if l3_written then
+      wb[i].state := QUEUED;
+      wb[i].line := l3_line;
+      wb[i].complete := l3_complete;
+      undefine wb[i].chain;
+    else
+      RemoveWriteBack(i);
+    endif;
+  endif;
+
+  if !WB_RESERVED_AT_HEAD & l3_written then
+    l3 := L3_WAIT_CMD;
+    undefine l3_chain;
+  else
+    l3 := L3_IDLE;
+    undefine l3_chain;
+    undefine l3_line;
+    undefine l3_written;
+    undefine l3_complete;
+  endif;
+end;
+
+procedure Allocate(k : RequestId; t : Tag);
+begin
+  undefine mshr;
+  mshr.state := M_READY;
+  mshr.tag := t;
+  mshr.count := 1;
+  mshr.targets[0] := k;
+  mshr.victim_wait := victim.state = V_HELD & victim.tag = t;
+  mshr.own_victim := false;
+  if l3_line.valid & l3_line.dirty then
+    cover "dirty line sent to the victim buffer" true;
+    victim.state := V_HELD;
+    victim.tag := l3_line.tag;
+    victim.data := l3_line.data;
+    mshr.own_victim := true;
+  endif;
+end;
+
+-- One request of the chain on the line register
+procedure DecideOne(c : ChainId);
+var s : SlotId;
+    k : RequestId;
+    t : Tag;
+    why : Reason;
+    i : WbId;
+    write : boolean;
+begin
+  s := OldestMember(c);
+  k := slots[s].request;
+  t := requests[k].tag;
+  write := requests[k].write;
+  why := NONE;
+
+  if MshrOurs() then
+    -- Rule 3: an active MSHR of the index overrides the tag compare
+    if mshr.tag != t | mshr.count = TARGETS
+       | !(mshr.state = M_READY | mshr.state = M_SENT | mshr.state = M_RETURNED) then
+      why := INDEX_MSHR;
+    elsif write & TargetSlots() >= WRITE_TARGET_SLOTS then
+      why := TARGET_SLOTS;
+    else
+      cover "request merged into the MSHR" true;
+      mshr.targets[mshr.count] := k;
+      mshr.count := mshr.count + 1;
+      if write then
+        slots[s].state := TARGET;
+        undefine slots[s].chain;
+      else
+        FreeSlot(s);
+      endif;
+    endif;
+
+  elsif l3_line.valid & l3_line.tag = t then
+    if write then
+      -- Rule 1 for a write that joined after its head reached L3
+      if WB_RESERVED_AT_HEAD & !ReservedLine(c, i) then
+        if wb_count < WB_LINES then
+          cover "write-back line reserved by a later write" true;
+          ReserveWriteBack(c);
+        else
+          why := WB_FULL;
+        endif;
+      endif;
+      if why = NONE then
+        l3_line.data[requests[k].part] := WriteValue(k);
+        l3_line.dirty := true;
+        l3_written := true;
+        if COMPLETE_AT_DRAM_WR then
+          l3_complete[k] := true;
+        else
+          Respond(k, l3_line.data);
+        endif;
+        FreeSlot(s);
+      endif;
+    else
+      Respond(k, l3_line.data);
+      FreeSlot(s);
+    endif;
+
+  else
+    -- Rule 4: a miss allocates the MSHR and, for a dirty line, the victim
+    if mshr.state != M_FREE | (MSHR_TO_WAITING & OtherChainWaitsFor(c, MSHR_FULL)) then
+      why := MSHR_FULL;
+    elsif l3_line.valid & l3_line.dirty
+          & (victim.state != V_FREE | (MSHR_TO_WAITING & OtherChainWaitsFor(c, VICTIM_FULL))) then
+      why := VICTIM_FULL;
+    elsif write & TargetSlots() >= WRITE_TARGET_SLOTS then
+      why := TARGET_SLOTS;
+    else
+      Allocate(k, t);
+      if write then
+        slots[s].state := TARGET;
+        undefine slots[s].chain;
+      else
+        FreeSlot(s);
+      endif;
+    endif;
+  endif;
+
+  if why != NONE then
+    EndDecided(c);
+    RetryChain(c, why);
+  endif;
+end;
+
+-- L3: load a returned line or decide one request of the loaded chain
+procedure L3Step();
+var c : ChainId;
+    i : WbId;
+begin
+  if l3 = L3_DECIDE then
+    c := l3_chain;
+    if chains[c].stale then
+      cover "chain made stale while at L3" true;
+      EndDecided(c);
+      RetryChain(c, NONE);
+    elsif ChainHasMembers(c) then
+      DecideOne(c);
+    else
+      EndDecided(c);
+      ClearChain(c);
+    endif;
+
+  elsif l3 = L3_IDLE & rd_valid then
+    if rd.kind = C_READ then
+      c := rd.chain;
+      if chains[c].state != ISSUED then
+        error "dram_rd for a chain without a read in flight";
+      endif;
+      if chains[c].stale then
+        RetryChain(c, NONE);
+      elsif WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i)
+            & wb_count = WB_LINES then
+        RetryChain(c, WB_FULL);
+      else
+        if WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i) then
+          ReserveWriteBack(c);
+        endif;
+        chains[c].state := LOADED;
+        chains[c].reason := NONE;
+        l3 := L3_DECIDE;
+        l3_chain := c;
+        l3_line := rd.line;
+        l3_written := false;
+        EmptySet(l3_complete);
+      endif;
+    endif;
+    rd_valid := false;
+    undefine rd;
+  endif;
+end;
+
+-- I1: slot, index match and chaining of an accepted request
+procedure Accept(write : boolean; t : Tag; p : Part);
+var k : RequestId;
+    s : SlotId;
+    c : ChainId;
+    found : boolean;
+begin
+  k := next_request;
+  next_request := next_request + 1;
+  requests[k].state := OUTSTANDING;
+  requests[k].write := write;
+  requests[k].tag := t;
+  if write then
+    requests[k].part := p;
+    golden[t][p] := WriteValue(k);
+  else
+    requests[k].expect := golden[t];
+  endif;
+
+  found := false;
+  if CHAINING then
+    for j : ChainId do
+      if chains[j].state != IDLE then
+        if chains[j].visible & ChainHasMembers(j) then
+          c := j;
+          found := true;
+        endif;
+      endif;
+    endfor;
+  endif;
+  if !found then
+    c := 0;
+    while chains[c].state != IDLE do
+      c := c + 1;
+    endwhile;
+    chains[c].state := WAITING;
+    chains[c].reason := NONE;
+    chains[c].stale := false;
+    chains[c].retried := false;
+    chains[c].visible := true;
+  endif;
+
+  s := 0;
+  while slots[s].state != FREE do
+    s := s + 1;
+  endwhile;
+  slots[s].state := MEMBER;
+  slots[s].request := k;
+  slots[s].chain := c;
+end;
+
+-- ----------------------------------------------------------------------
+-- Input choices
+-- ----------------------------------------------------------------------
+
+-- A new chain entry is asked for even when the request would join a chain
+function HostReady() : boolean;
+begin
+  return next_request <= REQUESTS
+       & (exists s : SlotId do slots[s].state = FREE endexists)
+       & (exists c : ChainId do chains[c].state = IDLE endexists);
+end;
+
+function DramTakes() : boolean;
+begin
+  return i2.kind != C_NONE & cmd_count < CMD_DEPTH & !rd_valid;
+end;
+
+function DramCanExecute() : boolean;
+begin
+  return cmd_count > 0 & (cmd[0].kind = C_WRITE | !rd_valid);
+end;
+
+-- The preference matters only in a cycle in which I2 loads a command
+function ArbAllowed(a : ArbChoice; ready : boolean) : boolean;
+begin
+  if a = 0 then
+    return true;
+  endif;
+  if i2.kind != C_NONE & !ready then
+    return false;
+  endif;
+  if a = 2 then
+    return other_commands < OTHER_COMMANDS;
+  endif;
+  return true;
+end;
+
+function OldestWriteBack(var i : WbId) : boolean;
+begin
+  for j : WbId do
+    if ReadyWriteBack(j) then
+      i := j;
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function YoungestWriteBack(var i : WbId) : boolean;
+var found : boolean;
+begin
+  found := false;
+  for j : WbId do
+    if ReadyWriteBack(j) then
+      i := j;
+      found := true;
+    endif;
+  endfor;
+  return found;
+end;
+
+procedure LoadRead(c : ChainId);
+begin
+  i2.kind := C_READ;
+  i2.chain := c;
+  chains[c].state := ISSUED;
+end;
+
+procedure LoadWriteBack(i : WbId);
+begin
+  i2.kind := C_WRITE;
+  wb[i].sent := true;
+end;
+
+-- I2 arbitration between lookup reads, write-backs and other indices
+procedure Arbitrate(a : ArbChoice);
+var c : ChainId;
+    i : WbId;
+begin
+  if a = 2 & other_commands < OTHER_COMMANDS then
+    i2.kind := C_OTHER;
+    other_commands := other_commands + 1;
+  elsif a = 1 & !WB_IN_ORDER & YoungestWriteBack(i) then
+    LoadWriteBack(i);
+  elsif a = 1 & OldestWriteBack(i) then
+    LoadWriteBack(i);
+  elsif ReadyChain(c) then
+    LoadRead(c);
+  elsif OldestWriteBack(i) then
+    LoadWriteBack(i);
+  endif;
+end;
+
+-- ----------------------------------------------------------------------
+-- Start states
+-- ----------------------------------------------------------------------
+
+procedure StartCommon();
+begin
+  next_request := 1;
+  overtaken := false;
+  for k : RequestId do
+    undefine requests[k];
+    requests[k].state := UNSENT;
+  endfor;
+  for t : Tag do
+    for p : Part do
+      golden[t][p] := ZERO;
+      floor[t][p] := ZERO;
+      media[t][p] := ZERO;
+    endfor;
+  endfor;
+  for s : SlotId do
+    FreeSlot(s);
+  endfor;
+  for c : ChainId do
+    ClearChain(c);
+  endfor;
+  undefine wb;
+  wb_count := 0;
+  undefine mshr;
+  mshr.state := M_FREE;
+  undefine victim;
+  victim.state := V_FREE;
+  undefine i2;
+  i2.kind := C_NONE;
+  other_commands := 0;
+  l3 := L3_IDLE;
+  undefine l3_chain;
+  undefine l3_line;
+  undefine l3_written;
+  undefine l3_complete;
+  undefine cmd;
+  cmd_count := 0;
+  rd_valid := false;
+  undefine rd;
+  undefine media_data;
+end;
+
+-- Tag 1 plays the other tag, so the line present at start holds tag 0
+startstate "zeroed DRAM"
+begin
+  StartCommon();
+  undefine dram;
+  dram.valid := false;
+end;
+
+startstate "clean line"
+begin
+  StartCommon();
+  dram.valid := true;
+  dram.tag := 0;
+  dram.dirty := false;
+  for p : Part do
+    dram.data[p] := ZERO;
+  endfor;
+end;
+
+startstate "dirty line"
+begin
+  StartCommon();
+  dram.valid := true;
+  dram.tag := 0;
+  dram.dirty := true;
+  for p : Part do
+    dram.data[p] := START_DIRTY;
+    golden[0][p] := START_DIRTY;
+    floor[0][p] := START_DIRTY;
+  endfor;
+end;
+
+-- ----------------------------------------------------------------------
+-- One clk_core cycle
+-- ----------------------------------------------------------------------
+
+-- Stages are evaluated from the DRAM side back to the host, so a stage
+-- sees what the stages after it did in the same cycle.
+ruleset host : HostChoice; ready : boolean; arb : ArbChoice do
+  rule "cycle"
+    (host = 0 | HostReady())
+    & (!ready | DramTakes())
+    & ArbAllowed(arb, ready)
+  ==>
+  begin
+    -- dram_cmd
+    if ready then
+      CommandAccepted();
+    endif;
+
+    -- Fill and install
+    if mshr.state = M_RETURNED then
+      Serve();
+    elsif mshr.state = M_SERVED & wb_count < WB_LINES
+          & (!INSTALL_AFTER_VICTIM | !mshr.own_victim) then
+      QueueInstall();
+    endif;
+
+    -- L3
+    L3Step();
+
+    -- I2
+    if i2.kind = C_NONE then
+      if l3 = L3_WAIT_CMD then
+        i2.kind := C_DIRECT;
+      else
+        Arbitrate(arb);
+      endif;
+    endif;
+
+    -- I1
+    if host != 0 then
+      if host <= 2 then
+        Accept(false, host - 1, 0);
+      else
+        Accept(true, (host - 3) / 2, (host - 3) % 2);
+      endif;
+    endif;
+  end;
+endruleset;
+
+-- ----------------------------------------------------------------------
+-- Neighbours, between two cycles
+-- ----------------------------------------------------------------------
+
+rule "DRAM executes command"
+  DramCanExecute()
+==>
+begin
+  DramExecutes();
+end;
+
+rule "media_req accepted"
+  mshr.state = M_READY & !mshr.victim_wait
+==>
+begin
+  mshr.state := M_SENT;
+  media_data := media[mshr.tag];
+end;
+
+rule "media_rd returns"
+  mshr.state = M_SENT
+==>
+begin
+  mshr.state := M_RETURNED;
+end;
+
+rule "media_wq accepted"
+  victim.state = V_HELD
+==>
+begin
+  VictimAccepted();
+end;
+
+-- Rule 4: a freed MSHR or victim entry goes to the chain that lacked it
+rule "MSHR taken by another index"
+  mshr.state = M_FREE & (!MSHR_TO_WAITING | !ChainWaitsFor(MSHR_FULL))
+==>
+begin
+  if ChainWaitsFor(MSHR_FULL) then
+    overtaken := true;
+  endif;
+  mshr.state := M_OTHER;
+end;
+
+rule "MSHR freed by another index"
+  mshr.state = M_OTHER
+==>
+begin
+  mshr.state := M_FREE;
+end;
+
+rule "victim taken by another index"
+  victim.state = V_FREE & (!MSHR_TO_WAITING | !ChainWaitsFor(VICTIM_FULL))
+==>
+begin
+  if ChainWaitsFor(VICTIM_FULL) then
+    overtaken := true;
+  endif;
+  victim.state := V_OTHER;
+end;
+
+rule "victim freed by another index"
+  victim.state = V_OTHER
+==>
+begin
+  victim.state := V_FREE;
+end;
+
+rule "write-back of another index queued"
+  wb_count < WB_LINES & other_commands < OTHER_COMMANDS
+==>
+begin
+  undefine wb[wb_count];
+  wb[wb_count].state := FOREIGN;
+  wb[wb_count].sent := false;
+  wb_count := wb_count + 1;
+  other_commands := other_commands + 1;
+end;
+
+-- ----------------------------------------------------------------------
+-- Coverage helpers
+-- ----------------------------------------------------------------------
+
+function RetriedHeadHeld() : boolean;
+begin
+  return exists c : ChainId do
+    chains[c].state = WAITING & chains[c].retried
+    & ReasonCleared(chains[c].reason) & WriteBackPending()
+  endexists;
+end;
+
+-- ----------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------
+
+invariant "completed write survives a core reset"
+  forall t : Tag do
+    forall p : Part do
+      Survivor(t, p) >= floor[t][p]
+    endforall
+  endforall;
+
+invariant "clean line equals the media"
+  CleanMatches();
+
+invariant "quiet state holds every write"
+  Quiet() ->
+    forall t : Tag do
+      forall p : Part do
+        Survivor(t, p) = golden[t][p]
+      endforall
+    endforall;
+
+invariant "freed MSHR or victim goes to the waiting chain"
+  !overtaken;
+
+-- An MSHR of the index is freed only after its own victim has gone to the
+-- media, so a later miss of the index never finds its line there.
+invariant "victim match at allocation never needed"
+  INSTALL_AFTER_VICTIM -> !(MshrOurs() & mshr.victim_wait);
+
+cover "retried head held by rule 2" RetriedHeadHeld();
+
+cover "install waits for its victim" mshr.state = M_SERVED & mshr.own_victim;
+
+cover "host_req_ready low" next_request <= REQUESTS & !HostReady();
+
+cover "every write-back line in use" wb_count = WB_LINES;
+
+cover "full target list" MshrOurs() & mshr.count = TARGETS;
+
+cover "dram_cmd refused while dram_rd waits" i2.kind != C_NONE & rd_valid;
+
+liveness "every request is answered"
+  forall k : RequestId do requests[k].state != OUTSTANDING endforall;
