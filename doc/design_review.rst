@@ -11,13 +11,16 @@ Before design work the architecture was checked against the requirements by
 working concrete cases through it, in ordinary operation, at its limits, in
 error and reset, and against its budgets. Only faults that could be shown
 with a failing case were kept. Cases DR-1 to DR-15 come from the first
-check and R-1 to R-5 from a second check of the revised architecture. The
-fixes are part of the Specification, and sections named below are its
-sections.
+check and R-1 to R-5 from a second check of the revised architecture. Cases
+M-1 and M-2 were found later by the protocol models, which check the
+ordering rules (Specification, section 12). The fixes are part of the
+Specification, and sections named below are its sections.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Testbench runs are selected by
-plusargs. A run marked planned does not exist yet.
+plusargs. A model run named in a row is a hazard run of ``make model``,
+which switches the fix off and must fail (Specification, section 12.4). A
+run marked planned does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +41,7 @@ plusargs. A run marked planned does not exist yet.
      - Per-index chains decided in order on one line register, and no
        lookup of an index with a queued write-back or install (section 4,
        rule 2).
-     - ``+test=same_line``, ``make model`` (planned)
+     - ``+test=same_line`` (planned), model run ``CHAINING``
    * - DR-2
      - A stream of writes to one line completed one write per DRAM round
        trip, about 1.8 GB/s at 30 cycles against 32 GB/s.
@@ -50,32 +53,34 @@ plusargs. A run marked planned does not exist yet.
      - A retried lookup was overtaken by a younger one to the same line,
        which was decided first. The older write then overwrote the younger.
      - high
-     - Retried requests stay in their chain and keep its order, and a chain
-       retries as a whole (rules 1 and 3).
-     - ``+test=retry_order``, ``make model`` (planned)
+     - Retried requests stay in their chain and keep its order, and the
+       rest of a chain retries as a whole (rules 1 and 3).
+     - ``+test=retry_order`` (planned), model run ``RETRY_KEEPS_CHAIN``
    * - DR-4
      - L3 waited on ``dram_cmd`` for a write command while a lookup read
        held the port and the DRAM controller refused it until ``dram_rd``
        drained. Nothing moved again.
      - high
-     - L3 never waits on ``dram_cmd``. A chain with a write reserves a
-       write-back buffer line at its head's decision or retries (rule 1).
-     - ``+test=same_line``, ``+test=stress``, ``make model`` (planned)
+     - L3 never waits on ``dram_cmd``. A chain reserves a write-back buffer
+       line at its first write hit, or is retried from that write (rule 1).
+     - ``+test=same_line``, ``+test=stress`` (planned), model run
+       ``WB_RESERVED_AT_HEAD``
    * - DR-5
      - Under a steady miss load a freed MSHR went to a fresh miss, so a
        retried chain could wait forever.
      - high
-     - Freed MSHRs and victim entries go to the oldest waiting chain, and
-       new misses that need one retry while any chain waits (rule 4).
-     - ``+test=miss_storm``, ``make model`` (planned)
+     - Freed MSHRs and victim entries go to the oldest waiting chain, which
+       keeps its claim until its head is decided again, and new misses that
+       need one retry while any chain waits (rule 4).
+     - ``+test=miss_storm`` (planned), model run ``MSHR_TO_WAITING``
    * - DR-6
      - At one write hit every two cycles the staging RAMs were busy in every
        cycle, so a fill read for a write target never got one and every
        MSHR behind it stalled for the whole burst.
      - medium
-     - L2 reads first, then a fill read that has waited 8 cycles, with
-       ``host_req_ready`` low for that cycle, then ingress writes through a
-       one-beat buffer (section 5).
+     - L2 reads first, then a fill read that has waited 8 cycles, then
+       ingress writes through a one-beat buffer and a two-entry input
+       queue, so a fill read need not lower ``host_req_ready`` (section 5).
      - ``+test=miss_storm``, ``+test=stress`` (planned)
    * - DR-7
      - Merged misses held all 64 slots for about 1 us (16 lines with 4
@@ -95,16 +100,17 @@ plusargs. A run marked planned does not exist yet.
      - Neighbour rule on ``rst_core_n``, write command presented with its
        first data beat, ready and valid outputs gated by the asynchronously
        asserted reset (sections 4 and 7.2).
-     - ``+test=resets`` (planned)
+     - ``+test=resets`` (planned), model run ``NEIGHBOUR_RESET``
    * - DR-9
      - A reset of clk_core alone dropped a victim whose line had already
        been replaced in DRAM, and write misses already completed from
        staging. Completed writes were lost.
      - high
      - An install waits until its own victim is accepted by ``media_wq``
-       (rule 5), and a write completes only after ``dram_wr`` has accepted
-       its line (rule 8).
-     - ``+test=resets`` (planned)
+       (rule 5), and a write completes only after ``dram_cmd`` and
+       ``dram_wr`` have accepted its line (rule 8).
+     - ``+test=resets`` (planned), model runs ``INSTALL_AFTER_VICTIM`` and
+       ``COMPLETE_AT_DRAM_WR``
    * - DR-10
      - A poisoned line made dirty by a partial write was evicted as good
        data and later read back from the media without an error.
@@ -182,7 +188,8 @@ plusargs. A run marked planned does not exist yet.
      - No lookup read, new or retried, is issued to an index while a
        write-back or install of it is queued and not accepted by
        ``dram_cmd`` (rule 2).
-     - ``+test=same_line``, ``+test=retry_order``, ``make model`` (planned)
+     - ``+test=same_line``, ``+test=retry_order`` (planned), model run
+       ``RULE2_RETRIED``
    * - R-4
      - Write-backs and installs set poison by different rules. A partial
        write to a line with an uncorrectable beat or a media error was
@@ -203,3 +210,24 @@ plusargs. A run marked planned does not exist yet.
        dropped on both sides, and the host issues again every request
        without a complete response (Integration Notes, section 1).
      - ``+test=resets`` (planned)
+   * - M-1
+     - A read of a line issued its lookup read while the line's media read
+       was out, after a write had merged into the MSHR. The install was
+       accepted while the read's line was loaded at L3, and L3 decided the
+       read on the old line as a miss, so it returned the media copy
+       without the merged write.
+     - high
+     - The stale mark of an accepted install also covers a chain loaded at
+       L3. It is checked before every decision, and a decision in the cycle
+       of the install's acceptance counts as stale (rule 2).
+     - model run ``STALE_AT_L3``, directed test in the bench (planned)
+   * - M-2
+     - A write hit and a miss of another tag in one chain queued a
+       write-back of the line and then the install of the new line, both at
+       one index. The install left first and the write-back overwrote it,
+       so a completed write was lost.
+     - high
+     - Writes of one index reach ``dram_cmd`` in the order in which they
+       were reserved (rule 10).
+     - model runs ``WB_IN_ORDER`` in both models, directed test in the
+       bench (planned)

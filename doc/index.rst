@@ -17,7 +17,8 @@ The documents of the block are listed below.
      - Content
    * - DRAM-Cache Controller: Specification
      - design, units, pipeline, ordering rules, memories, clocks and resets,
-       timing budgets, floorplan, size and derived margins
+       timing budgets, floorplan, size, derived margins and protocol
+       verification
    * - DRAM-Cache Controller: Ports and Registers
      - every port and register, channel rules, outcomes where requests
        meet, line format and ECC, reset behaviour at each port
@@ -25,5 +26,5 @@ The documents of the block are listed below.
      - neighbour rules, clocks and resets to supply, pins and layers, port
        timing, power and hand-off views
    * - DRAM-Cache Controller: Design Review
-     - failing cases found before design work, their fixes and the tests
-       that cover them
+     - failing cases found before design work and by the protocol models,
+       their fixes and the tests that cover them

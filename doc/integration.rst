@@ -28,9 +28,10 @@ models follow them too.
        ``rst_core_n`` alone, because dirty lines must survive a reset of
        the block.
    * - media controller
-     - A read returns the data of every line write that it accepted earlier.
-       A line written with ``media_wq_poison`` = 1 is returned with
-       ``media_rd_error`` = 1.
+     - A read returns the data of every ``media_wq`` line write that was
+       accepted, up to its beat 1, before the read's ``media_req`` was
+       accepted. A line written with ``media_wq_poison`` = 1 is returned
+       with ``media_rd_error`` = 1.
    * - media controller
      - Each read request is returned once, as two consecutive beats with its
        ``media_req_id``. Returns of different requests may come in any
@@ -42,15 +43,18 @@ models follow them too.
      - ``rst_core_n`` also resets the host interface. The host drops its
        partial transfers, expects no response to a request outstanding at
        the reset, and issues again every request that had no complete
-       response.
+       response. Until a reissued write completes, the bytes that it
+       enables may read as the old or the new data (DRAM-Cache Controller:
+       Ports and Registers, section 7.1).
    * - DRAM and media controllers
      - ``rst_core_n`` resets their interface to this block. Returns for
        commands and requests accepted before the reset are dropped, and a
        line write whose beats were not all accepted is discarded.
    * - every neighbour
      - Each beat that the block presents is accepted within a finite time.
-       ``dram_cmd_ready`` may stay low until earlier read returns have been
-       taken, because the block never holds ``dram_rd`` for a resource.
+       The DRAM controller may hold ``dram_cmd_ready`` low while a read
+       return waits to be taken, as one with a one-line return buffer does,
+       because the block never holds ``dram_rd`` for a resource.
 
 The channel rules and the outcome at each port are given in DRAM-Cache
 Controller: Ports and Registers.

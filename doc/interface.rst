@@ -491,9 +491,12 @@ A write may carry any byte enables, all zero included. Bytes whose enable is 0
 keep their value in the line.
 
 ``host_req_ready`` can be low in any cycle, also between the two beats of a
-write. It is low while every one of the 64 slots is held, while a retry or
-a staging RAM conflict holds the ingress stage, and for the cycle that a fill
-read takes from the staging RAMs (section 4.1).
+write. The block takes requests into a two-entry input queue, and the ready
+output falls while that queue is full or every one of the 64 slots is held
+or claimed by a queued request. The queue fills while a retry, a staging RAM
+conflict or a fill read holds the ingress stage, so a fill read that takes
+the staging RAMs may or may not lower ``host_req_ready`` in that cycle
+(section 4.1).
 
 ``host_req_id`` is not interpreted. The host may use an identifier again only
 after it has received the complete response of the earlier request that
@@ -516,8 +519,9 @@ and no other response comes between them. The host must not make
 ``host_rsp_ready`` depend on ``host_req``, so it never waits for
 ``host_req_ready`` before it takes a response.
 
-A write is completed only after its line has been accepted by ``dram_wr``
-(both beats), as a write-back or as an install. The one exception is a
+A write is completed only after ``dram_cmd`` has accepted the write command
+of its line and ``dram_wr`` has accepted both beats, as a write-back or as an
+install. The completion follows the later of the two. The one exception is a
 dropped write, which writes nothing and is completed after its decision.
 
 DRAM controller
@@ -540,8 +544,8 @@ waiting.
 The block keeps ``dram_rd_ready`` at 1, except while ``host_rsp`` holds off a
 response and while the lookup stage decides the chained requests of a line
 (section 4.1). It is never low for want of an internal resource, so the DRAM
-controller may hold ``dram_cmd_ready`` low until its read returns have been
-taken.
+controller may hold ``dram_cmd_ready`` low while a read return waits to be
+taken, as a controller with a one-line return buffer does.
 
 The first beat of a read return comes at the earliest 2 cycles after the
 command is accepted. The DRAM controller executes commands in the order in
@@ -562,17 +566,17 @@ order, but the beats of two returns are never interleaved.
 ``media_rd_error`` marks the line as bad. The block takes the line as bad when
 the bit is 1 on either beat. The media controller must return it for a line
 that it could not read correctly and for a line that was last written with
-``media_wq_poison`` = 1. A read request returns the data of every line write
-that the media controller accepted (both beats) before it accepted the
-request.
+``media_wq_poison`` = 1. A read returns the data of every ``media_wq`` line
+write whose beat 1 was accepted before the read's ``media_req`` was
+accepted.
 
 A victim is written on ``media_wq`` as two beats, beat 0 (bytes 0 to 31) and
 then beat 1 (bytes 32 to 63, ``media_wq_last`` = 1). ``media_wq_addr`` and
 ``media_wq_poison`` are the same on both beats, and no beat of another victim
 comes between them. A victim is accepted when its beat 1 is accepted.
 
-``media_rd_ready`` can be low in any cycle, for example while a fill RAM is
-read for the targets of another MSHR.
+The block keeps ``media_rd_ready`` at 1 outside reset, because every beat is
+written into its fill RAM in the cycle after it is accepted.
 
 AHB-Lite slave
 --------------
@@ -580,18 +584,37 @@ AHB-Lite slave
 A transfer starts when ``ahb_hsel`` = 1, ``ahb_htrans`` is NONSEQ or SEQ and
 ``ahb_hready`` = 1 at a rising hclk edge (the address phase). IDLE and BUSY
 transfers get a zero-wait OKAY response. Every register access is a single
-word, so ``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored.
+word, so ``ahb_haddr[1:0]`` and ``ahb_hsize`` are ignored, and
+``ahb_htrans[0]`` is not decoded.
 
-Reads and writes have a data phase of one cycle, the cycle after the address
-phase, with ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 (OKAY). Read data is
-on ``ahb_hrdata`` in that cycle. A read of an unmapped or write-only address
-returns 0 with OKAY. A write to a read-only or unmapped address is ignored
-and ends with OKAY.
+Every read, and every write other than to SNAP, has a data phase of one
+cycle, the cycle after the address phase, with ``ahb_hreadyout`` = 1 and
+``ahb_hresp`` = 0 (OKAY). Read data is on ``ahb_hrdata`` in that cycle. It
+is the register's value at the rising edge that ends the address phase, so
+a read of CTRL right after a CTRL write returns the value written. A read of an unmapped or write-only address returns
+0 with OKAY. A write to a read-only or unmapped address is ignored and ends
+with OKAY.
 
-A write to SNAP with bit 0 set is the only transfer that inserts wait states
-or ends with ERROR (section 8.3). The ERROR response takes two cycles, the
-first with ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1 and the second with
-``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 1.
+A write to SNAP is the only transfer with wait states and the only one that
+can end with ERROR (section 8.3). Its write data decides the response, so it
+always has at least one wait state. The outcomes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - SNAP write
+     - Data phase
+   * - bit 0 = 0
+     - One wait state, then OKAY.
+   * - bit 0 = 1
+     - Wait states until the snapshot acknowledge returns, then OKAY.
+   * - bit 0 = 1, clk_core domain in reset before the acknowledge
+     - At least one wait state, then the two-cycle ERROR response.
+
+The ERROR response takes two cycles, the first with ``ahb_hreadyout`` = 0
+and ``ahb_hresp`` = 1 and the second with ``ahb_hreadyout`` = 1 and
+``ahb_hresp`` = 1.
 
 Operation and ordering
 ======================
@@ -616,7 +639,7 @@ The outcome seen at the ports is as follows.
 * Responses come in any order, for one line as well as for different lines.
   A read response can come before the completion of an earlier write to the
   same line, because that write has already taken effect and only its
-  completion waits for ``dram_wr``.
+  completion waits for the DRAM write of its line.
 * A chain issues one DRAM read, and at most one write-back, however many
   requests it holds.
 
@@ -636,6 +659,10 @@ wherever requests meet on one address or one resource.
    * - Reads and writes to one line, back to back
      - Chained and decided in arrival order on one DRAM read, at one request
        every two cycles. One write-back if any write hit.
+   * - Request to an index in or after the cycle in which the last request
+       of its chain is decided
+     - Starts a new chain, which the rule for a queued write-back or
+       install (below) may hold. It never joins the finished chain.
    * - Requests to one index with other tags
      - Chained with the others of the index. The first miss allocates an
        MSHR. If the line is valid and dirty at that point, counting the
@@ -645,41 +672,58 @@ wherever requests meet on one address or one resource.
    * - Request to an index whose MSHR is active
      - The MSHR decides, whatever the line's tag. The same tag merges into
        the MSHR's target list. Another tag, a full target list or an MSHR
-       that has begun to serve its targets retries the rest of the chain
-       until the install is accepted.
+       that has begun to serve its targets retries the rest of the chain.
+       Service begins with the first target and lasts until the install is
+       accepted. A merge in the cycle in which service begins is either
+       served with the other targets or retried, and never lost.
    * - Target list full (4 targets)
      - The rest of the chain is retried.
    * - Miss with every MSHR active
      - The rest of the chain is retried. A freed MSHR goes to the oldest
-       retried chain that waits for one, and a new miss that needs one is
-       retried while any chain waits.
+       retried chain that waits for one, which keeps it through its new
+       lookup read until its head is decided again. A new miss that needs
+       one is retried while any chain waits.
    * - Dirty miss with the victim buffer full (32 lines)
      - As for a full MSHR file, with freed victim entries.
-   * - Chain holding a write, write-back buffer full (2 lines)
-     - The whole chain is retried when its head is decided. The lookup
-       stage never waits for ``dram_cmd``.
+   * - Write hit with the write-back buffer full (2 lines)
+     - The first write hit of a chain reserves a write-back line. If none is
+       free, the requests before it are answered and the chain is retried
+       from that write, with its data and order unchanged. The lookup stage
+       never waits for ``dram_cmd``.
    * - All 64 slots held
      - ``host_req_ready`` is 0 until a slot frees.
    * - Write miss with 16 slots held by write targets
      - The write is retried until a write target's MSHR is served.
-   * - Write-back or install of an index queued and not accepted by
-       ``dram_cmd``
-     - No lookup read of that index is issued, new or retried. The request
-       waits in the retry queue.
-   * - Install of an index accepted while a head of that index, issued
-       before it, is in flight
-     - The head's data is stale and its chain is retried.
+   * - Write-back of an index reserved, or install of it queued, and not
+       yet accepted by ``dram_cmd``
+     - No lookup read of that index is issued, new or retried, from the
+       cycle of the reservation or queueing until ``dram_cmd`` accepts the
+       write. The request waits in the retry queue.
+   * - Install of an index accepted by ``dram_cmd`` after the lookup read
+       of a chain of that index
+     - The chain's line is stale, whether its read is still in DRAM or on
+       ``dram_rd`` or the lookup stage is deciding it. The undecided rest of
+       the chain is retried, including a request decided in the cycle in
+       which the install is accepted.
+   * - Write-back and install of one index
+     - They reach ``dram_cmd`` in the order in which they were reserved.
    * - Miss on a line that is in the victim buffer
      - An MSHR is allocated and its media read waits until the victim has
        been accepted by ``media_wq``, so the media returns the victim's data.
+       This case cannot arise. An index has one active MSHR at a time, it
+       is freed only when its install is accepted, and the install waits
+       for its own victim, so the victim has left before the next miss of
+       the index allocates. The wait is kept as a safeguard.
    * - Install whose own victim is not yet accepted by ``media_wq``
      - The install waits, so the dirty line stays in DRAM until the media
        holds it.
    * - Staging RAM read and ingress write in one cycle
-     - The read goes first and the write waits one cycle in a one-beat
-       buffer. ``host_req_ready`` can be 0 while the buffer is full.
+     - The read goes first, and the write waits in a one-beat buffer or in
+       the two-entry input queue. ``host_req_ready`` is 0 while the queue
+       is full.
    * - Fill read that has waited 8 cycles for a staging RAM
-     - It takes the next cycle, and ``host_req_ready`` is 0 in that cycle.
+     - It goes before every ingress write and yields only to a lookup read.
+       ``host_req_ready`` may or may not fall in that cycle.
    * - ``host_rsp_ready`` low
      - ``dram_rd_ready`` falls once the response path is full. No request
        is lost.
@@ -867,12 +911,20 @@ whose beats were not all accepted.
 
 Dirty lines survive in DRAM, because a line leaves DRAM only after its
 victim has been accepted by ``media_wq``. A read after the reset returns the
-data of every write completed before it. A write accepted but not completed
-before the reset may or may not have taken effect. Neither the DRAM nor the
-media ever holds part of a line write.
+data of every write completed before it. Neither the DRAM nor the media ever
+holds part of a line write.
 
-Let edge 1 and edge 2 be the first and second rising clk_core edges after
-``rst_core_n`` rises. The table below gives every port during the reset and
+A write accepted but not completed before the reset may or may not take
+effect, and it may appear later. Its line may have gone to the media as a
+victim while DRAM still holds the older clean copy, and the write then
+reappears when that copy is evicted and the line is read from the media
+again. Until the host's reissued write to the line completes, a read
+returns, for each byte, the value of the last completed write to it or of
+any write to it accepted after that one, and the value may change from one
+read to the next. The testbench accepts each of these values.
+
+Let edge 1, edge 2 and edge 3 be the first, second and third rising
+clk_core edges after ``rst_core_n`` rises. The table below gives every port during the reset and
 after its release.
 
 .. list-table::
@@ -900,14 +952,17 @@ after its release.
      - 0 until a miss or victim after the reset.
    * - ``media_rd_ready``
      - 0
-     - 0 before edge 2, can be 1 from edge 2.
+     - 0 before edge 3, 1 from edge 3 on.
    * - Payload outputs of the data channels
      - not defined
      - not defined while their valid is 0.
    * - AHB slave
-     - unaffected, STATUS.CORE_RESET = 1, a SNAP write ends with ERROR
-     - unaffected, STATUS.CORE_RESET returns to 0 a few hclk cycles after
-       edge 2. Counters and error log read 0 after the next snapshot.
+     - unaffected. STATUS.CORE_RESET rises 2 to 3 hclk edges after
+       ``rst_core_n`` falls, for a pulse of any length. A SNAP write ends
+       with ERROR.
+     - unaffected. STATUS.CORE_RESET falls 3 to 4 hclk edges after
+       ``rst_core_n`` rises. Counters and error log read 0 after the next
+       snapshot.
    * - ``scan_out``
      - 0
      - 0
@@ -933,7 +988,8 @@ release.
      - After release
    * - ``ahb_hreadyout``
      - 1
-     - 1, except in the wait states of a SNAP write.
+     - 1, except in the wait states and the first ERROR cycle of a SNAP
+       write.
    * - ``ahb_hresp``
      - 0
      - 0, except in an ERROR response.
@@ -989,7 +1045,8 @@ which hold the values of the last snapshot.
      - RO
      - see fields
      - [0] CORE_RESET, 1 while the clk_core domain is in reset (synchronized
-       to hclk). [1] SNAP_BUSY, a snapshot handshake is in progress.
+       to hclk, section 7.1). [1] SNAP_BUSY, a snapshot handshake is in
+       progress.
    * - 0x00C
      - SNAP
      - WO
@@ -1082,15 +1139,17 @@ Snapshot
 
 A write to SNAP with bit 0 = 1 takes a snapshot. The slave sends a request
 across to clk_core, where the counters and the error log are copied in one
-clk_core cycle and, if bit 1 was also 1, cleared in the same cycle. The
-acknowledge returns to hclk with the copied values held stable, and the slave
-loads them into the snapshot registers. The write's data phase is held with
-``ahb_hreadyout`` = 0 until the acknowledge returns, and then ends with OKAY.
-The next transfer reads the new values. A write to SNAP with bit 0 = 0 does
-nothing and ends with OKAY.
+clk_core cycle and, if bit 1 was also 1, cleared in the same cycle. Every
+event is counted either before or after the clear, so a clearing snapshot
+loses none. The acknowledge returns to hclk with the copied values held
+stable, and the slave loads them into the snapshot registers. The write's
+data phase is held with ``ahb_hreadyout`` = 0 until the acknowledge returns,
+and then ends with OKAY. The next transfer reads the new values. A write to
+SNAP with bit 0 = 0 does nothing and ends with OKAY after one wait state.
 
-The snapshot write ends with the two-cycle ERROR response when the clk_core
-domain is in reset as the data phase starts (STATUS.CORE_RESET = 1), or
-enters reset before the acknowledge returns. Nothing is cleared by the write,
-and the snapshot registers keep their values. clk_core must run for a
-snapshot to end.
+The snapshot write ends with the two-cycle ERROR response, after at least one
+wait state, when the clk_core domain is in reset as the data phase starts
+(STATUS.CORE_RESET = 1 at the end of the address phase), or enters reset
+before the acknowledge returns. A reset of clk_core is seen here for a pulse
+of any length. Nothing is cleared by the write, and the snapshot registers
+keep their values. clk_core must run for a snapshot to end.

@@ -104,7 +104,7 @@ stage a cycle for each beat.
    * - Stage
      - Work
    * - I0
-     - ``host_req`` input register
+     - ``host_req`` input queue of two entries
    * - I1
      - slot allocation, index match against the tracker and the write-back
        buffer, staging RAM writes
@@ -150,11 +150,18 @@ Chains
 All undecided requests to one DRAM index form one chain, in arrival order.
 Only the head of a chain has a DRAM read in flight. At I1 a request whose
 index matches an undecided tracker entry is chained behind the youngest
-such entry and issues no DRAM read. When the head's line reaches L3, it is
-loaded into the line register, and the head and then each chained request
-are decided in order against it, two cycles each. A read hit is answered
-from the register, and a write hit merges its bytes into it. If any write
-merged, one write-back of the line is queued at the end of the chain.
+such entry and issues no DRAM read. The index match sees the decisions that
+L3 makes in the same cycle. A request that reaches I1 in or after the cycle
+in which L3 decides the last member of its index's chain therefore starts a
+new chain, to which rule 2 applies. It is never appended to a chain that L3
+has finished.
+
+When the head's line reaches L3, it is loaded into the line register, and
+the head and then each chained request are decided in order against it, two
+cycles each. A request that joins the chain while L3 decides it is decided
+in the same pass. A read hit is answered from the register, and a write hit
+merges its bytes into it. If any write merged, one write-back of the line is
+queued at the end of the chain.
 
 The line's metadata is taken from beat 0 when beat 0 is clean or corrected,
 else from beat 1 when beat 1 is. Beat 1 carries a copy of beat 0's tag and
@@ -167,80 +174,88 @@ Rules
 The rules below hold in addition to the chains.
 
 1. L3 holds ``dram_rd`` only for ``host_rsp`` back-pressure and while it
-   decides chained requests, never for a resource. A chain that holds a
-   write reserves one entry of the two-line write-back buffer when its head
-   reaches L3. If none is free, the whole chain is retried. A retried chain
-   keeps its slots and its order, and its head is issued again once the
-   resource that it lacked is free.
-2. While a write-back or install of index I is queued and not yet accepted
-   by ``dram_cmd``, no lookup read of index I is issued. This covers new
-   requests and retried heads alike, and both wait in the retry queue
-   without a DRAM read. When an install of index I is accepted, an
-   in-flight head of index I issued before it is marked stale, and its
-   chain is retried.
+   decides chained requests, never for a resource. The first write hit of a
+   chain reserves one line of the two-line write-back buffer, and the later
+   write hits of the chain merge into that line. If no line is free, the
+   decisions before that write stand and the chain is retried from that
+   write, so the data and the order of the requests are unchanged. A
+   retried chain keeps its slots and its order, and its head is issued
+   again once the resource that it lacked is free.
+2. No lookup read of index I, new or retried, is issued from the cycle in
+   which a write-back line is reserved for a chain of I, or the fill unit
+   queues an install of I, until ``dram_cmd`` has accepted that write. The
+   requests held this way wait in the retry queue without a DRAM read.
+   When ``dram_cmd`` accepts an install of index I, every chain of I whose
+   lookup read ``dram_cmd`` accepted before the install is marked stale.
+   This covers a chain whose read is still in DRAM or on ``dram_rd`` and a
+   chain already loaded at L3 that is still being decided. L3 checks the
+   mark before every decision, and a decision in the cycle in which the
+   install is accepted counts as stale. The undecided rest of a stale chain
+   is retried.
 3. At L3 an index match on an active MSHR overrides the tag compare and the
    metadata. The same tag merges into the MSHR's target list. Another tag, a
    full target list or an MSHR that has begun to serve its targets retries
-   the rest of the chain.
+   the rest of the chain. An MSHR has begun to serve from the cycle in which
+   the fill unit starts on its first target until its install is accepted by
+   ``dram_cmd``. L3 sees the start of service in the cycle in which it
+   happens, so a merge in that cycle is either served with the other
+   targets or retried, and never lost.
 4. A miss without an MSHR match allocates an MSHR. If the line is valid and
    dirty, both beats go to the victim buffer with the line's current poison.
    An invalid or clean line is dropped. Without a free MSHR, or without a
    free victim entry when one is needed, the rest of the chain is retried.
    Freed MSHRs and victim entries go to the oldest retried chain that waits
-   for one. A new miss that needs one is retried while any chain waits, so
-   that no chain starves.
+   for one. That chain keeps its claim on the freed entry through its
+   reissue and while its lookup read is in flight, until its head is
+   decided again at L3, and no other chain of any index takes the entry
+   meanwhile. A new miss that needs an entry is retried while any chain
+   waits, so that no chain starves.
 5. A miss whose line address matches a victim entry allocates an MSHR whose
    media read waits until that victim has been accepted by ``media_wq``. An
    install also waits until its own victim, if any, has been accepted by
    ``media_wq``. The dirty line thus stays in DRAM until the media holds it.
+   The address match of the first sentence cannot fire. An index has at
+   most one active MSHR (rule 3), that MSHR is freed only when its install
+   is accepted, and the install waits for its own victim, so the victim of
+   an index has left the buffer before the next miss of the index
+   allocates. The match is kept as a safeguard, and the testbench checks by
+   assertion that it never fires.
 6. When the media data of an MSHR has arrived, its targets are served in
    arrival order on the fill unit's line register. A read target is answered
    from it, and a write target merges its staged bytes into it and frees its
-   slot. The line is then installed with its tag, valid = 1 and dirty = 1 if
-   any write merged. The MSHR is freed when the install is accepted. The
-   poison of every line written to DRAM, by write-back or install, is the OR
-   of the old stored poison, any uncorrectable beat of the line and, for an
-   install, ``media_rd_error``. It is cleared only when host writes have
-   together replaced all 64 bytes, counting the writes of the chain for a
-   write-back and the write targets of the MSHR for an install. A read
-   decided between those writes sees the value at its turn.
+   slot. Once every target is served, the fill unit queues the install of
+   the line with its tag, valid = 1 and dirty = 1 if any write merged. The
+   MSHR is freed when the install is accepted. The poison of every line
+   written to DRAM, by write-back or install, is the OR of the old stored
+   poison, any uncorrectable beat of the line and, for an install,
+   ``media_rd_error``. It is cleared only when host writes have together
+   replaced all 64 bytes, counting the writes of the chain for a write-back
+   and the write targets of the MSHR for an install. A read decided between
+   those writes sees the value at its turn.
 7. A read target keeps its id and op in its target word, so its slot is
    freed when it merges. A write target keeps its slot until its MSHR is
    served. At most 16 slots are held this way, and a write miss beyond that
    is retried. At least 48 slots therefore serve lookups, which sustains
    full hit throughput for a DRAM round trip of up to 96 cycles
    (section 11.4).
-8. A write is completed on ``host_rsp`` once its line has been accepted by
-   ``dram_wr`` as a write-back or an install, so a reset of clk_core never
-   loses a completed write. A read miss is answered when its MSHR is
-   served.
+8. A write is completed on ``host_rsp`` once ``dram_cmd`` has accepted the
+   write command of its line and ``dram_wr`` has accepted both beats, as a
+   write-back or an install. A reset of clk_core therefore never loses a
+   completed write. A read miss is answered when its MSHR is served.
 9. When neither beat of a line can be corrected, the line's metadata is
    unknown. A read is answered with the data as received and with poison,
    and a write is completed with poison and changes nothing. The line is
    neither evicted nor refilled, and the rest of the chain is decided the
    same way.
+10. Writes of one index reach ``dram_cmd`` in the order in which they were
+    reserved. The write-back buffer sends its lines in reservation order,
+    and an install of index I is sent only after every write-back of I
+    reserved before it.
 
 Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review.
-The neighbours of the block must follow the rules given in the Integration
-Notes, section 1.
-
-Model checking
---------------
-
-The ordering and retry rules are model-checked in Murphi before the RTL of
-the tracker, the lookup decision and the MSHR file is written. Two models
-are kept, and ``make model`` runs them outside CI.
-
-* The message model works at two or three requests to one index. A message
-  that a state does not expect is an error.
-* The pipeline model follows the stages cycle by cycle, with the tracker,
-  chain, write-back, MSHR, victim and retry tables at their smallest sizes,
-  the stalls and bypasses of this section only, and ``dram_cmd``
-  back-pressure.
-
-Both models check data, order, ownership and deadlock. Each counterexample
-becomes a testbench run. The sizes at which each model runs, what it leaves
-out and the decisions that its writing forced are recorded in this section.
+The stale mark at L3 (rule 2) and rule 10 are the fixes of M-1 and M-2,
+which the protocol models found (section 12). The neighbours of the block
+must follow the rules given in the Integration Notes, section 1.
 
 Memories
 ========
@@ -287,10 +302,19 @@ instances are listed below.
 
 A staged line costs one write and one read in each staging RAM, so the byte
 mask is stored as one 64-bit word for each line. At one write hit every two
-cycles each staging RAM is busy in every cycle. The arbitration is as
-follows. An L2 read goes first. An ingress write that meets it waits one
-cycle in a one-beat buffer. A fill read that has waited 8 cycles takes the
-next cycle, and ``host_req_ready`` is low in that cycle.
+cycles each staging RAM is busy in every cycle. The staging RAMs are granted
+in the order below.
+
+1. An L2 read.
+2. A fill read that has waited 8 cycles.
+3. An ingress beat held in the one-beat buffer.
+4. Any other fill read.
+5. A new ingress beat.
+
+An ingress beat that loses waits in the one-beat buffer, or in the
+two-entry input queue of I0 when the buffer is full. ``host_req_ready``
+falls when that queue is full or no slot is left, so a fill read that takes
+the staging RAMs may or may not lower it in that cycle.
 
 The kit's model gives 218 ps from clock to read data and 50 ps of setup at
 every corner. Sign-off derates these by 10%. The model does not slow down at
@@ -752,6 +776,237 @@ mean area of one of 50,000 cells                    about 0.15 um2
 lowest outline height for the macro columns         about 153 um
 =================================================== =================
 
+Protocol verification
+=====================
+
+Models
+------
+
+The ordering and retry rules of section 4 are checked by two Murphi models
+at one DRAM index with two tags, A and B. Both check the same properties
+(section 12.2), and both pass with the rules of section 4, apart from the
+difference in rule 1 given in section 12.3.
+
+The message model makes every handshake on ``host_req``, ``dram_cmd``,
+``dram_rd``, ``media_req``, ``media_rd``, ``media_wq`` and ``host_rsp`` a
+step of its own, which may fire in any order that the channels allow, so
+latencies are unbounded. The decision of a whole chain at L3 is one step. A
+message that arrives in a state that does not expect it, such as a
+``dram_rd`` return without a lookup in flight, is an error. The model also
+holds one ``rst_core_n`` pulse at any point, after which the DRAM and media
+controllers drop the returns of earlier commands and keep the writes they
+accepted.
+
+The pipeline model advances one ``clk_core`` cycle per step, with
+``host_req`` and ``dram_cmd_ready`` as free inputs and a free choice at the
+I2 arbiter between lookup reads and writes. Within a cycle the stages are
+evaluated from the DRAM side back to the host, so each stage sees what the
+later stages did in that cycle. The DRAM controller of the model may hold
+``dram_cmd_ready`` low while a ``dram_rd`` return waits.
+
+In both models other indices take and free the MSHR and the victim entry
+and send one command, either a lookup read or a write-back line. Line data
+is one value for each half of the line. Request k writes the value k + 1
+into one half, so values grow in acceptance order, and a zeroed line holds
+0. A run starts from a zeroed DRAM, a clean line of tag A or a dirty line of
+tag A. The sizes of the two models, the smallest at which two requests to
+one index meet every table, are given below.
+
+.. table:: Model sizes
+
+   ===========================  ========  ========
+   Item                         Messages  Pipeline
+   ===========================  ========  ========
+   host requests per run        3         3
+   tracker slots                3         2
+   chains                       3         2
+   write-back lines             2         2
+   MSHRs (targets each)         1 (2)     1 (2)
+   slots held by write targets  3         1
+   victim entries               1         1
+   retry queue entries          1 chain   1 chain
+   ``dram_cmd`` accepted queue  2         2
+   ``dram_rd`` returns queued   2         1
+   commands of other indices    1         1
+   ===========================  ========  ========
+
+Properties
+----------
+
+Each model checks the properties below in every reachable state. Covers of
+each retry reason, of the victim path, of a merge into the MSHR, of rule 2
+holding a retried head and of a full write-back buffer must each be hit, so
+that a pass is not vacuous.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Property
+     - Meaning
+   * - data and order
+     - A read returns, for each half, the last write to its line accepted
+       before it.
+   * - completed write survives a reset
+     - Every completed write is held by DRAM, with its accepted commands,
+       or by the media.
+   * - dirty line kept
+     - A dirty line is overwritten in DRAM only while the media or the
+       victim entry holds it.
+   * - clean line
+     - A clean line, after the queued write-backs, equals the media copy.
+   * - quiet state
+     - With nothing in flight, each line holds its last write.
+   * - every request answered
+     - From every state, a state without an outstanding request can be
+       reached.
+   * - no overtaking
+     - A chain that lacked an MSHR or a victim entry is never overtaken by
+       another index for the freed entry.
+   * - victim match unused
+     - The victim address match at allocation (rule 5) never fires.
+   * - expected messages
+     - Message model only. No ``dram_rd`` or ``media_rd`` return arrives
+       without a request in flight, and no request is answered twice.
+
+After the reset of the message model, a read must return, for each half, a
+value between the last completed write and the last accepted write, since
+a write without completion may or may not take effect (DRAM-Cache
+Controller: Ports and Registers, section 7.1).
+
+Left out
+--------
+
+The models leave out the parts below, which the testbench covers.
+
+* ECC, the metadata fallback of rule 9 and the poison rule of rule 6.
+* Bytes and beats. A write covers one half of the line, and the DRAM write
+  command with both ``dram_wr`` beats is one handshake, as is a lookup
+  return.
+* The ``host_rsp`` port. Responses are taken when decided, so the hold of
+  L3 for ``host_rsp`` is not modelled.
+* Staging RAM arbitration and the fill read priority, slot accounting
+  beyond one write-target slot, and the fixed latencies.
+* Other indices as real chains. Starvation under load (DR-5) is shown as
+  one overtaking, not as a livelock.
+* In the pipeline model, L3 decides one request a cycle instead of one
+  every two cycles, the host may send a request every cycle, L0 to L2 are
+  folded into the DRAM latency, and there is no reset.
+* Unfair schedules. Liveness is checked as the reachability of a quiet
+  state from every state, which finds deadlocks and traps only.
+
+The models reserve a write-back line when the head of a chain that holds a
+write reaches L3, and at a write's own decision only for a write that joins
+the chain after its head reached L3. The design reserves at the first write
+hit in every case (rule 1), which the models check in the second form only.
+
+Results
+-------
+
+``make model`` builds and runs both models and the hazard runs, with 4
+threads. A run that exceeds 300 s counts as a failure. The counterexample
+run is the pipeline model with rule 2 for new requests only. It prints the
+shortest trace of the lost write of R-3 and is started by
+``make -C model counterexample``. The runs of the design
+are given below, in wall-clock time including the liveness pass.
+
+.. table:: Model runs
+
+   =================================  =========  ====  =====================================
+   Run                                States     Time  Result
+   =================================  =========  ====  =====================================
+   message model                      7,144,316  53 s  pass
+   pipeline model                     3,263,508  62 s  pass
+   counterexample run, 1 thread       2,377,413  48 s  fails as expected, trace of 21 steps
+   =================================  =========  ====  =====================================
+
+A hazard run sets one switch of the models false, which restores one hazard
+of the Design Review, and must fail. All 17 hazard runs fail. The property
+that fails first is listed below as recorded, and for some switches it
+varies with thread timing. ``make model`` takes about 4.5 minutes in all.
+
+.. table:: Hazard runs
+
+   ============================  =======  =========  =================================
+   Hazard restored               Case     Models     First property that fails
+   ============================  =======  =========  =================================
+   rule 2 on new requests only   R-3      both       completed write survives a reset
+   no chains                     DR-1     both       data and order
+   retried entries leave chain   DR-3     both       data and order
+   L3 waits on ``dram_cmd``      DR-4     pipeline   every request answered
+   freed entry to another index  DR-5     pipeline   no overtaking
+   install before its victim     DR-9     both       completed write survives a reset
+   completion at the merge       DR-9     both       completed write survives a reset
+   no stale mark on install      rule 2   messages   completed write survives a reset
+   no stale mark at L3           M-1      pipeline   data and order
+   write-backs in any order      M-2      both       completed write survives a reset
+                                                     (messages), dirty line kept
+                                                     (pipeline)
+   returns survive a reset       DR-8     messages   expected messages
+   ============================  =======  =========  =================================
+
+Counterexamples
+---------------
+
+Every counterexample of the models has a directed test in the bench. The
+test drives the same case at the ports, sweeps the back-pressure edges over
+the window in which the hazard occurs, and ends with a read of every line
+touched, checked against a reference model that applies the writes in
+``host_req`` acceptance order. The cases and the checks that each test adds
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Case
+     - Counterexample
+     - Check of the directed test
+   * - R-3
+     - A head retried for an MSHR reads its index while a write-back of it
+       is queued, and a later install replaces the completed write.
+     - No lookup read of an index is on ``dram_cmd`` while a write-back or
+       install of it is queued.
+   * - DR-1
+     - Without chains, a read's lookup reaches DRAM before an earlier
+       write's write-back.
+     - The read returns the write's bytes, from one lookup read of the
+       index.
+   * - DR-3
+     - A retried write outside its chain is overtaken by a younger read.
+     - The read returns the retried write's data.
+   * - DR-4
+     - L3 waits on ``dram_cmd`` while the DRAM controller holds it for an
+       untaken return.
+     - Every request is answered within 500 cycles, with a DRAM model that
+       holds ``dram_cmd_ready`` low while a return waits.
+   * - DR-5
+     - A freed MSHR goes to another index ahead of a retried chain.
+     - The first MSHR freed after the retry goes to the retried chain.
+   * - DR-9
+     - An install is accepted while its victim waits, or a write completes
+       at its merge, and a reset loses the data.
+     - No install of the index before its victim, and no completion before
+       ``dram_wr`` accepts both beats, each followed by a reset.
+   * - rule 2
+     - A head issued before an install is decided on the old line.
+     - The final read returns the write held by the install.
+   * - M-1
+     - A chain loaded at L3 is decided on the old line in the cycle in which
+       the install is accepted.
+     - The read returns the data merged into the MSHR.
+   * - M-2
+     - An install leaves before an older write-back of its index, which
+       then overwrites it.
+     - Writes of an index leave ``dram_cmd`` in reservation order.
+   * - DR-8
+     - A DRAM return from before a reset arrives with no lookup in flight.
+     - The first request after the reset is answered from a new lookup.
+
+At one index the two write-back lines are never both needed, so the
+directed tests of the rule 1 retry fill the write-back buffer from other
+indices.
+
 Verification and sign-off
 =========================
 
@@ -762,8 +1017,8 @@ for mutants in CI. One run is a sustained hit workload that reports the hit
 throughput over a steady window and then idles, so one activity file gives
 both full-load and idle power. Each reset is tested alone, in mid-traffic,
 with an access in the first cycle after it ends. The fixed latencies and
-the ordering rules are assertions, and every counterexample of the Murphi
-models becomes a test.
+the ordering rules are assertions, and every counterexample of the protocol
+models has a directed test (section 12.5).
 
 Sign-off uses one configuration with the modes func and shift and the
 kit's SS, TT and FF corners. The project's own scripts measure insertion
