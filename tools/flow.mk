@@ -26,22 +26,47 @@ SRAM_MACROS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 # Top-level parameters for a trial, as NAME=VALUE words
 SYNTH_PARAMETERS ?=
 
-NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+# Units built with leaf clock gates, and the clocks of each for its
+# equivalence check
+UNITS := dcc_ingress dcc_tracker dcc_dram_cmd dcc_ecc_dec dcc_lookup dcc_mshr \
+         dcc_victim dcc_fill dcc_wr_path dcc_rsp_merge dcc_regs
+UNIT_CLOCKS          := clk
+UNIT_CLOCKS_dcc_regs := clk_core clk_core_root hclk
+
+UNITS_DIR     := $(SYNTH_DIR)/units
+UNITS_NETLIST := $(UNITS_DIR)/units.v
+NETLIST       := $(SYNTH_DIR)/$(DESIGN).v
 
 # ----------------------------------------------------------------------
 # Synthesis (gatesyn)
 # ----------------------------------------------------------------------
 
-$(NETLIST): $(RTL_FILES) tools/synth.tcl constraints/func.sdc
-	@mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	env SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
-	    DESIGN_NAME=$(DESIGN) SYNTH_SOURCES="$(abspath $(RTL_FILES))" \
-	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_MACROS="$(SRAM_MACROS)" \
-	    SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
-	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+SYNTH_ENV = env SYNTH_DIR=$(SYNTH_DIR) UNITS_DIR=$(UNITS_DIR) UNITS_NETLIST=$(UNITS_NETLIST) \
+            PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) DESIGN_NAME=$(DESIGN) \
+            SYNTH_SOURCES="$(abspath $(RTL_FILES))" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
+            SYNTH_MACROS="$(SRAM_MACROS)" SYNTH_UNITS="$(UNITS)" SYNTH_SDC=$(CURDIR)/constraints/func.sdc
+
+SYNTH_SETUP := tools/synth_setup.tcl constraints/func.sdc $(SYNTH_DIR)/parameters.txt
+
+# Rewritten only when the parameters change, so that a trial rebuilds
+$(SYNTH_DIR)/parameters.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SYNTH_PARAMETERS)" | cmp -s - $@ || echo "$(SYNTH_PARAMETERS)" > $@
+
+FORCE:
+
+# Units, built inside the whole design for the times at their ports
+$(UNITS_NETLIST): $(RTL_FILES) tools/synth_units.tcl tools/views/dcc_clock_mux_pass.sv $(SYNTH_SETUP)
+	@mkdir -p $(UNITS_DIR)
+	$(SYNTH_ENV) $(GATESYN) tools/synth_units.tcl > $(UNITS_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(UNITS_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|SEQ-011" $(UNITS_DIR)/synth.log
+
+# The top with the unit netlists in place
+$(NETLIST): $(UNITS_NETLIST) $(RTL_FILES) tools/synth.tcl tools/views/dcc_clock_mux_cell.sv $(SYNTH_SETUP)
+	$(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-040|SEQ-011" $(SYNTH_DIR)/synth.log
+	@grep -E "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # ----------------------------------------------------------------------
 # Layout stages (ORFS on laypnr)
@@ -109,31 +134,57 @@ $(FLOW_DIR)/check_floorplan_fault.log: $(FLOW_DIR)/check_floorplan.log tests/cas
 	@grep -E "^PASS|^FAIL|^ {8}|Floorplan check" $@
 
 # ----------------------------------------------------------------------
-# Equivalence of the placed netlist and the RTL (eqcheck)
+# Equivalence (eqcheck)
 # ----------------------------------------------------------------------
 
-# eqcheck refuses paths through links and inputs in its working folder,
-# so it runs in the real folder with its inputs one level below
+# The proof has two parts: each unit netlist against the unit's RTL, and
+# the placed netlist against the RTL of the top with the unit netlists
+# in place. eqcheck refuses paths through links and inputs in its
+# working folder, so each job runs in the real folder with its inputs
+# one level below.
 EQ_DIR  := $(BUILD_DIR)/eqcheck
 SS_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
              $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
            $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-$(EQ_DIR)/verdict.txt: $(RESULTS)/3_place.odb $(NETLIST) $(RTL_FILES) flow/compare_netlist.tcl tools/eqcheck_job.yaml
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
-	env PLACED_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$(EQ_DIR)/in/placed.v \
-	    $(LAYPNR) -exit -no_init flow/compare_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
+LIBERTY_LIST = $$(printf "'%s', " $(SS_LIBS) | sed 's/, $$//')
+
+# A unit takes those of the top's parameters that its source declares
+$(EQ_DIR)/%/verdict.txt: $(UNITS_NETLIST) $(RTL_FILES) tools/eqcheck_unit.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	parameters=""; for assignment in $(SYNTH_PARAMETERS); do \
+	    if grep -qw "parameter int $${assignment%%=*}" $(or $(filter %/$*.sv,$(abspath $(RTL_FILES))),/dev/null); then \
+	        parameters="$$parameters -G $$assignment"; fi; done; \
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(SS_LIBS)) $$parameters \
+	    -o $(@D)/in/reference.v $(abspath $(RTL_FILES)) > $(@D)/reference.log 2>&1 \
+	    || { tail -20 $(@D)/reference.log; exit 1; }
+	cp $(UNITS_NETLIST) $(@D)/in/units.v
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@UNIT@|$*|" \
+	    -e "s|@CLOCKS@|$$(printf "'%s', " $(or $(UNIT_CLOCKS_$*),$(UNIT_CLOCKS)) | sed 's/, $$//')|" \
+	    tools/eqcheck_unit.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 $(@D)/run.log; exit 1; }
+	grep -h "Verdict: EQUIVALENT" $(@D)/run.log > $@
+
+# The reference of the top reads the RTL clock mux, not its cell view
+$(EQ_DIR)/top/verdict.txt: $(RESULTS)/3_place.odb $(NETLIST) $(RTL_FILES) flow/compare_netlist.tcl tools/eqcheck_job.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	env PLACED_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$(@D)/in/placed.v \
+	    $(LAYPNR) -exit -no_init flow/compare_netlist.tcl > $(@D)/netlist.log 2>&1
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
-	    $(SYNTH_PARAMETERS:%=-G %) --findings $(EQ_DIR)/in/findings.txt \
-	    -o $(EQ_DIR)/in/reference.v $(abspath $(RTL_FILES)) > $(EQ_DIR)/reference.log 2>&1
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$$(printf "'%s', " $(SS_LIBS) | sed 's/, $$//')|" -e "s|@THREADS@|$(THREADS)|" \
-	    tools/eqcheck_job.yaml > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
-	    || { tail -20 $(EQ_DIR)/run.log; exit 1; }
-	grep -h "Verdict: EQUIVALENT" $(EQ_DIR)/run.log > $@
-	@cat $@
+	    $(SYNTH_PARAMETERS:%=-G %) -libmap $(SYNTH_DIR)/assembly/libraries.map --config reference \
+	    --findings $(@D)/in/findings.txt -o $(@D)/in/reference.v $(SYNTH_DIR)/assembly/configs.sv \
+	    > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_job.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 $(@D)/run.log; exit 1; }
+	grep -h "Verdict: EQUIVALENT" $(@D)/run.log > $@
+
+$(EQ_DIR)/verdict.txt: $(UNITS:%=$(EQ_DIR)/%/verdict.txt) $(EQ_DIR)/top/verdict.txt
+	for verdict in $^; do echo "$$(basename $$(dirname $$verdict)): $$(sed 's/.*Verdict: //' $$verdict)"; done > $@
+	@cut -c1-80 $@
 
 # ----------------------------------------------------------------------
 # Early sign-off on the placed DEF
