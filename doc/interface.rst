@@ -25,7 +25,7 @@ ADDR_WIDTH     46      host byte address bits
 INDEX_WIDTH    28      DRAM index bits (2^28 lines, 16 GiB)
 TAG_WIDTH      12      tag bits stored with each line
 ID_WIDTH       16      host request identifier bits
-MSHR_ENTRIES   32      miss status holding registers
+MSHR_ENTRIES   24      miss status holding registers
 ============== ======= ==========================================
 
 Ports

@@ -653,9 +653,30 @@ fakeram_256x64, which needs the floorplan change of section 9.2.
 Measured size
 -------------
 
-The cell and flop counts of the first synthesis and the chosen MSHR_ENTRIES
-are recorded in this subsection. Until then every size figure of this
-document rests on the estimate of section 10.1.
+The first synthesis of the complete RTL (SS libraries, LVT and RVT, every
+register kept) counted 87,405 cells and 18,353 flops at 32 MSHRs. About
+21,000 of the cells were AO32 hold multiplexers and about 20,800 were
+inverters, because no leaf clock gate was inferred behind the clock mux.
+Synthesis now builds each unit with the mux seen as a pass-through, which
+puts a leaf gate on 17,041 of the flops, and then assembles the top. The
+counts by MSHR_ENTRIES before and after that change are given below.
+
+============= ============== ============= ============ ============
+MSHR_ENTRIES  Cells before   Cells after   Flops after  Leaf gates
+============= ============== ============= ============ ============
+24            83,494         62,631        17,912       963
+32            87,058         64,104        18,408       989
+48            92,358         67,909        19,402       1,037
+============= ============== ============= ============ ============
+
+MSHR_ENTRIES is set to 24, the value that comes nearest 50,000 cells. The
+count is still about 12,600 above the estimate, so the planned size of the
+design is corrected to about 63,000 cells (17,900 flops). The excess over
+the estimate lies mainly in the lookup tracker (22,600 cells and 5,194
+flops for 64 entries, against 12,000 cells for ingress and tracker
+together in the estimate). Miss bandwidth at 24 entries is 1.5 GB/s
+(section 11.5). The counts by unit at 32 MSHRs are kept with the synthesis
+notes of the build.
 
 Derived sizes and margins
 =========================
