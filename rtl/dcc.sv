@@ -274,15 +274,20 @@ module dcc
   logic [INDEX_WIDTH-1:0]        index_event_index;
 
   // Tracker read ports and decisions
+  logic [5:0]                    head_slot;
+  logic [INDEX_WIDTH-1:0]        head_index;
   logic [5:0]                    fetch_slot;
-  logic [INDEX_WIDTH-1:0]        fetch_index;
   logic [TAG_WIDTH-1:0]          fetch_tag;
   logic [ID_WIDTH-1:0]           fetch_id;
   logic                          fetch_write;
   logic                          fetch_reserved;
   logic [5:0]                    decide_slot;
-  logic                          decide_next_valid;
-  logic [5:0]                    decide_next;
+  logic [5:0]                    peek_slot;
+  logic                          peek_next_valid;
+  logic [5:0]                    peek_next;
+  logic                          join_valid;
+  logic [5:0]                    join_previous;
+  logic [5:0]                    join_slot;
   logic                          decide_stale;
   logic                          decide_valid;
   action_t                       decide_action;
@@ -501,15 +506,20 @@ module dcc
     .index_event_valid     (index_event_valid),
     .index_event_install   (index_event_install),
     .index_event_index     (index_event_index),
+    .head_slot             (head_slot),
+    .head_index            (head_index),
     .fetch_slot            (fetch_slot),
-    .fetch_index           (fetch_index),
     .fetch_tag             (fetch_tag),
     .fetch_id              (fetch_id),
     .fetch_write           (fetch_write),
     .fetch_reserved        (fetch_reserved),
     .decide_slot           (decide_slot),
-    .decide_next_valid     (decide_next_valid),
-    .decide_next           (decide_next),
+    .peek_slot             (peek_slot),
+    .peek_next_valid       (peek_next_valid),
+    .peek_next             (peek_next),
+    .join_valid            (join_valid),
+    .join_previous         (join_previous),
+    .join_slot             (join_slot),
     .decide_stale          (decide_stale),
     .decide_valid          (decide_valid),
     .decide_action         (decide_action),
@@ -621,15 +631,20 @@ module dcc
     .decoded_syndrome       (decoded_syndrome),
     .read_issued            (lookup_issue),
     .read_issued_slot       (lookup_slot),
+    .head_slot              (head_slot),
+    .head_index             (head_index),
     .fetch_slot             (fetch_slot),
-    .fetch_index            (fetch_index),
     .fetch_tag              (fetch_tag),
     .fetch_id               (fetch_id),
     .fetch_write            (fetch_write),
     .fetch_reserved         (fetch_reserved),
     .decide_slot            (decide_slot),
-    .decide_next_valid      (decide_next_valid),
-    .decide_next            (decide_next),
+    .peek_slot              (peek_slot),
+    .peek_next_valid        (peek_next_valid),
+    .peek_next              (peek_next),
+    .join_valid             (join_valid),
+    .join_previous          (join_previous),
+    .join_slot              (join_slot),
     .decide_stale           (decide_stale),
     .decide_valid           (decide_valid),
     .decide_action          (decide_action),

@@ -92,33 +92,59 @@ module dcc_dram_cmd
   logic       install_started;
   logic       install_blocked;
   logic       install_eligible;
+  logic       install_clear;
+  logic       install_turn;
   logic       buffer_pick;
   logic       write_pending;
-  logic       write_free;
+  logic       write_next;
   logic       port_free;
   logic       beat_free;
 
-  // An install waits behind a write-back of its own index, which holds older data.
+  // An install waits behind a write-back of its own index, which holds older
+  // data. The check is registered, since the source select feeds the
+  // encoder, so a new install waits one cycle before it can go.
   assign install_blocked  = (buffer_holds_index[0] && (buffer_index[0] == install_index))
-                         || (buffer_holds_index[1] && (buffer_index[1] == install_index));
-  assign install_eligible = install_valid && !install_started && !install_blocked;
+                         || (buffer_holds_index[1] && (buffer_index[1] == install_index))
+                         || (reserve_valid && (reserve_index == install_index));
+  assign install_eligible = install_valid && !install_started && install_clear;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      install_clear <= 1'b0;
+    end else begin
+      install_clear <= install_valid && !install_started && !install_blocked && !(write_start && (write_next_source == SOURCE_INSTALL));
+    end
+  end
 
   assign buffer_pick = (buffer_queued == 2'b11) ? older_entry : buffer_queued[1];
 
+  // Write-backs and installs take turns, so a write-back stream to other
+  // indexes cannot hold an install, and its MSHR, without bound.
   always_comb begin
-    if (buffer_queued != 2'b00) begin
+    if ((buffer_queued != 2'b00) && !(install_eligible && install_turn)) begin
       write_next_source = buffer_pick ? SOURCE_BUFFER1 : SOURCE_BUFFER0;
     end else begin
       write_next_source = SOURCE_INSTALL;
     end
   end
 
-  // The data port must take beat 0 in the same cycle as the command.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      install_turn <= 1'b0;
+    end else if (write_start) begin
+      install_turn <= write_next_source != SOURCE_INSTALL;
+    end
+  end
+
+  // The next command is chosen from flops, so the two ready inputs only
+  // enable the port registers. A write waiting for the last beat of the
+  // previous line keeps the port from reads for that cycle. The data port
+  // must take beat 0 in the same cycle as the command.
   assign write_pending = (buffer_queued != 2'b00) || install_eligible;
-  assign write_free    = !(write_beat_valid && !write_beat_last);
+  assign write_next    = write_pending && !(write_beat_valid && !write_beat_last);
   assign port_free     = !dram_cmd_valid || dram_cmd_ready;
-  assign beat_free     = !write_beat_valid || (write_beat_last && dram_wr_ready);
-  assign write_start   = write_pending && write_free && port_free && beat_free;
+  assign beat_free     = !write_beat_valid || dram_wr_ready;
+  assign write_start   = write_next && port_free && beat_free;
 
   // ----------------------------------------------------------------------
   // Lookup reads
@@ -127,8 +153,10 @@ module dcc_dram_cmd
   logic                   hold_valid;
   logic [INDEX_WIDTH-1:0] hold_index;
   logic                   read_blocked;
+  logic                   read_next;
   logic                   read_to_port;
   logic                   hold_to_port;
+  logic                   port_load;
 
   // Reads and writes of one index keep their order on the port.
   assign read_blocked = (buffer_holds_index[0] && (buffer_index[0] == lookup_index))
@@ -140,8 +168,10 @@ module dcc_dram_cmd
   assign lookup_block = lookup_valid && read_blocked;
   assign lookup_issue = lookup_valid && !read_blocked && !hold_valid;
 
-  assign hold_to_port = hold_valid && port_free && !write_start;
-  assign read_to_port = lookup_issue && port_free && !write_start;
+  assign read_next    = !write_next && (hold_valid || lookup_issue);
+  assign hold_to_port = hold_valid && !write_next && port_free;
+  assign read_to_port = lookup_issue && !write_next && port_free;
+  assign port_load    = write_start || (read_next && port_free);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -163,39 +193,49 @@ module dcc_dram_cmd
   // Command port register
   // ----------------------------------------------------------------------
 
-  logic          command_accepted;
-  write_source_t port_source;
+  logic                   command_accepted;
+  logic [INDEX_WIDTH-1:0] command_index;
+  write_source_t          port_source;
 
   assign command_accepted = dram_cmd_valid && dram_cmd_ready;
+
+  always_comb begin
+    if (write_next) begin
+      if (write_next_source == SOURCE_INSTALL) begin
+        command_index = install_index;
+      end else begin
+        command_index = buffer_index[buffer_pick];
+      end
+    end else if (hold_valid) begin
+      command_index = hold_index;
+    end else begin
+      command_index = lookup_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       dram_cmd_valid <= 1'b0;
       dram_cmd_write <= 1'b0;
-      port_source <= SOURCE_BUFFER0;
-    end else if (write_start) begin
+    end else if (port_load) begin
       dram_cmd_valid <= 1'b1;
-      dram_cmd_write <= 1'b1;
-      port_source <= write_next_source;
-    end else if (hold_to_port || read_to_port) begin
-      dram_cmd_valid <= 1'b1;
-      dram_cmd_write <= 1'b0;
+      dram_cmd_write <= write_next;
     end else if (dram_cmd_ready) begin
       dram_cmd_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_start) begin
-      if (write_next_source == SOURCE_INSTALL) begin
-        dram_cmd_addr <= install_index;
-      end else begin
-        dram_cmd_addr <= buffer_index[buffer_pick];
-      end
-    end else if (hold_to_port) begin
-      dram_cmd_addr <= hold_index;
-    end else if (read_to_port) begin
-      dram_cmd_addr <= lookup_index;
+    if (port_load) begin
+      dram_cmd_addr <= command_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_source <= SOURCE_BUFFER0;
+    end else if (write_start) begin
+      port_source <= write_next_source;
     end
   end
 

@@ -57,68 +57,97 @@ module dcc_ingress
   // ----------------------------------------------------------------------
 
   logic [1:0]                         queue_write;
+  logic [1:0]                         queue_second;
   logic [1:0][LINE_ADDRESS_WIDTH-1:0] queue_line;
   logic [1:0][ID_WIDTH-1:0]           queue_id;
   logic [1:0][255:0]                  queue_data;
   logic [1:0][31:0]                   queue_be;
+  logic [1:0]                         push_count;
+  logic [1:0]                         pop_count;
   logic [1:0]                         queue_count;
+  logic [1:0]                         queue_kept;
   logic                               queue_push;
   logic                               queue_pop;
-  logic [1:0]                         queue_count_next;
+  logic                               last_write;
+  logic                               last_second;
   logic                               push_second;
-  logic                               push_second_next;
-  logic                               push_claims;
   logic [1:0]                         claims_waiting;
-  logic [1:0]                         claims_waiting_next;
-  logic [6:0]                         slots_left;
+  logic [1:0]                         claims_kept;
+  logic [1:0]                         entries_next;
+  logic [1:0]                         claims_next;
+  logic                               space_next;
+  logic                               slot_next;
 
-  // A two-entry queue lets the ready output come from a flop at full rate.
-  assign queue_push       = host_req_valid && host_req_ready;
-  assign queue_count_next = queue_count + 2'(queue_push) - 2'(queue_pop);
-
-  // Queued requests count against the free slots, so that no more than 64
-  // accepted requests wait for their decision.
-  assign push_second_next    = queue_push ? (host_req_write && !push_second) : push_second;
-  assign push_claims         = queue_push && !push_second;
-  assign claims_waiting_next = claims_waiting + 2'(push_claims) - 2'(claim_valid);
-  assign slots_left          = slot_free_count - 7'(claim_valid) - 7'(claims_waiting_next);
+  // The port beat only enables the pointer and beat flags. Every select and
+  // the next ready come from flops, and the ready assumes that a beat arrives
+  // whenever the port is ready. A queue entry past the count loads whatever
+  // the port shows, so that host_req_valid does not fan out to the entries.
+  assign queue_push  = host_req_valid && host_req_ready;
+  assign queue_count = push_count - pop_count;
+  assign queue_kept  = queue_count - 2'(queue_pop);
+  assign push_second = last_write && !last_second;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_count <= '0;
-      push_second <= 1'b0;
-      claims_waiting <= '0;
-      host_req_ready <= 1'b1;
-    end else begin
-      queue_count <= queue_count_next;
-      push_second <= push_second_next;
-      claims_waiting <= claims_waiting_next;
-      host_req_ready <= (queue_count_next != 2'd2) && (push_second_next || (slots_left != '0));
+      push_count <= '0;
+      last_write <= 1'b0;
+      last_second <= 1'b0;
+    end else if (queue_push) begin
+      push_count <= push_count + 2'd1;
+      last_write <= host_req_write;
+      last_second <= push_second;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_write[0] <= queue_write[1];
-      queue_line[0] <= queue_line[1];
-      queue_id[0] <= queue_id[1];
-      queue_data[0] <= queue_data[1];
-      queue_be[0] <= queue_be[1];
+    if (!reset_n) begin
+      pop_count <= '0;
+    end else if (queue_pop) begin
+      pop_count <= pop_count + 2'd1;
     end
-    if (queue_push) begin
-      if (queue_count_next == 2'd1) begin
+  end
+
+  // Queued beats that still claim a slot at I1 (beat 1 of a write does not)
+  assign claims_waiting = 2'((queue_count != 2'd0) && !queue_second[0]) + 2'((queue_count == 2'd2) && !queue_second[1]);
+  assign claims_kept    = claims_waiting - 2'(claim_valid);
+  assign entries_next   = queue_kept + 2'(host_req_ready);
+  assign claims_next    = claims_kept + 2'(host_req_ready && !push_second);
+  assign space_next     = entries_next != 2'd2;
+  assign slot_next      = (slot_free_count - 7'(claim_valid)) > 7'(claims_next);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      host_req_ready <= 1'b1;
+    end else begin
+      host_req_ready <= space_next && (slot_next || (!host_req_ready && push_second));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop || (host_req_ready && (queue_count == 2'd0))) begin
+      if (queue_kept == 2'd0) begin
         queue_write[0] <= host_req_write;
+        queue_second[0] <= push_second;
         queue_line[0] <= host_req_addr[45:6];
         queue_id[0] <= host_req_id;
         queue_data[0] <= host_req_wdata;
         queue_be[0] <= host_req_be;
       end else begin
-        queue_write[1] <= host_req_write;
-        queue_line[1] <= host_req_addr[45:6];
-        queue_id[1] <= host_req_id;
-        queue_data[1] <= host_req_wdata;
-        queue_be[1] <= host_req_be;
+        queue_write[0] <= queue_write[1];
+        queue_second[0] <= queue_second[1];
+        queue_line[0] <= queue_line[1];
+        queue_id[0] <= queue_id[1];
+        queue_data[0] <= queue_data[1];
+        queue_be[0] <= queue_be[1];
       end
+    end
+    if (host_req_ready && (queue_kept == 2'd1)) begin
+      queue_write[1] <= host_req_write;
+      queue_second[1] <= push_second;
+      queue_line[1] <= host_req_addr[45:6];
+      queue_id[1] <= host_req_id;
+      queue_data[1] <= host_req_wdata;
+      queue_be[1] <= host_req_be;
     end
   end
 
@@ -354,7 +383,6 @@ module dcc_ingress
 
   assign clock_enable = host_req_valid
                       | !host_req_ready
-                      | (claims_waiting != '0)
                       | head_valid
                       | write_phase
                       | buffer_valid
@@ -375,6 +403,9 @@ module dcc_ingress
 
   assert property (@(posedge clk) disable iff (!reset_n)
     slot_free_count >= 7'(claims_waiting));
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(queue_push) || (queue_kept != 2'd2));
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(lookup_read && fill_read_grant));

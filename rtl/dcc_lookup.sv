@@ -36,15 +36,20 @@ module dcc_lookup
   input  logic [5:0]                       read_issued_slot,
 
   // Tracker
+  output logic [5:0]                       head_slot,
+  input  logic [INDEX_WIDTH-1:0]           head_index,
   output logic [5:0]                       fetch_slot,
-  input  logic [INDEX_WIDTH-1:0]           fetch_index,
   input  logic [TAG_WIDTH-1:0]             fetch_tag,
   input  logic [ID_WIDTH-1:0]              fetch_id,
   input  logic                             fetch_write,
   input  logic                             fetch_reserved,
+  output logic [5:0]                       peek_slot,
+  input  logic                             peek_next_valid,
+  input  logic [5:0]                       peek_next,
+  input  logic                             join_valid,
+  input  logic [5:0]                       join_previous,
+  input  logic [5:0]                       join_slot,
   output logic [5:0]                       decide_slot,
-  input  logic                             decide_next_valid,
-  input  logic [5:0]                       decide_next,
   input  logic                             decide_stale,
   output logic                             decide_valid,
   output action_t                          decide_action,
@@ -376,6 +381,9 @@ module dcc_lookup
 
   logic                   fetch_member;
   logic                   fetch_valid;
+  logic [INDEX_WIDTH-1:0] chain_index;
+  logic                   member_next_valid;
+  logic [5:0]             member_next;
 
   logic                   query_valid;
   logic [5:0]             query_slot;
@@ -388,7 +396,8 @@ module dcc_lookup
 
   assign fetch_member = decide_complete && !decide_last;
   assign fetch_valid  = fetch_member || beat0_load;
-  assign fetch_slot   = fetch_member ? decide_next : inflight_slot[inflight_head];
+  assign head_slot    = inflight_slot[inflight_head];
+  assign fetch_slot   = fetch_member ? member_next : head_slot;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -398,15 +407,20 @@ module dcc_lookup
     end
   end
 
+  // Members share the chain's index, so only a head reads it from the tracker.
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       query_slot <= fetch_slot;
       query_head <= !fetch_member;
-      query_index <= fetch_index;
       query_tag <= fetch_tag;
       query_id <= fetch_id;
       query_write <= fetch_write;
       query_reserved <= fetch_reserved;
+    end
+    if (fetch_member) begin
+      query_index <= chain_index;
+    end else if (beat0_load) begin
+      query_index <= head_index;
     end
   end
 
@@ -421,7 +435,6 @@ module dcc_lookup
   logic [ID_WIDTH-1:0]    request_id;
   logic                   request_write;
   logic                   request_reserved;
-  logic [INDEX_WIDTH-1:0] chain_index;
 
   logic                   match_mshr;
   logic [5:0]             match_mshr_entry;
@@ -472,6 +485,35 @@ module dcc_lookup
       match_can_merge <= mshr_query_can_merge && !(serve_valid && (serve_entry == mshr_query_entry));
       match_victim <= victim_query_match;
       match_victim_entry <= victim_query_entry;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Successor of the request in Q and D
+  // ----------------------------------------------------------------------
+
+  logic       member_joined;
+
+  // The successor pointer is read at Q and follows every later join, so the
+  // decision does not wait for the tracker's read port.
+  assign peek_slot     = query_slot;
+  assign member_joined = join_valid && (join_previous == (query_valid ? query_slot : request_slot));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      member_next_valid <= 1'b0;
+    end else if (query_valid) begin
+      member_next_valid <= peek_next_valid || member_joined;
+    end else if (member_joined) begin
+      member_next_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (member_joined) begin
+      member_next <= join_slot;
+    end else if (query_valid) begin
+      member_next <= peek_next;
     end
   end
 
@@ -567,7 +609,7 @@ module dcc_lookup
 
   // Only a read answer waits, for space in the response queue.
   assign decide_complete = decide_ready && (!answer || hit_ready);
-  assign decide_last     = retry || !decide_next_valid;
+  assign decide_last     = retry || !member_next_valid;
   assign decide_valid    = decide_complete;
 
   always_comb begin
@@ -756,6 +798,12 @@ module dcc_lookup
   // ----------------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------------
+
+  // The chain_stale mark is seen from two cycles after an install is
+  // accepted. Until then the installing MSHR still matches, so every
+  // decision of its index is a retry.
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(decide_complete && index_event_valid && index_event_install && (index_event_index == chain_index)) || retry);
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(beat0_load) || (inflight_count != '0));

@@ -39,17 +39,22 @@ module dcc_tracker
   input  logic [INDEX_WIDTH-1:0] index_event_index,
 
   // Entry fetch for the lookup
+  input  logic [5:0]             head_slot,
+  output logic [INDEX_WIDTH-1:0] head_index,
   input  logic [5:0]             fetch_slot,
-  output logic [INDEX_WIDTH-1:0] fetch_index,
   output logic [TAG_WIDTH-1:0]   fetch_tag,
   output logic [ID_WIDTH-1:0]    fetch_id,
   output logic                   fetch_write,
   output logic                   fetch_reserved,
 
   // Decision
+  input  logic [5:0]             peek_slot,
+  output logic                   peek_next_valid,
+  output logic [5:0]             peek_next,
+  output logic                   join_valid,
+  output logic [5:0]             join_previous,
+  output logic [5:0]             join_slot,
   input  logic [5:0]             decide_slot,
-  output logic                   decide_next_valid,
-  output logic [5:0]             decide_next,
   output logic                   decide_stale,
   input  logic                   decide_valid,
   input  action_t                decide_action,
@@ -501,15 +506,18 @@ module dcc_tracker
   // Read ports
   // ----------------------------------------------------------------------
 
-  assign fetch_index    = entry_index[fetch_slot];
+  assign head_index     = entry_index[head_slot];
   assign fetch_tag      = entry_tag[fetch_slot];
   assign fetch_id       = entry_id[fetch_slot];
   assign fetch_write    = entry_write[fetch_slot];
   assign fetch_reserved = reserved[fetch_slot];
 
-  assign decide_next_valid = next_valid[decide_slot];
-  assign decide_next       = entry_next[decide_slot];
-  assign decide_stale      = stale[decide_slot];
+  assign peek_next_valid = next_valid[peek_slot];
+  assign peek_next       = entry_next[peek_slot];
+  assign join_valid      = chain_join;
+  assign join_previous   = match_slot;
+  assign join_slot       = request_slot;
+  assign decide_stale    = stale[decide_slot];
 
   assign complete_id     = entry_id[complete_slot];
   assign complete_poison = poison[complete_slot];
@@ -571,7 +579,7 @@ module dcc_tracker
 
   // Chain order, a successor still waits behind its predecessor
   assert property (@(posedge clk) disable iff (!reset_n)
-    !(decide_valid && decide_next_valid) || (chained[decide_next]));
+    !(decide_valid && next_valid[decide_slot]) || (chained[entry_next[decide_slot]]));
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(lookup_issue || lookup_block) || (lookup_valid));
