@@ -10,7 +10,7 @@ module dcc
   parameter int INDEX_WIDTH  = 28,
   parameter int TAG_WIDTH    = 12,
   parameter int ID_WIDTH     = 16,
-  parameter int MSHR_ENTRIES = 32
+  parameter int MSHR_ENTRIES = 24
 ) (
   // Clocks, resets and test
   input  logic                             clk_core,

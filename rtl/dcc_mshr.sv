@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module dcc_mshr #(
-  parameter int MSHR_ENTRIES = 32,
+  parameter int MSHR_ENTRIES = 24,
   parameter int INDEX_WIDTH  = 28,
   parameter int TAG_WIDTH    = 12,
   parameter int ID_WIDTH     = 16
