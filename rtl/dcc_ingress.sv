@@ -321,6 +321,9 @@ module dcc_ingress
   logic [255:0] ram0_data;
   logic [255:0] ram1_data;
   logic [63:0]  mask_data;
+  logic [255:0] ram0_read_data;
+  logic [255:0] ram1_read_data;
+  logic [63:0]  mask_read_data;
 
   assign ram0_from_buffer = drain && !buffer_group;
   assign ram1_from_buffer = drain && buffer_group;
@@ -355,7 +358,7 @@ module dcc_ingress
     .write      (ram0_write),
     .address    (ram0_address),
     .write_data (ram0_data),
-    .read_data  (stage_data0)
+    .read_data  (ram0_read_data)
   );
 
   dcc_sram_64x256 u_stage_ram1 (
@@ -364,7 +367,7 @@ module dcc_ingress
     .write      (ram1_write),
     .address    (ram1_address),
     .write_data (ram1_data),
-    .read_data  (stage_data1)
+    .read_data  (ram1_read_data)
   );
 
   // Words 64 to 127 are not used.
@@ -374,8 +377,37 @@ module dcc_ingress
     .write      (ram1_write),
     .address    ({1'b0, ram1_address}),
     .write_data (mask_data),
-    .read_data  (stage_mask)
+    .read_data  (mask_read_data)
   );
+
+  // ----------------------------------------------------------------------
+  // Buffered beat forwarding
+  // ----------------------------------------------------------------------
+
+  logic forward_valid;
+  logic forward_group;
+
+  // An L2 read and a starved fill read in a row can keep a beat in the
+  // buffer until a write that joined the chain under decision is read, so
+  // that read takes the beat from the buffer. The select changes only with
+  // a read, as the RAM outputs do, and so does the buffer.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward_valid <= 1'b0;
+    end else if (ram_read) begin
+      forward_valid <= buffer_valid && (buffer_slot == read_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ram_read) begin
+      forward_group <= buffer_group;
+    end
+  end
+
+  assign stage_data0 = (forward_valid && !forward_group) ? buffer_data : ram0_read_data;
+  assign stage_data1 = (forward_valid && forward_group) ? buffer_data : ram1_read_data;
+  assign stage_mask  = (forward_valid && forward_group) ? buffer_mask : mask_read_data;
 
   // ----------------------------------------------------------------------
   // Clock enable
@@ -393,10 +425,6 @@ module dcc_ingress
   // ----------------------------------------------------------------------
   // Assertions
   // ----------------------------------------------------------------------
-
-  // A staged beat reaches its RAM before any read of its slot
-  assert property (@(posedge clk) disable iff (!reset_n)
-    !(ram_read && buffer_valid) || (read_slot != buffer_slot));
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(claim_valid) || (slot_free[claim_slot]));

@@ -137,7 +137,8 @@ module dcc_lookup
   output logic [INDEX_WIDTH-1:0]           error_index
 );
 
-  localparam int CREDITS = BEAT_QUEUE_DEPTH;
+  localparam int CREDITS         = BEAT_QUEUE_DEPTH;
+  localparam int WRITEBACK_BATCH = 16;
 
   // ----------------------------------------------------------------------
   // L0 DRAM read data register and credits
@@ -525,6 +526,7 @@ module dcc_lookup
   logic        chain_dirty;
   logic        chain_reserved;
   logic        chain_buffer;
+  logic [4:0]  chain_writes;
   logic [63:0] chain_coverage;
 
   // ----------------------------------------------------------------------
@@ -642,6 +644,13 @@ module dcc_lookup
     end
   end
 
+  // Every WRITEBACK_BATCH write hits a long chain queues its line and goes
+  // on in the other one, so a stream to one line does not hold every slot
+  // until the chain ends. The flush waits for the other line to be free.
+  logic flush;
+
+  assign flush = write_merge && chain_reserved && (chain_writes >= 5'(WRITEBACK_BATCH - 1)) && writeback_space;
+
   assign decide_buffer  = buffer_use;
   assign reserve_valid  = write_merge && !chain_reserved;
   assign reserve_index  = chain_index;
@@ -650,30 +659,41 @@ module dcc_lookup
   assign capture_data   = merged_line;
   assign capture_tag    = meta_tag;
   assign capture_poison = poison_write;
-  assign commit_valid   = decide_complete && decide_last && (chain_dirty || write_merge);
+  assign commit_valid   = (decide_complete && decide_last && (chain_reserved || write_merge)) || flush;
   assign commit_entry   = buffer_use;
 
+  // Dirty and coverage hold for the whole chain, across flushes.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       chain_stale <= 1'b0;
       chain_dirty <= 1'b0;
       chain_reserved <= 1'b0;
       chain_buffer <= 1'b0;
+      chain_writes <= '0;
       chain_coverage <= '0;
     end else if ((query_valid && query_head) || (decide_complete && decide_last)) begin
       chain_stale <= 1'b0;
       chain_dirty <= 1'b0;
       chain_reserved <= 1'b0;
+      chain_writes <= '0;
       chain_coverage <= '0;
     end else begin
       if (index_event_valid && index_event_install && (index_event_index == chain_index) && (line_state != LINE_EMPTY)) begin
         chain_stale <= 1'b1;
       end
-      if (write_merge) begin
+      if (flush) begin
+        chain_dirty <= 1'b1;
+        chain_reserved <= 1'b0;
+        chain_writes <= '0;
+        chain_coverage <= coverage_next;
+      end else if (write_merge) begin
         chain_dirty <= 1'b1;
         chain_reserved <= 1'b1;
         chain_buffer <= buffer_use;
         chain_coverage <= coverage_next;
+        if (chain_writes != '1) begin
+          chain_writes <= chain_writes + 5'd1;
+        end
       end
     end
   end
@@ -819,5 +839,9 @@ module dcc_lookup
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(decoded_valid && (line_state == LINE_BEAT0) && (queue_count == '0)) || (decoded_last));
+
+  // After a flush the next write hit of the chain always finds a free line
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(decide_ready && hit && meta_known && !match_mshr && !stale && request_write && chain_dirty && !chain_reserved) || (writeback_space));
 
 endmodule

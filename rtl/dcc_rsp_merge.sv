@@ -45,8 +45,6 @@ module dcc_rsp_merge
   input  logic                  complete_poison
 );
 
-  localparam int DEPTH = 3;
-
   // ----------------------------------------------------------------------
   // Completion pick
   // ----------------------------------------------------------------------
@@ -82,10 +80,17 @@ module dcc_rsp_merge
   // Source selection
   // ----------------------------------------------------------------------
 
-  logic [1:0] count;
-  logic [1:0] count_next_base;
-  logic [1:0] count_next;
-  logic       pop;
+  logic       port_valid;
+  logic       port_load;
+  logic       port_fill;
+  logic [1:0] skid_push_count;
+  logic [1:0] skid_pop_count;
+  logic [1:0] skid_count;
+  logic       skid_empty;
+  logic       skid_push;
+  logic       skid_pop;
+  logic [1:0] occupied;
+  logic [1:0] occupied_next;
   logic       push;
   logic       fill_turn;
   logic       fill_middle;
@@ -98,16 +103,22 @@ module dcc_rsp_merge
   logic                in_last;
   logic                in_poison;
 
-  // A fill response takes two reserved cycles, so its beats stay together
-  // and the hit path sees its turn a cycle ahead.
+  // Decisions count the beats held without the one that may leave this
+  // cycle, so host_rsp_ready only enables the port and skid registers.
+  assign skid_count    = skid_push_count - skid_pop_count;
+  assign skid_empty    = skid_count == 2'd0;
+  assign occupied      = 2'(port_valid) + skid_count;
+  assign occupied_next = occupied + 2'(push);
+
+  // A fill response takes two reserved cycles, so its beats stay together.
   assign fill_push      = fill_turn || fill_middle;
   assign fill_rsp_ready = fill_push;
-  assign complete_taken = complete_valid && !hit_valid && !fill_push && (count_next_base <= 2'd2);
+  assign complete_taken = complete_valid && !hit_valid && !fill_push && (occupied != 2'd3);
+  assign push           = hit_valid || fill_push || complete_taken;
+  assign fill_start     = fill_rsp_valid && !fill_push && !(hit_valid && !hit_last) && (occupied_next <= 2'd1);
 
-  assign pop             = host_rsp_valid && host_rsp_ready;
-  assign count_next_base = count - 2'(pop);
-  assign push            = hit_valid || fill_push || complete_taken;
-  assign count_next      = count_next_base + 2'(push);
+  // Both beats of a hit fit behind the port register.
+  assign hit_ready = skid_empty && !fill_turn && !fill_middle;
 
   always_comb begin
     if (hit_valid) begin
@@ -131,92 +142,118 @@ module dcc_rsp_merge
     end
   end
 
-  assign fill_start = fill_rsp_valid && !fill_push && !(hit_valid && !hit_last) && (count_next <= 2'd1);
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_turn <= 1'b0;
       fill_middle <= 1'b0;
-      hit_ready <= 1'b0;
     end else begin
       fill_turn <= fill_start;
       fill_middle <= fill_turn;
-      hit_ready <= !fill_start && !fill_turn && !(hit_valid && !hit_last) && (count_next <= 2'd1);
     end
   end
 
   // ----------------------------------------------------------------------
-  // Output queue, head on the port
+  // Skid buffer
   // ----------------------------------------------------------------------
 
-  logic [DEPTH-1:0]               entry_write;
-  logic [DEPTH-1:0][ID_WIDTH-1:0] entry_id;
-  logic [DEPTH-1:0][255:0]        entry_data;
-  logic [DEPTH-1:0]               entry_last;
-  logic [DEPTH-1:0]               entry_poison;
+  logic [1:0]               skid_write;
+  logic [1:0][ID_WIDTH-1:0] skid_id;
+  logic [1:0][255:0]        skid_data;
+  logic [1:0]               skid_last;
+  logic [1:0]               skid_poison;
+  logic                     head;
+  logic                     tail;
+
+  assign port_load = !port_valid || host_rsp_ready;
+  assign port_fill = !skid_empty || push;
+  assign skid_push = push && !(skid_empty && port_load);
+  assign skid_pop  = port_load && !skid_empty;
+  assign head      = skid_pop_count[0];
+  assign tail      = skid_push_count[0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= '0;
-      host_rsp_valid <= 1'b0;
-    end else begin
-      count <= count_next;
-      host_rsp_valid <= count_next != 2'd0;
+      skid_push_count <= '0;
+    end else if (skid_push) begin
+      skid_push_count <= skid_push_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_pop_count <= '0;
+    end else if (skid_pop) begin
+      skid_pop_count <= skid_pop_count + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (skid_push && (tail == 1'(i))) begin
+        skid_write[i] <= in_write;
+        skid_id[i] <= in_id;
+        skid_data[i] <= in_data;
+        skid_last[i] <= in_last;
+        skid_poison[i] <= in_poison;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Port register
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid <= 1'b0;
+    end else if (port_load) begin
+      port_valid <= port_fill;
     end
   end
 
   // Control fields reset, so the port shows no unknown value before the first response.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        entry_write[i] <= 1'b0;
-        entry_last[i] <= 1'b0;
-        entry_poison[i] <= 1'b0;
-      end
-    end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (push && (2'(i) == count_next_base)) begin
-          entry_write[i] <= in_write;
-          entry_last[i] <= in_last;
-          entry_poison[i] <= in_poison;
-        end else if (pop && (i < DEPTH - 1)) begin
-          entry_write[i] <= entry_write[i+1];
-          entry_last[i] <= entry_last[i+1];
-          entry_poison[i] <= entry_poison[i+1];
-        end
+      host_rsp_write <= 1'b0;
+      host_rsp_last <= 1'b0;
+      host_rsp_poison <= 1'b0;
+    end else if (port_load && port_fill) begin
+      if (skid_empty) begin
+        host_rsp_write <= in_write;
+        host_rsp_last <= in_last;
+        host_rsp_poison <= in_poison;
+      end else begin
+        host_rsp_write <= skid_write[head];
+        host_rsp_last <= skid_last[head];
+        host_rsp_poison <= skid_poison[head];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && (2'(i) == count_next_base)) begin
-        entry_id[i] <= in_id;
-        entry_data[i] <= in_data;
-      end else if (pop && (i < DEPTH - 1)) begin
-        entry_id[i] <= entry_id[i+1];
-        entry_data[i] <= entry_data[i+1];
+    if (port_load && port_fill) begin
+      if (skid_empty) begin
+        host_rsp_id <= in_id;
+        host_rsp_data <= in_data;
+      end else begin
+        host_rsp_id <= skid_id[head];
+        host_rsp_data <= skid_data[head];
       end
     end
   end
 
-  assign host_rsp_write  = entry_write[0];
-  assign host_rsp_id     = entry_id[0];
-  assign host_rsp_data   = entry_data[0];
-  assign host_rsp_last   = entry_last[0];
-  assign host_rsp_poison = entry_poison[0];
+  assign host_rsp_valid = port_valid;
 
   // ----------------------------------------------------------------------
   // Clock enable
   // ----------------------------------------------------------------------
 
   assign clock_enable = hit_valid
-                      | !hit_ready
                       | fill_rsp_valid
                       | (complete_pending != '0)
                       | complete_valid
-                      | host_rsp_valid
-                      | (count != 2'd0);
+                      | port_valid
+                      | fill_push;
 
   // ----------------------------------------------------------------------
   // Assertions
@@ -226,7 +263,10 @@ module dcc_rsp_merge
     !(hit_valid && !hit_last) || (hit_ready));
 
   assert property (@(posedge clk) disable iff (!reset_n)
-    !(push) || (count_next_base < 2'(DEPTH)));
+    !(push) || (occupied != 2'd3));
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+    skid_empty || port_valid);
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(fill_turn) || (fill_rsp_valid && !fill_rsp_last));
