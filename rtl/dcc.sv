@@ -328,8 +328,6 @@ module dcc
   logic                          alloc_valid;
   logic [INDEX_WIDTH-1:0]        alloc_index;
   logic [TAG_WIDTH-1:0]          alloc_tag;
-  logic                          alloc_read_wait;
-  logic [4:0]                    alloc_read_wait_entry;
   logic                          alloc_own_victim;
   logic [4:0]                    alloc_own_victim_entry;
   logic                          merge_valid;
@@ -355,9 +353,6 @@ module dcc
   logic [4:0]                    mshr_fill_own_victim_entry;
 
   // Victim buffer
-  logic [LINE_ADDRESS_WIDTH-1:0] victim_query_line;
-  logic                          victim_query_match;
-  logic [4:0]                    victim_query_entry;
   logic [5:0]                    victim_free_count;
   logic [4:0]                    victim_free_entry;
   logic                          push_valid;
@@ -668,8 +663,6 @@ module dcc
     .alloc_valid            (alloc_valid),
     .alloc_index            (alloc_index),
     .alloc_tag              (alloc_tag),
-    .alloc_read_wait        (alloc_read_wait),
-    .alloc_read_wait_entry  (alloc_read_wait_entry),
     .alloc_own_victim       (alloc_own_victim),
     .alloc_own_victim_entry (alloc_own_victim_entry),
     .merge_valid            (merge_valid),
@@ -677,9 +670,6 @@ module dcc
     .target_write           (target_write),
     .target_slot            (target_slot),
     .target_id              (target_id),
-    .victim_query_line      (victim_query_line),
-    .victim_query_match     (victim_query_match),
-    .victim_query_entry     (victim_query_entry),
     .victim_free_count      (victim_free_count),
     .victim_free_entry      (victim_free_entry),
     .push_valid             (push_valid),
@@ -767,8 +757,6 @@ module dcc
     .alloc_valid                (alloc_valid),
     .alloc_index                (alloc_index),
     .alloc_tag                  (alloc_tag),
-    .alloc_read_wait            (alloc_read_wait),
-    .alloc_read_wait_entry      (alloc_read_wait_entry),
     .alloc_own_victim           (alloc_own_victim),
     .alloc_own_victim_entry     (alloc_own_victim_entry),
     .merge_valid                (merge_valid),
@@ -776,7 +764,6 @@ module dcc
     .target_write               (target_write),
     .target_slot                (target_slot),
     .target_id                  (target_id),
-    .victim_pending             (victim_pending),
     .media_req_valid            (mshr_media_req_valid),
     .media_req_ready            (media_req_ready),
     .media_req_addr             (media_req_addr),
@@ -804,9 +791,6 @@ module dcc
     .clk             (clk_victim),
     .reset_n         (reset_n),
     .clock_enable    (victim_enable),
-    .query_line      (victim_query_line),
-    .query_match     (victim_query_match),
-    .query_entry     (victim_query_entry),
     .free_count      (victim_free_count),
     .free_entry      (victim_free_entry),
     .push_valid      (push_valid),

@@ -77,8 +77,6 @@ module dcc_lookup
   output logic                             alloc_valid,
   output logic [INDEX_WIDTH-1:0]           alloc_index,
   output logic [TAG_WIDTH-1:0]             alloc_tag,
-  output logic                             alloc_read_wait,
-  output logic [4:0]                       alloc_read_wait_entry,
   output logic                             alloc_own_victim,
   output logic [4:0]                       alloc_own_victim_entry,
   output logic                             merge_valid,
@@ -88,9 +86,6 @@ module dcc_lookup
   output logic [ID_WIDTH-1:0]              target_id,
 
   // Victim buffer
-  output logic [TAG_WIDTH+INDEX_WIDTH-1:0] victim_query_line,
-  input  logic                             victim_query_match,
-  input  logic [4:0]                       victim_query_entry,
   input  logic [5:0]                       victim_free_count,
   input  logic [4:0]                       victim_free_entry,
   output logic                             push_valid,
@@ -440,8 +435,6 @@ module dcc_lookup
   logic                   match_mshr;
   logic [5:0]             match_mshr_entry;
   logic                   match_can_merge;
-  logic                   match_victim;
-  logic [4:0]             match_victim_entry;
   logic                   request_waiting;
 
   // A request that waits in D repeats its match and staged read every cycle.
@@ -449,7 +442,6 @@ module dcc_lookup
 
   assign mshr_query_index  = query_valid ? query_index : chain_index;
   assign mshr_query_tag    = query_valid ? query_tag : request_tag;
-  assign victim_query_line = {mshr_query_tag, mshr_query_index};
 
   assign stage_read      = (query_valid && query_write) || (request_waiting && request_write);
   assign stage_read_slot = query_valid ? query_slot : request_slot;
@@ -484,8 +476,6 @@ module dcc_lookup
       match_mshr <= mshr_query_match;
       match_mshr_entry <= mshr_query_entry;
       match_can_merge <= mshr_query_can_merge && !(serve_valid && (serve_entry == mshr_query_entry));
-      match_victim <= victim_query_match;
-      match_victim_entry <= victim_query_entry;
     end
   end
 
@@ -710,8 +700,6 @@ module dcc_lookup
   assign alloc_valid            = decide_complete && (outcome == OUTCOME_ALLOCATE);
   assign alloc_index            = chain_index;
   assign alloc_tag              = request_tag;
-  assign alloc_read_wait        = match_victim;
-  assign alloc_read_wait_entry  = match_victim_entry;
   assign alloc_own_victim       = need_victim;
   assign alloc_own_victim_entry = victim_free_entry;
   assign merge_valid            = decide_complete && (outcome == OUTCOME_MERGE);

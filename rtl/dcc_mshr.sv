@@ -27,8 +27,6 @@ module dcc_mshr #(
   input  logic                             alloc_valid,
   input  logic [INDEX_WIDTH-1:0]           alloc_index,
   input  logic [TAG_WIDTH-1:0]             alloc_tag,
-  input  logic                             alloc_read_wait,
-  input  logic [4:0]                       alloc_read_wait_entry,
   input  logic                             alloc_own_victim,
   input  logic [4:0]                       alloc_own_victim_entry,
   input  logic                             merge_valid,
@@ -36,7 +34,6 @@ module dcc_mshr #(
   input  logic                             target_write,
   input  logic [5:0]                       target_slot,
   input  logic [ID_WIDTH-1:0]              target_id,
-  input  logic [31:0]                      victim_pending,
 
   // Media read request
   output logic                             media_req_valid,
@@ -106,12 +103,10 @@ module dcc_mshr #(
   logic [ENTRIES-1:0]     entry_valid;
   logic [ENTRIES-1:0]     entry_serving;
   logic [ENTRIES-1:0]     entry_request;
-  logic [ENTRIES-1:0]     entry_read_wait;
   logic [ENTRIES-1:0]     entry_own_victim;
   logic [2:0]             entry_count [ENTRIES];
   logic [INDEX_WIDTH-1:0] entry_index [ENTRIES];
   logic [TAG_WIDTH-1:0]   entry_tag [ENTRIES];
-  logic [4:0]             entry_read_wait_victim [ENTRIES];
   logic [4:0]             entry_own_victim_entry [ENTRIES];
 
   logic                   release_valid;
@@ -153,7 +148,6 @@ module dcc_mshr #(
       entry_valid <= '0;
       entry_serving <= '0;
       entry_request <= '0;
-      entry_read_wait <= '0;
       entry_own_victim <= '0;
       for (int e = 0; e < ENTRIES; e++) begin
         entry_count[e] <= '0;
@@ -162,7 +156,6 @@ module dcc_mshr #(
       entry_valid <= (entry_valid | alloc_select) & ~release_select;
       entry_serving <= (entry_serving | serve_select) & ~release_select;
       entry_request <= (entry_request | alloc_select) & ~issue_select;
-      entry_read_wait <= (entry_read_wait & ~alloc_select) | (alloc_select & {ENTRIES{alloc_read_wait}});
       entry_own_victim <= (entry_own_victim & ~alloc_select) | (alloc_select & {ENTRIES{alloc_own_victim}});
       for (int e = 0; e < ENTRIES; e++) begin
         if (alloc_select[e]) begin
@@ -180,7 +173,6 @@ module dcc_mshr #(
       if (alloc_select[e]) begin
         entry_index[e] <= alloc_index;
         entry_tag[e] <= alloc_tag;
-        entry_read_wait_victim[e] <= alloc_read_wait_entry;
         entry_own_victim_entry[e] <= alloc_own_victim_entry;
       end
     end
@@ -404,21 +396,19 @@ module dcc_mshr #(
   logic [ENTRIES-1:0] request_one_hot;
   logic               pick_valid;
   logic               pick_checked;
-  logic               pick_blocked;
 
   // Round robin over entries still to be requested
   assign request_upper   = entry_request & request_above;
   assign request_one_hot = (request_upper != '0) ? lowest_one_hot(request_upper) : lowest_one_hot(entry_request);
 
   assign pick_row      = pick_entry[ROW_WIDTH-1:0];
-  assign request_issue = pick_valid && pick_checked && !pick_blocked && !media_req_valid && !fill_mshr_serve_valid;
+  assign request_issue = pick_valid && pick_checked && !media_req_valid && !fill_mshr_serve_valid;
 
-  // Pick, check the victim wait, then issue. A blocked pick is dropped and taken again later.
+  // Pick, then issue in the following cycles
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pick_valid <= 1'b0;
       pick_checked <= 1'b0;
-      pick_blocked <= 1'b0;
       pick_entry <= '0;
       request_above <= '0;
     end else if (!pick_valid) begin
@@ -427,9 +417,8 @@ module dcc_mshr #(
       pick_entry <= encode(request_one_hot);
     end else if (!pick_checked) begin
       pick_checked <= 1'b1;
-      pick_blocked <= entry_read_wait[pick_row] && victim_pending[entry_read_wait_victim[pick_row]];
       request_above <= prefix_or(pick_one_hot) << 1;
-    end else if (pick_blocked || request_issue) begin
+    end else if (request_issue) begin
       pick_valid <= 1'b0;
     end
   end

@@ -10,10 +10,6 @@ module dcc_victim #(
   input  logic                  reset_n,
   output logic                  clock_enable,
 
-  // Match query
-  input  logic [LINE_WIDTH-1:0] query_line,
-  output logic                  query_match,
-  output logic [4:0]            query_entry,
   output logic [5:0]            free_count,
   output logic [4:0]            free_entry,
 
@@ -112,21 +108,6 @@ module dcc_victim #(
       end
     end
   end
-
-  // ----------------------------------------------------------------------
-  // Match query
-  // ----------------------------------------------------------------------
-
-  logic [ENTRIES-1:0] line_hit;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      line_hit[e] = pending[e] && (entry_line[e] == query_line);
-    end
-  end
-
-  assign query_match = |line_hit;
-  assign query_entry = encode(line_hit);
 
   // ----------------------------------------------------------------------
   // Free list
@@ -344,9 +325,6 @@ module dcc_victim #(
 
   assert property (@(posedge clk) disable iff (!reset_n)
     !(push_valid && push_last) || (stage_valid && !stage_last));
-
-  assert property (@(posedge clk) disable iff (!reset_n)
-    (line_hit & (line_hit - ENTRIES'(1))) == '0);
 
   assert property (@(posedge clk) disable iff (!reset_n)
     queue_count <= 6'(ENTRIES));
