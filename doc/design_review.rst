@@ -13,14 +13,15 @@ error and reset, and against its budgets. Only faults that could be shown
 with a failing case were kept. Cases DR-1 to DR-15 come from the first
 check and R-1 to R-5 from a second check of the revised architecture. Cases
 M-1 and M-2 were found later by the protocol models, which check the
-ordering rules (Specification, section 12). The fixes are part of the
-Specification, and sections named below are its sections.
+ordering rules (Specification, section 12), and B-1 and B-2 by the
+testbench on the RTL. The fixes are part of the Specification, and sections
+named below are its sections.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Testbench runs are selected by
-plusargs. A model run named in a row is a hazard run of ``make model``,
-which switches the fix off and must fail (Specification, section 12.4). A
-run marked planned does not exist yet.
+plusargs, and ``+test=stress`` runs at seeds 1 and 2. A model run named in
+a row is a hazard run of ``make model``, which switches the fix off and
+must fail, or the counterexample run (Specification, section 12.4).
 
 .. list-table::
    :header-rows: 1
@@ -41,21 +42,23 @@ run marked planned does not exist yet.
      - Per-index chains decided in order on one line register, and no
        lookup of an index with a queued write-back or install (section 4,
        rule 2).
-     - ``+test=same_line`` (planned), model run ``CHAINING``
+     - ``+test=same_line``, model run ``CHAINING``
    * - DR-2
      - A stream of writes to one line completed one write per DRAM round
        trip, about 1.8 GB/s at 30 cycles against 32 GB/s.
      - high
      - The chains of DR-1 decide such a stream at one request every two
-       cycles with one write-back per chain.
-     - ``+test=workload``, ``+test=same_line`` (planned)
+       cycles from one DRAM read, with a write-back after every 16 write
+       hits (B-1).
+     - ``+test=same_line``, a stream to one line that fails below 90% of
+       one request every two cycles
    * - DR-3
      - A retried lookup was overtaken by a younger one to the same line,
        which was decided first. The older write then overwrote the younger.
      - high
      - Retried requests stay in their chain and keep its order, and the
        rest of a chain retries as a whole (rules 1 and 3).
-     - ``+test=retry_order`` (planned), model run ``RETRY_KEEPS_CHAIN``
+     - ``+test=retry_order``, model run ``RETRY_KEEPS_CHAIN``
    * - DR-4
      - L3 waited on ``dram_cmd`` for a write command while a lookup read
        held the port and the DRAM controller refused it until ``dram_rd``
@@ -63,8 +66,8 @@ run marked planned does not exist yet.
      - high
      - L3 never waits on ``dram_cmd``. A chain reserves a write-back buffer
        line at its first write hit, or is retried from that write (rule 1).
-     - ``+test=same_line``, ``+test=stress`` (planned), model run
-       ``WB_RESERVED_AT_HEAD``
+     - ``+test=miss_storm`` with a DRAM model that takes no command while
+       a return waits, model run ``WB_RESERVED_AT_HEAD``
    * - DR-5
      - Under a steady miss load a freed MSHR went to a fresh miss, so a
        retried chain could wait forever.
@@ -72,7 +75,7 @@ run marked planned does not exist yet.
      - Freed MSHRs and victim entries go to the oldest waiting chain, which
        keeps its claim until its head is decided again, and new misses that
        need one retry while any chain waits (rule 4).
-     - ``+test=miss_storm`` (planned), model run ``MSHR_TO_WAITING``
+     - ``+test=miss_storm``, model run ``MSHR_TO_WAITING``
    * - DR-6
      - At one write hit every two cycles the staging RAMs were busy in every
        cycle, so a fill read for a write target never got one and every
@@ -81,7 +84,8 @@ run marked planned does not exist yet.
      - L2 reads first, then a fill read that has waited 8 cycles, then
        ingress writes through a one-beat buffer and a two-entry input
        queue, so a fill read need not lower ``host_req_ready`` (section 5).
-     - ``+test=miss_storm``, ``+test=stress`` (planned)
+     - ``+test=workload`` (write hits back to back with write misses whose
+       fills need the staging RAMs), ``+test=stress``
    * - DR-7
      - Merged misses held all 64 slots for about 1 us (16 lines with 4
        reads each), and parked write targets left too few slots to cover
@@ -90,7 +94,7 @@ run marked planned does not exist yet.
      - A read target frees its slot at merge, and at most 16 slots are held
        by write targets, which keeps full hit throughput up to a 96-cycle
        round trip (rule 7, section 11.4).
-     - ``+test=workload``, ``+test=miss_storm`` (planned)
+     - ``+test=workload``, ``+test=miss_storm``
    * - DR-8
      - After a reset of clk_core alone the DRAM and media controllers still
        returned data of commands from before it, onto new requests, and a
@@ -100,7 +104,7 @@ run marked planned does not exist yet.
      - Neighbour rule on ``rst_core_n``, write command presented with its
        first data beat, ready and valid outputs gated by the asynchronously
        asserted reset (sections 4 and 7.2).
-     - ``+test=resets`` (planned), model run ``NEIGHBOUR_RESET``
+     - ``+test=resets``, model run ``NEIGHBOUR_RESET``
    * - DR-9
      - A reset of clk_core alone dropped a victim whose line had already
        been replaced in DRAM, and write misses already completed from
@@ -109,7 +113,7 @@ run marked planned does not exist yet.
      - An install waits until its own victim is accepted by ``media_wq``
        (rule 5), and a write completes only after ``dram_cmd`` and
        ``dram_wr`` have accepted its line (rule 8).
-     - ``+test=resets`` (planned), model runs ``INSTALL_AFTER_VICTIM`` and
+     - ``+test=resets``, model runs ``INSTALL_AFTER_VICTIM`` and
        ``COMPLETE_AT_DRAM_WR``
    * - DR-10
      - A poisoned line made dirty by a partial write was evicted as good
@@ -117,7 +121,7 @@ run marked planned does not exist yet.
      - high
      - Poison on each victim, the ``media_wq_poison`` port, and a media
        controller rule to return it as ``media_rd_error``.
-     - ``+test=errors`` (planned)
+     - ``+test=errors``
    * - DR-11
      - An AHB transfer in the first cycle after ``hresetn`` rose was lost
        with an OKAY response, because a synchronizer held the slave in reset
@@ -125,7 +129,7 @@ run marked planned does not exist yet.
      - medium
      - The hclk flops use ``hresetn`` directly, since AHB-Lite releases it
        synchronously. Only the clk_core copy is synchronized (section 7.2).
-     - ``+test=ahb``, ``+test=resets`` (planned)
+     - ``+test=resets``, ``+test=ahb``
    * - DR-12
      - Macro rows along the north and south edges did not fit. With pin
        channels the north row needed 111 to 125 um and the south row 128 to
@@ -134,7 +138,7 @@ run marked planned does not exist yet.
      - medium
      - Two macro columns along the west edge with pins facing the logic,
        leaving the three busy edges to the port registers (section 9).
-     - floorplan check in CI (planned)
+     - floorplan check of the CI flow
    * - DR-13
      - The stage budget of 870 ps left out clock to output and setup at SS,
        and the 10% SRAM derate was far below the kit's SS-to-TT ratio.
@@ -142,7 +146,7 @@ run marked planned does not exist yet.
      - Budgets derived from SS figures (about 795 ps), and the RTL
        pipelined for a 320 ps SRAM read, marked as an estimate (sections 5,
        8 and 11).
-     - placed timing at SS (planned)
+     - placed timing at SS in the CI flow
    * - DR-14
      - The idle power estimate counted always-clocked flops against all
        flops, while full load clocks only about 2,500. With 610 free-running
@@ -151,7 +155,8 @@ run marked planned does not exist yet.
      - About 150 flops clocked at idle, unit gates enabled from request
        valid, no SLVT on flops with its leakage counted, and the ratio
        judged at SS 100 C and at TT (sections 7 and 8).
-     - ``+test=workload`` activity with the idle power script (planned)
+     - idle power check of the full sign-off build, on the activity of
+       ``+test=workload``
    * - DR-15
      - The 3% IR limit was not shared with the top level's M8 and M9 grid,
        and the kit's Liberty charges a 128x64 SRAM about 2.8 mW against the
@@ -160,7 +165,7 @@ run marked planned does not exist yet.
      - None. The requirements set 3% as this block's own limit, measured
        from its M7 pins, and fix the SRAM power for IR at 4 and 1.5 mW. The
        IR run also reports the drop with the Liberty's SRAM power.
-     - IR analysis in a full sign-off run (planned)
+     - IR analysis of the full sign-off run
    * - R-1
      - DRAM after power-up holds random bits. A line that decodes as valid
        and dirty with some tag returns garbage as a hit, or is evicted to
@@ -169,7 +174,9 @@ run marked planned does not exist yet.
      - A neighbour rule has every DRAM line written with zeros after
        power-up, never on ``rst_core_n`` alone. An all-zero beat is a valid
        codeword of an invalid line.
-     - ``+test=workload``, ``+test=resets`` (planned)
+     - The testbench's DRAM model reads an unwritten line as zeros, and
+       every run fails when a line that the host never wrote reaches
+       ``media_wq``.
    * - R-2
      - Beat 0 of a line is uncorrectable, so its tag and state are unknown
        and the lookup decided on corrupted metadata, with a false hit or the
@@ -179,7 +186,7 @@ run marked planned does not exist yet.
        uncorrectable. With both beats uncorrectable a read is answered with
        poison, a write is completed with poison and dropped, and the line is
        neither evicted nor refilled (rule 9).
-     - ``+test=errors`` (planned)
+     - ``+test=errors``
    * - R-3
      - The wait on a queued write-back or install covered new requests only.
        A retried head read its index while a write-back was queued, decided
@@ -188,8 +195,8 @@ run marked planned does not exist yet.
      - No lookup read, new or retried, is issued to an index while a
        write-back or install of it is queued and not accepted by
        ``dram_cmd`` (rule 2).
-     - ``+test=same_line``, ``+test=retry_order`` (planned), model run
-       ``RULE2_RETRIED``
+     - ``+test=retry_order``, model run ``RULE2_RETRIED`` and the
+       counterexample run
    * - R-4
      - Write-backs and installs set poison by different rules. A partial
        write to a line with an uncorrectable beat or a media error was
@@ -199,7 +206,7 @@ run marked planned does not exist yet.
      - One rule for both. Poison is the OR of the stored poison, any
        uncorrectable beat and, for an install, ``media_rd_error``, and is
        cleared only when host writes have replaced all 64 bytes (rule 6).
-     - ``+test=errors`` (planned)
+     - ``+test=errors``
    * - R-5
      - A reset of clk_core alone left the host interface undefined. A host
        between the beats of a write, or waiting for responses to requests
@@ -209,7 +216,7 @@ run marked planned does not exist yet.
      - ``rst_core_n`` also resets the host interface. Partial transfers are
        dropped on both sides, and the host issues again every request
        without a complete response (Integration Notes, section 1).
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - M-1
      - A read of a line issued its lookup read while the line's media read
        was out, after a write had merged into the MSHR. The install was
@@ -220,7 +227,8 @@ run marked planned does not exist yet.
      - The stale mark of an accepted install also covers a chain loaded at
        L3. It is checked before every decision, and a decision in the cycle
        of the install's acceptance counts as stale (rule 2).
-     - model run ``STALE_AT_L3``, directed test in the bench (planned)
+     - ``+test=retry_order`` (install accepted while a younger chain of
+       its index is decided), model run ``STALE_AT_L3``
    * - M-2
      - A write hit and a miss of another tag in one chain queued a
        write-back of the line and then the install of the new line, both at
@@ -229,5 +237,24 @@ run marked planned does not exist yet.
      - high
      - Writes of one index reach ``dram_cmd`` in the order in which they
        were reserved (rule 10).
-     - model runs ``WB_IN_ORDER`` in both models, directed test in the
-       bench (planned)
+     - ``+test=same_line`` (write-back order against an install), model
+       runs ``WB_IN_ORDER`` in both models
+   * - B-1
+     - A stream of writes to one line at one request every two cycles. Each
+       write hit held its slot until the single write-back at the end of
+       its chain, so all 64 slots filled, the chain ran dry after about 80
+       requests and the stream fell to about 24 GB/s.
+     - medium
+     - A chain queues a write-back after every 16 write hits and goes on in
+       the other write-back line when that line is free, with the last
+       write-back at the end of the chain (rule 1).
+     - ``+test=same_line``
+   * - B-2
+     - A fill read that had waited 8 cycles took the staging RAMs, and an
+       ingress write beat waited in the one-beat buffer. An L2 read of that
+       slot then took stale data from the staging RAM, which the beat had
+       not reached yet.
+     - high
+     - An L2 read of a slot whose beat waits in the one-beat buffer takes
+       the beat from the buffer (section 5).
+     - ``+test=workload`` with a seed other than 1, ``+test=stress``

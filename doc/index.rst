@@ -26,5 +26,5 @@ The documents of the block are listed below.
      - neighbour rules, clocks and resets to supply, pins and layers, port
        timing, power and hand-off views
    * - DRAM-Cache Controller: Design Review
-     - failing cases found before design work and by the protocol models,
-       their fixes and the tests that cover them
+     - failing cases found before design work, by the protocol models and
+       by the testbench, their fixes and the tests that cover them

@@ -622,14 +622,16 @@ Operation and ordering
 Requests to one line and to one index
 -------------------------------------
 
-Every request holds one of 64 slots from its acceptance until it is decided,
-and a write miss keeps its slot until its MSHR is served.
+Every request holds one of 64 slots from its acceptance until it is decided.
+A write hit keeps its slot until it is completed, and a write miss until its
+MSHR is served.
 All undecided requests to one DRAM index form a chain in the order in which
 ``host_req`` accepted them. Only the head of a chain reads the line from DRAM.
 When that line returns, the head and then each chained request are decided
 in order, one request every two cycles. A read hit is answered from the line
-and a write hit merges its bytes into the line. If any write merged, one
-write-back of the line follows at the end of the chain.
+and a write hit merges its bytes into the line. A write-back of the line
+follows after every 16 write hits, once the other write-back line is free,
+and the last one at the end of the chain.
 
 The outcome seen at the ports is as follows.
 
@@ -640,8 +642,10 @@ The outcome seen at the ports is as follows.
   A read response can come before the completion of an earlier write to the
   same line, because that write has already taken effect and only its
   completion waits for the DRAM write of its line.
-* A chain issues one DRAM read, and at most one write-back, however many
-  requests it holds.
+* A chain issues one DRAM read, however many requests it holds. It queues a
+  write-back of its line after every 16 write hits, once the other
+  write-back line is free, and a last one at its end, so the writes of a
+  long stream to one line complete while the stream goes on.
 
 A request that cannot be decided when its turn comes is retried. A retried
 chain keeps its slots and its order, and its head reads the line again when
@@ -658,7 +662,9 @@ wherever requests meet on one address or one resource.
      - Outcome
    * - Reads and writes to one line, back to back
      - Chained and decided in arrival order on one DRAM read, at one request
-       every two cycles. One write-back if any write hit.
+       every two cycles. A write-back after every 16 write hits while the
+       other write-back line is free, and one at the end of the chain for
+       the write hits since the last.
    * - Request to an index in or after the cycle in which the last request
        of its chain is decided
      - Starts a new chain, which the rule for a queued write-back or
@@ -688,8 +694,10 @@ wherever requests meet on one address or one resource.
    * - Write hit with the write-back buffer full (2 lines)
      - The first write hit of a chain reserves a write-back line. If none is
        free, the requests before it are answered and the chain is retried
-       from that write, with its data and order unchanged. The lookup stage
-       never waits for ``dram_cmd``.
+       from that write, with its data and order unchanged. After 16 write
+       hits a chain moves to the other line only when it is free, and
+       otherwise goes on merging into its own line. The lookup stage never
+       waits for ``dram_cmd``.
    * - All 64 slots held
      - ``host_req_ready`` is 0 until a slot frees.
    * - Write miss with 16 slots held by write targets
@@ -708,12 +716,11 @@ wherever requests meet on one address or one resource.
    * - Write-back and install of one index
      - They reach ``dram_cmd`` in the order in which they were reserved.
    * - Miss on a line that is in the victim buffer
-     - An MSHR is allocated and its media read waits until the victim has
-       been accepted by ``media_wq``, so the media returns the victim's data.
-       This case cannot arise. An index has one active MSHR at a time, it
-       is freed only when its install is accepted, and the install waits
-       for its own victim, so the victim has left before the next miss of
-       the index allocates. The wait is kept as a safeguard.
+     - Cannot occur. An index has one active MSHR at a time, it is freed
+       only when its install is accepted, and the install waits for its own
+       victim, so the victim has left before the next miss of the index
+       allocates. The block has no address match against the victim buffer
+       at allocation.
    * - Install whose own victim is not yet accepted by ``media_wq``
      - The install waits, so the dirty line stays in DRAM until the media
        holds it.
@@ -760,7 +767,8 @@ Throughput
 On hits, the block accepts and answers one 64-byte request every two cycles
 (32 GB/s at 1.0 GHz) for a DRAM round trip of up to 96 cycles. A stream of
 write hits issues one read and one write command for each line, so it fills
-every ``dram_cmd`` cycle.
+every ``dram_cmd`` cycle. A stream of requests to one line keeps the same
+rate, because its chain writes the line back after every 16 write hits.
 
 Line format and ECC
 ===================
@@ -869,10 +877,11 @@ One rule sets the poison of every line that the block writes to DRAM, both
 write-backs and installs. The poison is the OR of the old stored poison, any
 uncorrectable beat of the line and, for an install, ``media_rd_error``. It is
 cleared only when host writes have together replaced all 64 bytes of the
-line, counting the writes of the chain for a write-back and the write targets
-of the MSHR for an install. A read decided between those writes sees the
-value at its turn. An uncorrectable beat is written back with its data as
-received, with any merged bytes.
+line, counting every write of the chain for a write-back, also those of its
+earlier write-backs, and the write targets of the MSHR for an install. A
+read decided between those writes sees the value at its turn. An
+uncorrectable beat is written back with its data as received, with any
+merged bytes.
 
 A victim carries the line's current poison on ``media_wq_poison``, and the
 media controller returns it as ``media_rd_error`` when the line is read

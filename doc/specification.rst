@@ -68,8 +68,8 @@ file and has its own clock gate.
        media read requests
    * - victim buffer
      - ``dcc_victim``
-     - 32 dirty lines with address match and poison, the victim RAM and the
-       media write queue
+     - 32 dirty lines with their poison, the victim RAM and the media write
+       queue
    * - fill
      - ``dcc_fill``
      - fill RAMs, target service in arrival order, line merge and install
@@ -119,8 +119,8 @@ stage a cycle for each beat.
        mask
    * - L3
      - decision on the line register. A read hit goes to the response merge,
-       a write hit to the byte merge, and a miss to the MSHR and victim match
-       with merge, allocate or retry.
+       a write hit to the byte merge, and a miss to the MSHR match with
+       merge, allocate or retry.
    * - L4
      - ECC encode of a write beat into the write-back buffer, ``host_rsp``
        output register
@@ -160,8 +160,9 @@ When the head's line reaches L3, it is loaded into the line register, and
 the head and then each chained request are decided in order against it, two
 cycles each. A request that joins the chain while L3 decides it is decided
 in the same pass. A read hit is answered from the register, and a write hit
-merges its bytes into it. If any write merged, one write-back of the line is
-queued at the end of the chain.
+merges its bytes into it. A write-back of the line is queued after every 16
+write hits of the chain when the other write-back buffer line is free, and
+the last one at the end of the chain (rule 1).
 
 The line's metadata is taken from beat 0 when beat 0 is clean or corrected,
 else from beat 1 when beat 1 is. Beat 1 carries a copy of beat 0's tag and
@@ -181,6 +182,17 @@ The rules below hold in addition to the chains.
    write, so the data and the order of the requests are unchanged. A
    retried chain keeps its slots and its order, and its head is issued
    again once the resource that it lacked is free.
+
+   The 16th write hit merged into a line queues the write-back of that line
+   if the other line is free, and the chain goes on in the other line.
+   Otherwise the write hits keep merging into the same line, and the first
+   of them that finds the other line free queues the write-back. Whatever
+   has merged since the last write-back is written back at the end of the
+   chain. A write hit holds its slot until it is completed (rule 8). With a
+   single write-back at the end of the chain, a stream of writes to one line
+   filled all 64 slots, the chain ran dry after about 80 requests and the
+   stream fell to about 24 GB/s. The write-back after every 16 write hits
+   keeps such a stream at one request every two cycles.
 2. No lookup read of index I, new or retried, is issued from the cycle in
    which a write-back line is reserved for a chain of I, or the fill unit
    queues an install of I, until ``dram_cmd`` has accepted that write. The
@@ -210,16 +222,17 @@ The rules below hold in addition to the chains.
    decided again at L3, and no other chain of any index takes the entry
    meanwhile. A new miss that needs an entry is retried while any chain
    waits, so that no chain starves.
-5. A miss whose line address matches a victim entry allocates an MSHR whose
-   media read waits until that victim has been accepted by ``media_wq``. An
-   install also waits until its own victim, if any, has been accepted by
+5. An install waits until its own victim, if any, has been accepted by
    ``media_wq``. The dirty line thus stays in DRAM until the media holds it.
-   The address match of the first sentence cannot fire. An index has at
+   A miss never finds its own line in the victim buffer. An index has at
    most one active MSHR (rule 3), that MSHR is freed only when its install
    is accepted, and the install waits for its own victim, so the victim of
    an index has left the buffer before the next miss of the index
-   allocates. The match is kept as a safeguard, and the testbench checks by
-   assertion that it never fires.
+   allocates. No victim address match is built at MSHR allocation, and the
+   design relies on rule 3 and the wait of the install instead. The
+   protocol models show that such a match could never fire (section 12.2).
+   A media read that overtook a pending victim would return the old media
+   copy, which the data check of the testbench would see.
 6. When the media data of an MSHR has arrived, its targets are served in
    arrival order on the fill unit's line register. A read target is answered
    from it, and a write target merges its staged bytes into it and frees its
@@ -229,9 +242,10 @@ The rules below hold in addition to the chains.
    written to DRAM, by write-back or install, is the OR of the old stored
    poison, any uncorrectable beat of the line and, for an install,
    ``media_rd_error``. It is cleared only when host writes have together
-   replaced all 64 bytes, counting the writes of the chain for a write-back
-   and the write targets of the MSHR for an install. A read decided between
-   those writes sees the value at its turn.
+   replaced all 64 bytes, counting every write of the chain for a
+   write-back, also those of its earlier write-backs, and the write targets
+   of the MSHR for an install. A read decided between those writes sees the
+   value at its turn.
 7. A read target keeps its id and op in its target word, so its slot is
    freed when it merges. A write target keeps its slot until its MSHR is
    served. At most 16 slots are held this way, and a write miss beyond that
@@ -250,12 +264,16 @@ The rules below hold in addition to the chains.
 10. Writes of one index reach ``dram_cmd`` in the order in which they were
     reserved. The write-back buffer sends its lines in reservation order,
     and an install of index I is sent only after every write-back of I
-    reserved before it.
+    reserved before it. The write-backs of one chain are reserved one after
+    the other, so they also leave in chain order.
 
 Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review.
 The stale mark at L3 (rule 2) and rule 10 are the fixes of M-1 and M-2,
-which the protocol models found (section 12). The neighbours of the block
-must follow the rules given in the Integration Notes, section 1.
+which the protocol models found (section 12). The write-back after every 16
+write hits (rule 1) and the forwarding of a buffered staging beat
+(section 5) are the fixes of B-1 and B-2, which the testbench found. The
+neighbours of the block must follow the rules given in the Integration
+Notes, section 1.
 
 Memories
 ========
@@ -315,6 +333,9 @@ An ingress beat that loses waits in the one-beat buffer, or in the
 two-entry input queue of I0 when the buffer is full. ``host_req_ready``
 falls when that queue is full or no slot is left, so a fill read that takes
 the staging RAMs may or may not lower it in that cycle.
+
+An L2 read of a slot whose beat still waits in the one-beat buffer takes
+the beat from the buffer, because the staging RAM does not hold it yet.
 
 The kit's model gives 218 ps from clock to read data and 50 ps of setup at
 every corner. Sign-off derates these by 10%. The model does not slow down at
@@ -484,7 +505,7 @@ sinks.
        for the earlier capture.
    * - L3 lookup registers
      - up to 60 ps early
-     - MSHR and victim match, merge decision and allocate in one cycle
+     - MSHR match, merge decision and allocate in one cycle
 
 Each routed arrival must lie within 15 ps of its schedule. An early launch
 adds hold repair at FF, and hold buffers must stay under 10% of the
@@ -753,10 +774,12 @@ Slots and DRAM round trip
 -------------------------
 
 A slot is held from acceptance until its request is decided, which spans
-the DRAM round trip. Of the 64 slots at most 16 are held by write targets,
-so at least 48 serve lookups. At one request every two cycles, 48 slots
-cover 48 x 2 = 96 cycles. Full hit throughput therefore holds for a DRAM
-round trip of up to 96 cycles.
+the DRAM round trip. A write hit holds its slot until it is completed, and
+a long chain frees the slots of its write hits with a write-back after
+every 16 of them (rule 1). Of the 64 slots at most 16 are held by write
+targets, so at least 48 serve lookups. At one request every two cycles,
+48 slots cover 48 x 2 = 96 cycles. Full hit throughput therefore holds for
+a DRAM round trip of up to 96 cycles.
 
 MSHR count and miss bandwidth
 -----------------------------
@@ -806,7 +829,7 @@ Models
 The ordering and retry rules of section 4 are checked by two Murphi models
 at one DRAM index with two tags, A and B. Both check the same properties
 (section 12.2), and both pass with the rules of section 4, apart from the
-difference in rule 1 given in section 12.3.
+two differences in rule 1 given in section 12.3.
 
 The message model makes every handshake on ``host_req``, ``dram_cmd``,
 ``dram_rd``, ``media_req``, ``media_rd``, ``media_wq`` and ``host_rsp`` a
@@ -884,8 +907,9 @@ that a pass is not vacuous.
    * - no overtaking
      - A chain that lacked an MSHR or a victim entry is never overtaken by
        another index for the freed entry.
-   * - victim match unused
-     - The victim address match at allocation (rule 5) never fires.
+   * - victim match not needed
+     - No miss allocates an MSHR while a victim of its line waits in the
+       victim buffer (rule 5).
    * - expected messages
      - Message model only. No ``dram_rd`` or ``media_rd`` return arrives
        without a request in flight, and no request is answered twice.
@@ -920,6 +944,8 @@ The models reserve a write-back line when the head of a chain that holds a
 write reaches L3, and at a write's own decision only for a write that joins
 the chain after its head reached L3. The design reserves at the first write
 hit in every case (rule 1), which the models check in the second form only.
+The models also queue one write-back per chain, at its end. The write-back
+after every 16 write hits of rule 1 is checked by the testbench only.
 
 Results
 -------
@@ -973,60 +999,73 @@ Every counterexample of the models has a directed test in the bench. The
 test drives the same case at the ports, sweeps the back-pressure edges over
 the window in which the hazard occurs, and ends with a read of every line
 touched, checked against a reference model that applies the writes in
-``host_req`` acceptance order. The cases and the checks that each test adds
-are listed below.
+``host_req`` acceptance order. The cases, the checks that each test adds
+and the testbench run that holds the test are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 48
+   :widths: 10 32 40 18
 
    * - Case
      - Counterexample
      - Check of the directed test
+     - Run
    * - R-3
      - A head retried for an MSHR reads its index while a write-back of it
        is queued, and a later install replaces the completed write.
      - No lookup read of an index is on ``dram_cmd`` while a write-back or
        install of it is queued.
+     - ``retry_order``
    * - DR-1
      - Without chains, a read's lookup reaches DRAM before an earlier
        write's write-back.
      - The read returns the write's bytes, from one lookup read of the
        index.
+     - ``same_line``
    * - DR-3
      - A retried write outside its chain is overtaken by a younger read.
      - The read returns the retried write's data.
+     - ``retry_order``
    * - DR-4
      - L3 waits on ``dram_cmd`` while the DRAM controller holds it for an
        untaken return.
      - Every request is answered within 500 cycles, with a DRAM model that
        holds ``dram_cmd_ready`` low while a return waits.
+     - ``miss_storm``
    * - DR-5
      - A freed MSHR goes to another index ahead of a retried chain.
      - The first MSHR freed after the retry goes to the retried chain.
+     - ``miss_storm``
    * - DR-9
      - An install is accepted while its victim waits, or a write completes
        at its merge, and a reset loses the data.
      - No install of the index before its victim, and no completion before
        ``dram_wr`` accepts both beats, each followed by a reset.
+     - ``resets``
    * - rule 2
      - A head issued before an install is decided on the old line.
      - The final read returns the write held by the install.
+     - ``retry_order``
    * - M-1
      - A chain loaded at L3 is decided on the old line in the cycle in which
        the install is accepted.
      - The read returns the data merged into the MSHR.
+     - ``retry_order``
    * - M-2
      - An install leaves before an older write-back of its index, which
        then overwrites it.
      - Writes of an index leave ``dram_cmd`` in reservation order.
+     - ``same_line``
    * - DR-8
      - A DRAM return from before a reset arrives with no lookup in flight.
      - The first request after the reset is answered from a new lookup.
+     - ``resets``
 
-At one index the two write-back lines are never both needed, so the
-directed tests of the rule 1 retry fill the write-back buffer from other
-indices.
+The run is selected with ``+test=`` on the testbench. The retry of rule 1
+never occurs at one index. Rule 2 holds a new chain of the index until the
+write-backs of the chain before it are accepted, and a chain moves to the
+other write-back line only when that line is free. Only write-backs of
+other indices can fill the buffer ahead of a chain.
 
 Verification and sign-off
 =========================
