@@ -81,7 +81,8 @@
       "+test=ahb",
       "+test=latency",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=workload +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1064,6 +1064,60 @@ module dcc_tb;
     wait_responses();
   endtask
 
+  // A head whose lookup read is still in DRAM when the install of its index
+  // is taken must be retried. The slots held ahead of it move the head to a
+  // different slot in every round.
+  task automatic case_stale_head(int round, int occupancy);
+    line_addr_t      line;
+    line_addr_t      blocker;
+    index_t          index;
+    int              lookups;
+    longint unsigned reads;
+    index = index_t'('h60000 + round * 16);
+    line = line_at('h2E0 + round % 8, index);
+    blocker = line_at('h2E8, 'h68000 + round);
+    wait_quiet();
+
+    // a held write miss and retried reads of another tag keep slots taken
+    if (occupancy > 0) begin
+      reads = u_media.lines_read;
+      u_media.hold(blocker);
+      random_write(blocker);
+      for (int number = 1; number < occupancy; number++)
+        read_line(line_at('h2E9, 'h68000 + round));
+      wait_media_reads(reads + 1);
+      while (!u_host.idle())
+        next_cycle();
+      cycles(20);
+    end
+
+    // a read miss and a write merged into its MSHR
+    reads = u_media.lines_read;
+    u_media.hold(line);
+    read_line(line);
+    random_write(line);
+    wait_media_reads(reads + 1);
+    cycles(6);
+
+    // a new chain reads the index, then the install overtakes its return
+    u_dram.latency_min = 80;
+    u_dram.latency_max = 80;
+    lookups = u_dram.lookups(index);
+    read_line(line);
+    wait_lookup(index, lookups + 1);
+    u_dram.latency_min = 10;
+    u_dram.latency_max = 10;
+    u_media.release_line(line);
+    cycles(140);
+    u_media.release_line(blocker);
+    wait_responses();
+    if (u_dram.lookups(index) != lookups + 2)
+      bench_fail($sformatf("stale chain of index %07h made %0d lookup reads, expected a second one after the install",
+                           index, u_dram.lookups(index) - lookups));
+    read_line(line);
+    wait_responses();
+  endtask
+
   // the first MSHR freed goes to the oldest chain that waits for one
   task automatic case_mshr_order();
     line_addr_t held [$];
@@ -1162,6 +1216,46 @@ module dcc_tb;
     wait_responses();
   endtask
 
+  // A reset while the targets of a filled MSHR are served, at every point of
+  // the service, then a new MSHR with several targets right after it
+  task automatic case_reset_in_service(int round);
+    line_addr_t      line;
+    line_addr_t      after;
+    longint unsigned reads;
+    longint unsigned returned;
+    int              targets;
+    line = line_at('h2D0, 'h70000 + round * 4);
+    after = line_at('h2D1, 'h70001 + round * 4);
+    targets = 1 + round % 4;
+    wait_quiet();
+    reads = u_media.lines_read;
+    u_media.hold(line);
+    for (int number = 0; number < targets; number++)
+      if (number == 2)
+        random_write(line);
+      else
+        read_line(line);
+    wait_media_reads(reads + 1);
+    cycles(10);
+    returned = u_media.lines_returned;
+    u_host.ready_percent = (round + round / 4) % 2 == 1 ? 25 : 100;
+    u_media.release_line(line);
+    while (u_media.lines_returned == returned)
+      next_cycle();
+    cycles(round / 4);
+    core_reset(2, 0);
+    u_host.ready_percent = 100;
+    for (int number = 0; number < 4; number++)
+      if (number == 1)
+        random_write(after);
+      else
+        read_line(after);
+    wait_responses();
+    read_line(line);
+    read_line(after);
+    wait_responses();
+  endtask
+
   // a DRAM return cut by a reset is never taken for a new request
   task automatic case_return_after_reset();
     line_addr_t line;
@@ -1238,6 +1332,13 @@ module dcc_tb;
     u_host.gap_percent = 0;
     u_host.beat_gap_percent = 0;
     max_wait = 20000;
+
+    // write hits of one-write chains, each held until dram_wr takes its line
+    u_dram.wr_ready_percent = 30;
+    for (int number = 0; number < 400; number++)
+      random_write(lines[rng.range(0, 31)]);
+    wait_responses();
+    u_dram.wr_ready_percent = 100;
 
     // hits with merged misses and write misses
     for (int number = 0; number < 8; number++)
@@ -1384,7 +1485,7 @@ module dcc_tb;
   task automatic test_retry_order();
     line_addr_t all_lines [$];
     line_addr_t random_lines [$];
-    watchdog_cycles = 60000;
+    watchdog_cycles = 120000;
     quiet_neighbours();
     u_dram.cmd_ready_percent = 70;
     u_dram.latency_min = 8;
@@ -1472,6 +1573,8 @@ module dcc_tb;
       case_write_targets(round);
     for (int round = 0; round < 18; round++)
       case_install_at_decision(round, round % 9, 2 * round);
+    for (int round = 0; round < 63; round++)
+      case_stale_head(round, round);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1543,7 +1646,7 @@ module dcc_tb;
   task automatic test_resets();
     line_addr_t lines [$];
     longint unsigned accepted;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     quiet_neighbours();
     u_host.gap_percent = 10;
     u_host.ready_percent = 80;
@@ -1617,6 +1720,8 @@ module dcc_tb;
     case_victim_before_install();
     case_completion_before_reset();
     case_return_after_reset();
+    for (int round = 0; round < 64; round++)
+      case_reset_in_service(round);
     u_host.gap_percent = 10;
     u_host.ready_percent = 80;
     u_dram.cmd_ready_percent = 80;
@@ -1912,15 +2017,17 @@ module dcc_tb;
       if (!read_data[position][0] && first_set >= 0 && first_clear < 0)
         first_clear = position;
     end
-    // The flag rises at the 2nd or 3rd edge after the fall and falls at the
-    // 3rd or 4th edge after the rise. A read sees a change of the edge after.
+    // rst_core_n changes 1.85 ns after an hclk edge, far from the edges on
+    // both sides, so the flag takes the exact count of its synchronizer
+    // chain. It rises at the 2nd edge after the fall and falls at the 4th
+    // edge after the rise. A read sees a change of the edge after.
     rise_edge = pulse_ns > 0.0 ? 3 : 3 + hold_edges;
-    if (first_set < 5 || first_set > 6)
-      bench_fail($sformatf("STATUS.CORE_RESET first read 1 at address phase edge %0d, expected 5 or 6 (pulse %0.1f ns)",
+    if (first_set != 5)
+      bench_fail($sformatf("STATUS.CORE_RESET first read 1 at address phase edge %0d, expected 5 (pulse %0.1f ns)",
                            first_set, pulse_ns));
-    else if (first_clear < rise_edge + 3 || first_clear > rise_edge + 4 || first_clear <= first_set)
-      bench_fail($sformatf("STATUS.CORE_RESET first read 0 again at edge %0d, expected %0d or %0d", first_clear,
-                           rise_edge + 3, rise_edge + 4));
+    else if (first_clear != rise_edge + 4)
+      bench_fail($sformatf("STATUS.CORE_RESET first read 0 again at edge %0d, expected %0d (pulse %0.1f ns)",
+                           first_clear, rise_edge + 4, pulse_ns));
     cycles(20);
   endtask
 
