@@ -966,12 +966,15 @@ after its release.
      - not defined
      - not defined while their valid is 0.
    * - AHB slave
-     - unaffected. STATUS.CORE_RESET rises 2 to 3 hclk edges after
-       ``rst_core_n`` falls, for a pulse of any length. A SNAP write ends
+     - unaffected. STATUS.CORE_RESET is 1 from the 2nd rising hclk edge
+       after ``rst_core_n`` falls, for a pulse of any length (the 3rd when
+       the fall comes within a setup time of an edge). A SNAP write ends
        with ERROR.
-     - unaffected. STATUS.CORE_RESET falls 3 to 4 hclk edges after
-       ``rst_core_n`` rises. Counters and error log read 0 after the next
-       snapshot.
+     - unaffected. STATUS.CORE_RESET is 0 from the 4th rising hclk edge
+       after ``rst_core_n`` rises (the 5th when the rise comes within a
+       recovery time of an edge), because the release passes a two-stage
+       reset synchronizer and then a two-flop synchronizer in hclk.
+       Counters and error log read 0 after the next snapshot.
    * - ``scan_out``
      - 0
      - 0
