@@ -90,10 +90,60 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/outline.t
 	@mkdir -p $(FLOW_DIR)
 	env ODB_FILE=$@ DEF_FILE=$(FLOW_DIR)/floorplan.def $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.tcl flow/pin_channel.tcl flow/scan_stitch.tcl
 	$(ORFS) do-place
 	@mkdir -p $(FLOW_DIR)
 	env ODB_FILE=$@ DEF_FILE=$(FLOW_DIR)/placed.def $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+
+# Clock tree, skew schedule and repair at both corners, in the hooks
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/skew.tcl \
+                      constraints/skew_schedule.tsv constraints/func.sdc
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.tcl
+	$(ORFS) do-5_1_grt
+
+# Detailed routing, antenna repair and filler cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The ECO writes the database that the final report and the GDS merge
+# read (6_1_fill.odb); the flow's density fill is not used on this kit
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_ODB=$(RESULTS)/5_4_eco.odb > $(LOGS)/5_4_eco.tmp 2>&1 \
+	    || { tail -30 $(LOGS)/5_4_eco.tmp; exit 1; }
+	mv $(LOGS)/5_4_eco.tmp $(LOGS)/5_4_eco.console
+	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS) do-6_1_fill.sdc
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_1_fill.odb flow/finish.tcl
+	$(ORFS) do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(FLOW_DIR)/final.def: $(RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_DIR)/final.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------
+# Sign-off run on the routed design
+# ----------------------------------------------------------------------
+
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+
+# Runs every time it is asked for, so that a failed run is never taken
+# as done
+$(SIGNOFF_DIR).verdict: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds \
+                        constraints/func.sdc constraints/shift.sdc FORCE
+	@mkdir -p $(dir $@)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) > $(SIGNOFF_DIR).log 2>&1; \
+	    status=$$?; tail -1 $(SIGNOFF_DIR).log > $@; cat $@; exit $$status
 
 # ----------------------------------------------------------------------
 # Checks and reports on the placed design (laypnr)
@@ -214,4 +264,10 @@ runs/placed.png: $(RESULTS)/3_place.odb flow/image.tcl
 	env LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    DEF_FILE=$(FLOW_DIR)/placed.def IMAGE_FILE=$(CURDIR)/$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    timeout 300 openroad -gui -no_init flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
+	test -s $@
+
+runs/final.png: $(FLOW_DIR)/final.def flow/image.tcl
+	env LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	    DEF_FILE=$(FLOW_DIR)/final.def IMAGE_FILE=$(CURDIR)/$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	    timeout 300 openroad -gui -no_init flow/image.tcl > $(FLOW_DIR)/final_image.log 2>&1
 	test -s $@
