@@ -7,8 +7,8 @@
 
 include tools/flow.mk
 
-.PHONY: synth counts floorplan place place-checks place-report check-floorplan equivalence early \
-        flow-ci picture model signoff ci
+.PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
+        equivalence early flow-ci picture model signoff own-checks ci
 
 # ----------------------------------------------------------------------
 # Stages
@@ -21,6 +21,15 @@ counts: $(SYNTH_DIR)/unit_counts.txt
 floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb
+
+cts: $(RESULTS)/4_cts.odb
+
+route: $(RESULTS)/5_route.odb
+
+eco: $(RESULTS)/6_1_fill.odb
+
+# Final report, final DEF and the merged GDS
+gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
 # ----------------------------------------------------------------------
 # Checks on the placed design
@@ -41,7 +50,7 @@ early: $(EARLY_DIR)/verdict.txt
 # the layout to
 flow-ci: place-checks equivalence early check-floorplan place-report
 
-picture: runs/placed.png
+picture: runs/placed.png runs/final.png
 
 # ----------------------------------------------------------------------
 # Models, sign-off, CI
@@ -50,9 +59,16 @@ picture: runs/placed.png
 model:
 	$(MAKE) -C model
 
-signoff:
-	@echo "signoff: the flow ends at placement; routing, the hand-off views and the full run are not built yet"
-	@false
+# From synthesis to the GDS with the ECO, then every group of the
+# sign-off command and the project's own checks. The own checks run even
+# when the sign-off fails, so that one run shows every miss.
+signoff: gds
+	status=0; $(MAKE) $(SIGNOFF_DIR).verdict || status=1; \
+	$(MAKE) own-checks || status=1; exit $$status
+
+own-checks:
+	@test -f tools/checks.mk || { echo "own-checks: tools/checks.mk is missing"; exit 1; }
+	$(MAKE) -f tools/checks.mk
 
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench

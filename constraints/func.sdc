@@ -146,8 +146,16 @@ set_false_path -hold -from [get_ports rst_core_n]
 # hclk and clk_core are asynchronous. Control bits cross through two-flop
 # synchronizers and counters as held snapshots behind a request and
 # acknowledge handshake, so each crossing is bounded to one clk_core
-# period and has no hold relation
+# period and has no hold relation.
+
+# Control bits, requests and the snapshot clear into clk_core
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
+
+# Acknowledges and held snapshot words into hclk
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# No hold relation on the crossings into clk_core
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
+
+# No hold relation on the crossings into hclk
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]

@@ -90,3 +90,14 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0    $data_outputs
 set_input_delay {*}[at_mean_arrival scan_clk] 0 [get_ports rst_core_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+# While shifting, both trees carry scan_clk, so the functional crossings
+# from hclk registers into the first stages of the clk_core synchronizers
+# become paths between the two trees. No first stage takes its D input
+# in this mode, since scan_en selects SI, and the crossing has no hold
+# relation in function, so its hold check is left out here too.
+set_false_path -hold -to [get_pins -hierarchical *stage1_q*/D]

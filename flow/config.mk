@@ -63,11 +63,48 @@ export POST_PDN_TCL       = $(LAYOUT_SCRIPTS)/pins.tcl
 # Placement
 # ----------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.62
-export PRE_GLOBAL_PLACE_TCL  = $(LAYOUT_SCRIPTS)/place.tcl
+export PLACE_DENSITY         = 0.58
+export PRE_GLOBAL_PLACE_TCL  = $(LAYOUT_SCRIPTS)/pin_channel.tcl
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 
 export SCAN_CHAINS = 16
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# LVT buffers of x12 drive from the west-edge root and in the trunk. The
+# skew bound covers the tree's own skew and the reserve for routing, so
+# that unscheduled flops stay within 80 ps once routed. Without a bound
+# the tree builder spends skew on timing, which would overlay the
+# schedule.
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                  -max_skew 50 -max_slew 60 -no_inverters
+
+export PRE_CTS_TCL  = $(LAYOUT_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/skew.tcl
+
+# Timing is repaired once the constraints are read again with the tree
+# in place and the schedule applied, in the hook above
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/func.sdc
+export SKEW_SCHEDULE          = $(PROJECT_DIR)/constraints/skew_schedule.tsv
+
+# Margins in ps. Hold repair covers the shift paths too.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 5
+
+# ----------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/finish.tcl
+
+# The SRAM models have no layout, so the merge keeps them as the empty
+# cells of their LEF views
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # Hooks and settings of every stage stay visible to every step
 export KEEP_VARS = 1

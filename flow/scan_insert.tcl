@@ -56,6 +56,56 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# ----------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------
+
+# Synthesis ties the test enable of the inferred leaf gates low. Each one
+# moves to scan_en, so that every flop behind a gate shifts. A tie cell
+# goes only when its net has no load left, because some tie nets also
+# feed register inputs.
+set tie_nets {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        dict set tie_nets [$net getName] $net
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_enable
+    incr gates
+}
+
+set removed 0
+dict for {name net} $tie_nets {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } else {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    set masters [lmap driver $drivers { [$driver getMaster] getName }]
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || [lsearch -not -glob $masters TIE*] >= 0} {
+        continue
+    }
+    foreach driver $drivers {
+        odb::dbInst_destroy $driver
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+
+puts "Scan: $gates clock gates moved to scan_en, $removed tie cells removed"
 puts "Scan: $swapped flops swapped to scan flops"
 dict for {name count} $kept {
     puts "Scan: $count of $name kept"

@@ -76,8 +76,12 @@ proc clock_domain {inst} {
 # ----------------------------------------------------------------------
 
 # A flop that takes data from the other domain within a few gates is the
-# first stage of a synchronizer, or captures a held word
+# first stage of a synchronizer, or captures a held word. A first stage
+# named as such counts too, whatever drives it.
 proc takes_crossing {inst domain} {
+    if {[string match *stage1_q* [$inst getName]]} {
+        return 1
+    }
     set nets [list [[$inst findITerm D] getNet]]
     for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
         set next {}

@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on the routed database
+# ----------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The project's constraints with the built tree; the flow's written copy
+# names the slow library in its driving cells
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# One extraction serves both corners, as the kit has one set of rules,
+# and each corner reads it, as sign-off does; extracted in the session,
+# the fast corner kept other parasitics
+define_process_corner -ext_model_index 0 X
+proc extracted_timing {title} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    puts "ECO, $title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    return [list [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+lassign [extracted_timing "routed"] setup hold
+
+# ----------------------------------------------------------------------
+# Scheduled clock pins on routed arrivals
+# ----------------------------------------------------------------------
+
+# The offsets were built on placement estimates, and routing moves the
+# mean of the flops and each scheduled pin by different amounts. They are
+# reported here on routed arrivals. A trim by one x2 delay buffer more or
+# less was tried and moved pins by 40 to 60 ps, over three times the
+# tolerance, so none is made.
+set schedule [open $::env(SKEW_SCHEDULE)]
+set rows {}
+while {[gets $schedule line] >= 0} {
+    if {![regexp {^(#|pin_pattern|\s*$)} $line]} {
+        lappend rows {*}[lrange [split $line "\t"] 0 1]
+    }
+}
+close $schedule
+
+proc schedule_errors {rows} {
+    set block [ord::get_db_block]
+    set total 0.0
+    set count 0
+    set pins {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set name [get_full_name $pin]
+        set time [get_property $pin arrival_max_rise]
+        set offset ""
+        foreach {pattern value} $rows {
+            if {[string match $pattern $name]} {
+                set offset $value
+                break
+            }
+        }
+        if {$offset ne ""} {
+            lappend pins $name $time $offset
+        } elseif {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+            set total [expr {$total + $time}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
+    set errors {}
+    foreach {name time offset} $pins {
+        dict set errors $name [expr {$time - $mean - $offset}]
+    }
+    return $errors
+}
+
+proc schedule_report {rows} {
+    set errors [dict values [schedule_errors $rows]]
+    set off 0
+    foreach error $errors {
+        if {abs($error) > 15.0} {
+            incr off
+        }
+    }
+    puts [format "ECO: scheduled pins from %.1f to %.1f ps off their offsets, %d by more than 15 ps" \
+        [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $off]
+}
+schedule_report $rows
+
+# ----------------------------------------------------------------------
+# Repair on extracted parasitics
+# ----------------------------------------------------------------------
+
+# Filler cells leave, so that repair cells find room, and come back once
+# the changed nets are routed again
+if {$setup < 0 || $hold < 5} {
+    remove_fillers
+    global_route -start_incremental
+
+    # Setup and hold are repaired only where they miss, so that met
+    # paths keep their margin for sign-off's extraction
+    if {$setup < 0} {
+        repair_timing -setup -setup_margin 0 -verbose
+    }
+    if {$hold < 5} {
+        repair_timing -hold -hold_margin 8 -setup_margin 20 -verbose
+    }
+
+    # Hold buffers placed far from their loads broke the slew limit at
+    # SS, which the hold repair does not look at
+    repair_design
+    detailed_placement
+
+    global_route -end_incremental
+    set_propagated_clock [all_clocks]
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    extracted_timing "after the ECO"
+    schedule_report $rows
+} else {
+    puts "ECO: setup and hold met with margin"
+}
+
+orfs_write_db $::env(ECO_ODB)

@@ -1,0 +1,361 @@
+# ----------------------------------------------------------------------
+# skew.tcl
+# Constraints after the tree, skew schedule, timing repair
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which only
+# exists once the tree is built
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+
+# scan_en stays free in the flow, so that the shift paths from one scan
+# flop to the next get hold repair. Sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+
+proc clock_report {title} {
+    puts "Clock tree, $title"
+    report_clock_latency -clock {clk_core hclk} -digits 1
+    report_clock_skew -setup -clock {clk_core hclk} -digits 1
+}
+clock_report "as built"
+
+# ----------------------------------------------------------------------
+# Sinks of clk_core
+# ----------------------------------------------------------------------
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Bus indexes in the flat names are literal brackets to the timer
+proc timing_pins {names} {
+    return [get_pins [lmap name $names { string map {"\[" "\\\[" "\]" "\\\]"} $name }]]
+}
+
+# Late arrival at the slow corner
+proc arrival {iterm} {
+    return [get_property [timing_pins [list [pin_name $iterm]]] arrival_max_rise]
+}
+
+set block [ord::get_db_block]
+set sinks {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend sinks $iterm
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend sinks [$inst findITerm clk]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Schedule
+# ----------------------------------------------------------------------
+
+set rows {}
+set schedule [open $::env(SKEW_SCHEDULE)]
+while {[gets $schedule line] >= 0} {
+    if {[regexp {^(#|pin_pattern|\s*$)} $line]} {
+        continue
+    }
+    lassign [split $line "\t"] pattern offset class
+    lappend rows [list $pattern $offset $class]
+}
+close $schedule
+
+set members {}
+foreach iterm $sinks {
+    set name [pin_name $iterm]
+    foreach row $rows {
+        if {[string match [lindex $row 0] $name]} {
+            dict lappend members [lindex $row 0] $iterm
+            break
+        }
+    }
+}
+
+# The reference is the mean arrival of the unscheduled flops
+set scheduled_names {}
+dict for {pattern iterms} $members {
+    foreach iterm $iterms {
+        lappend scheduled_names [pin_name $iterm]
+    }
+}
+set total 0.0
+set count 0
+foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock] || [pin_name $iterm] in $scheduled_names} {
+        continue
+    }
+    set total [expr {$total + [arrival $iterm]}]
+    incr count
+}
+set mean [expr {$total / $count}]
+puts [format "Skew schedule: mean arrival %.1f ps over %d unscheduled flops" $mean $count]
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+# The clock nets above a pin, from its own net up through buffers to the
+# output of the gate or mux that starts the branch. A sink may move to
+# any of them and keep its function, because no gate lies between.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc taps_above {iterm} {
+    set taps {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        lappend taps [list $net [arrival $driver]]
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $taps
+}
+
+# The register and gate pins that a clock net reaches through buffers
+proc sinks_below {net} {
+    set sinks {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[sinks_below [[$inst findITerm Y] getNet]]
+        } else {
+            lappend sinks [pin_name $load]
+        }
+    }
+    return $sinks
+}
+
+# The moved pin is either the sink itself or, where even the top of its
+# branch is later than the target, the leaf gate above it. A gate moves
+# only if every register that it clocks is in the same row, so that no
+# other register takes the offset.
+proc pin_to_move {iterm target row_names} {
+    set taps [taps_above $iterm]
+    if {[lindex $taps end 1] <= $target} {
+        return [list $iterm 0.0]
+    }
+    set gate_output [driver_of [lindex $taps end 0]]
+    set gate [$gate_output getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_cg_* [$gate getName]]} {
+        return [list $iterm 0.0]
+    }
+    foreach sink [sinks_below [$gate_output getNet]] {
+        if {$sink ni $row_names} {
+            return [list $iterm 0.0]
+        }
+    }
+    set gate_clock [$gate findITerm CLK]
+    return [list $gate_clock [expr {[arrival $iterm] - [arrival $gate_clock]}]]
+}
+
+# ----------------------------------------------------------------------
+# Offsets
+# ----------------------------------------------------------------------
+
+# Each row is reported with the worst setup slack of the paths that its
+# sinks launch and capture before it is built: an early clock pays off
+# on the first and is paid for by the second
+proc worst_slack {paths} {
+    set worst 1e9
+    foreach path $paths {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc data_inputs {iterms} {
+    set pins {}
+    foreach iterm $iterms {
+        foreach input [[$iterm getInst] getITerms] {
+            set name [[$input getMTerm] getName]
+            if {[$input isInputSignal] && $input ne $iterm && $name ni {SE SI}
+                && [$input getNet] ne "NULL"} {
+                lappend pins [pin_name $input]
+            }
+        }
+    }
+    return [timing_pins $pins]
+}
+
+# A pin goes to the latest tap of its branch that still meets its
+# target, then takes delay buffers of its own
+proc place_pin {pin pin_target} {
+    # Latest tap at which the pin itself arrives no later than the
+    # target; the tap's own arrival leaves out the wire and load that
+    # the pin adds
+    foreach tap [taps_above $pin] {
+        set net [lindex $tap 0]
+        if {$net ne [$pin getNet]} {
+            $pin disconnect
+            $pin connect $net
+            estimate_parasitics -placement
+        }
+        if {[arrival $pin] <= $pin_target + 5.0} {
+            break
+        }
+    }
+
+    # Delay buffers of its own while each brings the pin nearer to
+    # the target; a buffer that overshoots further than the pin was
+    # early is taken out again
+    set inst [$pin getInst]
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set step 0} {$step < 6} {incr step} {
+        set before [arrival $pin]
+        if {$before >= $pin_target - 5.0} {
+            break
+        }
+        set name "skew_[incr ::delay_buffers]"
+        insert_buffer -buffer_cell $::delay_cell -load_pins [timing_pins [list [pin_name $pin]]] \
+            -buffer_name $name -net_name "${name}_clock" \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        estimate_parasitics -placement
+        set buffer [[driver_of [$pin getNet]] getInst]
+        if {abs([arrival $pin] - $pin_target) >= abs($before - $pin_target)} {
+            set output_net [$pin getNet]
+            set input_net [[$buffer findITerm A] getNet]
+            $pin disconnect
+            $pin connect $input_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output_net
+            incr ::delay_buffers -1
+            estimate_parasitics -placement
+            break
+        }
+        $buffer setDoNotTouch 1
+    }
+    puts [format "Skew schedule: %-56s %7.1f ps, target %7.1f" [pin_name $pin] [arrival $pin] $pin_target]
+}
+
+# Hooks run inside a procedure of the flow, so what the procedures here
+# share is global
+set ::delay_cell    BUFx2_ASAP7_75t_R
+set ::delay_buffers 0
+set moved_pins {}
+foreach row $rows {
+    lassign $row pattern offset class
+    if {![dict exists $members $pattern]} {
+        utl::error FLW 962 "Skew schedule: $pattern matches no clock pin of clk_core"
+    }
+    set iterms [dict get $members $pattern]
+    set names [lmap iterm $iterms { pin_name $iterm }]
+    set launch [worst_slack [find_timing_paths -from [timing_pins $names] -path_delay max -group_path_count 1]]
+    set capture [worst_slack [find_timing_paths -to [data_inputs $iterms] -path_delay max -group_path_count 1]]
+    puts [format "Skew schedule: %-36s %4d ps, launch slack %.1f, capture slack %.1f, %d pins" \
+        $pattern $offset $launch $capture [llength $iterms]]
+
+    # Leaf gates move first, so that the registers tuned one by one
+    # afterwards see their final branch
+    set target [expr {$mean + $offset}]
+    set under_moved_gate {}
+    foreach iterm $iterms {
+        lassign [pin_to_move $iterm $target $names] pin below
+        if {$pin eq $iterm || [pin_name $pin] in $moved_pins} {
+            continue
+        }
+        lappend moved_pins [pin_name $pin]
+        place_pin $pin [expr {$target - $below}]
+        set gate_output [[$pin getInst] findITerm GCLK]
+        lappend under_moved_gate {*}[sinks_below [$gate_output getNet]]
+    }
+    foreach iterm $iterms {
+        if {[pin_name $iterm] in $under_moved_gate} {
+            continue
+        }
+        lappend moved_pins [pin_name $iterm]
+        place_pin $iterm $target
+    }
+}
+puts "Skew schedule: [llength $moved_pins] clock pins moved, $::delay_buffers delay buffers"
+
+# ----------------------------------------------------------------------
+# hclk tree against the clk_core tree
+# ----------------------------------------------------------------------
+
+# While shifting, scan_clk runs through both trees, so every path between
+# them and every hclk port is timed against the mean of both. The hclk
+# tree, much smaller, came out some 140 ps earlier at SS and failed hold
+# at its outputs and crossings in that mode. Delay buffers behind the hclk
+# mux bring its mean to that of the unscheduled clk_core flops.
+proc clock_mean {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+set hclk_buffers 0
+for {set step 0} {$step < 12} {incr step} {
+    if {[clock_mean hclk] >= $mean - 10.0} {
+        break
+    }
+    # The mux is under dont_touch, so the buffer goes ahead of its loads
+    set loads {}
+    set root [[[ord::get_db_block] findInst u_hclk_mux.u_mux] findITerm Y]
+    foreach iterm [[$root getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [pin_name $iterm]
+        }
+    }
+    set name "hclk_delay_[incr hclk_buffers]_"
+    insert_buffer -buffer_cell $::delay_cell -load_pins [timing_pins $loads] \
+        -buffer_name $name -net_name "${name}clock"
+    estimate_parasitics -placement
+}
+if {$hclk_buffers > 0} {
+    set_dont_touch [get_cells hclk_delay_*]
+}
+puts [format "Skew schedule: hclk mean %.1f ps against clk_core %.1f ps, %d delay buffers" \
+    [clock_mean hclk] $mean $hclk_buffers]
+
+clock_report "with the schedule"
+
+# ----------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------
+
+repair_timing_helper
+
+set result [catch { detailed_placement } message]
+if {$result} {
+    utl::error FLW 961 "Detailed placement after repair: $message"
+}
+check_placement -verbose
+estimate_parasitics -placement
+
+clock_report "after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
