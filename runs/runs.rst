@@ -1,0 +1,89 @@
+..
+   ----------------------------------------------------------------------
+   runs.rst
+   Layout runs of the dcc level
+   ----------------------------------------------------------------------
+
+=====================
+Layout runs of dcc
+=====================
+
+The dcc level is built from synthesis to GDS by ``make gds`` and judged by
+``make signoff``. Every run below has MSHR_ENTRIES at 24 and the seven SRAM
+macros in two columns at the west edge, and differs from the one before it
+in the change that its row names. The netlist was synthesized afresh
+where the RTL or the functional constraints had changed (runs 4 to 6 and
+9), and the outline, not yet frozen, follows it (core 220.3 by 169.0 um in
+run 9). A run took one to five minutes on 8 threads.
+
+1. Figures
+==========
+
+The table below gives the figures of the flow's own reports. WNS and TNS are
+setup at SS and hold is the worst hold slack at FF, all in ps, from the final
+report on extracted parasitics with both corners reading the one SPEF.
+Overflow is the global router's last count in tracks, DRC the detailed
+router's markers, insertion the spread of clk_core latency that the tree
+builder reports at SS before repair, and area the placed standard cells and
+macros with the utilization of the core.
+
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion (ps)  Area (um2)       Record
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+1    first pass to GDS              +9.8   0     +8.9   65       0     367 to 399      20,992 (55%)     first_pass.rst
+2    clk_core mux held at west edge +4.1   0     +12.3  444      0     389 to 435      21,322 (56%)     pin_channel.rst
+3    pin channel, hold margin 5 ps  +10.6  0     +5.4   19       0     397 to 431      21,146 (56%)     pin_channel.rst
+4    shift constraints, scan_clk    +21.1  0     +6.1   63       0     388 to 427      21,072 (56%)     shift_mode.rst
+     buffer, taps by arrival
+5    placement density 0.58         +23.7  0     +7.2   27       0     399 to 441      20,960 (56%)     skew_schedule.rst
+6    schedule row on the whole      +43.5  0     -0.1   14       0     399 to 441      20,976 (56%)     skew_schedule.rst
+     request register
+7    delay buffers that overshoot   +23.1  0     -1.3   21       0     399 to 441      20,967 (56%)     skew_schedule.rst
+     are taken out, ECO extraction
+     read by both corners
+8    ECO hold repair below 5 ps     +23.1  0     +12.6  21       0     399 to 441      21,083 (56%)     signoff_run.rst
+9    hclk tree balanced to clk_core +45.7  0     +10.6  52       0     383 to 435      20,981 (56%)     signoff_run.rst
+     in shift, ECO within DONT_USE,
+     leaf gates moved first
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+
+Run 8 is the database that the first full sign-off run judged, and run 9
+the one that the second judged (``SIGNOFF PASS``, own checks failing on
+insertion delay and offsets). The standard cells of run 8 number 76,952
+(12,458 um2), of which 7,795 are hold buffers with 582 um2, or 4.7% of the
+standard-cell area. Run 9 mends what the first run found in the layout
+and is the current database: 76,787 standard cells
+(12,358 um2), 8,872 hold buffers (712 um2, 5.8%) and 1,249 clock buffers.
+On its extracted parasitics the unscheduled clk_core flops arrive between
+381.8 and 450.4 ps at SS, 68.6 ps apart, with a mean of 411.5 ps.
+
+2. Clock tree trials
+====================
+
+The trials below were built on the placement of run 2, each with the tree
+builder alone and no repair, to find what sets the insertion delay. The
+figures are the tree builder's latency at SS.
+
+========================================================= =============== ======
+Tree builder setting                                      Latency (ps)    Levels
+========================================================= =============== ======
+x12 buffers, clock gates of x1 as synthesized, slew 37 ps 437 to 469      12
+clock gates sized to their loads, slew aim 60 ps          372 to 406      9
+the same, with the clk_core mux held at the west edge     389 to 435      11
+buffer distance of 100 um                                 414 to 451      12
+x24 root and x16 trunk buffers                            390 to 435      11
+sink clusters of 80 um and 64 pins                        399 to 438      11
+sink clusters of 20 um and 24 pins                        394 to 442      11
+clock routing on M6 and M7                                381 to 428      11
+slew aim 85 ps                                            393 to 446      11
+leaf gate nets left without a tree                        362 to 462      10
+========================================================= =============== ======
+
+Only the gate sizes moved the insertion by more than the run-to-run spread.
+Leaving the leaf gates to drive their registers without a tree took the clock
+slew at the registers to 348 ps, because the register bits of one enable are
+spread over the unit by the placer. The path to the latest register of run
+2 shows where the time goes: 97 ps from the port through its buffer and the
+mux, four trunk buffers to 292 ps (the last one pads the short u_regs
+branch), the unit gate to 324 ps, then one buffer, the leaf gate and two
+buffers to 455 ps.
