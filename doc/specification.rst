@@ -699,6 +699,26 @@ together in the estimate). Miss bandwidth at 24 entries is 1.5 GB/s
 (section 11.5). The counts by unit at 32 MSHRs are kept with the synthesis
 notes of the build.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 4ef46ff. A later change needs its reason from a
+report, a review or a failing test. The outline is computed from the scan
+netlist of the frozen RTL (10,853 um2 of cells with scan flops and 8,503
+um2 of macros) at 52% utilization and 1.3 wide to 1 high. The frozen
+figures are given below.
+
+============ =================== ==============
+Item         Size (um)           Area (um2)
+============ =================== ==============
+core         220.32 x 169.02     37,238
+die          222.48 x 171.18     38,084
+============ =================== ==============
+
+The core is larger than the estimate of about 200 x 155 um, because the
+measured size is larger than the estimated one. Both macro columns fit its
+height with about 16 um to spare (section 9.2).
+
 Derived sizes and margins
 =========================
 

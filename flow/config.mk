@@ -38,10 +38,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The outline is derived from the netlist until it is frozen
+# The outline was derived from the scan netlist of the frozen RTL at 52%
+# utilization and 1.3 to 1, and is now fixed
 export CORE_UTILIZATION_TARGET = 0.52
 export CORE_ASPECT             = 1.3
 export CORE_MARGIN_UM          = 1.08
+
+export CORE_AREA = 1.08 1.08 221.400 170.100
+export DIE_AREA  = 0 0 222.480 171.180
 
 export MACRO_HALO_UM       = 2.0
 export MACRO_COLUMN_GAP_UM = 15.0
