@@ -71,5 +71,5 @@ own-checks:
 	$(MAKE) -f tools/checks.mk
 
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) flow-ci
