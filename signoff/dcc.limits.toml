@@ -75,3 +75,11 @@ output_ns = [0.0, 2.000]
 [[goal]]
 figure = "bench_hit_gbps"
 min    = 32.0
+
+# ----------------------------------------------------------------------
+# Frozen outline, 222.48 x 171.18 um (1.3:1 at 52% utilization)
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 38085
