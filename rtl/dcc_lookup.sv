@@ -134,6 +134,7 @@ module dcc_lookup
 
   localparam int CREDITS         = BEAT_QUEUE_DEPTH;
   localparam int WRITEBACK_BATCH = 16;
+  localparam int PASS_LIMIT      = 16;
 
   // ----------------------------------------------------------------------
   // L0 DRAM read data register and credits
@@ -516,7 +517,7 @@ module dcc_lookup
   logic        chain_dirty;
   logic        chain_reserved;
   logic        chain_buffer;
-  logic [4:0]  chain_writes;
+  logic [4:0]  chain_decided;
   logic [63:0] chain_coverage;
 
   // ----------------------------------------------------------------------
@@ -549,6 +550,9 @@ module dcc_lookup
   logic        retry;
   logic        answer;
   logic        buffer_use;
+  logic [4:0]  pass_decided;
+  logic        line_waiting;
+  logic        pass_over;
 
   assign decide_ready = request_valid && (line_state == LINE_FULL);
   assign decide_slot  = request_slot;
@@ -566,8 +570,14 @@ module dcc_lookup
   assign mshr_available   = request_reserved || (!resource_waiting && (mshr_free_count > reserved_count));
   assign victim_available = !need_victim || request_reserved || (!resource_waiting && (victim_free_count > reserved_count));
 
+  // Once another line's beat 0 waits behind the register, the pass ends
+  // after PASS_LIMIT decisions and the next member retries with the rest of
+  // the chain, so a long chain cannot hold dram_rd without bound.
+  assign line_waiting = (line_state == LINE_FULL) && source_valid && !source_last;
+  assign pass_over    = line_waiting && (pass_decided == 5'(PASS_LIMIT));
+
   always_comb begin
-    if (stale) begin
+    if (stale || pass_over) begin
       outcome = OUTCOME_RETRY_NOW;
     end else if (match_mshr) begin
       if (!match_can_merge) begin
@@ -604,6 +614,17 @@ module dcc_lookup
   assign decide_last     = retry || !member_next_valid;
   assign decide_valid    = decide_complete;
 
+  // Pass length
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pass_decided <= '0;
+    end else if (decide_complete && decide_last) begin
+      pass_decided <= '0;
+    end else if (decide_complete && (pass_decided != 5'(PASS_LIMIT))) begin
+      pass_decided <= pass_decided + 5'd1;
+    end
+  end
+
   always_comb begin
     case (outcome)
       OUTCOME_RETRY_NOW:      decide_action = ACTION_RETRY_NOW;
@@ -634,12 +655,13 @@ module dcc_lookup
     end
   end
 
-  // Every WRITEBACK_BATCH write hits a long chain queues its line and goes
-  // on in the other one, so a stream to one line does not hold every slot
-  // until the chain ends. The flush waits for the other line to be free.
+  // WRITEBACK_BATCH decisions after its first write hit, reads included, a
+  // chain queues its line and goes on in the other one, so no write waits
+  // for the end of a long chain. The flush waits for the other line to be
+  // free.
   logic flush;
 
-  assign flush = write_merge && chain_reserved && (chain_writes >= 5'(WRITEBACK_BATCH - 1)) && writeback_space;
+  assign flush = decide_complete && chain_reserved && (chain_decided >= 5'(WRITEBACK_BATCH - 1)) && writeback_space;
 
   assign decide_buffer  = buffer_use;
   assign reserve_valid  = write_merge && !chain_reserved;
@@ -659,31 +681,33 @@ module dcc_lookup
       chain_dirty <= 1'b0;
       chain_reserved <= 1'b0;
       chain_buffer <= 1'b0;
-      chain_writes <= '0;
+      chain_decided <= '0;
       chain_coverage <= '0;
     end else if ((query_valid && query_head) || (decide_complete && decide_last)) begin
       chain_stale <= 1'b0;
       chain_dirty <= 1'b0;
       chain_reserved <= 1'b0;
-      chain_writes <= '0;
+      chain_decided <= '0;
       chain_coverage <= '0;
     end else begin
       if (index_event_valid && index_event_install && (index_event_index == chain_index) && (line_state != LINE_EMPTY)) begin
         chain_stale <= 1'b1;
       end
       if (flush) begin
-        chain_dirty <= 1'b1;
         chain_reserved <= 1'b0;
-        chain_writes <= '0;
-        chain_coverage <= coverage_next;
-      end else if (write_merge) begin
+        chain_decided <= '0;
+      end else if (write_merge || (decide_complete && chain_reserved)) begin
+        if (chain_decided != '1) begin
+          chain_decided <= chain_decided + 5'd1;
+        end
+      end
+      if (write_merge) begin
         chain_dirty <= 1'b1;
+        chain_coverage <= coverage_next;
+      end
+      if (write_merge && !flush) begin
         chain_reserved <= 1'b1;
         chain_buffer <= buffer_use;
-        chain_coverage <= coverage_next;
-        if (chain_writes != '1) begin
-          chain_writes <= chain_writes + 5'd1;
-        end
       end
     end
   end
