@@ -11,7 +11,7 @@ Before design work the architecture was checked against the requirements by
 working concrete cases through it, in ordinary operation, at its limits, in
 error and reset, and against its budgets. Only faults that could be shown
 with a failing case were kept. Cases DR-1 to DR-15 come from the first
-check and R-1 to R-5 from a second check of the revised architecture. Cases
+check and R-1 to R-6 from checks of the revised architecture. Cases
 M-1 and M-2 were found later by the protocol models, which check the
 ordering rules (Specification, section 12), and B-1 and B-2 by the
 testbench on the RTL. The fixes are part of the Specification, and sections
@@ -48,8 +48,8 @@ must fail, or the counterexample run (Specification, section 12.4).
        trip, about 1.8 GB/s at 30 cycles against 32 GB/s.
      - high
      - The chains of DR-1 decide such a stream at one request every two
-       cycles from one DRAM read, with a write-back after every 16 write
-       hits (B-1).
+       cycles from one DRAM read, with a write-back every 16 decisions
+       (B-1, R-6).
      - ``+test=same_line``, a stream to one line that fails below 90% of
        one request every two cycles
    * - DR-3
@@ -217,6 +217,24 @@ must fail, or the counterexample run (Specification, section 12.4).
        dropped on both sides, and the host issues again every request
        without a complete response (Integration Notes, section 1).
      - ``+test=resets``
+   * - R-6
+     - A host sends a read or write of line X every two cycles. Each request
+       joins X's chain while L3 decides it, and L3 holds ``dram_rd`` while
+       it decides chained requests, so one chain stays open for as long as
+       the host sends. A read of line Y at another index, whose line is
+       already queued on ``dram_rd`` behind X's, waits for the whole stream.
+       A single write inside a long read stream to X is written back only
+       after 16 write hits or at the end of the chain, so its completion
+       has no bound either.
+     - high
+     - Once another line waits, a pass decides at most 16 requests and the
+       next one is retried with the rest of the chain. The write-back of a
+       line is queued at the 16th decision, reads included, counted from
+       the first write that merged into it (rule 1, section 4.3). The
+       completion then waits only for ``host_rsp``, where read beats go
+       first.
+     - ``+test=same_line`` with its other-index phase and the assertions
+       of both bounds of section 4.3
    * - M-1
      - A read of a line issued its lookup read while the line's media read
        was out, after a write had merged into the MSHR. The install was
@@ -245,9 +263,10 @@ must fail, or the counterexample run (Specification, section 12.4).
        its chain, so all 64 slots filled, the chain ran dry after about 80
        requests and the stream fell to about 24 GB/s.
      - medium
-     - A chain queues a write-back after every 16 write hits and goes on in
-       the other write-back line when that line is free, with the last
-       write-back at the end of the chain (rule 1).
+     - A chain queues a write-back after 16 decisions and goes on in the
+       other write-back line when that line is free, with the last
+       write-back at the end of the chain (rule 1). The count was of write
+       hits until R-6 made it one of all decisions.
      - ``+test=same_line``
    * - B-2
      - A fill read that had waited 8 cycles took the staging RAMs, and an

@@ -158,11 +158,14 @@ has finished.
 
 When the head's line reaches L3, it is loaded into the line register, and
 the head and then each chained request are decided in order against it, two
-cycles each. A request that joins the chain while L3 decides it is decided
-in the same pass. A read hit is answered from the register, and a write hit
-merges its bytes into it. A write-back of the line is queued after every 16
-write hits of the chain when the other write-back buffer line is free, and
-the last one at the end of the chain (rule 1).
+cycles each. The decisions on one load of the register form a pass. A
+request that joins the chain while L3 decides it is decided in the same
+pass, unless another line waits and the pass has reached its limit of 16
+decisions (section 4.3). A read hit is answered from the register, and a
+write hit merges its bytes into it. A write-back of the line is queued at
+the 16th decision counted from the first write hit that merged into it when
+the other write-back buffer line is free, and the last one at the end of the
+chain or pass (rule 1).
 
 The line's metadata is taken from beat 0 when beat 0 is clean or corrected,
 else from beat 1 when beat 1 is. Beat 1 carries a copy of beat 0's tag and
@@ -175,24 +178,27 @@ Rules
 The rules below hold in addition to the chains.
 
 1. L3 holds ``dram_rd`` only for ``host_rsp`` back-pressure and while it
-   decides chained requests, never for a resource. The first write hit of a
-   chain reserves one line of the two-line write-back buffer, and the later
-   write hits of the chain merge into that line. If no line is free, the
-   decisions before that write stand and the chain is retried from that
-   write, so the data and the order of the requests are unchanged. A
+   decides chained requests, never for a resource, and for at most 16
+   decisions of a pass once another line waits (section 4.3). The first
+   write hit of a chain reserves one line of the two-line write-back buffer,
+   and the later write hits of the chain merge into that line. If no line is
+   free, the decisions before that write stand and the chain is retried from
+   that write, so the data and the order of the requests are unchanged. A
    retried chain keeps its slots and its order, and its head is issued
    again once the resource that it lacked is free.
 
-   The 16th write hit merged into a line queues the write-back of that line
-   if the other line is free, and the chain goes on in the other line.
-   Otherwise the write hits keep merging into the same line, and the first
-   of them that finds the other line free queues the write-back. Whatever
+   Decisions are counted from the first write hit that merges into a line,
+   reads and writes alike. The 16th of them queues the write-back of that
+   line if the other line is free, and the chain goes on in the other line.
+   Otherwise the chain keeps merging into the same line, and the first later
+   decision that finds the other line free queues the write-back. Whatever
    has merged since the last write-back is written back at the end of the
-   chain. A write hit holds its slot until it is completed (rule 8). With a
-   single write-back at the end of the chain, a stream of writes to one line
-   filled all 64 slots, the chain ran dry after about 80 requests and the
-   stream fell to about 24 GB/s. The write-back after every 16 write hits
-   keeps such a stream at one request every two cycles.
+   chain or pass. A write hit holds its slot until it is completed (rule 8).
+   With a single write-back at the end of the chain, a stream of writes to
+   one line filled all 64 slots, the chain ran dry after about 80 requests
+   and the stream fell to about 24 GB/s. The write-back every 16 decisions
+   keeps such a stream at one request every two cycles, and a write in a
+   stream of reads is written back within 15 decisions after its own.
 2. No lookup read of index I, new or retried, is issued from the cycle in
    which a write-back line is reserved for a chain of I, or the fill unit
    queues an install of I, until ``dram_cmd`` has accepted that write. The
@@ -267,13 +273,91 @@ The rules below hold in addition to the chains.
     reserved before it. The write-backs of one chain are reserved one after
     the other, so they also leave in chain order.
 
-Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review.
-The stale mark at L3 (rule 2) and rule 10 are the fixes of M-1 and M-2,
-which the protocol models found (section 12). The write-back after every 16
-write hits (rule 1) and the forwarding of a buffered staging beat
-(section 5) are the fixes of B-1 and B-2, which the testbench found. The
-neighbours of the block must follow the rules given in the Integration
-Notes, section 1.
+Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review,
+and the pass limit with the count of decided requests (rule 1,
+section 4.3) is the fix of R-6. The stale mark at L3 (rule 2) and rule 10
+are the fixes of M-1 and M-2, which the protocol models found
+(section 12). The periodic write-back of rule 1 and the forwarding of a
+buffered staging beat (section 5) are the fixes of B-1 and B-2, which the
+testbench found. The neighbours of the block must follow the rules given in
+the Integration Notes, section 1.
+
+Pass limit and bounds
+---------------------
+
+A line waits from the cycle in which its beat 0 leaves L2, directly or from
+the beat queue, while the line register still holds the line of a pass.
+While no line waits, a pass has no limit, so a stream to one line keeps one
+request every two cycles. Once a line waits and the pass has decided 16
+requests, the head included, the next request of the chain is not decided.
+It is retried with the rest of the chain, which keeps its slots and its
+order, and the pass ends in that cycle. A write-back line that holds merges
+of the chain is queued as at the end of a chain, and rule 2 holds the new
+lookup read of the retried request until ``dram_cmd`` has accepted that
+write-back. Requests that arrive later join the retried chain. With every
+port ready the chain is decided again R + 11 cycles after the retry, as
+derived for bound (b).
+
+The testbench asserts the two bounds below. R is the DRAM round trip, from
+the acceptance of a read on ``dram_cmd`` to its beat 0 on ``dram_rd``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 60 22
+
+   * - Bound
+     - Interval and conditions
+     - Cycles
+   * - (a) wait of another line
+     - From ``dram_rd`` accepting beat 0 of a line that waits behind a pass
+       to the first ``host_rsp`` beat of a read hit of that line. Holds
+       with ``host_rsp_ready`` high, no read-miss response in progress and
+       no other line waiting ahead of it.
+     - 38
+   * - (b) write in a stream
+     - From ``host_req`` accepting the first beat of a write W to
+       ``dram_wr`` accepting the second beat of the write-back that carries
+       W's bytes. Holds for a stream of hits to one line at one request
+       every two cycles, with read hits of other indices issued during it
+       and every port ready.
+     - 4R + 220, that is 380 at R = 40
+
+Bound (a) is derived as follows. The line's beat 0 leaves L2 3 cycles after
+its acceptance, and the line waits from then on. Under the conditions of the
+bound every decision of the pass takes two cycles. In the worst case the
+wait begins in the cycle in which the head of the pass is decided. The 16
+decisions of the pass then take 32 cycles, and the 17th request is retried
+in the next cycle. The register is free in the cycle of that retry, and the
+waiting line's beat 0 is loaded in it. A read hit reaches ``host_rsp`` 3
+cycles after its beat 0 is loaded, as in section 3. The sum is
+3 + 32 + 3 = 38 cycles, against 6 cycles without a pass ahead.
+
+Bound (b) is derived in the steps below. Once ``dram_wr`` has accepted both
+beats, W is due for completion (rule 8).
+
+* W joins its chain at I1 at most 3 cycles after its acceptance.
+* Every request ahead of W in the chain holds a slot, so at most 63 are
+  ahead. L3 decides them and W in 64 decisions of two cycles each, plus the
+  ends of passes between them.
+* A pass ends at its limit only after 16 decisions, so at most 4 passes end
+  before W is decided, the first possibly at the next decision after W
+  joins and one after every further 16 requests. After such an end
+  ``dram_cmd`` accepts the write-back 2 cycles after the retry and the new
+  lookup read 6 cycles after it. The line reaches L3 R + 3 cycles later and
+  the retried request is decided 2 cycles after that, R + 11 cycles after
+  the retry. One cycle for a lookup read of
+  another index issued first and 2 cycles for a waiting line decided first
+  give at most R + 14 cycles for each end, on top of the two cycles of the
+  retried request's own decision.
+* W's write-back is queued at most 15 decisions, or 30 cycles, after W is
+  decided. ``dram_cmd`` accepts it with beat 0 two cycles later, and
+  ``dram_wr`` accepts beat 1 in the next cycle.
+
+The sum is 3 + 2 x 64 + 4 (R + 14) + 30 + 3 = 4R + 220 cycles. W's
+completion is presented on ``host_rsp`` 4 cycles after ``dram_wr`` accepts
+beat 1 when nothing else waits for ``host_rsp``. Read beats take
+``host_rsp`` before completions and completions leave one a cycle, so a
+completion waits while the reads of the stream fill ``host_rsp``.
 
 Memories
 ========
@@ -795,8 +879,8 @@ Slots and DRAM round trip
 
 A slot is held from acceptance until its request is decided, which spans
 the DRAM round trip. A write hit holds its slot until it is completed, and
-a long chain frees the slots of its write hits with a write-back after
-every 16 of them (rule 1). Of the 64 slots at most 16 are held by write
+a long chain frees the slots of its write hits with a write-back every 16
+decisions (rule 1). Of the 64 slots at most 16 are held by write
 targets, so at least 48 serve lookups. At one request every two cycles,
 48 slots cover 48 x 2 = 96 cycles. Full hit throughput therefore holds for
 a DRAM round trip of up to 96 cycles.
@@ -964,8 +1048,9 @@ The models reserve a write-back line when the head of a chain that holds a
 write reaches L3, and at a write's own decision only for a write that joins
 the chain after its head reached L3. The design reserves at the first write
 hit in every case (rule 1), which the models check in the second form only.
-The models also queue one write-back per chain, at its end. The write-back
-after every 16 write hits of rule 1 is checked by the testbench only.
+The models also queue one write-back per chain, at its end. The periodic
+write-back of rule 1 and the pass limit of section 4.3 are checked by the
+testbench only.
 
 Results
 -------
