@@ -96,6 +96,7 @@ module dcc_rsp_merge
   logic       fill_middle;
   logic       fill_push;
   logic       fill_start;
+  logic       waiting_turn;
 
   logic                in_write;
   logic [ID_WIDTH-1:0] in_id;
@@ -118,7 +119,7 @@ module dcc_rsp_merge
   assign fill_start     = fill_rsp_valid && !fill_push && !(hit_valid && !hit_last) && (occupied_next <= 2'd1);
 
   // Both beats of a hit fit behind the port register.
-  assign hit_ready = skid_empty && !fill_turn && !fill_middle;
+  assign hit_ready = skid_empty && !fill_turn && !fill_middle && !waiting_turn;
 
   always_comb begin
     if (hit_valid) begin
@@ -149,6 +150,36 @@ module dcc_rsp_merge
     end else begin
       fill_turn <= fill_start;
       fill_middle <= fill_turn;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Waiting age
+  // ----------------------------------------------------------------------
+
+  localparam int AGE_LIMIT = 32;
+
+  logic       waiting;
+  logic [5:0] waiting_age;
+
+  // Read hits go first, and a hit every two cycles fills host_rsp. Once a
+  // completion or a fill response has waited AGE_LIMIT cycles in a row,
+  // hits yield every boundary between their responses until none waits.
+  // The age steps back after each one served, so one hit passes between.
+  assign waiting      = (complete_left != '0) || (fill_rsp_valid && !fill_push && !fill_start);
+  assign waiting_turn = waiting_age == 6'(AGE_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      waiting_age <= '0;
+    end else if (!waiting) begin
+      waiting_age <= '0;
+    end else if (waiting_turn && complete_taken) begin
+      waiting_age <= 6'(AGE_LIMIT - 1);
+    end else if (waiting_turn && fill_start) begin
+      waiting_age <= 6'(AGE_LIMIT - 3);
+    end else if (!waiting_turn) begin
+      waiting_age <= waiting_age + 6'd1;
     end
   end
 
