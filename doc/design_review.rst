@@ -224,15 +224,21 @@ must fail, or the counterexample run (Specification, section 12.4).
        the host sends. A read of line Y at another index, whose line is
        already queued on ``dram_rd`` behind X's, waits for the whole stream.
        A single write inside a long read stream to X is written back only
-       after 16 write hits or at the end of the chain, so its completion
-       has no bound either.
+       after 16 write hits or at the end of the chain. Once written back,
+       its completion still waits, because read hits take ``host_rsp``
+       first and a hit every two cycles fills it. With the write-back at
+       the 16th decision in place, one write among 2,000 reads reached
+       DRAM 81 cycles after its acceptance and was completed 4,035 cycles
+       after it, at the end of the stream. A read miss in such a stream is
+       answered only at its end, for the same reason.
      - high
      - Once another line waits, a pass decides at most 16 requests and the
        next one is retried with the rest of the chain. The write-back of a
        line is queued at the 16th decision, reads included, counted from
-       the first write that merged into it (rule 1, section 4.3). The
-       completion then waits only for ``host_rsp``, where read beats go
-       first.
+       the first write that merged into it (rule 1, section 4.3). A
+       completion or read-miss response that has waited 32 cycles takes
+       ``host_rsp`` between two read responses, and one of them follows
+       each read response until none waits (section 4.4).
      - ``+test=same_line`` with its other-index phase and the assertions
        of both bounds of section 4.3
    * - M-1

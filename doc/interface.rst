@@ -524,6 +524,19 @@ of its line and ``dram_wr`` has accepted both beats, as a write-back or as an
 install. The completion follows the later of the two. The one exception is a
 dropped write, which writes nothing and is completed after its decision.
 
+Read hits take ``host_rsp`` first, and a stream of read hits at one every
+two cycles uses every cycle of the channel. A write completion or a
+read-miss response that has waited 32 cycles in a row behind read hits
+takes the channel at the next boundary between two read responses. While
+such responses wait, one of them follows each read response, and the read
+hits wait inside the block. Waiting completions go before a waiting
+read-miss response, and the order among completions is free. With
+``host_rsp_ready`` at 1 and only read hits besides, a completion is
+presented at most 4 cycles after ``dram_wr`` accepts the second beat of its
+line when the channel is free, at most 36 cycles after it behind read hits
+when no other completion waits, and at most 36 + 3 x 63 = 225 cycles after
+it in any case.
+
 DRAM controller
 ---------------
 
@@ -629,9 +642,12 @@ All undecided requests to one DRAM index form a chain in the order in which
 ``host_req`` accepted them. Only the head of a chain reads the line from DRAM.
 When that line returns, the head and then each chained request are decided
 in order, one request every two cycles. A read hit is answered from the line
-and a write hit merges its bytes into the line. A write-back of the line
-follows after every 16 write hits, once the other write-back line is free,
-and the last one at the end of the chain.
+and a write hit merges its bytes into the line. The decisions on one DRAM
+read of the line form a pass. A write-back of the line follows 16 decisions,
+reads included, after the first write hit that merged into it, once the
+other write-back line is free, and the last one at the end of the chain or
+pass. A pass has no limit of its own, but once a line of another index
+waits behind it, it ends after 16 decisions (table below).
 
 The outcome seen at the ports is as follows.
 
@@ -642,10 +658,12 @@ The outcome seen at the ports is as follows.
   A read response can come before the completion of an earlier write to the
   same line, because that write has already taken effect and only its
   completion waits for the DRAM write of its line.
-* A chain issues one DRAM read, however many requests it holds. It queues a
-  write-back of its line after every 16 write hits, once the other
-  write-back line is free, and a last one at its end, so the writes of a
-  long stream to one line complete while the stream goes on.
+* A chain issues one DRAM read for each pass, however many requests the
+  pass decides. It queues a write-back of its line 16 decisions after the
+  first write hit that merged into it, once the other write-back line is
+  free, and a last one at the end of the chain or pass, so the writes of a
+  long stream to one line are written back and completed while the stream
+  goes on (section 3.4).
 
 A request that cannot be decided when its turn comes is retried. A retried
 chain keeps its slots and its order, and its head reads the line again when
@@ -662,9 +680,19 @@ wherever requests meet on one address or one resource.
      - Outcome
    * - Reads and writes to one line, back to back
      - Chained and decided in arrival order on one DRAM read, at one request
-       every two cycles. A write-back after every 16 write hits while the
-       other write-back line is free, and one at the end of the chain for
+       every two cycles. A write-back 16 decisions, reads included, after
+       the first write hit that merged into the line while the other
+       write-back line is free, and one at the end of the chain or pass for
        the write hits since the last.
+   * - Chain decided on one DRAM read while a line of another index waits
+       behind it
+     - The pass ends after 16 decisions, the head included. The next
+       request is retried with the rest of the chain, which keeps its slots
+       and its order, and a write-back of the hits merged so far is queued.
+       The retried request reads the line again once ``dram_cmd`` has
+       accepted that write-back, and requests that arrive meanwhile join
+       the retried chain. The waiting line is decided next. Without a
+       waiting line the pass goes on.
    * - Request to an index in or after the cycle in which the last request
        of its chain is decided
      - Starts a new chain, which the rule for a queued write-back or
@@ -694,8 +722,8 @@ wherever requests meet on one address or one resource.
    * - Write hit with the write-back buffer full (2 lines)
      - The first write hit of a chain reserves a write-back line. If none is
        free, the requests before it are answered and the chain is retried
-       from that write, with its data and order unchanged. After 16 write
-       hits a chain moves to the other line only when it is free, and
+       from that write, with its data and order unchanged. After 16
+       decisions a chain moves to the other line only when it is free, and
        otherwise goes on merging into its own line. The lookup stage never
        waits for ``dram_cmd``.
    * - All 64 slots held
@@ -734,6 +762,10 @@ wherever requests meet on one address or one resource.
    * - ``host_rsp_ready`` low
      - ``dram_rd_ready`` falls once the response path is full. No request
        is lost.
+   * - Write completion or read-miss response behind a stream of read hits
+     - It takes ``host_rsp`` between two read responses once it has waited
+       32 cycles in a row (section 3.4). The read hits behind it wait, and
+       ``dram_rd_ready`` may fall as for ``host_rsp`` back-pressure.
 
 The fill of an MSHR serves its targets in arrival order on one line register.
 A read target is answered from it, and a write target merges its bytes into
@@ -768,7 +800,13 @@ On hits, the block accepts and answers one 64-byte request every two cycles
 (32 GB/s at 1.0 GHz) for a DRAM round trip of up to 96 cycles. A stream of
 write hits issues one read and one write command for each line, so it fills
 every ``dram_cmd`` cycle. A stream of requests to one line keeps the same
-rate, because its chain writes the line back after every 16 write hits.
+rate, because its chain writes the line back every 16 decisions. Each write
+completion or read-miss response that takes ``host_rsp`` after waiting 32
+cycles (section 3.4) delays the read hits behind it, by one cycle for a
+completion and three for a read-miss response. A stream at the full rate
+cannot make this up, so it loses up to one cycle for each such completion,
+for example 12.5% for bursts of 16 writes in every 64 requests that are
+otherwise reads.
 
 Line format and ECC
 ===================

@@ -198,7 +198,8 @@ The rules below hold in addition to the chains.
    one line filled all 64 slots, the chain ran dry after about 80 requests
    and the stream fell to about 24 GB/s. The write-back every 16 decisions
    keeps such a stream at one request every two cycles, and a write in a
-   stream of reads is written back within 15 decisions after its own.
+   stream of reads is written back within 15 decisions after its own. Its
+   completion then takes ``host_rsp`` by the age rule of section 4.4.
 2. No lookup read of index I, new or retried, is issued from the cycle in
    which a write-back line is reserved for a chain of I, or the fill unit
    queues an install of I, until ``dram_cmd`` has accepted that write. The
@@ -274,13 +275,13 @@ The rules below hold in addition to the chains.
     the other, so they also leave in chain order.
 
 Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review,
-and the pass limit with the count of decided requests (rule 1,
-section 4.3) is the fix of R-6. The stale mark at L3 (rule 2) and rule 10
-are the fixes of M-1 and M-2, which the protocol models found
-(section 12). The periodic write-back of rule 1 and the forwarding of a
-buffered staging beat (section 5) are the fixes of B-1 and B-2, which the
-testbench found. The neighbours of the block must follow the rules given in
-the Integration Notes, section 1.
+and the pass limit with the count of decided requests (rule 1, section 4.3)
+and the age rule of the response merge (section 4.4) are the fix of R-6.
+The stale mark at L3 (rule 2) and rule 10 are the fixes of M-1 and M-2,
+which the protocol models found (section 12). The periodic write-back of
+rule 1 and the forwarding of a buffered staging beat (section 5) are the
+fixes of B-1 and B-2, which the testbench found. The neighbours of the
+block must follow the rules given in the Integration Notes, section 1.
 
 Pass limit and bounds
 ---------------------
@@ -296,10 +297,12 @@ of the chain is queued as at the end of a chain, and rule 2 holds the new
 lookup read of the retried request until ``dram_cmd`` has accepted that
 write-back. Requests that arrive later join the retried chain. With every
 port ready the chain is decided again R + 11 cycles after the retry, as
-derived for bound (b).
+derived for bound (b), and one cycle later when the retried request is a
+read hit that yields to a completion (section 4.4).
 
 The testbench asserts the two bounds below. R is the DRAM round trip, from
-the acceptance of a read on ``dram_cmd`` to its beat 0 on ``dram_rd``.
+the acceptance of a read on ``dram_cmd`` to its beat 0 on ``dram_rd``. Both
+bounds hold with every port ready.
 
 .. list-table::
    :header-rows: 1
@@ -311,53 +314,121 @@ the acceptance of a read on ``dram_cmd`` to its beat 0 on ``dram_rd``.
    * - (a) wait of another line
      - From ``dram_rd`` accepting beat 0 of a line that waits behind a pass
        to the first ``host_rsp`` beat of a read hit of that line. Holds
-       with ``host_rsp_ready`` high, no read-miss response in progress and
-       no other line waiting ahead of it.
-     - 38
+       with no read-miss response waiting or in progress and no other line
+       waiting ahead of it.
+     - 55, and 38 while no completion waits
    * - (b) write in a stream
      - From ``host_req`` accepting the first beat of a write W to
-       ``dram_wr`` accepting the second beat of the write-back that carries
-       W's bytes. Holds for a stream of hits to one line at one request
-       every two cycles, with read hits of other indices issued during it
-       and every port ready.
-     - 4R + 220, that is 380 at R = 40
+       ``host_rsp`` accepting W's completion. Holds for a stream of hits to
+       one line at one request every two cycles, with read hits of other
+       indices issued during it.
+     - 4R + 527, that is 687 at R = 40
 
 Bound (a) is derived as follows. The line's beat 0 leaves L2 3 cycles after
-its acceptance, and the line waits from then on. Under the conditions of the
-bound every decision of the pass takes two cycles. In the worst case the
-wait begins in the cycle in which the head of the pass is decided. The 16
-decisions of the pass then take 32 cycles, and the 17th request is retried
-in the next cycle. The register is free in the cycle of that retry, and the
-waiting line's beat 0 is loaded in it. A read hit reaches ``host_rsp`` 3
-cycles after its beat 0 is loaded, as in section 3. The sum is
-3 + 32 + 3 = 38 cycles, against 6 cycles without a pass ahead.
+its acceptance, and the line waits from then on. In the worst case the wait
+begins in the cycle in which the head of the pass is decided. A decision
+takes two cycles, and a read hit takes one more when a completion takes
+``host_rsp`` ahead of it (section 4.4). The 16 decisions of the pass then
+take at most 48 cycles, and the 17th request is retried in the next cycle.
+The register is free in the cycle of that retry, and the waiting line's
+beat 0 is loaded in it. A read hit reaches ``host_rsp`` 3 cycles after its
+beat 0 is loaded, as in section 3, or 4 cycles when it yields to a
+completion. The sum is 3 + 48 + 4 = 55 cycles. While no completion waits,
+every decision takes two cycles and the sum is 3 + 32 + 3 = 38 cycles,
+against 6 cycles without a pass ahead.
 
-Bound (b) is derived in the steps below. Once ``dram_wr`` has accepted both
-beats, W is due for completion (rule 8).
+Bound (b) is derived in the steps below.
 
 * W joins its chain at I1 at most 3 cycles after its acceptance.
 * Every request ahead of W in the chain holds a slot, so at most 63 are
-  ahead. L3 decides them and W in 64 decisions of two cycles each, plus the
-  ends of passes between them.
+  ahead. L3 decides them and W in 64 decisions, plus the ends of passes
+  between them. Each of the 63 takes at most 3 cycles and W's own decision
+  2, which gives 191 cycles.
 * A pass ends at its limit only after 16 decisions, so at most 4 passes end
   before W is decided, the first possibly at the next decision after W
   joins and one after every further 16 requests. After such an end
   ``dram_cmd`` accepts the write-back 2 cycles after the retry and the new
   lookup read 6 cycles after it. The line reaches L3 R + 3 cycles later and
   the retried request is decided 2 cycles after that, R + 11 cycles after
-  the retry. One cycle for a lookup read of
-  another index issued first and 2 cycles for a waiting line decided first
-  give at most R + 14 cycles for each end, on top of the two cycles of the
-  retried request's own decision.
-* W's write-back is queued at most 15 decisions, or 30 cycles, after W is
+  the retry. One cycle for a lookup read of another index issued first and
+  3 cycles for the read hit of a waiting line decided first give at most
+  R + 15 cycles for each end, on top of the retried request's own decision.
+* W's write-back is queued at most 15 decisions, or 45 cycles, after W is
   decided. ``dram_cmd`` accepts it with beat 0 two cycles later, and
-  ``dram_wr`` accepts beat 1 in the next cycle.
+  ``dram_wr`` accepts beat 1 in the next cycle. W is then due (rule 8).
+* Behind the read hits of the stream, W's completion is accepted on
+  ``host_rsp`` at most 36 cycles after ``dram_wr`` accepts beat 1 when no
+  other completion waits, and within 36 + 3 x 63 = 225 cycles in any case
+  (section 4.4).
 
-The sum is 3 + 2 x 64 + 4 (R + 14) + 30 + 3 = 4R + 220 cycles. W's
-completion is presented on ``host_rsp`` 4 cycles after ``dram_wr`` accepts
-beat 1 when nothing else waits for ``host_rsp``. Read beats take
-``host_rsp`` before completions and completions leave one a cycle, so a
-completion waits while the reads of the stream fill ``host_rsp``.
+The sum is 3 + 191 + 4 (R + 15) + 45 + 3 + 225 = 4R + 527 cycles. The last
+step alone, from ``dram_wr`` to ``host_rsp``, is 4 cycles when nothing else
+uses ``host_rsp`` and at most 36 + 3 x 63 cycles in any such stream.
+
+Response merge
+--------------
+
+The response merge puts three sources onto ``host_rsp``: read hits from L3,
+read-miss responses from the fill unit and write completions. A read
+response is two consecutive beats and a completion is one. A read hit goes
+first. L3 decides it only when both of its beats fit behind the
+``host_rsp`` output register, so L3 holds ``dram_rd`` while ``host_rsp`` is
+held (rule 1). A read-miss response starts when no hit response starts in
+that cycle and the output path has room, and then keeps the channel for its
+two beats. A completion takes a cycle that neither read source uses. Waiting completions leave lowest slot first, and
+completions go before a read-miss response that waits with them.
+
+A completion is due when ``dram_wr`` has accepted both beats of its line
+(rule 8). The merge sees it 3 cycles after the second beat, and
+``host_rsp`` accepts it in the next cycle when the channel is free.
+
+Read hits at one every two cycles use every ``host_rsp`` cycle, so without
+a further rule a completion or read-miss response inside such a stream
+would wait for the end of the stream. The merge therefore counts the cycles
+in a row in which a completion or read-miss response waits, and the count
+restarts when none waits. Once the count reaches 32 (``AGE_LIMIT``), no
+read hit is decided and no further read-miss response starts until a
+waiting response has taken ``host_rsp``. One read response may then pass,
+and the rule applies again after it, until nothing waits. A read response
+keeps its two beats together. A read hit that meets the rule waits at L3
+for one cycle after a completion, and for three after a read-miss
+response, and the wait reaches ``dram_rd`` through the response path as
+``host_rsp`` back-pressure does.
+
+With ``host_rsp`` ready and only read hits besides, the rule gives the
+figures below.
+
+================================================ ==========================
+Response                                         Accepted on ``host_rsp``
+================================================ ==========================
+completion, channel free                         4 cycles after ``dram_wr``
+                                                 accepts the second beat
+completion behind read hits, none ahead          at most 36 cycles after it
+each completion served before it                 at most 3 cycles more
+read-miss response waiting alone                 starts at most 33 cycles
+                                                 after the fill unit offers
+                                                 it, beats in the next two
+================================================ ==========================
+
+Lowest slot first cannot starve a completion. While the rule applies,
+every read response lets one completion through, a write decided at L3
+leaves two free cycles and adds one completion later, and every other
+cycle without a read beat serves a completion. The decided writes that are
+not yet completed therefore fall by at least one in every 3 cycles, and
+each of them holds a slot. A completion thus leaves within 3 x 63 cycles
+after the first one that the rule lets through, whatever its slot, which
+is also what a round robin order would give.
+
+Each completion that the rule lets through costs the read hits behind it
+one cycle of L3, and each read-miss response three, which a stream of hits
+at one every two cycles cannot make up. Such a stream therefore loses at
+most one cycle for each of its writes and three for each of its read
+misses, and only where such a response would otherwise have waited more
+than 32 cycles. The worst case is a full-rate stream in which writes come
+in bursts, for example 16 writes in every 64 requests, which can lose up to
+16 of every 128 cycles (12.5%). Evenly mixed reads and writes leave enough
+free cycles at the write decisions, and the hit workload of the testbench
+keeps 32 GB/s.
 
 Memories
 ========
@@ -1049,8 +1120,8 @@ write reaches L3, and at a write's own decision only for a write that joins
 the chain after its head reached L3. The design reserves at the first write
 hit in every case (rule 1), which the models check in the second form only.
 The models also queue one write-back per chain, at its end. The periodic
-write-back of rule 1 and the pass limit of section 4.3 are checked by the
-testbench only.
+write-back of rule 1, the pass limit of section 4.3 and the age rule of
+section 4.4 are checked by the testbench only.
 
 Results
 -------
