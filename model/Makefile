@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 BUILD      ?= ../build/model
-THREADS    ?= 4
+THREADS    ?= 2
 TIME_LIMIT ?= 300
 export TIME_LIMIT
 
@@ -19,18 +19,21 @@ MESSAGES_HAZARDS := RULE2_RETRIED CHAINING RETRY_KEEPS_CHAIN INSTALL_AFTER_VICTI
                     COMPLETE_AT_DRAM_WR STALE_ON_INSTALL WB_IN_ORDER NEIGHBOUR_RESET
 PIPELINE_HAZARDS := RULE2_RETRIED CHAINING RETRY_KEEPS_CHAIN WB_RESERVED_AT_HEAD \
                     MSHR_TO_WAITING INSTALL_AFTER_VICTIM COMPLETE_AT_DRAM_WR \
-                    STALE_AT_L3 WB_IN_ORDER
+                    STALE_AT_L3 WB_IN_ORDER PASS_LIMITED WB_BATCH_IN_ORDER \
+                    WB_BATCH_DIRTY
+WIDE_HAZARDS     := PASS_REST_HELD
 
-HAZARD_RUNS := $(MESSAGES_HAZARDS:%=hazard-messages-%) $(PIPELINE_HAZARDS:%=hazard-pipeline-%)
+HAZARD_RUNS := $(MESSAGES_HAZARDS:%=hazard-messages-%) $(PIPELINE_HAZARDS:%=hazard-pipeline-%) \
+               $(WIDE_HAZARDS:%=hazard-wide-%)
 
-.PHONY: all messages pipeline hazards $(HAZARD_RUNS) counterexample model-counterexample clean
+.PHONY: all messages pipeline pipeline-wide hazards $(HAZARD_RUNS) counterexample model-counterexample clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 # One verifier at a time, to keep to THREADS cores
 .NOTPARALLEL:
 
-all: messages pipeline hazards
+all: messages pipeline pipeline-wide hazards
 
 # ----------------------------------------------------------------------
 # Models as designed
@@ -41,6 +44,18 @@ messages: $(BUILD)/dcc_messages
 
 pipeline: $(BUILD)/dcc_pipeline
 	./verify.sh pass $< $<.log
+
+pipeline-wide: $(BUILD)/dcc_pipeline_wide
+	./verify.sh pass $< $<.log
+
+# Three slots let a chain go on after a write-back queued at a read
+# decision. They never fill the tracker, so that cover is dropped.
+$(BUILD)/dcc_pipeline_wide.m: dcc_pipeline.m | $(BUILD)
+	sed -e 's/^\(  SLOTS *\): 2;/\1: 3;/' -e 's/^\(  CHAINS *\): 2;/\1: 3;/' \
+	    -e 's/^\(  WB_BATCH *\): 1;/\1: 2;/' -e '/^cover "host_req_ready low"/d' $< > $@
+	grep -q '^  SLOTS *: 3;' $@
+	grep -q '^  CHAINS *: 3;' $@
+	grep -q '^  WB_BATCH *: 2;' $@
 
 # ----------------------------------------------------------------------
 # Hazards of the design review, one switch at a time
@@ -54,6 +69,11 @@ $(MESSAGES_HAZARDS:%=hazard-messages-%): hazard-messages-%: $(BUILD)/messages_%
 $(PIPELINE_HAZARDS:%=hazard-pipeline-%): hazard-pipeline-%: $(BUILD)/pipeline_%
 	./verify.sh fail $< $<.log
 
+# With a batch of one, the write-back of a pass is always in I2 before the
+# pass ends, so the hold of the retried rest needs the wide model.
+$(WIDE_HAZARDS:%=hazard-wide-%): hazard-wide-%: $(BUILD)/wide_%
+	./verify.sh fail $< $<.log
+
 # A switch can make a path of the design unreachable, so the hazard runs
 # drop the cover statements.
 $(BUILD)/messages_%.m: dcc_messages.m | $(BUILD)
@@ -61,6 +81,10 @@ $(BUILD)/messages_%.m: dcc_messages.m | $(BUILD)
 	grep -q '^  $* *: false;' $@
 
 $(BUILD)/pipeline_%.m: dcc_pipeline.m | $(BUILD)
+	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
+	grep -q '^  $* *: false;' $@
+
+$(BUILD)/wide_%.m: $(BUILD)/dcc_pipeline_wide.m
 	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
 	grep -q '^  $* *: false;' $@
 

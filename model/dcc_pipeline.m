@@ -16,6 +16,11 @@ const
   WRITE_TARGET_SLOTS   : 1;
   CMD_DEPTH            : 2;
   OTHER_COMMANDS       : 1;
+  PASS_LIMIT           : 1;
+  WB_BATCH             : 1;
+
+  -- False gives one write-back per chain, at its end or at a retry
+  WB_BY_DECISIONS      : true;
 
   -- Every switch is true in the design. Setting one false restores the
   -- hazard that the rule removes (see README.rst).
@@ -28,6 +33,10 @@ const
   COMPLETE_AT_DRAM_WR  : true;
   STALE_AT_L3          : true;
   WB_IN_ORDER          : true;
+  PASS_LIMITED         : true;
+  PASS_REST_HELD       : true;
+  WB_BATCH_IN_ORDER    : true;
+  WB_BATCH_DIRTY       : true;
 
   -- Line values: 0 is the zeroed line, 1 the dirty line present at start,
   -- and request k writes value k + 1, so values grow in acceptance order.
@@ -73,7 +82,7 @@ type
     chain   : ChainId;
   end;
 
-  Reason : enum { NONE, WB_FULL, MSHR_FULL, VICTIM_FULL, INDEX_MSHR, TARGET_SLOTS };
+  Reason : enum { NONE, WB_FULL, MSHR_FULL, VICTIM_FULL, INDEX_MSHR, TARGET_SLOTS, PASS_ENDED };
 
   Chain : record
     state   : enum { IDLE, WAITING, ISSUED, LOADED };
@@ -150,12 +159,15 @@ var
   l3_line      : Line;
   l3_written   : boolean;
   l3_complete  : RequestSet;
+  l3_pass      : 0..PASS_LIMIT;
+  l3_batch     : 0..WB_BATCH;
 
   dram         : Line;
   cmd_count    : 0..CMD_DEPTH;
   cmd          : array [0..CMD_DEPTH - 1] of Command;
   rd_valid     : boolean;
   rd           : Command;
+  rd_decisions : 0..PASS_LIMIT;
 
   media        : array [Tag] of Data;
   media_data   : Data;
@@ -301,6 +313,7 @@ begin
   cover "chain retried for the victim entry" why = VICTIM_FULL;
   cover "chain retried on the index's MSHR" why = INDEX_MSHR;
   cover "chain retried for write-target slots" why = TARGET_SLOTS;
+  cover "chain retried at the pass limit" why = PASS_ENDED;
   chains[c].state := WAITING;
   chains[c].reason := why;
   chains[c].stale := false;
@@ -317,6 +330,7 @@ begin
   case VICTIM_FULL:  return victim.state = V_FREE;
   case INDEX_MSHR:   return !MshrOurs();
   case TARGET_SLOTS: return TargetSlots() < WRITE_TARGET_SLOTS;
+  case PASS_ENDED:   return true;
   endswitch;
   return false;
 end;
@@ -352,7 +366,9 @@ begin
   for j : ChainId do
     if chains[j].state = WAITING then
       if ReasonCleared(chains[j].reason)
-         & (!WriteBackPending() | (!RULE2_RETRIED & chains[j].retried)) then
+         & (!WriteBackPending()
+            | (!RULE2_RETRIED & chains[j].retried)
+            | (!PASS_REST_HELD & chains[j].reason = PASS_ENDED)) then
         if !found then
           c := j;
           found := true;
@@ -365,13 +381,25 @@ begin
   return found;
 end;
 
+function ChainWriteBack(i : WbId) : boolean;
+begin
+  return wb[i].state = QUEUED & !wb[i].install;
+end;
+
+-- Two queued write-backs of the index can only be lines of one chain,
+-- since rule 2 holds every other chain of the index meanwhile.
 function ReadyWriteBack(i : WbId) : boolean;
 begin
   if i >= wb_count then
     return false;
   endif;
   if WB_IN_ORDER & i != 0 then
-    return false;
+    if WB_BATCH_IN_ORDER | i != 1 then
+      return false;
+    endif;
+    if !(ChainWriteBack(0) & ChainWriteBack(1) & !wb[0].sent) then
+      return false;
+    endif;
   endif;
   return wb[i].state != RESERVED & !wb[i].sent;
 end;
@@ -667,6 +695,14 @@ begin
   undefine mshr.complete;
 end;
 
+procedure QueueChainLine(i : WbId);
+begin
+  wb[i].state := QUEUED;
+  wb[i].line := l3_line;
+  wb[i].complete := l3_complete;
+  undefine wb[i].chain;
+end;
+
 -- End of the decided part of a chain: queue its write-back or release
 -- its reserved line
 procedure EndDecided(c : ChainId);
@@ -674,10 +710,7 @@ var i : WbId;
 begin
   if ReservedLine(c, i) then
     if l3_written then
-      wb[i].state := QUEUED;
-      wb[i].line := l3_line;
-      wb[i].complete := l3_complete;
-      undefine wb[i].chain;
+      QueueChainLine(i);
     else
       RemoveWriteBack(i);
     endif;
@@ -692,6 +725,40 @@ begin
     undefine l3_line;
     undefine l3_written;
     undefine l3_complete;
+  endif;
+  undefine l3_pass;
+  undefine l3_batch;
+end;
+
+-- Write-back by decided members: the count starts at the first write
+-- merged since the last write-back, and the chain goes on in the other
+-- line at its next write hit.
+procedure Decided(c : ChainId; write : boolean);
+var i : WbId;
+begin
+  if l3_pass < PASS_LIMIT then
+    l3_pass := l3_pass + 1;
+  endif;
+
+  if WB_BY_DECISIONS & l3_written & ReservedLine(c, i) then
+    if l3_batch < WB_BATCH then
+      l3_batch := l3_batch + 1;
+    endif;
+    if l3_batch = WB_BATCH then
+      if wb_count < WB_LINES then
+        cover "write-back queued by decided members" true;
+        cover "write-back queued at a read decision" !write;
+        QueueChainLine(i);
+        l3_written := false;
+        EmptySet(l3_complete);
+        l3_batch := 0;
+        if !WB_BATCH_DIRTY then
+          l3_line.dirty := false;
+        endif;
+      else
+        cover "batch write-back waits for the other line" true;
+      endif;
+    endif;
   endif;
 end;
 
@@ -797,6 +864,8 @@ begin
   if why != NONE then
     EndDecided(c);
     RetryChain(c, why);
+  else
+    Decided(c, write);
   endif;
 end;
 
@@ -812,7 +881,17 @@ begin
       EndDecided(c);
       RetryChain(c, NONE);
     elsif ChainHasMembers(c) then
-      DecideOne(c);
+      -- Pass limit while another line waits behind the line register
+      if PASS_LIMITED & rd_valid & l3_pass = PASS_LIMIT then
+        EndDecided(c);
+        RetryChain(c, PASS_ENDED);
+      else
+        if rd_valid then
+          assert rd_decisions < PASS_LIMIT "another line waits past the pass limit";
+          rd_decisions := rd_decisions + 1;
+        endif;
+        DecideOne(c);
+      endif;
     else
       EndDecided(c);
       ClearChain(c);
@@ -840,10 +919,13 @@ begin
         l3_line := rd.line;
         l3_written := false;
         EmptySet(l3_complete);
+        l3_pass := 0;
+        l3_batch := 0;
       endif;
     endif;
     rd_valid := false;
     undefine rd;
+    rd_decisions := 0;
   endif;
 end;
 
@@ -980,7 +1062,7 @@ begin
   if a = 2 & other_commands < OTHER_COMMANDS then
     i2.kind := C_OTHER;
     other_commands := other_commands + 1;
-  elsif a = 1 & !WB_IN_ORDER & YoungestWriteBack(i) then
+  elsif a = 1 & (!WB_IN_ORDER | !WB_BATCH_IN_ORDER) & YoungestWriteBack(i) then
     LoadWriteBack(i);
   elsif a = 1 & OldestWriteBack(i) then
     LoadWriteBack(i);
@@ -1030,10 +1112,13 @@ begin
   undefine l3_line;
   undefine l3_written;
   undefine l3_complete;
+  undefine l3_pass;
+  undefine l3_batch;
   undefine cmd;
   cmd_count := 0;
   rd_valid := false;
   undefine rd;
+  rd_decisions := 0;
   undefine media_data;
 end;
 
@@ -1201,6 +1286,27 @@ end;
 -- Coverage helpers
 -- ----------------------------------------------------------------------
 
+function PassRestHeld() : boolean;
+begin
+  return exists c : ChainId do
+    chains[c].state = WAITING & chains[c].reason = PASS_ENDED & WriteBackPending()
+  endexists;
+end;
+
+function ChainWriteBacks() : 0..WB_LINES;
+var n : 0..WB_LINES;
+begin
+  n := 0;
+  for j : WbId do
+    if j < wb_count then
+      if ChainWriteBack(j) then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 function RetriedHeadHeld() : boolean;
 begin
   return exists c : ChainId do
@@ -1240,6 +1346,10 @@ invariant "victim match at allocation never needed"
   INSTALL_AFTER_VICTIM -> !(MshrOurs() & mshr.victim_wait);
 
 cover "retried head held by rule 2" RetriedHeadHeld();
+
+cover "rest of a pass held by rule 2" PassRestHeld();
+
+cover "two write-backs of one chain queued" ChainWriteBacks() = WB_LINES;
 
 cover "install waits for its victim" mshr.state = M_SERVED & mshr.own_victim;
 
