@@ -849,7 +849,7 @@ Models
 The ordering and retry rules of section 4 are checked by two Murphi models
 at one DRAM index with two tags, A and B. Both check the same properties
 (section 12.2), and both pass with the rules of section 4, apart from the
-two differences in rule 1 given in section 12.3.
+difference in rule 1 given in section 12.3.
 
 The message model makes every handshake on ``host_req``, ``dram_cmd``,
 ``dram_rd``, ``media_req``, ``media_rd``, ``media_wq`` and ``host_rsp`` a
@@ -868,31 +868,46 @@ evaluated from the DRAM side back to the host, so each stage sees what the
 later stages did in that cycle. The DRAM controller of the model may hold
 ``dram_cmd_ready`` low while a ``dram_rd`` return waits.
 
+The pipeline model also holds the pass limit of L3 and the write-back by
+decided members, with a limit of one decision and a batch of one member,
+the smallest values at which they act. A line waits behind the line
+register while its return is held on ``dram_rd``. A second run of the
+model, the wide run, has three slots, three chains and a batch of two
+members. With two slots and one decision a cycle a chain at L3 never has
+more than two members, so only the wide run reaches a chain that goes on
+after a write-back queued at a read decision, and a pass that ends with its
+write-back still queued. A switch of the model turns each rule off. With
+the pass limit off, the model fails the pass limit property, which is the
+fault that the limit removes. The message model decides a whole chain in one step and holds
+neither rule.
+
 In both models other indices take and free the MSHR and the victim entry
 and send one command, either a lookup read or a write-back line. Line data
 is one value for each half of the line. Request k writes the value k + 1
 into one half, so values grow in acceptance order, and a zeroed line holds
 0. A run starts from a zeroed DRAM, a clean line of tag A or a dirty line of
-tag A. The sizes of the two models, the smallest at which two requests to
-one index meet every table, are given below.
+tag A. The sizes of the models, the smallest at which two requests to one
+index meet every table, are given below.
 
 .. table:: Model sizes
 
-   ===========================  ========  ========
-   Item                         Messages  Pipeline
-   ===========================  ========  ========
-   host requests per run        3         3
-   tracker slots                3         2
-   chains                       3         2
-   write-back lines             2         2
-   MSHRs (targets each)         1 (2)     1 (2)
-   slots held by write targets  3         1
-   victim entries               1         1
-   retry queue entries          1 chain   1 chain
-   ``dram_cmd`` accepted queue  2         2
-   ``dram_rd`` returns queued   2         1
-   commands of other indices    1         1
-   ===========================  ========  ========
+   ===========================  ========  ========  ===============
+   Item                         Messages  Pipeline  Pipeline, wide
+   ===========================  ========  ========  ===============
+   host requests per run        3         3         3
+   tracker slots                3         2         3
+   chains                       3         2         3
+   write-back lines             2         2         2
+   MSHRs (targets each)         1 (2)     1 (2)     1 (2)
+   slots held by write targets  3         1         1
+   victim entries               1         1         1
+   retry queue entries          1 chain   1 chain   1 chain
+   ``dram_cmd`` accepted queue  2         2         2
+   ``dram_rd`` returns queued   2         1         1
+   commands of other indices    1         1         1
+   pass limit (decisions)       none      1         1
+   write-back batch (members)   none      1         2
+   ===========================  ========  ========  ===============
 
 Properties
 ----------
@@ -900,7 +915,11 @@ Properties
 Each model checks the properties below in every reachable state. Covers of
 each retry reason, of the victim path, of a merge into the MSHR, of rule 2
 holding a retried head and of a full write-back buffer must each be hit, so
-that a pass is not vacuous.
+that a pass is not vacuous. The pipeline model adds covers of a pass ended
+at the limit, of rule 2 holding the rest of that pass, of a write-back
+queued by decided members (also at a read decision), of one that waits for
+the other line, and of two write-backs of one chain queued at once. The
+wide run drops the cover of a full tracker, which three slots never reach.
 
 .. list-table::
    :header-rows: 1
@@ -930,6 +949,10 @@ that a pass is not vacuous.
    * - victim match not needed
      - No miss allocates an MSHR while a victim of its line waits in the
        victim buffer (rule 5).
+   * - pass limit
+     - Pipeline model only. While a line waits on ``dram_rd`` behind the
+       line register, L3 decides at most the pass limit of members before
+       the pass ends.
    * - expected messages
      - Message model only. No ``dram_rd`` or ``media_rd`` return arrives
        without a request in flight, and no request is answered twice.
@@ -953,7 +976,16 @@ The models leave out the parts below, which the testbench covers.
 * Staging RAM arbitration and the fill read priority, slot accounting
   beyond one write-target slot, and the fixed latencies.
 * Other indices as real chains. Starvation under load (DR-5) is shown as
-  one overtaking, not as a livelock.
+  one overtaking, not as a livelock. The line that waits behind a pass is
+  always a lookup of another index, and two long chains that end each
+  other's passes in turn are not modelled.
+* The pass limit and the batch at their design value of 16. The counts only
+  decide when a pass ends or a line is queued, so the values 1 and 2 take
+  the same paths. The cycle bounds on the wait of a line behind a pass and
+  on the completion of a write inside a stream need streams of more than 16
+  requests at the two-cycle decision cadence and the ``host_rsp`` hold, so
+  they are asserted by the testbench. The pipeline model checks the wait in
+  decisions only.
 * In the pipeline model, L3 decides one request a cycle instead of one
   every two cycles, the host may send a request every cycle, L0 to L2 are
   folded into the DRAM latency, and there is no reset.
@@ -964,53 +996,65 @@ The models reserve a write-back line when the head of a chain that holds a
 write reaches L3, and at a write's own decision only for a write that joins
 the chain after its head reached L3. The design reserves at the first write
 hit in every case (rule 1), which the models check in the second form only.
-The models also queue one write-back per chain, at its end. The write-back
-after every 16 write hits of rule 1 is checked by the testbench only.
+The batch count starts at the first write merged into the line in both
+cases, as in the design.
 
 Results
 -------
 
-``make model`` builds and runs both models and the hazard runs, with 4
-threads. A run that exceeds 300 s counts as a failure. The counterexample
-run is the pipeline model with rule 2 for new requests only. It prints the
-shortest trace of the lost write of R-3 and is started by
-``make -C model counterexample``. The runs of the design
-are given below, in wall-clock time including the liveness pass.
+``make model`` builds and runs both models, the wide run and the hazard
+runs, with 2 threads. A run that exceeds 300 s counts as a failure. The
+counterexample run is the pipeline model with rule 2 for new requests only.
+It prints the shortest trace of the lost write of R-3 and is started by
+``make -C model counterexample``. The runs of the design are given below,
+in wall-clock time including the liveness pass.
 
 .. table:: Model runs
 
-   =================================  =========  ====  =====================================
-   Run                                States     Time  Result
-   =================================  =========  ====  =====================================
-   message model                      7,144,316  53 s  pass
-   pipeline model                     3,263,508  62 s  pass
-   counterexample run, 1 thread       2,377,413  48 s  fails as expected, trace of 21 steps
-   =================================  =========  ====  =====================================
+   =================================  =========  =====  =====================================
+   Run                                States     Time   Result
+   =================================  =========  =====  =====================================
+   message model                      7,144,316  96 s   pass
+   pipeline model                     3,580,256  103 s  pass
+   pipeline model, wide run           5,128,636  147 s  pass
+   counterexample run, 1 thread       2,611,149  54 s   fails as expected, trace of 21 steps
+   =================================  =========  =====  =====================================
+
+With the write-back by decided members turned off and its covers dropped,
+the pipeline model passes with 3,504,622 states in 94 s, against 3,263,508
+states before the pass limit and the batch were added.
 
 A hazard run sets one switch of the models false, which restores one hazard
-of the Design Review, and must fail. All 17 hazard runs fail. The property
-that fails first is listed below as recorded, and for some switches it
-varies with thread timing. ``make model`` takes about 4.5 minutes in all.
+of the Design Review or breaks one rule, and must fail. All 21 hazard runs
+fail. The property that fails first is listed below as recorded, and for
+some switches it varies with thread timing. ``make model`` takes about 11
+minutes in all.
 
 .. table:: Hazard runs
 
-   ============================  =======  =========  =================================
-   Hazard restored               Case     Models     First property that fails
-   ============================  =======  =========  =================================
-   rule 2 on new requests only   R-3      both       completed write survives a reset
-   no chains                     DR-1     both       data and order
-   retried entries leave chain   DR-3     both       data and order
-   L3 waits on ``dram_cmd``      DR-4     pipeline   every request answered
-   freed entry to another index  DR-5     pipeline   no overtaking
-   install before its victim     DR-9     both       completed write survives a reset
-   completion at the merge       DR-9     both       completed write survives a reset
-   no stale mark on install      rule 2   messages   completed write survives a reset
-   no stale mark at L3           M-1      pipeline   data and order
-   write-backs in any order      M-2      both       completed write survives a reset
-                                                     (messages), dirty line kept
-                                                     (pipeline)
-   returns survive a reset       DR-8     messages   expected messages
-   ============================  =======  =========  =================================
+   ============================  ==========  =========  =================================
+   Hazard restored               Case        Models     First property that fails
+   ============================  ==========  =========  =================================
+   rule 2 on new requests only   R-3         both       completed write survives a reset
+   no chains                     DR-1        both       data and order
+   retried entries leave chain   DR-3        both       data and order
+   L3 waits on ``dram_cmd``      DR-4        pipeline   every request answered
+   freed entry to another index  DR-5        pipeline   no overtaking
+   install before its victim     DR-9        both       completed write survives a reset
+   completion at the merge       DR-9        both       completed write survives a reset
+   no stale mark on install      rule 2      messages   completed write survives a reset
+   no stale mark at L3           M-1         pipeline   completed write survives a reset
+   write-backs in any order      M-2         both       completed write survives a reset
+   returns survive a reset       DR-8        messages   expected messages
+   pass goes on past the limit   pass limit  pipeline   pass limit
+   rest of a pass not held       rule 2      wide run   data and order
+   chain's next line sent first  rule 10     pipeline   completed write survives a reset
+   register clean after a batch  M-3         pipeline   completed write survives a reset
+   ============================  ==========  =========  =================================
+
+With a batch of one member, the write-back of a pass is queued at the
+write's own decision and I2 takes it before the pass can end, so the hold of
+the rest of a pass is tested on the wide run only.
 
 Counterexamples
 ---------------
@@ -1080,6 +1124,48 @@ and the testbench run that holds the test are listed below.
      - A DRAM return from before a reset arrives with no lookup in flight.
      - The first request after the reset is answered from a new lookup.
      - ``resets``
+   * - pass limit
+     - A read of another index waits on ``dram_rd`` while L3 decides a
+       chain of one line past the pass limit.
+     - With a stream to one line at one request every two cycles and a
+       read hit of another index queued behind it on ``dram_rd``, the read
+       hit is answered within the bound of section 4.
+     - ``latency``
+   * - rule 2
+     - At the end of a pass, the retried rest issues its lookup read ahead
+       of the pass's write-back and reads the line without the write.
+     - A write followed by a read of the same line, with a read of another
+       index returned while the write is decided, so that the pass ends at
+       the read. The read returns the write's bytes, and no lookup read of
+       the index is on ``dram_cmd`` while the write-back waits.
+     - ``retry_order``
+   * - rule 10
+     - The line in which a chain goes on after a write-back by decided
+       members leaves first and is overwritten by the older line.
+     - Writes of one half of a line in a stream long enough for two
+       write-backs of one chain, with ``dram_cmd_ready`` low while both wait.
+       The final read returns the last write, and writes of the index leave
+       ``dram_cmd`` in reservation order.
+     - ``same_line``
+   * - M-3
+     - After a write-back by decided members the line register counts as
+       clean, and a later miss of the chain replaces the line without a
+       victim.
+     - A write hit, enough members for its write-back, then a miss to
+       another tag of the index in the same chain. The line goes to the
+       victim buffer, and the final read of the first line returns the
+       write.
+     - ``retry_order``
+
+The models found one point that the rules do not state. After a
+write-back by decided members the line on the register must stay dirty,
+because DRAM then holds a dirty line that the media does not (M-3). The
+dirty line of rule 4 is therefore dirty in DRAM or by any write of the
+chain, written back or not. The pass limit was checked with the head
+counted among the decisions of the pass and with any line on ``dram_rd``
+as a waiting line. The retry at the limit lacks no resource, so the rest
+waits only for rule 2. Apart from M-3, both rules hold as written at these
+sizes.
 
 The run is selected with ``+test=`` on the testbench. The retry of rule 1
 never occurs at one index. Rule 2 holds a new chain of the index until the
