@@ -271,3 +271,98 @@ runs/final.png: $(FLOW_DIR)/final.def flow/image.tcl
 	    DEF_FILE=$(FLOW_DIR)/final.def IMAGE_FILE=$(CURDIR)/$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    timeout 300 openroad -gui -no_init flow/image.tcl > $(FLOW_DIR)/final_image.log 2>&1
 	test -s $@
+
+# ----------------------------------------------------------------------
+# Hand-back views of the final database (laypnr)
+# ----------------------------------------------------------------------
+
+VIEWS_DIR     := $(BUILD_DIR)/views
+VIEWS_WORK    := $(BUILD_DIR)/views-work
+VIEWS_THREADS := 2
+FINAL_ODB     := $(RESULTS)/6_final.odb
+
+# The final report writes the database together with the final DEF
+$(FINAL_ODB): $(RESULTS)/6_final.def
+
+# Cells of the two threshold voltages that the layout uses, and the SRAM
+# views, which are typical at every corner
+view_libs = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+              $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
+            $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+VIEW_LIBS_ss := $(call view_libs,SS)
+VIEW_LIBS_tt := $(call view_libs,TT)
+VIEW_LIBS_ff := $(call view_libs,FF)
+
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/,dcc.lef dcc.v dcc_pg.v dcc.spef)
+VIEWS_TABLES := $(VIEWS_DIR)/dcc_skew_schedule.tsv $(VIEWS_DIR)/clock_insertion.tsv
+VIEW_FILES   := $(VIEWS_DIR)/dcc.gds $(VIEWS_LAYOUT) $(VIEW_CORNERS:%=$(VIEWS_DIR)/dcc_%.lib) \
+                $(VIEW_MODES:%=$(VIEWS_DIR)/dcc_%.sdc) $(VIEWS_TABLES)
+
+VIEWS_RUN = $(LAYPNR) -threads $(VIEWS_THREADS) -exit -no_init
+
+# One step at a time, also under make -j, so that the views take no
+# more than their own threads beside other work
+.NOTPARALLEL: views $(VIEWS_TABLES) $(VIEWS_WORK)/check_views.log
+
+# Each step prints its own run time; a failed step leaves none of its
+# views behind
+$(VIEWS_DIR)/dcc.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(VIEWS_LAYOUT) &: $(FINAL_ODB) flow/views_layout.tcl
+	@mkdir -p $(VIEWS_WORK)
+	env VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(VIEWS_RUN) flow/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+	    || { rm -f $(VIEWS_LAYOUT); tail -20 $(VIEWS_WORK)/layout.log; exit 1; }
+	@grep "^Views:" $(VIEWS_WORK)/layout.log
+
+# One session a corner, with only that corner's libraries loaded
+$(VIEWS_DIR)/dcc_%.lib $(VIEWS_WORK)/arrivals_%.tsv: $(FINAL_ODB) $(VIEWS_DIR)/dcc.spef constraints/func.sdc \
+                                                     flow/views_timing.tcl
+	@mkdir -p $(VIEWS_WORK)
+	env VIEWS_CORNER=$(shell echo $* | tr a-z A-Z) VIEWS_LIBERTY="$(VIEW_LIBS_$*)" VIEWS_ODB=$(FINAL_ODB) \
+	    VIEWS_SPEF=$(VIEWS_DIR)/dcc.spef VIEWS_SDC=constraints/func.sdc VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	    $(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
+	    || { rm -f $(VIEWS_DIR)/dcc_$*.lib $(VIEWS_WORK)/arrivals_$*.tsv; tail -20 $(VIEWS_WORK)/timing_$*.log; exit 1; }
+	@grep "^Views:" $(VIEWS_WORK)/timing_$*.log
+
+# One session a mode, with every corner loaded
+$(VIEWS_DIR)/dcc_%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/dcc.spef constraints/%.sdc flow/views_constraints.tcl
+	@mkdir -p $(VIEWS_WORK)
+	env VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc VIEWS_CORNERS="SS TT FF" VIEWS_LIBERTY_SS="$(VIEW_LIBS_ss)" \
+	    VIEWS_LIBERTY_TT="$(VIEW_LIBS_tt)" VIEWS_LIBERTY_FF="$(VIEW_LIBS_ff)" VIEWS_ODB=$(FINAL_ODB) \
+	    VIEWS_SPEF=$(VIEWS_DIR)/dcc.spef VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
+	    $(VIEWS_RUN) flow/views_constraints.tcl > $(VIEWS_WORK)/constraints_$*.log 2>&1 \
+	    || { rm -f $@; tail -20 $(VIEWS_WORK)/constraints_$*.log; exit 1; }
+	@grep "^Views:" $(VIEWS_WORK)/constraints_$*.log
+
+$(VIEWS_TABLES) &: $(VIEW_CORNERS:%=$(VIEWS_WORK)/arrivals_%.tsv) constraints/skew_schedule.tsv flow/views_schedule.tcl
+	env VIEWS_SCHEDULE=constraints/skew_schedule.tsv VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) \
+	    VIEWS_WORK=$(VIEWS_WORK) tclsh flow/views_schedule.tcl || { rm -f $(VIEWS_TABLES); exit 1; }
+
+# ----------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------
+
+CHECK_VIEWS_ENV = env CHECK_VIEWS=$(VIEWS_DIR) CHECK_WORK=$(VIEWS_WORK) CHECK_SCHEDULE=constraints/skew_schedule.tsv \
+                  CHECK_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" CHECK_LIBERTY="$(VIEW_LIBS_ss)"
+
+$(VIEWS_WORK)/check_views.log: $(VIEW_FILES) scripts/check_views.tcl constraints/skew_schedule.tsv
+	$(CHECK_VIEWS_ENV) $(VIEWS_RUN) scripts/check_views.tcl > $@.tmp 2>&1 \
+	    || { grep -E "^FAIL|^ {8}|ERROR|Error" $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@grep -E "^PASS|^FAIL" $@
+
+# The check must fail on a timing model cut off mid-file
+$(VIEWS_WORK)/check_views_fault.log: $(VIEWS_WORK)/check_views.log tests/cases/views_cut_model.tcl
+	! $(CHECK_VIEWS_ENV) CHECK_FAULT=$(CURDIR)/tests/cases/views_cut_model.tcl \
+	    $(VIEWS_RUN) scripts/check_views.tcl > $@.tmp 2>&1
+	grep -q "^FAIL  models" $@.tmp
+	mv $@.tmp $@
+	@grep -E "^FAIL|^ {8}" $@
+
+.PHONY: check-views-fault
+check-views-fault: $(VIEWS_WORK)/check_views_fault.log
