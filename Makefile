@@ -8,7 +8,7 @@
 include tools/flow.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
-        equivalence early flow-ci picture model signoff own-checks ci
+        equivalence early flow-ci picture model signoff own-checks views check-views ci
 
 # ----------------------------------------------------------------------
 # Stages
@@ -53,6 +53,18 @@ flow-ci: place-checks equivalence early check-floorplan place-report
 picture: runs/placed.png runs/final.png
 
 # ----------------------------------------------------------------------
+# Hand-back views
+# ----------------------------------------------------------------------
+
+# GDS, abstract, timing models at SS, TT and FF, netlists, parasitics,
+# constraints of both modes and the skew schedule, from the final
+# database
+views: $(VIEW_FILES)
+
+# The views read back, and the check seen to fail on a cut model
+check-views: $(VIEWS_WORK)/check_views.log check-views-fault
+
+# ----------------------------------------------------------------------
 # Models, sign-off, CI
 # ----------------------------------------------------------------------
 
@@ -60,11 +72,13 @@ model:
 	$(MAKE) -C model
 
 # From synthesis to the GDS with the ECO, then every group of the
-# sign-off command and the project's own checks. The own checks run even
-# when the sign-off fails, so that one run shows every miss.
+# sign-off command, the project's own checks and the hand-back views.
+# Each part runs even when one before it fails, so that one run shows
+# every miss.
 signoff: gds
 	status=0; $(MAKE) $(SIGNOFF_DIR).verdict || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views check-views || status=1; exit $$status
 
 own-checks:
 	@test -f tools/checks.mk || { echo "own-checks: tools/checks.mk is missing"; exit 1; }
