@@ -4,6 +4,20 @@ DRAM-Cache Controller: Integration Notes
 
 .. sectnum::
 
+The DRAM-cache controller (level ``dcc``) is handed to chip integration as a
+hardened block of 222.48 by 171.18 um on ASAP7. It contains the seven SRAM
+macros of the design and about 77,000 standard cells, routes its signals on
+M1 to M7, and leaves M8 and M9 to the top level. Its clocks enter on the west
+edge, and its data ports face the host (north), the DRAM controller (east)
+and the media controller (south).
+
+Unless stated otherwise, the figures in these notes were measured on the
+final database of layout run 9 (``runs/runs.rst``), the layout that the
+sign-off command passed (``runs/signoff_run.rst``). They are timed with the
+parasitics extracted from that database, and the views of section 8 were
+written from it. A new final run changes them, and ``make views`` writes
+them again.
+
 Neighbour rules
 ===============
 
@@ -62,6 +76,9 @@ Controller: Ports and Registers.
 Clocks and resets
 =================
 
+Clocks and resets to supply
+---------------------------
+
 The integrator supplies the clocks and resets below.
 
 .. list-table::
@@ -95,11 +112,121 @@ The integrator supplies the clocks and resets below.
      - test controller
      - Both 0 in functional mode and both 1 in shift mode.
 
-The clk_core insertion delay inside the block is at most 350 ps at SS, so
-that the top level can balance it with both neighbours. Scheduled offsets
-move some sinks earlier and are listed in the skew schedule, which is one of
-the hand-off views. The two resets are independent, and either can be
-asserted alone at any time.
+Clock entry pins
+----------------
+
+The clock, reset and test pins sit together on the west edge, below the
+AHB pins, where both clock trees are rooted. Each pin is a 0.07 by 0.032 um
+shape on M6 at the die edge (x = 0), with its lower edge at the height
+below.
+
+============== ======= ==============
+Pin            Layer   y (um)
+============== ======= ==============
+``clk_core``   M6      61.632
+``hclk``       M6      62.208
+``hresetn``    M6      62.720
+``rst_core_n`` M6      63.232
+``scan_clk``   M6      64.256
+``scan_en``    M6      65.280
+``test_mode``  M6      65.792
+============== ======= ==============
+
+Behind ``clk_core`` and ``hclk`` a clock mux (``u_clk_core_mux.u_mux`` and
+``u_hclk_mux.u_mux``, fixed beside the pins) selects ``scan_clk`` when
+``test_mode`` is 1, so in shift mode ``scan_clk`` runs through both trees.
+
+Insertion delay
+---------------
+
+The insertion delay is the time from a clock edge at the pin to the clock
+pins of the registers. The table below gives it for the final database, from
+an ideal edge at the pin, without derates and with extracted parasitics.
+The earliest and latest figures are those of the timing model's clock tree
+arcs (section 8.2), and the mean is taken over the midpoints of early and
+late arrival, as the port delays count it (section 4).
+
+========= ======= ======== ============= ========== ============ =============
+Clock     Corner  Flops    Earliest (ps) Mean (ps)  Latest (ps)  SRAMs (ps)
+========= ======= ======== ============= ========== ============ =============
+clk_core  SS      17,358   283.4         350.8      396.8        321.2 to 366.4
+clk_core  TT      17,358   207.5         258.8      289.0        234.8 to 270.4
+clk_core  FF      17,358   165.0         207.2      229.8        186.0 to 216.2
+hclk      SS      410      342.6         362.6      379.8
+hclk      TT      410      244.8         258.9      272.1
+hclk      FF      410      188.8         199.8      210.4
+========= ======= ======== ============= ========== ============ =============
+
+The earliest clk_core flops are those of the skew schedule (section 7),
+which are clocked up to 69 ps ahead of the others at SS. The earliest
+unscheduled flop arrives at 315.2, 231.2 and 183.6 ps at SS, TT and FF.
+With the 5% late derate of the block's constraints the latest clk_core flop
+arrives at 416.6 ps at SS. The sign-off command, which drives each clock pin through
+the BUFx2_ASAP7_75t_R of the constraints, reads a mean clk_core arrival of
+385.3, 280.8 and 222.7 ps at SS, TT and FF, and 394.4, 278.6 and 213.1 ps
+for hclk. The driver accounts for the difference.
+
+The block was specified with a clk_core insertion delay of at most 350 ps at
+SS. It misses that figure (450.4 ps at the latest flop with the derate and
+the driver), and the miss is listed in ``signoff/pending``. To balance the
+block with both neighbours, the top level makes its own clock latency to the
+``clk_core`` pin plus the mean insertion of the table equal to the mean
+clock arrival at the neighbours' registers, at each corner. hclk is balanced
+with the AHB fabric in the same way.
+The two clocks are asynchronous, so their insertion delays need not match
+each other.
+
+Resets
+------
+
+The two resets are independent, and either can be asserted alone at any
+time. A reset of clk_core alone clears every request, chain, MSHR, victim
+and slot, and no completed write is lost. A reset of hclk alone returns the
+registers to their defaults, and the core sees the defaults of CTRL through
+its synchronizers. The table below gives what each port does while only one
+domain is in reset. The edges after the release are given in
+DRAM-Cache Controller: Ports and Registers, section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Port
+     - ``rst_core_n`` low
+     - ``hresetn`` low
+   * - ``host_req_ready``, ``host_rsp_valid``
+     - 0 from the moment ``rst_core_n`` falls
+     - unaffected
+   * - ``dram_cmd_valid``, ``dram_wr_valid``, ``dram_rd_ready``
+     - 0 from the moment ``rst_core_n`` falls
+     - unaffected
+   * - ``media_req_valid``, ``media_wq_valid``, ``media_rd_ready``
+     - 0 from the moment ``rst_core_n`` falls
+     - unaffected
+   * - payload outputs of the data channels
+     - not defined
+     - unaffected
+   * - ``ahb_hreadyout``
+     - unaffected, except that a SNAP write ends with ERROR
+     - 1
+   * - ``ahb_hresp``
+     - unaffected, except for that ERROR response
+     - 0
+   * - ``ahb_hrdata``
+     - unaffected. STATUS.CORE_RESET reads 1 from the second hclk
+       edge.
+     - 0
+   * - AHB inputs
+     - taken
+     - ignored
+   * - host, DRAM and media inputs
+     - ignored
+     - taken
+
+The ready and valid outputs are forced to 0 through the clear of the reset
+synchronizer, without waiting for a clock edge. The AHB outputs are forced
+by ``hresetn`` through gates, which the timing model shows as combinational
+arcs (section 8.2).
 
 Pins and layers
 ===============
@@ -116,17 +243,19 @@ south   614    M5, M7           ``media_req_*``, ``media_rd_*``,
 west    125    M6               ``ahb_*``, clocks, resets, test and scan
 ======= ====== ================ ============================================
 
-The block routes its signals on M1 to M7. Its supply pins are the M7 straps
-of its grid, and M8 and M9 are left free for the top level, which connects
+The abstract of the block holds 367 north pins on M5 and 264 on M7, 353
+east pins on M4 and 260 on M6, and 346 south pins on M5 and 268 on M7. The
+block routes its signals on M1 to M7, and the abstract blocks each of these
+layers over the whole die. Its supply pins are the M7 straps of its grid
+(section 6), and M8 and M9 are left free for the top level, which connects
 its grid to those straps. The top level routes no signal over the block
 below M8.
 
 Port timing
 ===========
 
-The port delays below are those of the block's constraints, taken against
-the mean clock arrival at the port registers. Every input is driven by a
-BUFx2_ASAP7_75t_R and every output drives 10 fF.
+The port delays below are those of the block's constraints. Every input is
+driven by a BUFx2_ASAP7_75t_R and every output drives 10 fF.
 
 ======= ========== =========== ============ ============= ==============
 Port    Clock      Input delay Output delay Input budget  Output budget
@@ -143,32 +272,298 @@ edge to the pin, clock to output included. The uncertainty is 30 ps on
 clk_core and 150 ps on hclk for setup and 8 ps for hold. The media delay
 allows for a path across the die.
 
-Power and IR drop
-=================
+The port delays count from the mean clock arrival at the block's
+registers, not from the clock pin. In the constraints of the views each
+delay names the register clock pin nearest that mean at SS, TT and FF as
+its reference pin. These reference pins are listed below.
+
+========= ===== ==================================================
+Clock     Mode  Reference pin
+========= ===== ==================================================
+clk_core  func  ``u_rsp_merge.skid_data[150]$_DFFE_PP_/CLK``
+hclk      func  ``u_regs.snapshot_counter_q[149]$_DFFE_PP_/CLK``
+scan_clk  shift ``u_rsp_merge.host_rsp_data[29]$_DFFE_PP_/CLK``
+========= ===== ==================================================
+
+A neighbour whose registers are balanced with the block's mean arrival
+(section 2.3) therefore sees the budgets of the table. The registers on
+port paths lie within 36 ps of the clk_core mean at SS and within 13 ps of
+the hclk mean, as the sign-off command measured them. Hold at the ports is
+timed with an input and output delay of 0 against the same mean.
+
+Scan and shift mode
+===================
+
+Scan uses 16 chains, stitched by location after global placement. In shift
+mode ``test_mode`` and ``scan_en`` are 1, ``clk_core`` and ``hclk`` are held
+low, as the constraints of that mode assume, and ``scan_clk`` runs at
+100 MHz through both clock muxes. The chains are listed below.
+
+======= ========== ======= ========== =================================
+Chain   Domain     Flops   Inverting  Pins
+======= ========== ======= ========== =================================
+0 to 13 clk_core   1,157   yes        ``scan_in[n]``, ``scan_out[n]``
+14      clk_core   1,158   no         ``scan_in[14]``, ``scan_out[14]``
+15      hclk       408     no         ``scan_in[15]``, ``scan_out[15]``
+======= ========== ======= ========== =================================
+
+The scan flops have an inverting output only, and a chain marked as
+inverting presents its pattern complemented at ``scan_out``. The four flops
+of the two reset synchronizers have no scan version and stay out of the
+chains. The ``scan_in`` and ``scan_out`` pins of chains 0 to 14 sit on the
+west edge at the height of each chain's band, and those of chain 15 beside
+the AHB pins.
+
+In shift mode every scan and data port has 2.0 ns of the 10 ns period on
+each side, counted from the mean arrival of ``scan_clk``, and the
+constraints of the views hold this mode (section 8.3). In functional mode the
+scan ports keep a 500 ps budget against clk_core (chains 0 to 14) or hclk
+(chain 15). Each ``scan_out`` follows the last register of its chain in the
+netlist, so its value has no meaning in functional mode.
+
+Power, supply pins and IR drop
+==============================
+
+The supply pins of the block are the M7 straps of its grid. Each supply
+has 21 vertical straps, 0.544 um wide at a pitch of 10.8 um, running from
+y = 1.071 to 170.109 um. The straps are placed as below.
+
+======= ============= ====================================
+Pin     Use           Left edge of the straps (um)
+======= ============= ====================================
+``VDD`` power         3.896, then every 10.8 up to 219.896
+``VSS`` ground        2.808, then every 10.8 up to 218.808
+======= ============= ====================================
+
+The top level's M8 straps cross these pins and connect to them with V7
+vias, and its M9 straps connect to M8. The block has no wire on M8 or M9.
 
 The static IR drop of the block is limited to 3% on VDD and on VSS, measured
 from its M7 supply pins. The drop of the top level's M8 and M9 grid adds to
 it and must be budgeted by the top level. The analysis charges each
 fakeram7_64x256 4 mW and each fakeram7_128x64 1.5 mW at 1 GHz, as the
-requirements give it. The IR run also reports the drop with the SRAM power
-of the kit's Liberty to show the margin.
+requirements give it.
+
+The sign-off command measured the block's share on the run 9 database at
+TT, with the workload of the testbench at 51.6 mW and every M7 pin shape an
+ideal source. It is given below.
+
+======= =========== ========== ====================
+Supply  Drop (mV)   Drop       Limit of the block
+======= =========== ========== ====================
+VDD     3.65        0.52%      3%
+VSS     4.43        0.63%      3%
+======= =========== ========== ====================
+
+Of a chip budget for static drop, the top level must therefore leave the
+block 0.63% of the supply at its M7 pins, and at most 3%.
 
 Idle power with clk_core running and no traffic is at most 15% of full load.
-The clock gates that achieve it need no control from the top level.
+The clock gates that achieve it need no control from the top level. On the
+run 9 database it is 3.2% of full load at SS and 1.1% at TT.
+
+Skew schedule
+=============
+
+One group of registers is clocked ahead of the others on purpose. A waiting
+request repeats its MSHR and victim match from the L3 request register
+every cycle, and the inputs of that register have slack to give, so its
+clock is scheduled 60 ps ahead of the mean of the unscheduled clk_core
+flops at SS. The row of ``constraints/skew_schedule.tsv`` and its routed
+offsets, taken with the late derate of the constraints, are given below.
+
+=========================== ====== ========= ================= =================
+Pins                        Flops  Schedule  Routed at SS      Routed at FF
+=========================== ====== ========= ================= =================
+``*u_lookup.request_*/CLK`` 38     -60 ps    -68.7 to -37.0 ps -43.4 to -19.7 ps
+=========================== ====== ========= ================= =================
+
+The 16 request identifier flops sit 37 to 41 ps early at SS, so the worst
+pin is 23 ps from its schedule against a tolerance of 15 ps. This miss is
+listed in ``signoff/pending``. The SRAM clock pins are not scheduled and
+lie between 28.2 ps early and 7.0 ps late at SS. The unscheduled flops
+spread over 68.6 ps at SS, 49.8 ps at TT and 41.9 ps at FF. The hand-back
+table (``dcc_skew_schedule.tsv``) lists every scheduled pin with its
+schedule, its reason and its routed offset at SS and FF.
+
+A flat timing run of the top with the netlist and SPEF of the block sees the
+schedule as it is built. The timing model carries it in its setup and hold
+arcs.
 
 Hand-off views
 ==============
 
-The Makefile builds the views below from the final routed database.
+Views and make targets
+----------------------
 
-============== ========================================================
-View           Content
-============== ========================================================
-GDS            merged layout of the block with its macros
-LEF            abstract with pins, obstructions and M7 supply pins
-Liberty        timing model of the block at the sign-off corners
-netlist        final netlist with scan chains stitched
-SPEF           extracted parasitics of the final routing
-SDC            constraints for func and for shift
-skew schedule  every scheduled clock offset with its reason
-============== ========================================================
+``make views`` writes the views below into ``build/views`` from the final
+database, ``build/orfs/results/asap7/dcc/base/6_final.odb``, and ``make
+signoff`` builds them after the sign-off run and the project's own checks.
+No view is kept in the repository. Every step uses two threads and runs
+one at a time, and all of them took 2.3 minutes on the run 9 database. The
+time of each step is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 23 44 16
+
+   * - View
+     - File
+     - Content
+     - Time
+   * - GDS
+     - ``dcc.gds``
+     - merged and filled layout with its macros, linked from
+       ``build/flow/final.gds``
+     - none
+   * - LEF
+     - ``dcc.lef``
+     - abstract with the signal pins by edge and layer, VDD and VSS on M7,
+       and M1 to M7 blocked over the die
+     - 6 s, with the three views below
+   * - netlist
+     - ``dcc.v``
+     - final netlist with the scan chains stitched, without taps, decaps
+       and fillers
+     -
+   * - netlist with supplies
+     - ``dcc_pg.v``
+     - the same with VDD and VSS on every cell, taps and decaps included
+     -
+   * - SPEF
+     - ``dcc.spef``
+     - parasitics extracted from the final routing
+     -
+   * - Liberty
+     - ``dcc_ss.lib``, ``dcc_tt.lib``, ``dcc_ff.lib``
+     - timing model of the block in functional mode, one session a corner
+     - 21, 23 and 26 s
+   * - SDC
+     - ``dcc_func.sdc``, ``dcc_shift.sdc``
+     - constraints of each mode as the timer resolves them on the final
+       database
+     - 44 and 20 s
+   * - skew schedule
+     - ``dcc_skew_schedule.tsv``
+     - every scheduled clock pin with its schedule, reason and routed
+       offset at SS and FF
+     - under 1 s
+   * - insertion
+     - ``clock_insertion.tsv``
+     - the figures of section 2.3
+     - with the skew schedule
+
+``make check-views`` reads the views back in 3 s, its fault case included.
+The timer loads each timing model and compares its pins and arcs across the
+corners. The LEF, the netlist and the netlist with supplies are read and
+linked, and their pins must agree. The SPEF must annotate every net that has
+a load, every object that the constraints of either mode name must exist,
+and every row of the skew schedule must come back with its pins. The check
+fails on a missing file or on any error. The rule ``check-views-fault``
+shows it failing on a timing model cut off halfway
+(``tests/cases/views_cut_model.tcl``).
+
+Timing model
+------------
+
+Each model is written from the routed database with the parasitics of that
+corner, in a session with only that corner's libraries loaded, from the
+functional constraints without their ``set_driving_cell`` lines, because a
+driver on the clock pin would be counted into every arc. The library of each
+corner has its own name (``dcc_ss``, ``dcc_tt``, ``dcc_ff``) and holds one
+cell, ``dcc``. Its arcs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Pins
+     - Arcs
+     - Count
+   * - ``clk_core``, ``hclk``
+     - minimum pulse width, minimum period, earliest and latest clock tree
+       path
+     - one of each on each clock
+   * - clk_core inputs: ``host_req_*``, ``host_rsp_ready``,
+       ``dram_cmd_ready``, ``dram_wr_ready``, ``dram_rd_*``,
+       ``media_req_ready``, ``media_wq_ready``, ``media_rd_*``,
+       ``scan_in[14:0]``
+     - setup and hold against clk_core
+     - 941 setup and 939 hold arcs on all inputs together
+   * - hclk inputs: ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``,
+       ``ahb_htrans[1]``, ``ahb_haddr[11:2]``, ``ahb_hwdata[1:0]``,
+       ``hresetn``, ``scan_in[15]``
+     - setup and hold against hclk
+     -
+   * - ``rst_core_n``
+     - setup of its release against clk_core and hclk, no hold
+     -
+   * - every output
+     - clock to output from clk_core, or from hclk for ``ahb_*`` and
+       ``scan_out[15]``, early and late
+     - 995 outputs, two arcs each
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - combinational from ``hresetn``, early and late
+     - 34 outputs, two arcs each
+
+Each clock to output and combinational arc appears twice. The group marked
+``sdf_cond : "1'b1"`` holds the early times and the other the late times,
+so a timer that reads both takes the early arc for hold and the late one for
+setup. Delay and clock tree arcs are nominal, and the top applies its own
+derates to them. Setup, hold and the minimum period include the block's 5%
+derates (10% on the SRAMs). The minimum period of clk_core is 954.3 ps at
+SS, the period less the block's worst setup slack. The output load axis of
+each table counts the pin's own capacitance, and at 10 fF on seven outputs
+of every interface the model agreed with the timer on the block within 1 ps
+at SS.
+
+Some pins have no arcs. ``scan_clk``, ``scan_en`` and ``test_mode`` are held
+by the case analysis of functional mode, and ``ahb_haddr[1:0]``,
+``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:2]``, ``host_req_last``
+and ``host_req_addr[5:0]`` are not read by the block.
+
+Constraints
+-----------
+
+The constraints of each mode are written by the timer after the committed
+constraints have been read on the final database with the clocks
+propagated, with the parasitics of SS, TT and FF loaded. Each port delay
+names its reference pin (section 4), every object is named in full, and the
+files source no other file. The committed constraints find that pin with a
+procedure of the sign-off command, which an integrator does not have. In
+the written files the driving cells name the library cell alone, so that
+any corner's library can be read with them. Times are in ps and
+capacitances in fF. Timed on the final database, the written constraints
+give the same worst setup and hold slack as the committed ones, within
+0.3 ps, at SS and FF in both modes.
+
+Estimates and open items
+========================
+
+The figures and views above rest on the following estimates and open items.
+
+- The SRAM models have one typical view, which is used at every corner
+  with a derate of 10% early and late. No port arc of the timing model
+  passes an SRAM, since every port path starts or ends at a flop. The SRAM
+  paths inside the block keep 117 ps of setup slack at SS with that derate,
+  against 45.7 ps for the block, so they set neither the model's minimum
+  period nor any check at the ports. Their real SS delay may be well above
+  the derated typical one.
+- The SRAM power for IR drop is the 4 and 1.5 mW of the requirements, not a
+  measured figure, and no run reports the drop with the SRAM power of the
+  kit's Liberty.
+- The insertion delay, the port reference pins, the skew schedule's routed
+  offsets and the IR drop were measured on the run 9 database and must be
+  taken again from the final run, which ``make views`` does for all but the
+  IR drop.
+- The clk_core insertion delay (450.4 ps at SS with derate and driver) and
+  the skew schedule's tolerance (23 ps) miss their targets and are listed in
+  ``signoff/pending``.
+- The timing model holds functional mode only. Shift mode is timed at the
+  top with the netlist, the SPEF and ``dcc_shift.sdc``.
+- The timing model leaves out exceptions written with ``-to``, which here are
+  the clock-domain crossings between clk_core and hclk. The model can only
+  be tighter for it.
+- The asynchronous assertion of ``rst_core_n`` reaches the ready and valid
+  outputs through the clear of the reset synchronizer, and the timing model
+  has no arc for it.
