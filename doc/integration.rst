@@ -517,6 +517,11 @@ each table counts the pin's own capacitance, and at 10 fF on seven outputs
 of every interface the model agreed with the timer on the block within 1 ps
 at SS.
 
+The setup, hold and clock to output arcs count from the edge at the clock
+pin and hold the block's insertion, so the top times the model with
+propagated clocks. With ideal clocks, OpenSTA takes the clock tree arcs off
+the capture edge instead, so that the block's registers see the ideal edge.
+
 Some pins have no arcs. ``scan_clk``, ``scan_en`` and ``test_mode`` are held
 by the case analysis of functional mode, and ``ahb_haddr[1:0]``,
 ``ahb_hsize``, ``ahb_htrans[0]``, ``ahb_hwdata[31:2]``, ``host_req_last``
