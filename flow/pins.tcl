@@ -15,9 +15,14 @@ set die_left    [expr {double([$die xMin]) / $dbu}]
 
 # The logic area starts east of the SRAM columns
 set logic_left 0.0
+set west_column_right 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set logic_left [expr {max($logic_left, double([[$inst getBBox] xMax]) / $dbu)}]
+        set box [$inst getBBox]
+        set logic_left [expr {max($logic_left, double([$box xMax]) / $dbu)}]
+        if {[$box xMin] == [$core xMin]} {
+            set west_column_right [expr {max($west_column_right, double([$box xMax]) / $dbu)}]
+        }
     }
 }
 set logic_left [expr {$logic_left + $::env(MACRO_HALO_UM)}]
@@ -125,12 +130,16 @@ set_io_pin_constraint -pin_names [ports {dram_rd_*}] \
 set_io_pin_constraint -pin_names [ports {dram_cmd_* dram_wr_*}] \
     -region [format "right:%.2f-%.2f" $core_bottom $middle]
 
-# The write queue leaves next to the victim RAM at the west end; read
-# requests and returns serve the fill unit in the centre
+# The second column stops short of the south edge, and the victim
+# registers and the fill unit's beat registers stand in the pocket below
+# it. Write queue and read data leave right under them, so that neither
+# 256-bit bus runs along the south edge beneath the target RAM to reach
+# the logic area. Read requests serve the MSHR file in the centre.
+set media_left [expr {$west_column_right + $::env(MACRO_HALO_UM)}]
 set split [expr {$logic_left + 0.45 * $logic_width}]
-set_io_pin_constraint -pin_names [ports {media_wq_*}] \
-    -region [format "bottom:%.2f-%.2f" $logic_left $split]
-set_io_pin_constraint -pin_names [ports {media_req_* media_rd_*}] \
+set_io_pin_constraint -pin_names [ports {media_wq_* media_rd_*}] \
+    -region [format "bottom:%.2f-%.2f" $media_left $split]
+set_io_pin_constraint -pin_names [ports {media_req_*}] \
     -region [format "bottom:%.2f-%.2f" $split $core_right]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
