@@ -36,3 +36,23 @@ if {$west_column_right == 0 || $second_column_left <= $west_column_right} {
 create_blockage -soft -region [list \
     [expr {double($west_column_right) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
     [expr {double($second_column_left) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+
+# ----------------------------------------------------------------------
+# Corner above the west column
+# ----------------------------------------------------------------------
+
+# The corner north of the west column is reached from the logic only on
+# M6 over the staging RAMs. Cells that global placement spills there
+# (ingress, host port buffers) cross the column on M6, where the fill
+# RAM wires already leave few tracks.
+set west_column_top [$core yMin]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] == [$core xMin]} {
+        set west_column_top [expr {max($west_column_top, [$box yMax])}]
+    }
+}
+
+create_blockage -soft -region [list \
+    [expr {double([$core xMin]) / $dbu}] [expr {double($west_column_top) / $dbu}] \
+    [expr {double($second_column_left) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
