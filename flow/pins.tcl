@@ -116,11 +116,11 @@ foreach item [lsort -real -index 0 $wanted] {
 
 # Host requests enter above the ingress and tracker, and responses leave
 # from the north-east corner above the response merge
-set split [expr {$logic_left + 0.55 * $logic_width}]
+set north_split [expr {$logic_left + 0.55 * $logic_width}]
 set_io_pin_constraint -pin_names [ports {host_req_* host_rsp_ready}] \
-    -region [format "top:%.2f-%.2f" $logic_left $split]
+    -region [format "top:%.2f-%.2f" $logic_left $north_split]
 set_io_pin_constraint -pin_names [ports {host_rsp_valid host_rsp_write host_rsp_id* host_rsp_data* host_rsp_last host_rsp_poison}] \
-    -region [format "top:%.2f-%.2f" $split $core_right]
+    -region [format "top:%.2f-%.2f" $north_split $core_right]
 
 # Read data feeds the ECC decode and the response merge in the north
 # half; commands and write data leave from the south half
@@ -135,14 +135,82 @@ set_io_pin_constraint -pin_names [ports {dram_cmd_* dram_wr_*}] \
 # it. Write queue and read data leave right under them, so that neither
 # 256-bit bus runs along the south edge beneath the target RAM to reach
 # the logic area. Read requests serve the MSHR file in the centre.
-set media_left [expr {$west_column_right + $::env(MACRO_HALO_UM)}]
-set split [expr {$logic_left + 0.45 * $logic_width}]
+set media_left  [expr {$west_column_right + $::env(MACRO_HALO_UM)}]
+set south_split [expr {$logic_left + 0.45 * $logic_width}]
 set_io_pin_constraint -pin_names [ports {media_wq_* media_rd_*}] \
-    -region [format "bottom:%.2f-%.2f" $media_left $split]
+    -region [format "bottom:%.2f-%.2f" $media_left $south_split]
 set_io_pin_constraint -pin_names [ports {media_req_*}] \
-    -region [format "bottom:%.2f-%.2f" $split $core_right]
+    -region [format "bottom:%.2f-%.2f" $south_split $core_right]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+set corner 2.0
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance $corner
+
+# ----------------------------------------------------------------------
+# Wide buses spread over their edges
+# ----------------------------------------------------------------------
+
+# place_pins packs a 256- or 288-bit bus at two tracks, into about 20 um
+# of edge, and the bus then crosses the logic in a band that high. The
+# DRAM buses and the host requests take their regions at even steps
+# instead, in the order that place_pins chose, the two layers in turn,
+# one pin every 0.4 to 0.6 um on each layer. A pin on the upper layer
+# that would land on a strap takes the lower layer at the same place.
+set pitch  [dict create M4 0.048 M5 0.048 M6 0.064 M7 0.064]
+set offset [dict create M4 0.012 M5 0.012 M6 0.016 M7 0.016]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top   [expr {double([$die yMax]) / $dbu}]
+
+set m7_spans {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+                lappend m7_spans [list [expr {double([$box xMin]) / $dbu - 0.1}] \
+                                       [expr {double([$box xMax]) / $dbu + 0.1}]]
+            }
+        }
+    }
+}
+
+proc edge_order {names side} {
+    set located {}
+    foreach name $names {
+        set box [[[ord::get_db_block] findBTerm $name] getBBox]
+        if {$side eq "right"} {
+            lappend located [list [expr {[$box yMin] + [$box yMax]}] $name]
+        } else {
+            lappend located [list [expr {[$box xMin] + [$box xMax]}] $name]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $located] { lindex $item 1 }]
+}
+
+foreach {names side low high upper lower spans} [list \
+    [ports {dram_cmd_* dram_wr_*}] right [expr {max($core_bottom, $corner)}] $middle M6 M4 $strap_spans \
+    [ports {dram_rd_*}] right $middle [expr {min($core_top, $die_top - $corner)}] M6 M4 $strap_spans \
+    [ports {host_req_* host_rsp_ready}] top $logic_left $north_split M7 M5 $m7_spans] {
+    set step [expr {($high - $low) / [llength $names]}]
+    set along [expr {$low + $step / 2}]
+    set index 0
+    foreach name [edge_order $names $side] {
+        set layer $upper
+        set track [expr {round(($along - [dict get $offset $layer]) / [dict get $pitch $layer]) \
+                         * [dict get $pitch $layer] + [dict get $offset $layer]}]
+        if {$index % 2 || ![clear_of_straps $track $spans]} {
+            set layer $lower
+            set track [expr {round(($along - [dict get $offset $layer]) / [dict get $pitch $layer]) \
+                             * [dict get $pitch $layer] + [dict get $offset $layer]}]
+        }
+        if {$side eq "right"} {
+            set location [list $die_right $track]
+        } else {
+            set location [list $track $die_top]
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set along [expr {$along + $step}]
+        incr index
+    }
+}
 
 # Fixed, so that no later step moves them
 foreach bterm [$block getBTerms] {
