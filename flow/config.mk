@@ -16,9 +16,10 @@ export PLATFORM        = asap7
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
-# Synthesis maps to RVT and LVT only; RVT comes first, so taps, ties,
-# fill and clock buffers are RVT
-export ASAP7_USE_VT = RVT LVT
+# Synthesis maps to RVT and LVT only. RVT comes first, so taps, ties
+# and fill are RVT. SLVT is loaded for the clock tree's buffers and the
+# clock muxes alone (see the tree's settings below).
+export ASAP7_USE_VT = RVT LVT SLVT
 
 export SRAM_MACROS     = fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -31,8 +32,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform's list is replaced, not extended. DFFHQx4 and DFFLQx4
 # have no scan twin, and scan flops and clock gates enter only by script.
-# SLVT is not loaded, so no flop can take it.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# Every SLVT cell is barred, so that no repair or flop can take one; the
+# clock tree step frees its own buffers for the tree alone.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -77,14 +79,22 @@ export SCAN_CHAINS = 16
 # Clock tree
 # ----------------------------------------------------------------------
 
-# LVT buffers of x12 drive from the west-edge root and in the trunk. The
+# SLVT buffers of x12 drive from the west-edge root and in the trunk;
+# with LVT the same tree was 36 ps later at its latest register. The
 # skew bound covers the tree's own skew and the reserve for routing, so
 # that unscheduled flops stay within 80 ps once routed. Without a bound
 # the tree builder spends skew on timing, which would overlay the
 # schedule.
-export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
-                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                  -max_skew 50 -max_slew 60 -no_inverters
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CLOCK_TREE_ARGS = -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL \
+                         -buf_list {$(CLOCK_BUFFERS)} \
+                         -max_skew 50 -max_slew 40 -no_inverters
+export CTS_ARGS        = -keep_tree
+
+# Leaf clock gates are copied for each cluster of their registers that
+# one buffer can drive
+export LEAF_CLUSTER_SPAN_UM = 30
+export LEAF_CLUSTER_SINKS   = 64
 
 export PRE_CTS_TCL  = $(LAYOUT_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/skew.tcl
@@ -95,6 +105,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/func.sdc
 export SKEW_SCHEDULE          = $(PROJECT_DIR)/constraints/skew_schedule.tsv
 
+# Branches that the tree leaves later than the mean by more than this
+# are moved to earlier taps before repair
+export TAIL_LIMIT_PS = 10
+
 # Margins in ps. Hold repair covers the shift paths too.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 5
@@ -104,6 +118,10 @@ export HOLD_SLACK_MARGIN  = 5
 # ----------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route.tcl
+
+# How far a clock pin may reach for another tap of the ungated tree, when
+# a late branch or a scheduled gate moves after the tree is built
+export TAP_REACH_UM = 40
 export POST_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/finish.tcl
 
 # The SRAM models have no layout, so the merge keeps them as the empty

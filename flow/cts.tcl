@@ -1,12 +1,16 @@
 # ----------------------------------------------------------------------
 # cts.tcl
-# Clock wire model and clock gate sizes ahead of the tree
+# Clock muxes and clock gates ahead of the tree
 # ----------------------------------------------------------------------
 
 # The platform prices clock wires at 51 ohm/um, over twice what the
 # trunks get on M5 (19 ohm/um), and the tree would then be built for too
 # much delay
 set_wire_rc -clock -layer M5
+
+# The flow bars its cells only after this hook, so the repairs and the
+# tree below are barred here
+set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------
 # Clock muxes at the west edge
@@ -41,8 +45,13 @@ foreach {clock mux} {clk_core u_clk_core_mux hclk u_hclk_mux} {
         $inst setPlacementStatus PLACED
         set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
+
+    # The mux is a clock cell too, so it takes the tree's threshold voltage
+    unset_dont_touch [get_cells $mux.u_mux]
+    [$block findInst $mux.u_mux] swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
     set_dont_touch [get_cells $mux.u_mux]
 }
+
 
 # The test clock enters the muxes through a buffer of its own beside
 # them, as every other switching port does. Repair leaves the port alone
@@ -62,6 +71,217 @@ detailed_placement
 foreach mux {u_clk_core_mux u_hclk_mux} {
     [$block findInst $mux.u_mux] setPlacementStatus FIRM
 }
+
+# ----------------------------------------------------------------------
+# Unit enables folded into the leaf gates
+# ----------------------------------------------------------------------
+
+# A leaf gate behind a unit gate takes the root clock instead, with the
+# unit's enable ANDed into its own. The registers see the same clock
+# edges, because each latch samples both enables at the same rising
+# edge, but the unit gate and the buffer behind it leave the path of
+# every gated register. The unit gate keeps only the registers without
+# a leaf gate.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set folded 0
+foreach unit_gate [$block getInsts] {
+    if {![string match u_cg_*.u_icg [$unit_gate getName]]} {
+        continue
+    }
+    set unit_clock  [[$unit_gate findITerm CLK] getNet]
+    set unit_enable [[$unit_gate findITerm ENA] getNet]
+    set gated_clock [[$unit_gate findITerm GCLK] getNet]
+    foreach load [$gated_clock getITerms] {
+        set leaf [$load getInst]
+        if {$leaf eq $unit_gate || ![string match ICG* [[$leaf getMaster] getName]]} {
+            continue
+        }
+        set leaf_enable [$leaf findITerm ENA]
+        set name "[$leaf getName]_unit_enable"
+        set and_gate [odb::dbInst_create $block $and_master $name]
+        set and_net  [odb::dbNet_create $block $name]
+        [$and_gate findITerm A] connect [$leaf_enable getNet]
+        [$and_gate findITerm B] connect $unit_enable
+        [$and_gate findITerm Y] connect $and_net
+        $leaf_enable disconnect
+        $leaf_enable connect $and_net
+        lassign [$leaf getLocation] x y
+        $and_gate setLocation $x $y
+        $and_gate setPlacementStatus PLACED
+        $load disconnect
+        $load connect $unit_clock
+        incr folded
+    }
+}
+puts "Clock tree: $folded leaf clock gates take the root clock and the unit enable"
+
+# The unit enables now reach every leaf gate of their unit
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Own gates for the scheduled registers
+# ----------------------------------------------------------------------
+
+# A register of a schedule row shares its gate with registers outside the
+# row, so the row gets copies of those gates that clock its registers
+# alone. Each copy can then move to its own tap, and the row's spread is
+# that of one branch.
+set schedule [open $::env(SKEW_SCHEDULE)]
+set patterns {}
+while {[gets $schedule line] >= 0} {
+    if {![regexp {^(#|pin_pattern|\s*$)} $line]} {
+        lappend patterns [lindex [split $line "\t"] 0]
+    }
+}
+close $schedule
+
+set row_gates {}
+foreach pattern $patterns {
+    set loads {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]
+            || [string match ICG* [[$inst getMaster] getName]]
+            || ![string match $pattern "[$inst getName]/CLK"]} {
+            continue
+        }
+        set net [$clock_pin getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                dict lappend loads [[$iterm getInst] getName] $clock_pin
+            }
+        }
+    }
+    dict for {name pins} $loads {
+        set gate [$block findInst $name]
+        set output [[$gate findITerm GCLK] getNet]
+        if {[llength $pins] == [llength [$output getITerms]] - 1} {
+            lappend row_gates $gate
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] "${name}_schedule"]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_schedule"]
+        [$copy findITerm GCLK] connect $net
+        set x 0
+        set y 0
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+            lassign [[$pin getInst] getLocation] px py
+            incr x $px
+            incr y $py
+        }
+        $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+        $copy setPlacementStatus PLACED
+        lappend row_gates $copy
+    }
+}
+puts "Clock tree: [llength $row_gates] clock gates clock only scheduled registers"
+
+# Each such gate drives its registers through one buffer of its own, and
+# the tree ends at the gate. Below the tree builder, a row's gate got two
+# levels of buffers, and every branch was balanced to that one.
+set row_nets {}
+foreach gate $row_gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] px py
+            incr x $px
+            incr y $py
+            incr count
+        }
+    }
+    set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$output getName] -location $location \
+                    -buffer_name "[$gate getName]_driver" -net_name "[$gate getName]_registers"]
+    set driven [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    lappend row_nets [$output getName] [$driven getName]
+}
+set_cts_config -skip_nets $row_nets
+
+# ----------------------------------------------------------------------
+# Leaf gates split by register location
+# ----------------------------------------------------------------------
+
+# The placer spreads the registers of one enable over their loads, for
+# example a tracker entry's index over the whole match array, and such a
+# gate then needs two levels of buffers. Each gate is copied once for
+# every compact cluster of its registers, and each copy stands in the
+# middle of its cluster and drives it without a buffer.
+proc split_cluster {points span count} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span && [llength $points] <= $count} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+                   [split_cluster [lrange $sorted $half end] $span $count]]
+}
+
+set cluster_span  [expr {round(${::env(LEAF_CLUSTER_SPAN_UM)} * $dbu)}]
+set cluster_count $::env(LEAF_CLUSTER_SINKS)
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $row_gates} {
+        continue
+    }
+    set output [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            lappend points [list $load $x $y]
+        }
+    }
+    if {[llength $points] < 2} {
+        continue
+    }
+    set clusters [split_cluster $points $cluster_span $cluster_count]
+    set number 0
+    foreach cluster $clusters {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / [llength $cluster])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 2 }]] / [llength $cluster])}]
+        if {$number == 0} {
+            set copy $gate
+        } else {
+            set name "[$gate getName]_copy_$number"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block $name]
+            [$copy findITerm GCLK] connect $net
+            foreach point $cluster {
+                set load [lindex $point 0]
+                $load disconnect
+                $load connect $net
+            }
+            incr copies
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr number
+    }
+}
+puts "Clock tree: $copies copies of leaf clock gates, one for each cluster of registers"
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # ----------------------------------------------------------------------
 # Clock gate sizes
@@ -101,3 +321,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 dict for {master count} $sized {
     puts "Clock tree: $count clock gates sized to $master"
 }
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+# The tree is built here because its SLVT buffers are barred for every
+# other step; the flow's own call then keeps it (-keep_tree)
+unset_dont_use [get_lib_cells $::env(CLOCK_BUFFERS)]
+clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS)
+set_dont_use [get_lib_cells $::env(CLOCK_BUFFERS)]

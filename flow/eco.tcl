@@ -39,9 +39,10 @@ lassign [extracted_timing "routed"] setup hold
 
 # The offsets were built on placement estimates, and routing moves the
 # mean of the flops and each scheduled pin by different amounts. They are
-# reported here on routed arrivals. A trim by one x2 delay buffer more or
-# less was tried and moved pins by 40 to 60 ps, over three times the
-# tolerance, so none is made.
+# reported here on routed arrivals. Moving pins to other taps on routed
+# arrivals was tried: the new arrival, foretold from the tap's own and
+# the distance, missed by up to 23 ps, and the moves added load to their
+# new taps, so none is made here.
 set schedule [open $::env(SKEW_SCHEDULE)]
 set rows {}
 while {[gets $schedule line] >= 0} {
@@ -51,23 +52,26 @@ while {[gets $schedule line] >= 0} {
 }
 close $schedule
 
-proc schedule_errors {rows} {
+proc row_offset {rows name} {
+    foreach {pattern value} $rows {
+        if {[string match $pattern $name]} {
+            return $value
+        }
+    }
+    return ""
+}
+
+proc schedule_report {rows} {
     set block [ord::get_db_block]
     set total 0.0
     set count 0
-    set pins {}
+    set scheduled {}
     foreach pin [all_registers -clock clk_core -clock_pins] {
         set name [get_full_name $pin]
         set time [get_property $pin arrival_max_rise]
-        set offset ""
-        foreach {pattern value} $rows {
-            if {[string match $pattern $name]} {
-                set offset $value
-                break
-            }
-        }
+        set offset [row_offset $rows $name]
         if {$offset ne ""} {
-            lappend pins $name $time $offset
+            lappend scheduled $time $offset
         } elseif {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
             set total [expr {$total + $time}]
             incr count
@@ -75,14 +79,9 @@ proc schedule_errors {rows} {
     }
     set mean [expr {$total / $count}]
     set errors {}
-    foreach {name time offset} $pins {
-        dict set errors $name [expr {$time - $mean - $offset}]
+    foreach {time offset} $scheduled {
+        lappend errors [expr {$time - $mean - $offset}]
     }
-    return $errors
-}
-
-proc schedule_report {rows} {
-    set errors [dict values [schedule_errors $rows]]
     set off 0
     foreach error $errors {
         if {abs($error) > 15.0} {

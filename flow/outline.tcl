@@ -3,6 +3,10 @@
 # Core outline from the scan netlist's area
 # ----------------------------------------------------------------------
 
+# The floorplan step repairs timing before it bars any cell, so the
+# bar is set here, ahead of it
+set_dont_use $::env(DONT_USE_CELLS)
+
 # A frozen outline stands in the settings and wins
 if {[env_var_exists_and_non_empty CORE_AREA] && [env_var_exists_and_non_empty DIE_AREA]} {
     puts "Outline: frozen at core $::env(CORE_AREA)"

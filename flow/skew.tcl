@@ -164,7 +164,7 @@ proc pin_to_move {iterm target row_names} {
     }
     set gate_output [driver_of [lindex $taps end 0]]
     set gate [$gate_output getInst]
-    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_cg_* [$gate getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
         return [list $iterm 0.0]
     }
     foreach sink [sinks_below [$gate_output getNet]] {
@@ -175,6 +175,118 @@ proc pin_to_move {iterm target row_names} {
     set gate_clock [$gate findITerm CLK]
     return [list $gate_clock [expr {[arrival $iterm] - [arrival $gate_clock]}]]
 }
+
+# ----------------------------------------------------------------------
+# Late branches
+# ----------------------------------------------------------------------
+
+# The tree builder balances on its own estimate, and the branches that it
+# leaves latest set the insertion delay. A clock pin on the ungated tree
+# whose latest register arrives more than TAIL_LIMIT_PS after the mean
+# moves to a tap within reach that brings that register nearest the
+# mean, and stays there only if the estimate agrees. A tap takes at most
+# two such pins, so that its own sinks hardly slow down.
+proc ungated_taps {} {
+    set queue [list [[[[ord::get_db_block] findInst u_clk_core_mux.u_mux] findITerm Y] getNet]]
+    set taps {}
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend taps $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $taps
+}
+
+proc latest_below {iterm} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set names [sinks_below [[$inst findITerm GCLK] getNet]]
+    } else {
+        set names [list [pin_name $iterm]]
+    }
+    return [tcl::mathfunc::max {*}[lmap name $names {
+        get_property [timing_pins [list $name]] arrival_max_rise
+    }]]
+}
+
+set tail_limit [expr {$mean + $::env(TAIL_LIMIT_PS)}]
+set ::tap_info {}
+foreach net [ungated_taps] {
+    set driver [driver_of $net]
+    lassign [[$driver getInst] getLocation] x y
+    dict set ::tap_info $net [list [arrival $driver] $x $y]
+}
+
+set late {}
+dict for {net info} $::tap_info {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [string match BUF* [$master getName]] || [$master isBlock]} {
+            continue
+        }
+        if {[string match ICG* [$master getName]]} {
+            set below [sinks_below [[[$iterm getInst] findITerm GCLK] getNet]]
+        } else {
+            set below [list [pin_name $iterm]]
+        }
+        if {[llength [lmap name $below { expr {$name in $scheduled_names ? $name : [continue]} }]]} {
+            continue
+        }
+        set latest [latest_below $iterm]
+        if {$latest > $tail_limit} {
+            lappend late [list $iterm $latest]
+        }
+    }
+}
+
+set ::reach [expr {round($::env(TAP_REACH_UM) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set reach $::reach
+set added {}
+set moved 0
+foreach item [lsort -real -decreasing -index 1 $late] {
+    set iterm [lindex $item 0]
+    set latest [latest_below $iterm]
+    if {$latest <= $tail_limit} {
+        continue
+    }
+    set home [$iterm getNet]
+    set wanted [expr {[lindex [dict get $::tap_info $home] 0] - ($latest - $mean)}]
+    lassign [[$iterm getInst] getLocation] x y
+    set candidates {}
+    dict for {net info} $::tap_info {
+        lassign $info time tap_x tap_y
+        if {$net eq $home || abs($tap_x - $x) + abs($tap_y - $y) > $reach
+            || ([dict exists $added $net] && [dict get $added $net] >= 2)} {
+            continue
+        }
+        lappend candidates [list $net [expr {abs($time - $wanted)}]]
+    }
+    set best $home
+    set best_latest $latest
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 1] {
+        $iterm disconnect
+        $iterm connect [lindex $candidate 0]
+        estimate_parasitics -placement
+        set now [latest_below $iterm]
+        if {$now < $best_latest && $now > $mean - $::env(TAIL_LIMIT_PS)} {
+            set best [lindex $candidate 0]
+            set best_latest $now
+        }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    if {$best ne $home} {
+        dict incr added $best
+        incr moved
+    }
+}
+estimate_parasitics -placement
+puts "Clock tree: $moved of [llength $late] late branches moved to earlier taps"
 
 # ----------------------------------------------------------------------
 # Offsets
@@ -208,58 +320,41 @@ proc data_inputs {iterms} {
 # A pin goes to the latest tap of its branch that still meets its
 # target, then takes delay buffers of its own
 proc place_pin {pin pin_target} {
-    # Latest tap at which the pin itself arrives no later than the
-    # target; the tap's own arrival leaves out the wire and load that
-    # the pin adds
-    foreach tap [taps_above $pin] {
-        set net [lindex $tap 0]
-        if {$net ne [$pin getNet]} {
-            $pin disconnect
-            $pin connect $net
-            estimate_parasitics -placement
-        }
-        if {[arrival $pin] <= $pin_target + 5.0} {
-            break
+    # The taps within reach whose own arrival, with the delay that the
+    # pin now has below its tap, comes nearest the target are tried, each
+    # on a new estimate, and the best one is kept
+    lassign [[$pin getInst] getLocation] x y
+    set home [$pin getNet]
+    set below [expr {[arrival $pin] - [arrival [driver_of $home]]}]
+    set candidates {}
+    dict for {net info} $::tap_info {
+        lassign $info time tap_x tap_y
+        if {abs($tap_x - $x) + abs($tap_y - $y) <= $::reach} {
+            lappend candidates [list $net [expr {abs($time + $below - $pin_target)}]]
         }
     }
-
-    # Delay buffers of its own while each brings the pin nearer to
-    # the target; a buffer that overshoots further than the pin was
-    # early is taken out again
-    set inst [$pin getInst]
-    lassign [$inst getLocation] x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    for {set step 0} {$step < 6} {incr step} {
-        set before [arrival $pin]
-        if {$before >= $pin_target - 5.0} {
-            break
-        }
-        set name "skew_[incr ::delay_buffers]"
-        insert_buffer -buffer_cell $::delay_cell -load_pins [timing_pins [list [pin_name $pin]]] \
-            -buffer_name $name -net_name "${name}_clock" \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set best $home
+    set best_error [expr {abs([arrival $pin] - $pin_target)}]
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+        $pin disconnect
+        $pin connect [lindex $candidate 0]
         estimate_parasitics -placement
-        set buffer [[driver_of [$pin getNet]] getInst]
-        if {abs([arrival $pin] - $pin_target) >= abs($before - $pin_target)} {
-            set output_net [$pin getNet]
-            set input_net [[$buffer findITerm A] getNet]
-            $pin disconnect
-            $pin connect $input_net
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $output_net
-            incr ::delay_buffers -1
-            estimate_parasitics -placement
-            break
+        set error [expr {abs([arrival $pin] - $pin_target)}]
+        if {$error < $best_error} {
+            set best [lindex $candidate 0]
+            set best_error $error
         }
-        $buffer setDoNotTouch 1
     }
+    $pin disconnect
+    $pin connect $best
+    estimate_parasitics -placement
     puts [format "Skew schedule: %-56s %7.1f ps, target %7.1f" [pin_name $pin] [arrival $pin] $pin_target]
 }
 
 # Hooks run inside a procedure of the flow, so what the procedures here
 # share is global
 set ::delay_cell    BUFx2_ASAP7_75t_R
-set ::delay_buffers 0
+
 set moved_pins {}
 foreach row $rows {
     lassign $row pattern offset class
@@ -295,7 +390,7 @@ foreach row $rows {
         place_pin $iterm $target
     }
 }
-puts "Skew schedule: [llength $moved_pins] clock pins moved, $::delay_buffers delay buffers"
+puts "Skew schedule: [llength $moved_pins] clock pins moved to other taps"
 
 # ----------------------------------------------------------------------
 # hclk tree against the clk_core tree
