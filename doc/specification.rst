@@ -221,6 +221,9 @@ The rules below hold in addition to the chains.
    targets or retried, and never lost.
 4. A miss without an MSHR match allocates an MSHR. If the line is valid and
    dirty, both beats go to the victim buffer with the line's current poison.
+   The line is dirty if it is dirty in DRAM or if any write of the chain has
+   merged into it, also one whose write-back has already been queued, because
+   the media does not hold the line that the write-back writes (M-3).
    An invalid or clean line is dropped. Without a free MSHR, or without a
    free victim entry when one is needed, the rest of the chain is retried.
    Freed MSHRs and victim entries go to the oldest retried chain that waits
@@ -601,12 +604,23 @@ through two-flop synchronizers.
 Clock gating
 ------------
 
-Clock gating has two levels. A gate high in the tree stops each unit, and
+Clock gating has two levels in the RTL. A unit gate stops each unit, and
 its enable comes from the unit's request valid and busy state. A leaf gate
 sits on every multi-bit register that has a load enable. The full-load run
 clocks only about 2,500 flops of the hit path, so the flops that stay
 clocked while the block is idle are held to about 150 (state bits, valids
 and synchronizers). The test enable of every gate is ``scan_en``.
+
+In the layout every register is behind one gate only. Ahead of the clock
+tree, each leaf gate takes the unit's enable ANDed into its own and the
+root clock in place of the unit gate's output, and the unit gate keeps only
+the registers without a leaf gate. Both latches sample their enables at the
+same rising edge, so every register sees the same edges as in the RTL, and
+the equivalence check proves the clock gates as enables. Each gate is then
+copied once for every cluster of its registers within 30 um, so that one
+buffer below the gate drives each cluster. Without the two steps the latest
+register was behind a unit gate, a leaf gate and three buffers, 450 ps
+after the port at SS.
 
 Scan
 ----
@@ -634,17 +648,22 @@ these figures.
 Clock tree
 ----------
 
-The clk_core tree is rooted at the west edge. Unscheduled flops are balanced
-within 80 ps at an insertion delay of at most 300 ps at SS. That leaves 50 ps
-of the 350 ps cap for late offsets.
+The clk_core tree is rooted at the west edge, at the clock mux in the
+channel between the SRAM columns. Its buffers and the mux are SLVT cells.
+Unscheduled flops are balanced within 80 ps at an insertion delay of at
+most 350 ps at SS with the late derate, counted from the ``clk_core`` port
+with its BUFx2 driver. Offsets are early only, so they do not add to the
+insertion delay.
 
 Skew schedule
 -------------
 
 Scheduled offsets fall into the two classes below. Each offset is listed with
-its reason in ``constraints/skew_schedule.tsv``. The offsets are built after
-the tree, by moving sinks to earlier taps or by delay buffers on single
-sinks.
+its reason in ``constraints/skew_schedule.tsv``. The registers of a row get
+clock gates of their own ahead of the tree, each driving its registers
+through one buffer, and the tree ends at these gates. After the tree, each
+such gate moves to the tap of the ungated tree that brings its registers
+nearest the offset, judged on a new estimate for each tap tried.
 
 .. list-table::
    :header-rows: 1
@@ -657,10 +676,13 @@ sinks.
      - up to 100 ps early
      - reads into the response merge, the byte merge and the ECC encoder.
        The SRAM address and data registers stand beside each macro to pay
-       for the earlier capture.
+       for the earlier capture. No row is built: after the tree, the paths
+       that the SRAMs launch have over 100 ps of setup slack, so an early
+       SRAM clock would only add hold buffers on their inputs.
    * - L3 lookup registers
-     - up to 60 ps early
-     - MSHR match, merge decision and allocate in one cycle
+     - 60 ps early
+     - MSHR match, merge decision and allocate in one cycle. Their launch
+       paths have about 0 ps of setup slack at the tree before the offset.
 
 Each routed arrival must lie within 15 ps of its schedule. An early launch
 adds hold repair at FF, and hold buffers must stay under 10% of the
@@ -669,9 +691,11 @@ standard-cell area.
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT and RVT. SLVT is used by repair only and never on
-flops. It is limited to 25% of the cells, and its leakage counts in the idle
-power.
+Synthesis maps to LVT and RVT. SLVT is used by the clock tree's buffers and
+the two clock muxes only, never on flops or clock gates. No repair step may
+pick an SLVT cell. The SLVT buffers took 36 ps off the latest register of the
+same tree in LVT. SLVT is limited to 25% of the cells, and its leakage
+counts in the idle power.
 
 Floorplan, power grid and layers
 ================================

@@ -320,22 +320,22 @@ proc data_inputs {iterms} {
 # A pin goes to the latest tap of its branch that still meets its
 # target, then takes delay buffers of its own
 proc place_pin {pin pin_target} {
-    # The taps within reach whose own arrival, with the delay that the
-    # pin now has below its tap, comes nearest the target are tried, each
-    # on a new estimate, and the best one is kept
+    # The eight taps within twice the reach whose own arrival, with the
+    # delay that the pin now has below its tap, comes nearest the target
+    # are tried, each on a new estimate, and the best one is kept
     lassign [[$pin getInst] getLocation] x y
     set home [$pin getNet]
     set below [expr {[arrival $pin] - [arrival [driver_of $home]]}]
     set candidates {}
     dict for {net info} $::tap_info {
         lassign $info time tap_x tap_y
-        if {abs($tap_x - $x) + abs($tap_y - $y) <= $::reach} {
+        if {abs($tap_x - $x) + abs($tap_y - $y) <= 2 * $::reach} {
             lappend candidates [list $net [expr {abs($time + $below - $pin_target)}]]
         }
     }
     set best $home
     set best_error [expr {abs([arrival $pin] - $pin_target)}]
-    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 7] {
         $pin disconnect
         $pin connect [lindex $candidate 0]
         estimate_parasitics -placement
@@ -391,6 +391,28 @@ foreach row $rows {
     }
 }
 puts "Skew schedule: [llength $moved_pins] clock pins moved to other taps"
+
+# Tree buffers left without a load by the moves go, and so does any
+# buffer above them that then drives nothing
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set again 1
+        }
+    }
+}
+estimate_parasitics -placement
+puts "Clock tree: $removed buffers without a load removed"
 
 # ----------------------------------------------------------------------
 # hclk tree against the clk_core tree
