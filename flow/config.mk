@@ -122,6 +122,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS)/route.tcl
 # How far a clock pin may reach for another tap of the ungated tree, when
 # a late branch or a scheduled gate moves after the tree is built
 export TAP_REACH_UM = 40
+
+# A scheduled row's gates aim this much early, and the buffer below each
+# gate is then sized, from these cells, to bring its registers nearest
+# their offset
+export ROW_EARLY_PS     = 8
+export ROW_DRIVER_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                          BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export POST_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS)/finish.tcl
 
 # The SRAM models have no layout, so the merge keeps them as the empty

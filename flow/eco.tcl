@@ -94,6 +94,88 @@ proc schedule_report {rows} {
 schedule_report $rows
 
 # ----------------------------------------------------------------------
+# Row drivers sized on routed arrivals
+# ----------------------------------------------------------------------
+
+# The buffer below each of a row's gates is sized again on extracted
+# arrivals, which the timer gives for each size with the routes kept.
+# Only its own two nets are routed again afterwards.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set block [ord::get_db_block]
+set unscheduled {}
+set drivers {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set offset [row_offset $rows [get_full_name $pin]]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$offset eq ""} {
+        if {![[$inst getMaster] isBlock]} {
+            lappend unscheduled $pin
+        }
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            dict set drivers [$driver getName] $offset
+        }
+    }
+}
+set mean [mean_arrival $unscheduled]
+
+set resized {}
+dict for {name offset} $drivers {
+    set driver [$block findInst $name]
+    set loads [get_pins -of_objects [get_nets [[[$driver findITerm Y] getNet] getName]] -filter "direction == input"]
+    set target [expr {$mean + $offset}]
+    set start [[$driver getMaster] getName]
+    set best $start
+    set best_error [expr {abs([mean_arrival $loads] - $target)}]
+    foreach master $::env(ROW_DRIVER_SIZES) {
+        replace_cell $name $master
+        set error [expr {abs([mean_arrival $loads] - $target)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell $name $best
+    puts [format "ECO: %-48s %-20s %6.1f ps off its offset" $name $best $best_error]
+    if {$best ne $start} {
+        lappend resized $driver
+    }
+}
+
+if {[llength $resized]} {
+    remove_fillers
+    global_route -start_incremental
+    foreach driver $resized {
+        foreach pin {A Y} {
+            set wire [[[$driver findITerm $pin] getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    set_propagated_clock [all_clocks]
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    lassign [extracted_timing "after the row drivers"] setup hold
+    schedule_report $rows
+}
+
+# ----------------------------------------------------------------------
 # Repair on extracted parasitics
 # ----------------------------------------------------------------------
 

@@ -351,6 +351,59 @@ proc place_pin {pin pin_target} {
     puts [format "Skew schedule: %-56s %7.1f ps, target %7.1f" [pin_name $pin] [arrival $pin] $pin_target]
 }
 
+# The buffers that drive a row's registers and nothing else
+proc row_drivers {iterms} {
+    set drivers {}
+    foreach iterm $iterms {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set inst [$driver getInst]
+        set own 1
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && $load ni $iterms} {
+                set own 0
+            }
+        }
+        if {$own && $inst ni $drivers} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+
+# Mean arrival of the registers that a buffer drives
+proc driven_mean {driver} {
+    set total 0.0
+    set count 0
+    foreach load [[[$driver findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            set total [expr {$total + [arrival $load]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+proc size_driver {driver target} {
+    set best [[$driver getMaster] getName]
+    set best_error [expr {abs([driven_mean $driver] - $target)}]
+    foreach master $::env(ROW_DRIVER_SIZES) {
+        replace_cell [$driver getName] $master
+        estimate_parasitics -placement
+        set error [expr {abs([driven_mean $driver] - $target)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    replace_cell [$driver getName] $best
+    estimate_parasitics -placement
+    puts [format "Skew schedule: %-56s %-20s %7.1f ps, target %7.1f" [$driver getName] $best \
+        [driven_mean $driver] $target]
+}
+
 # Hooks run inside a procedure of the flow, so what the procedures here
 # share is global
 set ::delay_cell    BUFx2_ASAP7_75t_R
@@ -378,9 +431,29 @@ foreach row $rows {
             continue
         }
         lappend moved_pins [pin_name $pin]
-        place_pin $pin [expr {$target - $below}]
+        place_pin $pin [expr {$target - $below - $::env(ROW_EARLY_PS)}]
         set gate_output [[$pin getInst] findITerm GCLK]
         lappend under_moved_gate {*}[sinks_below [$gate_output getNet]]
+    }
+
+    # The gates aim early, and the one buffer below each gate is then
+    # sized so that its registers come nearest the target
+    foreach driver [row_drivers $iterms] {
+        size_driver $driver $target
+
+        # A branch that stays early with the slowest size takes a second
+        # buffer in series, sized in turn
+        if {[driven_mean $driver] < $target - $::env(ROW_EARLY_PS)} {
+            set output [[$driver findITerm Y] getNet]
+            set loads [lmap load [$output getITerms] { expr {[$load isInputSignal] ? [pin_name $load] : [continue]} }]
+            lassign [$driver getLocation] x y
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set added [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [timing_pins $loads] \
+                           -buffer_name "[$driver getName]_delay" -net_name "[$driver getName]_delayed" \
+                           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+            estimate_parasitics -placement
+            size_driver [[ord::get_db_block] findInst [get_full_name $added]] $target
+        }
     }
     foreach iterm $iterms {
         if {[pin_name $iterm] in $under_moved_gate} {
