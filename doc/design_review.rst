@@ -12,10 +12,12 @@ working concrete cases through it, in ordinary operation, at its limits, in
 error and reset, and against its budgets. Only faults that could be shown
 with a failing case were kept. Cases DR-1 to DR-15 come from the first
 check and R-1 to R-6 from checks of the revised architecture. Cases
-M-1 and M-2 were found later by the protocol models, which check the
+M-1 to M-3 were found later by the protocol models, which check the
 ordering rules (Specification, section 12), and B-1 and B-2 by the
-testbench on the RTL. The fixes are part of the Specification, and sections
-named below are its sections.
+testbench on the RTL. Cases F-1 to F-4 come from a check of the pass
+limit, the write-back by decided requests and the age rule of the response
+merge, made with only the requirements and the Specification. The fixes
+are part of the Specification, and sections named below are its sections.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Testbench runs are selected by
@@ -263,6 +265,17 @@ must fail, or the counterexample run (Specification, section 12.4).
        were reserved (rule 10).
      - ``+test=same_line`` (write-back order against an install), model
        runs ``WB_IN_ORDER`` in both models
+   * - M-3
+     - A write hit merged into a line, enough requests followed for its
+       write-back by decided requests, and a miss of another tag came later
+       in the same chain. The line register counted as clean after the
+       write-back was queued, so the miss replaced the line without a
+       victim, while the media did not hold the write.
+     - high
+     - A line made dirty by a write of the chain counts as dirty after
+       its write-back is queued (rule 4). The text of rule 4 was fixed, and
+       the RTL keeps the chain's dirty flag across such write-backs.
+     - model run ``WB_BATCH_DIRTY``
    * - B-1
      - A stream of writes to one line at one request every two cycles. Each
        write hit held its slot until the single write-back at the end of
@@ -283,3 +296,71 @@ must fail, or the counterexample run (Specification, section 12.4).
      - An L2 read of a slot whose beat waits in the one-beat buffer takes
        the beat from the buffer (section 5).
      - ``+test=workload`` with a seed other than 1, ``+test=stress``
+   * - F-1
+     - A read hit of line J returns while L3 decides a stream to one line
+       X. The text had J wait from its beat 0 leaving L2, and also had
+       ``dram_rd_ready`` at 0 while L3 decides chained requests. Read
+       together, J was never accepted, never waited and never ended X's
+       pass, and bound (a), timed from acceptance, held while J's real
+       wait had no bound. The beat queue had no depth and no rule for
+       ``dram_rd_ready``.
+     - high
+     - Text fixed to what the RTL does (sections 3 and 4.3, rule 1). A beat
+       queue of 4 beats follows L2, ``dram_rd_ready`` is 0 only while four
+       accepted beats wait for the line register, a line waits while its
+       beat 0 is at the decision input and the register holds another
+       line, and bound (a) runs from ``dram_rd_valid`` of beat 0 while at
+       most one earlier line is still in its pass. The I2 order between
+       lookup reads, write-backs and installs is now stated (section 3).
+     - ``+test=same_line`` with its other-index phase and the assertions
+       of both bounds of section 4.3
+   * - F-2
+     - The text had a chain go on in the other write-back line as soon as
+       a write-back by decided requests was queued. A chain whose later
+       decisions were all reads then held a reserved line that nothing
+       would write back. Rule 2 blocked every lookup read of its index
+       from then on, and a miss's install of the index waited behind it
+       (rule 10).
+     - high
+     - Text fixed to what the RTL does (rule 1). Only a write hit reserves
+       a line, so after such a write-back the chain holds none until its
+       next write hit, and every reservation ends in a write-back.
+     - ``+test=same_line`` with its other-index phase and the assertions
+       of both bounds of section 4.3
+   * - F-3
+     - A stream to one line with reads of other indices now and then. Each
+       read that waits ends the stream's pass after 16 decisions, and the
+       rest is decided again R + 11 cycles after the retry. At R = 40, one
+       read of another index in every 16 requests gives about 13 GB/s, one
+       in 65 about 23 GB/s and one in 9 about 14 GB/s, against 32 GB/s.
+       The Ports and Registers text promised the full rate for any stream
+       to one line.
+     - medium
+     - Open. The text now states the loss (section 4.3). Proposed: at the
+       limit, park the line in a second line register and go on with the
+       chain from it without a new DRAM read, with the stale check of
+       rule 2 kept on the parked line. Not built now, because it adds a
+       second 512-bit line with its metadata and chain state as a source
+       of every L3 decision, the path that already needs its registers
+       60 ps early (section 8), and it changes the frozen RTL and the
+       architecture, which then needs a review of its own.
+     - No run measures the loss. The bounds of section 4.3 still hold and
+       are asserted by ``+test=same_line``.
+   * - F-4
+     - 16 write hits to one line followed by 34 read hits at the full rate.
+       The 16 completions of the write-back fall due among the read hits,
+       and the age rule lets each of them through at the cost of one cycle
+       of L3, so the requests take 116 cycles instead of 100 (13.8%).
+       Over time the completions need fewer ``host_rsp`` cycles than the
+       write decisions leave free, so the loss comes from the rule. The
+       text quoted 12.5% as the worst case.
+     - medium
+     - Open. The text now states the loss with a correct example
+       (section 4.4). Proposed: a skid buffer of up to 16 read beats after
+       L3, so that read hits go on while completions take ``host_rsp``.
+       Not built now, because 16 beats of 256 bits with their id and
+       poison add more than 4,000 flops, near a quarter of the design's
+       17,900, inside an outline fixed from the frozen netlist
+       (section 10).
+     - No run measures the loss. The hit workload of ``+test=workload``
+       keeps 32 GB/s.

@@ -529,11 +529,11 @@ two cycles uses every cycle of the channel. A write completion or a
 read-miss response that has waited 32 cycles in a row behind read hits
 takes the channel at the next boundary between two read responses. While
 such responses wait, one of them follows each read response, and the read
-hits wait inside the block. Waiting completions go before a waiting
-read-miss response, and the order among completions is free. With
-``host_rsp_ready`` at 1 and only read hits besides, a completion is
-presented at most 4 cycles after ``dram_wr`` accepts the second beat of its
-line when the channel is free, at most 36 cycles after it behind read hits
+hits wait inside the block. The order among waiting completions and
+read-miss responses is free. With ``host_rsp_ready`` at 1 and only read
+hits besides, a completion is presented at most 4 cycles after its line has
+been accepted (the later of the write command and the second ``dram_wr``
+beat) when the channel is free, at most 36 cycles after it behind read hits
 when no other completion waits, and at most 36 + 3 x 63 = 225 cycles after
 it in any case.
 
@@ -554,11 +554,16 @@ command and the beats can therefore be accepted in different cycles. Read
 commands may be presented while the beats of an earlier write are still
 waiting.
 
-The block keeps ``dram_rd_ready`` at 1, except while ``host_rsp`` holds off a
-response and while the lookup stage decides the chained requests of a line
-(section 4.1). It is never low for want of an internal resource, so the DRAM
-controller may hold ``dram_cmd_ready`` low while a read return waits to be
-taken, as a controller with a one-line return buffer does.
+The block takes ``dram_rd`` beats into a queue of four beats, two lines,
+ahead of the line register of its lookup stage. ``dram_rd_ready`` is 0 in
+exactly the cycles in which four accepted beats have not yet been loaded
+into the line register, and 1 otherwise outside reset. It falls while the
+lookup stage decides a long chain of one line (section 4.1) or holds a read
+hit for ``host_rsp``, once two lines have been accepted behind the one on
+the register. It never falls for want of an MSHR, a victim entry or a
+write-back line, so the DRAM controller may hold ``dram_cmd_ready`` low
+while a read return waits to be taken, as a controller with a one-line
+return buffer does.
 
 The first beat of a read return comes at the earliest 2 cycles after the
 command is accepted. The DRAM controller executes commands in the order in
@@ -644,10 +649,12 @@ When that line returns, the head and then each chained request are decided
 in order, one request every two cycles. A read hit is answered from the line
 and a write hit merges its bytes into the line. The decisions on one DRAM
 read of the line form a pass. A write-back of the line follows 16 decisions,
-reads included, after the first write hit that merged into it, once the
-other write-back line is free, and the last one at the end of the chain or
-pass. A pass has no limit of its own, but once a line of another index
-waits behind it, it ends after 16 decisions (table below).
+reads included, after the write hit that reserved its write-back line,
+once the other write-back line is free, and the last one at the end of the
+chain or pass. A pass has no limit of its own, but once another line waits
+behind it, it ends after 16 decisions (table below). A line waits while its
+first beat is next for the line register and the register holds another
+line.
 
 The outcome seen at the ports is as follows.
 
@@ -660,10 +667,10 @@ The outcome seen at the ports is as follows.
   completion waits for the DRAM write of its line.
 * A chain issues one DRAM read for each pass, however many requests the
   pass decides. It queues a write-back of its line 16 decisions after the
-  first write hit that merged into it, once the other write-back line is
-  free, and a last one at the end of the chain or pass, so the writes of a
-  long stream to one line are written back and completed while the stream
-  goes on (section 3.4).
+  write hit that reserved it, once the other write-back line is free, and
+  a last one at the end of the chain or pass, so the writes of a long
+  stream to one line are written back and completed while the stream goes
+  on (section 3.4).
 
 A request that cannot be decided when its turn comes is retried. A retried
 chain keeps its slots and its order, and its head reads the line again when
@@ -680,10 +687,11 @@ wherever requests meet on one address or one resource.
      - Outcome
    * - Reads and writes to one line, back to back
      - Chained and decided in arrival order on one DRAM read, at one request
-       every two cycles. A write-back 16 decisions, reads included, after
-       the first write hit that merged into the line while the other
-       write-back line is free, and one at the end of the chain or pass for
-       the write hits since the last.
+       every two cycles while no other line waits (next row), apart from
+       the waits for ``host_rsp`` of section 3.4. A write-back
+       16 decisions, reads included, after the write hit that reserved the
+       line while the other write-back line is free, and one at the end of
+       the chain or pass for the write hits since the last.
    * - Chain decided on one DRAM read while a line of another index waits
        behind it
      - The pass ends after 16 decisions, the head included. The next
@@ -692,7 +700,9 @@ wherever requests meet on one address or one resource.
        The retried request reads the line again once ``dram_cmd`` has
        accepted that write-back, and requests that arrive meanwhile join
        the retried chain. The waiting line is decided next. Without a
-       waiting line the pass goes on.
+       waiting line the pass goes on. Two lines can wait in the block's
+       queue, and a third is held on ``dram_rd``. Each is decided in its
+       own pass, which ends after 16 decisions once the next line waits.
    * - Request to an index in or after the cycle in which the last request
        of its chain is decided
      - Starts a new chain, which the rule for a queued write-back or
@@ -720,12 +730,14 @@ wherever requests meet on one address or one resource.
    * - Dirty miss with the victim buffer full (32 lines)
      - As for a full MSHR file, with freed victim entries.
    * - Write hit with the write-back buffer full (2 lines)
-     - The first write hit of a chain reserves a write-back line. If none is
-       free, the requests before it are answered and the chain is retried
-       from that write, with its data and order unchanged. After 16
-       decisions a chain moves to the other line only when it is free, and
-       otherwise goes on merging into its own line. The lookup stage never
-       waits for ``dram_cmd``.
+     - Only a write hit reserves a write-back line, when its chain holds
+       none. If none is free, the requests before it are answered and the
+       chain is retried from that write, with its data and order unchanged.
+       After 16 decisions the line is queued for write-back only when the
+       other line is free, and until then the chain goes on merging into
+       its own line. After that write-back the chain holds no line until
+       its next write hit, so every reservation ends in a write-back. The
+       lookup stage never waits for ``dram_cmd``.
    * - All 64 slots held
      - ``host_req_ready`` is 0 until a slot frees.
    * - Write miss with 16 slots held by write targets
@@ -760,8 +772,8 @@ wherever requests meet on one address or one resource.
      - It goes before every ingress write and yields only to a lookup read.
        ``host_req_ready`` may or may not fall in that cycle.
    * - ``host_rsp_ready`` low
-     - ``dram_rd_ready`` falls once the response path is full. No request
-       is lost.
+     - ``dram_rd_ready`` falls once four beats wait behind the held read
+       hit (section 3.5). No request is lost.
    * - Write completion or read-miss response behind a stream of read hits
      - It takes ``host_rsp`` between two read responses once it has waited
        32 cycles in a row (section 3.4). The read hits behind it wait, and
@@ -797,16 +809,23 @@ Throughput
 ----------
 
 On hits, the block accepts and answers one 64-byte request every two cycles
-(32 GB/s at 1.0 GHz) for a DRAM round trip of up to 96 cycles. A stream of
-write hits issues one read and one write command for each line, so it fills
-every ``dram_cmd`` cycle. A stream of requests to one line keeps the same
-rate, because its chain writes the line back every 16 decisions. Each write
-completion or read-miss response that takes ``host_rsp`` after waiting 32
-cycles (section 3.4) delays the read hits behind it, by one cycle for a
-completion and three for a read-miss response. A stream at the full rate
-cannot make this up, so it loses up to one cycle for each such completion,
-for example 12.5% for bursts of 16 writes in every 64 requests that are
-otherwise reads.
+(32 GB/s at 1.0 GHz) for a DRAM round trip of up to 96 cycles, outside the
+two cases below. A stream of write hits issues one read and one write
+command for each line, so it fills every ``dram_cmd`` cycle. Outside those
+cases a stream of requests to one line reaches this rate too, because its
+chain writes the line back every 16 decisions.
+
+The rate is lower in the two cases below. The Specification gives the
+resulting throughput (sections 4.3 and 4.4).
+
+* Reads of other indices during a stream to one line. Each of them that
+  waits ends the stream's pass, at the earliest after 16 decisions, and
+  the stream is decided again about R + 11 cycles later, where R is the
+  DRAM round trip from the read command to its first beat.
+* Write completions and read-miss responses behind read hits. Each one
+  that takes ``host_rsp`` after waiting 32 cycles (section 3.4) delays the
+  read hits behind it, by one cycle for a completion and three for a
+  read-miss response, which a stream at the full rate cannot make up.
 
 Line format and ECC
 ===================

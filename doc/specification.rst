@@ -136,6 +136,35 @@ through logic alone. The one exception is the gating of ready and valid
 outputs by the reset (section 7.2), which comes from flops of the reset
 synchronizer.
 
+Beats that ``dram_rd`` returns while the line register is busy wait after
+L2 in a beat queue of 4 entries (``BEAT_QUEUE_DEPTH``), which is two lines.
+The head of the queue, or the output of L2 when the queue is empty, is the
+decision input of L3, and its beat is loaded into the line register as soon
+as the register is free for it. The block counts the beats that
+``dram_rd`` has accepted and that are not yet loaded, in L0 to L2 or in the
+queue. ``dram_rd_ready`` is 0 in exactly the cycles in which that count is
+4, and 1 otherwise outside reset. It falls only when two lines have been
+accepted behind the line register, during a long pass (section 4.3) or
+while ``host_rsp`` holds a read hit at L3 (section 4.4).
+
+I2 loads the ``dram_cmd`` output register from three sources: write-backs
+from the two-line write-back buffer, installs from the fill unit and lookup
+reads from the tracker. It grants them in the order below.
+
+1. A write, whenever one is ready. When a write-back and an install are
+   both ready they take turns, and the two write-back lines leave in the
+   order in which they were queued.
+2. A lookup read that I2 has taken but could not load at once, from a
+   one-entry hold register.
+3. A new or retried lookup read.
+
+A queued write counts as ready only from the cycle after ``dram_wr`` has
+accepted beat 0 of the previous write, so lookup reads may be loaded while
+that beat waits. A ready write that waits for beat 1 of the previous write
+or for ``dram_cmd`` keeps lookup reads off the register. A lookup read of an
+index that rule 2 holds is not taken, and an install waits behind every
+write-back of its index reserved before it (rule 10).
+
 A hit holds L3 for two cycles, one for each beat. One 64-byte hit every two
 cycles gives 32 GB/s. The two ``dram_wr`` beats of a write hit run on their
 own port, and a stream of write hits uses every ``dram_cmd`` cycle with one
@@ -162,10 +191,9 @@ cycles each. The decisions on one load of the register form a pass. A
 request that joins the chain while L3 decides it is decided in the same
 pass, unless another line waits and the pass has reached its limit of 16
 decisions (section 4.3). A read hit is answered from the register, and a
-write hit merges its bytes into it. A write-back of the line is queued at
-the 16th decision counted from the first write hit that merged into it when
-the other write-back buffer line is free, and the last one at the end of the
-chain or pass (rule 1).
+write hit merges its bytes into it and into the chain's line of the
+write-back buffer, which is queued for DRAM after 16 decisions and at the
+end of the chain or pass (rule 1).
 
 The line's metadata is taken from beat 0 when beat 0 is clean or corrected,
 else from beat 1 when beat 1 is. Beat 1 carries a copy of beat 0's tag and
@@ -177,29 +205,39 @@ Rules
 
 The rules below hold in addition to the chains.
 
-1. L3 holds ``dram_rd`` only for ``host_rsp`` back-pressure and while it
-   decides chained requests, never for a resource, and for at most 16
-   decisions of a pass once another line waits (section 4.3). The first
-   write hit of a chain reserves one line of the two-line write-back buffer,
-   and the later write hits of the chain merge into that line. If no line is
-   free, the decisions before that write stand and the chain is retried from
+1. L3 never waits for an MSHR, a victim entry or a write-back line. It
+   keeps the line register while it decides a pass, which ends once it
+   has decided 16 requests and another line waits (section 4.3), and a
+   read hit of the pass waits while ``host_rsp`` is held (section 4.4).
+   Lines that return meanwhile wait in the beat queue (section 3).
+
+   Only a write hit reserves a line of the two-line write-back buffer. The
+   first write hit of a chain that holds no line reserves one, and the
+   later write hits of the chain merge into that line. If no line is free,
+   the decisions before that write stand and the chain is retried from
    that write, so the data and the order of the requests are unchanged. A
    retried chain keeps its slots and its order, and its head is issued
    again once the resource that it lacked is free.
 
-   Decisions are counted from the first write hit that merges into a line,
-   reads and writes alike. The 16th of them queues the write-back of that
-   line if the other line is free, and the chain goes on in the other line.
-   Otherwise the chain keeps merging into the same line, and the first later
-   decision that finds the other line free queues the write-back. Whatever
-   has merged since the last write-back is written back at the end of the
-   chain or pass. A write hit holds its slot until it is completed (rule 8).
-   With a single write-back at the end of the chain, a stream of writes to
-   one line filled all 64 slots, the chain ran dry after about 80 requests
-   and the stream fell to about 24 GB/s. The write-back every 16 decisions
-   keeps such a stream at one request every two cycles, and a write in a
-   stream of reads is written back within 15 decisions after its own. Its
-   completion then takes ``host_rsp`` by the age rule of section 4.4.
+   Decisions are counted from the write hit that reserved the line, that
+   one included, reads and writes alike. The 16th of them queues the
+   write-back of the line if the other line is free. Otherwise the chain
+   keeps merging into the same line, and the first later decision that
+   finds the other line free queues the write-back. The chain then holds
+   no line, and its next write hit reserves the other one, which is still
+   free, because only the chain at L3 reserves lines. Whatever has merged
+   since the last write-back is written back at the end of the chain or
+   pass. Every reservation therefore ends in a write-back, and a chain
+   whose later decisions are all reads holds no line.
+
+   A write hit holds its slot until it is completed (rule 8). With a single
+   write-back at the end of the chain, a stream of writes to one line
+   filled all 64 slots, the chain ran dry after about 80 requests and the
+   stream fell to about 24 GB/s. The write-back every 16 decisions keeps
+   such a stream at one request every two cycles while no other line
+   waits, and a write in a stream of reads is written back at most 15
+   decisions after its own while the other line is free. Its completion
+   then takes ``host_rsp`` by the age rule of section 4.4.
 2. No lookup read of index I, new or retried, is issued from the cycle in
    which a write-back line is reserved for a chain of I, or the fill unit
    queues an install of I, until ``dram_cmd`` has accepted that write. The
@@ -280,19 +318,27 @@ The rules below hold in addition to the chains.
 Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review,
 and the pass limit with the count of decided requests (rule 1, section 4.3)
 and the age rule of the response merge (section 4.4) are the fix of R-6.
-The stale mark at L3 (rule 2) and rule 10 are the fixes of M-1 and M-2,
-which the protocol models found (section 12). The periodic write-back of
-rule 1 and the forwarding of a buffered staging beat (section 5) are the
-fixes of B-1 and B-2, which the testbench found. The neighbours of the
-block must follow the rules given in the Integration Notes, section 1.
+The stale mark at L3 (rule 2), rule 10 and the dirty line of rule 4 are
+the fixes of M-1, M-2 and M-3, which the protocol models found
+(section 12). The periodic write-back of rule 1 and the forwarding of a
+buffered staging beat (section 5) are the fixes of B-1 and B-2, which the
+testbench found. F-1 and F-2 found places where the text did not describe
+the design. The beat queue of section 3, the waiting line and bound (a) of
+section 4.3 and the reservation by write hits only in rule 1 correct them.
+The throughput costs of F-3 and F-4 are open, and sections 4.3
+and 4.4 state them. The neighbours of the block must follow the rules
+given in the Integration Notes, section 1.
 
 Pass limit and bounds
 ---------------------
 
-A line waits from the cycle in which its beat 0 leaves L2, directly or from
-the beat queue, while the line register still holds the line of a pass.
-While no line waits, a pass has no limit, so a stream to one line keeps one
-request every two cycles. Once a line waits and the pass has decided 16
+A line waits from the cycle in which its beat 0 is at the decision input
+of L3 (section 3) while the line register holds both beats of another
+line. Only the first line behind the register can wait, and a line behind
+it in the beat queue waits once the line ahead of it has been loaded.
+While no line waits, a pass has no limit, and L3 goes on deciding the
+chain at one request every two cycles, apart from the waits of the age
+rule (section 4.4). Once a line waits and the pass has decided 16
 requests, the head included, the next request of the chain is not decided.
 It is retried with the rest of the chain, which keeps its slots and its
 order, and the pass ends in that cycle. A write-back line that holds merges
@@ -302,6 +348,12 @@ write-back. Requests that arrive later join the retried chain. With every
 port ready the chain is decided again R + 11 cycles after the retry, as
 derived for bound (b), and one cycle later when the retried request is a
 read hit that yields to a completion (section 4.4).
+
+Lines that return while the register is busy are decided in the order of
+their return. Two of them fit in the beat queue, and a third is held on
+``dram_rd`` until beat 0 of the first has been loaded into the register.
+Each of them is decided in a pass of its own, and each such pass ends
+once it has decided 16 requests and the line behind it waits.
 
 The testbench asserts the two bounds below. R is the DRAM round trip, from
 the acceptance of a read on ``dram_cmd`` to its beat 0 on ``dram_rd``. Both
@@ -315,10 +367,11 @@ bounds hold with every port ready.
      - Interval and conditions
      - Cycles
    * - (a) wait of another line
-     - From ``dram_rd`` accepting beat 0 of a line that waits behind a pass
-       to the first ``host_rsp`` beat of a read hit of that line. Holds
-       with no read-miss response waiting or in progress and no other line
-       waiting ahead of it.
+     - From ``dram_rd_valid`` of beat 0 of a line J to the first
+       ``host_rsp`` beat of J's head, a read hit. Holds when, in the cycle
+       in which that beat becomes valid, at most one line returned before
+       J has not yet ended its pass, J's beat 1 is valid in the next cycle,
+       and no read-miss response waits or is in progress.
      - 55, and 38 while no completion waits
    * - (b) write in a stream
      - From ``host_req`` accepting the first beat of a write W to
@@ -327,18 +380,27 @@ bounds hold with every port ready.
        indices issued during it.
      - 4R + 527, that is 687 at R = 40
 
-Bound (a) is derived as follows. The line's beat 0 leaves L2 3 cycles after
-its acceptance, and the line waits from then on. In the worst case the wait
-begins in the cycle in which the head of the pass is decided. A decision
-takes two cycles, and a read hit takes one more when a completion takes
-``host_rsp`` ahead of it (section 4.4). The 16 decisions of the pass then
-take at most 48 cycles, and the 17th request is retried in the next cycle.
-The register is free in the cycle of that retry, and the waiting line's
-beat 0 is loaded in it. A read hit reaches ``host_rsp`` 3 cycles after its
-beat 0 is loaded, as in section 3, or 4 cycles when it yields to a
-completion. The sum is 3 + 48 + 4 = 55 cycles. While no completion waits,
-every decision takes two cycles and the sum is 3 + 32 + 3 = 38 cycles,
-against 6 cycles without a pass ahead.
+Bound (a) is derived as follows. Under its condition at most two beats wait
+for the line register when J's beat 0 becomes valid, so ``dram_rd_ready``
+is 1 and both beats of J are accepted in their first valid cycles. Beat 0
+reaches the decision input 3 cycles after its acceptance. The one earlier
+line that has not ended its pass is in the register or reaches it ahead of
+J, and J cannot wait before the first cycle in which that line's head can
+be decided. In the worst case the wait begins in that cycle. The head is
+decided at most one cycle later, when a completion takes ``host_rsp`` ahead
+of it (section 4.4). Each later decision follows the one before by two
+cycles, or three for a read hit that yields to a completion, and the 17th
+request is retried 2 cycles after the 16th decision. The register is free
+in the cycle of that retry, and J's beat 0 is loaded in it, at most
+1 + 15 x 3 + 2 = 48 cycles after the wait began. A read hit reaches
+``host_rsp`` 3 cycles after its beat 0 is loaded, as in section 3, or 4
+cycles when it yields to a completion. The sum is 3 + 48 + 4 = 55 cycles.
+While no completion waits, every decision takes two cycles and the sum is
+3 + 32 + 3 = 38 cycles, against 6 cycles without a pass ahead.
+
+When two lines returned before J are still in their passes, J is held in
+the beat queue or on ``dram_rd`` behind both, and its wait adds up the
+limited passes ahead of it. Bound (a) does not cover this case.
 
 Bound (b) is derived in the steps below.
 
@@ -368,6 +430,26 @@ The sum is 3 + 191 + 4 (R + 15) + 45 + 3 + 225 = 4R + 527 cycles. The last
 step alone, from ``dram_wr`` to ``host_rsp``, is 4 cycles when nothing else
 uses ``host_rsp`` and at most 36 + 3 x 63 cycles in any such stream.
 
+The pass limit costs a stream to one line throughput whenever lines of
+other indices return during it. A pass that ends at the limit leaves the
+stream without a decision until its chain is decided again, R + 11 cycles
+after the retry, and L3 decides only the waiting lines meanwhile. Once
+reads of other indices come often enough for a line to wait at every pass,
+every pass ends after 16 decisions and the stream keeps 16 requests in
+every R + 43 cycles. With every port ready and R = 40, the hit throughput
+of such a stream, the reads of other indices included, is given below.
+
+=========================================  ===================
+Reads of other indices among the requests  Hit throughput
+=========================================  ===================
+none                                       32 GB/s
+one in 65                                  about 23 GB/s
+one in 16                                  about 13 GB/s
+one in 9                                   about 14 GB/s
+=========================================  ===================
+
+This loss is open (Design Review, F-3).
+
 Response merge
 --------------
 
@@ -375,27 +457,36 @@ The response merge puts three sources onto ``host_rsp``: read hits from L3,
 read-miss responses from the fill unit and write completions. A read
 response is two consecutive beats and a completion is one. A read hit goes
 first. L3 decides it only when both of its beats fit behind the
-``host_rsp`` output register, so L3 holds ``dram_rd`` while ``host_rsp`` is
-held (rule 1). A read-miss response starts when no hit response starts in
-that cycle and the output path has room, and then keeps the channel for its
-two beats. A completion takes a cycle that neither read source uses. Waiting completions leave lowest slot first, and
-completions go before a read-miss response that waits with them.
+``host_rsp`` output register, so a held ``host_rsp`` stops L3 and the beat
+queue fills behind it (section 3). A read-miss response starts when no hit
+response starts in that cycle and the output path has room, and then keeps
+the channel for its two beats. A completion takes a cycle that neither read
+source uses. Waiting completions leave lowest slot first. A read-miss
+response that waits with them starts as soon as the output path has room,
+so it can go ahead of some of them.
 
-A completion is due when ``dram_wr`` has accepted both beats of its line
-(rule 8). The merge sees it 3 cycles after the second beat, and
-``host_rsp`` accepts it in the next cycle when the channel is free.
+A completion is due in the cycle in which ``dram_cmd`` and ``dram_wr`` have
+both accepted its line, the later of the write command and the second beat
+(rule 8). The merge can take it 3 cycles after that cycle, and ``host_rsp``
+accepts it in the next cycle when the channel is free.
 
 Read hits at one every two cycles use every ``host_rsp`` cycle, so without
 a further rule a completion or read-miss response inside such a stream
 would wait for the end of the stream. The merge therefore counts the cycles
-in a row in which a completion or read-miss response waits, and the count
-restarts when none waits. Once the count reaches 32 (``AGE_LIMIT``), no
-read hit is decided and no further read-miss response starts until a
-waiting response has taken ``host_rsp``. One read response may then pass,
-and the rule applies again after it, until nothing waits. A read response
-keeps its two beats together. A read hit that meets the rule waits at L3
-for one cycle after a completion, and for three after a read-miss
-response, and the wait reaches ``dram_rd`` through the response path as
+in a row in which a response waits. A completion waits from 2 cycles after
+it is due, one cycle before the merge can take it, until the cycle in
+which the merge takes it. A read-miss response waits in every cycle in
+which the fill unit offers it and it does not start. The count is 0 in the
+first cycle in which a response waits, rises by one in every further such
+cycle, and starts again from 0 after a cycle in which none waits. In every
+cycle in which the count is 32 (``AGE_LIMIT``), L3 decides no read hit, so
+a waiting response takes ``host_rsp`` at the next cycle that the read
+responses leave free. When a completion is taken in such a cycle, the
+count steps back to 31, and when a read-miss response starts, to 29. One
+read response may then pass, and the rule applies again after it, until
+nothing waits. A read response keeps its two beats together. A read hit
+that meets the rule waits at L3 for one cycle after a completion, and for
+three after a read-miss response, and the wait fills the beat queue as
 ``host_rsp`` back-pressure does.
 
 With ``host_rsp`` ready and only read hits besides, the rule gives the
@@ -404,14 +495,20 @@ figures below.
 ================================================ ==========================
 Response                                         Accepted on ``host_rsp``
 ================================================ ==========================
-completion, channel free                         4 cycles after ``dram_wr``
-                                                 accepts the second beat
+completion, channel free                         4 cycles after it is due
 completion behind read hits, none ahead          at most 36 cycles after it
+                                                 is due
 each completion served before it                 at most 3 cycles more
 read-miss response waiting alone                 starts at most 33 cycles
                                                  after the fill unit offers
                                                  it, beats in the next two
 ================================================ ==========================
+
+A completion behind read hits waits from 2 cycles after it is due, and the
+count reaches 32 thirty-two cycles later. L3 then decides no read hit, and
+the completion is taken in that cycle, or in the next one when the second
+beat of a read hit uses that cycle. It is accepted one cycle after it is
+taken, at most 2 + 32 + 1 + 1 = 36 cycles after it is due.
 
 Lowest slot first cannot starve a completion. While the rule applies,
 every read response lets one completion through, a write decided at L3
@@ -424,14 +521,20 @@ is also what a round robin order would give.
 
 Each completion that the rule lets through costs the read hits behind it
 one cycle of L3, and each read-miss response three, which a stream of hits
-at one every two cycles cannot make up. Such a stream therefore loses at
-most one cycle for each of its writes and three for each of its read
-misses, and only where such a response would otherwise have waited more
-than 32 cycles. The worst case is a full-rate stream in which writes come
-in bursts, for example 16 writes in every 64 requests, which can lose up to
-16 of every 128 cycles (12.5%). Evenly mixed reads and writes leave enough
-free cycles at the write decisions, and the hit workload of the testbench
-keeps 32 GB/s.
+at one every two cycles cannot make up. A full-rate stream therefore loses
+one cycle for each completion and three for each read-miss response that
+the rule lets through, that is, for each such response that would
+otherwise have waited more than 32 cycles. The loss does not come from a
+lack of ``host_rsp`` cycles, since every write decided at L3 leaves two of
+them free, but these come before its completion is due.
+
+Among streams of hits, the loss from completions is largest when the 16
+writes of one write-back (rule 1) are followed by just enough read hits to
+hold all 16 completions until the rule lets each of them through. For
+example, 16 write hits to one line followed by 34 read hits of it take 116
+cycles instead of 100, a loss of 13.8%. Evenly mixed reads and writes leave
+enough free cycles at the write decisions, and the hit workload of the
+testbench keeps 32 GB/s. This loss is open (Design Review, F-4).
 
 Memories
 ========
