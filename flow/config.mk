@@ -107,7 +107,7 @@ export SKEW_SCHEDULE          = $(PROJECT_DIR)/constraints/skew_schedule.tsv
 
 # Branches that the tree leaves later than the mean by more than this
 # are moved to earlier taps before repair
-export TAIL_LIMIT_PS = 10
+export TAIL_LIMIT_PS = 3
 
 # Margins in ps. Hold repair covers the shift paths too.
 export SETUP_SLACK_MARGIN = 10
