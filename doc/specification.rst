@@ -720,8 +720,8 @@ root clock in place of the unit gate's output, and the unit gate keeps only
 the registers without a leaf gate. Both latches sample their enables at the
 same rising edge, so every register sees the same edges as in the RTL, and
 the equivalence check proves the clock gates as enables. Each gate is then
-copied once for every cluster of its registers within 30 um, so that one
-buffer below the gate drives each cluster. Without the two steps the latest
+copied once for every cluster of up to 16 of its registers within 12 um,
+and each copy drives its cluster itself, without a buffer below it. Without the two steps the latest
 register was behind a unit gate, a leaf gate and three buffers, 450 ps
 after the port at SS.
 

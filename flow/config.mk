@@ -92,9 +92,9 @@ export CLOCK_TREE_ARGS = -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75
 export CTS_ARGS        = -keep_tree
 
 # Leaf clock gates are copied for each cluster of their registers that
-# one buffer can drive
-export LEAF_CLUSTER_SPAN_UM = 30
-export LEAF_CLUSTER_SINKS   = 64
+# the gate can drive itself
+export LEAF_CLUSTER_SPAN_UM = 12
+export LEAF_CLUSTER_SINKS   = 16
 
 export PRE_CTS_TCL  = $(LAYOUT_SCRIPTS)/cts.tcl
 export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/skew.tcl

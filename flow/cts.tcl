@@ -215,8 +215,8 @@ set_cts_config -skip_nets $row_nets
 # The placer spreads the registers of one enable over their loads, for
 # example a tracker entry's index over the whole match array, and such a
 # gate then needs two levels of buffers. Each gate is copied once for
-# every compact cluster of its registers, and each copy stands in the
-# middle of its cluster and drives it without a buffer.
+# every compact cluster of its registers (16 within 12 um), and each copy
+# stands in the middle of its cluster and drives it without a buffer.
 proc split_cluster {points span count} {
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
@@ -278,6 +278,27 @@ foreach gate [$block getInsts] {
     }
 }
 puts "Clock tree: $copies copies of leaf clock gates, one for each cluster of registers"
+
+# A gate whose cluster holds only flops drives it without a buffer, and
+# the tree ends at the gate. With a buffer below every gate, as the tree
+# builder puts it, the latest flop was 7 ps later at the same placement.
+set direct {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $row_gates} {
+        continue
+    }
+    set flops_only 1
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+            set flops_only 0
+        }
+    }
+    if {$flops_only} {
+        lappend direct [[[$gate findITerm GCLK] getNet] getName]
+    }
+}
+set_cts_config -skip_nets $direct
+puts "Clock tree: [llength $direct] gates drive their clusters directly"
 
 estimate_parasitics -placement
 repair_design
