@@ -463,6 +463,9 @@ module dcc_tb;
             if (lookup_indexes[position] == dram_cmd_addr) begin
               if (cycle - lookup_starts[position] > lookup_latency_max)
                 lookup_latency_max = int'(cycle - lookup_starts[position]);
+              if (cycle - lookup_starts[position] > 4)
+                bench_fail($sformatf("lookup read of index %07h came %0d cycles after the request accepted at %0d",
+                                     dram_cmd_addr, cycle - lookup_starts[position], lookup_starts[position]));
               lookup_starts.delete(position);
               lookup_indexes.delete(position);
               break;
@@ -477,6 +480,9 @@ module dcc_tb;
         if (expect_hit_response && hit_data_cycle >= 0 && host_rsp_valid === 1'b1 && !host_rsp_write) begin
           if (cycle - hit_data_cycle > response_latency_max)
             response_latency_max = int'(cycle - hit_data_cycle);
+          if (cycle - hit_data_cycle > 6)
+            bench_fail($sformatf("read hit data accepted at %0d on host_rsp only %0d cycles later", hit_data_cycle,
+                                 cycle - hit_data_cycle));
           response_latency_count++;
           expect_hit_response = 0;
           hit_data_cycle = -1;
@@ -965,6 +971,45 @@ module dcc_tb;
     wait_responses();
   endtask
 
+  // An install queued behind an older write-back of its index, with a
+  // write-back of another index sent first so that the install has its turn
+  task automatic case_install_turn(int round);
+    line_addr_t line_a;
+    line_addr_t line_b;
+    line_addr_t line_x;
+    line_addr_t order [$];
+    index_t     index;
+    int         lookups;
+    int         first_write;
+    index = index_t'('hA800 + round * 16);
+    line_a = line_at('h1A9 + round, index);
+    line_b = line_at('h1B9 + round, index);
+    line_x = line_at('h1C9 + round, index + 1);
+    preload(line_a, rng.line(), round % 2);
+    preload(line_x, rng.line(), 0);
+    wait_quiet();
+    lookups = u_dram.lookups(index);
+    first_write = u_dram.written_lines.size();
+    random_write(line_x);
+    write_line(line_a, rng.line(), {32'h0, 32'hFFFF_FFFF});
+    write_line(line_b, rng.line(), {32'hFFFF_FFFF, 32'h0});
+    wait_lookup(index, lookups + 1);
+    u_dram.cmd_hold = 1;
+    cycles(60 + 20 * round);
+    u_dram.cmd_hold = 0;
+    wait_quiet();
+    for (int position = first_write; position < u_dram.written_lines.size(); position++)
+      if (line_index(u_dram.written_lines[position]) == index)
+        order.push_back(u_dram.written_lines[position]);
+    if (order.size() != 2 || order[0] != line_a || order[1] != line_b)
+      bench_fail($sformatf("install of %s not behind the write-back of %s (%0d writes of the index)",
+                           line_name(line_b), line_name(line_a), order.size()));
+    read_line(line_a);
+    read_line(line_b);
+    read_line(line_x);
+    wait_responses();
+  endtask
+
   // a retried head waits for the write-back queued ahead of it
   task automatic case_retried_head(int round, int hold_cycles);
     line_addr_t line_a;
@@ -1143,6 +1188,41 @@ module dcc_tb;
     wait_responses();
     if (first_release < 0 || first_release >= u_media.read_lines.size() || u_media.read_lines[first_release] != line)
       bench_fail($sformatf("first MSHR freed did not go to the retried read of %s", line_name(line)));
+  endtask
+
+  // Freed MSHRs on both sides of the media request pointer. The first
+  // request waits at media_req while the second is picked, so the two
+  // left are picked together after the second has gone.
+  task automatic case_request_pointer(int round);
+    line_addr_t      held [$];
+    line_addr_t      line;
+    int              entries [4];
+    longint unsigned reads;
+    int              waiting;
+    entries[0] = round % 2;
+    entries[1] = round + 1;
+    entries[2] = round + 2;
+    entries[3] = 16 + (round + 3) % 8;
+    hold_mshrs('hE900 + round * 32, held);
+    foreach (entries[position]) begin
+      if (!u_media.read_of_id(6'(entries[position]), line))
+        bench_fail($sformatf("no media read outstanding for MSHR %0d", entries[position]));
+      u_media.release_line(line);
+    end
+    waiting = scoreboard.pending();
+    while (scoreboard.pending() > waiting - 4)
+      next_cycle();
+    cycles(40);
+
+    reads = u_media.lines_read;
+    u_media.req_ready_percent = 0;
+    for (int number = 0; number < 4; number++)
+      read_line(line_at('h3E1, 'hEC00 + round * 8 + number));
+    cycles(60);
+    u_media.req_ready_percent = 100;
+    wait_media_reads(reads + 4);
+    u_media.release_all();
+    wait_responses();
   endtask
 
   // a DRAM controller that takes no command while a return waits
@@ -1476,6 +1556,8 @@ module dcc_tb;
       case_read_after_write(round, round < 4 ? 0 : 10);
     for (int round = 0; round < 6; round++)
       case_reservation_order(round, 15 + 15 * round);
+    for (int round = 0; round < 4; round++)
+      case_install_turn(round);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1636,6 +1718,8 @@ module dcc_tb;
     u_media.latency_min = 20;
     u_media.latency_max = 40;
     case_mshr_order();
+    for (int round = 0; round < 14; round++)
+      case_request_pointer(round);
     case_return_buffer();
   endtask
 

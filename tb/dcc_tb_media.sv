@@ -170,6 +170,17 @@ module dcc_tb_media
         reads[position].held = 0;
   endfunction
 
+  // line of the outstanding read of an MSHR number, for directed releases
+  function automatic bit read_of_id(bit [5:0] id, output line_addr_t line);
+    foreach (reads[position])
+      if (reads[position].id == id) begin
+        line = reads[position].line;
+        return 1;
+      end
+    line = '0;
+    return 0;
+  endfunction
+
   function automatic void release_all();
     held_lines.delete();
     hold_new = 0;
