@@ -82,7 +82,8 @@
       "+test=latency",
       "+test=stress +seed=1",
       "+test=stress +seed=2",
-      "+test=workload +seed=7"
+      "+test=workload +seed=7",
+      "+test=stress +seed=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -109,7 +109,9 @@ package dcc_ref_model_pkg;
     poison_t         expected_poison;
     int              version_number;
     longint unsigned accepted;
+    longint unsigned started;
     longint unsigned order;
+    int              other_tags;
   } request_t;
 
   // ----------------------------------------------------------------------
@@ -207,6 +209,16 @@ package dcc_ref_model_pkg;
     // Host channel events
     // ------------------------------------------------------------------
 
+    // outstanding requests of the line's index with another tag
+    function int other_tag_count(line_addr_t line);
+      int count;
+      count = 0;
+      foreach (outstanding[id])
+        if (line_index(outstanding[id].line) == line_index(line) && line_tag(outstanding[id].line) != line_tag(line))
+          count++;
+      return count;
+    endfunction
+
     function bit id_busy(bit [15:0] id);
       return outstanding.exists(id);
     endfunction
@@ -232,7 +244,9 @@ package dcc_ref_model_pkg;
       request.mask = '0;
       request.version_number = 0;
       request.accepted = cycle;
+      request.started = cycle;
       request.order = order_count++;
+      request.other_tags = other_tag_count(line);
       if (unknown_lines.exists(line_index(line))) begin
         request.expected_data = unknown_lines[line_index(line)];
         request.expected_poison = POISON_YES;
@@ -250,7 +264,7 @@ package dcc_ref_model_pkg;
     endfunction
 
     function void accept_write(bit [15:0] id, line_addr_t line, line_data_t data, line_mask_t mask,
-                               longint unsigned cycle);
+                               longint unsigned cycle, longint unsigned beat0_cycle);
       request_t request;
       if (outstanding.exists(id))
         bench_fail($sformatf("host reused id %04h while outstanding", id));
@@ -260,7 +274,9 @@ package dcc_ref_model_pkg;
       request.mask = mask;
       request.expected_data = '0;
       request.accepted = cycle;
+      request.started = beat0_cycle;
       request.order = order_count++;
+      request.other_tags = other_tag_count(line);
       if (unknown_lines.exists(line_index(line))) begin
         request.expected_poison = POISON_YES;
         request.version_number = -1;

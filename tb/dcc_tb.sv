@@ -500,16 +500,87 @@ module dcc_tb;
       lookup_indexes.delete();
     end
 
-    if (cycle > watchdog_cycles)
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles)
       bench_fail($sformatf("watchdog: run still going after %0d cycles, %0d requests waiting:%s",
                            watchdog_cycles, scoreboard.pending(), scoreboard.describe_pending()));
-    if ((cycle % 32) == 0 && scoreboard != null && scoreboard.pending() > 0) begin
+    if (!progress_check && (cycle % 32) == 0 && scoreboard != null && scoreboard.pending() > 0) begin
       longint wait_now;
       wait_now = cycle - longint'(scoreboard.oldest_accepted());
       if (wait_now > longest_wait)
         longest_wait = wait_now;
       if (wait_now > max_wait)
         bench_fail($sformatf("a request has waited %0d cycles for its response:%s", wait_now,
+                             scoreboard.describe_pending()));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Forward progress
+  // ----------------------------------------------------------------------
+
+  // Stress runs bound the wait of every request instead of the whole run.
+  // N requests of other tags ahead of a request at its index split the
+  // chain before it into at most 2N + 1 runs of one tag, and each run costs
+  // at most one miss: two lookup reads (the second for a rest retried on a
+  // full or serving MSHR), a media read, the fill unit's service of its
+  // MSHR behind at most M others, each waiting for its victim and install,
+  // and the decisions of the other slots ahead of it at L3. R, L and H are
+  // the longest DRAM, media and host response services so far.
+  localparam longint STEP_CYCLES  = 14;
+  localparam longint SERVE_CYCLES = 16;
+  localparam int     SLOTS        = 64;
+
+  bit     progress_check;
+  int     other_mshrs;
+  longint progress_worst;
+  longint last_progress;
+
+  initial begin
+    progress_check = 0;
+    other_mshrs = 0;
+    progress_worst = 0;
+    last_progress = 0;
+  end
+
+  function automatic longint run_bound();
+    longint dram;
+    longint media;
+    longint host;
+    longint ahead;
+    dram = longint'(u_dram.service(cycle));
+    media = longint'(u_media.service(cycle));
+    host = longint'(u_host.service(cycle));
+    ahead = longint'(SLOTS - 1);
+    return 2 * dram + media + longint'(other_mshrs + 1) * (dram + media + 8 * host + SERVE_CYCLES) +
+           ahead * (2 + 2 * host) + STEP_CYCLES;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1 || !progress_check) begin
+      last_progress = cycle;
+    end else if (scoreboard != null) begin
+      longint run;
+      run = run_bound();
+      foreach (scoreboard.outstanding[id]) begin
+        longint waited;
+        longint bound;
+        waited = cycle - longint'(scoreboard.outstanding[id].started);
+        bound = longint'(2 * scoreboard.outstanding[id].other_tags + 1) * run;
+        if (waited * 100 / bound > progress_worst)
+          progress_worst = waited * 100 / bound;
+        if (waited > bound)
+          bench_fail($sformatf("id %04h %s accepted at %0d waited %0d cycles, above %0d (N %0d, M %0d, R %0d, L %0d, H %0d)",
+                               id, line_name(scoreboard.outstanding[id].line), scoreboard.outstanding[id].started,
+                               waited, bound, scoreboard.outstanding[id].other_tags, other_mshrs,
+                               u_dram.service(cycle), u_media.service(cycle), u_host.service(cycle)));
+      end
+
+      // a request held at host_req waits at most for a slot to free
+      if ((host_req_valid && host_req_ready === 1'b1) || (host_rsp_valid === 1'b1 && host_rsp_ready) ||
+          (!host_req_valid && scoreboard.pending() == 0))
+        last_progress = cycle;
+      if (cycle - last_progress > longint'(2 * (SLOTS - 1) + 1) * run)
+        bench_fail($sformatf("no request taken or answered for %0d cycles:%s", cycle - last_progress,
                              scoreboard.describe_pending()));
     end
   end
@@ -2488,8 +2559,11 @@ module dcc_tb;
     longint unsigned totals [$];
     longint unsigned observed [$];
     string           names [$];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 0;
+    progress_check = 1;
     quiet_neighbours();
+    // seven indices, one MSHR each at most
+    other_mshrs = 6;
     foreach (snapshot_sums[position])
       snapshot_sums[position] = 0;
     add_lines(lines, 'h8000 + rng.range(0, 255) * 64, 6, 3, 'h011, 3);
@@ -2499,6 +2573,9 @@ module dcc_tb;
         preload_random(lines[3 * index + rng.range(0, 2)], 50);
     for (int chunk = 0; chunk < 4; chunk++) begin
       busy_neighbours();
+      u_dram.clear_service();
+      u_media.clear_service();
+      u_host.clear_service();
       u_dram.flip_percent = 2;
       u_media.in_order = chunk == 2;
       random_requests(lines, 300, rng.range(35, 65));
@@ -2524,6 +2601,7 @@ module dcc_tb;
         bench_fail($sformatf("%s over the clearing snapshots is %0d, the bench counted %0d", names[position],
                              observed[position], totals[position]));
     $display("FIGURE retries %0d", snapshot_sums[4]);
+    $display("FIGURE wait_bound_used_percent %0d", progress_worst);
   endtask
 
   // ----------------------------------------------------------------------

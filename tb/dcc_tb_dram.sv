@@ -94,6 +94,11 @@ module dcc_tb_dram
   int              reads_of [index_t];
   int              returns_of [index_t];
   line_addr_t      written_lines [$];
+  // Longest service since the last clear: a read from its command presented
+  // to its beat 0 due, a write from its command presented to both beats taken
+  longint unsigned service_max;
+  longint unsigned command_presented;
+  longint unsigned write_presented [$];
   // run totals
   longint unsigned lines_written;
   longint unsigned lines_read;
@@ -134,6 +139,8 @@ module dcc_tb_dram
     lines_read = 0;
     flips_injected = 0;
     log_enable = 1;
+    command_presented = 0;
+    clear_service();
     clear_counts();
     cmd_ready_q = 0;
     wr_ready_q = 0;
@@ -152,6 +159,21 @@ module dcc_tb_dram
   // ----------------------------------------------------------------------
   // Access for the tests
   // ----------------------------------------------------------------------
+
+  function automatic void clear_service();
+    service_max = 0;
+  endfunction
+
+  // the same, with the commands still waiting counted up to now
+  function automatic longint unsigned service(longint unsigned now);
+    longint unsigned longest;
+    longest = service_max;
+    if (cmd_holding && now - command_presented > longest)
+      longest = now - command_presented;
+    if (write_presented.size() > 0 && now - write_presented[0] > longest)
+      longest = now - write_presented[0];
+    return longest;
+  endfunction
 
   function automatic void clear_counts();
     read_commands = 0;
@@ -275,6 +297,11 @@ module dcc_tb_dram
       beat0 = loose_beats.pop_front();
       beat1 = loose_beats.pop_front();
       check_write(index, beat0, beat1);
+      if (write_presented.size() > 0) begin
+        if (cycle - write_presented[0] > service_max)
+          service_max = cycle - write_presented[0];
+        void'(write_presented.pop_front());
+      end
       written_lines.push_back(make_line(beat_meta(beat0).tag, index));
       shadow[index] = {beat1, beat0};
       paired_lines.push_back({beat1, beat0});
@@ -296,6 +323,7 @@ module dcc_tb_dram
       write_indexes.delete();
       loose_beats.delete();
       paired_lines.delete();
+      write_presented.delete();
       returns.delete();
       wr_expect_last = 0;
       cmd_holding = 0;
@@ -323,6 +351,12 @@ module dcc_tb_dram
         if (!(cmd_valid === 1'b1 && !cmd_holding && cmd_write))
           bench_fail("dram_wr beat 0 presented without its write command");
 
+      if (cmd_valid === 1'b1 && !cmd_holding) begin
+        command_presented = cycle;
+        if (cmd_write)
+          write_presented.push_back(cycle);
+      end
+
       // command taken
       if (cmd_valid && cmd_ready_q) begin
         command_t command;
@@ -342,6 +376,8 @@ module dcc_tb_dram
           if (command.due < last_due)
             command.due = last_due;
           last_due = command.due;
+          if (command.due + 1 - command_presented > service_max)
+            service_max = command.due + 1 - command_presented;
         end
         commands.push_back(command);
       end

@@ -60,6 +60,11 @@ module dcc_tb_host
   bit              rsp_holding;
   bit [274:0]      rsp_held;
 
+  // longest wait of a response beat from presented to taken, since the
+  // last clear
+  longint unsigned service_max;
+  longint unsigned rsp_presented;
+
   // counts since the last clear
   longint unsigned reads_accepted;
   longint unsigned writes_accepted;
@@ -68,6 +73,7 @@ module dcc_tb_host
   longint unsigned responses_done;
   longint unsigned data_beats;
   longint unsigned last_accept_cycle;
+  longint unsigned write_start_cycle;
   longint unsigned accept_cycles [$];
   longint unsigned done_cycles [$];
   bit              record;
@@ -103,12 +109,15 @@ module dcc_tb_host
     rsp_first_poison = 0;
     rsp_holding = 0;
     rsp_held = '0;
+    service_max = 0;
+    rsp_presented = 0;
     reads_accepted = 0;
     writes_accepted = 0;
     requests_accepted = 0;
     responses_done = 0;
     data_beats = 0;
     last_accept_cycle = 0;
+    write_start_cycle = 0;
     record = 0;
     req_valid_q = 0;
     req_write_q = 0;
@@ -162,6 +171,17 @@ module dcc_tb_host
     writes_accepted = 0;
   endfunction
 
+  function automatic void clear_service();
+    service_max = 0;
+  endfunction
+
+  // the same, with a beat still held counted up to now
+  function automatic longint unsigned service(longint unsigned now);
+    if (rsp_holding && now - rsp_presented > service_max)
+      return now - rsp_presented;
+    return service_max;
+  endfunction
+
   function automatic bit [15:0] free_id();
     bit [15:0] id;
     id = 16'(rng.next());
@@ -213,7 +233,11 @@ module dcc_tb_host
       end
       if (rsp_valid === 1'b1 && $isunknown({rsp_write, rsp_id, rsp_data, rsp_last, rsp_poison}))
         bench_fail("host_rsp payload unknown while valid");
+      if (rsp_valid === 1'b1 && !rsp_holding)
+        rsp_presented = cycle;
       if (rsp_valid && rsp_ready_q) begin
+        if (cycle - rsp_presented > service_max)
+          service_max = cycle - rsp_presented;
         if (rsp_in_read) begin
           if (rsp_write || rsp_id != rsp_read_id || !rsp_last)
             bench_fail($sformatf("host_rsp beat 1 of read id %04h broken: write %0d id %04h last %0d",
@@ -274,9 +298,10 @@ module dcc_tb_host
             accept_cycles.push_back(cycle);
           data_beats++;
           scoreboard.begin_write(current.line);
+          write_start_cycle = cycle;
           beat = 1;
         end else begin
-          scoreboard.accept_write(current_id, current.line, current.data, current.mask, cycle);
+          scoreboard.accept_write(current_id, current.line, current.data, current.mask, cycle, write_start_cycle);
           data_beats++;
           busy = 0;
           beat = 0;

@@ -59,6 +59,7 @@ module dcc_tb_media
     line_data_t      data;
     bit [1:0]        error;
     longint unsigned due;
+    longint unsigned presented;
     bit              held;
   } read_t;
 
@@ -76,6 +77,14 @@ module dcc_tb_media
   bit              wq_holding;
   bit [45:0]       req_held;
   bit [297:0]      wq_held;
+
+  // Longest service since the last clear: a read from its request presented
+  // to its beat 0 presented, a victim from its beat 0 presented to its beat
+  // 1 taken
+  longint unsigned service_max;
+  longint unsigned request_presented;
+  longint unsigned victim_presented;
+  bit              victim_open;
 
   // counts since the last clear
   longint unsigned victims;
@@ -126,6 +135,10 @@ module dcc_tb_media
     lines_returned = 0;
     lines_read = 0;
     lines_written = 0;
+    request_presented = 0;
+    victim_presented = 0;
+    victim_open = 0;
+    clear_service();
     clear_counts();
     req_ready_q = 0;
     rd_valid_q = 0;
@@ -147,6 +160,24 @@ module dcc_tb_media
   // ----------------------------------------------------------------------
   // Access for the tests
   // ----------------------------------------------------------------------
+
+  function automatic void clear_service();
+    service_max = 0;
+  endfunction
+
+  // the same, with the reads and the victim still open counted up to now
+  function automatic longint unsigned service(longint unsigned now);
+    longint unsigned longest;
+    longest = service_max;
+    if (req_holding && now - request_presented > longest)
+      longest = now - request_presented;
+    foreach (reads[position])
+      if (!reads[position].held && now - reads[position].presented > longest)
+        longest = now - reads[position].presented;
+    if (victim_open && now - victim_presented > longest)
+      longest = now - victim_presented;
+    return longest;
+  endfunction
 
   function automatic void clear_counts();
     victims = 0;
@@ -204,6 +235,7 @@ module dcc_tb_media
       returning = 0;
       return_beat = 0;
       wq_beat = 0;
+      victim_open = 0;
       req_holding = 0;
       wq_holding = 0;
       req_ready_q <= 0;
@@ -220,6 +252,13 @@ module dcc_tb_media
         bench_fail("media_req payload unknown while valid");
       if (wq_valid === 1'b1 && $isunknown({wq_addr, wq_data, wq_last, wq_poison}))
         bench_fail("media_wq payload unknown while valid");
+
+      if (req_valid === 1'b1 && !req_holding)
+        request_presented = cycle;
+      if (wq_valid === 1'b1 && !wq_holding && !wq_beat) begin
+        victim_presented = cycle;
+        victim_open = 1;
+      end
 
       // read request taken
       if (req_valid && req_ready_q) begin
@@ -243,6 +282,7 @@ module dcc_tb_media
           end
           read.due = cycle + longint'(rng.range(latency_min, latency_max)) - 1;
           read.held = hold_new || held_lines.exists(req_addr);
+          read.presented = request_presented;
           reads.push_back(read);
           id_busy[req_id] = 1;
           lines_read++;
@@ -283,6 +323,9 @@ module dcc_tb_media
             bench_fail($sformatf("victim %s (poison %0d) holds no live version of the line",
                                  line_name(wq_line), wq_poison));
           scoreboard.media_write(wq_line, data, wq_poison);
+          if (cycle - victim_presented > service_max)
+            service_max = cycle - victim_presented;
+          victim_open = 0;
           victims++;
           lines_written++;
           written_lines.push_back(wq_line);
@@ -313,6 +356,8 @@ module dcc_tb_media
           current = reads[choice];
           reads.delete(choice);
           returning = 1;
+          if (cycle + 1 - current.presented > service_max)
+            service_max = cycle + 1 - current.presented;
           rd_valid_q <= 1;
           rd_id_q <= current.id;
           rd_data_q <= current.data[255:0];
