@@ -21,13 +21,14 @@ package dcc_ref_model_pkg;
   // Every version since the last completed write is kept, because a
   // write-back or a victim may carry any of them.
   class dcc_line_state;
-    line_data_t data [$];
-    poison_t    poison [$];
-    int         version_number [$];
-    line_mask_t covered;
-    bit         written;
-    int         next_version;
-    int         dram_version;
+    line_data_t      data [$];
+    poison_t         poison [$];
+    int              version_number [$];
+    line_mask_t      covered;
+    bit              written;
+    int              next_version;
+    int              dram_version;
+    longint unsigned dram_cycle;
 
     function new(line_data_t initial_data);
       data.push_back(initial_data);
@@ -37,6 +38,7 @@ package dcc_ref_model_pkg;
       written = 0;
       next_version = 1;
       dram_version = 0;
+      dram_cycle = 0;
     endfunction
 
     function line_data_t current_data();
@@ -388,8 +390,10 @@ package dcc_ref_model_pkg;
       int            version;
       line_state = state(line);
       version = line_state.holds(data, poison);
-      if (version > line_state.dram_version)
+      if (version > line_state.dram_version) begin
         line_state.dram_version = version;
+        line_state.dram_cycle = bench_cycle;
+      end
     endfunction
 
     // ------------------------------------------------------------------

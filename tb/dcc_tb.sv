@@ -586,6 +586,143 @@ module dcc_tb;
   end
 
   // ----------------------------------------------------------------------
+  // Waits beside a long pass at L3
+  // ----------------------------------------------------------------------
+
+  // Read hits of other indices are timed from their beat 0 on dram_rd to
+  // their first host_rsp beat, with the shorter bound while no completion
+  // has waited meanwhile. Writes of the stream are timed from beat 0 on
+  // host_req to their completion, and from dram_wr taking the line that
+  // holds them to their completion.
+  localparam longint LINE_WAIT_CYCLES       = 55;
+  localparam longint LINE_WAIT_ALONE_CYCLES = 38;
+  localparam longint COMPLETION_CYCLES      = 36 + 3 * 63;
+
+  function automatic longint stream_write_cycles(int round_trip);
+    return 4 * longint'(round_trip) + 527;
+  endfunction
+
+  bit              pass_check;
+  bit              time_writes;
+  line_addr_t      stream_line;
+  longint          write_limit;
+  index_t          timed_reads [bit [15:0]];
+  longint unsigned timed_read_start [bit [15:0]];
+  bit              timed_read_shared [bit [15:0]];
+  longint unsigned timed_writes [bit [15:0]];
+  longint unsigned timed_due [bit [15:0]];
+  bit [15:0]       timed_done [$];
+  bit              completion_waits;
+  longint          line_wait_max;
+  longint          write_wait_max;
+  longint          completion_wait_max;
+  int              line_waits;
+  int              writes_timed;
+
+  initial begin
+    pass_check = 0;
+    time_writes = 0;
+    stream_line = '0;
+    write_limit = 0;
+    completion_waits = 0;
+    line_wait_max = 0;
+    write_wait_max = 0;
+    completion_wait_max = 0;
+    line_waits = 0;
+    writes_timed = 0;
+  end
+
+  // a completion waits from dram_wr taking its line until host_rsp takes it
+  function automatic bit any_completion_due();
+    foreach (scoreboard.outstanding[id])
+      if (scoreboard.outstanding[id].write && scoreboard.outstanding[id].version_number > 0 &&
+          scoreboard.state(scoreboard.outstanding[id].line).dram_version >= scoreboard.outstanding[id].version_number)
+        return 1;
+    return 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1 || !pass_check) begin
+      timed_reads.delete();
+      timed_read_start.delete();
+      timed_read_shared.delete();
+      timed_writes.delete();
+      timed_due.delete();
+    end else begin
+      completion_waits = any_completion_due();
+      if (host_req_valid && host_req_ready === 1'b1 && !host_req_in_write) begin
+        if (host_req_write && host_req_addr[45:6] == stream_line && time_writes) begin
+          timed_writes[host_req_id] = cycle;
+        end else if (!host_req_write && host_req_addr[33:6] != line_index(stream_line)) begin
+          timed_reads[host_req_id] = host_req_addr[33:6];
+          timed_read_start[host_req_id] = cycle;
+          timed_read_shared[host_req_id] = 0;
+        end
+      end
+
+      // reads of other indices, from their own beat 0 on dram_rd
+      timed_done.delete();
+      foreach (timed_reads[id])
+        if (u_dram.first_beat_at.exists(timed_reads[id]) &&
+            u_dram.first_beat_at[timed_reads[id]] > timed_read_start[id]) begin
+          longint waited;
+          waited = cycle - longint'(u_dram.first_beat_at[timed_reads[id]]);
+          if (completion_waits)
+            timed_read_shared[id] = 1;
+          if (host_rsp_valid === 1'b1 && !host_rsp_write && !host_rsp_last && host_rsp_id == id) begin
+            if (waited > line_wait_max)
+              line_wait_max = waited;
+            line_waits++;
+            if (!timed_read_shared[id] && waited > LINE_WAIT_ALONE_CYCLES)
+              bench_fail($sformatf("read hit of index %07h on host_rsp %0d cycles after its beat 0 on dram_rd, with no completion waiting, above %0d",
+                                   timed_reads[id], waited, LINE_WAIT_ALONE_CYCLES));
+            timed_done.push_back(id);
+          end else if (waited >= LINE_WAIT_CYCLES) begin
+            bench_fail($sformatf("read hit of index %07h not on host_rsp within %0d cycles of its beat 0 on dram_rd",
+                                 timed_reads[id], LINE_WAIT_CYCLES));
+          end
+        end
+      foreach (timed_done[position]) begin
+        timed_reads.delete(timed_done[position]);
+        timed_read_start.delete(timed_done[position]);
+        timed_read_shared.delete(timed_done[position]);
+      end
+
+      // writes of the stream
+      timed_done.delete();
+      foreach (timed_writes[id]) begin
+        longint waited;
+        waited = cycle - longint'(timed_writes[id]);
+        if (!timed_due.exists(id) && scoreboard.outstanding.exists(id) &&
+            scoreboard.outstanding[id].version_number > 0 &&
+            scoreboard.state(stream_line).dram_version >= scoreboard.outstanding[id].version_number)
+          timed_due[id] = scoreboard.state(stream_line).dram_cycle;
+        if (host_rsp_valid === 1'b1 && host_rsp_ready && host_rsp_write && host_rsp_id == id) begin
+          if (waited > write_wait_max)
+            write_wait_max = waited;
+          writes_timed++;
+          if (!timed_due.exists(id))
+            bench_fail($sformatf("write id %04h to %s completed before a DRAM write held it", id,
+                                 line_name(stream_line)));
+          else if (cycle - longint'(timed_due[id]) > completion_wait_max)
+            completion_wait_max = cycle - longint'(timed_due[id]);
+          if (timed_due.exists(id) && cycle - longint'(timed_due[id]) > COMPLETION_CYCLES)
+            bench_fail($sformatf("write id %04h to %s completed %0d cycles after dram_wr took its line, above %0d", id,
+                                 line_name(stream_line), cycle - longint'(timed_due[id]), COMPLETION_CYCLES));
+          timed_done.push_back(id);
+        end
+        if (waited > write_limit)
+          bench_fail($sformatf("write id %04h to %s taken at %0d not completed within %0d cycles", id,
+                               line_name(stream_line), timed_writes[id], write_limit));
+      end
+      foreach (timed_done[position]) begin
+        timed_writes.delete(timed_done[position]);
+        timed_due.delete(timed_done[position]);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Test steps
   // ----------------------------------------------------------------------
 
@@ -1527,6 +1664,80 @@ module dcc_tb;
   // Run same_line, one line and one index
   // ----------------------------------------------------------------------
 
+  // A long stream to one line, one request every two cycles, with requests
+  // of other indices issued during it. Writes of the stream are timed only
+  // while the other indices send read hits alone, as the bound requires.
+  task automatic long_pass(line_addr_t line, int round_trip);
+    line_addr_t others [$];
+    int         other_reads;
+    int         other;
+    quiet_neighbours();
+    u_dram.latency_min = round_trip;
+    u_dram.latency_max = round_trip;
+    for (int number = 0; number < 8; number++) begin
+      others.push_back(line_at('h2A8 + number, line_index(line) + 'h40 + number * 3));
+      preload(others[number], rng.line(), number % 2);
+    end
+    preload(line, rng.line(), 1);
+    wait_quiet();
+
+    stream_line = line;
+    write_limit = stream_write_cycles(round_trip);
+    line_wait_max = 0;
+    write_wait_max = 0;
+    completion_wait_max = 0;
+    line_waits = 0;
+    writes_timed = 0;
+    other_reads = 0;
+    pass_check = 1;
+    time_writes = 1;
+    u_host.pace = 2;
+
+    // Read hits of other indices in pairs, the second one at a spacing that
+    // moves over the retried stream's new pass from pair to pair
+    for (int number = 0; number < 2000; number++)
+      if (number % 100 == 25 || number % 100 == 39 + (number / 100) % 20) begin
+        read_line(others[other_reads % 8]);
+        other_reads++;
+      end else if (rng.chance(4)) begin
+        random_write(line);
+      end else begin
+        read_line(line);
+      end
+    while (!u_host.idle() || timed_writes.size() > 0)
+      next_cycle();
+    time_writes = 0;
+
+    // reads and writes of other indices
+    other = 0;
+    for (int number = 0; number < 600; number++)
+      if (number % 50 == 25) begin
+        if (other % 2 == 1) begin
+          random_write(others[other % 8]);
+        end else begin
+          read_line(others[other % 8]);
+          other_reads++;
+        end
+        other++;
+      end else if (rng.chance(10)) begin
+        random_write(line);
+      end else begin
+        read_line(line);
+      end
+    wait_responses();
+    u_host.pace = 0;
+    pass_check = 0;
+
+    $display("FIGURE same_line_other_wait_cycles %0d", line_wait_max);
+    $display("FIGURE same_line_write_wait_cycles %0d", write_wait_max);
+    $display("FIGURE same_line_completion_wait_cycles %0d", completion_wait_max);
+    if (line_waits != other_reads || writes_timed == 0)
+      bench_fail($sformatf("long pass timed %0d of %0d reads of other indices and %0d writes", line_waits, other_reads,
+                           writes_timed));
+    others.push_back(line);
+    read_back(others);
+  endtask
+
   task automatic test_same_line();
     line_addr_t line_a;
     line_addr_t line_b;
@@ -1629,6 +1840,9 @@ module dcc_tb;
       case_reservation_order(round, 15 + 15 * round);
     for (int round = 0; round < 4; round++)
       case_install_turn(round);
+
+    // other indices and writes beside a long pass
+    long_pass(line_at('h2B0, 'h2400), 40);
   endtask
 
   // ----------------------------------------------------------------------

@@ -93,6 +93,7 @@ module dcc_tb_dram
   // per index, for directed tests
   int              reads_of [index_t];
   int              returns_of [index_t];
+  longint unsigned first_beat_at [index_t];
   line_addr_t      written_lines [$];
   // Longest service since the last clear: a read from its command presented
   // to its beat 0 due, a write from its command presented to both beats taken
@@ -410,6 +411,8 @@ module dcc_tb_dram
         end
         if (rd_beat_number)
           returns_of[returns[0].index] = returned(returns[0].index) + 1;
+        else
+          first_beat_at[returns[0].index] = cycle;
         void'(returns.pop_front());
         rd_beat_number = !rd_beat_number;
       end

@@ -38,6 +38,7 @@ module dcc_tb_host
   int              ready_percent;
   int              ready_block;
   int              resume_delay;
+  int              pace;
   bit              hold;
 
   // ----------------------------------------------------------------------
@@ -52,6 +53,7 @@ module dcc_tb_host
   bit [15:0]       current_id;
   bit [5:0]        low_bits;
   int              resume_count;
+  longint unsigned last_start;
 
   bit              rsp_in_read;
   bit [15:0]       rsp_read_id;
@@ -97,6 +99,8 @@ module dcc_tb_host
     ready_percent = 100;
     ready_block = 0;
     resume_delay = 0;
+    pace = 0;
+    last_start = 0;
     hold = 0;
     busy = 0;
     beat = 0;
@@ -318,7 +322,9 @@ module dcc_tb_host
           req_valid_q <= 0;
         else
           present();
-      end else if (queue.size() > 0 && !hold && resume_count == 0 && !rng.chance(gap_percent)) begin
+      end else if (queue.size() > 0 && !hold && resume_count == 0 && cycle + 1 - last_start >= pace &&
+                   !rng.chance(gap_percent)) begin
+        last_start = cycle + 1;
         current = queue.pop_front();
         current_id = free_id();
         low_bits = 6'(rng.next());
