@@ -524,10 +524,11 @@ module dcc_tb;
   // at most one miss: two lookup reads (the second for a rest retried on a
   // full or serving MSHR), a media read, the fill unit's service of its
   // MSHR behind at most M others, each waiting for its victim and install,
-  // and the decisions of the other slots ahead of it at L3. R, L and H are
-  // the longest DRAM, media and host response services so far.
+  // and the decisions of the other slots ahead of it at L3. A target's
+  // response starts within 33 cycles behind read hits (age rule). R, L and
+  // H are the longest DRAM, media and host response services so far.
   localparam longint STEP_CYCLES  = 14;
-  localparam longint SERVE_CYCLES = 16;
+  localparam longint SERVE_CYCLES = 4 * (33 + 2) + 8;
   localparam int     SLOTS        = 64;
 
   bit     progress_check;
@@ -552,7 +553,7 @@ module dcc_tb;
     host = longint'(u_host.service(cycle));
     ahead = longint'(SLOTS - 1);
     return 2 * dram + media + longint'(other_mshrs + 1) * (dram + media + 8 * host + SERVE_CYCLES) +
-           ahead * (2 + 2 * host) + STEP_CYCLES;
+           ahead * (3 + 2 * host) + STEP_CYCLES;
   endfunction
 
   always @(posedge clk_core) begin
