@@ -1667,9 +1667,10 @@ module dcc_tb;
 
   // A long stream to one line, one request every two cycles, with requests
   // of other indices issued during it. Writes of the stream are timed only
-  // while the other indices send read hits alone, as the bound requires.
+  // while the other indices send read hits alone, as the bounds require.
   task automatic long_pass(line_addr_t line, int round_trip);
     line_addr_t others [$];
+    line_addr_t misses [$];
     int         other_reads;
     int         other;
     quiet_neighbours();
@@ -1726,8 +1727,36 @@ module dcc_tb;
         read_line(line);
       end
     wait_responses();
-    u_host.pace = 0;
+
+    // Single writes in a stream of reads, which fills every host_rsp cycle
+    time_writes = 1;
+    for (int number = 0; number < 600; number++)
+      if (number % 200 == 100)
+        random_write(line);
+      else
+        read_line(line);
+    wait_responses();
+    time_writes = 0;
     pass_check = 0;
+
+    // read misses of other indices, answered while the stream goes on
+    u_media.latency_min = 40;
+    u_media.latency_max = 60;
+    for (int number = 0; number < 600; number++)
+      if (number == 100 || number == 300) begin
+        misses.push_back(line_at('h2C8 + number / 100, line_index(line) + 'h80 + number / 100 * 5));
+        read_line(misses[misses.size() - 1]);
+      end else begin
+        read_line(line);
+      end
+    while (!u_host.idle())
+      next_cycle();
+    foreach (misses[position])
+      if (scoreboard.line_in_use(misses[position]))
+        bench_fail($sformatf("read miss of %s not answered while the stream to %s went on", line_name(misses[position]),
+                             line_name(line)));
+    wait_responses();
+    u_host.pace = 0;
 
     $display("FIGURE same_line_other_wait_cycles %0d", line_wait_max);
     $display("FIGURE same_line_write_wait_cycles %0d", write_wait_max);
@@ -1736,6 +1765,8 @@ module dcc_tb;
       bench_fail($sformatf("long pass timed %0d of %0d reads of other indices and %0d writes", line_waits, other_reads,
                            writes_timed));
     others.push_back(line);
+    foreach (misses[position])
+      others.push_back(misses[position]);
     read_back(others);
   endtask
 
