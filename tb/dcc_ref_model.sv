@@ -21,13 +21,14 @@ package dcc_ref_model_pkg;
   // Every version since the last completed write is kept, because a
   // write-back or a victim may carry any of them.
   class dcc_line_state;
-    line_data_t data [$];
-    poison_t    poison [$];
-    int         version_number [$];
-    line_mask_t covered;
-    bit         written;
-    int         next_version;
-    int         dram_version;
+    line_data_t      data [$];
+    poison_t         poison [$];
+    int              version_number [$];
+    line_mask_t      covered;
+    bit              written;
+    int              next_version;
+    int              dram_version;
+    longint unsigned dram_cycle;
 
     function new(line_data_t initial_data);
       data.push_back(initial_data);
@@ -37,6 +38,7 @@ package dcc_ref_model_pkg;
       written = 0;
       next_version = 1;
       dram_version = 0;
+      dram_cycle = 0;
     endfunction
 
     function line_data_t current_data();
@@ -109,7 +111,9 @@ package dcc_ref_model_pkg;
     poison_t         expected_poison;
     int              version_number;
     longint unsigned accepted;
+    longint unsigned started;
     longint unsigned order;
+    int              other_tags;
   } request_t;
 
   // ----------------------------------------------------------------------
@@ -207,6 +211,16 @@ package dcc_ref_model_pkg;
     // Host channel events
     // ------------------------------------------------------------------
 
+    // outstanding requests of the line's index with another tag
+    function int other_tag_count(line_addr_t line);
+      int count;
+      count = 0;
+      foreach (outstanding[id])
+        if (line_index(outstanding[id].line) == line_index(line) && line_tag(outstanding[id].line) != line_tag(line))
+          count++;
+      return count;
+    endfunction
+
     function bit id_busy(bit [15:0] id);
       return outstanding.exists(id);
     endfunction
@@ -232,7 +246,9 @@ package dcc_ref_model_pkg;
       request.mask = '0;
       request.version_number = 0;
       request.accepted = cycle;
+      request.started = cycle;
       request.order = order_count++;
+      request.other_tags = other_tag_count(line);
       if (unknown_lines.exists(line_index(line))) begin
         request.expected_data = unknown_lines[line_index(line)];
         request.expected_poison = POISON_YES;
@@ -250,7 +266,7 @@ package dcc_ref_model_pkg;
     endfunction
 
     function void accept_write(bit [15:0] id, line_addr_t line, line_data_t data, line_mask_t mask,
-                               longint unsigned cycle);
+                               longint unsigned cycle, longint unsigned beat0_cycle);
       request_t request;
       if (outstanding.exists(id))
         bench_fail($sformatf("host reused id %04h while outstanding", id));
@@ -260,7 +276,9 @@ package dcc_ref_model_pkg;
       request.mask = mask;
       request.expected_data = '0;
       request.accepted = cycle;
+      request.started = beat0_cycle;
       request.order = order_count++;
+      request.other_tags = other_tag_count(line);
       if (unknown_lines.exists(line_index(line))) begin
         request.expected_poison = POISON_YES;
         request.version_number = -1;
@@ -372,8 +390,10 @@ package dcc_ref_model_pkg;
       int            version;
       line_state = state(line);
       version = line_state.holds(data, poison);
-      if (version > line_state.dram_version)
+      if (version > line_state.dram_version) begin
         line_state.dram_version = version;
+        line_state.dram_cycle = bench_cycle;
+      end
     endfunction
 
     // ------------------------------------------------------------------

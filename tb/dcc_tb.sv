@@ -463,6 +463,9 @@ module dcc_tb;
             if (lookup_indexes[position] == dram_cmd_addr) begin
               if (cycle - lookup_starts[position] > lookup_latency_max)
                 lookup_latency_max = int'(cycle - lookup_starts[position]);
+              if (cycle - lookup_starts[position] > 4)
+                bench_fail($sformatf("lookup read of index %07h came %0d cycles after the request accepted at %0d",
+                                     dram_cmd_addr, cycle - lookup_starts[position], lookup_starts[position]));
               lookup_starts.delete(position);
               lookup_indexes.delete(position);
               break;
@@ -477,6 +480,9 @@ module dcc_tb;
         if (expect_hit_response && hit_data_cycle >= 0 && host_rsp_valid === 1'b1 && !host_rsp_write) begin
           if (cycle - hit_data_cycle > response_latency_max)
             response_latency_max = int'(cycle - hit_data_cycle);
+          if (cycle - hit_data_cycle > 6)
+            bench_fail($sformatf("read hit data accepted at %0d on host_rsp only %0d cycles later", hit_data_cycle,
+                                 cycle - hit_data_cycle));
           response_latency_count++;
           expect_hit_response = 0;
           hit_data_cycle = -1;
@@ -494,10 +500,10 @@ module dcc_tb;
       lookup_indexes.delete();
     end
 
-    if (cycle > watchdog_cycles)
+    if (watchdog_cycles > 0 && cycle > watchdog_cycles)
       bench_fail($sformatf("watchdog: run still going after %0d cycles, %0d requests waiting:%s",
                            watchdog_cycles, scoreboard.pending(), scoreboard.describe_pending()));
-    if ((cycle % 32) == 0 && scoreboard != null && scoreboard.pending() > 0) begin
+    if (!progress_check && (cycle % 32) == 0 && scoreboard != null && scoreboard.pending() > 0) begin
       longint wait_now;
       wait_now = cycle - longint'(scoreboard.oldest_accepted());
       if (wait_now > longest_wait)
@@ -505,6 +511,215 @@ module dcc_tb;
       if (wait_now > max_wait)
         bench_fail($sformatf("a request has waited %0d cycles for its response:%s", wait_now,
                              scoreboard.describe_pending()));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Forward progress
+  // ----------------------------------------------------------------------
+
+  // Stress runs bound the wait of every request instead of the whole run.
+  // N requests of other tags ahead of a request at its index split the
+  // chain before it into at most 2N + 1 runs of one tag, and each run costs
+  // at most one miss: two lookup reads (the second for a rest retried on a
+  // full or serving MSHR), a media read, the fill unit's service of its
+  // MSHR behind at most M others, each waiting for its victim and install,
+  // and the decisions of the other slots ahead of it at L3. A target's
+  // response starts within 33 cycles behind read hits (age rule). R, L and
+  // H are the longest DRAM, media and host response services so far.
+  localparam longint STEP_CYCLES  = 14;
+  localparam longint SERVE_CYCLES = 4 * (33 + 2) + 8;
+  localparam int     SLOTS        = 64;
+
+  bit     progress_check;
+  int     other_mshrs;
+  longint progress_worst;
+  longint last_progress;
+
+  initial begin
+    progress_check = 0;
+    other_mshrs = 0;
+    progress_worst = 0;
+    last_progress = 0;
+  end
+
+  function automatic longint run_bound();
+    longint dram;
+    longint media;
+    longint host;
+    longint ahead;
+    dram = longint'(u_dram.service(cycle));
+    media = longint'(u_media.service(cycle));
+    host = longint'(u_host.service(cycle));
+    ahead = longint'(SLOTS - 1);
+    return 2 * dram + media + longint'(other_mshrs + 1) * (dram + media + 8 * host + SERVE_CYCLES) +
+           ahead * (3 + 2 * host) + STEP_CYCLES;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1 || !progress_check) begin
+      last_progress = cycle;
+    end else if (scoreboard != null) begin
+      longint run;
+      run = run_bound();
+      foreach (scoreboard.outstanding[id]) begin
+        longint waited;
+        longint bound;
+        waited = cycle - longint'(scoreboard.outstanding[id].started);
+        bound = longint'(2 * scoreboard.outstanding[id].other_tags + 1) * run;
+        if (waited * 100 / bound > progress_worst)
+          progress_worst = waited * 100 / bound;
+        if (waited > bound)
+          bench_fail($sformatf("id %04h %s accepted at %0d waited %0d cycles, above %0d (N %0d, M %0d, R %0d, L %0d, H %0d)",
+                               id, line_name(scoreboard.outstanding[id].line), scoreboard.outstanding[id].started,
+                               waited, bound, scoreboard.outstanding[id].other_tags, other_mshrs,
+                               u_dram.service(cycle), u_media.service(cycle), u_host.service(cycle)));
+      end
+
+      // a request held at host_req waits at most for a slot to free
+      if ((host_req_valid && host_req_ready === 1'b1) || (host_rsp_valid === 1'b1 && host_rsp_ready) ||
+          (!host_req_valid && scoreboard.pending() == 0))
+        last_progress = cycle;
+      if (cycle - last_progress > longint'(2 * (SLOTS - 1) + 1) * run)
+        bench_fail($sformatf("no request taken or answered for %0d cycles:%s", cycle - last_progress,
+                             scoreboard.describe_pending()));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Waits beside a long pass at L3
+  // ----------------------------------------------------------------------
+
+  // Read hits of other indices are timed from their beat 0 on dram_rd to
+  // their first host_rsp beat, with the shorter bound while no completion
+  // has waited meanwhile. Writes of the stream are timed from beat 0 on
+  // host_req to their completion, and from dram_wr taking the line that
+  // holds them to their completion.
+  localparam longint LINE_WAIT_CYCLES       = 55;
+  localparam longint LINE_WAIT_ALONE_CYCLES = 38;
+  localparam longint COMPLETION_CYCLES      = 36 + 3 * 63;
+
+  function automatic longint stream_write_cycles(int round_trip);
+    return 4 * longint'(round_trip) + 527;
+  endfunction
+
+  bit              pass_check;
+  bit              time_writes;
+  line_addr_t      stream_line;
+  longint          write_limit;
+  index_t          timed_reads [bit [15:0]];
+  longint unsigned timed_read_start [bit [15:0]];
+  bit              timed_read_shared [bit [15:0]];
+  longint unsigned timed_writes [bit [15:0]];
+  longint unsigned timed_due [bit [15:0]];
+  bit [15:0]       timed_done [$];
+  bit              completion_waits;
+  longint          line_wait_max;
+  longint          write_wait_max;
+  longint          completion_wait_max;
+  int              line_waits;
+  int              writes_timed;
+
+  initial begin
+    pass_check = 0;
+    time_writes = 0;
+    stream_line = '0;
+    write_limit = 0;
+    completion_waits = 0;
+    line_wait_max = 0;
+    write_wait_max = 0;
+    completion_wait_max = 0;
+    line_waits = 0;
+    writes_timed = 0;
+  end
+
+  // a completion waits from dram_wr taking its line until host_rsp takes it
+  function automatic bit any_completion_due();
+    foreach (scoreboard.outstanding[id])
+      if (scoreboard.outstanding[id].write && scoreboard.outstanding[id].version_number > 0 &&
+          scoreboard.state(scoreboard.outstanding[id].line).dram_version >= scoreboard.outstanding[id].version_number)
+        return 1;
+    return 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1 || !pass_check) begin
+      timed_reads.delete();
+      timed_read_start.delete();
+      timed_read_shared.delete();
+      timed_writes.delete();
+      timed_due.delete();
+    end else begin
+      completion_waits = any_completion_due();
+      if (host_req_valid && host_req_ready === 1'b1 && !host_req_in_write) begin
+        if (host_req_write && host_req_addr[45:6] == stream_line && time_writes) begin
+          timed_writes[host_req_id] = cycle;
+        end else if (!host_req_write && host_req_addr[33:6] != line_index(stream_line)) begin
+          timed_reads[host_req_id] = host_req_addr[33:6];
+          timed_read_start[host_req_id] = cycle;
+          timed_read_shared[host_req_id] = 0;
+        end
+      end
+
+      // reads of other indices, from their own beat 0 on dram_rd
+      timed_done.delete();
+      foreach (timed_reads[id])
+        if (u_dram.first_beat_at.exists(timed_reads[id]) &&
+            u_dram.first_beat_at[timed_reads[id]] > timed_read_start[id]) begin
+          longint waited;
+          waited = cycle - longint'(u_dram.first_beat_at[timed_reads[id]]);
+          if (completion_waits)
+            timed_read_shared[id] = 1;
+          if (host_rsp_valid === 1'b1 && !host_rsp_write && !host_rsp_last && host_rsp_id == id) begin
+            if (waited > line_wait_max)
+              line_wait_max = waited;
+            line_waits++;
+            if (!timed_read_shared[id] && waited > LINE_WAIT_ALONE_CYCLES)
+              bench_fail($sformatf("read hit of index %07h on host_rsp %0d cycles after its beat 0 on dram_rd, with no completion waiting, above %0d",
+                                   timed_reads[id], waited, LINE_WAIT_ALONE_CYCLES));
+            timed_done.push_back(id);
+          end else if (waited >= LINE_WAIT_CYCLES) begin
+            bench_fail($sformatf("read hit of index %07h not on host_rsp within %0d cycles of its beat 0 on dram_rd",
+                                 timed_reads[id], LINE_WAIT_CYCLES));
+          end
+        end
+      foreach (timed_done[position]) begin
+        timed_reads.delete(timed_done[position]);
+        timed_read_start.delete(timed_done[position]);
+        timed_read_shared.delete(timed_done[position]);
+      end
+
+      // writes of the stream
+      timed_done.delete();
+      foreach (timed_writes[id]) begin
+        longint waited;
+        waited = cycle - longint'(timed_writes[id]);
+        if (!timed_due.exists(id) && scoreboard.outstanding.exists(id) &&
+            scoreboard.outstanding[id].version_number > 0 &&
+            scoreboard.state(stream_line).dram_version >= scoreboard.outstanding[id].version_number)
+          timed_due[id] = scoreboard.state(stream_line).dram_cycle;
+        if (host_rsp_valid === 1'b1 && host_rsp_ready && host_rsp_write && host_rsp_id == id) begin
+          if (waited > write_wait_max)
+            write_wait_max = waited;
+          writes_timed++;
+          if (!timed_due.exists(id))
+            bench_fail($sformatf("write id %04h to %s completed before a DRAM write held it", id,
+                                 line_name(stream_line)));
+          else if (cycle - longint'(timed_due[id]) > completion_wait_max)
+            completion_wait_max = cycle - longint'(timed_due[id]);
+          if (timed_due.exists(id) && cycle - longint'(timed_due[id]) > COMPLETION_CYCLES)
+            bench_fail($sformatf("write id %04h to %s completed %0d cycles after dram_wr took its line, above %0d", id,
+                                 line_name(stream_line), cycle - longint'(timed_due[id]), COMPLETION_CYCLES));
+          timed_done.push_back(id);
+        end
+        if (waited > write_limit)
+          bench_fail($sformatf("write id %04h to %s taken at %0d not completed within %0d cycles", id,
+                               line_name(stream_line), timed_writes[id], write_limit));
+      end
+      foreach (timed_done[position]) begin
+        timed_writes.delete(timed_done[position]);
+        timed_due.delete(timed_done[position]);
+      end
     end
   end
 
@@ -965,6 +1180,45 @@ module dcc_tb;
     wait_responses();
   endtask
 
+  // An install queued behind an older write-back of its index, with a
+  // write-back of another index sent first so that the install has its turn
+  task automatic case_install_turn(int round);
+    line_addr_t line_a;
+    line_addr_t line_b;
+    line_addr_t line_x;
+    line_addr_t order [$];
+    index_t     index;
+    int         lookups;
+    int         first_write;
+    index = index_t'('hA800 + round * 16);
+    line_a = line_at('h1A9 + round, index);
+    line_b = line_at('h1B9 + round, index);
+    line_x = line_at('h1C9 + round, index + 1);
+    preload(line_a, rng.line(), round % 2);
+    preload(line_x, rng.line(), 0);
+    wait_quiet();
+    lookups = u_dram.lookups(index);
+    first_write = u_dram.written_lines.size();
+    random_write(line_x);
+    write_line(line_a, rng.line(), {32'h0, 32'hFFFF_FFFF});
+    write_line(line_b, rng.line(), {32'hFFFF_FFFF, 32'h0});
+    wait_lookup(index, lookups + 1);
+    u_dram.cmd_hold = 1;
+    cycles(60 + 20 * round);
+    u_dram.cmd_hold = 0;
+    wait_quiet();
+    for (int position = first_write; position < u_dram.written_lines.size(); position++)
+      if (line_index(u_dram.written_lines[position]) == index)
+        order.push_back(u_dram.written_lines[position]);
+    if (order.size() != 2 || order[0] != line_a || order[1] != line_b)
+      bench_fail($sformatf("install of %s not behind the write-back of %s (%0d writes of the index)",
+                           line_name(line_b), line_name(line_a), order.size()));
+    read_line(line_a);
+    read_line(line_b);
+    read_line(line_x);
+    wait_responses();
+  endtask
+
   // a retried head waits for the write-back queued ahead of it
   task automatic case_retried_head(int round, int hold_cycles);
     line_addr_t line_a;
@@ -1143,6 +1397,41 @@ module dcc_tb;
     wait_responses();
     if (first_release < 0 || first_release >= u_media.read_lines.size() || u_media.read_lines[first_release] != line)
       bench_fail($sformatf("first MSHR freed did not go to the retried read of %s", line_name(line)));
+  endtask
+
+  // Freed MSHRs on both sides of the media request pointer. The first
+  // request waits at media_req while the second is picked, so the two
+  // left are picked together after the second has gone.
+  task automatic case_request_pointer(int round);
+    line_addr_t      held [$];
+    line_addr_t      line;
+    int              entries [4];
+    longint unsigned reads;
+    int              waiting;
+    entries[0] = round % 2;
+    entries[1] = round + 1;
+    entries[2] = round + 2;
+    entries[3] = 16 + (round + 3) % 8;
+    hold_mshrs('hE900 + round * 32, held);
+    foreach (entries[position]) begin
+      if (!u_media.read_of_id(6'(entries[position]), line))
+        bench_fail($sformatf("no media read outstanding for MSHR %0d", entries[position]));
+      u_media.release_line(line);
+    end
+    waiting = scoreboard.pending();
+    while (scoreboard.pending() > waiting - 4)
+      next_cycle();
+    cycles(40);
+
+    reads = u_media.lines_read;
+    u_media.req_ready_percent = 0;
+    for (int number = 0; number < 4; number++)
+      read_line(line_at('h3E1, 'hEC00 + round * 8 + number));
+    cycles(60);
+    u_media.req_ready_percent = 100;
+    wait_media_reads(reads + 4);
+    u_media.release_all();
+    wait_responses();
   endtask
 
   // a DRAM controller that takes no command while a return waits
@@ -1376,6 +1665,111 @@ module dcc_tb;
   // Run same_line, one line and one index
   // ----------------------------------------------------------------------
 
+  // A long stream to one line, one request every two cycles, with requests
+  // of other indices issued during it. Writes of the stream are timed only
+  // while the other indices send read hits alone, as the bounds require.
+  task automatic long_pass(line_addr_t line, int round_trip);
+    line_addr_t others [$];
+    line_addr_t misses [$];
+    int         other_reads;
+    int         other;
+    quiet_neighbours();
+    u_dram.latency_min = round_trip;
+    u_dram.latency_max = round_trip;
+    for (int number = 0; number < 8; number++) begin
+      others.push_back(line_at('h2A8 + number, line_index(line) + 'h40 + number * 3));
+      preload(others[number], rng.line(), number % 2);
+    end
+    preload(line, rng.line(), 1);
+    wait_quiet();
+
+    stream_line = line;
+    write_limit = stream_write_cycles(round_trip);
+    line_wait_max = 0;
+    write_wait_max = 0;
+    completion_wait_max = 0;
+    line_waits = 0;
+    writes_timed = 0;
+    other_reads = 0;
+    pass_check = 1;
+    time_writes = 1;
+    u_host.pace = 2;
+
+    // Read hits of other indices in pairs, the second one at a spacing that
+    // moves over the retried stream's new pass from pair to pair
+    for (int number = 0; number < 2000; number++)
+      if (number % 100 == 25 || number % 100 == 39 + (number / 100) % 20) begin
+        read_line(others[other_reads % 8]);
+        other_reads++;
+      end else if (rng.chance(4)) begin
+        random_write(line);
+      end else begin
+        read_line(line);
+      end
+    while (!u_host.idle() || timed_writes.size() > 0)
+      next_cycle();
+    time_writes = 0;
+
+    // reads and writes of other indices
+    other = 0;
+    for (int number = 0; number < 600; number++)
+      if (number % 50 == 25) begin
+        if (other % 2 == 1) begin
+          random_write(others[other % 8]);
+        end else begin
+          read_line(others[other % 8]);
+          other_reads++;
+        end
+        other++;
+      end else if (rng.chance(10)) begin
+        random_write(line);
+      end else begin
+        read_line(line);
+      end
+    wait_responses();
+
+    // Single writes in a stream of reads, which fills every host_rsp cycle
+    time_writes = 1;
+    for (int number = 0; number < 600; number++)
+      if (number % 200 == 100)
+        random_write(line);
+      else
+        read_line(line);
+    wait_responses();
+    time_writes = 0;
+    pass_check = 0;
+
+    // read misses of other indices, answered while the stream goes on
+    u_media.latency_min = 40;
+    u_media.latency_max = 60;
+    for (int number = 0; number < 600; number++)
+      if (number == 100 || number == 300) begin
+        misses.push_back(line_at('h2C8 + number / 100, line_index(line) + 'h80 + number / 100 * 5));
+        read_line(misses[misses.size() - 1]);
+      end else begin
+        read_line(line);
+      end
+    while (!u_host.idle())
+      next_cycle();
+    foreach (misses[position])
+      if (scoreboard.line_in_use(misses[position]))
+        bench_fail($sformatf("read miss of %s not answered while the stream to %s went on", line_name(misses[position]),
+                             line_name(line)));
+    wait_responses();
+    u_host.pace = 0;
+
+    $display("FIGURE same_line_other_wait_cycles %0d", line_wait_max);
+    $display("FIGURE same_line_write_wait_cycles %0d", write_wait_max);
+    $display("FIGURE same_line_completion_wait_cycles %0d", completion_wait_max);
+    if (line_waits != other_reads || writes_timed == 0)
+      bench_fail($sformatf("long pass timed %0d of %0d reads of other indices and %0d writes", line_waits, other_reads,
+                           writes_timed));
+    others.push_back(line);
+    foreach (misses[position])
+      others.push_back(misses[position]);
+    read_back(others);
+  endtask
+
   task automatic test_same_line();
     line_addr_t line_a;
     line_addr_t line_b;
@@ -1476,6 +1870,11 @@ module dcc_tb;
       case_read_after_write(round, round < 4 ? 0 : 10);
     for (int round = 0; round < 6; round++)
       case_reservation_order(round, 15 + 15 * round);
+    for (int round = 0; round < 4; round++)
+      case_install_turn(round);
+
+    // other indices and writes beside a long pass
+    long_pass(line_at('h2B0, 'h2400), 40);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1636,6 +2035,8 @@ module dcc_tb;
     u_media.latency_min = 20;
     u_media.latency_max = 40;
     case_mshr_order();
+    for (int round = 0; round < 14; round++)
+      case_request_pointer(round);
     case_return_buffer();
   endtask
 
@@ -2404,8 +2805,11 @@ module dcc_tb;
     longint unsigned totals [$];
     longint unsigned observed [$];
     string           names [$];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 0;
+    progress_check = 1;
     quiet_neighbours();
+    // seven indices, one MSHR each at most
+    other_mshrs = 6;
     foreach (snapshot_sums[position])
       snapshot_sums[position] = 0;
     add_lines(lines, 'h8000 + rng.range(0, 255) * 64, 6, 3, 'h011, 3);
@@ -2415,6 +2819,9 @@ module dcc_tb;
         preload_random(lines[3 * index + rng.range(0, 2)], 50);
     for (int chunk = 0; chunk < 4; chunk++) begin
       busy_neighbours();
+      u_dram.clear_service();
+      u_media.clear_service();
+      u_host.clear_service();
       u_dram.flip_percent = 2;
       u_media.in_order = chunk == 2;
       random_requests(lines, 300, rng.range(35, 65));
@@ -2440,6 +2847,7 @@ module dcc_tb;
         bench_fail($sformatf("%s over the clearing snapshots is %0d, the bench counted %0d", names[position],
                              observed[position], totals[position]));
     $display("FIGURE retries %0d", snapshot_sums[4]);
+    $display("FIGURE wait_bound_used_percent %0d", progress_worst);
   endtask
 
   // ----------------------------------------------------------------------
