@@ -536,6 +536,73 @@ cycles instead of 100, a loss of 13.8%. Evenly mixed reads and writes leave
 enough free cycles at the write decisions, and the hit workload of the
 testbench keeps 32 GB/s. This loss is open (Design Review, F-4).
 
+Forward progress
+----------------
+
+Every request is answered within a bound that grows with the requests of
+other tags ahead of it at its index. The bound is stated in the service
+times of the neighbours, because every neighbour may hold its ready low.
+Its terms are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Term
+     - Meaning
+   * - N
+     - requests to the same DRAM index with another tag that are
+       outstanding (accepted and not yet completely answered) when the
+       request is accepted
+   * - M
+     - MSHRs of other indices that can be active at once, at most
+       MSHR_ENTRIES - 1, and one for each index in use
+   * - R
+     - longest DRAM service: a read command from its presentation on
+       ``dram_cmd`` to its beat 0 on ``dram_rd``, or a write from its
+       command's presentation until ``dram_cmd`` and ``dram_wr`` have taken
+       the command and both beats
+   * - L
+     - longest media service: a read from its presentation on ``media_req``
+       to its beat 0 on ``media_rd``, or a victim from the presentation of
+       its beat 0 on ``media_wq`` until its beat 1 is taken
+   * - H
+     - longest time that ``host_rsp`` holds a response beat before taking it
+
+A request accepted on ``host_req`` (beat 0 for a write) is answered
+completely within W cycles::
+
+    W = (2N + 1) x T
+    T = 2R + L + (M + 1)(R + L + 8H + 148) + 63(3 + 2H) + 14
+
+T is the cost of one run of requests of one tag. The N requests of other
+tags ahead form at most N runs, and runs of the request's own tag lie
+between them, so at most 2N + 1 runs exist, because a request of tag A
+behind one of tag B misses again once the line holds B (rules 3 and 4). A
+run costs at most one media read (L) and two lookup reads of the line (2R),
+the second one for a rest retried at a full target list or a serving MSHR.
+The fill unit serves one MSHR at a time (rule 6), with at most M others
+ahead of the run's own. Each service takes up to four targets, whose
+responses start within 33 cycles by the age rule and take two beats, plus
+8 cycles for a write target's staging read and the queueing of the install
+(4 x 35 + 8 = 148 cycles), eight response beats under back-pressure (8H),
+the wait for its own victim on ``media_wq`` (L) and the acceptance of its
+install (R). The line of the run's head can wait at L3 behind the
+decisions of the other 63 slots, each two or three cycles, plus two
+response beats (63(3 + 2H)). The fixed steps of a retried head, its beat 0
+and an MSHR's media read add 14 cycles.
+
+The bound holds while no MSHR, victim entry or write-back line is short.
+Rule 4 hands freed MSHRs and victim entries to the oldest waiting chain, so
+its retries are bounded in turn, but rule 1 gives a freed write-back line no
+order, so a chain retried for one is left out of the bound. Completions that
+wait beside a read-miss response go first, up to 3 cycles each, which the
+bound also leaves out. With every port ready (H = 0) and N = 0 the bound is
+9R + 8L + 1239 cycles at M = 6, far above a single miss, so it detects
+starvation and lost requests rather than slow service. The testbench asserts
+W for every request of its stress runs, with R, L and H taken as the longest
+services seen so far in the run and M = 6, as those runs use seven indices.
+
 Memories
 ========
 
