@@ -76,6 +76,9 @@ foreach mux {u_clk_core_mux u_hclk_mux} {
 # Unit enables folded into the leaf gates
 # ----------------------------------------------------------------------
 
+# New nets never share a name with a cell, which the parasitics of
+# sign-off could not tell apart.
+#
 # A leaf gate behind a unit gate takes the root clock instead, with the
 # unit's enable ANDed into its own. The registers see the same clock
 # edges, because each latch samples both enables at the same rising
@@ -99,7 +102,7 @@ foreach unit_gate [$block getInsts] {
         set leaf_enable [$leaf findITerm ENA]
         set name "[$leaf getName]_unit_enable"
         set and_gate [odb::dbInst_create $block $and_master $name]
-        set and_net  [odb::dbNet_create $block $name]
+        set and_net  [odb::dbNet_create $block "${name}_out"]
         [$and_gate findITerm A] connect [$leaf_enable getNet]
         [$and_gate findITerm B] connect $unit_enable
         [$and_gate findITerm Y] connect $and_net
@@ -165,7 +168,7 @@ foreach pattern $patterns {
         foreach pin {CLK ENA SE} {
             [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        set net [odb::dbNet_create $block "${name}_schedule"]
+        set net [odb::dbNet_create $block "${name}_schedule_clock"]
         [$copy findITerm GCLK] connect $net
         set x 0
         set y 0
@@ -263,7 +266,7 @@ foreach gate [$block getInsts] {
             foreach pin {CLK ENA SE} {
                 [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
             }
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block "${name}_clock"]
             [$copy findITerm GCLK] connect $net
             foreach point $cluster {
                 set load [lindex $point 0]

@@ -45,6 +45,13 @@ Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion
 9    hclk tree balanced to clk_core +45.7  0     +10.6  52       0     383 to 435      20,981 (56%)     signoff_run.rst
      in shift, ECO within DONT_USE,
      leaf gates moved first
+10   media pins under their         (n/a)  (n/a) (n/a)  6        (n/a) (n/a)           20,809 (56%)     east_edge.rst
+     registers, corner blockage,
+     buses spread (global route
+     only)
+11   new RTL (pass limit, age       +30.6  0     +5.9   5        0     315 to 335      21,194 (57%)     clock_tree.rst
+     rule), pins of run 10, gates
+     folded and copied, SLVT tree
 ==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
 
 Run 8 is the database that the first full sign-off run judged, and run 9

@@ -1,0 +1,165 @@
+..
+   ----------------------------------------------------------------------
+   clock_tree.rst
+   Run 11, clk_core insertion delay and the schedule row
+   ----------------------------------------------------------------------
+
+=====================================================
+Run 11: clk_core insertion delay and the schedule row
+=====================================================
+
+1. Failure
+==========
+
+Run 9 passed the sign-off command, but the own checks read a clk_core
+insertion delay of 450.4 ps at the latest flop against the cap of 350 ps
+(SS, late derate, counted from the ``clk_core`` port with its BUFx2
+driver), and a worst error of 23 ps on the one scheduled row against 15 ps.
+The latest path of that tree, on the placement estimate at SS, was:
+
+.. code-block:: text
+
+   clkbuf_0__0005_/A            BUFx12_L   95.7   port, port buffer, mux
+   clkbuf_leaf_0__0005_/A       BUFx12_L  136.9
+   u_cg_lookup.u_icg/CLK        ICGx5_L   201.2   unit gate, slew 75
+   clkbuf_0__0010_/A            BUFx12_L  235.8
+   clkbuf_leaf_1__0010_/A       BUFx12_L  277.5
+   clkbuf_leaf_11__0010_/A      BUFx12_L  330.5
+   u_lookup.clockgate$_49/CLK   ICGx4_L   388.6   leaf gate
+   clkbuf_0_u_lookup__13425_/A  BUFx12_L  418.2
+   queue_message[2][201]/CLK    SDFHx1_R  458.4
+
+Ten tree-builder settings had moved nothing beyond the spread of the runs
+(section 2 of the runs table). The time goes to structure: two gates in
+series with three buffers between them, and two more buffers below the
+leaf gate because the placer spreads the registers of one enable.
+
+2. Attempts
+===========
+
+Each attempt was judged at clock tree synthesis on one fixed placement
+first (about a minute each), and the kept ones were then routed and
+extracted. The table below gives the tree builder's latency range, the
+timer's latest flop on the placement estimate and, where routed, the own
+check's figure on extracted parasitics, all at SS in ps. Attempts A1 to A9
+use the placement of run 9, B1 to B13 that of the SLVT library set, and run
+11 the new RTL and pins as well.
+
+====  =========================================================  =============  ======  ======  ========
+Run   Change                                                     Tree builder   Timer   Routed  Kept
+====  =========================================================  =============  ======  ======  ========
+A0    run 9 tree                                                 382.7 - 434.8  458.4   450.4
+A1    unit gates at the root, beside the mux                     383.7 - 427.4  447.0           no
+A2    the tree builder's own copies of clock gates               382.7 - 434.8  455.1           no
+A3    unit enables folded into the leaf gates                    379.6 - 411.9  438.4           yes
+A4    A3, leaf gates copied for 16 registers within 12 um        370.2 - 414.7  439.5           later
+A5    A3, unit gates copied too                                  372.0 - 400.5  422.4           yes
+A6    A5, x16 and x24 buffers in the tree                        373.0 - 404.7  424.1           no
+A7    A5, SLVT buffers in the tree                               335.2 - 364.6  393.5           yes
+A8    A7, every gate drives its cluster without a buffer         347.4 - 378.6  396.7           no
+A9    A7, clusters of 64 registers within 30 um                  318.1 - 347.5  363.5           yes
+B1    A9 with SLVT muxes, SLVT barred for every other step       312.4 - 351.2          353.7   yes
+B2    trunks on M6 and M7                                        297.3 - 335.5          362.4   no
+B7    trunk nets at twice width and spacing                      313.9 - 348.8          362.3   no
+B9    clock pins moved on routed arrivals in the ECO                                    362.0   no
+B11   slew aim 40 ps in place of 60                              324.9 - 346.5          356.1   yes
+B13   late branches pulled to within 3 ps of the mean            324.9 - 346.5          356.2   yes
+11    new RTL and pins, clusters of 16 within 12 um, gates       314.6 - 335.4          342.3   final
+      drive them without a buffer
+====  =========================================================  =============  ======  ======  ========
+
+The attempts that did not hold:
+
+- A1 put the unit gates beside the clk_core mux, so that each replaced a
+  trunk stage. The tree builder still built each unit's trunk with the same
+  levels below its gate, and the gates' enables, which come from the units'
+  inputs, missed their clock-gating check by 21.8 ps (``dram_rd_valid`` to
+  ``u_cg_lookup.u_icg/ENA``), because the gate's clock was 100 ps earlier.
+- A2 made no copy, and the tree took 388 s instead of 9.
+- A4 and A8 copied the leaf gates for clusters of 16 registers within
+  12 um. Each gate's clock pin carries 2.1 fF, against 0.6 fF for a flop,
+  and 2,121 copies loaded the upper tree as much as the buffers below the
+  gates had cost. Left without a buffer, some gates drove a cluster with an
+  SRAM clock pin or too many registers (slew 345 ps at a register). In run
+  11 the cluster rule is the same, but only gates that drive flops alone
+  lose their buffer, and the tree is SLVT.
+- B2 priced and routed the trunks on M6 and M7 (resistance 12 instead of
+  19 ohm/um). The mean came 8 ps earlier, but the latest flop 9 ps later and
+  the skew rose to 64 ps: the nets into the gates still routed on the lower
+  layers that the tree builder had not priced.
+- B7 gave the 129 nets of the ungated trunk twice width and spacing, with no
+  gain: their resistance was not what set the stages.
+- B9 moved clock pins to other taps on routed arrivals, foretelling the new
+  arrival from the tap's own and the distance. It missed by up to 23 ps and
+  loaded the new taps, and skew rose to 81.6 ps. Pins now move only on a new
+  estimate for each try, before routing.
+
+3. The tree of run 11
+=====================
+
+The clk_core tree of run 11 is built as follows, in ``flow/cts.tcl`` and
+``flow/skew.tcl``:
+
+1. Each leaf gate behind a unit gate takes the root clock and the unit's
+   enable ANDed into its own (950 gates). The unit gate keeps only the
+   registers without a leaf gate.
+2. The schedule row's registers get gates of their own, each with one
+   buffer to its registers, and the tree ends at these gates.
+3. Every other gate is copied once for each cluster of up to 16 of its
+   registers within 12 um, and a gate that drives flops alone drives its
+   cluster without a buffer.
+4. The tree is built with SLVT x4, x8 and x12 buffers at a slew aim of 40 ps.
+   The two clock muxes are SLVT too. No other step may pick an SLVT cell.
+5. After the tree, pins whose latest register is more than 3 ps later than
+   the mean move to a tap nearby, where a new estimate agrees.
+
+The latest path of run 11, on extracted parasitics at SS:
+
+.. code-block:: text
+
+   clkbuf_0__0005_/A               BUFx12_SL   71.8   port, port buffer, mux
+   clkbuf_2_0_0__0005_/A           BUFx12_SL  110.5
+   clkbuf_3_1_0__0005_/A           BUFx12_SL  158.1
+   clkbuf_4_3__f__0005_/A          BUFx12_SL  204.6
+   clkbuf_leaf_28__0005_/A         BUFx12_SL  242.1
+   u_victim.clockgate$_17/CLK      ICGx3_L    303.5   one gate, no buffer
+   u_victim.stage_data[237]/CLK    SDFHx1_R   342.3
+
+4. The schedule row
+===================
+
+The row holds the L3 request register (38 pins, 60 ps early). At the tree
+of run 11 before the offset, the paths that it launches have -39.7 ps of
+setup slack on the estimate and those that it captures +382.2 ps, so the
+row stays. Its three gates aim 8 ps early at the taps chosen on the
+estimate, and the buffer below each gate is then sized from eight LVT
+buffers to bring its registers nearest the offset; one gate that stayed
+early with the slowest size got a second buffer. The ECO sizes the three
+buffers again on extracted arrivals, where the timer gives each size with
+the routes kept, and routes their nets again:
+
+.. code-block:: text
+
+   ECO: u_lookup.clockgate$_50_driver8115   BUFx4_ASAP7_75t_L   3.0 ps off its offset
+   ECO: u_lookup.clockgate$_49_driver8116   BUFx4_ASAP7_75t_L   3.4 ps off its offset
+   ECO: u_cg_lookup.u_icg_schedule_..._delay BUFx4_ASAP7_75t_L  8.1 ps off its offset
+
+5. Figures
+==========
+
+The own checks on the routed and extracted database give the figures below.
+
+=================================  ================  ================
+Check                              Run 9             Run 11
+=================================  ================  ================
+clk_core insertion, latest flop    450.4 ps          342.3 ps
+clk_core insertion, mean           411.5 ps          324.0 ps
+skew among unscheduled flops       68.6 ps           38.1 ps
+worst scheduled offset error       23.0 ps           6.2 ps
+SLVT share                         0%                0.32%
+hold buffers, share of cell area   5.8%              3.78%
+=================================  ================  ================
+
+The insertion figure keeps 7.7 ps to its cap, and changes of a few ps came
+from small changes elsewhere in the runs above, so the margin is thin. The
+figures of the final sign-off run are in ``runs/signoff_run.rst``.
