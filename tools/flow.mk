@@ -137,12 +137,15 @@ $(FLOW_DIR)/final.gds: $(RESULTS)/6_final.gds
 
 SIGNOFF_DIR := build/signoff/$(DESIGN)
 
+# Extra options of the sign-off run, such as --record or --release
+SIGNOFF_FLAGS ?=
+
 # Runs every time it is asked for, so that a failed run is never taken
 # as done
 $(SIGNOFF_DIR).verdict: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds \
                         constraints/func.sdc constraints/shift.sdc FORCE
 	@mkdir -p $(dir $@)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) > $(SIGNOFF_DIR).log 2>&1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_DIR).log > $@; cat $@; exit $$status
 
 # ----------------------------------------------------------------------
