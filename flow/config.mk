@@ -91,6 +91,12 @@ export CLOCK_TREE_ARGS = -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75
                          -max_skew 50 -max_slew 40 -no_inverters
 export CTS_ARGS        = -keep_tree
 
+# Unit enables folded into the leaf gates take the latest clk_core flop
+# from 372 to 342 ps, under the 350 ps cap, but the tree then runs to all
+# 3,200 gates while the block is idle, and idle power rose from 8.9% to
+# 34% of full load at SS against a limit of 15%. The fold stays off.
+export CLOCK_GATE_FOLD = 0
+
 # Leaf clock gates are copied for each cluster of their registers that
 # the gate can drive itself
 export LEAF_CLUSTER_SPAN_UM = 12

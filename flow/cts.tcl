@@ -79,49 +79,63 @@ foreach mux {u_clk_core_mux u_hclk_mux} {
 # New nets never share a name with a cell, which the parasitics of
 # sign-off could not tell apart.
 #
-# A leaf gate behind a unit gate takes the root clock instead, with the
-# unit's enable ANDed into its own. The registers see the same clock
-# edges, because each latch samples both enables at the same rising
-# edge, but the unit gate and the buffer behind it leave the path of
-# every gated register. The unit gate keeps only the registers without
-# a leaf gate.
-set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-set folded 0
-foreach unit_gate [$block getInsts] {
-    if {![string match u_cg_*.u_icg [$unit_gate getName]]} {
-        continue
+# With CLOCK_GATE_FOLD set, a leaf gate behind a unit gate takes the
+# root clock instead, with the unit's enable ANDed into its own. The
+# registers see the same clock edges, because each latch samples both
+# enables at the same rising edge, but the unit gate and the buffer
+# behind it leave the path of every gated register. The unit gate keeps
+# only the registers without a leaf gate. The tree then runs up to every
+# leaf gate while the block is idle.
+# The fold of one leaf gate, whose clock pin hangs on the output of a
+# unit gate
+proc fold_gate {load unit_gate} {
+    set block [ord::get_db_block]
+    set leaf [$load getInst]
+    set leaf_enable [$leaf findITerm ENA]
+    set name "[$leaf getName]_unit_enable"
+    set and_gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] $name]
+    set and_net  [odb::dbNet_create $block "${name}_out"]
+    [$and_gate findITerm A] connect [$leaf_enable getNet]
+    [$and_gate findITerm B] connect [[$unit_gate findITerm ENA] getNet]
+    [$and_gate findITerm Y] connect $and_net
+    $leaf_enable disconnect
+    $leaf_enable connect $and_net
+    lassign [$leaf getLocation] x y
+    $and_gate setLocation $x $y
+    $and_gate setPlacementStatus PLACED
+    $load disconnect
+    $load connect [[$unit_gate findITerm CLK] getNet]
+}
+
+# The unit gate whose output a gate's clock pin hangs on, if any
+proc unit_gate_above {gate} {
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match u_cg_*.u_icg [[$iterm getInst] getName]]} {
+            return [$iterm getInst]
+        }
     }
-    set unit_clock  [[$unit_gate findITerm CLK] getNet]
-    set unit_enable [[$unit_gate findITerm ENA] getNet]
-    set gated_clock [[$unit_gate findITerm GCLK] getNet]
-    foreach load [$gated_clock getITerms] {
-        set leaf [$load getInst]
-        if {$leaf eq $unit_gate || ![string match ICG* [[$leaf getMaster] getName]]} {
+    return ""
+}
+
+if {$::env(CLOCK_GATE_FOLD)} {
+    set folded 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
             continue
         }
-        set leaf_enable [$leaf findITerm ENA]
-        set name "[$leaf getName]_unit_enable"
-        set and_gate [odb::dbInst_create $block $and_master $name]
-        set and_net  [odb::dbNet_create $block "${name}_out"]
-        [$and_gate findITerm A] connect [$leaf_enable getNet]
-        [$and_gate findITerm B] connect $unit_enable
-        [$and_gate findITerm Y] connect $and_net
-        $leaf_enable disconnect
-        $leaf_enable connect $and_net
-        lassign [$leaf getLocation] x y
-        $and_gate setLocation $x $y
-        $and_gate setPlacementStatus PLACED
-        $load disconnect
-        $load connect $unit_clock
-        incr folded
+        set unit_gate [unit_gate_above $gate]
+        if {$unit_gate ne ""} {
+            fold_gate [$gate findITerm CLK] $unit_gate
+            incr folded
+        }
     }
-}
-puts "Clock tree: $folded leaf clock gates take the root clock and the unit enable"
+    puts "Clock tree: $folded leaf clock gates take the root clock and the unit enable"
 
-# The unit enables now reach every leaf gate of their unit
-estimate_parasitics -placement
-repair_design
-detailed_placement
+    # The unit enables now reach every leaf gate of their unit
+    estimate_parasitics -placement
+    repair_design
+    detailed_placement
+}
 
 # ----------------------------------------------------------------------
 # Own gates for the scheduled registers
@@ -182,6 +196,15 @@ foreach pattern $patterns {
         $copy setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
         $copy setPlacementStatus PLACED
         lappend row_gates $copy
+    }
+}
+
+# A row's gate behind a unit gate is folded, so that it can move to a tap
+# of the ungated tree and keep its function
+foreach gate $row_gates {
+    set unit_gate [unit_gate_above $gate]
+    if {$unit_gate ne ""} {
+        fold_gate [$gate findITerm CLK] $unit_gate
     }
 }
 puts "Clock tree: [llength $row_gates] clock gates clock only scheduled registers"
@@ -292,7 +315,8 @@ foreach gate [$block getInsts] {
     }
     set flops_only 1
     foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+        set master [[$load getInst] getMaster]
+        if {[$load isInputSignal] && ([$master isBlock] || [string match ICG* [$master getName]])} {
             set flops_only 0
         }
     }

@@ -319,15 +319,44 @@ proc data_inputs {iterms} {
 
 # A pin goes to the latest tap of its branch that still meets its
 # target, then takes delay buffers of its own
+# The nets of the branch that a net belongs to: from the output of the
+# gate or mux that starts the branch down through buffers. A pin may move
+# to any of them and keep its function, because no gate lies between.
+proc branch_taps {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set taps {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [driver_of $net]
+        lassign [[$driver getInst] getLocation] x y
+        dict set taps $net [list [arrival $driver] $x $y]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend queue [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    return $taps
+}
+
 proc place_pin {pin pin_target} {
-    # The eight taps within twice the reach whose own arrival, with the
-    # delay that the pin now has below its tap, comes nearest the target
-    # are tried, each on a new estimate, and the best one is kept
+    # The eight taps of the pin's own branch within twice the reach whose
+    # own arrival, with the delay that the pin now has below its tap,
+    # comes nearest the target are tried, each on a new estimate, and the
+    # best one is kept
     lassign [[$pin getInst] getLocation] x y
     set home [$pin getNet]
     set below [expr {[arrival $pin] - [arrival [driver_of $home]]}]
     set candidates {}
-    dict for {net info} $::tap_info {
+    dict for {net info} [branch_taps $home] {
         lassign $info time tap_x tap_y
         if {abs($tap_x - $x) + abs($tap_y - $y) <= 2 * $::reach} {
             lappend candidates [list $net [expr {abs($time + $below - $pin_target)}]]
