@@ -781,16 +781,19 @@ clocks only about 2,500 flops of the hit path, so the flops that stay
 clocked while the block is idle are held to about 150 (state bits, valids
 and synchronizers). The test enable of every gate is ``scan_en``.
 
-In the layout every register is behind one gate only. Ahead of the clock
-tree, each leaf gate takes the unit's enable ANDed into its own and the
-root clock in place of the unit gate's output, and the unit gate keeps only
-the registers without a leaf gate. Both latches sample their enables at the
-same rising edge, so every register sees the same edges as in the RTL, and
-the equivalence check proves the clock gates as enables. Each gate is then
-copied once for every cluster of up to 16 of its registers within 12 um,
-and each copy drives its cluster itself, without a buffer below it. Without the two steps the latest
-register was behind a unit gate, a leaf gate and three buffers, 450 ps
-after the port at SS.
+In the layout each leaf gate is copied once for every cluster of up to 16
+of its registers within 12 um, and each copy drives its cluster itself,
+without a buffer below it. The unit gates stay in the tree, so a register
+behind a leaf gate sees two gates in series. Folding the unit enable into
+every leaf gate (each leaf gate then takes the root clock and the unit's
+enable ANDed into its own) took the latest clk_core flop from about 362 to
+342 ps at SS, but the tree then ran up to every leaf gate while the block
+was idle, and idle power rose from about 9% to 34% of full load. The fold is
+therefore applied only to the gates of the skew schedule's row, which must
+move to taps of the ungated tree, and ``CLOCK_GATE_FOLD`` in the layout
+settings turns it on for every gate. Both latches of a folded gate sample their enables at the same rising
+edge, so the registers see the same edges as in the RTL, and the
+equivalence check proves the clock gates as enables.
 
 Scan
 ----
@@ -823,7 +826,8 @@ channel between the SRAM columns. Its buffers and the mux are SLVT cells.
 Unscheduled flops are balanced within 80 ps at an insertion delay of at
 most 350 ps at SS with the late derate, counted from the ``clk_core`` port
 with its BUFx2 driver. Offsets are early only, so they do not add to the
-insertion delay.
+insertion delay. With the unit gates kept (Clock gating above), the latest flop
+arrives about 12 ps after the cap, and this target is open.
 
 Skew schedule
 -------------
