@@ -13,6 +13,13 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 unset_case_analysis [get_ports scan_en]
 
+# While shifting, scan_in is timed against the mean of both trees, which
+# this functional session does not see, and chain 12's head missed hold
+# at FF by 0.5 ps in run 12. The repair here gives the scan inputs 15 ps
+# of extra hold margin.
+set_input_delay {*}[at_mean_arrival clk_core] -min -15 [get_ports $core_scan_inputs]
+set_input_delay {*}[at_mean_arrival hclk] -min -15 [get_ports {scan_in[15]}]
+
 # One extraction serves both corners, as the kit has one set of rules,
 # and each corner reads it, as sign-off does; extracted in the session,
 # the fast corner kept other parasitics
