@@ -257,6 +257,7 @@ $(EARLY_DIR)/verdict.txt: $(RESULTS)/3_place.odb constraints/func.sdc constraint
 # ----------------------------------------------------------------------
 
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
              $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 $(SYNTH_DIR)/unit_counts.txt: $(NETLIST) scripts/unit_counts.py
@@ -269,10 +270,10 @@ runs/placed.png: $(RESULTS)/3_place.odb flow/image.tcl
 	    timeout 300 openroad -gui -no_init flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 	test -s $@
 
-runs/final.png: $(FLOW_DIR)/final.def flow/image.tcl
+runs/final.png: $(FLOW_DIR)/final.def flow/final_image.tcl
 	env LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    DEF_FILE=$(FLOW_DIR)/final.def IMAGE_FILE=$(CURDIR)/$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	    timeout 300 openroad -gui -no_init flow/image.tcl > $(FLOW_DIR)/final_image.log 2>&1
+	    timeout 300 openroad -gui -no_init flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1
 	test -s $@
 
 # ----------------------------------------------------------------------
