@@ -1,12 +1,12 @@
 ..
    ----------------------------------------------------------------------
    clock_tree.rst
-   Run 11, clk_core insertion delay and the schedule row
+   Runs 11 and 12, clk_core insertion delay and the schedule row
    ----------------------------------------------------------------------
 
-=====================================================
-Run 11: clk_core insertion delay and the schedule row
-=====================================================
+===============================================================
+Runs 11 and 12: clk_core insertion delay and the schedule row
+===============================================================
 
 1. Failure
 ==========
@@ -64,8 +64,9 @@ B7    trunk nets at twice width and spacing                      313.9 - 348.8  
 B9    clock pins moved on routed arrivals in the ECO                                    362.0   no
 B11   slew aim 40 ps in place of 60                              324.9 - 346.5          356.1   yes
 B13   late branches pulled to within 3 ps of the mean            324.9 - 346.5          356.2   yes
-11    new RTL and pins, clusters of 16 within 12 um, gates       314.6 - 335.4          342.3   final
+11    new RTL and pins, clusters of 16 within 12 um, gates       314.6 - 335.4          342.3   no, idle
       drive them without a buffer
+12    run 11 with the unit gates kept, the row's gates folded    320.2 - 359.8          362.4   final
 ====  =========================================================  =============  ======  ======  ========
 
 The attempts that did not hold:
@@ -97,7 +98,7 @@ The attempts that did not hold:
 3. The tree of run 11
 =====================
 
-The clk_core tree of run 11 is built as follows, in ``flow/cts.tcl`` and
+The clk_core tree of run 11 was built as follows, in ``flow/cts.tcl`` and
 ``flow/skew.tcl``:
 
 1. Each leaf gate behind a unit gate takes the root clock and the unit's
@@ -113,7 +114,7 @@ The clk_core tree of run 11 is built as follows, in ``flow/cts.tcl`` and
 5. After the tree, pins whose latest register is more than 3 ps later than
    the mean move to a tap nearby, where a new estimate agrees.
 
-The latest path of run 11, on extracted parasitics at SS:
+Its latest path, on extracted parasitics at SS:
 
 .. code-block:: text
 
@@ -125,41 +126,76 @@ The latest path of run 11, on extracted parasitics at SS:
    u_victim.clockgate$_17/CLK      ICGx3_L    303.5   one gate, no buffer
    u_victim.stage_data[237]/CLK    SDFHx1_R   342.3
 
-4. The schedule row
-===================
+4. Idle power and run 12
+========================
 
-The row holds the L3 request register (38 pins, 60 ps early). At the tree
-of run 11 before the offset, the paths that it launches have -39.7 ps of
-setup slack on the estimate and those that it captures +382.2 ps, so the
-row stays. Its three gates aim 8 ps early at the taps chosen on the
-estimate, and the buffer below each gate is then sized from eight LVT
-buffers to bring its registers nearest the offset; one gate that stayed
-early with the slowest size got a second buffer. The ECO sizes the three
-buffers again on extracted arrivals, where the timer gives each size with
-the routes kept, and routes their nets again:
+Run 11 met the insertion cap, and the sign-off command passed it after one
+fault of the scripts was mended (the new nets of the copied gates had the
+names of their cells, which the sign-off flattening refused). But the own
+idle-power check failed:
 
 .. code-block:: text
 
-   ECO: u_lookup.clockgate$_50_driver8115   BUFx4_ASAP7_75t_L   3.0 ps off its offset
-   ECO: u_lookup.clockgate$_49_driver8116   BUFx4_ASAP7_75t_L   3.4 ps off its offset
-   ECO: u_cg_lookup.u_icg_schedule_..._delay BUFx4_ASAP7_75t_L  8.1 ps off its offset
+   FAIL  idle_power: idle over full load 34.1% at SS (6.748 of 19.760 mW),
+         31.4% at TT (7.558 of 24.060 mW) (limit 15%)
 
-5. Figures
+At idle the clock network alone drew 6.42 mW of the 6.75 mW, against
+7.74 mW at full load. With the unit gates folded into the leaf gates, the
+tree runs up to all 3,200 gates while the block is idle, and every gate's
+clock pin carries 2.1 fF. The specification's idle target holds at equal
+weight with the insertion cap, so the fold was taken back (run 12): the
+unit gates stay in front of their leaf gates, and only the schedule row's
+gates are folded, so that they can move to taps of the ungated tree. A
+tree with the unit gates at the root (A1) would stop the same branches at
+idle, but gained 7 ps at most and missed its clock-gating checks. Copying
+the unit gates with their leaf gates placed first was tried on run 12 as
+well and came out 10 ps later.
+
+The latest path of run 12, on extracted parasitics at SS:
+
+.. code-block:: text
+
+   clkbuf_0__0005_/A                 BUFx12_SL   69.6   port, port buffer, mux
+   clkbuf_2_0_0__0005_/A             BUFx12_SL  106.4
+   clkbuf_3_2__f__0005_/A            BUFx12_SL  142.6
+   clkbuf_leaf_4__0005_/A            BUFx12_SL  178.8
+   clkbuf_leaf_28__0005_/A           BUFx12_SL  218.6
+   u_cg_ingress.u_icg_copy_6/CLK     ICGx2_L    264.8   unit gate copy
+   clkbuf_0_u_cg_ingress_..._clock/A BUFx12_SL  289.0
+   u_ingress.clockgate$_14/CLK       ICGx3_L    330.0   leaf gate, 67 um away
+   u_ingress.buffer_mask[5]/CLK      SDFHx1_R   362.4
+
+The insertion delay stays open in ``signoff/pending`` with this figure and
+cause. The unit gate's copy stands where its leaf gates stood before they
+were copied and moved to their registers, 67 um from this one.
+
+5. The schedule row
+===================
+
+The row holds the L3 request register (38 pins, 60 ps early). At the tree
+of run 12 before the offset, the paths that it launches have -36.3 ps of
+setup slack on the estimate and those that it captures +256.5 ps, so the
+row stays. Its three gates aim 8 ps early at taps of the ungated tree
+chosen on the estimate, and the buffer below each gate is then sized from
+eight LVT buffers to bring its registers nearest the offset; a gate that
+stays early with the slowest size gets a second buffer. The ECO sizes the
+buffers again on extracted arrivals, where the timer gives each size with
+the routes kept, and routes their nets again.
+
+6. Figures
 ==========
 
-The own checks on the routed and extracted database give the figures below.
+The own checks on the routed and extracted databases give the figures below
+(run 12 from the final sign-off run, ``runs/signoff_run.rst``).
 
-=================================  ================  ================
-Check                              Run 9             Run 11
-=================================  ================  ================
-clk_core insertion, latest flop    450.4 ps          342.3 ps
-clk_core insertion, mean           411.5 ps          324.0 ps
-skew among unscheduled flops       68.6 ps           38.1 ps
-worst scheduled offset error       23.0 ps           6.2 ps
-SLVT share                         0%                0.32%
-hold buffers, share of cell area   5.8%              3.78%
-=================================  ================  ================
-
-The insertion figure keeps 7.7 ps to its cap, and changes of a few ps came
-from small changes elsewhere in the runs above, so the margin is thin. The
-figures of the final sign-off run are in ``runs/signoff_run.rst``.
+=================================  ============  ============  ============
+Check                              Run 9         Run 11        Run 12
+=================================  ============  ============  ============
+clk_core insertion, latest flop    450.4 ps      342.3 ps      362.4 ps
+clk_core insertion, mean           411.5 ps      324.0 ps      341.0 ps
+skew among unscheduled flops       68.6 ps       38.1 ps       48.6 ps
+worst scheduled offset error       23.0 ps       6.2 ps        8.1 ps
+SLVT share                         0%            0.32%         0.97%
+hold buffers, share of cell area   5.8%          3.78%         6.04%
+idle over full load, SS            3.2%          34.1%         10.4%
+=================================  ============  ============  ============

@@ -52,6 +52,8 @@ Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion
 11   new RTL (pass limit, age       +30.6  0     +5.9   5        0     315 to 335      21,194 (57%)     clock_tree.rst
      rule), pins of run 10, gates
      folded and copied, SLVT tree
+12   unit gates kept, only the      +49.8  0     +2.9   12       0     320 to 360      21,490 (58%)     clock_tree.rst,
+     schedule row's gates folded                                                                        signoff_run.rst
 ==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
 
 Run 8 is the database that the first full sign-off run judged, and run 9
@@ -63,6 +65,17 @@ and is the current database: 76,787 standard cells
 (12,358 um2), 8,872 hold buffers (712 um2, 5.8%) and 1,249 clock buffers.
 On its extracted parasitics the unscheduled clk_core flops arrive between
 381.8 and 450.4 ps at SS, 68.6 ps apart, with a mean of 411.5 ps.
+
+Runs 10 to 12 followed the second review of the plan and the closure of
+the clock targets. Run 10 spread the pins of the DRAM and media buses and
+brought global-routing overflow from 52 to 6 tracks (``east_edge.rst``).
+Run 11 took the RTL with the pass limit and the response-merge age rule,
+and a new clock structure that met the insertion cap but not the idle-power
+target. Run 12 keeps the unit gates and is the current database, judged by
+the final sign-off run (``signoff_run.rst``). Its global routing still ends
+with 12 tracks of overflow, and detailed routing is clean. The clock trials
+of runs 11 and 12 are recorded in ``clock_tree.rst``; the table below holds
+the earlier ones.
 
 2. Clock tree trials
 ====================
