@@ -119,6 +119,14 @@ foreach clock {clk_core hclk} {
     }
 }
 
+# A cell without a timing view stops the clock, and the model would be
+# written without its clock arcs
+foreach clock {clk_core hclk} {
+    if {![llength [lsearch -all -index 0 $sinks $clock]]} {
+        error "Views: no register of $clock has a clock arrival at $corner"
+    }
+}
+
 unset_timing_derate
 
 set output [open $work/arrivals_$name.tsv w]
