@@ -288,9 +288,9 @@ FINAL_ODB     := $(RESULTS)/6_final.odb
 # The final report writes the database together with the final DEF
 $(FINAL_ODB): $(RESULTS)/6_final.def
 
-# Cells of the two threshold voltages that the layout uses, and the SRAM
-# views, which are typical at every corner
-view_libs = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+# Cells of the three threshold voltages that the layout uses (SLVT in the
+# clock tree), and the SRAM views, which are typical at every corner
+view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
               $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
             $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 VIEW_LIBS_ss := $(call view_libs,SS)
