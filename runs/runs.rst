@@ -52,7 +52,7 @@ Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion
 11   new RTL (pass limit, age       +30.6  0     +5.9   5        0     315 to 335      21,194 (57%)     clock_tree.rst
      rule), pins of run 10, gates
      folded and copied, SLVT tree
-12   unit gates kept, only the      +49.8  0     +2.9   12       0     320 to 360      21,490 (58%)     clock_tree.rst,
+12   unit gates kept, only the      +49.8  0     +7.1   12       0     320 to 360      21,620 (58%)     clock_tree.rst,
      schedule row's gates folded                                                                        signoff_run.rst
 ==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
 
