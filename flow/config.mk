@@ -79,16 +79,19 @@ export SCAN_CHAINS = 16
 # Clock tree
 # ----------------------------------------------------------------------
 
-# SLVT buffers of x12 drive from the west-edge root and in the trunk;
-# with LVT the same tree was 36 ps later at its latest register. The
-# skew bound covers the tree's own skew and the reserve for routing, so
-# that unscheduled flops stay within 80 ps once routed. Without a bound
-# the tree builder spends skew on timing, which would overlay the
-# schedule.
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export CLOCK_TREE_ARGS = -root_buf BUFx12_ASAP7_75t_SL -tree_buf BUFx12_ASAP7_75t_SL \
+# SLVT buffers drive from the west-edge root and in the trunk. The fast
+# x12 cell (BUFx12f) has twice the input load of BUFx12 but a third less
+# delay at the trunk's loads. With it as root and trunk cell, the latest
+# clk_core register came 45 ps earlier on one placement, where LVT
+# buffers had been 36 ps later than BUFx12. The skew bound covers the
+# tree's own skew and the reserve for routing, so that unscheduled flops
+# stay within 80 ps once routed. Without a bound the tree builder spends
+# skew on timing, which would overlay the schedule.
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_TREE_ARGS = -root_buf BUFx12f_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL \
                          -buf_list {$(CLOCK_BUFFERS)} \
                          -max_skew 50 -max_slew 40 -no_inverters
+export CLOCK_PORT_BUFFER = BUFx3_ASAP7_75t_SL
 export CTS_ARGS        = -keep_tree
 
 # Unit enables folded into the leaf gates take the latest clk_core flop

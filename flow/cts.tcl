@@ -235,14 +235,17 @@ foreach gate $row_gates {
 set_cts_config -skip_nets $row_nets
 
 # ----------------------------------------------------------------------
-# Leaf gates split by register location
+# Gates split by load location
 # ----------------------------------------------------------------------
 
 # The placer spreads the registers of one enable over their loads, for
 # example a tracker entry's index over the whole match array, and such a
 # gate then needs two levels of buffers. Each gate is copied once for
-# every compact cluster of its registers (16 within 12 um), and each copy
-# stands in the middle of its cluster and drives it without a buffer.
+# every compact cluster of its loads (16 within 12 um), and each copy
+# stands in the middle of its cluster. Leaf gates are split first, and
+# the unit gates then over the places that their leaf gates have taken.
+# Split in one pass, a unit gate's copy could stand where its leaf gates
+# had been before they moved, up to 67 um from them.
 proc split_cluster {points span count} {
     set xs [lmap point $points { lindex $point 1 }]
     set ys [lmap point $points { lindex $point 2 }]
@@ -258,13 +261,8 @@ proc split_cluster {points span count} {
                    [split_cluster [lrange $sorted $half end] $span $count]]
 }
 
-set cluster_span  [expr {round(${::env(LEAF_CLUSTER_SPAN_UM)} * $dbu)}]
-set cluster_count $::env(LEAF_CLUSTER_SINKS)
-set copies 0
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $row_gates} {
-        continue
-    }
+proc split_gate {gate span count} {
+    set block [ord::get_db_block]
     set output [[$gate findITerm GCLK] getNet]
     set points {}
     foreach load [$output getITerms] {
@@ -274,11 +272,10 @@ foreach gate [$block getInsts] {
         }
     }
     if {[llength $points] < 2} {
-        continue
+        return 0
     }
-    set clusters [split_cluster $points $cluster_span $cluster_count]
     set number 0
-    foreach cluster $clusters {
+    foreach cluster [split_cluster $points $span $count] {
         set x [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / [llength $cluster])}]
         set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 2 }]] / [llength $cluster])}]
         if {$number == 0} {
@@ -296,14 +293,32 @@ foreach gate [$block getInsts] {
                 $load disconnect
                 $load connect $net
             }
-            incr copies
         }
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
         incr number
     }
+    return [expr {$number - 1}]
 }
-puts "Clock tree: $copies copies of leaf clock gates, one for each cluster of registers"
+
+set cluster_span [expr {round(${::env(LEAF_CLUSTER_SPAN_UM)} * $dbu)}]
+set leaf_copies 0
+set unit_gates {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $row_gates} {
+        continue
+    }
+    if {[string match u_cg_*.u_icg [$gate getName]]} {
+        lappend unit_gates $gate
+    } else {
+        incr leaf_copies [split_gate $gate $cluster_span $::env(LEAF_CLUSTER_SINKS)]
+    }
+}
+set unit_copies 0
+foreach gate $unit_gates {
+    incr unit_copies [split_gate $gate $cluster_span $::env(LEAF_CLUSTER_SINKS)]
+}
+puts "Clock tree: $leaf_copies copies of leaf clock gates and $unit_copies of unit clock gates"
 
 # A gate whose cluster holds only flops drives it without a buffer, and
 # the tree ends at the gate. With a buffer below every gate, as the tree
@@ -379,3 +394,15 @@ dict for {master count} $sized {
 unset_dont_use [get_lib_cells $::env(CLOCK_BUFFERS)]
 clock_tree_synthesis {*}$::env(CLOCK_TREE_ARGS)
 set_dont_use [get_lib_cells $::env(CLOCK_BUFFERS)]
+
+# The tree builder puts its root cell on each clock port's net, where it
+# drives only the mux beside it. A small cell there passes the edge
+# 11 ps sooner than the x12 root cell.
+foreach clock {clk_core hclk} {
+    foreach iterm [[$block findNet $clock] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_PORT_BUFFER)]
+        }
+    }
+}

@@ -202,13 +202,22 @@ proc ungated_taps {} {
     return $taps
 }
 
-proc latest_below {iterm} {
+# The register pins below a clock pin, through buffers and gates. The
+# latest register of a unit gate's copy stands behind a leaf gate.
+proc registers_below {iterm} {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set names [sinks_below [[$inst findITerm GCLK] getNet]]
-    } else {
-        set names [list [pin_name $iterm]]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return [list [pin_name $iterm]]
     }
+    set names {}
+    foreach name [sinks_below [[$inst findITerm GCLK] getNet]] {
+        lappend names {*}[registers_below [[ord::get_db_block] findITerm $name]]
+    }
+    return $names
+}
+
+proc latest_below {iterm} {
+    set names [registers_below $iterm]
     return [tcl::mathfunc::max {*}[lmap name $names {
         get_property [timing_pins [list $name]] arrival_max_rise
     }]]
@@ -229,11 +238,7 @@ dict for {net info} $::tap_info {
         if {![$iterm isInputSignal] || [string match BUF* [$master getName]] || [$master isBlock]} {
             continue
         }
-        if {[string match ICG* [$master getName]]} {
-            set below [sinks_below [[[$iterm getInst] findITerm GCLK] getNet]]
-        } else {
-            set below [list [pin_name $iterm]]
-        }
+        set below [registers_below $iterm]
         if {[llength [lmap name $below { expr {$name in $scheduled_names ? $name : [continue]} }]]} {
             continue
         }
