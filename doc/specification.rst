@@ -783,15 +783,17 @@ and synchronizers). The test enable of every gate is ``scan_en``.
 
 In the layout each leaf gate is copied once for every cluster of up to 16
 of its registers within 12 um, and each copy drives its cluster itself,
-without a buffer below it. The unit gates stay in the tree, so a register
-behind a leaf gate sees two gates in series. Folding the unit enable into
-every leaf gate (each leaf gate then takes the root clock and the unit's
-enable ANDed into its own) took the latest clk_core flop from about 362 to
-342 ps at SS, but the tree then ran up to every leaf gate while the block
-was idle, and idle power rose from about 9% to 34% of full load. The fold is
-therefore applied only to the gates of the skew schedule's row, which must
-move to taps of the ungated tree, and ``CLOCK_GATE_FOLD`` in the layout
-settings turns it on for every gate. Both latches of a folded gate sample their enables at the same rising
+without a buffer below it. Each unit gate is then copied in the same way
+over the places that its leaf gates have taken. The unit gates stay in the
+tree, so a register behind a leaf gate sees two gates in series. Folding
+the unit enable into every leaf gate (each leaf gate then takes the root
+clock and the unit's enable ANDed into its own) took the latest clk_core
+flop from about 362 to 342 ps at SS with the tree of that time, but the tree
+then ran up to every leaf gate while the block was idle, and idle power rose
+from about 9% to 34% of full load. The fold is therefore applied only to the
+gates of the skew schedule's row, which must move to taps of the ungated
+tree, and ``CLOCK_GATE_FOLD`` in the layout settings turns it on for every
+gate. Both latches of a folded gate sample their enables at the same rising
 edge, so the registers see the same edges as in the RTL, and the
 equivalence check proves the clock gates as enables.
 
@@ -822,12 +824,13 @@ Clock tree
 ----------
 
 The clk_core tree is rooted at the west edge, at the clock mux in the
-channel between the SRAM columns. Its buffers and the mux are SLVT cells.
-Unscheduled flops are balanced within 80 ps at an insertion delay of at
-most 350 ps at SS with the late derate, counted from the ``clk_core`` port
-with its BUFx2 driver. Offsets are early only, so they do not add to the
-insertion delay. With the unit gates kept (Clock gating above), the latest flop
-arrives about 12 ps after the cap, and this target is open.
+channel between the SRAM columns. Each clock port drives its mux through a
+BUFx3. The mux and the tree's buffers are SLVT cells, and the trunk is
+built of the fast x12 buffer (BUFx12f), whose drive lets the tree reach the
+registers with one level fewer than the plain x12 cell. Unscheduled flops
+are balanced within 80 ps at an insertion delay of at most 350 ps at SS
+with the late derate, counted from the ``clk_core`` port with its BUFx2
+driver. Offsets are early only, so they do not add to the insertion delay.
 
 Skew schedule
 -------------

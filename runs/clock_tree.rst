@@ -1,12 +1,12 @@
 ..
    ----------------------------------------------------------------------
    clock_tree.rst
-   Runs 11 and 12, clk_core insertion delay and the schedule row
+   Runs 11, 12 and 14, clk_core insertion delay and the schedule row
    ----------------------------------------------------------------------
 
-===============================================================
-Runs 11 and 12: clk_core insertion delay and the schedule row
-===============================================================
+=====================================================================
+Runs 11, 12 and 14: clk_core insertion delay and the schedule row
+=====================================================================
 
 1. Failure
 ==========
@@ -165,37 +165,124 @@ The latest path of run 12, on extracted parasitics at SS:
    u_ingress.clockgate$_14/CLK       ICGx3_L    330.0   leaf gate, 67 um away
    u_ingress.buffer_mask[5]/CLK      SDFHx1_R   362.4
 
-The insertion delay stays open in ``signoff/pending`` with this figure and
-cause. The unit gate's copy stands where its leaf gates stood before they
+The insertion delay stayed open in ``signoff/pending`` with this figure
+and cause until run 14 (section 5). The unit gate's copy stands where its leaf gates stood before they
 were copied and moved to their registers, 67 um from this one.
 
-5. The schedule row
+5. Run 14: fewer levels
+=======================
+
+Run 12 kept the unit gates and missed the cap by 12.4 ps. The paths of its
+routed tree were grouped by their stages, from the mux to the register,
+for the 1% latest registers and for the tenth around the median:
+
+=============================  ===============  ===============  ===============
+Stage (routed, SS)             Run 12 median    Run 12 latest    Run 14 latest
+=============================  ===============  ===============  ===============
+trunk buffers                  4.5, 165.6 ps    5.0, 188.1 ps    4.1, 158.4 ps
+unit gate                      28.9 ps          24.2 ps          31.2 ps
+buffers below the unit gate    1.4, 47.7 ps     1.0, 39.1 ps     1.3, 32.0 ps
+leaf gate                      29.4 ps          39.8 ps          32.3 ps
+=============================  ===============  ===============  ===============
+
+Every stage costs 30 to 40 ps, and the latest registers are late by one
+trunk level more than the median. The attempts below were each judged at
+clock tree synthesis on the placement of run 12, with the timer's latest
+and mean register after the stage's repair, on the placement estimate at
+SS. C0 is run 12's tree built again.
+
+====  ===========================================================  =======  ======  ========
+Run   Change                                                       Latest   Mean    Kept
+====  ===========================================================  =======  ======  ========
+C0    run 12 tree                                                  380.0    357.4
+C1    unit gates split over their leaf gates' new places, late     383.5    357.0   yes
+      branches judged through both gate levels
+C2    C1, a BUFx3 in place of the x12 root cell on each clock      372.6    346.1   yes
+      port's net
+C3    C2, unit gate copies drive up to 40 register loads of leaf   401.2    370.1   no
+      gates directly, as x5 cells
+C4    C3 with an own trunk of four-way splits (x24, x16f)          393.4    362.5   no
+C5    C3 with x8DC cells for unit gate copies over 20 loads        372.7    342.7   no
+C6    C2, gates above late registers sized again, two passes of    370.5    346.1   no
+      the late-branch pull-in
+C7    C2, BUFx12f as root and trunk cell, x4 and x8 beside it      327.5    310.5   run 14
+====  ===========================================================  =======  ======  ========
+
+- C1 mends a fault of the split. Each unit gate was split over the places
+  that its leaf gates had before they were copied and moved to their own
+  registers, so a unit gate's copy could stand 67 um from its leaf gates.
+  Splitting the leaf gates first puts each copy within 14 um of them. The
+  late-branch pull-in had only looked below a gate to its first level, so
+  it had never seen a register behind a unit gate and a leaf gate, that is
+  16,057 of the 17,331 unscheduled flops.
+- C2: the tree builder puts its root cell on each clock port's net, where it
+  drives only the mux beside it. A BUFx3 there passes the edge 11 ps sooner
+  than the x12 cell.
+- C3 to C5 take the buffer below each unit gate copy out. With the copies as
+  their loads, the tree builder built a trunk with fewer and more heavily
+  loaded buffers (81 to 109 against 759), with slews up to 78 ps, and lost
+  more than the buffer gained. Building the trunk by script (C4) balanced
+  its taps but needed six stages to reach 707 sinks from the west edge, and
+  without the tree builder's balancing below the gates the registers on
+  the ungated and single-gate branches came 40 to 80 ps early.
+- C6 was within the run-to-run spread. Tree builder settings (sink
+  clusters of 6 and 8, a fanout limit of 6 and 10, buffer spacing of 45
+  and 60 um, a lower load per buffer) moved the latest register by less
+  than 10 ps and do not count as attempts.
+- C7: the fast x12 cell (BUFx12f) has twice the input load of BUFx12 but a
+  third less delay at the trunk's loads, so each buffer drives more, and
+  the tree builder reaches the registers with one trunk level fewer and
+  fewer buffers below the unit gates (table above, run 14 column). An x16f
+  or x24 root was 19 to 34 ps later, and a list of fast buffers alone (x4f,
+  x6f, x12f) 15 to 21 ps later.
+
+Run 14 is C7 on the placement with the crossing blockage of
+``overflow.rst``. Its latest path, on extracted parasitics at SS:
+
+.. code-block:: text
+
+   clkbuf_0__0005_/A                           BUFx12f_SL  62.7   port, BUFx3, mux
+   clkbuf_2_0_0__0005_/A                       BUFx12f_SL  95.1
+   clkbuf_3_2__f__0005_/A                      BUFx12f_SL 136.6
+   clkbuf_leaf_14__0005_/A                     BUFx12f_SL 179.6
+   u_cg_tracker.u_icg_copy_64/CLK              ICGx3_L    217.5   unit gate copy
+   clkbuf_leaf_1_u_cg_tracker_..._clock/A      BUFx12f_SL 272.3
+   u_tracker.clockgate$_212_copy_5/CLK         ICGx2_L    294.6   leaf gate
+   u_tracker.entry_write[36]/CLK               SDFHx1_R   324.7
+
+The latest flop is 324.7 ps and the mean 300.6 ps, both with the late
+derate and the port's BUFx2 driver, 25.3 ps inside the cap.
+
+6. The schedule row
 ===================
 
 The row holds the L3 request register (38 pins, 60 ps early). At the tree
 of run 12 before the offset, the paths that it launches have -36.3 ps of
-setup slack on the estimate and those that it captures +256.5 ps, so the
-row stays. Its three gates aim 8 ps early at taps of the ungated tree
+setup slack on the estimate and those that it captures +256.5 ps, and at
+that of run 14 -120.7 and +348.1 ps, so the row stays. Its three gates aim 8 ps early at taps of the ungated tree
 chosen on the estimate, and the buffer below each gate is then sized from
 eight LVT buffers to bring its registers nearest the offset; a gate that
 stays early with the slowest size gets a second buffer. The ECO sizes the
 buffers again on extracted arrivals, where the timer gives each size with
 the routes kept, and routes their nets again.
 
-6. Figures
+7. Figures
 ==========
 
 The own checks on the routed and extracted databases give the figures below
-(run 12 from the final sign-off run, ``runs/signoff_run.rst``).
+(runs 12 and 14 from their final sign-off runs, ``runs/signoff_run.rst``).
 
-=================================  ============  ============  ============
-Check                              Run 9         Run 11        Run 12
-=================================  ============  ============  ============
-clk_core insertion, latest flop    450.4 ps      342.3 ps      362.4 ps
-clk_core insertion, mean           411.5 ps      324.0 ps      341.0 ps
-skew among unscheduled flops       68.6 ps       38.1 ps       48.6 ps
-worst scheduled offset error       23.0 ps       6.2 ps        8.1 ps
-SLVT share                         0%            0.32%         0.97%
-hold buffers, share of cell area   5.8%          3.78%         6.04%
-idle over full load, SS            3.2%          34.1%         10.4%
-=================================  ============  ============  ============
+=================================  ============  ============  ============  ============
+Check                              Run 9         Run 11        Run 12        Run 14
+=================================  ============  ============  ============  ============
+clk_core insertion, latest flop    450.4 ps      342.3 ps      362.4 ps      324.7 ps
+clk_core insertion, mean           411.5 ps      324.0 ps      341.0 ps      300.6 ps
+skew among unscheduled flops       68.6 ps       38.1 ps       48.6 ps       49.6 ps
+worst scheduled offset error       23.0 ps       6.2 ps        8.1 ps        4.0 ps
+SLVT share                         0%            0.32%         0.97%         1.06%
+hold buffers, share of cell area   5.8%          3.78%         6.04%         4.81%
+idle over full load, SS            3.2%          34.1%         10.4%         12.1%
+=================================  ============  ============  ============  ============
+
+Idle power rose from 10.4% to 12.1% of full load at SS (9.0% at TT)
+because the fast buffers' inputs load the ungated trunk twice as much.

@@ -187,3 +187,58 @@ column are outside placement and routing settings. Detailed
 routing, the ECO, the final report and sign-off were not run on run 13, so
 its extracted timing and marker count are not known, and port timing was
 not checked.
+
+6. Run 14 and the last edges
+============================
+
+Run 14 keeps this blockage and builds the new clock tree (``clock_tree.rst``).
+Its global route ends with 3 tracks of overflow on 3 edges, and detailed
+routing with 0 markers. All three edges lie at the west border of the mask
+RAM, two of them in the gcell row of a supply strap pair:
+
+.. code-block:: text
+
+   capacity:2 usage:3 (65.5500, 55.8600) - (66.1200, 56.4300)
+   capacity:6 usage:7 (65.5500, 63.2700) - (66.1200, 63.8400)
+   capacity:6 usage:7 (66.1200, 63.2700) - (66.6900, 63.8400)
+
+The M6 straps of the grid (0.288 um wide in pairs, on a 5.4 um pitch) cross
+the whole die, the SRAM columns included, where M6 is the only horizontal
+layer. A gcell row that holds a pair keeps two tracks over a macro. The
+nets on these edges run from the lookup unit (x = 121 um) to the victim
+staging registers that global placement put in the pocket west of the mask
+RAM (x = 59 to 63 um, y = 56 to 64 um), beside the victim RAM's pins.
+
+Each attempt below was judged at global route, from run 14's clock tree
+database, or from its floorplan where placement or the grid changed. None
+was kept.
+
+============================================================  ==========
+Change                                                        Overflow
+============================================================  ==========
+run 14                                                        3 on 3
+M6 reserve 0.10 in place of 0.25                              2 on 2
+M6 reserve 0.05                                               2 on 2
+M6 reserve 0.0                                                1 on 1
+reserve 0.20, M6 0.10                                         4 on 4
+reserve 0.15, M6 0.10                                         4 on 4
+router effort high                                            3 on 3
+router effort high, M6 0.10                                   2 on 2
+pockets west of the mask and target RAMs kept free            16 on 16
+the same with M6 0.10                                         1 on 1
+pocket west of the mask RAM kept free, M6 0.10                1 on 1
+pocket west of the target RAM kept free, M6 0.10              1 on 1
+============================================================  ==========
+
+With the pockets kept free the victim cells moved into the channel under
+the target RAM, and its west side then overflowed (16 edges at x = 49.6
+um). The edge left by the other trials moved to the top of the crossing
+blockage (x = 98 um, y = 142.5 um) or stayed at the strap row. In every
+trial the router stopped after its sixth or seventh round of 30.
+
+The remaining overflow comes from the M6 straps over the second column
+and from the number of nets that cross it (about 1,500 on the fill, victim
+and write data buses), which the plan fixes. Narrower straps with a smaller
+M6 reserve still left one edge, so the grid and the reserve stay as they
+are. Global routing overflow stays open at 3 tracks, and detailed routing
+is clean.

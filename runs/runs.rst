@@ -54,6 +54,13 @@ Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion
      folded and copied, SLVT tree
 12   unit gates kept, only the      +49.8  0     +7.1   12       0     320 to 360      21,620 (58%)     clock_tree.rst,
      schedule row's gates folded                                                                        signoff_run.rst
+13   crossing between the staging   (n/a)  (n/a) (n/a)  2        (n/a) (n/a)           (n/a)            overflow.rst
+     RAMs kept free (global route
+     only)
+14   fast x12 trunk buffers, small  +33.0  0     +10.5  3        0     290 to 323      21,595 (58%)     clock_tree.rst,
+     port cells, unit gates split                                                                       overflow.rst,
+     after leaf gates, crossing                                                                         signoff_run.rst
+     blockage of run 13
 ==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
 
 Run 8 is the database that the first full sign-off run judged, and run 9
@@ -71,11 +78,18 @@ the clock targets. Run 10 spread the pins of the DRAM and media buses and
 brought global-routing overflow from 52 to 6 tracks (``east_edge.rst``).
 Run 11 took the RTL with the pass limit and the response-merge age rule,
 and a new clock structure that met the insertion cap but not the idle-power
-target. Run 12 keeps the unit gates and is the current database, judged by
-the final sign-off run (``signoff_run.rst``). Its global routing still ends
-with 12 tracks of overflow, and detailed routing is clean. The clock trials
-of runs 11 and 12 are recorded in ``clock_tree.rst``; the table below holds
-the earlier ones.
+target. Run 12 keeps the unit gates and was judged by a full sign-off run
+(``signoff_run.rst``). Its global routing still ended with 12 tracks of
+overflow, and detailed routing was clean.
+
+Run 13 kept placement out of a second strip beside the pin channel, where
+the staging RAMs' nets cross, and took the overflow to 2 tracks at global
+route (``overflow.rst``). Run 14 builds the clk_core trunk of fast x12
+buffers and meets the insertion cap at 324.7 ps (``clock_tree.rst``). It is
+the current database, judged by the final sign-off run. Its global routing
+ends with 3 tracks of overflow at the west border of the mask RAM, and
+detailed routing is clean. The clock trials of runs 11 to 14 are recorded
+in ``clock_tree.rst``; the table below holds the earlier ones.
 
 2. Clock tree trials
 ====================
