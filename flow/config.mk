@@ -112,6 +112,7 @@ export POST_CTS_TCL = $(LAYOUT_SCRIPTS)/skew.tcl
 # in place and the schedule applied, in the hook above
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_CONSTRAINTS_SDC  = $(PROJECT_DIR)/constraints/shift.sdc
 export SKEW_SCHEDULE          = $(PROJECT_DIR)/constraints/skew_schedule.tsv
 
 # Branches that the tree leaves later than the mean by more than this

@@ -220,4 +220,44 @@ if {$setup < 0 || $hold < 5} {
     puts "ECO: setup and hold met with margin"
 }
 
+# ----------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------
+
+# While shifting, scan_clk runs through both trees, and the registers that
+# cross between clk_core and hclk are timed for hold against each other.
+# The functional session takes them as asynchronous, and in run 14 four
+# snapshot paths into hclk missed hold in shift mode at SS by up to 4 ps.
+# The shift constraints are read on top here (their case analysis stops
+# the functional clocks), and hold is repaired where it misses. Only the
+# crossings and the scan paths can change, which the functional
+# constraints bound by a whole period or do not time at all. The test
+# clock's own case analysis from the functional constraints goes first,
+# or no clock would be left to time.
+unset_case_analysis [get_ports scan_clk]
+source $::env(SHIFT_CONSTRAINTS_SDC)
+lassign [extracted_timing "in shift mode"] shift_setup shift_hold
+
+# The repair pads only the ends that miss its margin. Asked to keep the
+# margin at every end, it added 1,630 buffers on scan paths that already
+# met hold.
+if {$shift_hold < 2} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 3 -hold_missed_only -setup_margin 20 -verbose
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    set_propagated_clock [all_clocks]
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    extracted_timing "in shift mode after its hold repair"
+} else {
+    puts "ECO: hold met in shift mode with margin"
+}
+
 orfs_write_db $::env(ECO_ODB)
