@@ -109,7 +109,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 # The ECO writes the database that the final report and the GDS merge
 # read (6_1_fill.odb); the flow's density fill is not used on this kit
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_ODB=$(RESULTS)/5_4_eco.odb > $(LOGS)/5_4_eco.tmp 2>&1 \
 	    || { tail -30 $(LOGS)/5_4_eco.tmp; exit 1; }
