@@ -107,8 +107,8 @@ Two own checks still fail on run 9: the clk_core insertion delay (450 ps
 at SS against 350) and the error of the scheduled offsets (23 ps against
 15), so the design is not signed off.
 
-5. Run 12, the final sign-off run
-=================================
+5. Run 12
+=========
 
 Run 12 was built from a clean checkout of commit 084221b with an empty
 build folder by ``make signoff SIGNOFF_FLAGS=--record``: synthesis, layout
@@ -226,5 +226,131 @@ implies. The testbench catches 27 of 30 mutants over all modules and 19
 of 20 in control logic.
 
 The clk_core insertion delay, 362.4 ps at the latest flop against 350 ps,
-is the one target that stays open, in ``signoff/pending``; the design is
+was the one target that stayed open, in ``signoff/pending``, and run 12 was
 not signed off (``clock_tree.rst``).
+
+6. Run 14, the final sign-off run
+=================================
+
+Run 14 has the new clock trunk (``clock_tree.rst``) and the crossing
+blockage of ``overflow.rst``. Its first full run, from a clean checkout of
+commit e0750fb, passed every check but one item:
+
+.. code-block:: text
+
+   fail hold/shift/SS: -0.004071 ns (at least 0), u_regs.counter_held_q[215]
+        to u_regs.snapshot_counter_q[215]; 4 of 40583 endpoints miss
+
+While shifting, scan_clk runs through both trees, and the held counter
+words cross from a clk_core register to an hclk register through one
+inverter. On this path the clk_core register was clocked at 270 ps and the
+hclk register at 353 ps, against a mean of 307 ps over the registers of
+both trees. The hclk tree's mean is brought to that of clk_core by whole
+delay buffers, and it ended 9.6 ps after it on the placement estimate. The ECO's session is functional, where these paths are
+asynchronous. The ECO now reads the shift constraints on top of the
+functional ones once its functional repair is done and repairs hold where
+it misses (nine buffers, ``flow/eco.tcl``). Asked to keep a 6 ps margin at
+every end, that repair had added 1,630 buffers on scan paths that met hold
+already, so it pads only the ends that miss.
+
+The final run was built from a clean checkout of commit 9acb507 with an
+empty build folder by ``make signoff SIGNOFF_FLAGS=--record``. The layout
+took about 8 minutes on 8 threads and the sign-off command 21 minutes. The
+command ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcc: 27 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults, record
+
+The worst paths at SS (setup) and FF (hold) in each mode, by the sign-off
+command's reports, are given below (slack in ps, register names without
+their cell suffix). The worst hold of all corners is +3.3 ps, in shift mode
+at TT on the same kind of path.
+
+.. code-block:: text
+
+   func, setup at SS (clk_core +39.4, hclk +553.4, max delays +350.0)
+     39.4  u_regs.counter_q[2]  -> u_regs.counter_q[29]
+     39.9  u_regs.counter_q[2]  -> u_regs.counter_q[30]
+     48.7  u_regs.counter_q[2]  -> u_regs.counter_q[31]
+     53.5  u_regs.events_q[10]  -> u_regs.counter_q[287]
+     57.9  dram_rd_valid        -> u_lookup.outstanding[2]
+   func, hold at FF (clk_core +10.0, hclk +11.0)
+     10.0  u_ingress.queue_data[501]        -> u_ingress.queue_data[210]
+     10.1  u_lookup.queue_message[0][242]   -> u_lookup.queue_message[0][143]
+     10.6  u_lookup.queue_message[3][16]    -> u_lookup.queue_message[0][4]
+     10.6  u_wr_path.line_data[791]         -> u_wr_path.line_data[21]
+     10.7  u_tracker.entry_tag[210]         -> u_tracker.poison[16]
+   shift, setup at SS (scan_clk +5603.4, max delays +1422.1)
+   1422.1  rst_core_n           -> u_core_reset_sync.stage2_q
+   1427.7  rst_core_n           -> u_core_reset_sync.stage1_q
+   1620.5  rst_core_n           -> u_regs.u_core_reset_catch.stage1_q
+   1620.5  rst_core_n           -> u_regs.u_core_reset_catch.stage2_q
+   5603.4  hresetn              -> ahb_hreadyout
+   shift, hold at FF (scan_clk +4.0)
+      4.0  u_regs.counter_held_q[188] -> u_regs.snapshot_counter_q[188]
+      4.8  u_regs.counter_held_q[232] -> u_regs.snapshot_counter_q[232]
+      4.9  u_regs.counter_held_q[143] -> u_regs.snapshot_counter_q[143]
+      5.1  u_regs.counter_held_q[184] -> u_regs.snapshot_counter_q[184]
+      5.3  u_regs.counter_held_q[146] -> u_regs.snapshot_counter_q[146]
+
+The own checks on the same database printed:
+
+.. code-block:: text
+
+   PASS  insertion_delay: max 324.7 ps derated, 309.2 ps without derate
+         (limit 350); unscheduled flops max 324.7 mean 300.6 ps over 17331;
+         scheduled sinks max 244.6 mean 241.4 ps over 38; parasitics
+         extracted
+   PASS  skew: 49.6 ps derated, 47.2 ps without derate, over 17331 flops
+         (limit 80), earliest 275.1 ps at
+         u_dram_cmd.install_done_valid$_SDFF_PP0_/CLK, latest 324.7 ps at
+         u_tracker.entry_write[36]$_DFFE_PP_/CLK; parasitics extracted
+   PASS  offsets: worst error 4.0 ps at *u_lookup.request_*/CLK (limit 15), 1
+         rows, unscheduled mean 300.6 ps; parasitics extracted
+   PASS  slvt: 1.06% of 78808 cells (limit 25%), 0 SLVT flops (limit 0)
+   PASS  hold_area: 4.81% of 13092.6 um2 standard-cell area (limit 10%), 7768
+         cells of 630.4 um2
+   PASS  idle_power: idle over full load 12.1% at SS (2.648 of 21.840 mW),
+         9.0% at TT (2.358 of 26.240 mW) (limit 15%)
+   PASS  utilization: 57.99% (target 52%, allowed 51.5 to 62%), cells 13092.6
+         um2 and macros 8502.8 um2 over a core of 37238.5 um2
+   PASS  scan_shift: 16 of 16 chains shift 200 bits through 408 to 1158 flops
+         (limit: every chain)
+   PASS  reset_x: 0 of 200 cycles with an unknown control output (limit 0, 17
+         outputs)
+   PASS  reset_x_netlist: 0 of 200 cycles with an unknown control output
+         (limit 0, 17 outputs)
+
+The hand-back views were built in the same run and read back by ``make
+check-views`` (7 checks passed, and the fault case failed as it should).
+The table below compares the final figures with those of run 12.
+
+======================================= ============== ==============
+Figure                                  Run 12         Run 14
+======================================= ============== ==============
+sign-off verdict                        PASS           PASS
+setup at SS, sign-off (ps)              +56.4          +39.4
+worst hold, sign-off (ps)               +3.2 (shift)   +3.3 (shift)
+worst hold in func at FF (ps)           +5.3           +10.0
+clock skew, sign-off (ps)               79.7           77.8
+port skew, sign-off (ps)                26.7           23.2
+clock slew at registers, TT (ps)        39.3           46.6
+IR drop                                 0.57%          0.90%
+power (mW)                              57.9           58.1
+placed cells                            80,109         78,808
+clk_core insertion, latest / mean (ps)  362.4 / 341.0  324.7 / 300.6
+skew among unscheduled flops (ps)       48.6           49.6
+scheduled offsets, worst error (ps)     8.1            4.0
+hold buffer area                        6.04%          4.81%
+idle over full-load power at SS         10.4%          12.1%
+global routing overflow (tracks)        12             3
+======================================= ============== ==============
+
+Every check of the sign-off command and every own check passes on run 14,
+and ``signoff/pending`` is empty: the design is signed off. The global
+routing of run 14 still ends with 3 tracks of overflow, which no check
+reads, and detailed routing is clean (``overflow.rst``). The protocol
+models (``make model``) were not run again, because neither they nor the
+RTL changed. The same four mutants survive as in run 12.
