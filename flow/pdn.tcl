@@ -35,10 +35,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # ----------------------------------------------------------------------
 
 # The SRAM supply pins are horizontal M4 bars across the whole macro;
-# M5 straps over each macro pick them up and meet the core's M6 straps
+# M5 straps over each macro pick them up. Over a macro M6 is the only
+# horizontal signal layer, and the buses to the victim and staging RAMs
+# cross the second column on it, so the macro grid carries its own M6
+# straps at twice the core's pitch, in place of the core's.
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE -halo 2.0
 
-add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7  -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
