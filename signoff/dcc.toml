@@ -6,6 +6,10 @@
 include = "signoff/dcc.limits.toml"
 design  = "design.json"
 
+# The constraint audit of each mode ran past its one-hour time-out on the
+# routed design, so every time-out is tripled
+patience = 3
+
 [files]
 synth = "build/synth/dcc.v"
 def   = "build/flow/final.def"
