@@ -994,10 +994,12 @@ Power grid
 
 Signals route on M1 to M7, and M8 and M9 belong to the top level. The grid
 has M1 and M2 rails, M5 and M6 straps, and M7 straps that form the block's
-supply pins. M5 straps over each macro reach its M4 supply pins. For IR
-analysis each 64x256 draws 4 mW and each 128x64 1.5 mW, the figures of the
-requirements. The static drop must stay within 3% on VDD and on VSS,
-measured from the block's M7 pins.
+supply pins. M5 straps over each macro reach its M4 supply pins. Over the
+macros M6 is the only horizontal signal layer, and the buses to the west
+column cross the second column on it, so the M6 straps there stand at twice
+the core's pitch (10.8 um). For IR analysis each 64x256 draws 4 mW and each
+128x64 1.5 mW, the figures of the requirements. The static drop must stay
+within 3% on VDD and on VSS, measured from the block's M7 pins.
 
 Size
 ====

@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------
    overflow.rst
-   Run 13, global routing overflow of run 12
+   Global routing overflow, runs 13 to 15
    ----------------------------------------------------------------------
 
 ===============================================
-Run 13: global routing overflow of run 12
+Runs 13 to 15: global routing overflow
 ===============================================
 
 1. Failure
@@ -239,6 +239,41 @@ trial the router stopped after its sixth or seventh round of 30.
 The remaining overflow comes from the M6 straps over the second column
 and from the number of nets that cross it (about 1,500 on the fill, victim
 and write data buses), which the plan fixes. Narrower straps with a smaller
-M6 reserve still left one edge, so the grid and the reserve stay as they
-are. Global routing overflow stays open at 3 tracks, and detailed routing
-is clean.
+M6 reserve still left one edge, so run 14 kept the grid and the reserve,
+and ended with 3 tracks of overflow at global route and a clean detailed
+route.
+
+7. Run 15: M6 straps of the SRAM grid
+=====================================
+
+Run 15 takes the cause of section 6 out of the grid. The SRAM grid now
+carries its own M6 straps, of the core's width and spacing but at 10.8 um
+in place of 5.4 um, and the grid builder leaves out the core's M6 straps
+over each macro and its 2 um halo. The macro straps meet the core's M7
+straps with the same V6 cut pitch as the core grid. Between the macros and
+east of the columns the core grid is unchanged. At x = 70 um, over the mask
+and target RAMs and the lower staging RAM, 17 strap pairs cross the second
+column in place of 32, and the router's M6 capacity grows by 3.0%.
+
+Both runs below were rebuilt from a clean checkout on 8 threads. The run 14
+rebuild gave the same global route and final report figures as the
+recorded run 14.
+
+=================================================== =============== ===============
+Figure                                              Run 14          Run 15
+=================================================== =============== ===============
+M6 strap pairs crossing the second column at x = 70 32              17
+M6 capacity of the global router (gcell edges)      595,463         613,567
+overflow after the repairs at global route          3 on 3          0
+tightest area (% of what detailed routing can fill) 98              99
+global route wire length (um)                       971,183         963,670
+setup WNS before repair at global route             +12.4           +19.4
+hold before repair at global route                  -5.5            -9.8
+hold buffers added at global route                  1,531           1,401
+detailed routing markers                            0               0
+final report setup WNS, hold (ps)                   +33.0, +10.5    +27.8, +10.3
+=================================================== =============== ===============
+
+Global routing now ends without overflow, and detailed routing starts from
+it as the flow requires. The sign-off figures of run 15, the static IR drop
+among them, are in ``signoff_run.rst``, section 7.
