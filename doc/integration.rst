@@ -6,18 +6,18 @@ DRAM-Cache Controller: Integration Notes
 
 The DRAM-cache controller (level ``dcc``) is handed to chip integration as a
 hardened block of 222.48 by 171.18 um on ASAP7. It contains the seven SRAM
-macros of the design and about 78,800 standard cells, routes its signals on
+macros of the design and about 78,100 standard cells, routes its signals on
 M1 to M7, and leaves M8 and M9 to the top level. Its clocks enter on the west
 edge, and its data ports face the host (north), the DRAM controller (east)
 and the media controller (south).
 
 Unless stated otherwise, the figures in these notes were measured on the
-final database of layout run 14 (``runs/runs.rst``), the layout that the
+final database of layout run 15 (``runs/runs.rst``), the layout that the
 final sign-off run passed (``runs/signoff_run.rst``). They are timed with
-the parasitics extracted from that database, and the views of section 8
-were written from it by the same run. Each figure names what measured it:
-the views, the sign-off command or the project's own checks. A new final
-run changes them, and ``make views`` writes the views again.
+the parasitics extracted from that database, and the views of section 8 were
+written from it by the same run. Each figure names what measured it: the
+views, the sign-off command or the project's own checks. A new final run
+changes them, and ``make views`` writes the views again.
 
 Neighbour rules
 ===============
@@ -129,8 +129,8 @@ Pin            Layer   y (um)
 ``hresetn``    M6      62.720
 ``rst_core_n`` M6      63.232
 ``scan_clk``   M6      64.256
-``scan_en``    M6      65.280
-``test_mode``  M6      65.792
+``scan_en``    M6      67.008
+``test_mode``  M6      67.520
 ============== ======= ==============
 
 Behind ``clk_core`` and ``hclk`` a clock mux (``u_clk_core_mux.u_mux`` and
@@ -158,7 +158,7 @@ Insertion delay
 ---------------
 
 The insertion delay is the time from a clock edge at the pin to the clock
-pins of the registers. The table below gives it as the views of run 14
+pins of the registers. The table below gives it as the views of run 15
 measured it (``clock_insertion.tsv``), from an ideal edge at the pin,
 without derates and with extracted parasitics.
 The earliest and latest figures are those of the timing model's clock tree
@@ -168,27 +168,27 @@ late arrival, as the port delays count it (section 4).
 ========= ======= ======== ============= ========== ============ =============
 Clock     Corner  Flops    Earliest (ps) Mean (ps)  Latest (ps)  SRAMs (ps)
 ========= ======= ======== ============= ========== ============ =============
-clk_core  SS      17,369   192.0         251.9      284.3        241.6 to 269.6
-clk_core  TT      17,369   147.4         193.1      216.5        186.7 to 208.8
-clk_core  FF      17,369   123.2         161.5      181.1        157.4 to 176.7
-hclk      SS      410      250.7         267.1      283.2
-hclk      TT      410      183.2         195.2      207.1
-hclk      FF      410      144.9         154.9      164.6
+clk_core  SS      17,369   197.6         261.0      291.1        249.7 to 277.8
+clk_core  TT      17,369   153.7         200.6      224.3        194.7 to 216.9
+clk_core  FF      17,369   130.0         168.1      188.8        165.7 to 184.5
+hclk      SS      410      256.4         274.8      291.2
+hclk      TT      410      186.6         200.4      211.3
+hclk      FF      410      147.6         159.0      168.4
 ========= ======= ======== ============= ========== ============ =============
 
 The earliest clk_core flops are those of the skew schedule (section 7),
-which are clocked up to 63 ps ahead of the others at SS. The earliest
-unscheduled flop arrives at 221.9, 171.4 and 143.4 ps at SS, TT and FF.
+which are clocked up to 67 ps ahead of the others at SS. The earliest
+unscheduled flop arrives at 231.9, 179.1 and 149.9 ps at SS, TT and FF.
 With the 5% late derate of the block's constraints the latest clk_core flop
-arrives at 298.5 ps at SS. The sign-off command, which drives each clock
+arrives at 305.7 ps at SS. The sign-off command, which drives each clock
 pin through the BUFx2_ASAP7_75t_R of the constraints, reads a mean clk_core
-arrival of 279.6, 211.0 and 174.4 ps at SS, TT and FF on run 14, and 291.4,
-210.6 and 165.6 ps for hclk. The driver accounts for the difference.
+arrival of 289.0, 219.5 and 182.2 ps at SS, TT and FF on run 15, and 297.4,
+214.4 and 168.5 ps for hclk. The driver accounts for the difference.
 
 The clk_core insertion delay is limited to 350 ps at SS. The project's
 insertion check, which times with the derate and the driver, measured
-324.7 ps at the latest flop (``u_tracker.entry_write[36]``) and 300.6 ps on
-average over the unscheduled flops.
+329.9 ps at the latest flop (``u_wr_path.write_beat_valid``) and 307.8 ps
+on average over the unscheduled flops.
 
 To balance the block with both neighbours, the top level makes its own
 clock latency to the ``clk_core`` pin plus the mean insertion of the table
@@ -264,8 +264,8 @@ south   614    M5, M7           ``media_req_*``, ``media_rd_*``,
 west    125    M6               ``ahb_*``, clocks, resets, test and scan
 ======= ====== ================ ============================================
 
-The abstract of the block holds 362 north pins on M5 and 269 on M7, 358
-east pins on M4 and 255 on M6, and 359 south pins on M5 and 255 on M7. The
+The abstract of the block holds 362 north pins on M5 and 269 on M7, 403
+east pins on M4 and 210 on M6, and 359 south pins on M5 and 255 on M7. The
 block routes its signals on M1 to M7, and the abstract blocks each of these
 layers over the whole die. Its supply pins are the M7 straps of its grid
 (section 6), and M8 and M9 are left free for the top level, which connects
@@ -296,21 +296,21 @@ allows for a path across the die.
 The port delays count from the mean clock arrival at the block's
 registers, not from the clock pin. In the constraints of the views each
 delay names the register clock pin nearest that mean at SS, TT and FF as
-its reference pin. The reference pins of run 14 are listed below.
+its reference pin. The reference pins of run 15 are listed below.
 
 ========= ===== ==================================================
 Clock     Mode  Reference pin
 ========= ===== ==================================================
-clk_core  func  ``u_fill.beat_data[68]$_DFFE_PP_/CLK``
-hclk      func  ``u_regs.snapshot_log_q[1]$_DFFE_PP_/CLK``
-scan_clk  shift ``u_lookup.decode_beat[234]$_DFFE_PP_/CLK``
+clk_core  func  ``u_rsp_merge.skid_poison[0]$_DFFE_PP_/CLK``
+hclk      func  ``u_regs.snapshot_counter_q[243]$_DFFE_PP_/CLK``
+scan_clk  shift ``u_tracker.entry_index[1155]$_DFFE_PP_/CLK``
 ========= ===== ==================================================
 
 A neighbour whose registers are balanced with the block's mean arrival
-(section 2.4) therefore sees the budgets of the table. The registers on
-port paths lie within 22.0 ps of the clk_core mean at SS and within
-9.6 ps of the hclk mean, as the sign-off command measured them. Hold at
-the ports is timed with an input and output delay of 0 against the same
+(section 2.4) therefore sees the budgets of the table. On run 15 the
+registers on port paths lay within 21.3 ps of the clk_core mean at SS and
+within 6.3 ps of the hclk mean, as the sign-off command measured them. Hold
+at the ports is timed with an input and output delay of 0 against the same
 mean.
 
 Scan and shift mode
@@ -319,7 +319,7 @@ Scan and shift mode
 Scan uses 16 chains, stitched by location after global placement. In shift
 mode ``test_mode`` and ``scan_en`` are 1, ``clk_core`` and ``hclk`` are held
 low, as the constraints of that mode assume, and ``scan_clk`` runs at
-100 MHz through both clock muxes. The chains of run 14 are listed below.
+100 MHz through both clock muxes. The chains of run 15 are listed below.
 
 ======================== ========== ======= ==========
 Chains                   Domain     Flops   Inverting
@@ -367,33 +367,32 @@ it and must be budgeted by the top level. The analysis charges each
 fakeram7_64x256 4 mW and each fakeram7_128x64 1.5 mW at 1 GHz, as the
 requirements give it.
 
-The sign-off command measured the block's share on the run 14 database at
-TT, with the workload of the testbench at 58.1 mW and every M7 pin shape an
-ideal source. The worst drop on VDD is found at the SRAM
-``u_ingress.u_stage_mask_ram.u_macro`` (near x = 74 um, y = 57 um), and
-the worst drop on VSS at the clock buffer ``clkbuf_leaf_0__0005_`` (near
-x = 71 um, y = 18 um). Both are given below.
+The sign-off command measured the block's share on the run 15 database at
+TT, with the workload of the testbench at 58.4 mW and every M7 pin shape an
+ideal source. The worst drop on both supplies is found at the SRAM
+``u_ingress.u_stage_mask_ram.u_macro`` (near x = 74 um, y = 56 um), and
+is given below.
 
 ======= =========== ========== ====================
 Supply  Drop (mV)   Drop       Limit of the block
 ======= =========== ========== ====================
-VDD     3.58        0.51%      3%
-VSS     6.27        0.90%      3%
+VDD     6.10        0.87%      3%
+VSS     6.11        0.87%      3%
 ======= =========== ========== ====================
 
 Of a chip budget for static drop, the top level must therefore leave the
-block 0.90% of the supply at its M7 pins, and at most 3%.
+block 0.87% of the supply at its M7 pins, and at most 3%.
 
 Idle power with clk_core running and no traffic is at most 15% of full load.
 The clock gates that achieve it need no control from the top level. The
 project's idle-power check, which takes both windows from the testbench's
-workload on the run 14 netlist, measured the ratios below.
+workload on the run 15 netlist, measured the ratios below.
 
 ======= ============= ================== ===============
 Corner  Idle (mW)     Full load (mW)     Idle share
 ======= ============= ================== ===============
-SS      2.648         21.840             12.1%
-TT      2.358         26.240             9.0%
+SS      2.838         22.140             12.8%
+TT      2.548         26.440             9.6%
 ======= ============= ================== ===============
 
 Both figures are standard-cell power alone, as the target counts it, so
@@ -407,22 +406,22 @@ request repeats its MSHR and victim match from the L3 request register
 every cycle, and the inputs of that register have slack to give, so its
 clock is scheduled 60 ps ahead of the mean of the unscheduled clk_core
 flops at SS. The row of ``constraints/skew_schedule.tsv`` and its routed
-offsets on run 14, as the views measured them with the late derate of the
+offsets on run 15, as the views measured them with the late derate of the
 constraints, are given below. They count from the mean late arrival of the
-unscheduled clk_core flops, which is 274.4 ps at SS and 174.9 ps at FF.
+unscheduled clk_core flops, which is 283.6 ps at SS and 181.4 ps at FF.
 
 =========================== ====== ========= ================= =================
 Pins                        Flops  Schedule  Routed at SS      Routed at FF
 =========================== ====== ========= ================= =================
-``*u_lookup.request_*/CLK`` 38     -60 ps    -63.1 to -56.0 ps -40.5 to -33.8 ps
+``*u_lookup.request_*/CLK`` 38     -60 ps    -66.8 to -57.8 ps -40.0 to -35.2 ps
 =========================== ====== ========= ================= =================
 
-The worst pin (``u_lookup.request_reserved``) lies 4.0 ps from its
-schedule at SS, within the tolerance of 15 ps. The project's offsets check,
-which times with the driver of the constraints, passes the row with a worst
-error of 4.0 ps. The SRAM clock pins are not scheduled and lie between
-5.3 ps early and 8.6 ps late at SS. The unscheduled flops spread over
-49.6 ps at SS, 36.2 ps at TT and 29.8 ps at FF. The hand-back
+The worst pin (``u_lookup.request_valid``) lies 6.8 ps from its schedule
+at SS, within the tolerance of 15 ps. The project's offsets check, which
+times with the driver of the constraints, passes the row with a worst
+error of 6.8 ps. The SRAM clock pins are not scheduled and lie between
+8.5 ps early and 8.1 ps late at SS. The unscheduled flops spread over
+44.8 ps at SS, 36.0 ps at TT and 32.1 ps at FF. The hand-back
 table (``dcc_skew_schedule.tsv``) lists every scheduled pin with its
 schedule, its reason and its routed offset at SS and FF.
 
@@ -440,7 +439,7 @@ Views and make targets
 database, ``build/orfs/results/asap7/dcc/base/6_final.odb``, and ``make
 signoff`` builds them after the sign-off run and the project's own checks.
 No view is kept in the repository. Every step uses two threads and runs
-one at a time, and together they took 1.2 minutes on the run 14 database.
+one at a time, and together they took 6.2 minutes on the run 15 database.
 The time of each step, as its log gives it, is listed below.
 
 .. list-table::
@@ -460,7 +459,7 @@ The time of each step, as its log gives it, is listed below.
      - ``dcc.lef``
      - abstract with the signal pins by edge and layer, VDD and VSS on M7,
        and M1 to M7 blocked over the die
-     - 2.9 s, with the three views below
+     - 16.6 s, with the three views below
    * - netlist
      - ``dcc.v``
      - final netlist with the scan chains stitched, without taps, decaps
@@ -477,23 +476,23 @@ The time of each step, as its log gives it, is listed below.
    * - Liberty
      - ``dcc_ss.lib``, ``dcc_tt.lib``, ``dcc_ff.lib``
      - timing model of the block in functional mode, one session a corner
-     - 12, 11 and 11 s
+     - 57, 61 and 67 s
    * - SDC
      - ``dcc_func.sdc``, ``dcc_shift.sdc``
      - constraints of each mode as the timer resolves them on the final
        database
-     - 23 and 11 s
+     - 117 and 54 s
    * - skew schedule
      - ``dcc_skew_schedule.tsv``
      - every scheduled clock pin with its schedule, reason and routed
        offset at SS and FF
-     - under 1 s
+     - about 1 s
    * - insertion
      - ``clock_insertion.tsv``
      - the figures of section 2.4
      - with the skew schedule
 
-``make check-views`` reads the views back in about 1 s, its fault case
+``make check-views`` reads the views back in about 8 s, its fault case
 included.
 The timer loads each timing model and compares its pins and arcs across the
 corners. The LEF, the netlist and the netlist with supplies are read and
@@ -553,11 +552,11 @@ so a timer that reads both takes the early arc for hold and the late one for
 setup. Delay and clock tree arcs are nominal, and the top applies its own
 derates to them. Setup, hold and the minimum period include the block's 5%
 derates (10% on the SRAMs). The minimum period of clk_core in the model of
-run 14 is 967.0 ps at SS, the period less the block's worst setup slack of
-33.0 ps. The output load axis of each table counts the pin's own
+run 15 is 972.2 ps at SS, the period less the block's worst setup slack of
+27.8 ps. The output load axis of each table counts the pin's own
 capacitance. With 10 fF on every output and propagated clocks, the early
 and late clock to output times of the SS model agreed with the timer on the
-run 14 block, with its SPEF, within 0.9 ps at all 995 outputs.
+run 15 block, with its SPEF, within 1.1 ps at all 995 outputs.
 
 The setup, hold and clock to output arcs count from the edge at the clock
 pin and hold the block's insertion, so the top times the model with
@@ -580,10 +579,9 @@ files source no other file. The committed constraints find that pin with a
 procedure of the sign-off command, which an integrator does not have. In
 the written files the driving cells name the library cell alone, so that
 any corner's library can be read with them. Times are in ps and
-capacitances in fF. Timed on the run 14 database with the SPEF of the
-views, the written constraints give the worst setup slack of the committed
-ones within 0.6 ps and their worst hold slack within 0.01 ps, at SS and FF
-in both modes.
+capacitances in fF. Timed on the run 15 database with the SPEF of the
+views, the written constraints give the worst setup and hold slack of the
+committed ones within 0.9 ps, at SS and FF in both modes.
 
 Estimates and open items
 ========================
@@ -593,8 +591,8 @@ The figures and views above rest on the following estimates and open items.
 - The SRAM models have one typical view, which is used at every corner
   with a derate of 10% early and late. No port arc of the timing model
   passes an SRAM, since every port path starts or ends at a flop. The SRAM
-  paths inside the block keep 112.0 ps of setup slack at SS with that
-  derate, against 33.0 ps for the block, so they set neither the model's
+  paths inside the block keep 80.4 ps of setup slack at SS with that
+  derate, against 27.8 ps for the block, so they set neither the model's
   minimum period nor any check at the ports. Their real SS delay may be
   well above the derated typical one.
 - The SRAM power for IR drop is the 4 and 1.5 mW of the requirements, not a

@@ -61,6 +61,8 @@ Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion
      port cells, unit gates split                                                                       overflow.rst,
      after leaf gates, crossing                                                                         signoff_run.rst
      blockage of run 13
+15   M6 straps of the SRAM grid at  +27.8  0     +10.3  0        0     301 to 336      21,679 (58%)     overflow.rst,
+     twice the core's pitch                                                                             signoff_run.rst
 ==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
 
 Run 8 is the database that the first full sign-off run judged, and run 9
@@ -85,11 +87,15 @@ overflow, and detailed routing was clean.
 Run 13 kept placement out of a second strip beside the pin channel, where
 the staging RAMs' nets cross, and took the overflow to 2 tracks at global
 route (``overflow.rst``). Run 14 builds the clk_core trunk of fast x12
-buffers and meets the insertion cap at 324.7 ps (``clock_tree.rst``). It is
-the current database, judged by the final sign-off run. Its global routing
-ends with 3 tracks of overflow at the west border of the mask RAM, and
-detailed routing is clean. The clock trials of runs 11 to 14 are recorded
-in ``clock_tree.rst``; the table below holds the earlier ones.
+buffers and meets the insertion cap at 324.7 ps (``clock_tree.rst``). Its
+global routing ended with 3 tracks of overflow at the west border of the
+mask RAM, where the M6 supply straps cross the second column. Run 15 gives
+the SRAM grid its own M6 straps at twice the core's pitch and ends global
+routing without overflow (``overflow.rst``, section 7). It is the current
+database, judged by the final sign-off run (``signoff_run.rst``, section 7).
+Its area is the final report's, without filler cells. The clock trials of
+runs 11 to 14 are recorded in ``clock_tree.rst``; the table below holds the
+earlier ones.
 
 2. Clock tree trials
 ====================

@@ -16,16 +16,16 @@ dcc,bench_same_line_gbps,32.7
 dcc,bench_same_line_other_wait_cycles,38
 dcc,bench_same_line_write_wait_cycles,294
 dcc,bench_wait_bound_used_percent,8
-dcc,cell_area_um2,13093.1
+dcc,cell_area_um2,13055
 dcc,core_area_um2,37238.5
 dcc,die_area_um2,38084.1
 dcc,excepted_endpoints,1477
 dcc,exceptions,15
-dcc,hold_slack_ns,0.003319
+dcc,hold_slack_ns,0.006886
 dcc,max_delays_ns,3
 dcc,period_ns,1
-dcc,power_mw,58.0969
-dcc,setup_slack_ns,0.03937
+dcc,power_mw,58.4289
+dcc,setup_slack_ns,0.036558
 dcc,synth_cells,60975
-dcc,timed_endpoints,83174
-dcc,wire_length_um,804481
+dcc,timed_endpoints,83294
+dcc,wire_length_um,797744

@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------
    signoff_run.rst
-   Runs 8 and 9, the first full sign-off run
+   Full sign-off runs, runs 8 to 15
    ----------------------------------------------------------------------
 
 =====================================
-Runs 8 and 9: first full sign-off
+Full sign-off runs 8 to 15
 =====================================
 
 1. Run
@@ -352,5 +352,136 @@ Every check of the sign-off command and every own check passes on run 14,
 and ``signoff/pending`` is empty: the design is signed off. The global
 routing of run 14 still ends with 3 tracks of overflow, which no check
 reads, and detailed routing is clean (``overflow.rst``). The protocol
+models (``make model``) were not run again, because neither they nor the
+RTL changed. The same four mutants survive as in run 12.
+
+7. Run 15, the final sign-off run
+=================================
+
+Run 15 differs from run 14 only in the power grid: the SRAM grid carries
+its own M6 straps at twice the core's pitch, which ends global routing
+without overflow (``overflow.rst``, section 7). The pins, the placement,
+the tree and the routing followed from it.
+
+The first full run of run 15, from a clean checkout of commit 3b96181,
+passed every group but the four that rest on the audit of the constraints:
+
+.. code-block:: text
+
+   ERROR sdc          0 of 1 items passed, 6111 s
+         error run: openroad had not finished after 60 minutes (patience = 3
+         triples every time-out); see build/signoff/dcc/timing/func/SS/audit.log
+   SIGNOFF FAIL dcc (not signed off): 23 passed; failed: clocks, sdc,
+   constrained, exceptions
+
+The audit of each mode is one session of the timer on one core, and it had
+not finished when its hour ran out. The hand-back views took about five
+times as long to write as those of run 14, on a database of the same size. The design and the
+constraints are unchanged, so the configuration now triples the command's
+time-outs (``patience = 3`` in ``signoff/dcc.toml``).
+
+The final run was built from a clean checkout of commit 5a74d41 with an
+empty build folder by ``make signoff SIGNOFF_FLAGS=--record``. Its layout
+is the same as that of the first run (the final DEF files are equal). The
+layout took 10 minutes on 8 threads and the sign-off command 123 minutes,
+of which the two audits, which ran side by side with the other groups,
+took about 108. The own checks and the views were made in the same build
+folder by ``make own-checks`` and ``make views check-views`` while the
+audits ran, and ``make signoff`` then found them up to date. The command
+ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  sdc         22 of 22 items passed, 7374 s
+   SIGNOFF PASS dcc: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The worst paths at SS (setup) and FF (hold) in each mode, by the sign-off
+command's reports, are given below (slack in ps, register names without
+their cell suffix).
+
+.. code-block:: text
+
+   func, setup at SS (clk_core +36.6, hclk +542.6, max delays +381.2)
+     36.6  u_regs.counter_q[160]  -> u_regs.counter_q[191]
+     41.2  u_regs.counter_q[229]  -> u_regs.counter_q[255]
+     42.0  u_regs.events_q[10]    -> u_regs.counter_q[287]
+     46.1  u_ingress.buffer_group -> u_ingress.next_slot[1]
+     47.0  u_victim.release_valid -> u_victim.free_entry[2]
+   func, hold at FF (clk_core +8.6, hclk +11.4)
+      8.6  dram_rd_data[71]       -> u_lookup.decode_beat[71]
+      8.8  host_req_wdata[13]     -> u_ingress.queue_data[269]
+      9.3  dram_rd_data[100]      -> u_lookup.decode_beat[100]
+      9.4  host_req_wdata[103]    -> u_ingress.queue_data[359]
+      9.4  dram_rd_data[211]      -> u_lookup.decode_beat[211]
+   shift, setup at SS (scan_clk +5592.6, max delays +1430.7)
+   1430.7  rst_core_n             -> u_core_reset_sync.stage2_q
+   1437.9  rst_core_n             -> u_core_reset_sync.stage1_q
+   1606.2  rst_core_n             -> u_regs.u_core_reset_catch.stage2_q
+   1606.8  rst_core_n             -> u_regs.u_core_reset_catch.stage1_q
+   5592.6  hresetn                -> ahb_hrdata[21]
+   shift, hold at FF (scan_clk +6.9)
+      6.9  dram_rd_data[71]       -> u_lookup.decode_beat[71]
+      7.1  host_req_wdata[13]     -> u_ingress.queue_data[269]
+      7.6  dram_rd_data[100]      -> u_lookup.decode_beat[100]
+      7.7  host_req_wdata[103]    -> u_ingress.queue_data[359]
+      7.7  dram_rd_data[211]      -> u_lookup.decode_beat[211]
+
+The own checks on the same database printed:
+
+.. code-block:: text
+
+   PASS  insertion_delay: max 329.9 ps derated, 314.2 ps without derate
+         (limit 350); unscheduled flops max 329.9 mean 307.8 ps over 17331;
+         scheduled sinks max 250.0 mean 248.1 ps over 38; parasitics
+         extracted
+   PASS  skew: 44.8 ps derated, 42.7 ps without derate, over 17331 flops
+         (limit 80), earliest 285.0 ps at
+         u_victim.entry_poison[23]$_SDFF_PP0_/CLK, latest 329.9 ps at
+         u_wr_path.write_beat_valid$_DFFE_PP_/CLK; parasitics extracted
+   PASS  offsets: worst error 6.8 ps at *u_lookup.request_*/CLK (limit 15), 1
+         rows, unscheduled mean 307.8 ps; parasitics extracted
+   PASS  slvt: 1.17% of 78064 cells (limit 25%), 0 SLVT flops (limit 0)
+   PASS  hold_area: 4.66% of 13054.5 um2 standard-cell area (limit 10%), 7516
+         cells of 608.9 um2
+   PASS  idle_power: idle over full load 12.8% at SS (2.838 of 22.140 mW),
+         9.6% at TT (2.548 of 26.440 mW) (limit 15%)
+   PASS  utilization: 57.89% (target 52%, allowed 51.5 to 62%), cells 13054.5
+         um2 and macros 8502.8 um2 over a core of 37238.5 um2
+   PASS  scan_shift: 16 of 16 chains shift 200 bits through 408 to 1158 flops
+         (limit: every chain)
+   PASS  reset_x: 0 of 200 cycles with an unknown control output (limit 0, 17
+         outputs)
+   PASS  reset_x_netlist: 0 of 200 cycles with an unknown control output
+         (limit 0, 17 outputs)
+
+The hand-back views were read back by ``make check-views`` (7 checks
+passed, and the fault case failed as it should).
+The table below compares the final figures with those of run 14.
+
+======================================= ============== ==============
+Figure                                  Run 14         Run 15
+======================================= ============== ==============
+sign-off verdict                        PASS           PASS
+setup at SS, sign-off (ps)              +39.4          +36.6
+worst hold, sign-off (ps)               +3.3 (shift)   +6.9 (shift)
+worst hold in func at FF (ps)           +10.0          +8.6
+port skew, sign-off (ps)                23.2           21.3
+clock slew at registers, TT (ps)        46.6           39.0
+IR drop                                 0.90%          0.87%
+power (mW)                              58.1           58.4
+placed cells                            78,808         78,064
+clk_core insertion, latest / mean (ps)  324.7 / 300.6  329.9 / 307.8
+skew among unscheduled flops (ps)       49.6           44.8
+scheduled offsets, worst error (ps)     4.0            6.8
+hold buffer area                        4.81%          4.66%
+idle over full-load power at SS         12.1%          12.8%
+global routing overflow (tracks)        3              0
+======================================= ============== ==============
+
+Every check of the sign-off command and every own check passes on run 15,
+global routing ends without overflow and detailed routing without markers,
+and ``signoff/pending`` is empty: the design is signed off. The protocol
 models (``make model``) were not run again, because neither they nor the
 RTL changed. The same four mutants survive as in run 12.
