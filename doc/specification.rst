@@ -1543,7 +1543,10 @@ throughput over a steady window and then idles, so one activity file gives
 both full-load and idle power. Each reset is tested alone, in mid-traffic,
 with an access in the first cycle after it ends. The fixed latencies and
 the ordering rules are assertions, and every counterexample of the protocol
-models has a directed test (section 12.5).
+models has a directed test (section 12.5). A second top runs the workload
+again with a check that the MSHR unit's clock gate is closed over the
+idle window, since no port shows that gate. It reaches inside the design,
+so it runs on the RTL only.
 
 Sign-off uses one configuration with the modes func and shift and the
 kit's SS, TT and FF corners. The project's own scripts measure insertion

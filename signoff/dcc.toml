@@ -125,6 +125,25 @@ to     = ["u_regs.counter_q", "u_regs.log_q"]
 reason = "the clear bit is held in hclk with the request, and clk_core acts on it only when the synchronized request rises"
 
 # ----------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------
+
+# The workload run again with an assertion on the MSHR unit's clock
+# gate, which no port shows. It reaches inside the design, so it runs on
+# the RTL alone and counts for coverage and mutants only.
+[[extra_bench]]
+top       = "dcc_mshr_gate_tb"
+files     = [
+    "rtl/macros/fakeram7_64x256.sv", "rtl/macros/fakeram7_128x64.sv", "rtl/macros/fakeram_256x64.sv",
+    "tb/dcc_tb_pkg.sv", "tb/dcc_ref_model.sv", "tb/dcc_tb_host.sv", "tb/dcc_tb_dram.sv",
+    "tb/dcc_tb_media.sv", "tb/dcc_tb_ahb.sv", "tb/dcc_tb.sv", "tb/dcc_gate_check_pkg.sv",
+    "tb/dcc_mshr_gate_check.sv",
+    "tb/dcc_mshr_gate_tb.sv",
+]
+plusargs  = ["+test=workload"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 

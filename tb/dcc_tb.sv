@@ -383,6 +383,12 @@ module dcc_tb;
   end
 
   // ----------------------------------------------------------------------
+  // Idle window of the workload, after the last transfer has drained
+  // ----------------------------------------------------------------------
+
+  bit idle_window = 0;
+
+  // ----------------------------------------------------------------------
   // Handshake trace, with +trace (and +trace_from=CYCLE)
   // ----------------------------------------------------------------------
 
@@ -1657,7 +1663,10 @@ module dcc_tb;
     // idle with clk_core running
     wait_quiet();
     $display("FIGURE idle_start_ns %0.1f", $realtime);
-    cycles(400);
+    cycles(16);
+    idle_window = 1;
+    cycles(384);
+    idle_window = 0;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
 
