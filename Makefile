@@ -6,9 +6,11 @@
 .DEFAULT_GOAL := flow-ci
 
 include tools/flow.mk
+include tools/eco.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
-        equivalence early flow-ci picture model signoff own-checks views check-views ci
+        equivalence early flow-ci picture model signoff own-checks views check-views ci \
+        eco-bench
 
 # ----------------------------------------------------------------------
 # Stages
@@ -86,4 +88,39 @@ own-checks:
 
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-bench
 	$(MAKE) flow-ci
+
+# ----------------------------------------------------------------------
+# ECO bench
+# ----------------------------------------------------------------------
+
+# Runs that the frozen testbench lacks are added by eco/bench.patch to a
+# copy of rtl/ and tb/, and the simulator builds that copy. A patch that
+# needs fuzz to apply fails, so the copy is never patched at a guess.
+ECO_DIR   := $(BUILD_DIR)/eco
+ECO_SRC   := $(ECO_DIR)/src
+ECO_PATCH ?= eco/bench.patch
+ECO_TESTS := other_index write_burst
+ECO_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; d = json.load(open("design.json")); \
+                 print(" ".join(d["files"] + d["bench"]["files"]))'))
+
+eco-bench:
+	rm -rf $(ECO_SRC) $(ECO_DIR)/bench
+	mkdir -p $(ECO_SRC) $(ECO_DIR)/bench
+	cp -R rtl tb $(ECO_SRC)/
+	patch --dry-run --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
+	    || { cat $(ECO_DIR)/patch.log; echo "eco-bench: $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
+	patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $(ECO_PATCH) >> $(ECO_DIR)/patch.log 2>&1
+	$(call eco_bench_build,$(ECO_FILES)) > $(ECO_DIR)/bench/build.log 2>&1 \
+	    || { grep -m 20 -i "error" $(ECO_DIR)/bench/build.log; exit 1; }
+	@status=0; for test in $(ECO_TESTS); do \
+	    log=$(ECO_DIR)/bench/$$test.log; \
+	    $(call eco_bench_run,+test=$$test) > $$log 2>&1; code=$$?; \
+	    grep "^FIGURE" $$log; \
+	    if [ $$code -eq 0 ] && [ "$$($(call eco_bench_last,$$log))" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "PASS  $$test"; \
+	    else \
+	        grep -m 1 "BENCH FAIL" $$log; echo "FAIL  $$test: see $$log"; status=1; \
+	    fi; \
+	done; exit $$status
