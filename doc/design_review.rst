@@ -331,10 +331,11 @@ must fail, or the counterexample run (Specification, section 12.4).
      - A stream to one line with reads of other indices now and then. Each
        read that waits ends the stream's pass after 16 decisions, and the
        rest is decided again R + 11 cycles after the retry. At R = 40, one
-       read of another index in every 16 requests gives about 13 GB/s, one
-       in 65 about 23 GB/s and one in 9 about 14 GB/s, against 32 GB/s.
-       The Ports and Registers text promised the full rate for any stream
-       to one line.
+       read of another index in every 16 requests gives 18.7 GB/s, one in
+       65 23.6 GB/s and one in 9 17.7 GB/s, against 32 GB/s (measured; the
+       text first derived 13, 23 and 14 GB/s from passes of 16 decisions,
+       but the waiting line arrives later in the pass). The Ports and
+       Registers text promised the full rate for any stream to one line.
      - medium
      - Open. The text now states the loss (section 4.3). Proposed: at the
        limit, park the line in a second line register and go on with the
@@ -344,8 +345,9 @@ must fail, or the counterexample run (Specification, section 12.4).
        of every L3 decision, the path that already needs its registers
        60 ps early (section 8), and it changes the frozen RTL and the
        architecture, which then needs a review of its own.
-     - No run measures the loss. The bounds of section 4.3 still hold and
-       are asserted by ``+test=same_line``.
+     - ``+test=other_index`` of ``make eco-bench`` measures the loss. The
+       bounds of section 4.3 still hold and are asserted by
+       ``+test=same_line`` and by that run.
    * - F-4
      - 16 write hits to one line followed by 34 read hits at the full rate.
        The 16 completions of the write-back fall due among the read hits,
@@ -362,5 +364,5 @@ must fail, or the counterexample run (Specification, section 12.4).
        poison add more than 4,000 flops, near a quarter of the design's
        17,900, inside an outline fixed from the frozen netlist
        (section 10).
-     - No run measures the loss. The hit workload of ``+test=workload``
-       keeps 32 GB/s.
+     - ``+test=write_burst`` of ``make eco-bench`` measures 116 cycles a
+       group. The hit workload of ``+test=workload`` keeps 32 GB/s.

@@ -431,21 +431,25 @@ step alone, from ``dram_wr`` to ``host_rsp``, is 4 cycles when nothing else
 uses ``host_rsp`` and at most 36 + 3 x 63 cycles in any such stream.
 
 The pass limit costs a stream to one line throughput whenever lines of
-other indices return during it. A pass that ends at the limit leaves the
-stream without a decision until its chain is decided again, R + 11 cycles
-after the retry, and L3 decides only the waiting lines meanwhile. Once
-reads of other indices come often enough for a line to wait at every pass,
-every pass ends after 16 decisions and the stream keeps 16 requests in
-every R + 43 cycles. With every port ready and R = 40, the hit throughput
-of such a stream, the reads of other indices included, is given below.
+other indices return during it. A pass that ends leaves the stream without
+a decision until its chain is decided again, R + 11 cycles after the
+retry, and L3 decides only the waiting lines meanwhile. When the stream
+holds every slot, a read of another index is taken on ``host_req`` only
+once the pass frees a slot, at the earliest 7 cycles after the stream's
+beat 0, and its line waits at L3 about R + 13 cycles into the pass. With
+R = 40 the pass has then decided more than 16 requests, so it ends at its
+next decision, after 23 to 32 decisions, and the limit of 16 binds only
+for a round trip below about 20 cycles. With every port ready and R = 40,
+the hit throughput of such a stream, the reads of other indices included,
+is given below as measured by ``make eco-bench`` on the frozen RTL.
 
 =========================================  ===================
 Reads of other indices among the requests  Hit throughput
 =========================================  ===================
-none                                       32 GB/s
-one in 65                                  about 23 GB/s
-one in 16                                  about 13 GB/s
-one in 9                                   about 14 GB/s
+none                                       32.00 GB/s
+one in 65                                  23.63 GB/s
+one in 16                                  18.72 GB/s
+one in 9                                   17.72 GB/s
 =========================================  ===================
 
 This loss is open (Design Review, F-3).

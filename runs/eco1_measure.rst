@@ -191,14 +191,14 @@ runs failed:
    BENCH FAIL cycle 4748: write_burst saw a DRAM round trip of 41 cycles, not 40
    FAIL  write_burst: see .../build/eco/bench/write_burst.log
 
-6. Open
-=======
+6. Follow-up and what was not run
+=================================
 
-The Specification, section 4.3, and the Design Review, row F-3, still give
-13 and 14 GB/s for 1 in 16 and 1 in 9, which take every pass to end at the
-limit. That holds only while a waiting line can arrive within the first 16
-decisions of a pass, and in these streams only for a round trip below
-about 20 cycles. Rows F-3 and F-4 still name no run. The runs were made in
-the simulator's two-state build, the one that the sign-off command uses for
-the bench, and not in four states or on a netlist. They are not part of
-the sign-off command's bench check, which keeps its twelve runs.
+The Specification, section 4.3, and the Design Review, row F-3, gave 13
+and 14 GB/s for 1 in 16 and 1 in 9, from passes that all end at the
+limit. Both now give the measured figures and the cause of section 4, and
+rows F-3 and F-4 name these runs. The runs were made in the simulator's
+two-state build, the one that the sign-off command uses for the bench, and
+not in four states or on a netlist. They are not part of the sign-off
+command's bench check, which keeps its twelve runs, and CI runs them
+through ``make eco-bench``.
