@@ -13,7 +13,8 @@ and the media controller (south).
 
 Unless stated otherwise, the figures in these notes were measured on the
 final database of layout run 15 (``runs/runs.rst``), the layout that the
-final sign-off run passed (``runs/signoff_run.rst``). They are timed with
+final sign-off run passed (``runs/signoff_run.rst``) and that release 1.1
+hands back (``runs/release.rst``). They are timed with
 the parasitics extracted from that database, and the views of section 8 were
 written from it by the same run. Each figure names what measured it: the
 views, the sign-off command or the project's own checks. A new final run
@@ -312,6 +313,15 @@ registers on port paths lay within 21.3 ps of the clk_core mean at SS and
 within 6.3 ps of the hclk mean, as the sign-off command measured them. Hold
 at the ports is timed with an input and output delay of 0 against the same
 mean.
+
+The reference pin's arrival has an early and a late value under the
+derates (264.8 and 313.3 ps at SS on run 15). The sign-off timer checks an
+output's setup against the late value and its hold against the early one,
+and launches an input's hold path from the early value. An output is
+therefore checked up to that spread (48.5 ps at SS, 27.3 ps at FF) more
+loosely than against one fixed arrival. Every output of run 15 keeps a
+positive setup and hold slack with that spread taken off
+(``runs/output_delay.rst``).
 
 Scan and shift mode
 ===================

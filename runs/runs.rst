@@ -92,7 +92,8 @@ global routing ended with 3 tracks of overflow at the west border of the
 mask RAM, where the M6 supply straps cross the second column. Run 15 gives
 the SRAM grid its own M6 straps at twice the core's pitch and ends global
 routing without overflow (``overflow.rst``, section 7). It is the current
-database, judged by the final sign-off run (``signoff_run.rst``, section 7).
+database, judged by the final sign-off run (``signoff_run.rst``, section 7),
+and release 1.1 (``release.rst``).
 Its area is the final report's, without filler cells. The clock trials of
 runs 11 to 14 are recorded in ``clock_tree.rst``; the table below holds the
 earlier ones.
