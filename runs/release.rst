@@ -124,7 +124,7 @@ release run. A second try on 4 threads beside a CI run failed the same
 way. Run alone, ``make model THREADS=4`` passed in 18 min 38 s: the three
 models with 7,144,316, 3,580,256 and 5,128,636 states in 166, 200 and
 288 s, and every hazard switch failed as it should. The wide model is
-therefore within its limit only on an idle machine (model/README.rst,
+therefore within its limit only on an idle machine (``model/README.rst``,
 section 6).
 
 Not checked in this run: the throughput of the two hit streams of review
@@ -133,7 +133,7 @@ command (``eco1_measure.rst``), and the layout tool's output-delay warning,
 which ``output_delay.rst`` explains.
 
 4. Release 1.0, run
-==================
+===================
 
 Release 1.0 is the layout of run 12, built from a clean checkout of commit
 084221b with an empty build folder by ``make signoff
@@ -153,8 +153,8 @@ It took 49 minutes and ended:
    levels, faults
 
 The report marks the run as a release run. The record item compared the
-run's figures with ``runs/signoff.csv`` as the recorded run of section 5
-wrote it, and all 32 lie within their 2%.
+run's figures with ``runs/signoff.csv`` as the recorded run of
+``signoff_run.rst``, section 5, wrote it, and all 32 lie within their 2%.
 
 5. Release 1.0, own checks
 ==========================
