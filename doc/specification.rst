@@ -140,12 +140,20 @@ Beats that ``dram_rd`` returns while the line register is busy wait after
 L2 in a beat queue of 4 entries (``BEAT_QUEUE_DEPTH``), which is two lines.
 The head of the queue, or the output of L2 when the queue is empty, is the
 decision input of L3, and its beat is loaded into the line register as soon
-as the register is free for it. The block counts the beats that
-``dram_rd`` has accepted and that are not yet loaded, in L0 to L2 or in the
-queue. ``dram_rd_ready`` is 0 in exactly the cycles in which that count is
-4, and 1 otherwise outside reset. It falls only when two lines have been
-accepted behind the line register, during a long pass (section 4.3) or
-while ``host_rsp`` holds a read hit at L3 (section 4.4).
+as the register is free for it and no parked chain is resumed in that
+cycle (section 4.3). The block counts the beats that ``dram_rd`` has
+accepted and that are not yet loaded, in L0 to L2 or in the queue.
+``dram_rd_ready`` is 0 in exactly the cycles in which that count is 4, and
+1 otherwise outside reset.
+
+In release 1.2 (ECO 1 on release 1.1) a chain that has a line waiting
+behind it is parked at its next decision, so the queue rarely holds more
+than one line. ``dram_rd_ready`` falls only when two lines have been
+accepted behind the line register, in three cases: during a pass that
+reaches the limit of 16 decisions while the park register is full
+(section 4.3), during the decisions of a resumed chain that go ahead of
+queued lines, and while L3 holds a read hit for want of room in the skid
+buffer of the response merge (section 4.4).
 
 I2 loads the ``dram_cmd`` output register from three sources: write-backs
 from the two-line write-back buffer, installs from the fill unit and lookup
@@ -187,13 +195,18 @@ has finished.
 
 When the head's line reaches L3, it is loaded into the line register, and
 the head and then each chained request are decided in order against it, two
-cycles each. The decisions on one load of the register form a pass. A
-request that joins the chain while L3 decides it is decided in the same
-pass, unless another line waits and the pass has reached its limit of 16
-decisions (section 4.3). A read hit is answered from the register, and a
-write hit merges its bytes into it and into the chain's line of the
-write-back buffer, which is queued for DRAM after 16 decisions and at the
-end of the chain or pass (rule 1).
+cycles each. The decisions on one load of the register form a pass. The
+register is loaded from ``dram_rd``, or in release 1.2 from the park
+register, which holds one chain set aside with its line (section 4.3). A
+pass ends at the end of its chain, at a retry, when the chain is parked
+because another line waits, or at the pass limit of 16 decisions while the
+park register is full. A request that joins the chain while L3 decides it
+is decided in the same pass unless the pass has ended before its turn. A
+request that joins a parked chain is decided when the chain resumes. A read
+hit is answered from the register, and a write hit merges its bytes into it
+and into the chain's line of the write-back buffer, which is queued for
+DRAM after 4 decisions, when the chain is parked and at the end of the
+chain or pass (rule 1).
 
 The line's metadata is taken from beat 0 when beat 0 is clean or corrected,
 else from beat 1 when beat 1 is. Beat 1 carries a copy of beat 0's tag and
@@ -206,10 +219,10 @@ Rules
 The rules below hold in addition to the chains.
 
 1. L3 never waits for an MSHR, a victim entry or a write-back line. It
-   keeps the line register while it decides a pass, which ends once it
-   has decided 16 requests and another line waits (section 4.3), and a
-   read hit of the pass waits while ``host_rsp`` is held (section 4.4).
-   Lines that return meanwhile wait in the beat queue (section 3).
+   keeps the line register while it decides a pass, which ends as given in
+   section 4.1, and a read hit of the pass waits only while the skid buffer
+   of the response merge lacks room for its two beats (section 4.4). Lines
+   that return meanwhile wait in the beat queue (section 3).
 
    Only a write hit reserves a line of the two-line write-back buffer. The
    first write hit of a chain that holds no line reserves one, and the
@@ -220,24 +233,34 @@ The rules below hold in addition to the chains.
    again once the resource that it lacked is free.
 
    Decisions are counted from the write hit that reserved the line, that
-   one included, reads and writes alike. The 16th of them queues the
-   write-back of the line if the other line is free. Otherwise the chain
-   keeps merging into the same line, and the first later decision that
-   finds the other line free queues the write-back. The chain then holds
-   no line, and its next write hit reserves the other one, which is still
-   free, because only the chain at L3 reserves lines. Whatever has merged
-   since the last write-back is written back at the end of the chain or
-   pass. Every reservation therefore ends in a write-back, and a chain
-   whose later decisions are all reads holds no line.
+   one included, reads and writes alike. The 4th of them
+   (``WRITEBACK_BATCH``, 16 in release 1.1) queues the write-back of the
+   line if the other line is free. Otherwise the chain keeps merging into
+   the same line, and the first later decision that finds the other line
+   free queues the write-back. The chain then holds no line, and its next
+   write hit reserves the other one. Whatever has merged since the last
+   write-back is written back when the chain is parked and at the end of
+   the chain or pass, so a parked chain never holds a line. Every
+   reservation therefore ends in a write-back, and a chain whose later
+   decisions are all reads holds no line.
+
+   Only the chain at L3 reserves lines, so a chain that has not been
+   parked since its last write-back finds the other line still free at its
+   next write hit. A chain resumed from the park register can find both
+   lines taken, by its own write-back queued at the park and a line
+   reserved by a chain decided while it was parked. Its write hit is then
+   retried as above, and rule 2 holds the retried request until
+   ``dram_cmd`` has accepted the write-backs of its index.
 
    A write hit holds its slot until it is completed (rule 8). With a single
    write-back at the end of the chain, a stream of writes to one line
    filled all 64 slots, the chain ran dry after about 80 requests and the
-   stream fell to about 24 GB/s. The write-back every 16 decisions keeps
-   such a stream at one request every two cycles while no other line
-   waits, and a write in a stream of reads is written back at most 15
-   decisions after its own while the other line is free. Its completion
-   then takes ``host_rsp`` by the age rule of section 4.4.
+   stream fell to about 24 GB/s. The write-back every 4 decisions keeps
+   such a stream at one request every two cycles, and a write in a stream
+   of reads is written back at most 3 decisions after its own while the
+   other line is free, or earlier when the chain is parked. Its completion
+   then takes ``host_rsp`` by the age rule of section 4.4. A stream of
+   writes to one line writes DRAM once for every 4 writes.
 2. No lookup read of index I, new or retried, is issued from the cycle in
    which a write-back line is reserved for a chain of I, or the fill unit
    queues an install of I, until ``dram_cmd`` has accepted that write. The
@@ -248,7 +271,12 @@ The rules below hold in addition to the chains.
    chain already loaded at L3 that is still being decided. L3 checks the
    mark before every decision, and a decision in the cycle in which the
    install is accepted counts as stale. The undecided rest of a stale chain
-   is retried.
+   is retried. A parked chain keeps its mark in the park register, and an
+   install of its index accepted in any cycle from the decision that
+   parked it to the cycle in which it resumes, both included, marks it
+   stale (section 4.3). The mark is checked before the first decision
+   after the resume, so the rest of the chain is retried without a
+   decision on the parked line.
 3. At L3 an index match on an active MSHR overrides the tag compare and the
    metadata. The same tag merges into the MSHR's target list. Another tag, a
    full target list or an MSHR that has begun to serve its targets retries
@@ -325,39 +353,104 @@ buffered staging beat (section 5) are the fixes of B-1 and B-2, which the
 testbench found. F-1 and F-2 found places where the text did not describe
 the design. The beat queue of section 3, the waiting line and bound (a) of
 section 4.3 and the reservation by write hits only in rule 1 correct them.
-The throughput costs of F-3 and F-4 are open, and sections 4.3
-and 4.4 state them. The neighbours of the block must follow the rules
-given in the Integration Notes, section 1.
+Release 1.2 (ECO 1) fixes the throughput costs of F-3 and F-4 with the park
+register of section 4.3, the write-back batch of 4 in rule 1 and the skid
+buffer with its completion bypass in section 4.4. The neighbours of the
+block must follow the rules given in the Integration Notes, section 1.
 
-Pass limit and bounds
----------------------
+Passes, park register and bounds
+--------------------------------
+
+This section holds for release 1.2, which is ECO 1 on release 1.1. In
+release 1.1 the park register does not exist and a pass ends at the limit
+of 16 decisions whenever another line waits.
 
 A line waits from the cycle in which its beat 0 is at the decision input
 of L3 (section 3) while the line register holds both beats of another
 line. Only the first line behind the register can wait, and a line behind
 it in the beat queue waits once the line ahead of it has been loaded.
-While no line waits, a pass has no limit, and L3 goes on deciding the
-chain at one request every two cycles, apart from the waits of the age
-rule (section 4.4). Once a line waits and the pass has decided 16
-requests, the head included, the next request of the chain is not decided.
-It is retried with the rest of the chain, which keeps its slots and its
-order, and the pass ends in that cycle. A write-back line that holds merges
-of the chain is queued as at the end of a chain, and rule 2 holds the new
-lookup read of the retried request until ``dram_cmd`` has accepted that
-write-back. Requests that arrive later join the retried chain. With every
-port ready the chain is decided again R + 11 cycles after the retry, as
-derived for bound (b), and one cycle later when the retried request is a
-read hit that yields to a completion (section 4.4).
+While no line waits and the park register is empty, a pass has no limit,
+and L3 goes on deciding the chain at one request every two cycles, apart
+from the waits for room in the skid buffer (section 4.4).
+
+The park register is a second line register in ``dcc_lookup``. It holds one
+chain that L3 has set aside, with the fields below, 631 bits in all.
+
+============== ===== ===================================================
+Field          Bits  Content
+============== ===== ===================================================
+line           512   both beats, with every merge of the chain so far
+metadata       18    tag, valid, dirty, poison and metadata known as the
+                     line register keeps them, and the uncorrectable
+                     flag of each beat
+chain state    94    index, stale mark, dirty flag and byte coverage
+                     (rules 2, 4 and 6)
+next member    6     slot of the chain's next undecided request
+valid          1     the register holds a chain
+============== ===== ===================================================
+
+A chain C is parked at a decision of L3 when, in the cycle of that
+decision, all of the following hold:
+
+* the decision is not a retry,
+* C has a next member,
+* another line waits,
+* the park register is empty.
+
+The parking decision is an ordinary decision (answer, write hit, merge or
+allocate) and keeps all of its effects, and the park register takes the
+line and the chain state as they stand after it. For the line register it
+is the last decision of the pass. The register is free in that cycle, so
+the waiting line's beat 0 is loaded in it, as at the end of a chain, and no
+L3 cycle is lost. If C holds a write-back line, the line is queued as at
+the end of a pass. No request is retried, and the tracker sees no action
+for the parked members, which stay undecided in their chain. New requests
+of the index therefore still join C at I1.
+
+In every cycle in which the line register is free (empty, or at the last
+decision of a pass) and the park register holds a chain, the parked chain
+is resumed into the line register, ahead of any line in the beat queue.
+Its next member is fetched as a member, not as a head, so no DRAM read is
+issued and nothing is taken from the list of lookup reads in flight.
+Members that joined while the chain was parked are found, because the
+successor of each member is read from the tracker at Q. The line is
+loaded in two steps, the half of beat 0 in the cycle of the resume and
+the half of beat 1 in the next cycle, as for a line from ``dram_rd``. The
+second beat of a read answer and of a victim push is read from the line
+register in the cycle after its decision, and the last decision of the
+pass before the resume can be either of them. The resumed member is then
+decided 2 cycles after the resume, as any member after the one before it.
+The resumed pass counts its decisions from zero, and the chain is parked
+again at its next decision if a line waits. A waiting line therefore waits
+for at most one decision of a parked chain.
+
+While the park register is full, the pass limit applies, and the parked
+chain counts as a waiting line. Once a line waits or a chain is parked,
+and the pass has decided 16 requests (``PASS_LIMIT``), the head included,
+the next request of the chain is not decided. It is retried with the rest
+of the chain, which keeps its slots and its order, and the pass ends in
+that cycle. A write-back line that holds merges of the chain is queued as
+at the end of a chain, and rule 2 holds the new lookup read of the retried
+request until ``dram_cmd`` has accepted that write-back. Requests that
+arrive later join the retried chain. With every port ready, ``dram_cmd``
+accepts the write-back 2 cycles after the retry and the new lookup read 6
+cycles after it, the line reaches L3 R + 3 cycles later, and the retried
+request is decided 2 cycles after that, R + 11 cycles after the retry. The
+parked chain counts as waiting so that it cannot be held without bound by
+a chain that the host keeps extending. Without this, a single request to
+line X that is parked behind a line of Y would stay undecided for as long
+as the host sends a stream to Y.
 
 Lines that return while the register is busy are decided in the order of
-their return. Two of them fit in the beat queue, and a third is held on
-``dram_rd`` until beat 0 of the first has been loaded into the register.
-Each of them is decided in a pass of its own, and each such pass ends
-once it has decided 16 requests and the line behind it waits.
+their return, each in a pass of its own, and a parked chain is resumed for
+at least one decision between any two of them. Two of them fit in the beat
+queue, and a third is held on ``dram_rd`` until beat 0 of the first has
+been loaded into the register.
 
 The testbench asserts the two bounds below. R is the DRAM round trip, from
 the acceptance of a read on ``dram_cmd`` to its beat 0 on ``dram_rd``. Both
-bounds hold with every port ready.
+bounds hold with every port ready, and both use the decision spacing and
+the response delays of section 4.4.
 
 .. list-table::
    :header-rows: 1
@@ -372,76 +465,107 @@ bounds hold with every port ready.
        in which that beat becomes valid, at most one line returned before
        J has not yet ended its pass, J's beat 1 is valid in the next cycle,
        and no read-miss response waits or is in progress.
-     - 55, and 38 while no completion waits
+     - 65, and 44 while no completion waits. With the park register empty
+       when J begins to wait, 15 and 10.
    * - (b) write in a stream
      - From ``host_req`` accepting the first beat of a write W to
        ``host_rsp`` accepting W's completion. Holds for a stream of hits to
        one line at one request every two cycles, with read hits of other
-       indices issued during it.
-     - 4R + 527, that is 687 at R = 40
+       indices issued during it, each of them the only request of its index
+       in the block.
+     - 630, at any R
 
-Bound (a) is derived as follows. Under its condition at most two beats wait
-for the line register when J's beat 0 becomes valid, so ``dram_rd_ready``
-is 1 and both beats of J are accepted in their first valid cycles. Beat 0
-reaches the decision input 3 cycles after its acceptance. The one earlier
-line that has not ended its pass is in the register or reaches it ahead of
-J, and J cannot wait before the first cycle in which that line's head can
-be decided. In the worst case the wait begins in that cycle. The head is
-decided at most one cycle later, when a completion takes ``host_rsp`` ahead
-of it (section 4.4). Each later decision follows the one before by two
-cycles, or three for a read hit that yields to a completion, and the 17th
-request is retried 2 cycles after the 16th decision. The register is free
-in the cycle of that retry, and J's beat 0 is loaded in it, at most
-1 + 15 x 3 + 2 = 48 cycles after the wait began. A read hit reaches
-``host_rsp`` 3 cycles after its beat 0 is loaded, as in section 3, or 4
-cycles when it yields to a completion. The sum is 3 + 48 + 4 = 55 cycles.
-While no completion waits, every decision takes two cycles and the sum is
-3 + 32 + 3 = 38 cycles, against 6 cycles without a pass ahead.
+Bound (a) is derived in the steps below.
 
-When two lines returned before J are still in their passes, J is held in
-the beat queue or on ``dram_rd`` behind both, and its wait adds up the
-limited passes ahead of it. Bound (a) does not cover this case.
+* Under its condition at most two beats wait for the line register when
+  J's beat 0 becomes valid, so ``dram_rd_ready`` is 1 and both beats of J
+  are accepted in their first valid cycles. Beat 0 reaches the decision
+  input 3 cycles after its acceptance.
+* The one earlier line C that has not ended its pass is in the register or
+  reaches it ahead of J, and J cannot wait before the first cycle in which
+  a request of C can be decided. In the worst case the wait begins in that
+  cycle, and the request is decided at most one cycle later, when it waits
+  for room in the skid.
+* With the park register empty, C is parked at that decision or its pass
+  ends there, and J's beat 0 is loaded in the same cycle, at most 1 cycle
+  after the wait began.
+* With the park register full, C cannot be parked. Each later decision of
+  C follows the one before by at most 3 cycles, and the 17th request is
+  retried 2 cycles after the 16th decision, 1 + 15 x 3 + 2 = 48 cycles
+  after the wait began. The parked chain is resumed in the cycle of that
+  retry, ahead of J, and its first decision comes at most 3 cycles later.
+  It is parked there again, or its pass ends, and J's beat 0 is loaded in
+  that cycle, at most 51 cycles after the wait began.
+* J's head is decided at most 3 cycles after its beat 0 is loaded, and its
+  first beat is on ``host_rsp`` at most 8 cycles after that decision, so at
+  most 11 cycles after the load.
+
+The sum is 3 + 51 + 11 = 65 cycles, and 3 + 1 + 11 = 15 cycles with the
+park register empty. While no completion waits, every decision takes two
+cycles and the first beat of a read hit is on ``host_rsp`` at most 5
+cycles after its decision. The sums are then 3 + (15 x 2 + 2 + 2) + 7 = 44
+cycles and 3 + 0 + 7 = 10 cycles, against 6 cycles without a pass ahead.
+When two lines returned before J are still in their passes, J's wait adds
+up the passes ahead of it, and bound (a) does not cover this case.
 
 Bound (b) is derived in the steps below.
 
 * W joins its chain at I1 at most 3 cycles after its acceptance.
+* A chain of one request has no next member, so under the condition of
+  bound (b) only the stream's chain is ever parked, and the park register
+  is never full while the stream's chain is on the line register. The
+  stream's passes therefore never end at the limit, and with every port
+  ready and only hits nothing is retried.
 * Every request ahead of W in the chain holds a slot, so at most 63 are
-  ahead. L3 decides them and W in 64 decisions, plus the ends of passes
-  between them. Each of the 63 takes at most 3 cycles and W's own decision
-  2, which gives 191 cycles.
-* A pass ends at its limit only after 16 decisions, so at most 4 passes end
-  before W is decided, the first possibly at the next decision after W
-  joins and one after every further 16 requests. After such an end
-  ``dram_cmd`` accepts the write-back 2 cycles after the retry and the new
-  lookup read 6 cycles after it. The line reaches L3 R + 3 cycles later and
-  the retried request is decided 2 cycles after that, R + 11 cycles after
-  the retry. One cycle for a lookup read of another index issued first and
-  3 cycles for the read hit of a waiting line decided first give at most
-  R + 15 cycles for each end, on top of the retried request's own decision.
-* W's write-back is queued at most 15 decisions, or 45 cycles, after W is
-  decided. ``dram_cmd`` accepts it with beat 0 two cycles later, and
-  ``dram_wr`` accepts beat 1 in the next cycle. W is then due (rule 8).
-* Behind the read hits of the stream, W's completion is accepted on
-  ``host_rsp`` at most 36 cycles after ``dram_wr`` accepts beat 1 when no
-  other completion waits, and within 36 + 3 x 63 = 225 cycles in any case
-  (section 4.4).
+  ahead. Before each of them and before W, at most one read of another
+  index is decided, because the stream's chain is resumed ahead of the beat
+  queue after each such read. L3 thus makes at most 63 + 64 decisions
+  before W's own. Each follows the one before by at most 3 cycles, and W's
+  own decision follows by 2, which gives 127 x 3 + 2 = 383 cycles.
+* W's write-back is queued at most 3 decisions of the stream, or 9 cycles,
+  after W is decided. It is queued at the 4th decision counted from the
+  reserving write hit, which is W or a write before it, or earlier when the
+  chain is parked. No read of another index is decided in between, because
+  a read that waits parks the chain and the park queues the line. With
+  every port ready the other write-back line is free by then, since the
+  previous write-back of the chain was queued at least 4 decisions before
+  the one that queues W's.
+* ``dram_cmd`` accepts the write-back with beat 0 two cycles after it is
+  queued, or three when the chain's previous write-back was queued at the
+  decision before and is still ahead of it. ``dram_wr`` accepts beat 1 in
+  the next cycle, at most 4 cycles after the queueing, and W is then due
+  (rule 8).
+* W's completion is accepted on ``host_rsp`` at most 36 + 3 x 63 + 6 = 231
+  cycles after it is due (section 4.4).
 
-The sum is 3 + 191 + 4 (R + 15) + 45 + 3 + 225 = 4R + 527 cycles. The last
-step alone, from ``dram_wr`` to ``host_rsp``, is 4 cycles when nothing else
-uses ``host_rsp`` and at most 36 + 3 x 63 cycles in any such stream.
+The sum is 3 + 383 + 9 + 4 + 231 = 630 cycles. The bound no longer grows
+with R, because the stream's chain is never retried and so never reads its
+line again. The last step alone, from ``dram_wr`` to ``host_rsp``, is 4
+cycles when nothing else uses ``host_rsp``. Streams in which reads of one
+other index come in groups, so that a chain of another index can be parked
+while the stream's chain is decided, fall outside bound (b). There the
+stream's passes end at the limit as in release 1.1, each end costing the
+stream R + 11 cycles and up to 4 more for a read of another index issued
+first and a waiting line decided first, and only the forward-progress
+bound of section 4.5 applies.
 
-The pass limit costs a stream to one line throughput whenever lines of
-other indices return during it. A pass that ends leaves the stream without
-a decision until its chain is decided again, R + 11 cycles after the
-retry, and L3 decides only the waiting lines meanwhile. When the stream
-holds every slot, a read of another index is taken on ``host_req`` only
-once the pass frees a slot, at the earliest 7 cycles after the stream's
-beat 0, and its line waits at L3 about R + 13 cycles into the pass. With
-R = 40 the pass has then decided more than 16 requests, so it ends at its
-next decision, after 23 to 32 decisions, and the limit of 16 binds only
-for a round trip below about 20 cycles. With every port ready and R = 40,
-the hit throughput of such a stream, the reads of other indices included,
-is given below as measured by ``make eco-bench`` on the frozen RTL.
+A stream to one line with reads of other indices now and then keeps the
+full rate. When a read of another index waits, the stream's chain is
+parked at its next decision in cycle t and the waiting line is loaded in
+that cycle. Its head is decided in cycle t + 2, which is the last decision
+of its pass, and the stream's chain is resumed in that cycle and decides
+its next member in cycle t + 4. Every L3 cycle is used, so the hit
+throughput of the stream with its reads of other indices is 32.0 GB/s for
+one read of another index in 9, 16 or 65 requests at R = 40, and for any
+such rate at which the park register is empty again before the next read
+returns. The stream no longer holds every slot, because its chain is never
+retried and its backlog stays at the requests taken during its first
+lookup read, about (R + 7) / 2, plus the reads of other indices in flight
+and the write hits that wait for completion.
+
+With every port ready and R = 40, the hit throughput of such a stream, the
+reads of other indices included, is given below as measured by ``make
+eco-bench`` on the frozen RTL.
 
 =========================================  ===================
 Reads of other indices among the requests  Hit throughput
@@ -452,22 +576,33 @@ one in 16                                  18.72 GB/s
 one in 9                                   17.72 GB/s
 =========================================  ===================
 
-This loss is open (Design Review, F-3).
+On the frozen RTL a pass ends at every read of another index that waits,
+after 23 to 32 decisions at one in 9 and one in 16, and the stream is
+decided again R + 10 to R + 15 cycles later (Design Review, F-3). The
+park register removes this loss.
 
 Response merge
 --------------
 
 The response merge puts three sources onto ``host_rsp``: read hits from L3,
 read-miss responses from the fill unit and write completions. A read
-response is two consecutive beats and a completion is one. A read hit goes
-first. L3 decides it only when both of its beats fit behind the
-``host_rsp`` output register, so a held ``host_rsp`` stops L3 and the beat
-queue fills behind it (section 3). A read-miss response starts when no hit
-response starts in that cycle and the output path has room, and then keeps
-the channel for its two beats. A completion takes a cycle that neither read
-source uses. Waiting completions leave lowest slot first. A read-miss
-response that waits with them starts as soon as the output path has room,
-so it can go ahead of some of them.
+response is two consecutive beats and a completion is one. Behind the
+``host_rsp`` output register stands a skid buffer of 6 beats (2 in release
+1.1). Its level is counted without the beat that may leave in the same
+cycle, so ``host_rsp_ready`` only enables the port register and the skid.
+The text below holds for release 1.2.
+
+A read hit goes first. L3 decides it only when the skid holds at most 4
+beats, so that both of its beats fit, and a held ``host_rsp`` therefore
+stops L3 once the skid is full, after which the beat queue fills behind it
+(section 3). A read-miss response starts when no hit response starts in
+that cycle and the skid holds at most 4 beats, and then keeps the input of
+the merge for its two beats, which go behind any beats in the skid. A
+completion takes an input cycle that neither read source uses while the
+skid is empty, or goes ahead of the skid by the age rule below, so it
+never waits behind queued read beats. Waiting completions leave lowest
+slot first. A read-miss response that waits with them starts as soon as
+the skid has room, so it can go ahead of some of them.
 
 A completion is due in the cycle in which ``dram_cmd`` and ``dram_wr`` have
 both accepted its line, the later of the write command and the second beat
@@ -483,15 +618,35 @@ which the merge takes it. A read-miss response waits in every cycle in
 which the fill unit offers it and it does not start. The count is 0 in the
 first cycle in which a response waits, rises by one in every further such
 cycle, and starts again from 0 after a cycle in which none waits. In every
-cycle in which the count is 32 (``AGE_LIMIT``), L3 decides no read hit, so
-a waiting response takes ``host_rsp`` at the next cycle that the read
-responses leave free. When a completion is taken in such a cycle, the
-count steps back to 31, and when a read-miss response starts, to 29. One
-read response may then pass, and the rule applies again after it, until
-nothing waits. A read response keeps its two beats together. A read hit
-that meets the rule waits at L3 for one cycle after a completion, and for
-three after a read-miss response, and the wait fills the beat queue as
-``host_rsp`` back-pressure does.
+cycle in which the count is 32 (``AGE_LIMIT``), the rule below applies.
+
+* A waiting completion is loaded into the output register ahead of the
+  beats in the skid at the next response boundary, that is, in a cycle in
+  which the output register is empty or its beat is the last of a
+  response. A read-hit beat that arrives in that cycle goes into the skid,
+  and L3 goes on deciding.
+* While a read-miss response waits, L3 decides no read hit, and the
+  response starts as soon as the skid holds at most 4 beats.
+
+When a completion is taken in such a cycle, the count steps back to 31,
+and when a read-miss response starts, to 29. One read response may then
+pass, and the rule applies again after it, until nothing waits. A read
+response keeps its two beats together.
+
+The rule sets the spacing of L3 decisions and the delay of read responses
+that bounds (a) and (b) of section 4.3 use.
+
+* Every completion that goes ahead while read hits go on raises the level
+  of the skid by one, and the level falls by one in every cycle in which
+  ``host_rsp`` takes a beat and no read beat arrives. After a completion
+  goes ahead the level can be 5, and the next read hit then waits at L3
+  for one cycle. One read response passes between two completions that go
+  ahead, so every decision follows the one before by 2 cycles, or by 3.
+* A read hit decided in cycle d has at most 4 beats ahead of it in the
+  skid. While completions wait, one of them can go ahead at the boundary
+  before each of the two responses in the skid and before the hit itself.
+  The first beat of the hit is therefore on ``host_rsp`` by cycle
+  d + 1 + 4 + 3 = d + 8, and by cycle d + 5 while no completion waits.
 
 With ``host_rsp`` ready and only read hits besides, the rule gives the
 figures below.
@@ -503,42 +658,71 @@ completion, channel free                         4 cycles after it is due
 completion behind read hits, none ahead          at most 36 cycles after it
                                                  is due
 each completion served before it                 at most 3 cycles more
-read-miss response waiting alone                 starts at most 33 cycles
+every completion, in any such stream             at most 231 cycles after
+                                                 it is due
+read-miss response waiting alone                 starts at most 34 cycles
                                                  after the fill unit offers
-                                                 it, beats in the next two
+                                                 it, beats into the skid in
+                                                 the next two, behind at
+                                                 most 4 beats
 ================================================ ==========================
 
 A completion behind read hits waits from 2 cycles after it is due, and the
-count reaches 32 thirty-two cycles later. L3 then decides no read hit, and
-the completion is taken in that cycle, or in the next one when the second
-beat of a read hit uses that cycle. It is accepted one cycle after it is
-taken, at most 2 + 32 + 1 + 1 = 36 cycles after it is due.
+count reaches 32 thirty-two cycles later. The completion is loaded into the
+output register in that cycle, or in the next one when the second beat of
+a read response is due in that cycle. It is accepted one cycle after it is
+taken, at most 2 + 32 + 1 + 1 = 36 cycles after it is due. A read-miss
+response reaches the count of 32 after the same 33 cycles, and it can wait
+one cycle more for the skid to fall from 5 beats to 4.
 
 Lowest slot first cannot starve a completion. While the rule applies,
 every read response lets one completion through, a write decided at L3
-leaves two free cycles and adds one completion later, and every other
-cycle without a read beat serves a completion. The decided writes that are
-not yet completed therefore fall by at least one in every 3 cycles, and
-each of them holds a slot. A completion thus leaves within 3 x 63 cycles
-after the first one that the rule lets through, whatever its slot, which
-is also what a round robin order would give.
+leaves two input cycles free and adds one completion later, and every
+other cycle without a read beat serves a completion or drains the skid.
+Each beat in the skid was put there by a completion that went ahead of it,
+so a cycle that drains the skid stands for a completion already served,
+apart from the at most 6 beats in the skid when the rule begins to apply.
+The decided writes that are not yet completed therefore fall by at least
+one in every 3 cycles after those 6 cycles, and each of them holds a slot.
+A completion thus leaves within 3 x 63 + 6 cycles after the first one that
+the rule lets through, whatever its slot, and is accepted at most
+36 + 3 x 63 + 6 = 231 cycles after it is due.
 
-Each completion that the rule lets through costs the read hits behind it
-one cycle of L3, and each read-miss response three, which a stream of hits
-at one every two cycles cannot make up. A full-rate stream therefore loses
-one cycle for each completion and three for each read-miss response that
-the rule lets through, that is, for each such response that would
-otherwise have waited more than 32 cycles. The loss does not come from a
-lack of ``host_rsp`` cycles, since every write decided at L3 leaves two of
-them free, but these come before its completion is due.
+A completion that goes ahead costs L3 nothing while the skid has room.
+The skid holds up to 4 overtaken beats beside the two of a read hit, and
+they drain in the cycles without read beats that write decisions, retries
+and the ends of chains leave. A completion that goes ahead while 4
+overtaken beats wait stops L3 for one cycle, as every completion did in
+release 1.1, and each read-miss response that the rule lets through stops
+it for three, which a stream of hits at one every two cycles cannot make
+up.
 
-Among streams of hits, the loss from completions is largest when the 16
-writes of one write-back (rule 1) are followed by just enough read hits to
-hold all 16 completions until the rule lets each of them through. For
-example, 16 write hits to one line followed by 34 read hits of it take 116
-cycles instead of 100, a loss of 13.8%. Evenly mixed reads and writes leave
-enough free cycles at the write decisions, and the hit workload of the
-testbench keeps 32 GB/s. This loss is open (Design Review, F-4).
+The write-back batch of 4 (rule 1) and the skid keep the stream of the
+example of release 1.1 at the full rate. In a group of 16 write hits to one
+line followed by 34 read hits of it, the write hits are decided in cycles
+0 to 30 and queue write-backs in cycles 6, 14, 22 and 30. The completions
+of the first three write-backs are due 3 cycles after their queueing and
+are taken in the free input cycles of the later write decisions, up to
+cycle 31. The four of the last write-back wait behind the read hits, which
+are decided from cycle 32, go ahead of them at the age rule from about
+cycle 67, and leave 4 beats in the skid, which drain in the first write
+decisions of the next group. The group takes 100 cycles, against 116 in
+release 1.1, and the stream keeps 32.0 GB/s.
+
+Among streams of hits, the loss that remains is largest when more than 4
+completions wait behind one run of read hits. A completion can be taken in
+the free cycles of a write decision only from 6 cycles after its
+write-back is queued, so the completions of the write-back before the last
+one of a group are left to the read hits when the last write-back holds
+just two writes. For example, in a group of 6 write hits followed by 26
+read hits of one line, the write-back of the first 4 is queued in cycle 6,
+its completions can be taken from cycle 12, when the read hits begin, and
+the 2 later writes follow them. All 6 completions go ahead at the age rule,
+and the 5th and 6th each stop L3 for one cycle. The group takes 66 cycles
+instead of 64, that is 31.0 GB/s, a loss of 3.0%. Groups with more read
+hits lose the same 2 cycles over a longer time. Evenly mixed reads and
+writes leave enough free cycles at the write decisions, and the hit
+workload of the testbench keeps 32 GB/s.
 
 Forward progress
 ----------------
@@ -574,38 +758,56 @@ Its terms are given below.
      - longest time that ``host_rsp`` holds a response beat before taking it
 
 A request accepted on ``host_req`` (beat 0 for a write) is answered
-completely within W cycles::
+completely within W cycles. The formula below holds for release 1.2::
 
     W = (2N + 1) x T
-    T = 2R + L + (M + 1)(R + L + 8H + 148) + 63(3 + 2H) + 14
+    T = 2R + L + (M + 1)(R + L + 20H + 156) + 63(3 + 3H) + 4(R + 15) + 14
 
 T is the cost of one run of requests of one tag. The N requests of other
 tags ahead form at most N runs, and runs of the request's own tag lie
 between them, so at most 2N + 1 runs exist, because a request of tag A
-behind one of tag B misses again once the line holds B (rules 3 and 4). A
-run costs at most one media read (L) and two lookup reads of the line (2R),
-the second one for a rest retried at a full target list or a serving MSHR.
+behind one of tag B misses again once the line holds B (rules 3 and 4). The
+park register does not change this, because a parked chain keeps its order
+and resumes on the line as it left it. A run costs at most one media read
+(L) and two lookup reads of the line (2R), the second one for a rest
+retried at a full target list, at a serving MSHR or at a stale mark, also
+one set while the chain was parked.
+
 The fill unit serves one MSHR at a time (rule 6), with at most M others
-ahead of the run's own. Each service takes up to four targets, whose
-responses start within 33 cycles by the age rule and take two beats, plus
-8 cycles for a write target's staging read and the queueing of the install
-(4 x 35 + 8 = 148 cycles), eight response beats under back-pressure (8H),
-the wait for its own victim on ``media_wq`` (L) and the acceptance of its
-install (R). The line of the run's head can wait at L3 behind the
-decisions of the other 63 slots, each two or three cycles, plus two
-response beats (63(3 + 2H)). The fixed steps of a retried head, its beat 0
-and an MSHR's media read add 14 cycles.
+ahead of the run's own. Each service takes up to four targets. A target's
+response starts within 34 cycles by the age rule, one more than in release
+1.1 because it waits for room in the skid, and takes two beats, and a write
+target adds 8 cycles for its staging read and the queueing of the install
+(4 x 36 + 8 = 152 cycles). The last response of a service has at most 4
+beats ahead of it in the skid (4 cycles). Under back-pressure each response
+waits for two beats to leave the skid before it starts and then puts in
+its own two, and the last one waits for the 4 beats ahead of it
+(4 x 4H + 4H = 20H). A service also waits for its own victim on
+``media_wq`` (L) and for the acceptance of its install (R).
+
+The line of the run's head can wait at L3 behind the decisions of the
+other 63 slots, each two or three cycles. Under back-pressure each such
+decision also waits for three response beats to leave, its own two and a
+completion that goes ahead of them (63(3 + 3H)). A parked chain waits for
+at most one pass of at most 16 decisions before it resumes, because it
+counts as a waiting line, and those decisions are among the 63. While the
+park register holds another chain, a pass of the run's own chain can end
+at the limit, at most 4 times, since each such pass decides 16 of at most
+64 requests. Each end costs the rest R + 15 cycles (section 4.3), which
+gives 4(R + 15). The fixed steps of a retried head, its beat 0 and an
+MSHR's media read add 14 cycles.
 
 The bound holds while no MSHR, victim entry or write-back line is short.
 Rule 4 hands freed MSHRs and victim entries to the oldest waiting chain, so
 its retries are bounded in turn, but rule 1 gives a freed write-back line no
-order, so a chain retried for one is left out of the bound. Completions that
-wait beside a read-miss response go first, up to 3 cycles each, which the
-bound also leaves out. With every port ready (H = 0) and N = 0 the bound is
-9R + 8L + 1239 cycles at M = 6, far above a single miss, so it detects
-starvation and lost requests rather than slow service. The testbench asserts
-W for every request of its stress runs, with R, L and H taken as the longest
-services seen so far in the run and M = 6, as those runs use seven indices.
+order, so a chain retried for one, also a resumed chain (rule 1), is left
+out of the bound. Completions that wait beside a read-miss response go
+first, up to 3 cycles each, which the bound also leaves out. With every
+port ready (H = 0) and N = 0 the bound is 13R + 8L + 1355 cycles at M = 6,
+far above a single miss, so it detects starvation and lost requests rather
+than slow service. The testbench asserts W for every request of its stress
+runs, with R, L and H taken as the longest services seen so far in the run
+and M = 6, as those runs use seven indices.
 
 Memories
 ========
@@ -864,6 +1066,17 @@ nearest the offset, judged on a new estimate for each tap tried.
      - 60 ps early
      - MSHR match, merge decision and allocate in one cycle. Their launch
        paths have about 0 ps of setup slack at the tree before the offset.
+
+In release 1.2 the L3 decision loop keeps the sources that the offset was
+scheduled for. The park register feeds only the load mux of the line
+register and the fetch slot mux, never the decision logic. Its load enable
+comes from the waiting line and its own valid bit, which are shallow
+registered terms, and the decision only sets the valid bit. The parked
+slot enters the fetch slot mux beside the head slot, selected by the
+registered valid bit, so the late select from the decision still passes a
+single 2:1 mux level. The new terms of the pass end (a waiting line and
+the valid bit) join the decision's last-member term through one gate
+input.
 
 Each routed arrival must lie within 15 ps of its schedule. An early launch
 adds hold repair at FF, and hold buffers must stay under 10% of the
@@ -1157,7 +1370,7 @@ Slots and DRAM round trip
 
 A slot is held from acceptance until its request is decided, which spans
 the DRAM round trip. A write hit holds its slot until it is completed, and
-a long chain frees the slots of its write hits with a write-back every 16
+a long chain frees the slots of its write hits with a write-back every 4
 decisions (rule 1). Of the 64 slots at most 16 are held by write
 targets, so at least 48 serve lookups. At one request every two cycles,
 48 slots cover 48 x 2 = 96 cycles. Full hit throughput therefore holds for
@@ -1353,6 +1566,8 @@ The models leave out the parts below, which the testbench covers.
   folded into the DRAM latency, and there is no reset.
 * Unfair schedules. Liveness is checked as the reachability of a quiet
   state from every state, which finds deadlocks and traps only.
+* The park register, the write-back batch of 4 and the skid buffer of
+  release 1.2. The models hold the rules of release 1.1.
 
 The models reserve a write-back line when the head of a chain that holds a
 write reaches L3, and at a write's own decision only for a write that joins
@@ -1530,11 +1745,13 @@ as a waiting line. The retry at the limit lacks no resource, so the rest
 waits only for rule 2. Apart from M-3, both rules hold as written at these
 sizes.
 
-The run is selected with ``+test=`` on the testbench. The retry of rule 1
-never occurs at one index. Rule 2 holds a new chain of the index until the
-write-backs of the chain before it are accepted, and a chain moves to the
-other write-back line only when that line is free. Only write-backs of
-other indices can fill the buffer ahead of a chain.
+The run is selected with ``+test=`` on the testbench. In release 1.1 the
+retry of rule 1 never occurs at one index. Rule 2 holds a new chain of the
+index until the write-backs of the chain before it are accepted, and a
+chain moves to the other write-back line only when that line is free. Only
+write-backs of other indices can fill the buffer ahead of a chain. In
+release 1.2 a chain resumed from the park register can meet that retry at
+its own index (rule 1).
 
 Verification and sign-off
 =========================
