@@ -528,14 +528,18 @@ Read hits take ``host_rsp`` first, and a stream of read hits at one every
 two cycles uses every cycle of the channel. A write completion or a
 read-miss response that has waited 32 cycles in a row behind read hits
 takes the channel at the next boundary between two read responses. While
-such responses wait, one of them follows each read response, and the read
-hits wait inside the block. The order among waiting completions and
-read-miss responses is free. With ``host_rsp_ready`` at 1 and only read
-hits besides, a completion is presented at most 4 cycles after its line has
-been accepted (the later of the write command and the second ``dram_wr``
-beat) when the channel is free, at most 36 cycles after it behind read hits
-when no other completion waits, and at most 36 + 3 x 63 = 225 cycles after
-it in any case.
+such responses wait, one of them follows each read response. The order
+among all responses is free. In release 1.2 a completion that has waited
+32 cycles is presented ahead of up to two read responses (4 beats) that
+were decided before it became due, while the read hits go on inside the
+block. A read-miss response waits for room behind those beats, and read
+hits wait inside the block while it is presented. With ``host_rsp_ready``
+at 1 and only read hits besides, a completion is presented at most 4
+cycles after its line has been accepted (the later of the write command
+and the second ``dram_wr`` beat) when the channel is free, at most 36
+cycles after it behind read hits when no other completion waits, and at
+most 231 cycles after it in any case. The Specification derives these
+figures (section 4.4).
 
 DRAM controller
 ---------------
@@ -557,10 +561,11 @@ waiting.
 The block takes ``dram_rd`` beats into a queue of four beats, two lines,
 ahead of the line register of its lookup stage. ``dram_rd_ready`` is 0 in
 exactly the cycles in which four accepted beats have not yet been loaded
-into the line register, and 1 otherwise outside reset. It falls while the
-lookup stage decides a long chain of one line (section 4.1) or holds a read
-hit for ``host_rsp``, once two lines have been accepted behind the one on
-the register. It never falls for want of an MSHR, a victim entry or a
+into the line register, and 1 otherwise outside reset. In release 1.2 it
+falls only once two lines have been accepted behind the one on the
+register, while the lookup stage decides a long chain of one line with
+another chain already set aside (section 4.1), or while it holds a read
+hit for ``host_rsp``. It never falls for want of an MSHR, a victim entry or a
 write-back line, so the DRAM controller may hold ``dram_cmd_ready`` low
 while a read return waits to be taken, as a controller with a one-line
 return buffer does.
@@ -647,14 +652,22 @@ All undecided requests to one DRAM index form a chain in the order in which
 ``host_req`` accepted them. Only the head of a chain reads the line from DRAM.
 When that line returns, the head and then each chained request are decided
 in order, one request every two cycles. A read hit is answered from the line
-and a write hit merges its bytes into the line. The decisions on one DRAM
-read of the line form a pass. A write-back of the line follows 16 decisions,
-reads included, after the write hit that reserved its write-back line,
-once the other write-back line is free, and the last one at the end of the
-chain or pass. A pass has no limit of its own, but once another line waits
-behind it, it ends after 16 decisions (table below). A line waits while its
-first beat is next for the line register and the register holds another
-line.
+and a write hit merges its bytes into the line. The decisions on one load
+of the line form a pass. A line waits while its first beat is next for the
+line register and the register holds another line. The text below holds
+for release 1.2, which is ECO 1 on release 1.1.
+
+When another line waits behind a chain, the chain is set aside with its
+line after its next decision, and the waiting line is decided next. The
+chain that was set aside is taken up again as soon as the lookup stage is
+free, without a new DRAM read and ahead of other returned lines, and
+requests that arrive meanwhile join it. At most one chain is set aside at
+a time. While one is, the pass on the register ends after 16 decisions,
+and the next request is retried with the rest of its chain (table below).
+A write-back of the line follows 4 decisions, reads included, after the
+write hit that reserved its write-back line, once the other write-back
+line is free. A chain also writes back the hits merged so far when it is
+set aside and at the end of the chain or pass.
 
 The outcome seen at the ports is as follows.
 
@@ -664,13 +677,15 @@ The outcome seen at the ports is as follows.
 * Responses come in any order, for one line as well as for different lines.
   A read response can come before the completion of an earlier write to the
   same line, because that write has already taken effect and only its
-  completion waits for the DRAM write of its line.
-* A chain issues one DRAM read for each pass, however many requests the
-  pass decides. It queues a write-back of its line 16 decisions after the
-  write hit that reserved it, once the other write-back line is free, and
-  a last one at the end of the chain or pass, so the writes of a long
-  stream to one line are written back and completed while the stream goes
-  on (section 3.4).
+  completion waits for the DRAM write of its line. A completion can also be
+  presented ahead of read responses decided before it (section 3.4).
+* A chain issues one DRAM read for its first pass and one for each retry,
+  however many requests its passes decide. Taking up a chain that was set
+  aside issues none.
+* A stream of writes to one line writes the line to DRAM once for every 4
+  writes, and in addition whenever the chain is set aside, so the writes
+  of a long stream to one line are written back and completed while the
+  stream goes on (section 3.4).
 
 A request that cannot be decided when its turn comes is retried. A retried
 chain keeps its slots and its order, and its head reads the line again when
@@ -687,22 +702,31 @@ wherever requests meet on one address or one resource.
      - Outcome
    * - Reads and writes to one line, back to back
      - Chained and decided in arrival order on one DRAM read, at one request
-       every two cycles while no other line waits (next row), apart from
-       the waits for ``host_rsp`` of section 3.4. A write-back
-       16 decisions, reads included, after the write hit that reserved the
-       line while the other write-back line is free, and one at the end of
-       the chain or pass for the write hits since the last.
+       every two cycles, also while lines of other indices are decided
+       between them (next row), apart from the waits for ``host_rsp`` of
+       section 3.4. A write-back 4 decisions, reads included, after the
+       write hit that reserved the line while the other write-back line is
+       free, one when the chain is set aside, and one at the end of the
+       chain or pass for the write hits since the last.
    * - Chain decided on one DRAM read while a line of another index waits
-       behind it
-     - The pass ends after 16 decisions, the head included. The next
+       behind it, and no chain is set aside
+     - After its next decision the chain is set aside with its line and
+       the write-back of the hits merged so far is queued. No request is
+       retried. The waiting line is decided next, and the chain that was
+       set aside is taken up again after that line's pass, ahead of other
+       returned lines and without a DRAM read. Requests that arrive
+       meanwhile join it. An install of the index accepted while it is set
+       aside makes its line stale (row below).
+   * - Chain decided on one DRAM read while another chain is set aside
+     - The pass ends after 16 decisions, the head included, whether or
+       not a line waits. The next
        request is retried with the rest of the chain, which keeps its slots
        and its order, and a write-back of the hits merged so far is queued.
        The retried request reads the line again once ``dram_cmd`` has
        accepted that write-back, and requests that arrive meanwhile join
-       the retried chain. The waiting line is decided next. Without a
-       waiting line the pass goes on. Two lines can wait in the block's
-       queue, and a third is held on ``dram_rd``. Each is decided in its
-       own pass, which ends after 16 decisions once the next line waits.
+       the retried chain. The chain that was set aside is taken up next,
+       for at least one decision, and then the waiting line. Two lines can
+       wait in the block's queue, and a third is held on ``dram_rd``.
    * - Request to an index in or after the cycle in which the last request
        of its chain is decided
      - Starts a new chain, which the rule for a queued write-back or
@@ -733,10 +757,12 @@ wherever requests meet on one address or one resource.
      - Only a write hit reserves a write-back line, when its chain holds
        none. If none is free, the requests before it are answered and the
        chain is retried from that write, with its data and order unchanged.
-       After 16 decisions the line is queued for write-back only when the
+       After 4 decisions the line is queued for write-back only when the
        other line is free, and until then the chain goes on merging into
        its own line. After that write-back the chain holds no line until
-       its next write hit, so every reservation ends in a write-back. The
+       its next write hit, so every reservation ends in a write-back. A
+       chain taken up again after it was set aside can find both lines
+       taken and is then retried from that write in the same way. The
        lookup stage never waits for ``dram_cmd``.
    * - All 64 slots held
      - ``host_req_ready`` is 0 until a slot frees.
@@ -750,9 +776,10 @@ wherever requests meet on one address or one resource.
    * - Install of an index accepted by ``dram_cmd`` after the lookup read
        of a chain of that index
      - The chain's line is stale, whether its read is still in DRAM or on
-       ``dram_rd`` or the lookup stage is deciding it. The undecided rest of
-       the chain is retried, including a request decided in the cycle in
-       which the install is accepted.
+       ``dram_rd``, the lookup stage is deciding it or the chain is set
+       aside. The undecided rest of the chain is retried, including a
+       request decided in the cycle in which the install is accepted. A
+       chain that was set aside is retried when it is taken up again.
    * - Write-back and install of one index
      - They reach ``dram_cmd`` in the order in which they were reserved.
    * - Miss on a line that is in the victim buffer
@@ -776,8 +803,11 @@ wherever requests meet on one address or one resource.
        hit (section 3.5). No request is lost.
    * - Write completion or read-miss response behind a stream of read hits
      - It takes ``host_rsp`` between two read responses once it has waited
-       32 cycles in a row (section 3.4). The read hits behind it wait, and
-       ``dram_rd_ready`` may fall as for ``host_rsp`` back-pressure.
+       32 cycles in a row (section 3.4). A completion goes ahead of up to
+       two read responses already decided, and the read hits behind it go
+       on until four of their beats wait. Behind a read-miss response the
+       read hits wait. In both cases ``dram_rd_ready`` may fall as for
+       ``host_rsp`` back-pressure.
 
 The fill of an MSHR serves its targets in arrival order on one line register.
 A read target is answered from it, and a write target merges its bytes into
@@ -810,22 +840,28 @@ Throughput
 
 On hits, the block accepts and answers one 64-byte request every two cycles
 (32 GB/s at 1.0 GHz) for a DRAM round trip of up to 96 cycles, outside the
-two cases below. A stream of write hits issues one read and one write
-command for each line, so it fills every ``dram_cmd`` cycle. Outside those
-cases a stream of requests to one line reaches this rate too, because its
-chain writes the line back every 16 decisions.
+cases below. This holds for release 1.2. A stream of write hits to
+different lines issues one read and one write command for each line, so it
+fills every ``dram_cmd`` cycle. A stream of requests to one line reaches
+this rate too, also with reads of other indices among its requests,
+because its chain is set aside for each of them without a retry (section
+4.1), and it writes the line back every 4 decisions.
 
-The rate is lower in the two cases below. The Specification gives the
-resulting throughput (sections 4.3 and 4.4).
+The rate is lower in the cases below. The Specification gives the
+resulting throughput and the worst remaining case (sections 4.3 and 4.4).
 
-* Reads of other indices during a stream to one line. Each of them that
-  waits ends the stream's pass, at the earliest after 16 decisions, and
-  the stream is decided again about R + 11 cycles later, where R is the
-  DRAM round trip from the read command to its first beat.
-* Write completions and read-miss responses behind read hits. Each one
-  that takes ``host_rsp`` after waiting 32 cycles (section 3.4) delays the
-  read hits behind it, by one cycle for a completion and three for a
-  read-miss response, which a stream at the full rate cannot make up.
+* Write completions behind read hits, when more than four of them have
+  waited 32 cycles (section 3.4) within one run of read hits. Each further
+  one delays the read hits behind it by one cycle, which a stream at the
+  full rate cannot make up. A group of 6 write hits followed by 26 read
+  hits of one line is the worst case among hit streams, at 31.0 GB/s.
+* Read-miss responses behind read hits. Each one that takes ``host_rsp``
+  after waiting 32 cycles delays the read hits behind it by three cycles.
+* Reads of other indices that come in groups of more than one request to
+  an index, while the stream's chain is on the register and another chain
+  is set aside. The stream's pass then ends after 16 decisions, and the
+  stream is decided again about R + 11 cycles later, where R is the DRAM
+  round trip from the read command to its first beat.
 
 Line format and ECC
 ===================
