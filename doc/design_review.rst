@@ -337,17 +337,17 @@ must fail, or the counterexample run (Specification, section 12.4).
        but the waiting line arrives later in the pass). The Ports and
        Registers text promised the full rate for any stream to one line.
      - medium
-     - Open. The text now states the loss (section 4.3). Proposed: at the
-       limit, park the line in a second line register and go on with the
-       chain from it without a new DRAM read, with the stale check of
-       rule 2 kept on the parked line. Not built now, because it adds a
-       second 512-bit line with its metadata and chain state as a source
-       of every L3 decision, the path that already needs its registers
-       60 ps early (section 8), and it changes the frozen RTL and the
-       architecture, which then needs a review of its own.
-     - ``+test=other_index`` of ``make eco-bench`` measures the loss. The
-       bounds of section 4.3 still hold and are asserted by
-       ``+test=same_line`` and by that run.
+     - Fixed in ECO 1 (release 1.2). When a line waits, the chain on the
+       line register is parked at its next decision in a second line
+       register with its chain state, and is resumed without a DRAM read
+       after the waiting line's pass, with the stale mark of rule 2 kept on
+       the parked line (section 4.3). The park register feeds only the load
+       mux of the line register and the fetch slot mux, so the L3 decision
+       loop gets no new source (section 8.3). While a chain is parked, the
+       pass limit of 16 applies to the chain on the register. The derived
+       rate is 32.0 GB/s at one in 9, 16 and 65 at R = 40.
+     - ``+test=other_index`` of ``make eco-bench`` on release 1.2, with
+       bounds (a) and (b) of section 4.3 asserted.
    * - F-4
      - 16 write hits to one line followed by 34 read hits at the full rate.
        The 16 completions of the write-back fall due among the read hits,
@@ -357,12 +357,14 @@ must fail, or the counterexample run (Specification, section 12.4).
        write decisions leave free, so the loss comes from the rule. The
        text quoted 12.5% as the worst case.
      - medium
-     - Open. The text now states the loss with a correct example
-       (section 4.4). Proposed: a skid buffer of up to 16 read beats after
-       L3, so that read hits go on while completions take ``host_rsp``.
-       Not built now, because 16 beats of 256 bits with their id and
-       poison add more than 4,000 flops, near a quarter of the design's
-       17,900, inside an outline fixed from the frozen netlist
-       (section 10).
-     - ``+test=write_burst`` of ``make eco-bench`` measures 116 cycles a
-       group. The hit workload of ``+test=workload`` keeps 32 GB/s.
+     - Fixed in ECO 1 (release 1.2). The write-back batch is 4 decisions
+       instead of 16 (rule 1), so the completions of a burst's first
+       batches are taken in the free cycles of its later write decisions.
+       The skid behind the ``host_rsp`` register holds 6 beats instead of
+       2, and a completion that the age rule lets through goes ahead of the
+       queued read beats at a response boundary instead of stopping L3
+       (section 4.4). The group takes 100 cycles. The worst remaining hit
+       stream, 6 write hits and 26 read hits, takes 66 cycles instead of
+       64 (31.0 GB/s).
+     - ``+test=write_burst`` of ``make eco-bench`` on release 1.2. The hit
+       workload of ``+test=workload`` keeps 32 GB/s.
