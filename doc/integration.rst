@@ -593,6 +593,59 @@ capacitances in fF. Timed on the run 15 database with the SPEF of the
 views, the written constraints give the worst setup and hold slack of the
 committed ones within 0.9 ps, at SS and FF in both modes.
 
+Release 1.2
+===========
+
+Release 1.2 is ECO 1 on release 1.1. It changes the lookup decision, which
+sets a chain aside in a second line register instead of retrying it when
+another line waits and writes a line back every 4 decisions instead of
+16, and the response merge, whose skid buffer grows from 2 to 6 beats and
+lets a completion go ahead of queued read beats. The ports, the pins and
+their placement, the registers and the neighbour rules of section 1 do not
+change, and the views of section 8 keep their files, names, pins and arcs.
+The figures of these notes are those of release 1.1 on run 15 until the
+final run of the ECO replaces them. The views must then be written again,
+and the timing model, the netlist and the SPEF of release 1.1 must not be
+used with release 1.2, because the ECO changes the logic behind the
+``host_rsp``, ``dram_rd`` and ``dram_cmd`` registers.
+
+The outcomes at the ports that change are listed below. DRAM-Cache
+Controller: Ports and Registers gives them in full (sections 3.4, 4.1 and
+4.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Change in release 1.2
+   * - ``host_rsp``
+     - A write completion can be presented ahead of up to two read
+       responses decided before it. The order among responses was already
+       free. A completion is presented at most 231 cycles after its line is
+       accepted by ``dram_cmd`` and ``dram_wr`` (225 in release 1.1), and
+       within 4 and 36 cycles in the cases given there, as before.
+   * - ``dram_cmd``, ``dram_wr``
+     - A stream of writes to one line writes the line once for every 4
+       writes, and also whenever its chain is set aside. At one write every
+       two cycles this is one 64-byte write every 8 cycles (8 GB/s), where
+       release 1.1 wrote once for every 16 writes.
+   * - ``dram_cmd``
+     - A stream to one line with reads of other indices issues no further
+       lookup read of its line, where release 1.1 read the line again for
+       each pass that such a read ended.
+   * - ``dram_rd``
+     - ``dram_rd_ready`` falls only while a chain is set aside and the
+       chain on the register decides a long pass, or while a read hit waits
+       for room in the skid.
+   * - ``host_req``
+     - A stream to one line at one request every two cycles keeps 32 GB/s
+       with reads of other indices among its requests.
+
+The fixed latencies (4 cycles from ``host_req`` to ``dram_cmd`` and 6 from
+``dram_rd`` to ``host_rsp``, without contention) are the same as in release
+1.1.
+
 Estimates and open items
 ========================
 
