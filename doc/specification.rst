@@ -274,7 +274,9 @@ The rules below hold in addition to the chains.
    is retried. A parked chain keeps its mark in the park register, and an
    install of its index accepted in any cycle from the decision that
    parked it to the cycle in which it resumes, both included, marks it
-   stale (section 4.3). The mark is checked before the first decision
+   stale (section 4.3). An install accepted in the cycle of the resume is
+   matched against the index held in the park register, and a later one
+   against the line register as for any chain. The mark is checked before the first decision
    after the resume, so the rest of the chain is retried without a
    decision on the parked line.
 3. At L3 an index match on an active MSHR overrides the tag compare and the
@@ -318,9 +320,12 @@ The rules below hold in addition to the chains.
    written to DRAM, by write-back or install, is the OR of the old stored
    poison, any uncorrectable beat of the line and, for an install,
    ``media_rd_error``. It is cleared only when host writes have together
-   replaced all 64 bytes, counting every write of the chain for a
-   write-back, also those of its earlier write-backs, and the write targets
-   of the MSHR for an install. A read decided between those writes sees the
+   replaced all 64 bytes, counting for a write-back the writes of the chain
+   since its line was last read from DRAM, also those of its earlier
+   write-backs, and the write targets of the MSHR for an install. A retry
+   starts the count again, because the retried chain reads the line with
+   the poison that its write-back stored. A park keeps the count, because
+   the resumed chain goes on with the same line. A read decided between those writes sees the
    value at its turn.
 7. A read target keeps its id and op in its target word, so its slot is
    freed when it merges. A write target keeps its slot until its MSHR is
@@ -374,7 +379,7 @@ and L3 goes on deciding the chain at one request every two cycles, apart
 from the waits for room in the skid buffer (section 4.4).
 
 The park register is a second line register in ``dcc_lookup``. It holds one
-chain that L3 has set aside, with the fields below, 631 bits in all.
+chain that L3 has set aside, with the fields below, 630 bits in all.
 
 ============== ===== ===================================================
 Field          Bits  Content
@@ -383,8 +388,7 @@ line           512   both beats, with every merge of the chain so far
 metadata       18    tag, valid, dirty, poison and metadata known as the
                      line register keeps them, and the uncorrectable
                      flag of each beat
-chain state    94    index, stale mark, dirty flag and byte coverage
-                     (rules 2, 4 and 6)
+chain state    93    index, stale mark and byte coverage (rules 2 and 6)
 next member    6     slot of the chain's next undecided request
 valid          1     the register holds a chain
 ============== ===== ===================================================
@@ -399,8 +403,13 @@ decision, all of the following hold:
 
 The parking decision is an ordinary decision (answer, write hit, merge or
 allocate) and keeps all of its effects, and the park register takes the
-line and the chain state as they stand after it. For the line register it
-is the last decision of the pass. The register is free in that cycle, so
+line and the chain state as they stand after it. The dirty bit of the
+parked line is set when the line was dirty or any write of the chain has
+merged into it, so rule 4 still sees those merges after the resume. The
+resumed chain starts with no merges and no write-back line of its own,
+and its next write hit reserves a line or is retried (rule 1). The byte
+coverage of rule 6 is kept across the park. For the line register the
+parking decision is the last decision of the pass. The register is free in that cycle, so
 the waiting line's beat 0 is loaded in it, as at the end of a chain, and no
 L3 cycle is lost. If C holds a write-back line, the line is queued as at
 the end of a pass. No request is retried, and the tracker sees no action
@@ -465,15 +474,15 @@ the response delays of section 4.4.
        in which that beat becomes valid, at most one line returned before
        J has not yet ended its pass, J's beat 1 is valid in the next cycle,
        and no read-miss response waits or is in progress.
-     - 65, and 44 while no completion waits. With the park register empty
-       when J begins to wait, 15 and 10.
+     - 85, and 44 while no completion waits. With the park register empty
+       when J begins to wait, 19 and 10.
    * - (b) write in a stream
      - From ``host_req`` accepting the first beat of a write W to
        ``host_rsp`` accepting W's completion. Holds for a stream of hits to
        one line at one request every two cycles, with read hits of other
        indices issued during it, each of them the only request of its index
        in the block.
-     - 630, at any R
+     - 754, at any R
 
 Bound (a) is derived in the steps below.
 
@@ -484,23 +493,23 @@ Bound (a) is derived in the steps below.
 * The one earlier line C that has not ended its pass is in the register or
   reaches it ahead of J, and J cannot wait before the first cycle in which
   a request of C can be decided. In the worst case the wait begins in that
-  cycle, and the request is decided at most one cycle later, when it waits
+  cycle, and the request is decided at most 2 cycles later, when it waits
   for room in the skid.
 * With the park register empty, C is parked at that decision or its pass
-  ends there, and J's beat 0 is loaded in the same cycle, at most 1 cycle
+  ends there, and J's beat 0 is loaded in the same cycle, at most 2 cycles
   after the wait began.
 * With the park register full, C cannot be parked. Each later decision of
-  C follows the one before by at most 3 cycles, and the 17th request is
-  retried 2 cycles after the 16th decision, 1 + 15 x 3 + 2 = 48 cycles
+  C follows the one before by at most 4 cycles, and the 17th request is
+  retried 2 cycles after the 16th decision, 2 + 15 x 4 + 2 = 64 cycles
   after the wait began. The parked chain is resumed in the cycle of that
-  retry, ahead of J, and its first decision comes at most 3 cycles later.
+  retry, ahead of J, and its first decision comes at most 4 cycles later.
   It is parked there again, or its pass ends, and J's beat 0 is loaded in
-  that cycle, at most 51 cycles after the wait began.
-* J's head is decided at most 3 cycles after its beat 0 is loaded, and its
-  first beat is on ``host_rsp`` at most 8 cycles after that decision, so at
-  most 11 cycles after the load.
+  that cycle, at most 68 cycles after the wait began.
+* J's head is decided at most 4 cycles after its beat 0 is loaded, and its
+  first beat is on ``host_rsp`` at most 10 cycles after that decision, so
+  at most 14 cycles after the load.
 
-The sum is 3 + 51 + 11 = 65 cycles, and 3 + 1 + 11 = 15 cycles with the
+The sum is 3 + 68 + 14 = 85 cycles, and 3 + 2 + 14 = 19 cycles with the
 park register empty. While no completion waits, every decision takes two
 cycles and the first beat of a read hit is on ``host_rsp`` at most 5
 cycles after its decision. The sums are then 3 + (15 x 2 + 2 + 2) + 7 = 44
@@ -520,9 +529,9 @@ Bound (b) is derived in the steps below.
   ahead. Before each of them and before W, at most one read of another
   index is decided, because the stream's chain is resumed ahead of the beat
   queue after each such read. L3 thus makes at most 63 + 64 decisions
-  before W's own. Each follows the one before by at most 3 cycles, and W's
-  own decision follows by 2, which gives 127 x 3 + 2 = 383 cycles.
-* W's write-back is queued at most 3 decisions of the stream, or 9 cycles,
+  before W's own. Each follows the one before by at most 4 cycles, and W's
+  own decision follows by 2, which gives 127 x 4 + 2 = 510 cycles.
+* W's write-back is queued at most 3 decisions of the stream, or 12 cycles,
   after W is decided. It is queued at the 4th decision counted from the
   reserving write hit, which is W or a write before it, or earlier when the
   chain is parked. No read of another index is decided in between, because
@@ -535,10 +544,10 @@ Bound (b) is derived in the steps below.
   decision before and is still ahead of it. ``dram_wr`` accepts beat 1 in
   the next cycle, at most 4 cycles after the queueing, and W is then due
   (rule 8).
-* W's completion is accepted on ``host_rsp`` at most 36 + 3 x 63 + 6 = 231
+* W's completion is accepted on ``host_rsp`` at most 36 + 3 x 63 = 225
   cycles after it is due (section 4.4).
 
-The sum is 3 + 383 + 9 + 4 + 231 = 630 cycles. The bound no longer grows
+The sum is 3 + 510 + 12 + 4 + 225 = 754 cycles. The bound no longer grows
 with R, because the stream's chain is never retried and so never reads its
 line again. The last step alone, from ``dram_wr`` to ``host_rsp``, is 4
 cycles when nothing else uses ``host_rsp``. Streams in which reads of one
@@ -564,17 +573,18 @@ lookup read, about (R + 7) / 2, plus the reads of other indices in flight
 and the write hits that wait for completion.
 
 With every port ready and R = 40, the hit throughput of such a stream, the
-reads of other indices included, is given below as measured by ``make
-eco-bench`` on the frozen RTL.
+reads of other indices included, is given below as measured by
+``+test=other_index`` of the ECO bench (``make eco-bench``), on the frozen
+RTL for release 1.1 and with the RTL patch of ECO 1 for release 1.2.
 
-=========================================  ===================
-Reads of other indices among the requests  Hit throughput
-=========================================  ===================
-none                                       32.00 GB/s
-one in 65                                  23.63 GB/s
-one in 16                                  18.72 GB/s
-one in 9                                   17.72 GB/s
-=========================================  ===================
+=========================================  ============  ============
+Reads of other indices among the requests  Release 1.1   Release 1.2
+=========================================  ============  ============
+none                                       32.00 GB/s    32.00 GB/s
+one in 65                                  23.63 GB/s    32.00 GB/s
+one in 16                                  18.72 GB/s    32.00 GB/s
+one in 9                                   17.72 GB/s    32.00 GB/s
+=========================================  ============  ============
 
 On the frozen RTL a pass ends at every read of another index that waits,
 after 23 to 32 decisions at one in 9 and one in 16, and the stream is
@@ -596,13 +606,15 @@ A read hit goes first. L3 decides it only when the skid holds at most 4
 beats, so that both of its beats fit, and a held ``host_rsp`` therefore
 stops L3 once the skid is full, after which the beat queue fills behind it
 (section 3). A read-miss response starts when no hit response starts in
-that cycle and the skid holds at most 4 beats, and then keeps the input of
-the merge for its two beats, which go behind any beats in the skid. A
-completion takes an input cycle that neither read source uses while the
-skid is empty, or goes ahead of the skid by the age rule below, so it
-never waits behind queued read beats. Waiting completions leave lowest
-slot first. A read-miss response that waits with them starts as soon as
-the skid has room, so it can go ahead of some of them.
+that cycle and the output path is idle, that is, when the output register,
+the ahead register below, the skid and the beat that enters in that cycle
+hold at most one beat in all. It then keeps the input of the merge for its
+two beats. A completion is taken in any input cycle that neither read
+source uses while the skid is not full. It goes straight into the output
+register when the skid is empty and behind the beats in the skid
+otherwise. Waiting completions leave lowest slot first. A read-miss
+response that waits with them starts as soon as the output path is idle,
+so it can go ahead of some of them.
 
 A completion is due in the cycle in which ``dram_cmd`` and ``dram_wr`` have
 both accepted its line, the later of the write command and the second beat
@@ -620,13 +632,18 @@ first cycle in which a response waits, rises by one in every further such
 cycle, and starts again from 0 after a cycle in which none waits. In every
 cycle in which the count is 32 (``AGE_LIMIT``), the rule below applies.
 
-* A waiting completion is loaded into the output register ahead of the
-  beats in the skid at the next response boundary, that is, in a cycle in
-  which the output register is empty or its beat is the last of a
-  response. A read-hit beat that arrives in that cycle goes into the skid,
-  and L3 goes on deciding.
-* While a read-miss response waits, L3 decides no read hit, and the
-  response starts as soon as the skid holds at most 4 beats.
+* A waiting completion is taken ahead of the beats in the skid at the next
+  response boundary, that is, in a cycle in which the output register is
+  empty or its beat is the last of a response. It is loaded into the
+  output register in that cycle, or, when ``host_rsp`` holds the beat of
+  the output register, into a one-entry ahead register, from which it is
+  the next beat loaded. No completion is taken ahead while the ahead
+  register is full. A read-hit beat that arrives in that cycle goes into
+  the skid, and L3 goes on deciding.
+* While the fill unit offers a read-miss response, L3 decides no read hit.
+  The response starts as soon as the skid level plus the beat that enters
+  in that cycle is at most 4, so its two beats go into the skid behind at
+  most 4 beats.
 
 When a completion is taken in such a cycle, the count steps back to 31,
 and when a read-miss response starts, to 29. One read response may then
@@ -636,17 +653,21 @@ response keeps its two beats together.
 The rule sets the spacing of L3 decisions and the delay of read responses
 that bounds (a) and (b) of section 4.3 use.
 
-* Every completion that goes ahead while read hits go on raises the level
-  of the skid by one, and the level falls by one in every cycle in which
-  ``host_rsp`` takes a beat and no read beat arrives. After a completion
-  goes ahead the level can be 5, and the next read hit then waits at L3
-  for one cycle. One read response passes between two completions that go
-  ahead, so every decision follows the one before by 2 cycles, or by 3.
+* Every completion that goes ahead while a beat enters the skid raises the
+  level of the skid by one, and the level falls by one in every cycle in
+  which ``host_rsp`` takes a beat from the skid and none enters. With
+  ``host_rsp`` ready the level therefore stays at most 5, so the skid is
+  never full and every input cycle without a read beat takes a waiting
+  completion. A read hit meets a level of 5 for at most 2 cycles, because
+  the level falls in the next cycle unless a completion goes ahead in it,
+  and the age count allows that only every second cycle. Every decision
+  thus follows the one before by at most 4 cycles.
 * A read hit decided in cycle d has at most 4 beats ahead of it in the
-  skid. While completions wait, one of them can go ahead at the boundary
-  before each of the two responses in the skid and before the hit itself.
-  The first beat of the hit is therefore on ``host_rsp`` by cycle
-  d + 1 + 4 + 3 = d + 8, and by cycle d + 5 while no completion waits.
+  skid. Some of them can be single completions that were taken behind, so
+  a completion can go ahead at the boundary before each of the 4 beats and
+  before the hit itself. The first beat of the hit is therefore on
+  ``host_rsp`` by cycle d + 1 + 4 + 5 = d + 10, and by cycle d + 5 while no
+  completion waits.
 
 With ``host_rsp`` ready and only read hits besides, the rule gives the
 figures below.
@@ -658,7 +679,7 @@ completion, channel free                         4 cycles after it is due
 completion behind read hits, none ahead          at most 36 cycles after it
                                                  is due
 each completion served before it                 at most 3 cycles more
-every completion, in any such stream             at most 231 cycles after
+every completion, in any such stream             at most 225 cycles after
                                                  it is due
 read-miss response waiting alone                 starts at most 34 cycles
                                                  after the fill unit offers
@@ -668,31 +689,31 @@ read-miss response waiting alone                 starts at most 34 cycles
 ================================================ ==========================
 
 A completion behind read hits waits from 2 cycles after it is due, and the
-count reaches 32 thirty-two cycles later. The completion is loaded into the
-output register in that cycle, or in the next one when the second beat of
-a read response is due in that cycle. It is accepted one cycle after it is
-taken, at most 2 + 32 + 1 + 1 = 36 cycles after it is due. A read-miss
-response reaches the count of 32 after the same 33 cycles, and it can wait
-one cycle more for the skid to fall from 5 beats to 4.
+count reaches 32 thirty-two cycles later. The completion is taken ahead in
+that cycle, or in the next one when the output register holds the first
+beat of a read response. It is accepted one cycle after it is taken, at
+most 2 + 32 + 1 + 1 = 36 cycles after it is due. A read-miss response
+reaches the count of 32 after the same 33 cycles, and it can wait one
+cycle more for the skid to fall from 5 beats to 4.
 
-Lowest slot first cannot starve a completion. While the rule applies,
-every read response lets one completion through, a write decided at L3
-leaves two input cycles free and adds one completion later, and every
-other cycle without a read beat serves a completion or drains the skid.
-Each beat in the skid was put there by a completion that went ahead of it,
-so a cycle that drains the skid stands for a completion already served,
-apart from the at most 6 beats in the skid when the rule begins to apply.
-The decided writes that are not yet completed therefore fall by at least
-one in every 3 cycles after those 6 cycles, and each of them holds a slot.
-A completion thus leaves within 3 x 63 + 6 cycles after the first one that
-the rule lets through, whatever its slot, and is accepted at most
-36 + 3 x 63 + 6 = 231 cycles after it is due.
+Lowest slot first cannot starve a completion. While the rule applies, a
+completion goes ahead at least once in every 3 cycles of a run of read
+hits, a write decided at L3 leaves two input cycles free and adds one
+completion later, and every other input cycle without a read beat takes a
+completion, because the skid is never full with ``host_rsp`` ready. The
+decided writes that are not yet completed therefore fall by at least one
+in every 3 cycles, and each of them holds a slot. A completion thus leaves
+within 3 x 63 cycles after the first one that the rule lets through,
+whatever its slot, and is accepted at most 36 + 3 x 63 = 225 cycles after
+it is due, as in release 1.1.
 
 A completion that goes ahead costs L3 nothing while the skid has room.
-The skid holds up to 4 overtaken beats beside the two of a read hit, and
-they drain in the cycles without read beats that write decisions, retries
-and the ends of chains leave. A completion that goes ahead while 4
-overtaken beats wait stops L3 for one cycle, as every completion did in
+The skid holds up to 4 beats beside the two of a read hit, and they drain
+in the cycles without read beats that write decisions, retries and the
+ends of chains leave. A completion goes ahead of at most the 6 beats that
+the skid holds, which are at most three read responses, and of at most 5
+with ``host_rsp`` ready. Once the level has reached 5, a completion that
+goes ahead stops L3 for one or two cycles, as every completion did in
 release 1.1, and each read-miss response that the rule lets through stops
 it for three, which a stream of hits at one every two cycles cannot make
 up.
@@ -706,21 +727,26 @@ are taken in the free input cycles of the later write decisions, up to
 cycle 31. The four of the last write-back wait behind the read hits, which
 are decided from cycle 32, go ahead of them at the age rule from about
 cycle 67, and leave 4 beats in the skid, which drain in the first write
-decisions of the next group. The group takes 100 cycles, against 116 in
-release 1.1, and the stream keeps 32.0 GB/s.
+decisions of the next group. The ECO bench (``make eco-bench`` with the
+RTL patch of ECO 1, R = 40) measures 100 cycles a group in
+``+test=write_burst``, that is 32.00 GB/s, against 116 cycles and
+27.59 GB/s on the frozen RTL of release 1.1.
 
-Among streams of hits, the loss that remains is largest when more than 4
-completions wait behind one run of read hits. A completion can be taken in
-the free cycles of a write decision only from 6 cycles after its
-write-back is queued, so the completions of the write-back before the last
-one of a group are left to the read hits when the last write-back holds
-just two writes. For example, in a group of 6 write hits followed by 26
-read hits of one line, the write-back of the first 4 is queued in cycle 6,
-its completions can be taken from cycle 12, when the read hits begin, and
-the 2 later writes follow them. All 6 completions go ahead at the age rule,
-and the 5th and 6th each stop L3 for one cycle. The group takes 66 cycles
-instead of 64, that is 31.0 GB/s, a loss of 3.0%. Groups with more read
-hits lose the same 2 cycles over a longer time. Evenly mixed reads and
+Among streams of hits, a loss remains when 5 or more completions fall due
+within one run of read hits, because the skid level then reaches 5 and
+each further completion that goes ahead stops L3. The groups below were
+measured on test copies of the ECO bench with the RTL patch of ECO 1 at
+R = 40, not in the bench itself.
+
+========================================  ===================
+Group of hits to one line                 Hit throughput
+========================================  ===================
+5 write hits, then 45 read hits           31.84 GB/s
+6 write hits, then 44 read hits           31.38 GB/s
+9 write hits, then 41 read hits           31.83 GB/s
+========================================  ===================
+
+Evenly mixed reads and
 writes leave enough free cycles at the write decisions, and the hit
 workload of the testbench keeps 32 GB/s.
 
@@ -761,7 +787,7 @@ A request accepted on ``host_req`` (beat 0 for a write) is answered
 completely within W cycles. The formula below holds for release 1.2::
 
     W = (2N + 1) x T
-    T = 2R + L + (M + 1)(R + L + 20H + 156) + 63(3 + 3H) + 4(R + 15) + 14
+    T = 2R + L + (M + 1)(R + L + 20H + 156) + 63(4 + 3H) + 4(R + 15) + 14
 
 T is the cost of one run of requests of one tag. The N requests of other
 tags ahead form at most N runs, and runs of the request's own tag lie
@@ -786,8 +812,8 @@ its own two, and the last one waits for the 4 beats ahead of it
 ``media_wq`` (L) and for the acceptance of its install (R).
 
 The line of the run's head can wait at L3 behind the decisions of the
-other 63 slots, each two or three cycles. Under back-pressure each such
-decision also waits for three response beats to leave, its own two and a
+other 63 slots, each two to four cycles (section 4.4). Under
+back-pressure each such decision also waits for three response beats to leave, its own two and a
 completion that goes ahead of them (63(3 + 3H)). A parked chain waits for
 at most one pass of at most 16 decisions before it resumes, because it
 counts as a waiting line, and those decisions are among the 63. While the
@@ -803,7 +829,7 @@ its retries are bounded in turn, but rule 1 gives a freed write-back line no
 order, so a chain retried for one, also a resumed chain (rule 1), is left
 out of the bound. Completions that wait beside a read-miss response go
 first, up to 3 cycles each, which the bound also leaves out. With every
-port ready (H = 0) and N = 0 the bound is 13R + 8L + 1355 cycles at M = 6,
+port ready (H = 0) and N = 0 the bound is 13R + 8L + 1418 cycles at M = 6,
 far above a single miss, so it detects starvation and lost requests rather
 than slow service. The testbench asserts W for every request of its stress
 runs, with R, L and H taken as the longest services seen so far in the run
