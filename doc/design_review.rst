@@ -344,8 +344,9 @@ must fail, or the counterexample run (Specification, section 12.4).
        the parked line (section 4.3). The park register feeds only the load
        mux of the line register and the fetch slot mux, so the L3 decision
        loop gets no new source (section 8.3). While a chain is parked, the
-       pass limit of 16 applies to the chain on the register. The derived
-       rate is 32.0 GB/s at one in 9, 16 and 65 at R = 40.
+       pass limit of 16 applies to the chain on the register, also when no
+       line waits. The ECO bench with the RTL patch of ECO 1 measures
+       32.00 GB/s at one in 9, 16 and 65 at R = 40.
      - ``+test=other_index`` of ``make eco-bench`` on release 1.2, with
        bounds (a) and (b) of section 4.3 asserted.
    * - F-4
@@ -363,8 +364,9 @@ must fail, or the counterexample run (Specification, section 12.4).
        The skid behind the ``host_rsp`` register holds 6 beats instead of
        2, and a completion that the age rule lets through goes ahead of the
        queued read beats at a response boundary instead of stopping L3
-       (section 4.4). The group takes 100 cycles. The worst remaining hit
-       stream, 6 write hits and 26 read hits, takes 66 cycles instead of
-       64 (31.0 GB/s).
+       (section 4.4). The ECO bench with the RTL patch of ECO 1 measures
+       100 cycles a group (32.00 GB/s) at R = 40. Groups with 5 to 9 write
+       hits among 50 requests still lose, at 31.38 to 31.84 GB/s on test
+       copies of the bench (section 4.4).
      - ``+test=write_burst`` of ``make eco-bench`` on release 1.2. The hit
        workload of ``+test=workload`` keeps 32 GB/s.

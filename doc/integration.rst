@@ -620,11 +620,11 @@ Controller: Ports and Registers gives them in full (sections 3.4, 4.1 and
    * - Port
      - Change in release 1.2
    * - ``host_rsp``
-     - A write completion can be presented ahead of up to two read
+     - A write completion can be presented ahead of up to three read
        responses decided before it. The order among responses was already
-       free. A completion is presented at most 231 cycles after its line is
-       accepted by ``dram_cmd`` and ``dram_wr`` (225 in release 1.1), and
-       within 4 and 36 cycles in the cases given there, as before.
+       free. A completion is presented at most 225 cycles after its line is
+       accepted by ``dram_cmd`` and ``dram_wr``, and within 4 and 36
+       cycles in the cases given there, as in release 1.1.
    * - ``dram_cmd``, ``dram_wr``
      - A stream of writes to one line writes the line once for every 4
        writes, and also whenever its chain is set aside. At one write every

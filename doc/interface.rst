@@ -530,15 +530,18 @@ read-miss response that has waited 32 cycles in a row behind read hits
 takes the channel at the next boundary between two read responses. While
 such responses wait, one of them follows each read response. The order
 among all responses is free. In release 1.2 a completion that has waited
-32 cycles is presented ahead of up to two read responses (4 beats) that
-were decided before it became due, while the read hits go on inside the
-block. A read-miss response waits for room behind those beats, and read
-hits wait inside the block while it is presented. With ``host_rsp_ready``
+32 cycles is presented ahead of the read beats already queued for
+``host_rsp``, while the read hits go on inside the block. It can overtake
+at most three read responses (6 beats), and at most 5 beats while
+``host_rsp_ready`` stays 1. A completion that has not waited that long is
+presented behind the responses queued before it. A read-miss response
+waits for room behind the queued beats, and read hits wait inside the
+block while it is presented. With ``host_rsp_ready``
 at 1 and only read hits besides, a completion is presented at most 4
 cycles after its line has been accepted (the later of the write command
 and the second ``dram_wr`` beat) when the channel is free, at most 36
 cycles after it behind read hits when no other completion waits, and at
-most 231 cycles after it in any case. The Specification derives these
+most 225 cycles after it in any case. The Specification derives these
 figures (section 4.4).
 
 DRAM controller
@@ -804,10 +807,10 @@ wherever requests meet on one address or one resource.
    * - Write completion or read-miss response behind a stream of read hits
      - It takes ``host_rsp`` between two read responses once it has waited
        32 cycles in a row (section 3.4). A completion goes ahead of up to
-       two read responses already decided, and the read hits behind it go
-       on until four of their beats wait. Behind a read-miss response the
-       read hits wait. In both cases ``dram_rd_ready`` may fall as for
-       ``host_rsp`` back-pressure.
+       three read responses already decided, and the read hits behind it
+       go on while at most four beats wait ahead of them. Behind a
+       read-miss response the read hits wait. In both cases
+       ``dram_rd_ready`` may fall as for ``host_rsp`` back-pressure.
 
 The fill of an MSHR serves its targets in arrival order on one line register.
 A read target is answered from it, and a write target merges its bytes into
@@ -850,11 +853,10 @@ because its chain is set aside for each of them without a retry (section
 The rate is lower in the cases below. The Specification gives the
 resulting throughput and the worst remaining case (sections 4.3 and 4.4).
 
-* Write completions behind read hits, when more than four of them have
+* Write completions behind read hits, when five or more of them have
   waited 32 cycles (section 3.4) within one run of read hits. Each further
-  one delays the read hits behind it by one cycle, which a stream at the
-  full rate cannot make up. A group of 6 write hits followed by 26 read
-  hits of one line is the worst case among hit streams, at 31.0 GB/s.
+  one delays the read hits behind it by one or two cycles, which a stream
+  at the full rate cannot make up.
 * Read-miss responses behind read hits. Each one that takes ``host_rsp``
   after waiting 32 cycles delays the read hits behind it by three cycles.
 * Reads of other indices that come in groups of more than one request to
