@@ -814,7 +814,7 @@ its own two, and the last one waits for the 4 beats ahead of it
 The line of the run's head can wait at L3 behind the decisions of the
 other 63 slots, each two to four cycles (section 4.4). Under
 back-pressure each such decision also waits for three response beats to leave, its own two and a
-completion that goes ahead of them (63(3 + 3H)). A parked chain waits for
+completion that goes ahead of them (63(4 + 3H)). A parked chain waits for
 at most one pass of at most 16 decisions before it resumes, because it
 counts as a waiting line, and those decisions are among the 63. While the
 park register holds another chain, a pass of the run's own chain can end
