@@ -1,6 +1,34 @@
 --- a/tb/dcc_tb.sv
 +++ b/tb/dcc_tb.sv
-@@ -1887,6 +1887,185 @@
+@@ -611,6 +611,8 @@
+ 
+   bit              pass_check;
+   bit              time_writes;
++  bit              untimed_valid;
++  index_t          untimed_index;
+   line_addr_t      stream_line;
+   longint          write_limit;
+   index_t          timed_reads [bit [15:0]];
+@@ -629,6 +631,8 @@
+   initial begin
+     pass_check = 0;
+     time_writes = 0;
++    untimed_valid = 0;
++    untimed_index = '0;
+     stream_line = '0;
+     write_limit = 0;
+     completion_waits = 0;
+@@ -660,7 +664,8 @@
+       if (host_req_valid && host_req_ready === 1'b1 && !host_req_in_write) begin
+         if (host_req_write && host_req_addr[45:6] == stream_line && time_writes) begin
+           timed_writes[host_req_id] = cycle;
+-        end else if (!host_req_write && host_req_addr[33:6] != line_index(stream_line)) begin
++        end else if (!host_req_write && host_req_addr[33:6] != line_index(stream_line) &&
++                     !(untimed_valid && host_req_addr[33:6] == untimed_index)) begin
+           timed_reads[host_req_id] = host_req_addr[33:6];
+           timed_read_start[host_req_id] = cycle;
+           timed_read_shared[host_req_id] = 0;
+@@ -1887,6 +1892,724 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -183,15 +211,555 @@
 +  endtask
 +
 +  // ----------------------------------------------------------------------
++  // Parks and write bursts seen at the ports
++  // ----------------------------------------------------------------------
++
++  // A pass of a hot line counts as parked when its read hits on host_rsp
++  // stop for a read hit of another index and go on with no new lookup read
++  // of its index. With +frozen_rtl the checks of behaviour that only the
++  // park register and the write-back batch of 4 give are reported, not
++  // failed, so the rest of the run can be kept true on release 1.1.
++  localparam int HOT_LINES       = 2;
++  localparam int WRITEBACK_BATCH = 4;
++
++  bit              frozen_rtl;
++  int              eco_only_misses;
++  longint unsigned request_sequence;
++  longint unsigned sequence_of [bit [15:0]];
++  line_addr_t      line_of [bit [15:0]];
++
++  bit              park_watch;
++  int              hot_count;
++  line_addr_t      hot_line [HOT_LINES];
++  bit              hot_seen [HOT_LINES];
++  bit              hot_open [HOT_LINES];
++  longint unsigned hot_last [HOT_LINES];
++  longint unsigned hot_last_sequence [HOT_LINES];
++  int              hot_lookups [HOT_LINES];
++  longint unsigned hot_accepted [HOT_LINES];
++  longint unsigned hot_open_accepted [HOT_LINES];
++  longint unsigned hot_write_cycle [HOT_LINES];
++  int              parks;
++  int              park_joins;
++  int              park_writebacks;
++  int              park_versions;
++  int              rereads;
++  int              park_hot [$];
++  longint unsigned park_from [$];
++  longint unsigned park_to [$];
++  int              reread_hot [$];
++  longint unsigned reread_from [$];
++
++  bit              burst_watch;
++  index_t          burst_index;
++  longint unsigned burst_base;
++  int              burst_groups;
++  int              burst_writebacks;
++  longint          burst_read_first [$];
++  longint          burst_read_last [$];
++  int              burst_done_group [$];
++  longint unsigned burst_done_cycle [$];
++
++  initial begin
++    frozen_rtl = 0;
++    eco_only_misses = 0;
++    request_sequence = 0;
++    park_watch = 0;
++    hot_count = 0;
++    burst_watch = 0;
++  end
++
++  function automatic void eco_check(bit good, string message);
++    if (good)
++      return;
++    if (!frozen_rtl)
++      bench_fail(message);
++    eco_only_misses++;
++    $display("ECO-ONLY MISS cycle %0d: %s", cycle, message);
++  endfunction
++
++  function automatic int hot_number(index_t index);
++    for (int hot = 0; hot < hot_count; hot++)
++      if (line_index(hot_line[hot]) == index)
++        return hot;
++    return -1;
++  endfunction
++
++  // Writes decided before the park are in DRAM once the pass goes on
++  function automatic void check_parked_writes(int hot);
++    foreach (scoreboard.outstanding[id])
++      if (scoreboard.outstanding[id].write && scoreboard.outstanding[id].line == hot_line[hot] &&
++          scoreboard.outstanding[id].version_number > 0 && sequence_of.exists(id) &&
++          sequence_of[id] < hot_last_sequence[hot]) begin
++        park_versions++;
++        if (scoreboard.state(hot_line[hot]).dram_version < scoreboard.outstanding[id].version_number)
++          bench_fail($sformatf("pass of %s went on at %0d, but write id %04h decided before it stopped at %0d is in no DRAM write",
++                               line_name(hot_line[hot]), cycle, id, hot_last[hot]));
++      end
++  endfunction
++
++  function automatic void close_interruption(int hot);
++    if (u_dram.lookups(line_index(hot_line[hot])) == hot_lookups[hot]) begin
++      parks++;
++      park_joins += int'(hot_accepted[hot] - hot_open_accepted[hot]);
++      park_hot.push_back(hot);
++      park_from.push_back(hot_last[hot]);
++      park_to.push_back(cycle);
++      if (hot_write_cycle[hot] >= hot_last[hot])
++        park_writebacks++;
++    end else begin
++      rereads++;
++      reread_hot.push_back(hot);
++      reread_from.push_back(hot_last[hot]);
++    end
++    check_parked_writes(hot);
++    hot_open[hot] = 0;
++  endfunction
++
++  function automatic void note_read_response(index_t index, longint unsigned number);
++    for (int hot = 0; hot < hot_count; hot++) begin
++      if (line_index(hot_line[hot]) == index) begin
++        if (hot_open[hot])
++          close_interruption(hot);
++        hot_seen[hot] = 1;
++        hot_last[hot] = cycle;
++        hot_last_sequence[hot] = number;
++        hot_lookups[hot] = u_dram.lookups(index);
++      end else if (hot_seen[hot] && !hot_open[hot]) begin
++        hot_open[hot] = 1;
++        hot_open_accepted[hot] = hot_accepted[hot];
++      end
++    end
++  endfunction
++
++  function automatic void note_burst_response(bit [15:0] id, bit write, bit last);
++    longint unsigned position;
++    int              group;
++    if (!sequence_of.exists(id) || line_index(line_of[id]) != burst_index || sequence_of[id] < burst_base)
++      return;
++    position = sequence_of[id] - burst_base;
++    group = int'(position / longint'(BURST_WRITES + BURST_READS));
++    if (group >= burst_groups)
++      return;
++    if (write) begin
++      burst_done_group.push_back(group);
++      burst_done_cycle.push_back(cycle);
++    end else if (!last) begin
++      if (burst_read_first[group] < 0)
++        burst_read_first[group] = cycle;
++      burst_read_last[group] = cycle;
++    end
++  endfunction
++
++  always @(posedge clk_core) begin
++    if (rst_core_n === 1'b1) begin
++      if (host_req_valid && host_req_ready === 1'b1 && !host_req_in_write) begin
++        sequence_of[host_req_id] = request_sequence;
++        line_of[host_req_id] = host_req_addr[45:6];
++        request_sequence++;
++        if (park_watch && hot_number(host_req_addr[33:6]) >= 0)
++          hot_accepted[hot_number(host_req_addr[33:6])]++;
++      end
++      if (dram_cmd_valid === 1'b1 && dram_cmd_ready && dram_cmd_write) begin
++        if (park_watch && hot_number(dram_cmd_addr) >= 0)
++          hot_write_cycle[hot_number(dram_cmd_addr)] = cycle;
++        if (burst_watch && dram_cmd_addr == burst_index)
++          burst_writebacks++;
++      end
++      if (host_rsp_valid === 1'b1 && host_rsp_ready && line_of.exists(host_rsp_id)) begin
++        if (park_watch && !host_rsp_write && !host_rsp_last)
++          note_read_response(line_index(line_of[host_rsp_id]), sequence_of[host_rsp_id]);
++        if (burst_watch)
++          note_burst_response(host_rsp_id, host_rsp_write, host_rsp_last);
++      end
++    end
++  end
++
++  function automatic void park_watch_start(line_addr_t first, line_addr_t second, int count);
++    hot_count = count;
++    hot_line[0] = first;
++    hot_line[1] = second;
++    for (int hot = 0; hot < HOT_LINES; hot++) begin
++      hot_seen[hot] = 0;
++      hot_open[hot] = 0;
++      hot_last[hot] = 0;
++      hot_last_sequence[hot] = 0;
++      hot_lookups[hot] = 0;
++      hot_accepted[hot] = 0;
++      hot_open_accepted[hot] = 0;
++      hot_write_cycle[hot] = 0;
++    end
++    parks = 0;
++    park_joins = 0;
++    park_writebacks = 0;
++    park_versions = 0;
++    rereads = 0;
++    park_hot.delete();
++    park_from.delete();
++    park_to.delete();
++    reread_hot.delete();
++    reread_from.delete();
++    park_watch = 1;
++  endfunction
++
++  // the host is idle, so the next request taken opens group 0
++  function automatic void burst_start(line_addr_t line, int groups);
++    burst_index = line_index(line);
++    burst_base = request_sequence;
++    burst_groups = groups;
++    burst_writebacks = 0;
++    burst_read_first.delete();
++    burst_read_last.delete();
++    burst_done_group.delete();
++    burst_done_cycle.delete();
++    for (int group = 0; group < groups; group++) begin
++      burst_read_first.push_back(-1);
++      burst_read_last.push_back(-1);
++    end
++    burst_watch = 1;
++  endfunction
++
++  // ----------------------------------------------------------------------
++  // Run park, the park register and the write-back batch
++  // ----------------------------------------------------------------------
++
++  localparam int PARK_ROUNDS = 6;
++
++  // A read of another index every 30 requests of the stream, three times
++  // over, so that its line waits while the stream still has members
++  task automatic park_stream(line_addr_t line, line_addr_t others [$], bit writes_at_park);
++    for (int round = 0; round < PARK_ROUNDS; round++) begin
++      for (int number = 0; number < 30; number++)
++        if (writes_at_park && (number < 6 || number >= 20) && number % 2 == 0)
++          random_write(line);
++        else if (number % 8 == 5)
++          random_write(line);
++        else
++          read_line(line);
++      for (int number = 0; number < 3; number++)
++        read_line(others[round % others.size()]);
++    end
++    for (int number = 0; number < 30; number++)
++      read_line(line);
++  endtask
++
++  // Cases (a) and (b): the stream is parked for each read of another index
++  // and goes on without a second lookup read of its own index.
++  task automatic park_resume(string name, int first_index, bit writes_at_park);
++    line_addr_t line;
++    line_addr_t others [$];
++    int         lookups;
++    line = line_at('h2C4, first_index);
++    for (int number = 0; number < 4; number++) begin
++      others.push_back(line_at('h2C8 + number, first_index + 'h40 + number * 5));
++      preload(others[number], rng.line(), number % 2);
++    end
++    preload(line, rng.line(), 1);
++    wait_quiet();
++
++    hit_stream_start(line);
++    park_watch_start(line, line, 1);
++    lookups = u_dram.lookups(line_index(line));
++    park_stream(line, others, writes_at_park);
++    hit_stream_drain();
++    park_watch = 0;
++    lookups = u_dram.lookups(line_index(line)) - lookups;
++    $display("FIGURE %s_parks %0d", name, parks);
++    $display("FIGURE %s_rereads %0d", name, rereads);
++    $display("FIGURE %s_joins %0d", name, park_joins);
++    $display("FIGURE %s_lookups %0d", name, lookups);
++    $display("FIGURE %s_writebacks_at_park %0d", name, park_writebacks);
++    $display("FIGURE %s_writes_checked_at_resume %0d", name, park_versions);
++    eco_check(lookups == 1, $sformatf("%s: %0d lookup reads of index %07h for one stream, not 1", name, lookups,
++                                      line_index(line)));
++    eco_check(parks >= PARK_ROUNDS && rereads == 0,
++              $sformatf("%s: %0d passes of the stream went on without a lookup read and %0d with one, for %0d reads of other indices",
++                        name, parks, rereads, PARK_ROUNDS));
++    eco_check(park_joins > 0, $sformatf("%s: no request of the stream taken while it was parked", name));
++    if (writes_at_park) begin
++      eco_check(park_writebacks > 0, $sformatf("%s: no write-back of the stream taken by dram_cmd while it was parked",
++                                               name));
++      if (park_versions + rereads == 0)
++        bench_fail($sformatf("%s: no write decided before a stop of the stream was checked", name));
++    end
++    hit_stream_end(name);
++    others.push_back(line);
++    read_back(others);
++  endtask
++
++  // Case (c): a miss of another tag in the stream's chain allocates an
++  // MSHR just before the park, and its install is accepted while the stream
++  // is parked. The read of another index moves over the four write targets
++  // from round to round. A round counts when no lookup read of the index is
++  // issued from the stream's last read hit before the other index's to the
++  // install.
++  task automatic park_install();
++    int installs_parked;
++    installs_parked = 0;
++    quiet_neighbours();
++    u_media.latency_min = 16;
++    u_media.latency_max = 16;
++    for (int round = 0; round < 4; round++) begin
++      line_addr_t line;
++      line_addr_t miss;
++      line_addr_t other;
++      index_t     index;
++      int         first_write;
++      int         stop_lookups;
++      int         install_lookups;
++      bit         found;
++      longint     start;
++      index = index_t'('h2800 + round * 16);
++      line = line_at('h2E4, index);
++      miss = line_at('h2E5, index);
++      other = line_at('h2E6, 'h2840 + round * 16);
++      preload(line, rng.line(), 1);
++      preload(other, rng.line(), 0);
++      wait_quiet();
++
++      u_dram.latency_min = HIT_ROUND_TRIP;
++      u_dram.latency_max = HIT_ROUND_TRIP;
++      progress_check = 1;
++      other_mshrs = 0;
++      u_host.pace = 2;
++      park_watch_start(line, line, 1);
++      first_write = u_dram.written_lines.size();
++      for (int number = 0; number < 30; number++)
++        if (number % 8 == 5)
++          random_write(line);
++        else
++          read_line(line);
++      for (int number = 0; number < 4; number++) begin
++        random_write(miss);
++        if (number == round)
++          read_line(other);
++      end
++      random_write(line);
++      read_line(line);
++      for (int number = 0; number < 40; number++)
++        read_line(other);
++      for (int number = 0; number < 6; number++)
++        if (number % 2 == 0)
++          random_write(line);
++        else
++          read_line(line);
++
++      // lookup reads of the index from the stream's last read hit ahead of
++      // the other index to the install
++      start = cycle;
++      while (!hot_open[0]) begin
++        next_cycle();
++        if (cycle - start > 5000)
++          bench_fail($sformatf("park_install: no read hit of %s among those of %s", line_name(other), line_name(line)));
++      end
++      stop_lookups = hot_lookups[0];
++      found = 0;
++      while (!found) begin
++        next_cycle();
++        for (int position = first_write; position < u_dram.written_lines.size(); position++)
++          if (u_dram.written_lines[position] == miss)
++            found = 1;
++        if (cycle - start > 5000)
++          bench_fail($sformatf("park_install: no install of %s", line_name(miss)));
++      end
++      install_lookups = u_dram.lookups(index);
++      wait_responses();
++      park_watch = 0;
++      $display("FIGURE park_install_round_%0d_lookups_before_install %0d", round, install_lookups - stop_lookups);
++      if (install_lookups == stop_lookups) begin
++        installs_parked++;
++        if (u_dram.lookups(index) == install_lookups)
++          bench_fail($sformatf("park_install: rest of the chain of index %07h decided on its stale line", index));
++      end
++      u_host.pace = 0;
++      progress_check = 0;
++      read_line(line);
++      read_line(miss);
++      read_line(other);
++      wait_responses();
++    end
++    $display("FIGURE park_install_rounds %0d", installs_parked);
++    eco_check(installs_parked > 0, "park_install: in no round was the install accepted while the stream was parked");
++  endtask
++
++  // Case (d): two hot lines take turns in the park register, so a read of
++  // another index finds it full and the pass limit retries the line in the
++  // line register. Such a retry is a stop with a new lookup read that falls
++  // inside a park of the other hot line.
++  task automatic park_full();
++    line_addr_t first;
++    line_addr_t second;
++    line_addr_t others [$];
++    int         full_retries;
++    first = line_at('h2EA, 'h2900);
++    second = line_at('h2EB, 'h2980);
++    for (int number = 0; number < 4; number++) begin
++      others.push_back(line_at('h2EC + number, 'h29C0 + number * 5));
++      preload(others[number], rng.line(), number % 2);
++    end
++    preload(first, rng.line(), 1);
++    preload(second, rng.line(), 0);
++    wait_quiet();
++
++    hit_stream_start(first);
++    untimed_valid = 1;
++    untimed_index = line_index(second);
++    park_watch_start(first, second, 2);
++    for (int number = 0; number < 24; number++)
++      if (number % 8 == 5)
++        random_write(first);
++      else
++        read_line(first);
++    for (int number = 0; number < 90; number++)
++      if (number % 20 == 10)
++        read_line(others[(number / 20) % 4]);
++      else if (number % 4 == 3)
++        read_line(first);
++      else
++        read_line(second);
++    for (int number = 0; number < 10; number++)
++      read_line(first);
++    hit_stream_drain();
++    park_watch = 0;
++    untimed_valid = 0;
++
++    full_retries = 0;
++    foreach (reread_hot[stop])
++      foreach (park_hot[park])
++        if (park_hot[park] != reread_hot[stop] && park_from[park] <= reread_from[stop] &&
++            reread_from[stop] <= park_to[park]) begin
++          full_retries++;
++          break;
++        end
++    $display("FIGURE park_full_parks %0d", parks);
++    $display("FIGURE park_full_rereads %0d", rereads);
++    $display("FIGURE park_full_limit_retries %0d", full_retries);
++    eco_check(parks > 0, "park_full: no pass of either hot line went on without a lookup read");
++    eco_check(full_retries > 0, "park_full: no pass-limit retry of a hot line while the other one was parked");
++    hit_stream_end("park_full");
++    others.push_back(first);
++    others.push_back(second);
++    read_back(others);
++  endtask
++
++  // Per group of 16 writes and 34 reads: completions taken before its first
++  // read hit and between its first and last read hit, and the cycles from
++  // one group's first read hit to the next one's
++  task automatic burst_report(string name, bit ready);
++    int     ahead_min;
++    int     among_max;
++    longint spacing_max;
++    ahead_min = BURST_WRITES;
++    among_max = 0;
++    spacing_max = 0;
++    burst_watch = 0;
++    for (int group = 0; group < burst_groups; group++) begin
++      int ahead;
++      int among;
++      ahead = 0;
++      among = 0;
++      foreach (burst_done_group[position])
++        if (burst_done_group[position] == group) begin
++          if (longint'(burst_done_cycle[position]) < burst_read_first[group])
++            ahead++;
++          else if (longint'(burst_done_cycle[position]) < burst_read_last[group])
++            among++;
++        end
++      if (ahead < ahead_min)
++        ahead_min = ahead;
++      if (among > among_max)
++        among_max = among;
++      if (group > 0 && burst_read_first[group] - burst_read_first[group - 1] > spacing_max)
++        spacing_max = burst_read_first[group] - burst_read_first[group - 1];
++    end
++    $display("FIGURE %s_writebacks %0d", name, burst_writebacks);
++    $display("FIGURE %s_completions_ahead_min %0d", name, ahead_min);
++    $display("FIGURE %s_completions_among_reads_max %0d", name, among_max);
++    $display("FIGURE %s_group_cycles_max %0d", name, spacing_max);
++    eco_check(burst_writebacks == burst_groups * BURST_WRITES / WRITEBACK_BATCH,
++              $sformatf("%s: %0d DRAM writes of index %07h for %0d groups of %0d writes, not one per %0d", name,
++                        burst_writebacks, burst_index, burst_groups, BURST_WRITES, WRITEBACK_BATCH));
++    if (ready) begin
++      eco_check(ahead_min >= 2 * WRITEBACK_BATCH,
++                $sformatf("%s: only %0d completions of a group taken before its first read hit", name, ahead_min));
++      eco_check(among_max <= WRITEBACK_BATCH,
++                $sformatf("%s: %0d completions of a group taken among its read hits, above %0d", name, among_max,
++                          WRITEBACK_BATCH));
++      eco_check(spacing_max <= 2 * (BURST_WRITES + BURST_READS) + 2,
++                $sformatf("%s: %0d cycles between the first read hits of two groups, above %0d", name, spacing_max,
++                          2 * (BURST_WRITES + BURST_READS) + 2));
++    end
++  endtask
++
++  // Case (e): write bursts with host_rsp ready, then with it held back
++  task automatic park_burst();
++    line_addr_t line;
++    line = line_at('h2F0, 'h2A00);
++    preload(line, rng.line(), 1);
++    wait_quiet();
++
++    hit_stream_start(line);
++    burst_start(line, 6);
++    for (int group = 0; group < 6; group++) begin
++      for (int number = 0; number < BURST_WRITES; number++)
++        random_write(line);
++      for (int number = 0; number < BURST_READS; number++)
++        read_line(line);
++    end
++    hit_stream_drain();
++    burst_report("park_burst", 1);
++    hit_stream_end("park_burst");
++
++    // host_rsp ready in half the cycles, outside the bounds of the long pass
++    wait_quiet();
++    u_host.ready_percent = 50;
++    u_host.pace = 2;
++    progress_check = 1;
++    burst_start(line, 4);
++    for (int group = 0; group < 4; group++) begin
++      for (int number = 0; number < BURST_WRITES; number++)
++        random_write(line);
++      for (int number = 0; number < BURST_READS; number++)
++        read_line(line);
++    end
++    wait_responses();
++    burst_report("park_burst_held", 0);
++    u_host.ready_percent = 100;
++    u_host.pace = 0;
++    read_line(line);
++    wait_responses();
++  endtask
++
++  task automatic test_park();
++    string cases;
++    watchdog_cycles = 80000;
++    frozen_rtl = $test$plusargs("frozen_rtl");
++    if (!$value$plusargs("park_case=%s", cases))
++      cases = "abcde";
++    for (int position = 0; position < cases.len(); position++)
++      case (cases.substr(position, position))
++        "a":     park_resume("park_resume", 'h2700, 0);
++        "b":     park_resume("park_writeback", 'h2780, 1);
++        "c":     park_install();
++        "d":     park_full();
++        "e":     park_burst();
++        default: bench_fail($sformatf("unknown park case %s", cases.substr(position, position)));
++      endcase
++    if (frozen_rtl)
++      $display("FIGURE park_eco_only_misses %0d", eco_only_misses);
++  endtask
++
++  // ----------------------------------------------------------------------
    // Run retry_order, retries against younger requests
    // ----------------------------------------------------------------------
  
-@@ -2887,6 +3066,8 @@
+@@ -2887,6 +3610,9 @@
      case (test_name)
        "workload":    test_workload();
        "same_line":   test_same_line();
 +      "other_index": test_other_index();
 +      "write_burst": test_write_burst();
++      "park":        test_park();
        "retry_order": test_retry_order();
        "miss_storm":  test_miss_storm();
        "resets":      test_resets();
