@@ -28,7 +28,7 @@
            timed_reads[host_req_id] = host_req_addr[33:6];
            timed_read_start[host_req_id] = cycle;
            timed_read_shared[host_req_id] = 0;
-@@ -1887,6 +1892,724 @@
+@@ -1887,6 +1892,732 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -229,6 +229,7 @@
 +  line_addr_t      line_of [bit [15:0]];
 +
 +  bit              park_watch;
++  bit              park_check_writes;
 +  int              hot_count;
 +  line_addr_t      hot_line [HOT_LINES];
 +  bit              hot_seen [HOT_LINES];
@@ -265,6 +266,7 @@
 +    eco_only_misses = 0;
 +    request_sequence = 0;
 +    park_watch = 0;
++    park_check_writes = 0;
 +    hot_count = 0;
 +    burst_watch = 0;
 +  end
@@ -312,7 +314,8 @@
 +      reread_hot.push_back(hot);
 +      reread_from.push_back(hot_last[hot]);
 +    end
-+    check_parked_writes(hot);
++    if (park_check_writes)
++      check_parked_writes(hot);
 +    hot_open[hot] = 0;
 +  endfunction
 +
@@ -375,7 +378,10 @@
 +    end
 +  end
 +
-+  function automatic void park_watch_start(line_addr_t first, line_addr_t second, int count);
++  // Writes are checked at each stop only in streams of hits, since the fill
++  // unit answers a miss's targets in among other responses.
++  function automatic void park_watch_start(line_addr_t first, line_addr_t second, int count, bit hits_only);
++    park_check_writes = hits_only;
 +    hot_count = count;
 +    hot_line[0] = first;
 +    hot_line[1] = second;
@@ -458,7 +464,7 @@
 +    wait_quiet();
 +
 +    hit_stream_start(line);
-+    park_watch_start(line, line, 1);
++    park_watch_start(line, line, 1, 1);
 +    lookups = u_dram.lookups(line_index(line));
 +    park_stream(line, others, writes_at_park);
 +    hit_stream_drain();
@@ -470,6 +476,7 @@
 +    $display("FIGURE %s_lookups %0d", name, lookups);
 +    $display("FIGURE %s_writebacks_at_park %0d", name, park_writebacks);
 +    $display("FIGURE %s_writes_checked_at_resume %0d", name, park_versions);
++    $display("FIGURE %s_other_wait_cycles %0d", name, line_wait_max);
 +    eco_check(lookups == 1, $sformatf("%s: %0d lookup reads of index %07h for one stream, not 1", name, lookups,
 +                                      line_index(line)));
 +    eco_check(parks >= PARK_ROUNDS && rereads == 0,
@@ -522,7 +529,7 @@
 +      progress_check = 1;
 +      other_mshrs = 0;
 +      u_host.pace = 2;
-+      park_watch_start(line, line, 1);
++      park_watch_start(line, line, 1, 0);
 +      first_write = u_dram.written_lines.size();
 +      for (int number = 0; number < 30; number++)
 +        if (number % 8 == 5)
@@ -604,7 +611,7 @@
 +    hit_stream_start(first);
 +    untimed_valid = 1;
 +    untimed_index = line_index(second);
-+    park_watch_start(first, second, 2);
++    park_watch_start(first, second, 2, 1);
 +    for (int number = 0; number < 24; number++)
 +      if (number % 8 == 5)
 +        random_write(first);
@@ -634,6 +641,7 @@
 +    $display("FIGURE park_full_parks %0d", parks);
 +    $display("FIGURE park_full_rereads %0d", rereads);
 +    $display("FIGURE park_full_limit_retries %0d", full_retries);
++    $display("FIGURE park_full_other_wait_cycles %0d", line_wait_max);
 +    eco_check(parks > 0, "park_full: no pass of either hot line went on without a lookup read");
 +    eco_check(full_retries > 0, "park_full: no pass-limit retry of a hot line while the other one was parked");
 +    hit_stream_end("park_full");
@@ -753,7 +761,7 @@
    // Run retry_order, retries against younger requests
    // ----------------------------------------------------------------------
  
-@@ -2887,6 +3610,9 @@
+@@ -2887,6 +3618,9 @@
      case (test_name)
        "workload":    test_workload();
        "same_line":   test_same_line();
