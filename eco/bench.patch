@@ -28,7 +28,7 @@
            timed_reads[host_req_id] = host_req_addr[33:6];
            timed_read_start[host_req_id] = cycle;
            timed_read_shared[host_req_id] = 0;
-@@ -1887,6 +1892,732 @@
+@@ -1887,6 +1892,742 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -515,6 +515,7 @@
 +      int         stop_lookups;
 +      int         install_lookups;
 +      bit         found;
++      longint     install_cycle;
 +      longint     start;
 +      index = index_t'('h2800 + round * 16);
 +      line = line_at('h2E4, index);
@@ -570,14 +571,23 @@
 +          bench_fail($sformatf("park_install: no install of %s", line_name(miss)));
 +      end
 +      install_lookups = u_dram.lookups(index);
++      install_cycle = cycle;
++
++      // the rest of a parked chain reads the installed line before its next answer
++      if (install_lookups == stop_lookups) begin
++        installs_parked++;
++        while (hot_last[0] < install_cycle) begin
++          next_cycle();
++          if (cycle - start > 5000)
++            bench_fail($sformatf("park_install: no answer to %s after the install", line_name(line)));
++        end
++        if (u_dram.lookups(index) == install_lookups)
++          bench_fail($sformatf("park_install: %s answered at %0d from the line parked before the install at %0d",
++                               line_name(line), hot_last[0], install_cycle));
++      end
 +      wait_responses();
 +      park_watch = 0;
 +      $display("FIGURE park_install_round_%0d_lookups_before_install %0d", round, install_lookups - stop_lookups);
-+      if (install_lookups == stop_lookups) begin
-+        installs_parked++;
-+        if (u_dram.lookups(index) == install_lookups)
-+          bench_fail($sformatf("park_install: rest of the chain of index %07h decided on its stale line", index));
-+      end
 +      u_host.pace = 0;
 +      progress_check = 0;
 +      read_line(line);
@@ -761,7 +771,7 @@
    // Run retry_order, retries against younger requests
    // ----------------------------------------------------------------------
  
-@@ -2887,6 +3618,9 @@
+@@ -2887,6 +3628,9 @@
      case (test_name)
        "workload":    test_workload();
        "same_line":   test_same_line();
