@@ -28,7 +28,7 @@
            timed_reads[host_req_id] = host_req_addr[33:6];
            timed_read_start[host_req_id] = cycle;
            timed_read_shared[host_req_id] = 0;
-@@ -1887,6 +1892,742 @@
+@@ -1887,6 +1892,743 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -449,8 +449,8 @@
 +      read_line(line);
 +  endtask
 +
-+  // Cases (a) and (b): the stream is parked for each read of another index
-+  // and goes on without a second lookup read of its own index.
++  // The stream is parked for each read of another index and goes on
++  // without a second lookup read of its own index.
 +  task automatic park_resume(string name, int first_index, bit writes_at_park);
 +    line_addr_t line;
 +    line_addr_t others [$];
@@ -494,7 +494,7 @@
 +    read_back(others);
 +  endtask
 +
-+  // Case (c): a miss of another tag in the stream's chain allocates an
++  // A miss of another tag in the stream's chain allocates an
 +  // MSHR just before the park, and its install is accepted while the stream
 +  // is parked. The read of another index moves over the four write targets
 +  // from round to round. A round counts when no lookup read of the index is
@@ -599,7 +599,7 @@
 +    eco_check(installs_parked > 0, "park_install: in no round was the install accepted while the stream was parked");
 +  endtask
 +
-+  // Case (d): two hot lines take turns in the park register, so a read of
++  // Two hot lines take turns in the park register, so a read of
 +  // another index finds it full and the pass limit retries the line in the
 +  // line register. Such a retry is a stop with a new lookup read that falls
 +  // inside a park of the other hot line.
@@ -709,7 +709,7 @@
 +    end
 +  endtask
 +
-+  // Case (e): write bursts with host_rsp ready, then with it held back
++  // Write bursts with host_rsp ready, then with it held back
 +  task automatic park_burst();
 +    line_addr_t line;
 +    line = line_at('h2F0, 'h2A00);
@@ -749,20 +749,21 @@
 +  endtask
 +
 +  task automatic test_park();
-+    string cases;
++    string only;
 +    watchdog_cycles = 80000;
 +    frozen_rtl = $test$plusargs("frozen_rtl");
-+    if (!$value$plusargs("park_case=%s", cases))
-+      cases = "abcde";
-+    for (int position = 0; position < cases.len(); position++)
-+      case (cases.substr(position, position))
-+        "a":     park_resume("park_resume", 'h2700, 0);
-+        "b":     park_resume("park_writeback", 'h2780, 1);
-+        "c":     park_install();
-+        "d":     park_full();
-+        "e":     park_burst();
-+        default: bench_fail($sformatf("unknown park case %s", cases.substr(position, position)));
-+      endcase
++    if (!$value$plusargs("park_only=%s", only))
++      only = "";
++    if (only == "" || only == "resume")
++      park_resume("park_resume", 'h2700, 0);
++    if (only == "" || only == "writeback")
++      park_resume("park_writeback", 'h2780, 1);
++    if (only == "" || only == "install")
++      park_install();
++    if (only == "" || only == "full")
++      park_full();
++    if (only == "" || only == "burst")
++      park_burst();
 +    if (frozen_rtl)
 +      $display("FIGURE park_eco_only_misses %0d", eco_only_misses);
 +  endtask
@@ -771,7 +772,7 @@
    // Run retry_order, retries against younger requests
    // ----------------------------------------------------------------------
  
-@@ -2887,6 +3628,9 @@
+@@ -2887,6 +3629,9 @@
      case (test_name)
        "workload":    test_workload();
        "same_line":   test_same_line();
