@@ -1,24 +1,73 @@
 --- a/tb/dcc_tb.sv
 +++ b/tb/dcc_tb.sv
-@@ -611,6 +611,8 @@
+@@ -531,10 +531,14 @@
+   // full or serving MSHR), a media read, the fill unit's service of its
+   // MSHR behind at most M others, each waiting for its victim and install,
+   // and the decisions of the other slots ahead of it at L3. A target's
+-  // response starts within 33 cycles behind read hits (age rule). R, L and
+-  // H are the longest DRAM, media and host response services so far.
++  // response starts within 34 cycles behind read hits (age rule and room in
++  // the skid), and the last one has 4 beats ahead of it. While the park
++  // register holds another chain, at most 4 passes of the run's chain end
++  // at the limit, each costing R + 15. R, L and H are the longest DRAM,
++  // media and host response services so far.
+   localparam longint STEP_CYCLES  = 14;
+-  localparam longint SERVE_CYCLES = 4 * (33 + 2) + 8;
++  localparam longint SERVE_CYCLES = 4 * (34 + 2) + 8 + 4;
++  localparam longint LIMIT_ENDS   = 4;
+   localparam int     SLOTS        = 64;
+ 
+   bit     progress_check;
+@@ -558,8 +562,8 @@
+     media = longint'(u_media.service(cycle));
+     host = longint'(u_host.service(cycle));
+     ahead = longint'(SLOTS - 1);
+-    return 2 * dram + media + longint'(other_mshrs + 1) * (dram + media + 8 * host + SERVE_CYCLES) +
+-           ahead * (3 + 2 * host) + STEP_CYCLES;
++    return 2 * dram + media + longint'(other_mshrs + 1) * (dram + media + 20 * host + SERVE_CYCLES) +
++           ahead * (3 + 3 * host) + LIMIT_ENDS * (dram + 15) + STEP_CYCLES;
+   endfunction
+ 
+   always @(posedge clk_core) begin
+@@ -601,16 +605,23 @@
+   // has waited meanwhile. Writes of the stream are timed from beat 0 on
+   // host_req to their completion, and from dram_wr taking the line that
+   // holds them to their completion.
+-  localparam longint LINE_WAIT_CYCLES       = 55;
+-  localparam longint LINE_WAIT_ALONE_CYCLES = 38;
+-  localparam longint COMPLETION_CYCLES      = 36 + 3 * 63;
++  localparam longint LINE_WAIT_CYCLES       = 65;
++  localparam longint LINE_WAIT_ALONE_CYCLES = 44;
++  localparam longint PARKED_WAIT_CYCLES       = 15;
++  localparam longint PARKED_WAIT_ALONE_CYCLES = 10;
++  localparam longint COMPLETION_CYCLES      = 36 + 3 * 63 + 6;
++  localparam longint STREAM_WRITE_CYCLES    = 630;
+ 
++  // The bound no longer grows with R, because the stream is never read again.
+   function automatic longint stream_write_cycles(int round_trip);
+-    return 4 * longint'(round_trip) + 527;
++    return STREAM_WRITE_CYCLES;
+   endfunction
  
    bit              pass_check;
    bit              time_writes;
 +  bit              untimed_valid;
 +  index_t          untimed_index;
++  bit              park_empty_waits;
    line_addr_t      stream_line;
    longint          write_limit;
    index_t          timed_reads [bit [15:0]];
-@@ -629,6 +631,8 @@
+@@ -629,6 +640,9 @@
    initial begin
      pass_check = 0;
      time_writes = 0;
 +    untimed_valid = 0;
 +    untimed_index = '0;
++    park_empty_waits = 0;
      stream_line = '0;
      write_limit = 0;
      completion_waits = 0;
-@@ -660,7 +664,8 @@
+@@ -660,7 +674,8 @@
        if (host_req_valid && host_req_ready === 1'b1 && !host_req_in_write) begin
          if (host_req_write && host_req_addr[45:6] == stream_line && time_writes) begin
            timed_writes[host_req_id] = cycle;
@@ -28,7 +77,19 @@
            timed_reads[host_req_id] = host_req_addr[33:6];
            timed_read_start[host_req_id] = cycle;
            timed_read_shared[host_req_id] = 0;
-@@ -1887,6 +1892,743 @@
+@@ -683,6 +698,11 @@
+             if (!timed_read_shared[id] && waited > LINE_WAIT_ALONE_CYCLES)
+               bench_fail($sformatf("read hit of index %07h on host_rsp %0d cycles after its beat 0 on dram_rd, with no completion waiting, above %0d",
+                                    timed_reads[id], waited, LINE_WAIT_ALONE_CYCLES));
++            if (park_empty_waits)
++              eco_check(waited <= (timed_read_shared[id] ? PARKED_WAIT_CYCLES : PARKED_WAIT_ALONE_CYCLES),
++                        $sformatf("read hit of index %07h on host_rsp %0d cycles after its beat 0 on dram_rd, above %0d with the park register empty",
++                                  timed_reads[id], waited,
++                                  timed_read_shared[id] ? PARKED_WAIT_CYCLES : PARKED_WAIT_ALONE_CYCLES));
+             timed_done.push_back(id);
+           end else if (waited >= LINE_WAIT_CYCLES) begin
+             bench_fail($sformatf("read hit of index %07h not on host_rsp within %0d cycles of its beat 0 on dram_rd",
+@@ -1887,6 +1907,747 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -68,14 +129,14 @@
 +    u_host.record = 0;
 +  endtask
 +
-+  function automatic void hit_stream_end(string name);
++  function automatic void hit_stream_end(string name, bit writes_bounded = 1);
 +    time_writes = 0;
 +    pass_check = 0;
 +    u_host.pace = 0;
 +    if (u_dram.service(cycle) != HIT_ROUND_TRIP)
 +      bench_fail($sformatf("%s saw a DRAM round trip of %0d cycles, not %0d", name, u_dram.service(cycle),
 +                           HIT_ROUND_TRIP));
-+    if (writes_timed == 0)
++    if (writes_bounded && writes_timed == 0)
 +      bench_fail($sformatf("%s timed no write of the stream", name));
 +    $display("FIGURE %s_round_trip_cycles %0d", name, u_dram.service(cycle));
 +    $display("FIGURE %s_write_wait_cycles %0d", name, write_wait_max);
@@ -431,8 +492,9 @@
 +
 +  localparam int PARK_ROUNDS = 6;
 +
-+  // A read of another index every 30 requests of the stream, three times
-+  // over, so that its line waits while the stream still has members
++  // A read of another index after every 30 requests of the stream, each
++  // the only request of its index, so that its line waits while the stream
++  // still has members
 +  task automatic park_stream(line_addr_t line, line_addr_t others [$], bit writes_at_park);
 +    for (int round = 0; round < PARK_ROUNDS; round++) begin
 +      for (int number = 0; number < 30; number++)
@@ -442,8 +504,7 @@
 +          random_write(line);
 +        else
 +          read_line(line);
-+      for (int number = 0; number < 3; number++)
-+        read_line(others[round % others.size()]);
++      read_line(others[round % others.size()]);
 +    end
 +    for (int number = 0; number < 30; number++)
 +      read_line(line);
@@ -464,11 +525,13 @@
 +    wait_quiet();
 +
 +    hit_stream_start(line);
++    park_empty_waits = 1;
 +    park_watch_start(line, line, 1, 1);
 +    lookups = u_dram.lookups(line_index(line));
 +    park_stream(line, others, writes_at_park);
 +    hit_stream_drain();
 +    park_watch = 0;
++    park_empty_waits = 0;
 +    lookups = u_dram.lookups(line_index(line)) - lookups;
 +    $display("FIGURE %s_parks %0d", name, parks);
 +    $display("FIGURE %s_rereads %0d", name, rereads);
@@ -618,7 +681,9 @@
 +    preload(second, rng.line(), 0);
 +    wait_quiet();
 +
++    // the second hot line puts the stream outside bound (b)
 +    hit_stream_start(first);
++    time_writes = 0;
 +    untimed_valid = 1;
 +    untimed_index = line_index(second);
 +    park_watch_start(first, second, 2, 1);
@@ -654,7 +719,7 @@
 +    $display("FIGURE park_full_other_wait_cycles %0d", line_wait_max);
 +    eco_check(parks > 0, "park_full: no pass of either hot line went on without a lookup read");
 +    eco_check(full_retries > 0, "park_full: no pass-limit retry of a hot line while the other one was parked");
-+    hit_stream_end("park_full");
++    hit_stream_end("park_full", 0);
 +    others.push_back(first);
 +    others.push_back(second);
 +    read_back(others);
@@ -772,7 +837,7 @@
    // Run retry_order, retries against younger requests
    // ----------------------------------------------------------------------
  
-@@ -2887,6 +3629,9 @@
+@@ -2887,6 +3648,9 @@
      case (test_name)
        "workload":    test_workload();
        "same_line":   test_same_line();
