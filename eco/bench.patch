@@ -89,7 +89,7 @@
              timed_done.push_back(id);
            end else if (waited >= LINE_WAIT_CYCLES) begin
              bench_fail($sformatf("read hit of index %07h not on host_rsp within %0d cycles of its beat 0 on dram_rd",
-@@ -1887,6 +1907,747 @@
+@@ -1887,6 +1907,796 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -301,11 +301,13 @@
 +  longint unsigned hot_accepted [HOT_LINES];
 +  longint unsigned hot_open_accepted [HOT_LINES];
 +  longint unsigned hot_write_cycle [HOT_LINES];
++  int              hot_others [HOT_LINES];
 +  int              parks;
 +  int              park_joins;
 +  int              park_writebacks;
 +  int              park_versions;
 +  int              rereads;
++  int              park_others_max;
 +  int              park_hot [$];
 +  longint unsigned park_from [$];
 +  longint unsigned park_to [$];
@@ -368,6 +370,8 @@
 +      park_hot.push_back(hot);
 +      park_from.push_back(hot_last[hot]);
 +      park_to.push_back(cycle);
++      if (hot_others[hot] > park_others_max)
++        park_others_max = hot_others[hot];
 +      if (hot_write_cycle[hot] >= hot_last[hot])
 +        park_writebacks++;
 +    end else begin
@@ -389,9 +393,13 @@
 +        hot_last[hot] = cycle;
 +        hot_last_sequence[hot] = number;
 +        hot_lookups[hot] = u_dram.lookups(index);
-+      end else if (hot_seen[hot] && !hot_open[hot]) begin
-+        hot_open[hot] = 1;
-+        hot_open_accepted[hot] = hot_accepted[hot];
++      end else if (hot_seen[hot]) begin
++        if (!hot_open[hot]) begin
++          hot_open[hot] = 1;
++          hot_open_accepted[hot] = hot_accepted[hot];
++          hot_others[hot] = 0;
++        end
++        hot_others[hot]++;
 +      end
 +    end
 +  endfunction
@@ -455,12 +463,14 @@
 +      hot_accepted[hot] = 0;
 +      hot_open_accepted[hot] = 0;
 +      hot_write_cycle[hot] = 0;
++      hot_others[hot] = 0;
 +    end
 +    parks = 0;
 +    park_joins = 0;
 +    park_writebacks = 0;
 +    park_versions = 0;
 +    rereads = 0;
++    park_others_max = 0;
 +    park_hot.delete();
 +    park_from.delete();
 +    park_to.delete();
@@ -491,6 +501,7 @@
 +  // ----------------------------------------------------------------------
 +
 +  localparam int PARK_ROUNDS = 6;
++  localparam int PASS_LIMIT  = 16;
 +
 +  // A read of another index after every 30 requests of the stream, each
 +  // the only request of its index, so that its line waits while the stream
@@ -774,6 +785,42 @@
 +    end
 +  endtask
 +
++  // A chain of reads parked behind a stream that the host keeps
++  // extending goes on after at most one pass of the stream, since the
++  // parked chain counts as a waiting line for the pass limit.
++  task automatic park_starve();
++    line_addr_t parked;
++    line_addr_t stream;
++    parked = line_at('h2F4, 'h2B00);
++    stream = line_at('h2F5, 'h2B40);
++    preload(parked, rng.line(), 1);
++    preload(stream, rng.line(), 0);
++    wait_quiet();
++
++    quiet_neighbours();
++    u_dram.latency_min = HIT_ROUND_TRIP;
++    u_dram.latency_max = HIT_ROUND_TRIP;
++    progress_check = 1;
++    other_mshrs = 0;
++    u_host.pace = 2;
++    park_watch_start(parked, parked, 1, 1);
++    for (int number = 0; number < 8; number++)
++      read_line(number == 4 ? stream : parked);
++    for (int number = 0; number < 100; number++)
++      read_line(stream);
++    wait_responses();
++    park_watch = 0;
++    u_host.pace = 0;
++    progress_check = 0;
++    $display("FIGURE park_starve_parks %0d", parks);
++    $display("FIGURE park_starve_stream_decisions_max %0d", park_others_max);
++    if (park_others_max > PASS_LIMIT)
++      bench_fail($sformatf("park_starve: %0d read hits of %s between two of %s, above one pass of %0d",
++                           park_others_max, line_name(stream), line_name(parked), PASS_LIMIT));
++    eco_check(parks > 0, $sformatf("park_starve: %s was never parked behind %s", line_name(parked),
++                                   line_name(stream)));
++  endtask
++
 +  // Write bursts with host_rsp ready, then with it held back
 +  task automatic park_burst();
 +    line_addr_t line;
@@ -827,6 +874,8 @@
 +      park_install();
 +    if (only == "" || only == "full")
 +      park_full();
++    if (only == "" || only == "starve")
++      park_starve();
 +    if (only == "" || only == "burst")
 +      park_burst();
 +    if (frozen_rtl)
@@ -837,7 +886,7 @@
    // Run retry_order, retries against younger requests
    // ----------------------------------------------------------------------
  
-@@ -2887,6 +3648,9 @@
+@@ -2887,6 +3697,9 @@
      case (test_name)
        "workload":    test_workload();
        "same_line":   test_same_line();
