@@ -89,7 +89,7 @@
              timed_done.push_back(id);
            end else if (waited >= LINE_WAIT_CYCLES) begin
              bench_fail($sformatf("read hit of index %07h not on host_rsp within %0d cycles of its beat 0 on dram_rd",
-@@ -1887,6 +1907,796 @@
+@@ -1887,6 +1907,824 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -318,6 +318,8 @@
 +  index_t          burst_index;
 +  longint unsigned burst_base;
 +  int              burst_groups;
++  int              burst_writes;
++  int              burst_reads;
 +  int              burst_writebacks;
 +  longint          burst_read_first [$];
 +  longint          burst_read_last [$];
@@ -410,7 +412,7 @@
 +    if (!sequence_of.exists(id) || line_index(line_of[id]) != burst_index || sequence_of[id] < burst_base)
 +      return;
 +    position = sequence_of[id] - burst_base;
-+    group = int'(position / longint'(BURST_WRITES + BURST_READS));
++    group = int'(position / longint'(burst_writes + burst_reads));
 +    if (group >= burst_groups)
 +      return;
 +    if (write) begin
@@ -479,11 +481,22 @@
 +    park_watch = 1;
 +  endfunction
 +
++  function automatic longint spacing_max_of_burst();
++    longint spacing_max;
++    spacing_max = 0;
++    for (int group = 1; group < burst_groups; group++)
++      if (burst_read_first[group] - burst_read_first[group - 1] > spacing_max)
++        spacing_max = burst_read_first[group] - burst_read_first[group - 1];
++    return spacing_max;
++  endfunction
++
 +  // the host is idle, so the next request taken opens group 0
-+  function automatic void burst_start(line_addr_t line, int groups);
++  function automatic void burst_start(line_addr_t line, int groups, int writes, int reads);
 +    burst_index = line_index(line);
 +    burst_base = request_sequence;
 +    burst_groups = groups;
++    burst_writes = writes;
++    burst_reads = reads;
 +    burst_writebacks = 0;
 +    burst_read_first.delete();
 +    burst_read_last.delete();
@@ -736,14 +749,14 @@
 +    read_back(others);
 +  endtask
 +
-+  // Per group of 16 writes and 34 reads: completions taken before its first
-+  // read hit and between its first and last read hit, and the cycles from
-+  // one group's first read hit to the next one's
++  // Per group of writes and reads: completions taken before its first read
++  // hit and between its first and last read hit, and the cycles from one
++  // group's first read hit to the next one's
 +  task automatic burst_report(string name, bit ready);
 +    int     ahead_min;
 +    int     among_max;
 +    longint spacing_max;
-+    ahead_min = BURST_WRITES;
++    ahead_min = burst_writes;
 +    among_max = 0;
 +    spacing_max = 0;
 +    burst_watch = 0;
@@ -770,18 +783,27 @@
 +    $display("FIGURE %s_completions_ahead_min %0d", name, ahead_min);
 +    $display("FIGURE %s_completions_among_reads_max %0d", name, among_max);
 +    $display("FIGURE %s_group_cycles_max %0d", name, spacing_max);
-+    eco_check(burst_writebacks == burst_groups * BURST_WRITES / WRITEBACK_BATCH,
++
++    // the reads after the last write of a group end its batch
++    eco_check(burst_writebacks == burst_groups * ((burst_writes + WRITEBACK_BATCH - 1) / WRITEBACK_BATCH),
 +              $sformatf("%s: %0d DRAM writes of index %07h for %0d groups of %0d writes, not one per %0d", name,
-+                        burst_writebacks, burst_index, burst_groups, BURST_WRITES, WRITEBACK_BATCH));
-+    if (ready) begin
++                        burst_writebacks, burst_index, burst_groups, burst_writes, WRITEBACK_BATCH));
++    if (ready && burst_writes == BURST_WRITES) begin
 +      eco_check(ahead_min >= 2 * WRITEBACK_BATCH,
 +                $sformatf("%s: only %0d completions of a group taken before its first read hit", name, ahead_min));
 +      eco_check(among_max <= WRITEBACK_BATCH,
 +                $sformatf("%s: %0d completions of a group taken among its read hits, above %0d", name, among_max,
 +                          WRITEBACK_BATCH));
-+      eco_check(spacing_max <= 2 * (BURST_WRITES + BURST_READS) + 2,
-+                $sformatf("%s: %0d cycles between the first read hits of two groups, above %0d", name, spacing_max,
-+                          2 * (BURST_WRITES + BURST_READS) + 2));
++    end
++  endtask
++
++  task automatic burst_groups_of(line_addr_t line, int groups, int writes, int reads);
++    burst_start(line, groups, writes, reads);
++    for (int group = 0; group < groups; group++) begin
++      for (int number = 0; number < writes; number++)
++        random_write(line);
++      for (int number = 0; number < reads; number++)
++        read_line(line);
 +    end
 +  endtask
 +
@@ -821,7 +843,12 @@
 +                                   line_name(stream)));
 +  endtask
 +
-+  // Write bursts with host_rsp ready, then with it held back
++  // Write bursts with host_rsp ready, then with it held back. A group of 6
++  // writes and 26 reads is the slowest stream of hits, at 66 cycles.
++  localparam int SHORT_WRITES       = 6;
++  localparam int SHORT_READS        = 26;
++  localparam int SHORT_GROUP_CYCLES = 66;
++
 +  task automatic park_burst();
 +    line_addr_t line;
 +    line = line_at('h2F0, 'h2A00);
@@ -829,29 +856,30 @@
 +    wait_quiet();
 +
 +    hit_stream_start(line);
-+    burst_start(line, 6);
-+    for (int group = 0; group < 6; group++) begin
-+      for (int number = 0; number < BURST_WRITES; number++)
-+        random_write(line);
-+      for (int number = 0; number < BURST_READS; number++)
-+        read_line(line);
-+    end
++    burst_groups_of(line, 6, BURST_WRITES, BURST_READS);
 +    hit_stream_drain();
 +    burst_report("park_burst", 1);
++    eco_check(spacing_max_of_burst() <= 2 * (BURST_WRITES + BURST_READS),
++              $sformatf("park_burst: %0d cycles between the first read hits of two groups, above %0d",
++                        spacing_max_of_burst(), 2 * (BURST_WRITES + BURST_READS)));
 +    hit_stream_end("park_burst");
++
++    wait_quiet();
++    hit_stream_start(line);
++    burst_groups_of(line, 12, SHORT_WRITES, SHORT_READS);
++    hit_stream_drain();
++    burst_report("park_burst_short", 1);
++    eco_check(spacing_max_of_burst() <= SHORT_GROUP_CYCLES,
++              $sformatf("park_burst_short: %0d cycles between the first read hits of two groups, above %0d",
++                        spacing_max_of_burst(), SHORT_GROUP_CYCLES));
++    hit_stream_end("park_burst_short");
 +
 +    // host_rsp ready in half the cycles, outside the bounds of the long pass
 +    wait_quiet();
 +    u_host.ready_percent = 50;
 +    u_host.pace = 2;
 +    progress_check = 1;
-+    burst_start(line, 4);
-+    for (int group = 0; group < 4; group++) begin
-+      for (int number = 0; number < BURST_WRITES; number++)
-+        random_write(line);
-+      for (int number = 0; number < BURST_READS; number++)
-+        read_line(line);
-+    end
++    burst_groups_of(line, 4, BURST_WRITES, BURST_READS);
 +    wait_responses();
 +    burst_report("park_burst_held", 0);
 +    u_host.ready_percent = 100;
@@ -886,7 +914,7 @@
    // Run retry_order, retries against younger requests
    // ----------------------------------------------------------------------
  
-@@ -2887,6 +3697,9 @@
+@@ -2887,6 +3725,9 @@
      case (test_name)
        "workload":    test_workload();
        "same_line":   test_same_line();
