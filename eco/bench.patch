@@ -25,7 +25,7 @@
 -    return 2 * dram + media + longint'(other_mshrs + 1) * (dram + media + 8 * host + SERVE_CYCLES) +
 -           ahead * (3 + 2 * host) + STEP_CYCLES;
 +    return 2 * dram + media + longint'(other_mshrs + 1) * (dram + media + 20 * host + SERVE_CYCLES) +
-+           ahead * (3 + 3 * host) + LIMIT_ENDS * (dram + 15) + STEP_CYCLES;
++           ahead * (4 + 3 * host) + LIMIT_ENDS * (dram + 15) + STEP_CYCLES;
    endfunction
  
    always @(posedge clk_core) begin
@@ -36,12 +36,12 @@
 -  localparam longint LINE_WAIT_CYCLES       = 55;
 -  localparam longint LINE_WAIT_ALONE_CYCLES = 38;
 -  localparam longint COMPLETION_CYCLES      = 36 + 3 * 63;
-+  localparam longint LINE_WAIT_CYCLES       = 65;
-+  localparam longint LINE_WAIT_ALONE_CYCLES = 44;
-+  localparam longint PARKED_WAIT_CYCLES       = 15;
++  localparam longint LINE_WAIT_CYCLES         = 85;
++  localparam longint LINE_WAIT_ALONE_CYCLES   = 44;
++  localparam longint PARKED_WAIT_CYCLES       = 19;
 +  localparam longint PARKED_WAIT_ALONE_CYCLES = 10;
-+  localparam longint COMPLETION_CYCLES      = 36 + 3 * 63 + 6;
-+  localparam longint STREAM_WRITE_CYCLES    = 630;
++  localparam longint COMPLETION_CYCLES        = 36 + 3 * 63;
++  localparam longint STREAM_WRITE_CYCLES      = 754;
  
 +  // The bound no longer grows with R, because the stream is never read again.
    function automatic longint stream_write_cycles(int round_trip);
