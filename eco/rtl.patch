@@ -148,7 +148,15 @@
        chain_index <= query_index;
      end
    end
-@@ -570,11 +611,13 @@
+@@ -553,6 +594,7 @@
+   logic [4:0]  pass_decided;
+   logic        line_waiting;
+   logic        pass_over;
++  logic        pass_swap;
+ 
+   assign decide_ready = request_valid && (line_state == LINE_FULL);
+   assign decide_slot  = request_slot;
+@@ -570,11 +612,16 @@
    assign mshr_available   = request_reserved || (!resource_waiting && (mshr_free_count > reserved_count));
    assign victim_available = !need_victim || request_reserved || (!resource_waiting && (victim_free_count > reserved_count));
  
@@ -156,22 +164,25 @@
 -  // after PASS_LIMIT decisions and the next member retries with the rest of
 -  // the chain, so a long chain cannot hold dram_rd without bound.
 +  // Once another line's beat 0 waits behind the register, the chain is
-+  // parked at its next decision. While the park register is full, the pass
-+  // ends after PASS_LIMIT decisions and the next member retries with the
-+  // rest of the chain, also when no line waits, so that neither a waiting
-+  // line nor the parked chain waits for a long chain without bound.
++  // parked at its next decision. While the park register is full, a pass
++  // ends after PASS_LIMIT decisions, so that neither a waiting line nor the
++  // parked chain waits for a long chain without bound. With no line
++  // waiting, the 16th decision swaps the chain with the parked one, which
++  // costs no cycle. With a line waiting, the next member retries with the
++  // rest of the chain.
    assign line_waiting = (line_state == LINE_FULL) && source_valid && !source_last;
 -  assign pass_over    = line_waiting && (pass_decided == 5'(PASS_LIMIT));
 +  assign pass_over    = park_valid && (pass_decided == 5'(PASS_LIMIT));
++  assign pass_swap    = park_valid && !line_waiting && (pass_decided == 5'(PASS_LIMIT - 1));
  
    always_comb begin
      if (stale || pass_over) begin
-@@ -611,9 +654,12 @@
+@@ -611,9 +658,12 @@
  
    // Only a read answer waits, for space in the response queue.
    assign decide_complete = decide_ready && (!answer || hit_ready);
 -  assign decide_last     = retry || !member_next_valid;
-+  assign decide_last     = retry || !member_next_valid || (line_waiting && !park_valid);
++  assign decide_last     = retry || !member_next_valid || (line_waiting && !park_valid) || pass_swap;
    assign decide_valid    = decide_complete;
  
 +  // The pass ends with members left and no retry
@@ -180,7 +191,7 @@
    // Pass length
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -674,7 +720,13 @@
+@@ -674,7 +724,13 @@
    assign commit_valid   = (decide_complete && decide_last && (chain_reserved || write_merge)) || flush;
    assign commit_entry   = buffer_use;
  
@@ -195,7 +206,7 @@
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        chain_stale <= 1'b0;
-@@ -683,6 +735,12 @@
+@@ -683,6 +739,12 @@
        chain_buffer <= 1'b0;
        chain_decided <= '0;
        chain_coverage <= '0;
@@ -208,7 +219,7 @@
      end else if ((query_valid && query_head) || (decide_complete && decide_last)) begin
        chain_stale <= 1'b0;
        chain_dirty <= 1'b0;
-@@ -690,7 +748,7 @@
+@@ -690,7 +752,7 @@
        chain_decided <= '0;
        chain_coverage <= '0;
      end else begin
@@ -217,7 +228,7 @@
          chain_stale <= 1'b1;
        end
        if (flush) begin
-@@ -713,6 +771,44 @@
+@@ -713,6 +775,60 @@
    end
  
    // ----------------------------------------------------------------------
@@ -234,21 +245,33 @@
 +    end
 +  end
 +
++  logic park_second;
++
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      park_second <= 1'b0;
++    end else begin
++      park_second <= park;
++    end
++  end
++
 +  // The parking decision's own merge is taken here, because the waiting
 +  // line's beat 0 overwrites the register in the same cycle. The chain's
 +  // merges are kept as the line's dirty bit, which is what a read of the
 +  // line after its write-back would show, so the resumed chain holds no
 +  // merge of its own.
++  // The upper half follows one cycle later, as the line register's does.
++  // In a swap the resumed chain's upper half leaves the park register in
++  // that same cycle.
 +  always_ff @(posedge clk) begin
 +    if (park) begin
-+      park_data <= write_merge ? merged_line : line_data;
++      park_data[255:0] <= write_merge ? merged_line[255:0] : line_data[255:0];
 +      park_tag <= meta_tag;
 +      park_meta_valid <= meta_valid;
 +      park_dirty <= meta_dirty || chain_dirty || write_merge;
 +      park_poison <= meta_poison;
 +      park_known <= meta_known;
 +      park_beat0_uncorrectable <= beat0_uncorrectable;
-+      park_beat1_uncorrectable <= beat1_uncorrectable;
 +      park_index <= chain_index;
 +      park_stale <= chain_stale || chain_install;
 +      park_coverage <= write_merge ? coverage_next : chain_coverage;
@@ -256,13 +279,17 @@
 +    end else if (park_install) begin
 +      park_stale <= 1'b1;
 +    end
++    if (park_second) begin
++      park_data[511:256] <= line_data[511:256];
++      park_beat1_uncorrectable <= beat1_uncorrectable;
++    end
 +  end
 +
 +  // ----------------------------------------------------------------------
    // MSHR commands and victim push
    // ----------------------------------------------------------------------
  
-@@ -821,6 +917,7 @@
+@@ -821,6 +937,7 @@
                        | read_issued
                        | (inflight_count != '0)
                        | (line_state != LINE_EMPTY)
@@ -270,7 +297,7 @@
                        | query_valid
                        | request_valid
                        | push_second
-@@ -853,7 +950,24 @@
+@@ -853,7 +970,24 @@
      !(decoded_valid && (line_state == LINE_BEAT0) && (queue_count == '0)) || (decoded_last));
  
    // After a flush the next write hit of the chain always finds a free line
@@ -280,7 +307,7 @@
  
 +  // Park and resume
 +  assert property (@(posedge clk) disable iff (!reset_n)
-+    !(park) || (!park_valid));
++    !(park) || (!park_valid || resume));
 +
 +  assert property (@(posedge clk) disable iff (!reset_n)
 +    !(resume) || (!inflight_pop && !beat_consume));
@@ -331,7 +358,7 @@
  
    logic                in_write;
    logic [ID_WIDTH-1:0] in_id;
-@@ -105,21 +110,30 @@
+@@ -105,21 +110,33 @@
    logic                in_poison;
  
    // Decisions count the beats held without the one that may leave this
@@ -355,10 +382,13 @@
 -  // Both beats of a hit fit behind the port register.
 -  assign hit_ready = skid_empty && !fill_turn && !fill_middle && !waiting_turn;
 +  // A completion that the age rule lets through goes ahead of the skid, but
-+  // only behind a last beat, so the two beats of a read stay adjacent.
++  // only behind a last beat, so the two beats of a read stay adjacent. Any
++  // other completion enters only an empty skid, because one taken behind
++  // queued beats while L3 holds a read hit for room would stretch the gap
++  // between two decisions by a cycle for every completion waiting.
 +  assign boundary        = !port_valid || host_rsp_last;
 +  assign complete_ahead  = complete_valid && waiting_turn && boundary && !ahead_valid;
-+  assign complete_behind = complete_valid && !complete_ahead && !hit_valid && !fill_push && (skid_count != 3'(SKID_DEPTH));
++  assign complete_behind = complete_valid && !complete_ahead && !hit_valid && !fill_push && skid_empty;
 +  assign complete_taken  = complete_ahead || complete_behind;
 +  assign push            = hit_valid || fill_push || complete_behind;
 +
@@ -372,7 +402,7 @@
  
    always_comb begin
      if (hit_valid) begin
-@@ -163,9 +177,10 @@
+@@ -163,9 +180,10 @@
    logic [5:0] waiting_age;
  
    // Read hits go first, and a hit every two cycles fills host_rsp. Once a
@@ -386,7 +416,7 @@
    assign waiting      = (complete_left != '0) || (fill_rsp_valid && !fill_push && !fill_start);
    assign waiting_turn = waiting_age == 6'(AGE_LIMIT);
  
-@@ -184,43 +199,81 @@
+@@ -184,43 +202,81 @@
    end
  
    // ----------------------------------------------------------------------
@@ -489,7 +519,7 @@
          skid_write[i] <= in_write;
          skid_id[i] <= in_id;
          skid_data[i] <= in_data;
-@@ -234,6 +287,40 @@
+@@ -234,6 +290,40 @@
    // Port register
    // ----------------------------------------------------------------------
  
@@ -530,7 +560,7 @@
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        port_valid <= 1'b0;
-@@ -249,27 +336,16 @@
+@@ -249,27 +339,16 @@
        host_rsp_last <= 1'b0;
        host_rsp_poison <= 1'b0;
      end else if (port_load && port_fill) begin
@@ -563,7 +593,7 @@
      end
    end
  
-@@ -279,6 +355,7 @@
+@@ -279,6 +358,7 @@
    // Clock enable
    // ----------------------------------------------------------------------
  
@@ -571,7 +601,7 @@
    assign clock_enable = hit_valid
                        | fill_rsp_valid
                        | (complete_pending != '0)
-@@ -293,13 +370,24 @@
+@@ -293,13 +373,24 @@
    assert property (@(posedge clk) disable iff (!reset_n)
      !(hit_valid && !hit_last) || (hit_ready));
  
