@@ -198,9 +198,12 @@ the head and then each chained request are decided in order against it, two
 cycles each. The decisions on one load of the register form a pass. The
 register is loaded from ``dram_rd``, or in release 1.2 from the park
 register, which holds one chain set aside with its line (section 4.3). A
-pass ends at the end of its chain, at a retry, when the chain is parked
-because another line waits, or at the pass limit of 16 decisions while the
-park register is full. A request that joins the chain while L3 decides it
+pass ends at the end of its chain, at a retry, or when the chain is
+parked. A chain is parked because another line waits, or, while the park
+register holds another chain and no line waits, at its 16th decision, when
+it changes places with the parked chain (a swap). While the park register
+is full and a line waits, the pass ends at the limit of 16 decisions with a
+retry of the next request. A request that joins the chain while L3 decides it
 is decided in the same pass unless the pass has ended before its turn. A
 request that joins a parked chain is decided when the chain resumes. A read
 hit is answered from the register, and a write hit merges its bytes into it
@@ -271,14 +274,16 @@ The rules below hold in addition to the chains.
    chain already loaded at L3 that is still being decided. L3 checks the
    mark before every decision, and a decision in the cycle in which the
    install is accepted counts as stale. The undecided rest of a stale chain
-   is retried. A parked chain keeps its mark in the park register, and an
-   install of its index accepted in any cycle from the decision that
-   parked it to the cycle in which it resumes, both included, marks it
+   is retried. A stale decision is a retry, and a retry parks no chain, so
+   no chain is parked in the cycle in which an install of its index is
+   accepted. A parked chain keeps its mark in the park register, and an
+   install of its index accepted in any cycle after the decision that
+   parked it, up to and including the cycle in which it resumes, marks it
    stale (section 4.3). An install accepted in the cycle of the resume is
    matched against the index held in the park register, and a later one
-   against the line register as for any chain. The mark is checked before the first decision
-   after the resume, so the rest of the chain is retried without a
-   decision on the parked line.
+   against the line register as for any chain. The mark is checked before
+   the first decision after the resume, so the rest of the chain is
+   retried without a decision on the parked line.
 3. At L3 an index match on an active MSHR overrides the tag compare and the
    metadata. The same tag merges into the MSHR's target list. Another tag, a
    full target list or an MSHR that has begun to serve its targets retries
@@ -393,13 +398,14 @@ next member    6     slot of the chain's next undecided request
 valid          1     the register holds a chain
 ============== ===== ===================================================
 
-A chain C is parked at a decision of L3 when, in the cycle of that
-decision, all of the following hold:
+A chain C is parked at a decision of L3 when the decision is not a retry,
+C has a next member, and one of the cases below holds in the cycle of that
+decision.
 
-* the decision is not a retry,
-* C has a next member,
-* another line waits,
-* the park register is empty.
+* Another line waits and the park register is empty.
+* No line waits, the park register holds another chain, and the decision
+  is the 16th of the pass (``PASS_LIMIT``), the head included. C then
+  changes places with the parked chain (a swap, signal ``pass_swap``).
 
 The parking decision is an ordinary decision (answer, write hit, merge or
 allocate) and keeps all of its effects, and the park register takes the
@@ -408,11 +414,15 @@ parked line is set when the line was dirty or any write of the chain has
 merged into it, so rule 4 still sees those merges after the resume. The
 resumed chain starts with no merges and no write-back line of its own,
 and its next write hit reserves a line or is retried (rule 1). The byte
-coverage of rule 6 is kept across the park. For the line register the
-parking decision is the last decision of the pass. The register is free in that cycle, so
-the waiting line's beat 0 is loaded in it, as at the end of a chain, and no
-L3 cycle is lost. If C holds a write-back line, the line is queued as at
-the end of a pass. No request is retried, and the tracker sees no action
+coverage of rule 6 is kept across the park. The park register takes the
+half of beat 0 in the cycle of the parking decision and the half of beat 1
+in the next cycle (register ``park_second``), while the line register
+still holds it for the second beat of a read answer or victim push. For
+the line register the parking decision is the last decision of the pass.
+The register is free in that cycle, so the waiting line's beat 0 is loaded
+in it, as at the end of a chain, or in a swap the parked chain is resumed
+into it, and no L3 cycle is lost. If C holds a write-back line, the line
+is queued as at the end of a pass, also in a swap. No request is retried, and the tracker sees no action
 for the parked members, which stay undecided in their chain. New requests
 of the index therefore still join C at I1.
 
@@ -429,26 +439,39 @@ second beat of a read answer and of a victim push is read from the line
 register in the cycle after its decision, and the last decision of the
 pass before the resume can be either of them. The resumed member is then
 decided 2 cycles after the resume, as any member after the one before it.
-The resumed pass counts its decisions from zero, and the chain is parked
-again at its next decision if a line waits. A waiting line therefore waits
-for at most one decision of a parked chain.
+In a swap the resumed chain's half of beat 1 leaves the park register in
+the cycle after the swap, the same cycle in which the half of beat 1 of
+the chain parked by the swap enters it.
 
-While the park register is full, the pass limit applies, and the parked
-chain counts as a waiting line. Once a line waits or a chain is parked,
-and the pass has decided 16 requests (``PASS_LIMIT``), the head included,
-the next request of the chain is not decided. It is retried with the rest
-of the chain, which keeps its slots and its order, and the pass ends in
-that cycle. A write-back line that holds merges of the chain is queued as
-at the end of a chain, and rule 2 holds the new lookup read of the retried
+The resumed pass counts its decisions from zero. After an ordinary resume
+the park register is empty, and the chain is parked again at its next
+decision if a line waits. After a swap the park register is full, so the
+chain decides up to 16 requests and is swapped again, or retried at the
+limit below. A waiting line therefore waits for at most one decision of a
+chain resumed into an empty park register.
+
+While the park register is full, the pass limit applies. When no line
+waits at the 16th decision of a pass, the chain is swapped with the parked
+one as above, and no request is retried. When a line waits at the 16th
+decision, the chain cannot be parked, and its next request is not decided.
+It is retried with the rest of the chain, which keeps its slots and its
+order, and the pass ends in that cycle. The parked chain is resumed in the
+cycle of the retry, ahead of the waiting line. A write-back line that
+holds merges of the chain is queued as at the end of a chain, and rule 2 holds the new lookup read of the retried
 request until ``dram_cmd`` has accepted that write-back. Requests that
 arrive later join the retried chain. With every port ready, ``dram_cmd``
 accepts the write-back 2 cycles after the retry and the new lookup read 6
 cycles after it, the line reaches L3 R + 3 cycles later, and the retried
-request is decided 2 cycles after that, R + 11 cycles after the retry. The
-parked chain counts as waiting so that it cannot be held without bound by
-a chain that the host keeps extending. Without this, a single request to
-line X that is parked behind a line of Y would stay undecided for as long
-as the host sends a stream to Y.
+request is decided 2 cycles after that, R + 11 cycles after the retry.
+
+The limit applies whenever a chain is parked, also when no line waits, so
+that a parked chain cannot be held without bound by a chain that the host
+keeps extending. Without it, a single request to line X that is parked
+behind a line of Y would stay undecided for as long as the host sends a
+stream to Y. In release 1.2 as first patched, the pass also ended with a
+retry when no line waited, and a stream to X behind a parked chain of Y
+lost about R + 9 cycles of L3 at every 16th decision (Design Review, E-4).
+The swap ends such a pass without a retry.
 
 Lines that return while the register is busy are decided in the order of
 their return, each in a pass of its own, and a parked chain is resumed for
@@ -474,15 +497,15 @@ the response delays of section 4.4.
        in which that beat becomes valid, at most one line returned before
        J has not yet ended its pass, J's beat 1 is valid in the next cycle,
        and no read-miss response waits or is in progress.
-     - 85, and 44 while no completion waits. With the park register empty
-       when J begins to wait, 19 and 10.
+     - 65, and 44 while no completion waits. With the park register empty
+       when J begins to wait, 15 and 10.
    * - (b) write in a stream
      - From ``host_req`` accepting the first beat of a write W to
        ``host_rsp`` accepting W's completion. Holds for a stream of hits to
        one line at one request every two cycles, with read hits of other
        indices issued during it, each of them the only request of its index
        in the block.
-     - 754, at any R
+     - 828, at any R
 
 Bound (a) is derived in the steps below.
 
@@ -493,23 +516,25 @@ Bound (a) is derived in the steps below.
 * The one earlier line C that has not ended its pass is in the register or
   reaches it ahead of J, and J cannot wait before the first cycle in which
   a request of C can be decided. In the worst case the wait begins in that
-  cycle, and the request is decided at most 2 cycles later, when it waits
+  cycle, and the request is decided at most 1 cycle later, when it waits
   for room in the skid.
 * With the park register empty, C is parked at that decision or its pass
-  ends there, and J's beat 0 is loaded in the same cycle, at most 2 cycles
+  ends there, and J's beat 0 is loaded in the same cycle, at most 1 cycle
   after the wait began.
-* With the park register full, C cannot be parked. Each later decision of
-  C follows the one before by at most 4 cycles, and the 17th request is
-  retried 2 cycles after the 16th decision, 2 + 15 x 4 + 2 = 64 cycles
-  after the wait began. The parked chain is resumed in the cycle of that
-  retry, ahead of J, and its first decision comes at most 4 cycles later.
-  It is parked there again, or its pass ends, and J's beat 0 is loaded in
-  that cycle, at most 68 cycles after the wait began.
-* J's head is decided at most 4 cycles after its beat 0 is loaded, and its
-  first beat is on ``host_rsp`` at most 10 cycles after that decision, so
-  at most 14 cycles after the load.
+* With the park register full, C cannot be parked, and it is not swapped
+  while J waits. C's pass may have just begun, also by a swap. Each later
+  decision of C follows the one before by at most 3 cycles, and the 17th
+  request is retried 2 cycles after the 16th decision,
+  1 + 15 x 3 + 2 = 48 cycles after the wait began. The parked chain is
+  resumed in the cycle of that retry, ahead of J, and its first decision
+  comes at most 3 cycles later. It is parked there, or its pass ends, and
+  J's beat 0 is loaded in that cycle, at most 51 cycles after the wait
+  began.
+* J's head is decided at most 3 cycles after its beat 0 is loaded, and its
+  first beat is accepted on ``host_rsp`` at most 8 cycles after that
+  decision, so at most 11 cycles after the load.
 
-The sum is 3 + 68 + 14 = 85 cycles, and 3 + 2 + 14 = 19 cycles with the
+The sum is 3 + 51 + 11 = 65 cycles, and 3 + 1 + 11 = 15 cycles with the
 park register empty. While no completion waits, every decision takes two
 cycles and the first beat of a read hit is on ``host_rsp`` at most 5
 cycles after its decision. The sums are then 3 + (15 x 2 + 2 + 2) + 7 = 44
@@ -523,15 +548,15 @@ Bound (b) is derived in the steps below.
 * A chain of one request has no next member, so under the condition of
   bound (b) only the stream's chain is ever parked, and the park register
   is never full while the stream's chain is on the line register. The
-  stream's passes therefore never end at the limit, and with every port
-  ready and only hits nothing is retried.
+  stream's passes therefore never end at the limit and are never swapped,
+  and with every port ready and only hits nothing is retried.
 * Every request ahead of W in the chain holds a slot, so at most 63 are
   ahead. Before each of them and before W, at most one read of another
   index is decided, because the stream's chain is resumed ahead of the beat
   queue after each such read. L3 thus makes at most 63 + 64 decisions
-  before W's own. Each follows the one before by at most 4 cycles, and W's
-  own decision follows by 2, which gives 127 x 4 + 2 = 510 cycles.
-* W's write-back is queued at most 3 decisions of the stream, or 12 cycles,
+  before W's own. Each follows the one before by at most 3 cycles, and W's
+  own decision follows by 2, which gives 127 x 3 + 2 = 383 cycles.
+* W's write-back is queued at most 3 decisions of the stream, or 9 cycles,
   after W is decided. It is queued at the 4th decision counted from the
   reserving write hit, which is W or a write before it, or earlier when the
   chain is parked. No read of another index is decided in between, because
@@ -544,16 +569,19 @@ Bound (b) is derived in the steps below.
   decision before and is still ahead of it. ``dram_wr`` accepts beat 1 in
   the next cycle, at most 4 cycles after the queueing, and W is then due
   (rule 8).
-* W's completion is accepted on ``host_rsp`` at most 36 + 3 x 63 = 225
-  cycles after it is due (section 4.4).
+* W's completion is accepted on ``host_rsp`` at most 429 cycles after it
+  is due, the bound of section 4.4 for a stream in which writes are
+  decided.
 
-The sum is 3 + 510 + 12 + 4 + 225 = 754 cycles. The bound no longer grows
+The sum is 3 + 383 + 9 + 4 + 429 = 828 cycles. The bound no longer grows
 with R, because the stream's chain is never retried and so never reads its
 line again. The last step alone, from ``dram_wr`` to ``host_rsp``, is 4
 cycles when nothing else uses ``host_rsp``. Streams in which reads of one
 other index come in groups, so that a chain of another index can be parked
 while the stream's chain is decided, fall outside bound (b). There the
-stream's passes end at the limit as in release 1.1, each end costing the
+stream's chain is swapped with the parked chain at every 16th decision at
+which no line waits, without a loss. A pass that reaches its 16th decision
+while a line waits ends with a retry as in release 1.1, which costs the
 stream R + 11 cycles and up to 4 more for a read of another index issued
 first and a waiting line decided first, and only the forward-progress
 bound of section 4.5 applies.
@@ -609,10 +637,14 @@ stops L3 once the skid is full, after which the beat queue fills behind it
 that cycle and the output path is idle, that is, when the output register,
 the ahead register below, the skid and the beat that enters in that cycle
 hold at most one beat in all. It then keeps the input of the merge for its
-two beats. A completion is taken in any input cycle that neither read
-source uses while the skid is not full. It goes straight into the output
-register when the skid is empty and behind the beats in the skid
-otherwise. Waiting completions leave lowest slot first. A read-miss
+two beats. A completion that the age rule below does not let through is
+taken only in an input cycle that neither read source uses and only while
+the skid is empty (``complete_behind``). It goes straight into the output
+register, or into the skid when a completion that went ahead is still
+waiting for the output register. A completion taken behind queued beats
+while L3 holds a read hit for room would stretch the gap between two
+decisions by a cycle for every completion waiting (Design Review, E-2).
+Waiting completions leave lowest slot first. A read-miss
 response that waits with them starts as soon as the output path is idle,
 so it can go ahead of some of them.
 
@@ -653,24 +685,32 @@ response keeps its two beats together.
 The rule sets the spacing of L3 decisions and the delay of read responses
 that bounds (a) and (b) of section 4.3 use.
 
+* With ``host_rsp`` ready the ahead register stays empty, so a completion
+  taken behind goes straight into the output register, and the skid holds
+  only whole read responses. A response boundary therefore comes at least
+  every second cycle.
 * Every completion that goes ahead while a beat enters the skid raises the
   level of the skid by one, and the level falls by one in every cycle in
-  which ``host_rsp`` takes a beat from the skid and none enters. With
-  ``host_rsp`` ready the level therefore stays at most 5, so the skid is
-  never full and every input cycle without a read beat takes a waiting
-  completion. A read hit meets a level of 5 for at most 2 cycles, because
-  the level falls in the next cycle unless a completion goes ahead in it,
-  and the age count allows that only every second cycle. Every decision
-  thus follows the one before by at most 4 cycles.
-* A read hit decided in cycle d has at most 4 beats ahead of it in the
-  skid. Some of them can be single completions that were taken behind, so
-  a completion can go ahead at the boundary before each of the 4 beats and
-  before the hit itself. The first beat of the hit is therefore on
-  ``host_rsp`` by cycle d + 1 + 4 + 5 = d + 10, and by cycle d + 5 while no
-  completion waits.
+  which ``host_rsp`` takes a beat from the skid and none enters. The level
+  therefore stays at most 5, and the skid is never full.
+* A read hit is held only at a level of 5, and no read beat enters in the
+  cycle in which it is held, so the level falls in the next cycle unless a
+  completion goes ahead in the held cycle. That needs the count at 32, so
+  no completion went ahead in the cycle before, and the level then reached
+  5 by beat 1 of the previous hit behind a completion that went ahead with
+  its beat 0. The output register then holds beat 0 of a response in the
+  held cycle, which is no boundary. A read hit is therefore held for at
+  most one cycle, and every decision follows the one before by at most 3
+  cycles.
+* A read hit decided in cycle d has at most 5 beats ahead of it, one in
+  the output register and 4 in the skid, in at most three read responses.
+  A completion can go ahead at the boundary after each of them. The first
+  beat of the hit is therefore accepted on ``host_rsp`` by cycle
+  d + 1 + 4 + 3 = d + 8, and by cycle d + 5 while no completion waits.
 
-With ``host_rsp`` ready and only read hits besides, the rule gives the
-figures below.
+With ``host_rsp`` ready and no read-miss response, the rule gives the
+figures below. The last two rows differ in whether writes are decided at
+L3 while the completion waits.
 
 ================================================ ==========================
 Response                                         Accepted on ``host_rsp``
@@ -678,8 +718,11 @@ Response                                         Accepted on ``host_rsp``
 completion, channel free                         4 cycles after it is due
 completion behind read hits, none ahead          at most 36 cycles after it
                                                  is due
-each completion served before it                 at most 3 cycles more
-every completion, in any such stream             at most 225 cycles after
+each completion served before it, while only     at most 3 cycles more
+read hits are decided
+every completion, while only read hits are       at most 225 cycles after
+decided                                          it is due
+every completion, in any stream of hits          at most 429 cycles after
                                                  it is due
 read-miss response waiting alone                 starts at most 34 cycles
                                                  after the fill unit offers
@@ -697,15 +740,24 @@ reaches the count of 32 after the same 33 cycles, and it can wait one
 cycle more for the skid to fall from 5 beats to 4.
 
 Lowest slot first cannot starve a completion. While the rule applies, a
-completion goes ahead at least once in every 3 cycles of a run of read
-hits, a write decided at L3 leaves two input cycles free and adds one
-completion later, and every other input cycle without a read beat takes a
-completion, because the skid is never full with ``host_rsp`` ready. The
-decided writes that are not yet completed therefore fall by at least one
-in every 3 cycles, and each of them holds a slot. A completion thus leaves
-within 3 x 63 cycles after the first one that the rule lets through,
-whatever its slot, and is accepted at most 36 + 3 x 63 = 225 cycles after
-it is due, as in release 1.1.
+completion goes ahead at least once in every 3 cycles, because the count
+steps back only to 31 and a boundary comes at least every second cycle.
+While only read hits are decided, no write is added, and the decided
+writes that are not yet completed fall by one at each completion that
+goes ahead. Each of them holds a slot, so a completion leaves within
+3 x 63 cycles after the first one that the rule lets through, whatever its
+slot, and is accepted at most 36 + 3 x 63 = 225 cycles after it is due.
+
+A write decided at L3 adds one completion and leaves two input cycles
+free, but a free input cycle takes a completion only when the skid is
+empty, and otherwise it takes a beat from the skid. The bound then uses
+twice the number D of decided writes that are not yet completed plus the
+skid level S. A write adds 2 to 2D + S and its two free cycles take at
+least 2 from it, a read hit adds nothing, and every completion that goes
+ahead takes at least 1 more. While the waiting completion is left, 2D + S
+is at least 2, and it is at most 2 x 64 + 5 when the rule first applies,
+so the completion is accepted at most 36 + 3 x (2 x 63 + 5) = 429 cycles
+after it is due.
 
 A completion that goes ahead costs L3 nothing while the skid has room.
 The skid holds up to 4 beats beside the two of a read hit, and they drain
@@ -713,8 +765,7 @@ in the cycles without read beats that write decisions, retries and the
 ends of chains leave. A completion goes ahead of at most the 6 beats that
 the skid holds, which are at most three read responses, and of at most 5
 with ``host_rsp`` ready. Once the level has reached 5, a completion that
-goes ahead stops L3 for one or two cycles, as every completion did in
-release 1.1, and each read-miss response that the rule lets through stops
+goes ahead stops L3 for one cycle, and each read-miss response that the rule lets through stops
 it for three, which a stream of hits at one every two cycles cannot make
 up.
 
@@ -723,8 +774,8 @@ example of release 1.1 at the full rate. In a group of 16 write hits to one
 line followed by 34 read hits of it, the write hits are decided in cycles
 0 to 30 and queue write-backs in cycles 6, 14, 22 and 30. The completions
 of the first three write-backs are due 3 cycles after their queueing and
-are taken in the free input cycles of the later write decisions, up to
-cycle 31. The four of the last write-back wait behind the read hits, which
+are taken in the free input cycles of the later write decisions once the
+skid is empty, up to cycle 31. The four of the last write-back wait behind the read hits, which
 are decided from cycle 32, go ahead of them at the age rule from about
 cycle 67, and leave 4 beats in the skid, which drain in the first write
 decisions of the next group. The ECO bench (``make eco-bench`` with the
@@ -735,8 +786,10 @@ RTL patch of ECO 1, R = 40) measures 100 cycles a group in
 Among streams of hits, a loss remains when 5 or more completions fall due
 within one run of read hits, because the skid level then reaches 5 and
 each further completion that goes ahead stops L3. The groups below were
-measured on test copies of the ECO bench with the RTL patch of ECO 1 at
-R = 40, not in the bench itself.
+measured on test copies of the ECO bench at R = 40, not in the bench
+itself, with the first RTL patch of ECO 1, in which completions were also
+taken behind queued beats. They have not been measured again with the
+current patch.
 
 ========================================  ===================
 Group of hits to one line                 Hit throughput
@@ -746,8 +799,7 @@ Group of hits to one line                 Hit throughput
 9 write hits, then 41 read hits           31.83 GB/s
 ========================================  ===================
 
-Evenly mixed reads and
-writes leave enough free cycles at the write decisions, and the hit
+Evenly mixed reads and writes leave enough free cycles at the write decisions, and the hit
 workload of the testbench keeps 32 GB/s.
 
 Forward progress
@@ -787,7 +839,7 @@ A request accepted on ``host_req`` (beat 0 for a write) is answered
 completely within W cycles. The formula below holds for release 1.2::
 
     W = (2N + 1) x T
-    T = 2R + L + (M + 1)(R + L + 20H + 156) + 63(4 + 3H) + 4(R + 15) + 14
+    T = 2R + L + (M + 1)(R + L + 20H + 156) + 1134(3 + 3H) + 4(R + 15) + 14
 
 T is the cost of one run of requests of one tag. The N requests of other
 tags ahead form at most N runs, and runs of the request's own tag lie
@@ -811,16 +863,34 @@ its own two, and the last one waits for the 4 beats ahead of it
 (4 x 4H + 4H = 20H). A service also waits for its own victim on
 ``media_wq`` (L) and for the acceptance of its install (R).
 
-The line of the run's head can wait at L3 behind the decisions of the
-other 63 slots, each two to four cycles (section 4.4). Under
-back-pressure each such decision also waits for three response beats to leave, its own two and a
-completion that goes ahead of them (63(4 + 3H)). A parked chain waits for
-at most one pass of at most 16 decisions before it resumes, because it
-counts as a waiting line, and those decisions are among the 63. While the
-park register holds another chain, a pass of the run's own chain can end
-at the limit, at most 4 times, since each such pass decides 16 of at most
-64 requests. Each end costs the rest R + 15 cycles (section 4.3), which
-gives 4(R + 15). The fixed steps of a retried head, its beat 0 and an
+Every decision of L3 follows the one before by at most 3 cycles
+(section 4.4). Under back-pressure each also waits for three response
+beats to leave, its own two and a completion that goes ahead of them, so
+a decision costs at most 3 + 3H cycles.
+
+A line waits behind the pass on the line register, which ends after at
+most 16 decisions and a retry while a chain is parked, and then behind one
+decision of the parked chain, which is resumed ahead of it. Each line
+ahead of the run's line thus costs at most 18 decisions, and its head
+holds a slot. Once the run's chain has been decided, it can be parked
+again after every decision, also by a swap. Before it resumes, L3 decides
+the pass of the line or chain that took its place, at most 16 decisions
+and a retry, or 16 decisions and a swap back. Each request of the chain
+that is decided before the request thus costs at most 18 decisions, its
+own and 17 of other chains, and the request's k-th predecessor in the
+chain can meet k such passes. The lines ahead and the requests of the
+chain ahead of the request hold different slots, at most 63, so at most
+63 x 18 = 1134 decisions come before its own (1134(3 + 3H)). Release 1.2
+first counted 63 decisions here, as if a parked chain met only one pass
+in all (Design Review, E-5).
+
+While the park register holds another chain, a pass of the run's own
+chain ends at the limit with a retry only when a line waits at its 16th
+decision, because otherwise it is swapped. Such a pass decides 16 of the
+at most 64 requests up to the request, so it ends at most 4 times, and
+each end costs the rest R + 15 cycles (section 4.3), which gives
+4(R + 15). A swap issues no DRAM read, and the decisions that follow it
+are among the 1134. The fixed steps of a retried head, its beat 0 and an
 MSHR's media read add 14 cycles.
 
 The bound holds while no MSHR, victim entry or write-back line is short.
@@ -829,8 +899,8 @@ its retries are bounded in turn, but rule 1 gives a freed write-back line no
 order, so a chain retried for one, also a resumed chain (rule 1), is left
 out of the bound. Completions that wait beside a read-miss response go
 first, up to 3 cycles each, which the bound also leaves out. With every
-port ready (H = 0) and N = 0 the bound is 13R + 8L + 1418 cycles at M = 6,
-far above a single miss, so it detects starvation and lost requests rather
+port ready (H = 0) and N = 0 the bound is 13R + 8L + 4568 cycles at M = 6,
+or 8L + 5088 at R = 40, far above a single miss, so it detects starvation and lost requests rather
 than slow service. The testbench asserts W for every request of its stress
 runs, with R, L and H taken as the longest services seen so far in the run
 and M = 6, as those runs use seven indices.
@@ -1100,9 +1170,9 @@ comes from the waiting line and its own valid bit, which are shallow
 registered terms, and the decision only sets the valid bit. The parked
 slot enters the fetch slot mux beside the head slot, selected by the
 registered valid bit, so the late select from the decision still passes a
-single 2:1 mux level. The new terms of the pass end (a waiting line and
-the valid bit) join the decision's last-member term through one gate
-input.
+single 2:1 mux level. The new terms of the pass end (a waiting line, the
+valid bit and the swap at the 16th decision, all decoded from registers)
+join the decision's last-member term through one gate input.
 
 Each routed arrival must lie within 15 ps of its schedule. An early launch
 adds hold repair at FF, and hold buffers must stay under 10% of the
@@ -1319,6 +1389,33 @@ die          222.48 x 171.18     38,084
 The core is larger than the estimate of about 200 x 155 um, because the
 measured size is larger than the estimated one. Both macro columns fit its
 height with about 16 um to spare (section 9.2).
+
+Release 1.2
+-----------
+
+ECO 1 adds the park register to the lookup unit and the larger skid with
+the ahead register to the response merge. Both the frozen RTL and a copy
+with the RTL patch of ECO 1 were synthesized unit by unit with the same
+settings, and the counts are given below.
+
+===================== =========== ========= =========== =========
+Unit                  Cells 1.1   Flops 1.1 Cells 1.2   Flops 1.2
+===================== =========== ========= =========== =========
+lookup                7,868       2,695     9,551       3,326
+response merge        2,678       845       4,276       1,968
+all other units       50,365      14,269    50,818      14,269
+total                 60,911      17,809    64,645      19,563
+===================== =========== ========= =========== =========
+
+The 1,754 added flops follow from the RTL. The lookup unit gains the 630
+bits of the park register and the ``park_second`` flag. The response merge
+gains four skid entries of 275 bits (1,100), the ahead register (18) and 5
+bits of skid control. Cells rise by 3,734 (6.1%) and cell area from
+17,885 to 18,642 um2 (4.2%). The assembled top counts 64,319 cells and
+19,533 flops, against 60,982 and 17,779 for release 1.1. These figures
+come from synthesis only. Utilization on the frozen outline, the hold
+buffer area and idle power must be measured again on the layout of
+ECO 1 under its own sign-off configuration, and they are not given here.
 
 Derived sizes and margins
 =========================
