@@ -330,8 +330,8 @@ The rules below hold in addition to the chains.
    write-backs, and the write targets of the MSHR for an install. A retry
    starts the count again, because the retried chain reads the line with
    the poison that its write-back stored. A park keeps the count, because
-   the resumed chain goes on with the same line. A read decided between those writes sees the
-   value at its turn.
+   the resumed chain goes on with the same line. A read decided between
+   those writes sees the value at its turn.
 7. A read target keeps its id and op in its target word, so its slot is
    freed when it merges. A write target keeps its slot until its MSHR is
    served. At most 16 slots are held this way, and a write miss beyond that
@@ -412,19 +412,19 @@ allocate) and keeps all of its effects, and the park register takes the
 line and the chain state as they stand after it. The dirty bit of the
 parked line is set when the line was dirty or any write of the chain has
 merged into it, so rule 4 still sees those merges after the resume. The
-resumed chain starts with no merges and no write-back line of its own,
-and its next write hit reserves a line or is retried (rule 1). The byte
+resumed chain starts with no merges and no write-back line of its own, and
+its next write hit reserves a line or is retried (rule 1). The byte
 coverage of rule 6 is kept across the park. The park register takes the
 half of beat 0 in the cycle of the parking decision and the half of beat 1
-in the next cycle (register ``park_second``), while the line register
-still holds it for the second beat of a read answer or victim push. For
-the line register the parking decision is the last decision of the pass.
-The register is free in that cycle, so the waiting line's beat 0 is loaded
-in it, as at the end of a chain, or in a swap the parked chain is resumed
-into it, and no L3 cycle is lost. If C holds a write-back line, the line
-is queued as at the end of a pass, also in a swap. No request is retried, and the tracker sees no action
-for the parked members, which stay undecided in their chain. New requests
-of the index therefore still join C at I1.
+in the next cycle (register ``park_second``), while the line register still
+holds it for the second beat of a read answer or victim push. For the line
+register the parking decision is the last decision of the pass. The
+register is free in that cycle, so the waiting line's beat 0 is loaded in
+it, as at the end of a chain, or in a swap the parked chain is resumed into
+it, and no L3 cycle is lost. If C holds a write-back line, the line is
+queued as at the end of a pass, also in a swap. No request is retried, and
+the tracker sees no action for the parked members, which stay undecided in
+their chain. New requests of the index therefore still join C at I1.
 
 In every cycle in which the line register is free (empty, or at the last
 decision of a pass) and the park register holds a chain, the parked chain
@@ -450,19 +450,20 @@ chain decides up to 16 requests and is swapped again, or retried at the
 limit below. A waiting line therefore waits for at most one decision of a
 chain resumed into an empty park register.
 
-While the park register is full, the pass limit applies. When no line
-waits at the 16th decision of a pass, the chain is swapped with the parked
-one as above, and no request is retried. When a line waits at the 16th
-decision, the chain cannot be parked, and its next request is not decided.
-It is retried with the rest of the chain, which keeps its slots and its
-order, and the pass ends in that cycle. The parked chain is resumed in the
-cycle of the retry, ahead of the waiting line. A write-back line that
-holds merges of the chain is queued as at the end of a chain, and rule 2 holds the new lookup read of the retried
-request until ``dram_cmd`` has accepted that write-back. Requests that
-arrive later join the retried chain. With every port ready, ``dram_cmd``
-accepts the write-back 2 cycles after the retry and the new lookup read 6
-cycles after it, the line reaches L3 R + 3 cycles later, and the retried
-request is decided 2 cycles after that, R + 11 cycles after the retry.
+While the park register is full, the pass limit applies. When no line waits
+at the 16th decision of a pass, the chain is swapped with the parked one as
+above, and no request is retried. When a line waits at the 16th decision,
+the chain cannot be parked, and its next request is not decided. It is
+retried with the rest of the chain, which keeps its slots and its order,
+and the pass ends in that cycle. The parked chain is resumed in the cycle
+of the retry, ahead of the waiting line. A write-back line that holds
+merges of the chain is queued as at the end of a chain, and rule 2 holds
+the new lookup read of the retried request until ``dram_cmd`` has accepted
+that write-back. Requests that arrive later join the retried chain. With
+every port ready, ``dram_cmd`` accepts the write-back 2 cycles after the
+retry and the new lookup read 6 cycles after it, the line reaches L3 R + 3
+cycles later, and the retried request is decided 2 cycles after that, R +
+11 cycles after the retry.
 
 The limit applies whenever a chain is parked, also when no line waits, so
 that a parked chain cannot be held without bound by a chain that the host
@@ -718,11 +719,13 @@ Response                                         Accepted on ``host_rsp``
 completion, channel free                         4 cycles after it is due
 completion behind read hits, none ahead          at most 36 cycles after it
                                                  is due
-each completion served before it, while only     at most 3 cycles more
-read hits are decided
-every completion, while only read hits are       at most 225 cycles after
-decided                                          it is due
-every completion, in any stream of hits          at most 429 cycles after
+each completion served before it                 at most 3 cycles more,
+                                                 while only read hits are
+                                                 decided
+every completion                                 at most 225 cycles after
+                                                 it is due, while only
+                                                 read hits are decided
+every completion, writes also decided            at most 429 cycles after
                                                  it is due
 read-miss response waiting alone                 starts at most 34 cycles
                                                  after the fill unit offers
@@ -759,29 +762,29 @@ is at least 2, and it is at most 2 x 64 + 5 when the rule first applies,
 so the completion is accepted at most 36 + 3 x (2 x 63 + 5) = 429 cycles
 after it is due.
 
-A completion that goes ahead costs L3 nothing while the skid has room.
-The skid holds up to 4 beats beside the two of a read hit, and they drain
-in the cycles without read beats that write decisions, retries and the
-ends of chains leave. A completion goes ahead of at most the 6 beats that
-the skid holds, which are at most three read responses, and of at most 5
-with ``host_rsp`` ready. Once the level has reached 5, a completion that
-goes ahead stops L3 for one cycle, and each read-miss response that the rule lets through stops
-it for three, which a stream of hits at one every two cycles cannot make
-up.
+A completion that goes ahead costs L3 nothing while the skid has room. The
+skid holds up to 4 beats beside the two of a read hit, and they drain in
+the cycles without read beats that write decisions, retries and the ends of
+chains leave. A completion goes ahead of at most the 6 beats that the skid
+holds, which are at most three read responses, and of at most 5 with
+``host_rsp`` ready. Once the level has reached 5, a completion that goes
+ahead stops L3 for one cycle, and each read-miss response that the rule
+lets through stops it for three, which a stream of hits at one every two
+cycles cannot make up.
 
 The write-back batch of 4 (rule 1) and the skid keep the stream of the
 example of release 1.1 at the full rate. In a group of 16 write hits to one
-line followed by 34 read hits of it, the write hits are decided in cycles
-0 to 30 and queue write-backs in cycles 6, 14, 22 and 30. The completions
-of the first three write-backs are due 3 cycles after their queueing and
-are taken in the free input cycles of the later write decisions once the
-skid is empty, up to cycle 31. The four of the last write-back wait behind the read hits, which
-are decided from cycle 32, go ahead of them at the age rule from about
-cycle 67, and leave 4 beats in the skid, which drain in the first write
-decisions of the next group. The ECO bench (``make eco-bench`` with the
-RTL patch of ECO 1, R = 40) measures 100 cycles a group in
-``+test=write_burst``, that is 32.00 GB/s, against 116 cycles and
-27.59 GB/s on the frozen RTL of release 1.1.
+line followed by 34 read hits of it, the write hits are decided in cycles 0
+to 30 and queue write-backs in cycles 6, 14, 22 and 30. The completions of
+the first three write-backs are due 3 cycles after their queueing and are
+taken in the free input cycles of the later write decisions once the skid
+is empty, up to cycle 31. The four of the last write-back wait behind the
+read hits, which are decided from cycle 32, go ahead of them at the age
+rule from about cycle 67, and leave 4 beats in the skid, which drain in the
+first write decisions of the next group. The ECO bench (``make eco-bench``
+with the RTL patch of ECO 1, R = 40) measures 100 cycles a group in
+``+test=write_burst``, that is 32.00 GB/s, against 116 cycles and 27.59
+GB/s on the frozen RTL of release 1.1.
 
 Among streams of hits, a loss remains when 5 or more completions fall due
 within one run of read hits, because the skid level then reaches 5 and
@@ -799,8 +802,8 @@ Group of hits to one line                 Hit throughput
 9 write hits, then 41 read hits           31.83 GB/s
 ========================================  ===================
 
-Evenly mixed reads and writes leave enough free cycles at the write decisions, and the hit
-workload of the testbench keeps 32 GB/s.
+Evenly mixed reads and writes leave enough free cycles at the write
+decisions, and the hit workload of the testbench keeps 32 GB/s.
 
 Forward progress
 ----------------
@@ -895,15 +898,15 @@ MSHR's media read add 14 cycles.
 
 The bound holds while no MSHR, victim entry or write-back line is short.
 Rule 4 hands freed MSHRs and victim entries to the oldest waiting chain, so
-its retries are bounded in turn, but rule 1 gives a freed write-back line no
-order, so a chain retried for one, also a resumed chain (rule 1), is left
-out of the bound. Completions that wait beside a read-miss response go
+its retries are bounded in turn, but rule 1 gives a freed write-back line
+no order, so a chain retried for one, also a resumed chain (rule 1), is
+left out of the bound. Completions that wait beside a read-miss response go
 first, up to 3 cycles each, which the bound also leaves out. With every
 port ready (H = 0) and N = 0 the bound is 13R + 8L + 4568 cycles at M = 6,
-or 8L + 5088 at R = 40, far above a single miss, so it detects starvation and lost requests rather
-than slow service. The testbench asserts W for every request of its stress
-runs, with R, L and H taken as the longest services seen so far in the run
-and M = 6, as those runs use seven indices.
+or 8L + 5088 at R = 40, far above a single miss, so it detects starvation
+and lost requests rather than slow service. The testbench asserts W for
+every request of its stress runs, with R, L and H taken as the longest
+services seen so far in the run and M = 6, as those runs use seven indices.
 
 Memories
 ========
