@@ -534,15 +534,18 @@ among all responses is free. In release 1.2 a completion that has waited
 ``host_rsp``, while the read hits go on inside the block. It can overtake
 at most three read responses (6 beats), and at most 5 beats while
 ``host_rsp_ready`` stays 1. A completion that has not waited that long is
-presented behind the responses queued before it. A read-miss response
-waits for room behind the queued beats, and read hits wait inside the
-block while it is presented. With ``host_rsp_ready``
-at 1 and only read hits besides, a completion is presented at most 4
-cycles after its line has been accepted (the later of the write command
-and the second ``dram_wr`` beat) when the channel is free, at most 36
-cycles after it behind read hits when no other completion waits, and at
-most 225 cycles after it in any case. The Specification derives these
-figures (section 4.4).
+taken only while no read beats are queued in the block, so it is
+presented next. A read-miss response waits for room behind the queued
+beats, and read hits wait inside the block while it is presented.
+
+With ``host_rsp_ready`` at 1 and no read-miss response, a completion is
+accepted at most 4 cycles after its line has been accepted (the later of
+the write command and the second ``dram_wr`` beat) when the channel is
+free, and at most 36 cycles after it behind read hits when no other
+completion waits. While only read hits are decided, each completion
+served before it adds at most 3 cycles, up to 225 cycles in all. When
+writes are also decided, it is accepted at most 429 cycles after its line.
+The Specification derives these figures (section 4.4).
 
 DRAM controller
 ---------------
@@ -566,12 +569,13 @@ ahead of the line register of its lookup stage. ``dram_rd_ready`` is 0 in
 exactly the cycles in which four accepted beats have not yet been loaded
 into the line register, and 1 otherwise outside reset. In release 1.2 it
 falls only once two lines have been accepted behind the one on the
-register, while the lookup stage decides a long chain of one line with
-another chain already set aside (section 4.1), or while it holds a read
-hit for ``host_rsp``. It never falls for want of an MSHR, a victim entry or a
-write-back line, so the DRAM controller may hold ``dram_cmd_ready`` low
-while a read return waits to be taken, as a controller with a one-line
-return buffer does.
+register, in three cases: while the lookup stage decides up to 16 requests
+of one chain with another chain already set aside (section 4.1), while a
+chain taken up again is decided ahead of lines already queued, and while
+the lookup stage holds a read hit for ``host_rsp``. It never falls for want
+of an MSHR, a victim entry or a write-back line, so the DRAM controller may
+hold ``dram_cmd_ready`` low while a read return waits to be taken, as a
+controller with a one-line return buffer does.
 
 The first beat of a read return comes at the earliest 2 cycles after the
 command is accepted. The DRAM controller executes commands in the order in
@@ -665,8 +669,10 @@ line after its next decision, and the waiting line is decided next. The
 chain that was set aside is taken up again as soon as the lookup stage is
 free, without a new DRAM read and ahead of other returned lines, and
 requests that arrive meanwhile join it. At most one chain is set aside at
-a time. While one is, the pass on the register ends after 16 decisions,
-and the next request is retried with the rest of its chain (table below).
+a time. While one is, a pass on the register decides at most 16 requests.
+If no line waits at the 16th, the two chains change places without a
+retry, and otherwise the next request is retried with the rest of its
+chain (table below).
 A write-back of the line follows 4 decisions, reads included, after the
 write hit that reserved its write-back line, once the other write-back
 line is free. A chain also writes back the hits merged so far when it is
@@ -713,23 +719,30 @@ wherever requests meet on one address or one resource.
        chain or pass for the write hits since the last.
    * - Chain decided on one DRAM read while a line of another index waits
        behind it, and no chain is set aside
-     - After its next decision the chain is set aside with its line and
-       the write-back of the hits merged so far is queued. No request is
+     - The chain is set aside with its line after its next decision, when
+       that decision is not a retry and the chain has a request after it,
+       and the write-back of the hits merged so far is queued. A decision
+       in the cycle in which an install of the index is accepted is a
+       retry (row of the stale line below), so no chain is set aside in
+       that cycle. No request is
        retried. The waiting line is decided next, and the chain that was
        set aside is taken up again after that line's pass, ahead of other
        returned lines and without a DRAM read. Requests that arrive
        meanwhile join it. An install of the index accepted while it is set
        aside makes its line stale (row below).
    * - Chain decided on one DRAM read while another chain is set aside
-     - The pass ends after 16 decisions, the head included, whether or
-       not a line waits. The next
-       request is retried with the rest of the chain, which keeps its slots
-       and its order, and a write-back of the hits merged so far is queued.
-       The retried request reads the line again once ``dram_cmd`` has
-       accepted that write-back, and requests that arrive meanwhile join
-       the retried chain. The chain that was set aside is taken up next,
-       for at least one decision, and then the waiting line. Two lines can
-       wait in the block's queue, and a third is held on ``dram_rd``.
+     - The pass decides at most 16 requests, the first of the pass
+       included. If no line waits at the 16th decision, the chain is set
+       aside there in place of the other one, which is taken up in the
+       same cycle without a DRAM read. No request is retried, and a
+       write-back of the hits merged so far is queued. If a line waits,
+       the next request is retried with the rest of the chain, which keeps its slots and its order, and a
+       write-back of the hits merged so far is queued. The retried request
+       reads the line again once ``dram_cmd`` has accepted that
+       write-back, and requests that arrive meanwhile join the retried
+       chain. The chain that was set aside is taken up next, for at least
+       one decision, and then the waiting line. Two lines can wait in the
+       block's queue, and a third is held on ``dram_rd``.
    * - Request to an index in or after the cycle in which the last request
        of its chain is decided
      - Starts a new chain, which the rule for a queued write-back or
@@ -855,15 +868,17 @@ resulting throughput and the worst remaining case (sections 4.3 and 4.4).
 
 * Write completions behind read hits, when five or more of them have
   waited 32 cycles (section 3.4) within one run of read hits. Each further
-  one delays the read hits behind it by one or two cycles, which a stream
-  at the full rate cannot make up.
+  one delays the read hits behind it by one cycle, which a stream at the
+  full rate cannot make up.
 * Read-miss responses behind read hits. Each one that takes ``host_rsp``
   after waiting 32 cycles delays the read hits behind it by three cycles.
 * Reads of other indices that come in groups of more than one request to
   an index, while the stream's chain is on the register and another chain
-  is set aside. The stream's pass then ends after 16 decisions, and the
-  stream is decided again about R + 11 cycles later, where R is the DRAM
-  round trip from the read command to its first beat.
+  is set aside. When a line waits at the 16th decision of the stream's
+  pass, the pass ends with a retry, and the stream is decided again about
+  R + 11 cycles later, where R is the DRAM round trip from the read command
+  to its first beat. Without a waiting line the stream changes places with
+  the chain set aside and loses no cycle.
 
 Line format and ECC
 ===================
@@ -972,9 +987,13 @@ One rule sets the poison of every line that the block writes to DRAM, both
 write-backs and installs. The poison is the OR of the old stored poison, any
 uncorrectable beat of the line and, for an install, ``media_rd_error``. It is
 cleared only when host writes have together replaced all 64 bytes of the
-line, counting every write of the chain for a write-back, also those of its
-earlier write-backs, and the write targets of the MSHR for an install. A
-read decided between those writes sees the value at its turn. An
+line. For a write-back the count takes every write of the chain since its
+line was last read from DRAM, also those of its earlier write-backs, and
+for an install the write targets of the MSHR. The count starts again when
+the rest of the chain is retried, because the retried chain reads the line
+again with the poison that its write-back stored. It is kept while the
+chain is set aside, because the chain goes on with the same line. A read
+decided between those writes sees the value at its turn. An
 uncorrectable beat is written back with its data as received, with any
 merged bytes.
 
