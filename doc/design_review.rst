@@ -16,8 +16,10 @@ M-1 to M-3 were found later by the protocol models, which check the
 ordering rules (Specification, section 12), and B-1 and B-2 by the
 testbench on the RTL. Cases F-1 to F-4 come from a check of the pass
 limit, the write-back by decided requests and the age rule of the response
-merge, made with only the requirements and the Specification. The fixes
-are part of the Specification, and sections named below are its sections.
+merge, made with only the requirements and the Specification. Cases E-1
+to E-10 come from a check of the Specification of release 1.2 (ECO 1),
+made the same way. The fixes are part of the Specification, and sections
+named below are its sections.
 
 Each row gives the failing case, its severity, the fix or the reason for
 none, and the test or run that covers it. Testbench runs are selected by
@@ -345,7 +347,8 @@ must fail, or the counterexample run (Specification, section 12.4).
        mux of the line register and the fetch slot mux, so the L3 decision
        loop gets no new source (section 8.3). While a chain is parked, the
        pass limit of 16 applies to the chain on the register, also when no
-       line waits. The ECO bench with the RTL patch of ECO 1 measures
+       line waits, and without a waiting line the chain then changes places
+       with the parked one (E-4). The ECO bench with the RTL patch of ECO 1 measures
        32.00 GB/s at one in 9, 16 and 65 at R = 40.
      - ``+test=other_index`` of ``make eco-bench`` on release 1.2, with
        bounds (a) and (b) of section 4.3 asserted.
@@ -367,6 +370,113 @@ must fail, or the counterexample run (Specification, section 12.4).
        (section 4.4). The ECO bench with the RTL patch of ECO 1 measures
        100 cycles a group (32.00 GB/s) at R = 40. Groups with 5 to 9 write
        hits among 50 requests still lose, at 31.38 to 31.84 GB/s on test
-       copies of the bench (section 4.4).
+       copies of the bench with the first RTL patch of ECO 1 (section 4.4),
+       not measured again since E-2.
      - ``+test=write_burst`` of ``make eco-bench`` on release 1.2. The hit
        workload of ``+test=workload`` keeps 32 GB/s.
+   * - E-1
+     - The protocol models hold the rules of release 1.1. The park
+       register, the swap, the write-back batch of 4 and the skid of
+       release 1.2 are checked by no model, so a fault in the stale mark,
+       the coverage or the write-back order of a parked chain would be
+       found only by simulation.
+     - high
+     - The pipeline model is being extended with the park register and
+       its pass ends. Until it runs, these rules rest on reading and on
+       the ECO bench, and section 12 says that the models leave them out.
+     - ``make model`` with the park register in ``model/dcc_pipeline.m``
+       (not yet run)
+   * - E-2
+     - A completion taken behind queued beats while L3 holds a read hit
+       for room in the skid. Every completion that waits enters in the
+       held cycle, so the level stays at 5 and the gap between two
+       decisions reaches 10, 14 or 61 cycles. Bounds (a) 85 and (b) 754
+       and the slot term 63(4 + 3H) assumed 4 cycles.
+     - medium
+     - RTL fixed in ECO 1. A completion that the age rule has not let
+       through enters only an empty skid. A read hit is then held for at
+       most one cycle, so decisions are at most 3 cycles apart, and the
+       first beat of a read hit is accepted by d + 8. Bounds (a) 65 and
+       15 and (b) 828 are derived again (sections 4.3 and 4.4).
+     - ``+test=other_index``, ``+test=write_burst`` and ``+test=park`` of
+       ``make eco-bench`` with bounds (a) and (b) asserted
+   * - E-3
+     - Four beats in the skid and a lone completion taken behind them,
+       accepted 38 cycles after it is due against the 36 of the
+       Specification. The figures of 36, 3 more for each before it and
+       225 did not hold.
+     - medium
+     - Same fix as E-2. A completion taken behind now goes straight to
+       the output register, and 36 holds. The figure of 3 more for each
+       completion before it, and 225 in all, holds only while no write
+       is decided meanwhile. With writes decided, a free input cycle can
+       drain the skid instead of taking a completion, and the bound is
+       429 cycles (section 4.4). Bound (b) uses 429.
+     - The ECO bench runs of E-2 with the completion bound asserted
+   * - E-4
+     - Y1 and Y2 to index Y, then a stream to X. Y is parked, and X's
+       pass reaches 16 decisions with the park register full and no line
+       waiting. X's next request is retried and L3 is idle for about
+       R + 9 cycles at every 16th decision, slower than release 1.1.
+     - medium
+     - RTL fixed in ECO 1. With the park register full and no line
+       waiting, the 16th decision parks the chain and resumes the parked
+       one in the same cycle (``pass_swap``), with no retry and no lost
+       cycle. With a line waiting, the 17th request is retried as before
+       (section 4.3).
+     - ``+test=park`` of ``make eco-bench``, case ``park_swap`` (being
+       added)
+   * - E-5
+     - A chain resumed from the park register can be parked again after
+       one decision, so its k-th request waits for k passes of other
+       chains. In a chain of 32 slots the last request is decided after
+       31 x 17 + 1 = 528 decisions, about 1,056 cycles, against about 470
+       allowed by the slot term.
+     - medium
+     - Slot term derived again. Each line ahead of the request's line and
+       each request ahead of it in its chain costs at most 18 decisions
+       (its own, a pass of at most 16 and one retry), and at most 63
+       slots are ahead, which gives 1134(3 + 3H). The term 4(R + 15) still stands, because a swap ends
+       a pass without a retry (section 4.5). Re-parking is not limited.
+     - The forward-progress assertion of the stress runs, with the new
+       slot term
+   * - E-6
+     - Ports and Registers, section 6.2, counted every write of the chain
+       for poison coverage, while rule 6 restarts the count at a retry.
+     - medium
+     - Text fixed. The count restarts when the rest of the chain is
+       retried and is kept while the chain is set aside.
+     - Text only
+   * - E-7
+     - Section 10 gave no size for release 1.2, which adds about 1,750
+       flops. Utilization, hold-buffer area and idle power rest on
+       release 1.1.
+     - medium
+     - Synthesis of the patched copy counts 64,645 cells and 19,563 flops
+       by unit, against 60,911 and 17,809 (section 10.4). Utilization,
+       hold-buffer area and idle power are left to the layout of ECO 1.
+     - The ECO's synthesis and its own sign-off checks
+   * - E-8
+     - The slot term was written 63(3 + 3H) in the text and 63(4 + 3H)
+       in the formula.
+     - low
+     - Text fixed before this review. The term is now 1134(3 + 3H)
+       (E-5).
+     - Text only
+   * - E-9
+     - Ports and Registers, section 3.5, left out that ``dram_rd_ready``
+       can fall while a chain taken up again is decided ahead of queued
+       lines.
+     - low
+     - Text fixed.
+     - Text only
+   * - E-10
+     - Rule 2 let an install accepted in the parking cycle mark the
+       parked chain stale, which cannot happen, because a decision in
+       that cycle is stale and a retry parks no chain. The table of Ports
+       and Registers, section 4.1, gave no conditions for setting a chain
+       aside.
+     - low
+     - Text fixed in rule 2 and in the table (not a retry, a request
+       after it, no install in that cycle).
+     - Text only
