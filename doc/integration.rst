@@ -622,9 +622,10 @@ Controller: Ports and Registers gives them in full (sections 3.4, 4.1 and
    * - ``host_rsp``
      - A write completion can be presented ahead of up to three read
        responses decided before it. The order among responses was already
-       free. A completion is presented at most 225 cycles after its line is
-       accepted by ``dram_cmd`` and ``dram_wr``, and within 4 and 36
-       cycles in the cases given there, as in release 1.1.
+       free. With ``host_rsp_ready`` at 1, a completion is accepted at
+       most 429 cycles after its line is accepted by ``dram_cmd`` and
+       ``dram_wr`` (225 while only read hits are decided, as in release
+       1.1), and within 4 and 36 cycles in the cases given there.
    * - ``dram_cmd``, ``dram_wr``
      - A stream of writes to one line writes the line once for every 4
        writes, and also whenever its chain is set aside. At one write every
@@ -636,11 +637,15 @@ Controller: Ports and Registers gives them in full (sections 3.4, 4.1 and
        each pass that such a read ended.
    * - ``dram_rd``
      - ``dram_rd_ready`` falls only while a chain is set aside and the
-       chain on the register decides a long pass, or while a read hit waits
+       chain on the register decides up to 16 requests, while a chain taken
+       up again is decided ahead of queued lines, or while a read hit waits
        for room in the skid.
    * - ``host_req``
      - A stream to one line at one request every two cycles keeps 32 GB/s
-       with reads of other indices among its requests.
+       with reads of other indices among its requests. A chain set aside
+       changes places with the chain on the register after 16 decisions
+       when no line waits, so two long chains alternate without a DRAM
+       read.
 
 The fixed latencies (4 cycles from ``host_req`` to ``dram_cmd`` and 6 from
 ``dram_rd`` to ``host_rsp``, without contention) are the same as in release
