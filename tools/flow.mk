@@ -224,7 +224,7 @@ $(EQ_DIR)/%/verdict.txt: $(UNITS_NETLIST) $(RTL_FILES) tools/eqcheck_unit.yaml
 $(EQ_DIR)/top/verdict.txt: $(RESULTS)/3_place.odb $(NETLIST) $(RTL_FILES) flow/compare_netlist.tcl tools/eqcheck_job.yaml
 	rm -rf $(@D)
 	mkdir -p $(@D)/in
-	env PLACED_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$(@D)/in/placed.v \
+	env PLACED_ODB=$(RESULTS)/3_place.odb NETLIST_FILE=$(@D)/in/netlist.v \
 	    $(LAYPNR) -exit -no_init flow/compare_netlist.tcl > $(@D)/netlist.log 2>&1
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
 	    $(SYNTH_PARAMETERS:%=-G %) -libmap $(SYNTH_DIR)/assembly/libraries.map --config reference \
@@ -235,7 +235,26 @@ $(EQ_DIR)/top/verdict.txt: $(RESULTS)/3_place.odb $(NETLIST) $(RTL_FILES) flow/c
 	    || { tail -20 $(@D)/run.log; exit 1; }
 	grep -h "Verdict: EQUIVALENT" $(@D)/run.log > $@
 
-$(EQ_DIR)/verdict.txt: $(UNITS:%=$(EQ_DIR)/%/verdict.txt) $(EQ_DIR)/top/verdict.txt
+# The synthesized top, before scan, against the same reference. The RTL
+# and this netlist both tie the scan outputs low, so they stay in.
+$(EQ_DIR)/synth/verdict.txt: $(NETLIST) $(RTL_FILES) tools/eqcheck_job.yaml
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	cp $(NETLIST) $(@D)/in/netlist.v
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SS_LIBS)) \
+	    $(SYNTH_PARAMETERS:%=-G %) -libmap $(SYNTH_DIR)/assembly/libraries.map --config reference \
+	    --findings $(@D)/in/findings.txt -o $(@D)/in/reference.v $(SYNTH_DIR)/assembly/configs.sv \
+	    > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck_job.yaml > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 $(@D)/run.log; exit 1; }
+	grep -h "Verdict: EQUIVALENT" $(@D)/run.log > $@
+
+# The top is proved from the placed netlist, or with EQ_TOP=synth from
+# the synthesized one
+EQ_TOP ?= top
+
+$(EQ_DIR)/verdict.txt: $(UNITS:%=$(EQ_DIR)/%/verdict.txt) $(EQ_DIR)/$(EQ_TOP)/verdict.txt
 	for verdict in $^; do echo "$$(basename $$(dirname $$verdict)): $$(sed 's/.*Verdict: //' $$verdict)"; done > $@
 	@cut -c1-80 $@
 
