@@ -10,7 +10,7 @@ include tools/eco.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
         equivalence early flow-ci picture model signoff own-checks views check-views ci \
-        eco-bench
+        eco-src eco-synth eco-equivalence eco-bench eco-ci
 
 # ----------------------------------------------------------------------
 # Stages
@@ -88,31 +88,76 @@ own-checks:
 
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-bench
+	$(MAKE) eco-ci
 	$(MAKE) flow-ci
 
 # ----------------------------------------------------------------------
-# ECO bench
+# ECO 1
 # ----------------------------------------------------------------------
 
-# Runs that the frozen testbench lacks are added by eco/bench.patch to a
-# copy of rtl/ and tb/, and the simulator builds that copy. A patch that
-# needs fuzz to apply fails, so the copy is never patched at a guess.
-ECO_DIR   := $(BUILD_DIR)/eco
-ECO_SRC   := $(ECO_DIR)/src
-ECO_PATCH ?= eco/bench.patch
-ECO_TESTS := other_index write_burst
-ECO_FILES := $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; d = json.load(open("design.json")); \
-                 print(" ".join(d["files"] + d["bench"]["files"]))'))
+# The frozen RTL and testbench stay as they are. The ECO's patches are
+# applied, RTL first, to a copy in build/eco/src, which the ECO's
+# synthesis, equivalence check, bench runs and sign-off read. A patch
+# that needs fuzz to apply fails, so the copy is never patched at a
+# guess. With ECO_RTL_PATCH= the copy keeps the frozen RTL, which gives
+# the figures of release 1.1.
+ECO_DIR         := $(BUILD_DIR)/eco
+ECO_SRC         := $(ECO_DIR)/src
+ECO_DESIGN      := eco/design.json
+ECO_CONFIG      := signoff/$(DESIGN)_eco1.toml
+ECO_RTL_PATCH   ?= eco/rtl.patch
+ECO_BENCH_PATCH ?= eco/bench.patch
+ECO_PATCHES     := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 
-eco-bench:
-	rm -rf $(ECO_SRC) $(ECO_DIR)/bench
-	mkdir -p $(ECO_SRC) $(ECO_DIR)/bench
+eco_design      = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join($(1)))')
+ECO_RTL_FILES   := $(call eco_design,d["files"])
+ECO_BENCH_FILES := $(call eco_design,d["bench"]["files"])
+ECO_SOURCES     := $(ECO_DIR)/sources.done
+
+# Rewritten only when the list of patches changes
+$(ECO_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_PATCHES)" | cmp -s - $@ || echo "$(ECO_PATCHES)" > $@
+
+$(ECO_PATCHES):
+	@echo "eco-src: $@ is missing"; exit 1
+
+$(ECO_SOURCES): $(shell find rtl tb -type f) $(ECO_PATCHES) $(ECO_DIR)/patches.txt
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC)
 	cp -R rtl tb $(ECO_SRC)/
-	patch --dry-run --fuzz=0 -p1 -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/patch.log; echo "eco-bench: $(ECO_PATCH) does not apply to rtl/ and tb/"; exit 1; }
-	patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $(ECO_PATCH) >> $(ECO_DIR)/patch.log 2>&1
-	$(call eco_bench_build,$(ECO_FILES)) > $(ECO_DIR)/bench/build.log 2>&1 \
+	: > $(ECO_DIR)/patch.log
+	for patch in $(ECO_PATCHES); do \
+	    patch --dry-run --fuzz=0 -p1 -d $(ECO_SRC) < $$patch >> $(ECO_DIR)/patch.log 2>&1 \
+	        || { cat $(ECO_DIR)/patch.log; echo "eco-src: $$patch does not apply to rtl/ and tb/"; exit 1; }; \
+	    patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch >> $(ECO_DIR)/patch.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+eco-src: $(ECO_SOURCES)
+
+# Synthesis and the equivalence check of the copy run the frozen design's
+# rules with their folders and sources moved, so build/synth and
+# build/eqcheck are never touched. The top is proved from the synthesized
+# netlist, and the netlist of the ECO's layout is left to the sign-off
+# command's equiv and rtl checks.
+ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eqcheck EQ_TOP=synth \
+           RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-synth: $(ECO_SOURCES)
+	$(ECO_MAKE) synth counts
+
+eco-equivalence: eco-synth
+	$(ECO_MAKE) equivalence
+
+# The bench runs that eco/bench.patch adds to the testbench's list of
+# tests
+ECO_TESTS ?= $(shell sed -n 's/^+ *"\([a-z_]*\)": *test_[a-z_]*();$$/\1/p' $(ECO_BENCH_PATCH))
+
+eco-bench: $(ECO_SOURCES)
+	rm -rf $(ECO_DIR)/bench
+	mkdir -p $(ECO_DIR)/bench
+	$(call eco_bench_build,$(ECO_RTL_FILES) $(ECO_BENCH_FILES)) > $(ECO_DIR)/bench/build.log 2>&1 \
 	    || { grep -m 20 -i "error" $(ECO_DIR)/bench/build.log; exit 1; }
 	@status=0; for test in $(ECO_TESTS); do \
 	    log=$(ECO_DIR)/bench/$$test.log; \
@@ -124,3 +169,12 @@ eco-bench:
 	        grep -m 1 "BENCH FAIL" $$log; echo "FAIL  $$test: see $$log"; status=1; \
 	    fi; \
 	done; exit $$status
+
+# The ECO's sign-off groups that need only the sources, for CI
+ECO_CI_GROUPS ?= lock,design,bench
+ECO_CI_DIR    := build/signoff/$(DESIGN)_eco1-ci
+
+eco-ci: $(ECO_SOURCES)
+	@mkdir -p $(dir $(ECO_CI_DIR))
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CI_GROUPS) --out $(ECO_CI_DIR) > $(ECO_CI_DIR).log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|N/A) |^ {8}|^SIGNOFF" $(ECO_CI_DIR).log; exit $$status
