@@ -81,9 +81,9 @@
       "+test=ahb",
       "+test=latency",
       "+test=stress +seed=1",
-      "+test=stress +seed=2",
       "+test=other_index",
-      "+test=write_burst"
+      "+test=write_burst",
+      "+test=park"
     ]
   },
   "spec": "doc/interface.rst",

@@ -153,9 +153,9 @@ files     = [
 plusargs  = ["+test=workload"]
 timescale = "1ns/1ps"
 
-# Two runs of release 1.1 that differ from others of the bench only in
-# their seed make room for the ECO's runs within the twelve that the
-# bench may hold. Here they still count for coverage and mutants.
+# Three runs of release 1.1 that differ from others of the bench only in
+# their seed make room for the ECO's three runs within the twelve that
+# the bench may hold. Here they still count for coverage and mutants.
 [[extra_bench]]
 top       = "dcc_tb"
 files     = [
@@ -164,7 +164,7 @@ files     = [
     "build/eco/src/tb/dcc_ref_model.sv", "build/eco/src/tb/dcc_tb_host.sv", "build/eco/src/tb/dcc_tb_dram.sv",
     "build/eco/src/tb/dcc_tb_media.sv", "build/eco/src/tb/dcc_tb_ahb.sv", "build/eco/src/tb/dcc_tb.sv",
 ]
-plusargs  = ["+test=workload +seed=7", "+test=stress +seed=4"]
+plusargs  = ["+test=workload +seed=7", "+test=stress +seed=2", "+test=stress +seed=4"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------
