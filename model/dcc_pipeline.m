@@ -22,6 +22,13 @@ const
   -- False gives one write-back per chain, at its end or at a retry
   WB_BY_DECISIONS      : true;
 
+  -- False gives release 1.1, without the park register
+  PARK_REGISTER        : true;
+
+  -- False keeps a parked chain's reserved write-back line until the end
+  -- of its resumed pass, instead of queueing it at the park
+  PARK_WRITEBACK       : true;
+
   -- Every switch is true in the design. Setting one false restores the
   -- hazard that the rule removes (see README.rst).
   RULE2_RETRIED        : true;
@@ -37,6 +44,9 @@ const
   PASS_REST_HELD       : true;
   WB_BATCH_IN_ORDER    : true;
   WB_BATCH_DIRTY       : true;
+  PARK_STALE           : true;
+  PARK_JOINS           : true;
+  PARK_ENDS_PASS       : true;
 
   -- Line values: 0 is the zeroed line, 1 the dirty line present at start,
   -- and request k writes value k + 1, so values grow in acceptance order.
@@ -60,6 +70,9 @@ type
   HostChoice : 0..6;
   -- I2 preference: lookup read, write-back, read of another index
   ArbChoice  : 0..2;
+  -- Another index at L3: its pass ends, or its chain is parked for a line
+  -- of the index
+  OtherChoice : boolean;
 
   Line : record
     valid : boolean;
@@ -85,7 +98,7 @@ type
   Reason : enum { NONE, WB_FULL, MSHR_FULL, VICTIM_FULL, INDEX_MSHR, TARGET_SLOTS, PASS_ENDED };
 
   Chain : record
-    state   : enum { IDLE, WAITING, ISSUED, LOADED };
+    state   : enum { IDLE, WAITING, ISSUED, LOADED, PARKED };
     reason  : Reason;
     stale   : boolean;
     retried : boolean;
@@ -131,7 +144,8 @@ type
     line  : Line;
   end;
 
-  L3State : enum { L3_IDLE, L3_DECIDE, L3_WAIT_CMD };
+  -- L3_OTHER: the line of another index, loaded at a park, is decided
+  L3State : enum { L3_IDLE, L3_DECIDE, L3_WAIT_CMD, L3_OTHER };
 
 -- ----------------------------------------------------------------------
 -- State
@@ -168,6 +182,15 @@ var
   rd_valid     : boolean;
   rd           : Command;
   rd_decisions : 0..PASS_LIMIT;
+
+  park_valid     : boolean;
+  park_foreign   : boolean;
+  park_chain     : ChainId;
+  park_line      : Line;
+  park_written   : boolean;
+  park_complete  : RequestSet;
+  park_batch     : 0..WB_BATCH;
+  park_decisions : 0..PASS_LIMIT;
 
   media        : array [Tag] of Data;
   media_data   : Data;
@@ -472,6 +495,10 @@ begin
         if wb[j].chain = l3_chain & l3_written then
           l := l3_line;
         endif;
+      elsif wb[j].state = RESERVED & park_valid & !park_foreign then
+        if wb[j].chain = park_chain & park_written then
+          l := park_line;
+        endif;
       endif;
     endif;
   endfor;
@@ -556,6 +583,9 @@ procedure MarkStale();
 begin
   for j : ChainId do
     if chains[j].state = ISSUED | (STALE_AT_L3 & chains[j].state = LOADED) then
+      chains[j].stale := true;
+    elsif PARK_STALE & chains[j].state = PARKED then
+      cover "parked chain made stale" true;
       chains[j].stale := true;
     endif;
   endfor;
@@ -869,10 +899,146 @@ begin
   endif;
 end;
 
--- L3: load a returned line or decide one request of the loaded chain
-procedure L3Step();
+-- Line on dram_rd into the register. A chain of another index that held
+-- the register can have been parked for it, which the choice stands for.
+procedure LoadReturn(foreign : boolean);
 var c : ChainId;
     i : WbId;
+begin
+  if rd.kind = C_READ then
+    c := rd.chain;
+    if chains[c].state != ISSUED then
+      error "dram_rd for a chain without a read in flight";
+    endif;
+    if foreign then
+      cover "chain of another index parked" true;
+      park_valid := true;
+      park_foreign := true;
+      park_decisions := 0;
+      other_commands := other_commands + 1;
+    endif;
+    if chains[c].stale then
+      RetryChain(c, NONE);
+    elsif WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i)
+          & wb_count = WB_LINES then
+      RetryChain(c, WB_FULL);
+    else
+      if WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i) then
+        ReserveWriteBack(c);
+      endif;
+      chains[c].state := LOADED;
+      chains[c].reason := NONE;
+      l3 := L3_DECIDE;
+      l3_chain := c;
+      l3_line := rd.line;
+      l3_written := false;
+      EmptySet(l3_complete);
+      l3_pass := 0;
+      l3_batch := 0;
+    endif;
+  endif;
+  rd_valid := false;
+  undefine rd;
+  rd_decisions := 0;
+end;
+
+-- Pass limit. While the park register is empty, a waiting line parks the
+-- chain at its next decision instead. A full park register ends the pass
+-- as a waiting line does, or the parked chain waits for the whole pass.
+function PassEnds() : boolean;
+begin
+  if !PASS_LIMITED | l3_pass < PASS_LIMIT then
+    return false;
+  endif;
+  if !PARK_REGISTER then
+    return rd_valid;
+  endif;
+  if !park_valid then
+    return false;
+  endif;
+  return rd_valid | PARK_ENDS_PASS;
+end;
+
+function ParkAllowed(c : ChainId) : boolean;
+begin
+  return PARK_REGISTER & rd_valid & !park_valid
+       & chains[c].state = LOADED & ChainHasMembers(c);
+end;
+
+-- Park: the write-back line is queued as at the end of a pass, and the
+-- chain keeps its members, so requests of the index still join it at I1.
+procedure Park(c : ChainId);
+var i : WbId;
+begin
+  cover "chain parked" true;
+  undefine park_written;
+  undefine park_complete;
+  undefine park_batch;
+  if ReservedLine(c, i) then
+    if !PARK_WRITEBACK then
+      park_written := l3_written;
+      park_complete := l3_complete;
+      park_batch := l3_batch;
+    elsif l3_written then
+      cover "write-back queued at a park" true;
+      QueueChainLine(i);
+    else
+      RemoveWriteBack(i);
+    endif;
+  endif;
+
+  park_valid := true;
+  park_foreign := false;
+  park_chain := c;
+  park_line := l3_line;
+  park_decisions := 0;
+  chains[c].state := PARKED;
+
+  l3 := L3_IDLE;
+  undefine l3_chain;
+  undefine l3_line;
+  undefine l3_written;
+  undefine l3_complete;
+  undefine l3_pass;
+  undefine l3_batch;
+end;
+
+-- Resume: both beats back into the register, without a DRAM read. The
+-- chain of another index is decided at once, like its other lines.
+procedure Resume();
+var c : ChainId;
+    i : WbId;
+begin
+  if !park_foreign then
+    cover "parked chain resumed" true;
+    c := park_chain;
+    chains[c].state := LOADED;
+    l3 := L3_DECIDE;
+    l3_chain := c;
+    l3_line := park_line;
+    l3_written := false;
+    EmptySet(l3_complete);
+    l3_pass := 0;
+    l3_batch := 0;
+    if !PARK_WRITEBACK & ReservedLine(c, i) then
+      l3_written := park_written;
+      l3_complete := park_complete;
+      l3_batch := park_batch;
+    endif;
+  endif;
+  park_valid := false;
+  undefine park_foreign;
+  undefine park_chain;
+  undefine park_line;
+  undefine park_written;
+  undefine park_complete;
+  undefine park_batch;
+  park_decisions := 0;
+end;
+
+-- L3: load a returned line or decide one request of the loaded chain
+procedure L3Step(other : OtherChoice);
+var c : ChainId;
 begin
   if l3 = L3_DECIDE then
     c := l3_chain;
@@ -881,8 +1047,8 @@ begin
       EndDecided(c);
       RetryChain(c, NONE);
     elsif ChainHasMembers(c) then
-      -- Pass limit while another line waits behind the line register
-      if PASS_LIMITED & rd_valid & l3_pass = PASS_LIMIT then
+      if PassEnds() then
+        cover "pass ended for a parked chain" park_valid & !rd_valid;
         EndDecided(c);
         RetryChain(c, PASS_ENDED);
       else
@@ -890,42 +1056,37 @@ begin
           assert rd_decisions < PASS_LIMIT "another line waits past the pass limit";
           rd_decisions := rd_decisions + 1;
         endif;
+        if park_valid then
+          assert park_decisions < PASS_LIMIT "parked chain waits past the pass limit";
+          park_decisions := park_decisions + 1;
+        endif;
         DecideOne(c);
+
+        -- The waiting line is loaded in the cycle of the park
+        if ParkAllowed(c) then
+          Park(c);
+          if rd.kind = C_OTHER then
+            l3 := L3_OTHER;
+          endif;
+          LoadReturn(false);
+        endif;
       endif;
     else
       EndDecided(c);
       ClearChain(c);
     endif;
 
-  elsif l3 = L3_IDLE & rd_valid then
-    if rd.kind = C_READ then
-      c := rd.chain;
-      if chains[c].state != ISSUED then
-        error "dram_rd for a chain without a read in flight";
-      endif;
-      if chains[c].stale then
-        RetryChain(c, NONE);
-      elsif WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i)
-            & wb_count = WB_LINES then
-        RetryChain(c, WB_FULL);
-      else
-        if WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i) then
-          ReserveWriteBack(c);
-        endif;
-        chains[c].state := LOADED;
-        chains[c].reason := NONE;
-        l3 := L3_DECIDE;
-        l3_chain := c;
-        l3_line := rd.line;
-        l3_written := false;
-        EmptySet(l3_complete);
-        l3_pass := 0;
-        l3_batch := 0;
-      endif;
+  elsif l3 = L3_OTHER then
+    if other then
+      l3 := L3_IDLE;
+      Resume();
     endif;
-    rd_valid := false;
-    undefine rd;
-    rd_decisions := 0;
+
+  elsif l3 = L3_IDLE & park_valid then
+    Resume();
+
+  elsif l3 = L3_IDLE & rd_valid then
+    LoadReturn(other);
   endif;
 end;
 
@@ -951,7 +1112,7 @@ begin
   found := false;
   if CHAINING then
     for j : ChainId do
-      if chains[j].state != IDLE then
+      if chains[j].state != IDLE & (PARK_JOINS | chains[j].state != PARKED) then
         if chains[j].visible & ChainHasMembers(j) then
           c := j;
           found := true;
@@ -995,6 +1156,18 @@ end;
 function DramTakes() : boolean;
 begin
   return i2.kind != C_NONE & cmd_count < CMD_DEPTH & !rd_valid;
+end;
+
+function OtherMayAct() : boolean;
+begin
+  if !PARK_REGISTER then
+    return false;
+  endif;
+  if l3 = L3_OTHER then
+    return true;
+  endif;
+  return l3 = L3_IDLE & rd_valid & !park_valid & other_commands < OTHER_COMMANDS
+       & rd.kind = C_READ;
 end;
 
 function DramCanExecute() : boolean;
@@ -1120,6 +1293,14 @@ begin
   undefine rd;
   rd_decisions := 0;
   undefine media_data;
+  park_valid := false;
+  undefine park_foreign;
+  undefine park_chain;
+  undefine park_line;
+  undefine park_written;
+  undefine park_complete;
+  undefine park_batch;
+  park_decisions := 0;
 end;
 
 -- Tag 1 plays the other tag, so the line present at start holds tag 0
@@ -1160,11 +1341,12 @@ end;
 
 -- Stages are evaluated from the DRAM side back to the host, so a stage
 -- sees what the stages after it did in the same cycle.
-ruleset host : HostChoice; ready : boolean; arb : ArbChoice do
+ruleset host : HostChoice; ready : boolean; arb : ArbChoice; other : OtherChoice do
   rule "cycle"
     (host = 0 | HostReady())
     & (!ready | DramTakes())
     & ArbAllowed(arb, ready)
+    & (!other | OtherMayAct())
   ==>
   begin
     -- dram_cmd
@@ -1181,7 +1363,7 @@ ruleset host : HostChoice; ready : boolean; arb : ArbChoice do
     endif;
 
     -- L3
-    L3Step();
+    L3Step(other);
 
     -- I2
     if i2.kind = C_NONE then
