@@ -959,10 +959,13 @@ begin
   return rd_valid | PARK_ENDS_PASS;
 end;
 
+-- Without write-back lines a written line leaves through L3 at the end of
+-- its pass, so such a chain is not parked.
 function ParkAllowed(c : ChainId) : boolean;
 begin
   return PARK_REGISTER & rd_valid & !park_valid
-       & chains[c].state = LOADED & ChainHasMembers(c);
+       & chains[c].state = LOADED & ChainHasMembers(c)
+       & (WB_RESERVED_AT_HEAD | !l3_written);
 end;
 
 -- Park: the write-back line is queued as at the end of a pass, and the
