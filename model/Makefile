@@ -19,21 +19,24 @@ MESSAGES_HAZARDS := RULE2_RETRIED CHAINING RETRY_KEEPS_CHAIN INSTALL_AFTER_VICTI
                     COMPLETE_AT_DRAM_WR STALE_ON_INSTALL WB_IN_ORDER NEIGHBOUR_RESET
 PIPELINE_HAZARDS := RULE2_RETRIED CHAINING RETRY_KEEPS_CHAIN WB_RESERVED_AT_HEAD \
                     MSHR_TO_WAITING INSTALL_AFTER_VICTIM COMPLETE_AT_DRAM_WR \
-                    STALE_AT_L3 WB_IN_ORDER PASS_LIMITED WB_BATCH_IN_ORDER \
-                    WB_BATCH_DIRTY PARK_STALE PARK_JOINS PARK_ENDS_PASS
+                    STALE_AT_L3 WB_IN_ORDER WB_BATCH_IN_ORDER \
+                    WB_BATCH_DIRTY PARK_STALE PARK_JOINS PARK_ENDS_PASS \
+                    PARK_SWAP_STALE
+LIMIT_HAZARDS    := PASS_LIMITED
 WIDE_HAZARDS     := PASS_REST_HELD
 
 HAZARD_RUNS := $(MESSAGES_HAZARDS:%=hazard-messages-%) $(PIPELINE_HAZARDS:%=hazard-pipeline-%) \
-               $(WIDE_HAZARDS:%=hazard-wide-%)
+               $(LIMIT_HAZARDS:%=hazard-limit-%) $(WIDE_HAZARDS:%=hazard-wide-%)
 
-.PHONY: all messages pipeline pipeline-wide hazards $(HAZARD_RUNS) counterexample model-counterexample clean
+.PHONY: all messages pipeline pipeline-limit pipeline-wide hazards $(HAZARD_RUNS) counterexample \
+        model-counterexample clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 # One verifier at a time, to keep to THREADS cores
 .NOTPARALLEL:
 
-all: messages pipeline pipeline-wide hazards
+all: messages pipeline pipeline-limit pipeline-wide hazards
 
 # ----------------------------------------------------------------------
 # Models as designed
@@ -45,14 +48,32 @@ messages: $(BUILD)/dcc_messages
 pipeline: $(BUILD)/dcc_pipeline
 	./verify.sh pass $< $<.log
 
+pipeline-limit: $(BUILD)/dcc_pipeline_limit
+	./verify.sh pass $< $<.log
+
 pipeline-wide: $(BUILD)/dcc_pipeline_wide
 	./verify.sh pass $< $<.log
 
 # With a batch of one, a merge is queued at its own decision, so no chain
-# is parked with a line to queue and that cover is dropped.
+# is parked with a line to queue and that cover is dropped. With one act
+# of another index, no line waits while the park register is full, so the
+# covers of a pass ended at the limit go to the limit run.
+LIMIT_COVERS := -e '/^ *cover "chain retried at the pass limit"/d' \
+                -e '/^ *cover "pass ended at the limit while/d' \
+                -e '/^cover "rest of a pass held by rule 2"/d'
+
 $(BUILD)/dcc_pipeline.m: dcc_pipeline.m | $(BUILD)
-	sed -e '/^ *cover "write-back queued at a park"/d' $< > $@
-	! grep -q 'queued at a park' $@
+	sed -e '/^ *cover "write-back queued at a park"/d' $(LIMIT_COVERS) $< > $@
+	! grep -q 'queued at a park\|at the limit\|at the pass limit\|rest of a pass' $@
+
+# Another index parks a chain besides its one command, so that a line
+# waits while the park register is full. Its liveness pass runs past the
+# time limit, so the limit run checks the invariants only.
+$(BUILD)/dcc_pipeline_limit.m: dcc_pipeline.m | $(BUILD)
+	sed -e 's/^\(  OTHER_PARK_APART *\): false;/\1: true;/' \
+	    -e '/^ *cover "write-back queued at a park"/d' -e '/^liveness "/,/;$$/d' $< > $@
+	grep -q '^  OTHER_PARK_APART *: true;' $@
+	! grep -q '^liveness' $@
 
 # Three slots let a chain go on after a write-back queued at a read
 # decision. They never fill the tracker, so that cover is dropped. The
@@ -61,7 +82,7 @@ $(BUILD)/dcc_pipeline.m: dcc_pipeline.m | $(BUILD)
 $(BUILD)/dcc_pipeline_wide.m: dcc_pipeline.m | $(BUILD)
 	sed -e 's/^\(  SLOTS *\): 2;/\1: 3;/' -e 's/^\(  CHAINS *\): 2;/\1: 3;/' \
 	    -e 's/^\(  WB_BATCH *\): 1;/\1: 2;/' -e '/^cover "host_req_ready low"/d' \
-	    -e '/^liveness "/,/;$$/d' $< > $@
+	    $(LIMIT_COVERS) -e '/^liveness "/,/;$$/d' $< > $@
 	grep -q '^  SLOTS *: 3;' $@
 	grep -q '^  CHAINS *: 3;' $@
 	grep -q '^  WB_BATCH *: 2;' $@
@@ -84,6 +105,9 @@ $(PIPELINE_HAZARDS:%=hazard-pipeline-%): hazard-pipeline-%: $(BUILD)/pipeline_%
 $(WIDE_HAZARDS:%=hazard-wide-%): hazard-wide-%: $(BUILD)/wide_%
 	./verify.sh fail $< $<.log
 
+$(LIMIT_HAZARDS:%=hazard-limit-%): hazard-limit-%: $(BUILD)/limit_%
+	./verify.sh fail $< $<.log
+
 # A switch can make a path of the design unreachable, so the hazard runs
 # drop the cover statements.
 $(BUILD)/messages_%.m: dcc_messages.m | $(BUILD)
@@ -94,9 +118,17 @@ $(BUILD)/pipeline_%.m: dcc_pipeline.m | $(BUILD)
 	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
 	grep -q '^  $* *: false;' $@
 
-$(BUILD)/wide_%.m: $(BUILD)/dcc_pipeline_wide.m
+$(BUILD)/limit_%.m: $(BUILD)/dcc_pipeline_limit.m
 	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
 	grep -q '^  $* *: false;' $@
+
+# The pass of the wide hazard ends at the limit only when another index
+# parks a chain besides its command.
+$(BUILD)/wide_%.m: $(BUILD)/dcc_pipeline_wide.m
+	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' \
+	    -e 's/^\(  OTHER_PARK_APART *\): false;/\1: true;/' $< > $@
+	grep -q '^  $* *: false;' $@
+	grep -q '^  OTHER_PARK_APART *: true;' $@
 
 # ----------------------------------------------------------------------
 # Lost write with rule 2 on new requests only

@@ -22,6 +22,10 @@ const
   -- False gives one write-back per chain, at its end or at a retry
   WB_BY_DECISIONS      : true;
 
+  -- True gives other indices one park of a chain besides their one
+  -- command, so that a line can wait while the park register is full
+  OTHER_PARK_APART     : false;
+
   -- False gives release 1.1, without the park register
   PARK_REGISTER        : true;
 
@@ -47,6 +51,7 @@ const
   PARK_STALE           : true;
   PARK_JOINS           : true;
   PARK_ENDS_PASS       : true;
+  PARK_SWAP_STALE      : true;
 
   -- Line values: 0 is the zeroed line, 1 the dirty line present at start,
   -- and request k writes value k + 1, so values grow in acceptance order.
@@ -70,9 +75,9 @@ type
   HostChoice : 0..6;
   -- I2 preference: lookup read, write-back, read of another index
   ArbChoice  : 0..2;
-  -- Another index at L3: its pass ends, or its chain is parked for a line
-  -- of the index
-  OtherChoice : boolean;
+  -- Another index at L3: none, its pass ends (or its chain is parked for a
+  -- line of the index), or its chain changes places with the parked chain
+  OtherChoice : 0..2;
 
   Line : record
     valid : boolean;
@@ -167,6 +172,7 @@ var
 
   i2           : Register;
   other_commands : 0..OTHER_COMMANDS;
+  other_parks    : 0..1;
 
   l3           : L3State;
   l3_chain     : ChainId;
@@ -915,7 +921,11 @@ begin
       park_valid := true;
       park_foreign := true;
       park_decisions := 0;
-      other_commands := other_commands + 1;
+      if OTHER_PARK_APART then
+        other_parks := 1;
+      else
+        other_commands := other_commands + 1;
+      endif;
     endif;
     if chains[c].stale then
       RetryChain(c, NONE);
@@ -968,6 +978,15 @@ begin
        & (WB_RESERVED_AT_HEAD | !l3_written);
 end;
 
+-- Swap at the limit decision of a pass while the park register is full
+-- and no line waits. With a line waiting the next member is retried.
+function SwapAllowed(c : ChainId; limit : boolean) : boolean;
+begin
+  return PARK_REGISTER & PARK_ENDS_PASS & limit & park_valid & !rd_valid
+       & chains[c].state = LOADED & ChainHasMembers(c)
+       & (WB_RESERVED_AT_HEAD | !l3_written);
+end;
+
 -- Park: the write-back line is queued as at the end of a pass, and the
 -- chain keeps its members, so requests of the index still join it at I1.
 procedure Park(c : ChainId);
@@ -1008,14 +1027,19 @@ end;
 
 -- Resume: both beats back into the register, without a DRAM read. The
 -- chain of another index is decided at once, like its other lines.
-procedure Resume();
+procedure Resume(swap : boolean);
 var c : ChainId;
     i : WbId;
 begin
   if !park_foreign then
     cover "parked chain resumed" true;
+    cover "parked chain resumed by a swap" swap;
+    cover "stale chain resumed by a swap" swap & chains[park_chain].stale;
     c := park_chain;
     chains[c].state := LOADED;
+    if swap & !PARK_SWAP_STALE then
+      chains[c].stale := false;
+    endif;
     l3 := L3_DECIDE;
     l3_chain := c;
     l3_line := park_line;
@@ -1042,6 +1066,7 @@ end;
 -- L3: load a returned line or decide one request of the loaded chain
 procedure L3Step(other : OtherChoice);
 var c : ChainId;
+    limit : boolean;
 begin
   if l3 = L3_DECIDE then
     c := l3_chain;
@@ -1051,10 +1076,11 @@ begin
       RetryChain(c, NONE);
     elsif ChainHasMembers(c) then
       if PassEnds() then
-        cover "pass ended for a parked chain" park_valid & !rd_valid;
+        cover "pass ended at the limit while a chain is parked" park_valid;
         EndDecided(c);
         RetryChain(c, PASS_ENDED);
       else
+        limit := l3_pass = PASS_LIMIT - 1;
         if rd_valid then
           assert rd_decisions < PASS_LIMIT "another line waits past the pass limit";
           rd_decisions := rd_decisions + 1;
@@ -1072,6 +1098,13 @@ begin
             l3 := L3_OTHER;
           endif;
           LoadReturn(false);
+
+        -- Swap. The chain of another index leaves the park register and
+        -- holds the line register for any number of cycles.
+        elsif SwapAllowed(c, limit) then
+          cover "chain swapped with the parked chain" true;
+          Park(c);
+          l3 := L3_OTHER;
         endif;
       endif;
     else
@@ -1079,17 +1112,24 @@ begin
       ClearChain(c);
     endif;
 
+  -- Another index ends its pass, or swaps at its limit decision and
+  -- takes the park register back
   elsif l3 = L3_OTHER then
-    if other then
+    if other != 0 then
       l3 := L3_IDLE;
-      Resume();
+      Resume(other = 2);
+    endif;
+    if other = 2 then
+      park_valid := true;
+      park_foreign := true;
+      park_decisions := 0;
     endif;
 
   elsif l3 = L3_IDLE & park_valid then
-    Resume();
+    Resume(false);
 
   elsif l3 = L3_IDLE & rd_valid then
-    LoadReturn(other);
+    LoadReturn(other = 1);
   endif;
 end;
 
@@ -1161,16 +1201,26 @@ begin
   return i2.kind != C_NONE & cmd_count < CMD_DEPTH & !rd_valid;
 end;
 
-function OtherMayAct() : boolean;
+-- A swap of another index needs a chain of the index in the park
+-- register and no line waiting.
+function OtherMayAct(other : OtherChoice) : boolean;
 begin
   if !PARK_REGISTER then
     return false;
   endif;
   if l3 = L3_OTHER then
+    if other = 2 then
+      return PARK_ENDS_PASS & park_valid & !park_foreign & !rd_valid;
+    endif;
     return true;
   endif;
-  return l3 = L3_IDLE & rd_valid & !park_valid & other_commands < OTHER_COMMANDS
-       & rd.kind = C_READ;
+  if other != 1 | l3 != L3_IDLE | !rd_valid | park_valid | rd.kind != C_READ then
+    return false;
+  endif;
+  if OTHER_PARK_APART then
+    return other_parks = 0;
+  endif;
+  return other_commands < OTHER_COMMANDS;
 end;
 
 function DramCanExecute() : boolean;
@@ -1283,6 +1333,7 @@ begin
   undefine i2;
   i2.kind := C_NONE;
   other_commands := 0;
+  other_parks := 0;
   l3 := L3_IDLE;
   undefine l3_chain;
   undefine l3_line;
@@ -1349,7 +1400,7 @@ ruleset host : HostChoice; ready : boolean; arb : ArbChoice; other : OtherChoice
     (host = 0 | HostReady())
     & (!ready | DramTakes())
     & ArbAllowed(arb, ready)
-    & (!other | OtherMayAct())
+    & (other = 0 | OtherMayAct(other))
   ==>
   begin
     -- dram_cmd
