@@ -64,7 +64,7 @@ LIMIT_COVERS := -e '/^ *cover "chain retried at the pass limit"/d' \
 
 $(BUILD)/dcc_pipeline.m: dcc_pipeline.m | $(BUILD)
 	sed -e '/^ *cover "write-back queued at a park"/d' $(LIMIT_COVERS) $< > $@
-	! grep -q 'queued at a park\|at the limit\|at the pass limit\|rest of a pass' $@
+	! grep -Eq '^ *cover "(write-back queued at a park|chain retried at the pass|pass ended at the|rest of a pass)' $@
 
 # Another index parks a chain besides its one command, so that a line
 # waits while the park register is full. Its liveness pass runs past the
