@@ -54,6 +54,12 @@ pipeline-limit: $(BUILD)/dcc_pipeline_limit
 pipeline-wide: $(BUILD)/dcc_pipeline_wide
 	./verify.sh pass $< $<.log
 
+# The liveness pass of the two-slot run does not fit the time limit with
+# the swap back of another index, which the limit and wide runs keep.
+SWAP_BACK := -e 's/^\(  OTHER_SWAP_BACK *\): true;/\1: false;/' \
+             -e '/^ *cover "parked chain resumed by a swap"/d' \
+             -e '/^ *cover "stale chain resumed by a swap"/d'
+
 # With a batch of one, a merge is queued at its own decision, so no chain
 # is parked with a line to queue and that cover is dropped. With one act
 # of another index, no line waits while the park register is full, so the
@@ -63,7 +69,8 @@ LIMIT_COVERS := -e '/^ *cover "chain retried at the pass limit"/d' \
                 -e '/^cover "rest of a pass held by rule 2"/d'
 
 $(BUILD)/dcc_pipeline.m: dcc_pipeline.m | $(BUILD)
-	sed -e '/^ *cover "write-back queued at a park"/d' $(LIMIT_COVERS) $< > $@
+	sed -e '/^ *cover "write-back queued at a park"/d' $(LIMIT_COVERS) $(SWAP_BACK) $< > $@
+	grep -q '^  OTHER_SWAP_BACK *: false;' $@
 	! grep -Eq '^ *cover "(write-back queued at a park|chain retried at the pass|pass ended at the|rest of a pass)' $@
 
 # Another index parks a chain besides its one command, so that a line

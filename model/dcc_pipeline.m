@@ -26,6 +26,10 @@ const
   -- command, so that a line can wait while the park register is full
   OTHER_PARK_APART     : false;
 
+  -- False keeps the chain of another index, once resumed by a swap, from
+  -- swapping back
+  OTHER_SWAP_BACK      : true;
+
   -- False gives release 1.1, without the park register
   PARK_REGISTER        : true;
 
@@ -1210,7 +1214,7 @@ begin
   endif;
   if l3 = L3_OTHER then
     if other = 2 then
-      return PARK_ENDS_PASS & park_valid & !park_foreign & !rd_valid;
+      return OTHER_SWAP_BACK & PARK_ENDS_PASS & park_valid & !park_foreign & !rd_valid;
     endif;
     return true;
   endif;
