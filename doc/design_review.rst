@@ -381,11 +381,15 @@ must fail, or the counterexample run (Specification, section 12.4).
        the coverage or the write-back order of a parked chain would be
        found only by simulation.
      - high
-     - The pipeline model is being extended with the park register and
-       its pass ends. Until it runs, these rules rest on reading and on
-       the ECO bench, and section 12 says that the models leave them out.
-     - ``make model`` with the park register in ``model/dcc_pipeline.m``
-       (not yet run)
+     - The pipeline model holds the park register, the resume, the stale
+       mark of a parked chain and the swap at the pass limit, with the
+       hazards PARK_STALE, PARK_JOINS, PARK_ENDS_PASS and PARK_SWAP_STALE,
+       each of which fails with a counterexample. The batch of 4 and the
+       skid change no order and stay out of the models (model
+       description, section 8).
+     - ``make model`` (pipeline, limit and wide runs). Each counterexample
+       is a case of ``+test=park``: ``park_install``, ``park_resume``,
+       ``park_starve`` and ``park_swap_install``
    * - E-2
      - A completion taken behind queued beats while L3 holds a read hit
        for room in the skid. Every completion that waits enters in the
@@ -424,8 +428,8 @@ must fail, or the counterexample run (Specification, section 12.4).
        one in the same cycle (``pass_swap``), with no retry and no lost
        cycle. With a line waiting, the 17th request is retried as before
        (section 4.3).
-     - ``+test=park`` of ``make eco-bench``, case ``park_swap`` (being
-       added)
+     - ``+test=park`` of ``make eco-bench``, cases ``park_swap`` and
+       ``park_swap_alternate``, which a copy without the swap fails
    * - E-5
      - A chain resumed from the park register can be parked again after
        one decision, so its k-th request waits for k passes of other
