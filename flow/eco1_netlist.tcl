@@ -103,7 +103,7 @@ proc root {net} {
         if {[changed_cell [$inst getName]]} {
             return $net
         }
-        if {[string match BUF* $master]} {
+        if {[regexp {^(BUF|HB)} $master]} {
             set net [[$inst findITerm A] getNet]
             continue
         }
@@ -131,7 +131,7 @@ proc driver_chain {net} {
         }
         set inst [$driver getInst]
         lappend chain [$inst getName]
-        if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             break
         }
         set net [[$inst findITerm A] getNet]
@@ -140,22 +140,44 @@ proc driver_chain {net} {
 }
 
 # The scan inputs that a flop's output reaches through buffers
-proc chain_successors {net} {
+proc chain_successors {net {parity 0} {depth 0}} {
     set found {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
+        if {[$iterm isOutputSignal] || $depth > 8} {
             continue
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_*_buffer [$inst getName]]} {
+        if {([[$iterm getMTerm] getName] eq "SI" || [string match scan_out_*_buffer [$inst getName]]) && $parity == 0} {
             lappend found $iterm
-        } elseif {[string match BUF* $master] && ![changed_cell [$inst getName]]} {
-            lappend found {*}[chain_successors [[$inst findITerm Y] getNet]]
+        } elseif {[regexp {^(BUF|HB)} $master] && ![string match scan_*_buffer [$inst getName]]} {
+            lappend found {*}[chain_successors [[$inst findITerm Y] getNet] $parity [expr {$depth + 1}]]
+        } elseif {[string match INV* $master]} {
+            lappend found {*}[chain_successors [[$inst findITerm Y] getNet] [expr {1 - $parity}] [expr {$depth + 1}]]
         }
     }
     return $found
 }
+
+# The chains as they stand, by flop name, from each scan input buffer
+proc chain_orders {} {
+    set block [ord::get_db_block]
+    set orders {}
+    for {set chain 0} {[$block findInst "scan_in_${chain}_buffer"] ne "NULL"} {incr chain} {
+        set order {}
+        set next [chain_successors [[[$block findInst "scan_in_${chain}_buffer"] findITerm Y] getNet]]
+        while {[llength $next] == 1 && [[lindex $next 0] getMTerm] ne "NULL"
+               && [[[lindex $next 0] getMTerm] getName] eq "SI"} {
+            set inst [[lindex $next 0] getInst]
+            lappend order [$inst getName]
+            set next [chain_successors [[$inst findITerm QN] getNet]]
+        }
+        lappend orders $order
+    }
+    return $orders
+}
+
+set chains_before [chain_orders]
 
 # ----------------------------------------------------------------------
 # Patch
@@ -170,16 +192,7 @@ while {[gets $patch line] >= 0} {
     dict incr counts $op
     switch -- $op {
         S {
-            # A register that goes leaves its chain joined around it
-            set inst [$block findInst [lindex $fields 1]]
-            set scan_in [[$inst findITerm SI] getNet]
-            foreach successor [chain_successors [[$inst findITerm QN] getNet]] {
-                touch [$successor getNet]
-                $successor disconnect
-                $successor connect $scan_in
-            }
-            touch $scan_in
-            destroy_cell $inst
+            destroy_cell [$block findInst [lindex $fields 1]]
         }
         D {
             destroy_cell [$block findInst [lindex $fields 1]]
@@ -270,7 +283,7 @@ proc gate_above {iterm} {
         if {[string match ICG* $master]} {
             return [expr {[changed_cell [$inst getName]] ? $inst : ""}]
         }
-        if {![string match BUF* $master]} {
+        if {![regexp {^(BUF|HB)} $master]} {
             return ""
         }
         set net [[$inst findITerm A] getNet]
@@ -340,7 +353,13 @@ dict for {name gate} $register_gate {
     set inst [$block findInst $name]
     set clock [$inst findITerm CLK]
     set above [expr {[$clock getNet] eq "NULL" ? "" : [gate_above $clock]}]
-    set now [expr {$above eq "" ? ([$clock getNet] eq "NULL" ? "NONE" : "UNGATED") : [dict get $gate_of [$above getName]]}]
+    if {$above eq ""} {
+        set now [expr {[$clock getNet] eq "NULL" ? "NONE" : "UNGATED"}]
+    } elseif {[dict exists $gate_of [$above getName]]} {
+        set now [dict get $gate_of [$above getName]]
+    } else {
+        set now "UNMAPPED"
+    }
     if {$now ne $gate} {
         puts $moves "register\t$name\t$gate"
         incr wrong
@@ -372,11 +391,48 @@ foreach check $checks {
 }
 
 # ----------------------------------------------------------------------
+# Scan chains joined again
+# ----------------------------------------------------------------------
+
+# Each chain keeps its order. Where a link ran through a register that
+# went, or through a buffer or inverter of a changed unit, the next
+# register's scan input takes the output of the one before it.
+set relinked 0
+set chain 0
+foreach order $chains_before {
+    set previous [[[$block findInst "scan_in_${chain}_buffer"] findITerm Y] getNet]
+    foreach name $order {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set scan_in [$inst findITerm SI]
+        if {$scan_in ni [chain_successors $previous]} {
+            connect $inst SI $previous
+            incr relinked
+        }
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set tail [[$block findInst "scan_out_${chain}_buffer"] findITerm A]
+    if {$tail ni [chain_successors $previous]} {
+        connect [$tail getInst] A $previous
+        incr relinked
+    }
+    incr chain
+}
+puts "ECO netlist: $relinked scan links joined again"
+
+# ----------------------------------------------------------------------
 # Cells left without a purpose
 # ----------------------------------------------------------------------
 
 # Buffers, inverters and restructured gates of the layout flow that now
-# drive nothing go, and so do those above them
+# drive nothing go, and so do those above them. The enables of new clock
+# gates stay: their gates are placed in the clock step.
+set enable_nets {}
+dict for {gate net} $gate_enable {
+    dict set enable_nets $net 1
+}
 set swept 0
 set again 1
 while {$again} {
@@ -387,7 +443,7 @@ while {$again} {
             continue
         }
         set driver [driver_of $net]
-        if {$driver eq "" || [sinks $net] > 0} {
+        if {$driver eq "" || [sinks $net] > 0 || [dict exists $enable_nets $name]} {
             continue
         }
         set inst [$driver getInst]

@@ -185,7 +185,7 @@ class Database:
             master = self.master[inst]
             if inst.startswith(changed) or inst in stop:
                 return net
-            if master.startswith("BUF") and "A" in self.pins[inst]:
+            if master.startswith(("BUF", "HB")) and "A" in self.pins[inst]:
                 net = self.pins[inst]["A"]
                 continue
             if master.startswith("INV") and self.flow_cell(inst):
@@ -376,7 +376,7 @@ def main():
             inst = driver[0]
             if inst.startswith(prefixes):
                 return is_flop(db.master[inst])
-            if not db.master[inst].startswith(("BUF", "INV")):
+            if not db.master[inst].startswith(("BUF", "HB", "INV")):
                 return True
             net = db.pins[inst].get("A")
         return False
@@ -458,6 +458,9 @@ def main():
     # Bits that pass from one changed unit to another, by the new top
     top = modules(args.new_units, {args.top})[args.top]
     unit_bits = {inst: instance_bits(top, inst) for inst in units}
+    top_cells = cells_of(top)
+    top_driver = {pins.get("Y"): (master, pins.get("A")) for master, pins in top_cells.values()
+                  if master.startswith(("BUF", "INV"))}
     drivers_top = {}
     for inst, module in units.items():
         new_ports_bits = unit_bits[inst]
@@ -489,6 +492,14 @@ def main():
                 top_net = unit_bits[inst].get(net)
                 if top_net in drivers_top and drivers_top[top_net][1] != inst:
                     return drivers_top[top_net]
+                through = top_net
+                for _ in range(8):
+                    if through not in top_driver:
+                        break
+                    through = top_driver[through][1]
+                    if through in drivers_top and drivers_top[through][1] != inst:
+                        sys.exit(f"eco1_patch: {inst} reads {net} from another changed unit through "
+                                 "buffers of the top, which the patch does not follow")
                 return ("port", inst, net)
             return ("net", inst, net)
 
@@ -579,7 +590,7 @@ def main():
     for inst, master in db.master.items():
         # Buffers and inverters of the flow are taken through, not paired,
         # or an inverter pair could end up driving itself
-        flow_gate = db.flow_cell(inst) and not master.startswith(("BUF", "INV"))
+        flow_gate = db.flow_cell(inst) and not master.startswith(("BUF", "HB", "INV"))
         if not ((inst.startswith(prefixes) and inst in old_flat_cells) or flow_gate) \
                 or is_flop(master) or master.startswith("ICG"):
             continue
@@ -614,7 +625,11 @@ def main():
     removed = sorted(db_cells - taken - gates_db)
     removed_set = set(removed)
     for inst in removed:
-        ops.append(("S" if is_flop(db.master[inst]) else "D", inst))
+        if is_flop(db.master[inst]):
+            ops.append(("S", inst))
+    for inst in removed:
+        if not is_flop(db.master[inst]):
+            ops.append(("D", inst))
 
     # Names of new cells and nets never meet a name that stays
     used = set(db.master) - set(removed)
@@ -638,10 +653,10 @@ def main():
 
     new_nets = {}
     for full, (master, pins, out_pins) in new_cells.items():
-        if full not in created and not (full in matched and is_flop(master)):
+        if full not in created and not (full in matched and is_flop(master)) and not master.startswith("ICG"):
             continue
         for pin, key in pins.items():
-            if is_flop(master) and pin == "CLK":
+            if (is_flop(master) and pin == "CLK") or (master.startswith("ICG") and pin != "ENA"):
                 continue
             if key in net_map or key in new_nets:
                 continue
@@ -744,7 +759,9 @@ def main():
             if inst.startswith(prefixes) or inst in destroyed or inst in taken or not is_live(inst):
                 continue
             for pin, net in pins.items():
-                if db.direction[(inst, pin)] == "OUTPUT":
+                # Scan inputs follow their chain, which the patch joins
+                # around each register that goes
+                if db.direction[(inst, pin)] == "OUTPUT" or pin == "SI" or inst.startswith("scan_out_"):
                     continue
                 root = db.root(net, prefixes, destroyed)
                 driver = db.driver.get(root)

@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# eco1_repair.tcl
+# Repair of the new logic alone, at both corners
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/eco1_load.tcl
+
+# Routed cells and nets stay as they are: repair may only buffer and size
+# what the patch made or wired anew, whose nets carry no wires yet
+set held_cells 0
+set held_nets 0
+set free_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        $net setDoNotTouch 1
+        incr held_nets
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    set routed 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+            set routed 0
+            break
+        }
+    }
+    if {$routed} {
+        $inst setDoNotTouch 1
+        incr held_cells
+    } else {
+        lappend free_cells [$inst getName]
+    }
+}
+puts "ECO repair: $held_cells cells and $held_nets nets held, [llength $free_cells] cells free"
+
+estimate_parasitics -placement
+puts "ECO repair, before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+repair_design
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legal rows for the repair cells, with every other cell held
+set movable {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+        lappend movable $inst
+    }
+}
+hold_others $movable
+detailed_placement
+check_placement -verbose
+release_others
+foreach inst $movable {
+    unroute $inst
+}
+
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+estimate_parasitics -placement
+puts "ECO repair, after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(ECO1_OUT_ODB)
