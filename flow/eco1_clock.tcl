@@ -219,59 +219,82 @@ puts "ECO clock: $joined registers joined a copy of their gate, $ungated took a 
 # Tree buffers for the gates new to the design
 # ----------------------------------------------------------------------
 
-# Gates new to the design hang below the unit gate as the others do, at
-# the same depth: groups of them within 30 um get a tree buffer of their
-# own, driven by the nearest copy of the unit gate, beside the tree
-# builder's buffers there
-proc unit_gate_of {leaf} {
-    set net [[$leaf findITerm CLK] getNet]
-    for {set step 0} {$step < 16} {incr step} {
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            return ""
+# Gates new to the design hang below a unit gate as the others do, at
+# the same depth: each group of them within 30 um gets a copy of its unit
+# gate and a tree buffer below it, as the tree step builds them. The copy
+# takes a tap of the ungated tree where other unit gate copies hang, at
+# most two new ones a tap, so that no tap slows down.
+set ungated_taps {}
+set unit_copies {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match u_cg_* [$inst getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && ![dict exists $ungated_taps [$net getName]]} {
+            dict set ungated_taps [$net getName] 0
         }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return $inst
-        }
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
+        dict lappend unit_copies [lindex [split [$inst getName] .] 0] $inst
     }
-    return ""
+}
+
+proc tap_near {inst} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    dict for {name added} $::ungated_taps {
+        if {$added >= 2} {
+            continue
+        }
+        set driver [driver_of [[ord::get_db_block] findNet $name]]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] tx ty
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    dict incr ::ungated_taps $best
+    return [[ord::get_db_block] findNet $best]
 }
 
 set tree_buffers {}
 dict for {unit items} $untapped {
-    set sources {}
-    foreach leaf [dict get $unit_gates $unit] {
-        set source [unit_gate_of $leaf]
-        if {$source ne "" && [string match u_cg_* [$source getName]] && $source ni $sources} {
-            lappend sources $source
-        }
-    }
+    set unit_gate_name "u_cg_[string range $unit 2 end].u_icg"
+    set model [$block findInst $unit_gate_name]
     set number 0
     foreach group [split_cluster $items [expr {30 * $dbu}] 8] {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
-        set name "clkbuf_eco1_${unit}_[incr number]"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $name]
+        incr number
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster ICGx5_ASAP7_75t_L] "${unit_gate_name}_copy_eco1_$number"]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach pin {ENA SE} {
+            [$copy findITerm $pin] connect [[$model findITerm $pin] getNet]
+        }
+        [$copy findITerm CLK] connect [tap_near $copy]
+        set gated [odb::dbNet_create $block "${unit_gate_name}_copy_eco1_${number}_clock"]
+        [$copy findITerm GCLK] connect $gated
+
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_eco1_${unit}_$number"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        lassign [nearest $buffer $sources] source
-        [$buffer findITerm A] connect [[$source findITerm GCLK] getNet]
+        [$buffer findITerm A] connect $gated
         set output [odb::dbNet_create $block "clknet_eco1_${unit}_$number"]
         [$buffer findITerm Y] connect $output
         foreach item $group {
             [[lindex $item 0] findITerm CLK] connect $output
         }
-        set net [[$source findITerm GCLK] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach pin {ENA SE CLK} {
+            set net [[$copy findITerm $pin] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
         }
         lappend tree_buffers $buffer
-        lappend created $buffer
+        lappend created $copy $buffer
     }
 }
 puts "ECO clock: [llength $tree_buffers] tree buffers for gates new to the design"

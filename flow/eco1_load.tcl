@@ -13,6 +13,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 unset_case_analysis [get_ports scan_en]
+if {[info exists ::env(ECO1_EXTRA_SDC)]} {
+    foreach sdc $::env(ECO1_EXTRA_SDC) {
+        source $sdc
+    }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_wire_rc -clock -layer M5
 

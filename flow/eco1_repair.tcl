@@ -14,7 +14,9 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    if {[$net getWire] ne "NULL"} {
+    # Nets to the output ports stay free, so that repair can meet the
+    # ECO's output transition limit
+    if {[$net getWire] ne "NULL" && [llength [$net getBTerms]] == 0} {
         $net setDoNotTouch 1
         incr held_nets
     }
@@ -31,7 +33,7 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    if {$routed} {
+    if {$routed && ![string match output* [$inst getName]]} {
         $inst setDoNotTouch 1
         incr held_cells
     } else {
@@ -39,6 +41,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO repair: $held_cells cells and $held_nets nets held, [llength $free_cells] cells free"
+
+# A swap of threshold voltage keeps the pins where they are, so the
+# wires stay
+proc footprint {inst} {
+    return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]
+}
+
+set start_state {}
+foreach inst $free_cells {
+    set cell [$block findInst $inst]
+    dict set start_state $inst [list [$cell getLocation] [footprint $cell]]
+}
 
 estimate_parasitics -placement
 puts "ECO repair, before"
@@ -57,13 +71,22 @@ foreach inst [$block getInsts] {
         lappend movable $inst
     }
 }
+set before $start_state
 hold_others $movable
 detailed_placement
 check_placement -verbose
 release_others
+
+# Only cells that repair added, moved or sized lose their wires
+set changed 0
 foreach inst $movable {
-    unroute $inst
+    set state [list [$inst getLocation] [footprint $inst]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $state} {
+        unroute $inst
+        incr changed
+    }
 }
+puts "ECO repair: $changed cells added, moved or sized"
 
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
