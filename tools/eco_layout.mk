@@ -23,8 +23,11 @@ ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO1_WORK) \
             FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
+# The ECO's own port constraints, where the build has them
+ECO1_EXTRA_SDC := $(abspath $(wildcard constraints/eco1_ports.sdc))
+
 ECO1_ENV = ECO1_UNITS="$(foreach unit,$(ECO1_UNITS),$(firstword $(subst =, ,$(unit))))" \
-           ECO1_PATCH=$(ECO1_DIR)/patch.tsv ECO1_GATES=$(ECO1_DIR)/gates.tsv
+           ECO1_PATCH=$(ECO1_DIR)/patch.tsv ECO1_GATES=$(ECO1_DIR)/gates.tsv ECO1_EXTRA_SDC="$(ECO1_EXTRA_SDC)"
 
 # One ORFS session of an ECO step, timed, from one database to the next
 eco1_step = mkdir -p $(ECO1_LOGS) && start=$$(date +%s) && \
