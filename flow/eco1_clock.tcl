@@ -86,6 +86,25 @@ proc register_net {gate} {
     return $net
 }
 
+# Registers of a schedule row keep the row's own branch
+set ::row_patterns {}
+set schedule [open $::env(SKEW_SCHEDULE)]
+while {[gets $schedule line] >= 0} {
+    if {![regexp {^(#|pin_pattern|\s*$)} $line]} {
+        lappend ::row_patterns [lindex [split $line "\t"] 0]
+    }
+}
+close $schedule
+
+proc scheduled {pin_name} {
+    foreach pattern $::row_patterns {
+        if {[string match $pattern $pin_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc load_count {net} {
     return [expr {[llength [$net getITerms]] - 1}]
 }
@@ -139,17 +158,25 @@ dict for {name gate} $waiting {
     set inst [$block findInst $name]
     set unit [lindex [split $name .] 0]
     if {$gate eq "UNGATED"} {
-        lassign [nearest $inst [dict get $unit_gates $unit]] leaf
-        [$inst findITerm CLK] connect [[$leaf findITerm CLK] getNet]
+        set row_gate [$block findInst "u_cg_[string range $unit 2 end].u_icg_schedule"]
+        if {[scheduled "$name/CLK"] && $row_gate ne "NULL"} {
+            [$inst findITerm CLK] connect [register_net $row_gate]
+        } else {
+            lassign [nearest $inst [dict get $unit_gates $unit]] leaf
+            [$inst findITerm CLK] connect [[$leaf findITerm CLK] getNet]
+        }
         incr ungated
         continue
     }
     set placed 0
     if {[dict exists $instances_of $gate]} {
         set options {}
+        # A register of a schedule row joins its gate's row branch however
+        # far it stands, so that it keeps the row's offset
+        set row [scheduled "$name/CLK"]
         foreach copy [dict get $instances_of $gate] {
             set d [distance $inst $copy]
-            if {$d <= $span && [load_count [register_net $copy]] < $capacity} {
+            if {$row || ($d <= $span && [load_count [register_net $copy]] < $capacity)} {
                 lappend options [list $copy $d]
             }
         }
@@ -219,11 +246,13 @@ puts "ECO clock: $joined registers joined a copy of their gate, $ungated took a 
 # Tree buffers for the gates new to the design
 # ----------------------------------------------------------------------
 
-# Gates new to the design hang below a unit gate as the others do, at
-# the same depth: each group of them within 30 um gets a copy of its unit
-# gate and a tree buffer below it, as the tree step builds them. The copy
-# takes a tap of the ungated tree where other unit gate copies hang, at
-# most two new ones a tap, so that no tap slows down.
+# Gates new to the design hang below a unit gate as the others do: each
+# group of up to four of them within 20 um gets a copy of its unit gate,
+# which drives them without a buffer. With eight gates over 30 um the
+# copy took 50 ps and its gates 46 ps, against 37 and 27 ps in the
+# frozen tree. The copy takes a tap of the ungated tree where other unit
+# gate copies hang, at most three new ones a tap, so that no tap slows
+# down.
 set ungated_taps {}
 set unit_copies {}
 foreach inst [$block getInsts] {
@@ -236,35 +265,48 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each tap is judged by the arrival at its driver and its distance, early
+# taps first. The nearest tap was often the end of a chain of leaf buffers
+# that the tree builder added for a far branch, about 25 ps later than
+# the others, and the new registers then came 80 ps after the mean.
+estimate_parasitics -placement
+set ::tap_arrival {}
+dict for {name added} $ungated_taps {
+    set driver [driver_of [$block findNet $name]]
+    if {$driver ne ""} {
+        set pin [get_pins [string map {"\[" "\\\[" "\]" "\\\]"} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+        lassign [[$driver getInst] getLocation] tx ty
+        dict set ::tap_arrival $name [list [get_property $pin arrival_max_rise] $tx $ty]
+    }
+}
+set ::um [$block getDbUnitsPerMicron]
+
 proc tap_near {inst} {
     lassign [$inst getLocation] x y
     set best ""
-    set best_distance 1e18
-    dict for {name added} $::ungated_taps {
-        if {$added >= 2} {
+    set best_cost 1e18
+    dict for {name info} $::tap_arrival {
+        if {[dict get $::ungated_taps $name] >= 3} {
             continue
         }
-        set driver [driver_of [[ord::get_db_block] findNet $name]]
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] tx ty
-        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-        if {$distance < $best_distance} {
+        lassign $info arrival tx ty
+        set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $::um}]
+        set cost [expr {$arrival + 0.3 * $distance}]
+        if {$cost < $best_cost} {
             set best $name
-            set best_distance $distance
+            set best_cost $cost
         }
     }
     dict incr ::ungated_taps $best
     return [[ord::get_db_block] findNet $best]
 }
 
-set tree_buffers {}
+set unit_gate_copies {}
 dict for {unit items} $untapped {
     set unit_gate_name "u_cg_[string range $unit 2 end].u_icg"
     set model [$block findInst $unit_gate_name]
     set number 0
-    foreach group [split_cluster $items [expr {30 * $dbu}] 8] {
+    foreach group [split_cluster $items [expr {20 * $dbu}] 4] {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
         incr number
@@ -277,15 +319,8 @@ dict for {unit items} $untapped {
         [$copy findITerm CLK] connect [tap_near $copy]
         set gated [odb::dbNet_create $block "${unit_gate_name}_copy_eco1_${number}_clock"]
         [$copy findITerm GCLK] connect $gated
-
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "clkbuf_eco1_${unit}_$number"]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $gated
-        set output [odb::dbNet_create $block "clknet_eco1_${unit}_$number"]
-        [$buffer findITerm Y] connect $output
         foreach item $group {
-            [[lindex $item 0] findITerm CLK] connect $output
+            [[lindex $item 0] findITerm CLK] connect $gated
         }
         foreach pin {ENA SE CLK} {
             set net [[$copy findITerm $pin] getNet]
@@ -293,11 +328,11 @@ dict for {unit items} $untapped {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        lappend tree_buffers $buffer
-        lappend created $copy $buffer
+        lappend unit_gate_copies $copy
+        lappend created $copy
     }
 }
-puts "ECO clock: [llength $tree_buffers] tree buffers for gates new to the design"
+puts "ECO clock: [llength $unit_gate_copies] unit gate copies for gates new to the design"
 puts "ECO clock: [llength $created] new gate copies"
 
 # ----------------------------------------------------------------------
@@ -391,64 +426,6 @@ if {[llength $created]} {
 estimate_parasitics -placement
 report_clock_latency -clock {clk_core hclk} -digits 1
 report_clock_skew -setup -clock {clk_core hclk} -digits 1
-
-# Mean arrival of the registers that existed before, the target of the
-# new branches
-proc others_mean {skip} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock clk_core -clock_pins] {
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $skip $name] || [[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
-            continue
-        }
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-set target [others_mean $waiting]
-
-# Each tree buffer takes the size that brings its registers nearest the
-# mean of the others
-proc registers_of {buffer} {
-    set pins {}
-    foreach gate_pin [[[$buffer findITerm Y] getNet] getITerms] {
-        if {![$gate_pin isInputSignal]} {
-            continue
-        }
-        foreach load [[[[$gate_pin getInst] findITerm GCLK] getNet] getITerms] {
-            if {[$load isInputSignal]} {
-                lappend pins [get_pins [string map {"\[" "\\\[" "\]" "\\\]"} "[[$load getInst] getName]/CLK"]]
-            }
-        }
-    }
-    return $pins
-}
-
-proc mean_of {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / max(1, [llength $pins])}]
-}
-
-foreach buffer $tree_buffers {
-    set pins [registers_of $buffer]
-    set best [[$buffer getMaster] getName]
-    set best_error 1e9
-    foreach master {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set error [expr {abs([mean_of $pins] - $target)}]
-        if {$error < $best_error} {
-            set best $master
-            set best_error $error
-        }
-    }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
-}
 
 # Arrival of the registers that joined a gate, against the mean of the
 # other clk_core registers

@@ -33,7 +33,13 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    if {$routed && ![string match output* [$inst getName]]} {
+    set drives_port 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            set drives_port 1
+        }
+    }
+    if {$routed && !$drives_port} {
         $inst setDoNotTouch 1
         incr held_cells
     } else {
@@ -61,6 +67,32 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 repair_design
+
+# An output whose wire to the port is too long for the transition limit
+# gets a buffer beside its pin
+set port_buffers 0
+with_output_to_variable slews { report_check_types -max_slew -violators }
+foreach line [split $slews "\n"] {
+    if {![regexp {^(\S+)\s.*VIOLATED} $line -> name]} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, double([$core xMin]) / $dbu + 2.0), double([$core xMax]) / $dbu - 2.0)}]
+    set y [expr {min(max($y, double([$core yMin]) / $dbu + 1.0), double([$core yMax]) / $dbu - 1.0)}]
+    incr port_buffers
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+        -buffer_name "eco1_port_buffer_$port_buffers" -net_name "eco1_port_net_$port_buffers"
+}
+puts "ECO repair: $port_buffers outputs take a buffer beside their pin"
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 

@@ -647,7 +647,7 @@ def main():
         if master.startswith("TIE") and all(
                 new_cells_pin_is_gate_se(new_cells, pins[pin]) for pin in out_pins if pin in pins):
             continue
-        name = free(database_name("\\" + full), used)
+        name = free(database_name("\\" + full), used, used_nets)
         used.add(name)
         created[full] = name
 
@@ -668,7 +668,7 @@ def main():
             ops.append(("N", name))
 
     for cell, master, out_pin, net, inputs in rebuilt:
-        name = free(cell, used)
+        name = free(cell, used, used_nets)
         used.add(name)
         ops.append(("N", net))
         x, y = centre_of([db.location[d[0]] for n in inputs.values() for d in [db.driver.get(n)] if d])
@@ -795,7 +795,7 @@ def main():
             pass
         elif inverted:
             inverter_count += 1
-            name = free(f"{prefixes[0]}eco1_output_inverter_{inverter_count}", used)
+            name = free(f"{prefixes[0]}eco1_output_inverter_{inverter_count}", used, used_nets)
             used.add(name)
             net = free(f"{name}_net", used, used_nets)
             used_nets.add(net)
