@@ -36,9 +36,10 @@ eco1_step = mkdir -p $(ECO1_LOGS) && start=$$(date +%s) && \
             || { tail -30 $(ECO1_LOGS)/$(1).console; exit 1; }; \
             echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_DIR)/runtimes.txt
 
-.PHONY: eco-layout eco-layout-picture
+# The sign-off inputs, for the top-level target eco-layout
+ECO1_OUTPUTS := $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.v
 
-eco-layout: $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.v
+.PHONY: eco-layout-picture
 
 # ----------------------------------------------------------------------
 # Patch of the changed units
