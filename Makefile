@@ -7,10 +7,11 @@
 
 include tools/flow.mk
 include tools/eco.mk
+include tools/eco_layout.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
         equivalence early flow-ci picture model signoff own-checks views check-views ci \
-        eco-src eco-synth eco-equivalence eco-bench eco-ci
+        eco-src eco-synth eco-equivalence eco-bench eco-ci eco-layout eco-signoff
 
 # ----------------------------------------------------------------------
 # Stages
@@ -178,3 +179,28 @@ eco-ci: $(ECO_SOURCES)
 	@mkdir -p $(dir $(ECO_CI_DIR))
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) --only $(ECO_CI_GROUPS) --out $(ECO_CI_DIR) > $(ECO_CI_DIR).log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL|N/A) |^ {8}|^SIGNOFF" $(ECO_CI_DIR).log; exit $$status
+
+# ----------------------------------------------------------------------
+# ECO 1 layout and sign-off
+# ----------------------------------------------------------------------
+
+# The ECO's layout is a script on the final database of the plain build,
+# with the ECO's synthesis of the patched copy
+eco-layout: gds eco-synth
+	$(MAKE) $(ECO1_OUTPUTS)
+
+ECO_CHECK_FILES = RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)"
+ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+
+# The sign-off command on the ECO's configuration, then the own checks on
+# the ECO's database and its views. The views' rules must not remake the
+# ECO's GDS through the plain flow's stages, which the ECO has not run.
+eco-signoff: eco-layout
+	@mkdir -p build/signoff
+	status=0; \
+	$(SIGNOFF) run signoff/dcc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/dcc_eco1.log 2>&1 || status=1; \
+	tail -1 build/signoff/dcc_eco1.log; \
+	$(MAKE) own-checks BUILD_DIR=$(BUILD_DIR)/eco $(ECO_CHECK_FILES) || status=1; \
+	$(MAKE) views check-views BUILD_DIR=$(BUILD_DIR)/eco -o $(ECO1_DIR)/final.gds || status=1; \
+	exit $$status
