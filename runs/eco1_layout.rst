@@ -144,9 +144,13 @@ figures come from the final report without derate; the own checks, which
 derate, were not run. All 34 flops over 350 ps are ``skid_data`` registers of
 ``u_rsp_merge``, and the earliest unscheduled flops are new ``park_coverage``
 and ``park_data`` registers of ``u_lookup`` (from 257.2 ps), whose gate copies
-took the earliest taps. The next step is to choose each new copy's tap by
-the arrival of its own registers on a new estimate, as ``flow/skew.tcl`` does
-for late branches, instead of by the arrival at the tap.
+took the earliest taps. A sixth try chose the tap of each copy whose
+registers came out more than 10 ps from the mean by the arrival of those
+registers on a new estimate, as the late-branch pull-in of the tree step
+does. It moved 36 copies, but the latest new register went from 353.3 to
+354.6 ps on the estimate, so the try was stopped before repair and left out
+of the scripts. The late registers are late below their copy, in the gate
+and its 16 registers, not at the tap.
 
 Utilization reads 62% in the final report, at the top of the allowed band.
 The sign-off command was run with ``--only frozen`` (section 5); nothing
