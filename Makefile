@@ -194,13 +194,15 @@ ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open
 ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
 
 # The sign-off command on the ECO's configuration, then the own checks on
-# the ECO's database and its views. The views' rules must not remake the
-# ECO's GDS through the plain flow's stages, which the ECO has not run.
+# the ECO's database and its views. The ECO's routed database stands in
+# for the plain flow's 5_route.odb, so the views' rules are told not to
+# remake it, or its GDS, through stages that the ECO has not run.
 eco-signoff: eco-layout
 	@mkdir -p build/signoff
 	status=0; \
 	$(SIGNOFF) run signoff/dcc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/dcc_eco1.log 2>&1 || status=1; \
 	tail -1 build/signoff/dcc_eco1.log; \
 	$(MAKE) own-checks BUILD_DIR=$(BUILD_DIR)/eco $(ECO_CHECK_FILES) || status=1; \
-	$(MAKE) views check-views BUILD_DIR=$(BUILD_DIR)/eco -o $(ECO1_DIR)/final.gds || status=1; \
+	$(MAKE) views check-views BUILD_DIR=$(BUILD_DIR)/eco -o $(ECO1_RESULTS)/5_route.odb -o $(ECO1_DIR)/final.gds \
+	    || status=1; \
 	exit $$status
