@@ -220,7 +220,14 @@ def scan_twin(master):
 # out, gates remapped), so a net's name in the database does not always
 # carry the signal of that name in the old netlist. Nets are therefore
 # compared by their values under random register and port values.
-WIDTH = 512
+#
+# Uniform values alone leave a wide OR or AND constant: the unit clock
+# enable of u_lookup and its event_hit flag both came out constant, so a
+# load of the enable was moved to event_hit. Each word therefore holds
+# blocks of 512 values drawn with a different chance of a one.
+BLOCK = 512
+DENSITIES = (("and", 1), ("and", 3), ("or", 3), ("and", 5), ("or", 5))
+WIDTH = BLOCK * len(DENSITIES)
 MASK = (1 << WIDTH) - 1
 COMPILED = {}
 
@@ -261,13 +268,29 @@ def liberty_functions(paths):
 
 
 def random_word(key, seed):
+    """Random values of one signal: a one with a chance of 1/2, 1/8, 7/8,
+    1/32 and 31/32, one block each."""
     import hashlib
-    digest = b""
-    counter = 0
-    while len(digest) * 8 < WIDTH:
-        digest += hashlib.blake2b(f"{seed}:{key}:{counter}".encode(), digest_size=64).digest()
-        counter += 1
-    return int.from_bytes(digest, "little") & MASK
+    word = 0
+    for block, (combine, terms) in enumerate(DENSITIES):
+        value = None
+        for term in range(terms):
+            digest = hashlib.blake2b(f"{seed}:{key}:{block}:{term}".encode(), digest_size=BLOCK // 8).digest()
+            part = int.from_bytes(digest, "little")
+            if value is None:
+                value = part
+            elif combine == "and":
+                value &= part
+            else:
+                value |= part
+        word |= value << (block * BLOCK)
+    return word
+
+
+def near_constant(value):
+    """True for a value that too few patterns tell from a constant."""
+    ones = bin(value).count("1")
+    return min(ones, WIDTH - ones) < 32
 
 
 def simulate(cells, functions, free_value, start):
@@ -395,7 +418,7 @@ def main():
                 if net in candidates:
                     return net, inverted
             roots = [net for net in candidates if db.root(net, prefixes) == net]
-            if len(candidates) > 1 and min(bin(wanted).count("1"), WIDTH - bin(wanted).count("1")) < 32:
+            if len(candidates) > 1 and near_constant(wanted):
                 ambiguous.append(flat_net)
             return (roots or candidates)[0], inverted
         return None, False
@@ -415,6 +438,7 @@ def main():
 
     rebuilt = []
     rebuilt_nets = {}
+    rebuilt_names = {}
 
     def rebuild(flat_net, depth=0):
         """A net that the layout's restructuring absorbed: its driver of
@@ -429,15 +453,34 @@ def main():
             for input_pin, net in pins.items():
                 if input_pin in outputs[master]:
                     continue
-                roots = database_roots(net, False) or [rebuild(net, depth + 1)]
+                if net in port_of_flat:
+                    inputs[input_pin] = target(port_of_flat[net])
+                    continue
+                roots = [root for root in database_roots(net, False)
+                         if root not in db.driver or db.driver[root][0] not in destroyed]
+                roots = roots or [rebuild(net, depth + 1)]
                 if roots[0] is None:
                     return None
                 inputs[input_pin] = roots[0]
-            name = f"{flat_net}_eco1"
+            if flat_net not in rebuilt_names:
+                rebuilt_names[flat_net] = free(f"{flat_net}_eco1", used, used_nets)
+                used_nets.add(rebuilt_names[flat_net])
+            name = rebuilt_names[flat_net]
             rebuilt.append((cell, master, pin, name, inputs))
             rebuilt_nets[flat_net] = name
             return name
         return None
+
+    def flat_nets_read(readers):
+        """Nets of the old flat netlist on the readers' pins, or on the
+        pins of the cells they were cloned from."""
+        nets = set()
+        for inst, pin in readers:
+            cell = inst if inst in old_flat_cells else re.sub(r"_copy_\d+$", "", inst)
+            net = old_flat_cells.get(cell, (None, {}))[1].get(pin)
+            if net is not None:
+                nets.add(net)
+        return nets
 
     def external_sinks(flat_net):
         sinks = [(cell, pin) for cell, pin in old_flat_pins.get(flat_net, [])
@@ -453,6 +496,7 @@ def main():
     gates_new = {}
     flop_gate = {}
     port_outputs = []
+    port_of_flat = {}
     inverters = []
 
     # Bits that pass from one changed unit to another, by the new top
@@ -544,6 +588,7 @@ def main():
                 if bit not in port_net:
                     sys.exit(f"eco1_patch: output {bit} of {inst} has no net in the database")
                 port_outputs.append((key, sig_old.get(port_net[bit])))
+                port_of_flat[port_net[bit]] = key
 
         # Clock gates of the new unit and the register behind each
         for full, (master, pins, out_pins) in new_cells.items():
@@ -667,17 +712,9 @@ def main():
             new_nets[key] = name
             ops.append(("N", name))
 
-    for cell, master, out_pin, net, inputs in rebuilt:
-        name = free(cell, used, used_nets)
-        used.add(name)
-        ops.append(("N", net))
-        x, y = centre_of([db.location[d[0]] for n in inputs.values() for d in [db.driver.get(n)] if d])
-        ops.append(("C", name, master, str(x), str(y)))
-        ops.append(("W", name, out_pin, net))
-        for input_pin, input_net in inputs.items():
-            ops.append(("W", name, input_pin, input_net))
-
     def target(key):
+        if key[0] == "rebuilt":
+            return key[1]
         return net_map.get(key, new_nets.get(key))
 
     # Initial places: the mean of the placed cells that a new cell shares
@@ -743,17 +780,37 @@ def main():
                     live[inst] = True
         return live[inst]
 
-    port_by_value = {}
+    port_by_value = collections.defaultdict(list)
     for key, value in port_outputs:
-        if value is not None:
-            port_by_value.setdefault(value, key)
+        if value is not None and key not in port_by_value[value]:
+            port_by_value[value].append(key)
+
+    def named_ports(readers):
+        """Output ports of the units that the readers read in the old flat
+        netlist."""
+        return {port_of_flat[net] for net in flat_nets_read(readers) if net in port_of_flat}
     kept_driver = lambda net: net in db.driver and db.driver[net][0] not in destroyed
+
+    def fed_by_removed(net):
+        for _ in range(64):
+            driver = db.driver.get(net)
+            if driver is None:
+                return False
+            if driver[0] in destroyed:
+                return True
+            if not db.master[driver[0]].startswith(("BUF", "HB", "INV")):
+                return False
+            net = db.pins[driver[0]].get("A")
+        return True
     inverter_count = 0
 
     # A gate of the layout flow that reads signals of the units alone and
     # no port's is taken into the patch, and its own output is resolved
     # in the next round
     for round_number in range(12):
+        ambiguous_borders = []
+        rebuilt.clear()
+        rebuilt_nets.clear()
         border = collections.defaultdict(list)
         for inst, pins in db.pins.items():
             if inst.startswith(prefixes) or inst in destroyed or inst in taken or not is_live(inst):
@@ -771,17 +828,45 @@ def main():
         unresolved = []
         for root, readers in sorted(border.items()):
             value = sig_db.get(root)
-            if value in port_by_value:
-                resolved.append((root, port_by_value[value], False))
-            elif value is not None and (MASK ^ value) in port_by_value:
-                resolved.append((root, port_by_value[MASK ^ value], True))
-            else:
-                same = [net for net in by_sig.get(value, []) if kept_driver(net) and usable(net)] \
-                    if value is not None else []
-                if same:
-                    resolved.append((root, same[0], None))
-                else:
-                    unresolved.append(root)
+            if value is None:
+                unresolved.append(root)
+                continue
+            candidates = [(key, False) for key in port_by_value.get(value, [])] + \
+                         [(key, True) for key in port_by_value.get(MASK ^ value, [])]
+            # A near-constant value can belong to an unrelated signal: the
+            # enable of u_lookup's unit gate was once moved to event_hit
+            # that way. The port that the readers read in the old netlist
+            # decides. Ports that share a value that is not near-constant
+            # carry the same signal.
+            named = [(key, inverted) for key, inverted in candidates if key in named_ports(readers)]
+            if named:
+                candidates = named
+            elif near_constant(value):
+                candidates = []
+            if candidates:
+                resolved.append((root, candidates[0][0], candidates[0][1]))
+                continue
+
+            # A kept net of the same value, unless it is a buffered copy of
+            # the root itself or of other logic that the patch removes
+            same = [net for net in by_sig.get(value, [])
+                    if kept_driver(net) and usable(net) and not fed_by_removed(net)]
+            if same and not near_constant(value):
+                resolved.append((root, same[0], None))
+                continue
+
+            # The net that the readers read in the old netlist, made again
+            # where the flow absorbed its driver into its own gates (the
+            # unit gate enables of u_cg_lookup and u_cg_rsp_merge)
+            remade = [(net, sig_old.get(net) == MASK ^ value) for net in sorted(flat_nets_read(readers))
+                      if net not in port_of_flat and sig_old.get(net) in (value, MASK ^ value)]
+            name = rebuild(remade[0][0]) if len(remade) == 1 else None
+            if name is not None:
+                resolved.append((root, ("rebuilt", name), remade[0][1]))
+                continue
+            if near_constant(value):
+                ambiguous_borders.append(root)
+            unresolved.append(root)
         pulled = {inst for root in unresolved for inst, _ in border[root] if db.flow_cell(inst)}
         if not pulled:
             break
@@ -789,6 +874,16 @@ def main():
             destroyed.add(inst)
             removed.append(inst)
             ops.append(("D", inst))
+
+    for cell, master, out_pin, net, inputs in rebuilt:
+        name = free(cell, used, used_nets)
+        used.add(name)
+        ops.append(("N", net))
+        x, y = centre_of([db.location[d[0]] for n in inputs.values() for d in [db.driver.get(n)] if d])
+        ops.append(("C", name, master, str(x), str(y)))
+        ops.append(("W", name, out_pin, net))
+        for input_pin, input_net in inputs.items():
+            ops.append(("W", name, input_pin, input_net))
 
     for root, wanted, inverted in resolved:
         if inverted is None:
@@ -840,7 +935,7 @@ def main():
         f"clock gates: {len(gates_new)} in the new units, {len(gates_db)} in the database",
         f"nets: {len(new_nets)} created, {sum(1 for op in ops if op[0] == 'M')} nets outside moved to a new driver",
         f"borders: {len(border)} nets read outside, {inverter_count} output and {len(inverters)} input inverters, "
-        f"{len(unresolved)} unresolved, {len(ambiguous)} ambiguous signals",
+        f"{len(unresolved)} unresolved ({len(ambiguous_borders)} ambiguous), {len(ambiguous)} ambiguous signals",
     ]
     with open(args.summary, "w") as out:
         out.write("\n".join(lines) + "\n")
