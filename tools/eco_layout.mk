@@ -36,8 +36,9 @@ eco1_step = mkdir -p $(ECO1_LOGS) && start=$$(date +%s) && \
             || { tail -30 $(ECO1_LOGS)/$(1).console; exit 1; }; \
             echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(ECO1_DIR)/runtimes.txt
 
-# The sign-off inputs, for the top-level target eco-layout
-ECO1_OUTPUTS := $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.v
+# The sign-off inputs and the comparison of the clock step's netlist, for
+# the top-level target eco-layout
+ECO1_OUTPUTS := $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds $(ECO1_DIR)/final.v $(ECO1_DIR)/compare.txt
 
 .PHONY: eco-layout-picture
 
@@ -86,6 +87,19 @@ $(ECO1_RESULTS)/eco1_3_clock.odb: $(ECO1_RESULTS)/eco1_2_place.odb flow/eco1_clo
 $(ECO1_RESULTS)/eco1_4_repair.odb: $(ECO1_RESULTS)/eco1_3_clock.odb flow/eco1_repair.tcl flow/eco1_load.tcl
 	$(call eco1_step,eco1_repair,$<,$@)
 	@grep -E "^ECO repair|^worst slack|^tns" $(ECO1_LOGS)/eco1_repair.console
+
+# The clock step's netlist against the ECO netlist, with every register
+# clocked through its gates, so that a wrong gate enable also shows
+$(ECO1_DIR)/compare.txt: $(ECO1_RESULTS)/eco1_3_clock.odb $(ECO1_SYNTH)/$(DESIGN).v flow/eco1_dump.tcl \
+                         scripts/eco1_compare.py scripts/eco1_patch.py
+	env ECO1_START_ODB=$< ECO1_DUMP=$(ECO1_DIR)/clock_dump.tsv ECO1_MASTERS=$(ECO1_DIR)/clock_masters.txt \
+	    $(LAYPNR) -exit -no_init flow/eco1_dump.tcl > $(ECO1_DIR)/compare_dump.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/compare_dump.log; exit 1; }
+	python3 scripts/eco1_compare.py --dump $(ECO1_DIR)/clock_dump.tsv --netlist $(ECO1_SYNTH)/$(DESIGN).v \
+	    --output-pins $(ECO1_DIR)/clock_masters.txt --liberty $(ECO1_LIBERTY) --report $@.tmp \
+	    > $(ECO1_DIR)/compare.log 2>&1 || { head -30 $(ECO1_DIR)/compare.log; exit 1; }
+	mv $@.tmp $@
+	@head -4 $@
 
 # The routed database takes the place of the flow's 5_route.odb, so that
 # the project's own timing ECO runs on it as on the frozen design
