@@ -265,47 +265,131 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each tap is judged by the arrival at its driver and its distance, early
-# taps first. The nearest tap was often the end of a chain of leaf buffers
-# that the tree builder added for a far branch, about 25 ps later than
-# the others, and the new registers then came 80 ps after the mean.
+# A copy takes the nearest tap of the early half, at most three new copies
+# a tap. Below the early taps the frozen unit gates drive one or two tree
+# buffers before their leaf gates, and a copy, which drives its leaf gates
+# directly, then brings its registers near the mean. Taps over 30 ps
+# before the median are upper tree buffers that also drive a unit gate.
+# The distance counts to the nearest pin of the tap's net, where the new
+# wire starts. Picking the earliest taps at 0.3 ps/um let copies hang up
+# to 170 um from their tap, which doubled the wire of 34 taps and raised
+# their slew from 50 to 140 ps, so that every register below them came
+# late (run 5).
+set tap_window 30.0
 estimate_parasitics -placement
-set ::tap_arrival {}
+set ::taps {}
 dict for {name added} $ungated_taps {
-    set driver [driver_of [$block findNet $name]]
-    if {$driver ne ""} {
-        set pin [get_pins [string map {"\[" "\\\[" "\]" "\\\]"} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
-        lassign [[$driver getInst] getLocation] tx ty
-        dict set ::tap_arrival $name [list [get_property $pin arrival_max_rise] $tx $ty]
+    set net [$block findNet $name]
+    set latest ""
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [[$iterm getInst] getLocation]
+        if {[$iterm isInputSignal] && [string match u_cg_* [[$iterm getInst] getName]]} {
+            set pin [get_pins [string map {"\[" "\\\[" "\]" "\\\]"} "[[$iterm getInst] getName]/CLK"]]
+            set arrival [get_property $pin arrival_max_rise]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    if {$latest ne ""} {
+        dict set ::taps $name [list $latest $points]
     }
 }
+set arrivals [lsort -real [lmap {name info} $::taps { lindex $info 0 }]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set ::um [$block getDbUnitsPerMicron]
+set ::open_taps {}
+dict for {name info} $::taps {
+    set arrival [lindex $info 0]
+    if {$arrival <= $median && $arrival >= $median - $tap_window} {
+        lappend ::open_taps $name
+    }
+}
+puts [format "ECO clock: %d of %d taps open, unit gates %.1f to %.1f ps" \
+    [llength $::open_taps] [dict size $::taps] [expr {$median - $tap_window}] $median]
 
 proc tap_near {inst} {
     lassign [$inst getLocation] x y
     set best ""
-    set best_cost 1e18
-    dict for {name info} $::tap_arrival {
+    set best_distance 1e18
+    foreach name $::open_taps {
         if {[dict get $::ungated_taps $name] >= 3} {
             continue
         }
-        lassign $info arrival tx ty
-        set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $::um}]
-        set cost [expr {$arrival + 0.3 * $distance}]
-        if {$cost < $best_cost} {
-            set best $name
-            set best_cost $cost
+        foreach point [lindex [dict get $::taps $name] 1] {
+            lassign $point px py
+            set distance [expr {double(abs($px - $x) + abs($py - $y)) / $::um}]
+            if {$distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
         }
     }
-    dict incr ::ungated_taps $best
-    return [[ord::get_db_block] findNet $best]
+    return [list $best $best_distance]
+}
+
+# A copy farther than 20 um from an open tap would load the tap with a
+# long wire, which the ASAP7 clock layers make slow whatever drives it: a
+# BUFx8 at the tap took 80 ps over 127 um to one copy. Such copies are
+# grouped instead (within 30 um, at most six), and each group gets a leaf
+# buffer of the tree's own cell on the nearest trunk net that feeds leaf
+# buffers, at most two new ones a trunk net. Each of these copies drives
+# its leaf gates through a buffer of its own, as the frozen unit gates
+# do, so that its registers see the same number of stages as theirs.
+set tap_reach   20.0
+set group_span  [expr {round(30 * $dbu)}]
+set group_count 6
+set leaf_buffer BUFx12f_ASAP7_75t_SL
+
+set trunk_points {}
+set ::trunk_added {}
+foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match clkbuf_*__0005_ [[$driver getInst] getName]]
+        || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set feeds_leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_leaf_*__0005_ [[$iterm getInst] getName]]} {
+            set feeds_leaf 1
+        }
+    }
+    if {$feeds_leaf} {
+        dict set ::trunk_added [$net getName] 0
+        foreach iterm [$net getITerms] {
+            lappend trunk_points [list $net {*}[[$iterm getInst] getLocation]]
+        }
+    }
+}
+
+proc trunk_near {x y} {
+    set best ""
+    set best_distance 1e18
+    foreach point $::trunk_points {
+        lassign $point net px py
+        if {[dict get $::trunk_added [$net getName]] >= 2} {
+            continue
+        }
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best [expr {double($best_distance) / $::um}]]
 }
 
 set unit_gate_copies {}
+set leaf_buffers {}
+set on_taps 0
+set farthest 0.0
 dict for {unit items} $untapped {
     set unit_gate_name "u_cg_[string range $unit 2 end].u_icg"
     set model [$block findInst $unit_gate_name]
     set number 0
+    set far {}
     foreach group [split_cluster $items [expr {20 * $dbu}] 4] {
         set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
         set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
@@ -316,24 +400,77 @@ dict for {unit items} $untapped {
         foreach pin {ENA SE} {
             [$copy findITerm $pin] connect [[$model findITerm $pin] getNet]
         }
-        [$copy findITerm CLK] connect [tap_near $copy]
+        lassign [tap_near $copy] tap distance
+        if {$tap ne "" && $distance <= $tap_reach} {
+            [$copy findITerm CLK] connect [$block findNet $tap]
+            dict incr ::ungated_taps $tap
+            incr on_taps
+            set farthest [expr {max($farthest, $distance)}]
+        } else {
+            lappend far [list $copy $x $y]
+        }
         set gated [odb::dbNet_create $block "${unit_gate_name}_copy_eco1_${number}_clock"]
         [$copy findITerm GCLK] connect $gated
         foreach item $group {
             [[lindex $item 0] findITerm CLK] connect $gated
         }
-        foreach pin {ENA SE CLK} {
-            set net [[$copy findITerm $pin] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
         lappend unit_gate_copies $copy
         lappend created $copy
     }
+
+    if {![llength $far]} {
+        continue
+    }
+    set number 0
+    foreach group [split_cluster $far $group_span $group_count] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group])}]
+        incr number
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] "${unit_gate_name}_eco1_leaf_$number"]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lassign [trunk_near $x $y] trunk distance
+        dict incr ::trunk_added [$trunk getName]
+        [$buffer findITerm A] connect $trunk
+        if {[$trunk getWire] ne "NULL"} {
+            odb::dbWire_destroy [$trunk getWire]
+        }
+        set driven [odb::dbNet_create $block "${unit_gate_name}_eco1_leaf_${number}_clock"]
+        [$buffer findITerm Y] connect $driven
+        foreach item $group {
+            lassign $item copy cx cy
+            [$copy findITerm CLK] connect $driven
+            set gated [[$copy findITerm GCLK] getNet]
+            set driver [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] "[$copy getName]_driver"]
+            $driver setLocation $cx $cy
+            $driver setPlacementStatus PLACED
+            set leaves [odb::dbNet_create $block "[$copy getName]_leaves"]
+            foreach iterm [$gated getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $leaves
+                }
+            }
+            [$driver findITerm A] connect $gated
+            [$driver findITerm Y] connect $leaves
+            lappend created $driver
+        }
+        lappend leaf_buffers [format "%s %.1f um" [$trunk getName] $distance]
+        lappend created $buffer
+    }
 }
-puts "ECO clock: [llength $unit_gate_copies] unit gate copies for gates new to the design"
-puts "ECO clock: [llength $created] new gate copies"
+foreach copy $unit_gate_copies {
+    foreach pin {ENA SE CLK} {
+        set net [[$copy findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts [format "ECO clock: %d unit gate copies for gates new to the design, %d on open taps up to %.1f um away" \
+    [llength $unit_gate_copies] $on_taps $farthest]
+puts "ECO clock: [llength $leaf_buffers] leaf buffers for the others: [join $leaf_buffers {, }]"
+puts "ECO clock: [llength $created] new gate copies and clock buffers"
 
 # ----------------------------------------------------------------------
 # Gates and tree buffers left without a load
