@@ -178,3 +178,158 @@ It took 340 s and ended:
 
 The first such run, on run 3, failed before comparing anything: its netlist
 read stopped on a new cell that had the name of a kept net.
+
+6. Clock targets, run 7
+=======================
+
+Run 7 changes only how the unit gate copies of the new gates reach the
+tree (``flow/eco1_clock.tcl``). It starts from the placement database of
+run 5, and repair, routing, the timing ECO and the finish were run again.
+Every arrival in this section comes from the own check's arrival script
+(late derate, SS), on extracted parasitics unless it says estimate.
+
+6.1 Cause
+---------
+
+Run 5 hung its 100 unit gate copies three to a tap on 34 taps, chosen by
+tap arrival plus 0.3 ps/um. The copies stood 54.4 um from their tap on
+average, where the nearest tap of any kind was 10.0 um away. The copies
+of the three latest ``skid_data`` groups stood 94 to 137 um from their
+tap, and the farthest copy 170 um. The worst taps then drove twice their
+wire at nearly three times the slew. The table below
+follows the latest register of run 5 and a frozen register on the same tap
+(``clkbuf_leaf_32__0005_``), with the arrival at each clock pin and the
+slew there in parentheses.
+
+================================ ===================== ===================== =====================
+Clock pin                        skid_data[1297],      pick_above[17],       pick_above[17],
+                                 run 5                 release 1.1           run 5
+================================ ===================== ===================== =====================
+tap buffer input                 189.9 ps              190.4 ps              189.9 ps
+unit gate copy                   260.3 ps (130.5 ps)   225.4 ps (45.7 ps)    244.9 ps (96.7 ps)
+leaf gate                        312.5 ps              280.4 ps              305.2 ps
+register                         358.6 ps              322.5 ps              347.4 ps
+================================ ===================== ===================== =====================
+
+The tap net carried 10 loads on 99.5 um of wire in release 1.1 and 13 loads
+on 208.0 um in run 5, so the tap stage went from 35 to 70 ps. The new
+ICGx5 copy, which drives three leaf gates over 24 um, took 52 ps at its
+input slew of 130 ps, and its ICGx3 leaf gate with 16 registers over 26 um
+took 46 ps. The delay that shows below the copy is thus set by the wire at
+its input. The frozen registers under the same taps came 6.3 ps later on
+average than in release 1.1, and up to 25.2 ps later
+(``u_tracker.state[95]``). The earliest registers (``park_coverage``, from
+257.2 ps) hung on a copy that took the level-4 trunk buffer
+``clkbuf_4_1__f__0005_`` as its tap, which also drives a unit gate.
+
+6.2 Tries at the clock step
+---------------------------
+
+Each try was judged on the clock step's database with placement
+estimates, which read 14 to 21 ps above extraction. The final database of
+release 1.1 reads 350.5 ps latest and 42.4 ps spread on the same estimate,
+so a try was taken on when it came near that figure with the spread inside
+80 ps. The table below gives the latest unscheduled flop, the spread and
+the mean, in ps.
+
+===== ================================================================ ======= ====== ======
+Try   Change                                                           Latest  Spread Mean
+===== ================================================================ ======= ====== ======
+run 5 copies on the earliest taps at 0.3 ps/um                         372.4   94.8   336.0
+1     nearest tap among those whose unit gates arrive at most 30 ps    379.7   78.8   335.6
+      before the median and not after it
+2     1, with a BUFx8 at the tap for copies over 20 um from it         420.3   124.3  334.3
+3     1 for copies within 20 um, the others grouped (30 um, six)       359.6   75.0   333.0
+      under a new leaf buffer on the nearest trunk net
+4     3 with two new leaf buffers a trunk net at most, and a buffer    359.0   64.8   333.2
+      below each grouped copy (run 7)
+===== ================================================================ ======= ====== ======
+
+- Try 1 still left copies up to 129.6 um from their tap in the
+  ``u_rsp_merge`` area, where no early tap stands, and the tap slew there
+  stayed at 130 ps.
+- Try 2 moved the long wire to a buffer of its own, but a BUFx8 took 80 ps
+  over 127 um to one copy, with 133 ps of slew at the copy. The wire, not
+  the driver, sets these stages.
+- Try 3 put six of the eight new leaf buffers on ``clknet_4_5__f__0005_``,
+  which made the frozen ``host_rsp_data`` registers below it the latest at
+  359.6 ps. The registers under the new leaf buffers came at 284.6 ps,
+  two stages short of the frozen unit gates, which drive a tree buffer
+  before their leaf gates.
+- Try 4 keeps 58 copies on open taps (19.4 um away at most) and puts 42 in
+  eight groups, two on each of four trunk nets, 1.1 to 27.0 um from the
+  trunk. The project's clusters and leaf gates are unchanged. After repair
+  the estimate read 358.9 ps latest and 64.7 ps spread.
+
+6.3 Figures
+-----------
+
+Repair ended at -21.4 ps of setup on the estimate (run 5: -28.9 ps), with
+164.5 ps of total negative slack (run 5: 411.4 ps). Global routing left 33
+gcell edges over their adjusted capacity by 37 tracks, all with free
+tracks, and detailed routing went from 3,486 violations to none, with no
+antenna violation. The final report read:
+
+.. code-block:: text
+
+   worst slack max 7.3
+   worst slack min 10.5
+   tns max 0.0
+
+The own checks on the final database, with their own extraction, gave:
+
+.. code-block:: text
+
+   PASS  insertion_delay: max 339.0 ps derated, 322.9 ps without derate (limit 350)
+   PASS  skew: 65.3 ps derated, 62.2 ps without derate, over 19085 flops (limit 80),
+         earliest 273.6 ps at u_lookup.park_valid, latest 339.0 ps at u_tracker.entry_id[411]
+   PASS  offsets: worst error 10.3 ps at *u_lookup.request_*/CLK (limit 15)
+   PASS  hold_area: 6.13% of 14351.0 um2 standard-cell area (limit 10%)
+
+The table below compares run 5 and run 7 on the same checks and the final
+report.
+
+================================== ================== ==================
+Figure                             ECO 1, run 5       ECO 1, run 7
+================================== ================== ==================
+latest unscheduled flop            358.6 ps           339.0 ps
+mean of those flops                314.5 ps           311.8 ps
+spread of those flops              101.4 ps           65.3 ps
+``skid_data`` registers            291.9 to 358.6 ps  277.0 to 331.7 ps
+frozen registers, shift from 1.1   +6.3 ps, +25.2 max +4.4 ps, +20.4 max
+worst scheduled offset error       8.8 ps             10.3 ps
+setup slack at SS, worst           +0.2 ps            +7.3 ps
+hold slack at FF, worst            +9.3 ps            +10.5 ps
+hold slack in shift mode           +9.1 ps            +4.0 ps
+hold buffers, share of cell area   6.48%              6.13%
+================================== ================== ==================
+
+The latest flops of run 7 are frozen ``u_tracker.entry_id`` registers on a
+tap that took three new copies, and new ``park_data`` registers on the
+chained leaf buffer ``clkbuf_leaf_63__0005_``, whose unit gates arrive
+inside the open window. Both are 11 ps inside the cap.
+
+6.4 Other own checks and not run
+--------------------------------
+
+The whole set of own checks was run on the final database of run 7. Besides
+the four above, ``slvt`` (1.11% of 85,937 cells), ``utilization`` (61.37%),
+``scan_shift`` (16 of 16 chains) and ``reset_x`` on the RTL passed. Two
+failed:
+
+.. code-block:: text
+
+   FAIL  idle_power: cannot run, an input from 6_final was not built
+         (BENCH FAIL cycle 67: host_rsp beat 1 of read id 3fa9 broken: write 0 id 3fa9 last 0)
+   FAIL  reset_x_netlist: 200 of 200 cycles with an unknown control output (limit 0),
+         first in cycle 0: host_rsp_write host_rsp_last host_rsp_poison
+
+The netlist of run 5, written from its final database in the same way,
+fails the workload at the same cycle with the same message and the reset
+check on the same three outputs. Both faults therefore come with the ECO
+netlist and not with the clock step, and idle power is not measured for
+either run.
+
+The sign-off command was not run on run 7, not even ``--only frozen``, so
+the frozen ports, pins and outline are not yet compared for this
+database. The picture in ``runs/eco1_final.png`` is still that of run 5.
