@@ -603,7 +603,8 @@ another line waits and writes a line back every 4 decisions instead of
 lets a completion go ahead of queued read beats. The ports, the pins and
 their placement, the registers and the neighbour rules of section 1 do not
 change, and the views of section 8 keep their files, names, pins and arcs.
-The figures of these notes are those of release 1.1 on run 15 until the
+Release 1.2 is not signed off yet, and no view of it is handed back. The
+figures of these notes are those of release 1.1 on run 15 until the
 final run of the ECO replaces them. The views must then be written again,
 and the timing model, the netlist and the SPEF of release 1.1 must not be
 used with release 1.2, because the ECO changes the logic behind the
