@@ -848,10 +848,13 @@ def main():
                 continue
 
             # A kept net of the same value, unless it is a buffered copy of
-            # the root itself or of other logic that the patch removes
+            # the root itself or of other logic that the patch removes. The
+            # output of a flow gate that mixed unit signals with others is
+            # never matched this way: a unit input that is nearly always
+            # one made such a gate look like its other input alone.
             same = [net for net in by_sig.get(value, [])
                     if kept_driver(net) and usable(net) and not fed_by_removed(net)]
-            if same and not near_constant(value):
+            if same and not near_constant(value) and db.driver[root][0].startswith(prefixes):
                 resolved.append((root, same[0], None))
                 continue
 
