@@ -29,6 +29,8 @@ are in ``tools/eco_layout.mk`` and each one keeps its database:
    new flop into a clk_core chain ahead of its nearest chain flop.
 4. ``flow/eco1_clock.tcl`` joins the new and moved registers to their leaf
    gates by the clustering of the tree step (16 registers within 12 um).
+   ``scripts/eco1_compare.py`` then compares this netlist with the ECO
+   netlist, every register clocked through its gates (section 6).
 5. ``flow/eco1_repair.tcl`` repairs slew, setup and hold at both corners on
    the new and rewired logic alone, with every routed cell and net held.
 6. ``flow/eco1_route.tcl`` routes the changed nets incrementally, repairs
@@ -44,7 +46,9 @@ database, the old netlist and the new units. A kept cell takes the new
 netlist's net on every input afterwards, so a pairing never changes the
 function, only how much wiring stays. The same simulation of the patched
 database against the ECO netlist agreed at all 22,002 register inputs and
-ports, the scan outputs aside. This is a check by simulation, not a proof.
+ports, the scan outputs aside. This is a check by simulation, not a proof,
+and it clocked every register in every pattern, so it could not see a
+wrong clock gate enable (section 6).
 
 Synthesis of the ECO RTL does not leave the unchanged units as they were:
 all eleven unit netlists and the top differ from those of release 1.1 (the
@@ -54,7 +58,7 @@ therefore takes only ``u_lookup`` and ``u_rsp_merge`` from the new netlist.
 2. Runs
 =======
 
-Five runs were made on the netlist of ``rtl.patch`` of ECO 1. The table
+Seven runs were made on the netlist of ``rtl.patch`` of ECO 1. The table
 below gives each run's change and the result that led to the next run.
 
 ==== =================================================== ==============================================
@@ -66,7 +70,11 @@ Run  Change                                              Result
                                                          named as a net stops sign-off's netlist read
 4    four gates a copy, no tree buffer, early taps       stopped at routing for the name fault
      first, row registers join their row gate
-5    new cell names kept apart from net names            hand-over database (section 3)
+5    new cell names kept apart from net names            hand-over database (section 3), fails the
+                                                         gate workload at cycle 67 (section 6)
+6    border nets by values of five densities, absorbed   fails the gate workload at cycle 70
+     top gates made again                                (section 6)
+7    no value match for the output of a mixed flow gate  gate workload passes (section 6)
 ==== =================================================== ==============================================
 
 Leaving the drivers of the output ports free lets repair meet the ECO's
@@ -333,3 +341,102 @@ either run.
 The sign-off command was not run on run 7, not even ``--only frozen``, so
 the frozen ports, pins and outline are not yet compared for this
 database. The picture in ``runs/eco1_final.png`` is still that of run 5.
+
+7. Functional fault of run 5
+============================
+
+Runs 8 and 9 below repeat run 5 from the patch step with the fixed
+patch and run 5's clock step, so they do not carry the clock step of run 7
+(section 6).
+
+The gate-level workload run of the own checks failed at once on the final
+database of run 5, while the RTL passed:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 67: host_rsp beat 1 of read id 3fa9 broken: write 0 id 3fa9 last 0
+
+In the run's VCD, ``u_lookup.answer_second`` (which drives ``hit_last``)
+never took the second beat of the read. Its clock comes from
+``u_cg_lookup.u_icg_copy_43``, and the enable of that gate fell at 64.5 ns.
+All copies of the ``u_lookup`` unit gate read ``net8307``, which the patch
+had moved to ``u_lookup.event_hit`` through an inverter of the flow
+(patch line ``M net9644 u_lookup.event_hit``). In release 1.1 that net
+carried the OR of ``u_lookup.clock_enable`` and the core reset, which the
+flow had folded into its own gates.
+
+The patch resolves a net read outside the changed units by its values
+under random register and port values. Under 512 uniform values the wide
+OR of the enable is always one and ``event_hit`` always zero, so the
+inverted net matched the first port of that value. Three more moves of run
+5 were wrong for the same reason: the loads of ``hit_valid`` went to
+``hit_last``, those of ``capture_valid`` to ``event_hit``, and the enable
+of the ``u_rsp_merge`` unit gate to ``u_lookup.clock_enable``.
+
+The patch now draws each value in five blocks of 512, with a chance of a
+one of 1/2, 1/8, 7/8, 1/32 and 31/32. A net whose value is near-constant
+(fewer than 32 ones or zeros) is taken only with the port that its readers,
+or the cells that the tree builder cloned them from, read in the old
+netlist. A kept net of the same value is taken only where it is not a
+buffered copy of logic that the patch removes, and where neither fits, the
+gate of the old netlist that the readers read is made again on the new
+port and the kept nets (``_4061_`` and ``_4058_``, the OR gates of the
+``u_lookup`` and ``u_rsp_merge`` unit gate enables).
+
+Run 8 was made with that patch and failed the same workload later, on its
+routed netlist before the timing ECO:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 70: DRAM write makes line ed5:000035b dirty, which no host write touched
+
+The patch had moved the loads of ``net9360`` to the QN output of
+``u_wr_path.write_beat_valid``. That net is the output of ``remap9454``,
+an AND of a ``u_wr_path`` signal and a NAND of two ``u_lookup`` signals,
+which the patch took out with the unit. The NAND is one in every pattern,
+so the gate matched its other input alone. The patch therefore matches a
+kept net by value only for a net that a cell of a changed unit drives.
+The output of a flow gate that mixed unit signals with others is left to
+the port candidates or to the gate of the old netlist, and its readers of
+the flow are taken out in the next round until one of these fits
+(``_4055_``, a third OR gate, came back this way). Run 9 was made with
+this change.
+
+``scripts/eco1_compare.py`` now runs after the clock step. It gives the
+registers of the database and of the ECO netlist the same random state and
+compares each register's next state with every clock gate above it
+applied, besides the ports and macro inputs. On the clock-step database of
+run 5 it fails with 336 differences, all in ``u_rsp_merge`` (the wrong unit
+gate enable). It does not see the ``u_lookup`` enable alone, because that
+OR and the inverted ``event_hit`` are both one in all 2,560 patterns, and
+it passed run 8, whose fault needs the NAND above to be zero. It is a
+check by simulation, like the patch, and the gate-level workload stays
+the check that decides.
+
+The table below compares runs 5, 6 and 7. Runs 6 and 7 were made with 4
+threads.
+
+================================== ================ ================ ================
+Figure                             Run 5            Run 8            Run 9
+================================== ================ ================ ================
+nets outside moved to a new driver 373              377              376
+rebuilt gates of the old netlist   0                2                3
+compare after the clock step       336 of 21,985    0 of 21,985      0 of 21,985
+repair, setup slack after          -28.9 ps         +0.1 ps          -9.3 ps
+gate workload, clock-step netlist  (not run)        (not run)        BENCH PASS
+gate workload, routed netlist      (not run)        BENCH FAIL (70)  BENCH PASS
+gate workload, final database      BENCH FAIL (67)  (not run)        BENCH PASS
+setup slack, final report          +0.2 ps          +10.0 ps         +5.1 ps
+hold slack, final report           +9.3 ps          +9.4 ps          +10.4 ps
+================================== ================ ================ ================
+
+The gate workload of run 9 on the clock-step netlist reported 32.00 GB/s
+for hits and 31.70 GB/s mixed, with zero delays, and so did the routed
+netlist and the final database (16,423 cycles). Setup and hold are those of
+the final report on extraction, functional mode. The rest of the own
+checks, the sign-off command, the equivalence proof and the bench's other
+runs on the final netlist were not run on run 9. The equivalence check of
+the final netlist of run 5 against the RTL with the unit netlists ended
+NOT-EQUIVALENT, and that of run 8 against the flat ECO netlist without a
+verdict. Both left the copies of the clock gates without a partner and
+listed some 16,600 differing points, so neither named the fault.
