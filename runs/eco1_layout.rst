@@ -435,7 +435,8 @@ for hits and 31.70 GB/s mixed, with zero delays, and so did the routed
 netlist and the final database (16,423 cycles). Setup and hold are those of
 the final report on extraction, functional mode. The rest of the own
 checks, the sign-off command, the equivalence proof and the bench's other
-runs on the final netlist were not run on run 9. The equivalence check of
+runs on the final netlist were not run on run 9, besides the resets run,
+which passed on its routed netlist. The equivalence check of
 the final netlist of run 5 against the RTL with the unit netlists ended
 NOT-EQUIVALENT, and that of run 8 against the flat ECO netlist without a
 verdict. Both left the copies of the clock gates without a partner and
