@@ -94,7 +94,14 @@ the SRAM grid its own M6 straps at twice the core's pitch and ends global
 routing without overflow (``overflow.rst``, section 7). It is the current
 database, judged by the final sign-off run (``signoff_run.rst``, section 7),
 and release 1.1 (``release.rst``).
-Its area is the final report's, without filler cells. The clock trials of
+Its area is the final report's, without filler cells.
+
+ECO 1 is not a run of this table, because its layout is a script on the
+final database of run 15 and places and routes only what the ECO changes.
+Its runs 1 to 10 are recorded in ``eco1_layout.rst``. Run 10, made by
+``make eco-layout`` from the committed scripts, ends at +17.8 ps of setup
+at SS and +9.3 ps of hold at FF in the final report, with no detailed
+routing or antenna violation. The clock trials of
 runs 11 to 14 are recorded in ``clock_tree.rst``; the table below holds the
 earlier ones.
 
