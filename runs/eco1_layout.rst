@@ -441,3 +441,22 @@ the final netlist of run 5 against the RTL with the unit netlists ended
 NOT-EQUIVALENT, and that of run 8 against the flat ECO netlist without a
 verdict. Both left the copies of the clock gates without a partner and
 listed some 16,600 differing points, so neither named the fault.
+
+8. Run 10, both fixes
+=====================
+
+Run 10 carries the patch of run 9 and the clock step of run 7. It was made
+by one ``make eco-layout`` from commit 30fc3ee on a build folder that held
+release 1.1's database, in 15 minutes on 6 threads (patch 44 s, netlist
+2 s, placement 59 s, clock 68 s, repair 153 s, routing 78 s, timing ECO
+156 s, then the final report and GDS). The compare of its clock step found
+no difference, and its final report reads:
+
+.. code-block:: text
+
+   ECO, in func mode:   worst slack max 17.8, worst slack min 9.3, tns max 0.0
+   ECO, in shift mode:  worst slack max 1422.4, worst slack min 4.1, tns max 0.0
+
+Detailed routing ended without violations and antenna repair found none.
+Every own check passes on it, the gate-level workload included
+(``eco1.rst``, section 6).
