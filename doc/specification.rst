@@ -1692,8 +1692,13 @@ The models leave out the parts below, which the testbench covers.
   folded into the DRAM latency, and there is no reset.
 * Unfair schedules. Liveness is checked as the reachability of a quiet
   state from every state, which finds deadlocks and traps only.
-* The park register, the write-back batch of 4 and the skid buffer of
-  release 1.2. The models hold the rules of release 1.1.
+* In release 1.2, the write-back batch of 4 and the skid buffer, which
+  change no order. The pipeline model holds the park register, the resume,
+  the stale mark of a parked chain and the swap at the pass limit, with
+  one act of another index's chain a run. Its two-slot run leaves out the
+  swap back of another index, and its limit and wide runs check
+  invariants only (model description, sections 7 and 8). The message
+  model holds the rules of release 1.1.
 
 The models reserve a write-back line when the head of a chain that holds a
 write reaches L3, and at a write's own decision only for a write that joins
