@@ -138,11 +138,11 @@ $(ECO_SOURCES): $(shell find rtl tb -type f) $(ECO_PATCHES) $(ECO_DIR)/patches.t
 eco-src: $(ECO_SOURCES)
 
 # Synthesis and the equivalence check of the copy run the frozen design's
-# rules with their folders and sources moved, so build/synth and
-# build/eqcheck are never touched. The top is proved from the synthesized
-# netlist, and the netlist of the ECO's layout is left to the sign-off
-# command's equiv and rtl checks.
-ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/eqcheck EQ_TOP=synth \
+# rules with their folders and sources moved, so the frozen build's
+# synthesis and equivalence folders are never touched. The top is proved
+# from the synthesized netlist, and the netlist of the ECO's layout is
+# left to the sign-off command's equiv and rtl checks.
+ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_DIR)/equivalence EQ_TOP=synth \
            RTL_FILES="$(ECO_RTL_FILES)"
 
 eco-synth: $(ECO_SOURCES)
