@@ -252,17 +252,21 @@ gate-level workload, a flow gate that the patch replaced by one of its
 inputs (``eco1_layout.rst``, section 7). The bench, coverage and mutant
 checks run on the RTL copy and pass, with 27 of 30 mutants caught by the
 main testbench alone and 19 of 20 in control logic.
-The groups that read power, IR drop, the clocks and the constraint
-audits were still running when this record was written, and their results
-are not recorded.
+The ``power`` and ``ir`` checks ended with an error, because both run the
+workload on the final netlist, which fails at cycle 70 in the same way.
+The constraint audits (``sdc``, ``constrained``, ``exceptions``) and the
+``clocks``, ``goals`` and ``record`` checks had not finished after 2 hours
+15 minutes, when the run was stopped, so they have not been seen on a
+database of ECO 1.
 
 8. Open and not run
 ===================
 
 * Release 1.2 is not signed off. No whole run of the sign-off command has
-  been made on run 10, and its release bars have not been run. The audits
-  of the constraints, the DRC and LVS decks, the IR drop, gate simulation,
-  coverage and mutants were seen on run 8 only.
+  been made on run 10, and its release bars have not been run. The DRC
+  and LVS decks, routing, coverage and mutants were seen on run 8 only,
+  and the constraint audits, gate simulation, power and IR drop on no
+  correct database of the ECO.
 * The ``electrical`` check fails on ``port_buffers``: ``host_rsp_ready``
   meets logic with no buffer between. The new response merge reads the
   port net directly, and the patch removed the input buffer of release
