@@ -11,7 +11,7 @@ include tools/eco_layout.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
         equivalence early flow-ci picture model signoff own-checks views check-views ci \
-        eco-src eco-synth eco-equivalence eco-bench eco-ci eco-layout eco-signoff
+        eco-src eco-synth eco-netlist eco-equivalence eco-bench eco-ci eco-layout eco-signoff
 
 # ----------------------------------------------------------------------
 # Stages
@@ -148,8 +148,33 @@ ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_
 eco-synth: $(ECO_SOURCES)
 	$(ECO_MAKE) synth counts
 
-eco-equivalence: eco-synth
-	$(ECO_MAKE) equivalence
+# The ECO netlist keeps release 1.1's netlist of every unit whose RTL the
+# patch leaves alone, and takes the changed units from the synthesis of
+# the copy. Its top is assembled as the frozen build assembles its own,
+# and it is the netlist that the ECO's layout and sign-off compare with.
+# The unit netlist file is made here, never by the synthesis rule, and a
+# new one clears the proofs of the old.
+ECO_NETLIST_DIR := $(ECO_DIR)/netlist
+ECO_UNIT_NAMES  := dcc_lookup dcc_rsp_merge
+ECO_NETLIST_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_NETLIST_DIR) EQ_DIR=$(ECO_DIR)/equivalence \
+                   EQ_TOP=synth RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_NETLIST_DIR)/units/units.v
+
+ifneq ($(SYNTH_DIR),$(ECO_NETLIST_DIR))
+$(ECO_NETLIST_DIR)/units/units.v: $(UNITS_NETLIST) $(ECO_DIR)/synth/units/units.v scripts/eco1_units.py
+	rm -rf $(ECO_DIR)/equivalence
+	@mkdir -p $(@D)
+	$(ECO_NETLIST_MAKE) $(ECO_NETLIST_DIR)/parameters.txt
+	python3 scripts/eco1_units.py --release $(UNITS_NETLIST) --changed $(ECO_DIR)/synth/units/units.v \
+	    --modules $(ECO_UNIT_NAMES) --out $@.tmp
+	mv $@.tmp $@
+endif
+
+eco-netlist: eco-synth
+	$(MAKE) --no-print-directory $(ECO_NETLIST_DIR)/units/units.v
+	$(ECO_NETLIST_MAKE) synth counts
+
+eco-equivalence: eco-netlist
+	$(ECO_NETLIST_MAKE) equivalence
 
 # The bench runs that eco/bench.patch adds to the testbench's list of
 # tests
@@ -186,7 +211,7 @@ eco-ci: $(ECO_SOURCES)
 
 # The ECO's layout is a script on the final database of the plain build,
 # with the ECO's synthesis of the patched copy
-eco-layout: gds eco-synth
+eco-layout: gds eco-netlist
 	$(MAKE) $(ECO1_OUTPUTS)
 
 ECO_CHECK_FILES = RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)"
@@ -203,6 +228,7 @@ eco-signoff: eco-layout
 	$(SIGNOFF) run signoff/dcc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/dcc_eco1.log 2>&1 || status=1; \
 	tail -1 build/signoff/dcc_eco1.log; \
 	$(MAKE) own-checks BUILD_DIR=$(BUILD_DIR)/eco $(ECO_CHECK_FILES) || status=1; \
-	$(MAKE) views check-views BUILD_DIR=$(BUILD_DIR)/eco -o $(ECO1_RESULTS)/5_route.odb -o $(ECO1_DIR)/final.gds \
+	$(MAKE) views check-views BUILD_DIR=$(BUILD_DIR)/eco VIEWS_EXTRA_SDC=constraints/eco1_ports.sdc \
+	    -o $(ECO1_RESULTS)/5_route.odb -o $(ECO1_DIR)/final.gds \
 	    || status=1; \
 	exit $$status

@@ -31,7 +31,9 @@ foreach corner $corners {
 # ----------------------------------------------------------------------
 
 set ::clock_tree_built 1
-source $::env(VIEWS_SDC)
+foreach sdc $::env(VIEWS_SDC) {
+    source $sdc
+}
 
 set written $work/${mode}_written.sdc
 write_sdc -digits 4 $written

@@ -404,6 +404,17 @@ def main():
             net = db.pins[inst].get("A")
         return False
 
+    def behind_port_buffer(net, candidates):
+        """An input port's net is read through the port's own buffer,
+        which the layout placed at the pin, never straight from the pin."""
+        if not db.bterms.get(net):
+            return net
+        for candidate in candidates:
+            driver = db.driver.get(candidate)
+            if driver and db.master[driver[0]].startswith("BUF") and db.pins[driver[0]].get("A") == net:
+                return candidate
+        return net
+
     def by_signature(flat_net, preferred):
         """A database net with the value of a net of the old flat netlist,
         and whether it carries the complement."""
@@ -416,11 +427,11 @@ def main():
                 continue
             for net in preferred:
                 if net in candidates:
-                    return net, inverted
+                    return behind_port_buffer(net, candidates), inverted
             roots = [net for net in candidates if db.root(net, prefixes) == net]
             if len(candidates) > 1 and near_constant(wanted):
                 ambiguous.append(flat_net)
-            return (roots or candidates)[0], inverted
+            return behind_port_buffer((roots or candidates)[0], candidates), inverted
         return None, False
 
     def database_roots(flat_net, outside_only):

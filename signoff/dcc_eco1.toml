@@ -11,7 +11,7 @@ design  = "eco/design.json"
 patience = 3
 
 [files]
-synth = "build/eco/synth/dcc.v"
+synth = "build/eco/netlist/dcc.v"
 def   = "build/eco/flow/final.def"
 gds   = "build/eco/flow/final.gds"
 
