@@ -10,6 +10,7 @@
 
 ECO1_DIR     := $(BUILD_DIR)/eco/flow
 ECO1_SYNTH   := $(BUILD_DIR)/eco/synth
+ECO1_NETLIST := $(BUILD_DIR)/eco/netlist
 ECO1_WORK    := $(BUILD_DIR)/eco/orfs
 ECO1_RESULTS := $(ECO1_WORK)/results/asap7/$(DESIGN)/base
 ECO1_LOGS    := $(ECO1_WORK)/logs/asap7/$(DESIGN)/base
@@ -90,12 +91,12 @@ $(ECO1_RESULTS)/eco1_4_repair.odb: $(ECO1_RESULTS)/eco1_3_clock.odb flow/eco1_re
 
 # The clock step's netlist against the ECO netlist, with every register
 # clocked through its gates, so that a wrong gate enable also shows
-$(ECO1_DIR)/compare.txt: $(ECO1_RESULTS)/eco1_3_clock.odb $(ECO1_SYNTH)/$(DESIGN).v flow/eco1_dump.tcl \
+$(ECO1_DIR)/compare.txt: $(ECO1_RESULTS)/eco1_3_clock.odb $(ECO1_NETLIST)/$(DESIGN).v flow/eco1_dump.tcl \
                          scripts/eco1_compare.py scripts/eco1_patch.py
 	env ECO1_START_ODB=$< ECO1_DUMP=$(ECO1_DIR)/clock_dump.tsv ECO1_MASTERS=$(ECO1_DIR)/clock_masters.txt \
 	    $(LAYPNR) -exit -no_init flow/eco1_dump.tcl > $(ECO1_DIR)/compare_dump.log 2>&1 \
 	    || { tail -20 $(ECO1_DIR)/compare_dump.log; exit 1; }
-	python3 scripts/eco1_compare.py --dump $(ECO1_DIR)/clock_dump.tsv --netlist $(ECO1_SYNTH)/$(DESIGN).v \
+	python3 scripts/eco1_compare.py --dump $(ECO1_DIR)/clock_dump.tsv --netlist $(ECO1_NETLIST)/$(DESIGN).v \
 	    --output-pins $(ECO1_DIR)/clock_masters.txt --liberty $(ECO1_LIBERTY) --report $@.tmp \
 	    > $(ECO1_DIR)/compare.log 2>&1 || { head -30 $(ECO1_DIR)/compare.log; exit 1; }
 	mv $@.tmp $@

@@ -352,10 +352,13 @@ $(VIEWS_DIR)/dcc_%.lib $(VIEWS_WORK)/arrivals_%.tsv: $(FINAL_ODB) $(VIEWS_DIR)/d
 	    || { rm -f $(VIEWS_DIR)/dcc_$*.lib $(VIEWS_WORK)/arrivals_$*.tsv; tail -20 $(VIEWS_WORK)/timing_$*.log; exit 1; }
 	@grep "^Views:" $(VIEWS_WORK)/timing_$*.log
 
-# One session a mode, with every corner loaded
-$(VIEWS_DIR)/dcc_%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/dcc.spef constraints/%.sdc flow/views_constraints.tcl
+# One session a mode, with every corner loaded. An ECO adds its own
+# constraints of every mode in VIEWS_EXTRA_SDC.
+VIEWS_EXTRA_SDC ?=
+
+$(VIEWS_DIR)/dcc_%.sdc: $(FINAL_ODB) $(VIEWS_DIR)/dcc.spef constraints/%.sdc $(VIEWS_EXTRA_SDC) flow/views_constraints.tcl
 	@mkdir -p $(VIEWS_WORK)
-	env VIEWS_MODE=$* VIEWS_SDC=constraints/$*.sdc VIEWS_CORNERS="SS TT FF" VIEWS_LIBERTY_SS="$(VIEW_LIBS_ss)" \
+	env VIEWS_MODE=$* VIEWS_SDC="constraints/$*.sdc $(VIEWS_EXTRA_SDC)" VIEWS_CORNERS="SS TT FF" VIEWS_LIBERTY_SS="$(VIEW_LIBS_ss)" \
 	    VIEWS_LIBERTY_TT="$(VIEW_LIBS_tt)" VIEWS_LIBERTY_FF="$(VIEW_LIBS_ff)" VIEWS_ODB=$(FINAL_ODB) \
 	    VIEWS_SPEF=$(VIEWS_DIR)/dcc.spef VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) \
 	    $(VIEWS_RUN) flow/views_constraints.tcl > $(VIEWS_WORK)/constraints_$*.log 2>&1 \
