@@ -74,14 +74,15 @@ check-views: $(VIEWS_WORK)/check_views.log check-views-fault
 model:
 	$(MAKE) -C model
 
-# From synthesis to the GDS with the ECO, then every group of the
-# sign-off command, the project's own checks and the hand-back views.
-# Each part runs even when one before it fails, so that one run shows
-# every miss.
+# From synthesis to the GDS with the timing ECO, then every group of the
+# sign-off command, the project's own checks and the hand-back views, of
+# release 1.1 and then of ECO 1 on it. Each part runs even when one before
+# it fails, so that one run shows every miss.
 signoff: gds
 	status=0; $(MAKE) $(SIGNOFF_DIR).verdict || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) views check-views || status=1; exit $$status
+	$(MAKE) views check-views || status=1; \
+	$(MAKE) eco-signoff || status=1; exit $$status
 
 own-checks:
 	@test -f tools/checks.mk || { echo "own-checks: tools/checks.mk is missing"; exit 1; }

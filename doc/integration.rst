@@ -603,12 +603,49 @@ another line waits and writes a line back every 4 decisions instead of
 lets a completion go ahead of queued read beats. The ports, the pins and
 their placement, the registers and the neighbour rules of section 1 do not
 change, and the views of section 8 keep their files, names, pins and arcs.
-Release 1.2 is not signed off yet, and no view of it is handed back. The
-figures of these notes are those of release 1.1 on run 15 until the
-final run of the ECO replaces them. The views must then be written again,
-and the timing model, the netlist and the SPEF of release 1.1 must not be
-used with release 1.2, because the ECO changes the logic behind the
-``host_rsp``, ``dram_rd`` and ``dram_cmd`` registers.
+@STATUS@ The timing model, the netlist, the SPEF and the skew schedule of
+release 1.1 must not be used with release 1.2, because the ECO changes the
+logic behind the ``host_rsp``, ``dram_rd`` and ``dram_cmd`` registers and
+the clock arrivals of the registers that it adds or moves.
+
+The views of release 1.2 are written by ``make eco-signoff`` into
+``build/eco/views``, under the same names as those of release 1.1. The
+differences that the top level sees are these:
+
+- The GDS and the LEF keep the outline, the pin shapes, their layers and
+  their order, the blockages and the supply pins of release 1.1. The LEF
+  abstract reads the same pin counts on every edge.
+- The netlist holds 85,985 instances against 78,071. The timing model keeps
+  its 1990 clock-to-output arcs, 939 hold and 941 setup arcs, and its arc
+  values change.
+- The SDC of each mode also limits the transition at every output to
+  160 ps, which the ECO's layout meets at SS.
+- The skew schedule keeps its one row, 38 ``u_lookup.request_*`` pins at
+  -60 ps, with routed offsets of -69.9 to -58.4 ps at SS and -41.9 to
+  -35.6 ps at FF. They count from a mean late arrival of 287.9 ps at SS and
+  184.1 ps at FF.
+
+The insertion delays of release 1.2, measured by its views as in the
+table of section 2.4, are given below.
+
+========= ======= ======== ============= ========== ============ =============
+Clock     Corner  Flops    Earliest (ps) Mean (ps)  Latest (ps)  SRAMs (ps)
+========= ======= ======== ============= ========== ============ =============
+clk_core  SS      19,123   198.7         264.9      301.2        250.4 to 278.0
+clk_core  TT      19,123   154.5         203.5      230.6        195.2 to 217.0
+clk_core  FF      19,123   130.7         170.5      193.3        166.0 to 184.5
+hclk      SS      410      257.2         275.7      291.4
+hclk      TT      410      187.3         201.1      212.1
+hclk      FF      410      148.1         159.5      168.4
+========= ======= ======== ============= ========== ============ =============
+
+The project's insertion check, with the derate and the driver of the
+constraints, measures 340.4 ps at the latest clk_core flop
+(``u_rsp_merge.skid_data[1360]``) against the limit of 350 ps, and 312.1 ps
+on average over the unscheduled flops. These flops spread over 69.8 ps at
+SS, against 44.8 ps in release 1.1, because the new skid registers of the
+response merge hang below their own gate copies. The top level balances
+release 1.2 with its neighbours by the mean of this table, as in section 2.4.
 
 The outcomes at the ports that change are listed below. DRAM-Cache
 Controller: Ports and Registers gives them in full (sections 3.4, 4.1 and

@@ -1415,10 +1415,12 @@ bits of the park register and the ``park_second`` flag. The response merge
 gains four skid entries of 275 bits (1,100), the ahead register (18) and 5
 bits of skid control. Cells rise by 3,734 (6.1%) and cell area from
 17,885 to 18,642 um2 (4.2%). The assembled top counts 64,319 cells and
-19,533 flops, against 60,982 and 17,779 for release 1.1. These figures
-come from synthesis only. Utilization on the frozen outline, the hold
-buffer area and idle power must be measured again on the layout of
-ECO 1 under its own sign-off configuration, and they are not given here.
+19,533 flops, against 60,982 and 17,779 for release 1.1. Release 1.2's
+netlist keeps release 1.1's netlist of every other unit and takes only
+the two changed units from this synthesis, so it counts 64,230 cells and
+19,533 flops. Utilization on the frozen outline, the hold buffer area and
+idle power are measured again on the layout of release 1.2, under its own
+sign-off configuration.
 
 Derived sizes and margins
 =========================

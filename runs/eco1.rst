@@ -109,9 +109,14 @@ The project's synthesis of the patched copy (``make eco-synth``) counts
 from 7,868 to 9,551 cells and the response merge from 2,678 to 4,276. The
 other units come out of synthesis with small differences, because each
 unit is built for the times that its neighbours leave it, so the layout
-takes only the two changed units from the new netlist. The equivalence
-jobs of the frozen design prove every unit and the top of this synthesis
-against the patched RTL (``make eco-equivalence``).
+takes only the two changed units from the new netlist. The ECO netlist
+(``make eco-netlist``) is therefore release 1.1's unit netlists with the
+new lookup and response-merge units put in, and the top assembled from
+them, with 64,230 cells and 19,533 flops. It is the netlist that the
+layout is compared with and that the sign-off command's ``equiv`` check
+reads as ``files.synth``. The equivalence jobs of the frozen design prove
+its 11 units and its top against the patched RTL
+(``make eco-equivalence``, all EQUIVALENT in 67 s on 4 threads).
 
 5. Layout
 =========
@@ -150,135 +155,103 @@ of run 5 and run 9 with the clock step of run 5, so the two fixes come
 together for the first time in run 10, made by ``make eco-layout`` from
 the committed scripts.
 
-6. Checks of run 10
+6. Checks of run 11
 ===================
 
-Run 10 is the current database of the ECO. It was built by one
-``make eco-layout`` from the committed scripts, on a build folder that held
-release 1.1's database, in 15 minutes on 6 threads. Its final report gives
-+17.8 ps of setup at SS and +9.3 ps of hold at FF in func mode, +4.1 ps of
-hold in shift mode, and no detailed-routing or antenna violation. Its own
-checks, run by ``make own-checks`` on the ECO's build folder with the files
-of ``eco/design.json``, all pass, as the table below shows against release
-1.1.
+Run 11 is the database of release 1.2. It differs from run 10 in two
+fixes of the method (``eco1_layout.rst``, section 9): the netlist patch
+keeps ``host_rsp_ready`` behind its input buffer, and the ECO netlist keeps
+release 1.1's netlist of every unit that the ECO leaves alone. It was built
+by one ``make eco-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 8c43f15 with an empty build folder, on 8 threads. Release 1.1's
+database came out equal to that of its release run in 10 minutes, and
+the ECO's synthesis, netlist and layout took 12.5 minutes more. The own checks on the ECO's build folder, with
+the files of ``eco/design.json``, all pass, as the table below shows
+against release 1.1 and run 10.
 
-=========================== ================ ===================== =====================
-Own check                   Limit            Release 1.1 (run 15)  ECO 1 (run 10)
-=========================== ================ ===================== =====================
-clk_core insertion at SS    at most 350 ps   329.9 ps              340.6 ps
-skew, unscheduled flops     at most 80 ps    44.8 ps               67.4 ps
-scheduled offsets           within 15 ps     6.8 ps                10.5 ps
-SLVT share of cells         at most 25%      1.17%                 1.11%
-hold-buffer area            under 10%        4.66%                 6.11%
-idle over full load, SS     at most 15%      12.8%                 12.8%
-idle over full load, TT     at most 15%      9.6%                  9.6%
-utilization                 51.5 to 62%      57.89%                61.40%
-scan shift                  every chain      16 of 16              16 of 16
-reset, RTL and netlist      no unknown       pass                  pass
-=========================== ================ ===================== =====================
+=========================== ================ ===================== ================ ================
+Own check                   Limit            Release 1.1 (run 15)  ECO 1, run 10    ECO 1, run 11
+=========================== ================ ===================== ================ ================
+clk_core insertion at SS    at most 350 ps   329.9 ps              340.6 ps         340.4 ps
+skew, unscheduled flops     at most 80 ps    44.8 ps               67.4 ps          69.8 ps
+scheduled offsets           within 15 ps     6.8 ps                10.5 ps          9.9 ps
+SLVT share of cells         at most 25%      1.17%                 1.11%            1.11%
+hold-buffer area            under 10%        4.66%                 6.11%            6.10%
+idle over full load, SS     at most 15%      12.8%                 12.8%            12.8%
+idle over full load, TT     at most 15%      9.6%                  9.6%             9.6%
+utilization                 51.5 to 62%      57.89%                61.40%           61.38%
+scan shift                  every chain      16 of 16              16 of 16         16 of 16
+reset, RTL and netlist      no unknown       pass                  pass             pass
+=========================== ================ ===================== ================ ================
 
-The idle-power check runs the testbench's workload on the netlist of the
-database, so it also shows that run 10 answers that workload correctly.
-The sign-off command was run on run 10 for the checks that the fault of
-the netlist patch could touch, with its own output folder:
+Full load at SS rises from 22.14 to 24.84 mW with the larger skid and the
+park register, and idle power from 2.84 to 3.18 mW, so the ratio stays at
+12.8%. The longest scan chain grows from 1,158 to 1,528 flops, because the
+new flops join the chains nearest them.
 
-.. code-block:: text
-
-   signoff run signoff/dcc_eco1.toml --only equiv,rtl,frozen,electrical,slack -j 4 --out build/so-run10
-
-It took 40 minutes beside other jobs and ended as below, with setup
-slack +27.6 ps and hold slack +6.7 ps in its figures.
-
-.. code-block:: text
-
-   PASS  frozen       4 of 4 items passed, 318 s
-   ERROR equiv        5 of 6 items passed, 855 s
-           error registers: 2 of 19548 registers' next states are undecided:
-           u_wr_path.dram_wr_data[279], u_wr_path.dram_wr_data[281]
-   FAIL  electrical   12 of 13 items passed, 1337 s
-           fail port_buffers: 1 ports meet logic with no buffer or pad between: host_rsp_ready
-   PASS  slack        42 of 42 items passed, 1341 s
-   PASS  rtl          7 of 7 items passed, 2364 s
-           note: not a full proof: 69 of 61125 compare points rest on 20000 random cycles
-   SIGNOFF FAIL dcc_eco1 (not signed off): 3 passed; failed: equiv, electrical
-
-The ``rtl`` check proves run 10's netlist against the patched RTL, apart
-from 69 points of the ECC decoder that rest on random cycles, as in
-release 1.1. The ``equiv`` check compares it with ``files.synth``, which
-is the whole synthesis of the patched copy, and leaves two check bits of
-``dram_wr_data`` undecided. The write path is a unit that the ECO keeps
-from release 1.1, so the layout holds release 1.1's gates for it while
-``files.synth`` holds its new synthesis, which is the likely cause; it was
-not shown. A ``files.synth`` made of the new lookup and response-merge
-units and the release 1.1 units that the ECO keeps would compare like
-with like, and is left for the next run. Both misses stand in
-``signoff/pending``.
-
-7. Sign-off run on run 8
-========================
-
-A whole run of the sign-off command was started on run 8, before its
-fault was known, and was left to finish, so that the checks that the
-patch does not touch are seen once on a database of this method. It ran
-in a clone of commit e65a08c with ``--record`` on 8 threads, and its
-figures were not committed to ``signoff.csv``.
-
-The run judged everything that the netlist patch does not touch and
-found the fault that it does. The lines below are from its log.
+The hand-back views of run 11 were written by ``make views`` on the ECO's
+build folder and read back by ``make check-views``. All 7 checks pass, and
+the cut model fails as it should. Their SDC now carries the ECO's output
+transition limit of 160 ps on every output, in both modes.
 
 .. code-block:: text
 
-   PASS  frozen       4 of 4 items passed, 574 s
-   PASS  lvs          7 of 7 items passed, 902 s
-   FAIL  electrical   12 of 13 items passed, 981 s
-           fail port_buffers: 1 ports meet logic with no buffer or pad between: host_rsp_ready
-   PASS  slack        42 of 42 items passed, 997 s
-   PASS  bench        17 of 17 items passed, 1324 s
-   PASS  routing      6 of 6 items passed, 2908 s
-   PASS  coverage     3 of 3 items passed, 2963 s
-   FAIL  rtl          5 of 6 items passed, 3175 s
-           fail registers: 1050 of 19599 registers' next states differ from the RTL:
-           u_wr_path.line_data[0], ...
-   FAIL  gatesim      12 of 24 items passed, 3212 s
-           fail final/test=workload: ... BENCH FAIL cycle 70: DRAM write makes line
-           c5c:000035b dirty, which no host write touched
-   PASS  drc          3 of 3 items passed, 3368 s
-   FAIL  equiv        5 of 6 items passed, 3603 s
-   PASS  mutants      2 of 2 items passed, 3654 s
-           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+   PASS  netlist (1983 ports, 85985 instances, parasitics on every loaded net)
+   PASS  models (1990 Reg Clk to Q, 68 combinational, 939 hold, 2 max clock tree path, ...)
+   PASS  abstract (222.48 x 171.18 um; VDD M7 21, VSS M7 21, east M4 403, east M6 210, ...)
+   PASS  schedule (38 pins)
+   PASS  views: 7 checks
 
-The three functional checks fail on the same fault as the own check's
-gate-level workload, a flow gate that the patch replaced by one of its
-inputs (``eco1_layout.rst``, section 7). The bench, coverage and mutant
-checks run on the RTL copy and pass, with 27 of 30 mutants caught by the
-main testbench alone and 19 of 20 in control logic.
-The ``power`` and ``ir`` checks ended with an error, because both run the
-workload on the final netlist, which fails at cycle 70 in the same way.
-The constraint audits (``sdc``, ``constrained``, ``exceptions``) and the
-``clocks``, ``goals`` and ``record`` checks had not finished after 2 hours
-15 minutes, when the run was stopped, so they have not been seen on a
-database of ECO 1.
+7. Sign-off runs
+================
 
-8. Open and not run
+@RECORD@
+
+8. Worst paths before and after
+===============================
+
+The worst paths at SS (setup) and FF (hold) of release 1.1 and of run 11,
+from the sign-off command's timing reports, are listed below (slack in
+ps, register names without their cell suffix). Release 1.1's are those of
+its recorded run (``signoff_run.rst``, section 7).
+
+.. code-block:: text
+
+   release 1.1, func, setup at SS (clk_core +36.6, hclk +542.6, max delays +381.2)
+     36.6  u_regs.counter_q[160]  -> u_regs.counter_q[191]
+     41.2  u_regs.counter_q[229]  -> u_regs.counter_q[255]
+     42.0  u_regs.events_q[10]    -> u_regs.counter_q[287]
+   run 11, func, setup at SS (clk_core +36.1, hclk +538.9, max delays +379.4)
+     36.1  u_victim.free_count[3] -> u_lookup.chain_coverage[27]
+     36.4  u_victim.free_count[3] -> u_lookup.chain_coverage[24]
+     37.0  u_victim.free_count[3] -> u_lookup.chain_coverage[52]
+     37.7  u_ingress.buffer_group -> u_ingress.next_slot[1]
+
+   release 1.1, func, hold at FF (clk_core +8.6, hclk +11.4)
+      8.6  dram_rd_data[71]       -> u_lookup.decode_beat[71]
+      8.8  host_req_wdata[13]     -> u_ingress.queue_data[269]
+   run 11, func, hold at FF (clk_core +8.4, hclk +11.1)
+      8.4  u_lookup.decode_beat[223]    -> u_rsp_merge.skid_id[48]
+      8.9  dram_rd_data[233]            -> u_lookup.decode_beat[233]
+      9.1  dram_rd_data[198]            -> u_lookup.decode_beat[198]
+      9.2  u_rsp_merge.skid_data[1120]  -> u_rsp_merge.skid_id[30]
+
+   release 1.1, shift, hold at FF (scan_clk +6.9)
+      6.9  dram_rd_data[71]       -> u_lookup.decode_beat[71]
+   run 11, shift, hold at FF (scan_clk +7.0)
+      7.0  dram_rd_data[233]      -> u_lookup.decode_beat[233]
+      7.1  dram_rd_data[198]      -> u_lookup.decode_beat[198]
+
+The worst setup path of run 11 is a new one. It runs from the victim
+unit's free count into the chain-coverage bits of the lookup unit, which
+the park register added to the retry decision, and it keeps 0.5 ps less
+than release 1.1's worst path. The new hold paths end in the skid of the
+response merge, whose registers were placed by the ECO next to the
+decode register of the lookup unit. In shift mode the setup paths of
+release 1.1 stay the worst (``rst_core_n`` into the reset synchronizer at
++1,427.7 ps).
+
+9. Open and not run
 ===================
 
-* Release 1.2 is not signed off. No whole run of the sign-off command has
-  been made on run 10, and its release bars have not been run. The DRC
-  and LVS decks, routing, coverage and mutants were seen on run 8 only,
-  and the constraint audits, gate simulation, power and IR drop on no
-  correct database of the ECO.
-* The ``electrical`` check fails on ``port_buffers``: ``host_rsp_ready``
-  meets logic with no buffer between. The new response merge reads the
-  port net directly, and the patch removed the input buffer of release
-  1.1 from it.
-* The ``equiv`` check leaves two check bits of ``dram_wr_data`` undecided
-  against ``files.synth`` (section 6).
-* The ECO's views (``make views check-views`` on the ECO's build folder)
-  were made and read back on run 5 only, where every check of the views
-  passed and the cut model failed as it should. Their SDC does not yet
-  carry the ECO's output transition limit.
-* ``make model`` was not run as one command after the swap was modelled.
-  Each of its runs was made with 4 threads on a shared machine
-  (``model/README.rst``).
-* Runs 5 to 9 are kept as records only. Their databases are not
-  reproduced by the committed scripts.
+@OPEN@

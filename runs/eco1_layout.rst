@@ -460,3 +460,61 @@ no difference, and its final report reads:
 Detailed routing ended without violations and antenna repair found none.
 Every own check passes on it, the gate-level workload included
 (``eco1.rst``, section 6).
+
+9. Run 11, port buffer and ECO netlist
+======================================
+
+The sign-off command's ``electrical`` check failed run 10 on
+``port_buffers``: ``host_rsp_ready`` met a gate of the new response merge
+with no buffer between. The patch finds the database net of a unit input
+by its value and prefers the root of a buffer chain, which for an input
+port is the port net itself, so the new cell was wired to the pin and the
+port's input buffer ``input778`` lost its only load and was removed. The
+patch now takes the output of a port's own buffer wherever it would take
+the port net. In the patch of run 11 the same gate reads ``net778``, and
+``dram_rd_valid`` likewise reaches a new cell of the lookup unit through
+its buffer.
+
+The ``equiv`` check left two check bits of ``dram_wr_data`` undecided
+against ``files.synth`` on run 10. That netlist was the whole synthesis of
+the patched copy, in which the write path, a unit that the ECO keeps, had
+been built again. The ECO netlist is now release 1.1's unit netlists with
+the two changed units of the ECO's synthesis put in, and the top
+assembled from them (``make eco-netlist``). It has 64,230 cells and 19,533
+registers, and its 11 units and its top are equivalent to the patched RTL
+(``make eco-equivalence``). ``files.synth`` names it, and the clock step's
+compare reads it too.
+
+Run 11 was built by one ``make eco-signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit 8c43f15 with an empty build folder, on 8 threads.
+Release 1.1's final DEF came out equal to that of its release run after
+10 minutes, and the ECO's synthesis and layout took 12.5 minutes more,
+with the step times below. The ECO's final DEF is equal to
+that of a run of ``make eco-layout`` on a build folder that held release
+1.1's database.
+
+============================== ========
+Step                           Time (s)
+============================== ========
+patch                          42
+netlist                        3
+placement and scan             67
+clock gates                    70
+repair                         169
+routing                        55
+timing ECO (``flow/eco.tcl``)  123
+============================== ========
+
+The compare of the clock step found no difference over 21,985 points.
+Detailed routing and antenna repair ended without violations, and the
+final report reads:
+
+.. code-block:: text
+
+   ECO, in func mode:   worst slack max 8.8, worst slack min 8.1
+   ECO, in shift mode:  worst slack max 1422.9, worst slack min 4.2
+   Final timing, functional mode: worst slack max 8.8, worst slack min 9.2, tns max 0.0
+
+Setup is 9 ps lower than in run 10 in the flow's own report. The sign-off
+command's figures for run 11 and its own checks are in ``eco1.rst``,
+section 6.
