@@ -98,12 +98,13 @@ Its area is the final report's, without filler cells.
 
 ECO 1 is not a run of this table, because its layout is a script on the
 final database of run 15 and places and routes only what the ECO changes.
-Its runs 1 to 10 are recorded in ``eco1_layout.rst``. Run 10, made by
-``make eco-layout`` from the committed scripts, ends at +17.8 ps of setup
-at SS and +9.3 ps of hold at FF in the final report, with no detailed
-routing or antenna violation. The clock trials of
-runs 11 to 14 are recorded in ``clock_tree.rst``; the table below holds the
-earlier ones.
+Its runs 1 to 11 are recorded in ``eco1_layout.rst``. Run 11, made by
+``make eco-signoff`` from the committed scripts, is the database of
+release 1.2. It ends at +8.8 ps of setup at SS and +9.2 ps of hold at FF
+in the final report, with no detailed routing or antenna violation.
+
+The clock trials of layout runs 11 to 14 are recorded in
+``clock_tree.rst``. The table below holds the earlier ones.
 
 2. Clock tree trials
 ====================
