@@ -128,8 +128,18 @@ into the scan chains, joins the new registers to the tree through the
 project's clustering and leaf gates, repairs the new logic at both corners
 and routes the changed nets incrementally. Outline, pins, pin order, ports,
 macros and the power grid stay those of release 1.1, which the sign-off
-command's ``frozen`` check confirms (cells added 11,593, removed 3,313,
-resized 2,399, moved 1,270, nets rerouted 25,556 on run 5).
+command's ``frozen`` check confirms. The same check counts what the ECO
+changed against release 1.1, as the table below gives for run 11.
+
+===================== ========
+Change of run 11      Count
+===================== ========
+cells added           11,639
+cells removed         3,725
+cells resized         2,384
+cells moved           1,355
+nets rerouted         26,094
+===================== ========
 
 The netlist patch pairs the cells of the new units with those of the
 database by the values that they compute under random register and port
@@ -161,13 +171,15 @@ the committed scripts.
 Run 11 is the database of release 1.2. It differs from run 10 in two
 fixes of the method (``eco1_layout.rst``, section 9): the netlist patch
 keeps ``host_rsp_ready`` behind its input buffer, and the ECO netlist keeps
-release 1.1's netlist of every unit that the ECO leaves alone. It was built
-by one ``make eco-signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-commit 8c43f15 with an empty build folder, on 8 threads. Release 1.1's
-database came out equal to that of its release run in 10 minutes, and
-the ECO's synthesis, netlist and layout took 12.5 minutes more. The own checks on the ECO's build folder, with
-the files of ``eco/design.json``, all pass, as the table below shows
-against release 1.1 and run 10.
+release 1.1's netlist of every unit that the ECO leaves alone. It was
+first built from commit 8c43f15, whose sign-off run was cut off when its
+machine was shut down. The recorded run was then made on another machine
+by one ``make eco-signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit 5a92ed9 with an empty build folder, on 8 threads. Release 1.1's
+final DEF and the ECO's final DEF came out equal to those of the first
+build, byte for byte, and the whole layout took 10 minutes. The own
+checks on the ECO's build folder, with the files of ``eco/design.json``,
+all pass, as the table below shows against release 1.1 and run 10.
 
 =========================== ================ ===================== ================ ================
 Own check                   Limit            Release 1.1 (run 15)  ECO 1, run 10    ECO 1, run 11
@@ -205,7 +217,60 @@ transition limit of 160 ps on every output, in both modes.
 7. Sign-off runs
 ================
 
-@RECORD@
+The recorded run of the sign-off command on ``signoff/dcc_eco1.toml``
+(commit 5a92ed9, 81 minutes on 8 threads) passed every group, and wrote
+the ECO's 150 figures to ``signoff.csv``. The constraint audits took
+80 minutes of it, side by side with the other groups. The command ended:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 283 s
+   PASS  electrical  13 of 13 items passed, 880 s
+   PASS  slack       42 of 42 items passed, 884 s
+   PASS  bench       17 of 17 items passed, 992 s
+   PASS  equiv        6 of 6 items passed, 1281 s
+   PASS  ir           2 of 2 items passed, 1372 s
+   PASS  rtl          7 of 7 items passed, 2071 s
+         note: not a full proof: 69 of 61125 compare points rest on 20000
+         random cycles (u_ecc_dec.l1_parity, u_ecc_dec.l1_syndrome[0], ...)
+   PASS  gatesim     24 of 24 items passed, 2094 s
+   PASS  mutants      2 of 2 items passed, 2276 s
+         note: all: 90.0% by the design's own bench alone, which is what binds at a release
+         note: control: 95.0% by the design's own bench alone, which is what binds at a release
+   PASS  sdc         22 of 22 items passed, 4823 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dcc_eco1: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+The goals are the locked hit rate and the two figures of the ECO, each
+32.00 GB/s against 32.0. Both rows of ``signoff/pending`` were closed by
+run 11. ``electrical`` passes ``port_buffers``, and ``equiv`` decides
+every check bit of ``dram_wr_data`` against the ECO netlist. The table
+below gives the main figures against those of release 1.1's recorded run.
+
+=============================== ================ ================
+Figure                          Release 1.1      Release 1.2
+=============================== ================ ================
+setup slack at SS, worst        +36.6 ps         +36.1 ps
+hold slack at FF, worst         +6.9 ps          +7.0 ps
+power                           58.4 mW          60.6 mW
+static IR drop, worst rail      0.87%            0.87%
+synthesized cells               60,975           64,223
+placed cells                    78,064           85,978
+cell area                       13,055 um2       14,355 um2
+wire length                     797,744 um       850,296 um
+timed endpoints                 83,294           91,176
+mutants killed, all and control 90% and 95%      90% and 95%
+=============================== ================ ================
+
+The ECO's main bench covers 99.5% of the lines and 98.8% of the branches
+of the patched RTL. The 69 compare points of the ``rtl`` check that rest on random cycles are
+the parity and syndrome bits of the ECC decoder, a unit that the ECO does
+not change. The synthesized netlist of that unit is proved equal to its
+RTL by ``make eco-equivalence``, and the gate-level runs of ``gatesim``
+pass on the final netlist, but the final netlist of those 69 points is
+checked by simulation only. The release run of the same build is in
+``release.rst``, section 7.
 
 8. Worst paths before and after
 ===============================
@@ -254,4 +319,26 @@ release 1.1 stay the worst (``rst_core_n`` into the reset synchronizer at
 9. Open and not run
 ===================
 
-@OPEN@
+The items below are open on release 1.2, or were not run for it.
+
+* Groups of 5 to 9 write hits in 50 requests to one line lose up to 2% of
+  the hit rate, and groups of 6 write hits followed by 26 read hits take
+  66 cycles against 64 in release 1.1 (Specification, section 4.4).
+* The pipeline model leaves the swap back of another index out of the
+  liveness pass of its two-slot run, and its wide and limit runs check
+  invariants only. ``make model THREADS=4`` passed as one command on the
+  final RTL in 18 min 40 s, with 7,144,316 states in 127 s (messages),
+  3,709,394 in 261 s (pipeline), 10,510,142 in 160 s (limit) and
+  5,454,042 in 81 s (wide), and all 25 hazard switches failed as they
+  should. It was not run again on the machine of the recorded run.
+* The final netlist's 69 compare points in the ECC decoder rest on random
+  cycles in the ``rtl`` check (section 7).
+* The ECO's coverage and mutants run in ``make eco-signoff`` and not in
+  CI.
+* Margins are thinner than in release 1.1. clk_core insertion is 340.4 ps
+  against 350 ps, skew 69.8 ps against 80 ps and utilization 61.38%
+  against the band's top of 62%, so a second ECO on this floorplan has
+  little room for new cells or late registers.
+* The longest scan chain grows to 1,528 flops, and the chains are no
+  longer balanced (408 to 1,528 flops), which lengthens the shift time of
+  a test pattern by about a third against release 1.1.

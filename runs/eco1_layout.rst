@@ -515,6 +515,8 @@ final report reads:
    ECO, in shift mode:  worst slack max 1422.9, worst slack min 4.2
    Final timing, functional mode: worst slack max 8.8, worst slack min 9.2, tns max 0.0
 
-Setup is 9 ps lower than in run 10 in the flow's own report. The sign-off
-command's figures for run 11 and its own checks are in ``eco1.rst``,
-section 6.
+Setup is 9 ps lower than in run 10 in the flow's own report. Built again
+from a clean checkout of commit 5a92ed9 on another machine, with the same
+thread count, run 11 gave the same final DEF, byte for byte, after 10
+minutes for both databases together. The sign-off command's figures for
+run 11 and its own checks are in ``eco1.rst``, sections 6 and 7.
