@@ -603,7 +603,8 @@ another line waits and writes a line back every 4 decisions instead of
 lets a completion go ahead of queued read beats. The ports, the pins and
 their placement, the registers and the neighbour rules of section 1 do not
 change, and the views of section 8 keep their files, names, pins and arcs.
-@STATUS@ The timing model, the netlist, the SPEF and the skew schedule of
+Release 1.2 is signed off on its own sign-off configuration, at commit
+234c627, with the views described below. The timing model, the netlist, the SPEF and the skew schedule of
 release 1.1 must not be used with release 1.2, because the ECO changes the
 logic behind the ``host_rsp``, ``dram_rd`` and ``dram_cmd`` registers and
 the clock arrivals of the registers that it adds or moves.

@@ -191,3 +191,113 @@ in ``signoff/pending`` with its cause (``clock_tree.rst``). Not checked in
 this run: the protocol models (``make model``, run on the model changes
 only) and the global-routing overflow, which no check reads (12 tracks,
 ``runs.rst``).
+
+7. Release 1.2, run
+===================
+
+Release 1.2 is ECO 1 on release 1.1, the database of ECO run 11
+(``eco1.rst``). It was first recorded by one ``make eco-signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 5a92ed9 beside
+the locked limits and RTL, with an empty build folder (``eco1.rst``,
+section 7). The checkout was then brought to commit 234c627, which adds
+only the figures of that run to ``signoff.csv`` and records, and the
+release bars were run on the same build by one command::
+
+    make eco-signoff SIGNOFF_FLAGS=--release
+
+Both layouts were found up to date, so the databases are those of the
+recorded run. The sign-off command took 73 minutes on 8 threads, the
+constraint audits running for the last 34 of them alone. It ended:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 298 s
+   PASS  slack       42 of 42 items passed, 506 s
+   PASS  bench       17 of 17 items passed, 646 s
+   PASS  coverage     3 of 3 items passed, 689 s
+   PASS  equiv        6 of 6 items passed, 1637 s
+   PASS  rtl          7 of 7 items passed, 1786 s
+   PASS  gatesim     24 of 24 items passed, 2111 s
+   PASS  drc          3 of 3 items passed, 2131 s
+   PASS  mutants      2 of 2 items passed, 2351 s
+   PASS  sdc         22 of 22 items passed, 4382 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record     152 of 152 items passed, 0 s
+   SIGNOFF PASS dcc_eco1: 30 passed; not applicable: antenna, rebuilt,
+   levels, faults
+
+The report marks the run as a release run, and ``signoff/pending`` was
+empty. The record item compared every figure with the ``dcc_eco1`` rows of
+``signoff.csv``, and all lie within their bounds. The goals are the locked
+``bench_hit_gbps`` and the ECO's ``bench_other_index_gbps`` and
+``bench_write_burst_gbps``, each 32.00 GB/s against 32.0. At a release
+only the main bench counts for coverage (99.5% of lines, 98.8% of
+branches) and mutants (90% of all, 95% in control logic).
+
+8. Release 1.2, own checks and views
+====================================
+
+The own checks and the views were made in the same build folder, with the
+ECO's files, while the audits of the recorded run ran, and ``make
+eco-signoff`` found them up to date in both runs. They printed:
+
+.. code-block:: text
+
+   PASS  insertion_delay: max 340.4 ps derated, 324.2 ps without derate (limit 350);
+         unscheduled flops max 340.4 mean 312.1 ps over 19085
+   PASS  skew: 69.8 ps derated, 66.5 ps without derate, over 19085 flops (limit 80)
+   PASS  offsets: worst error 9.9 ps at *u_lookup.request_*/CLK (limit 15)
+   PASS  slvt: 1.11% of 85978 cells (limit 25%), 0 SLVT flops (limit 0)
+   PASS  hold_area: 6.10% of 14354.4 um2 standard-cell area (limit 10%)
+   PASS  idle_power: idle over full load 12.8% at SS (3.178 of 24.840 mW),
+         9.6% at TT (2.848 of 29.740 mW) (limit 15%)
+   PASS  utilization: 61.38% (target 52%, allowed 51.5 to 62%)
+   PASS  scan_shift: 16 of 16 chains shift 200 bits through 408 to 1528 flops
+   PASS  reset_x: 0 of 200 cycles with an unknown control output (limit 0, 17 outputs)
+   PASS  reset_x_netlist: 0 of 200 cycles with an unknown control output (limit 0, 17 outputs)
+
+   PASS  files (11 views in build/eco/views)
+   PASS  netlist (1983 ports, 85985 instances, parasitics on every loaded net)
+   PASS  constraints (objects named: func 1990, shift 1995)
+   PASS  supply_netlist
+   PASS  models (1990 Reg Clk to Q, 68 combinational, 939 hold, ...)
+   PASS  abstract (222.48 x 171.18 um; VDD M7 21, VSS M7 21, east M4 403, east M6 210, ...)
+   PASS  schedule (38 pins)
+   PASS  views: 7 checks
+
+The fault case, the FF timing model cut off mid-file, failed as it should
+(``FAIL  views: 1 of 7 checks failed``). The static IR drop, which the
+sign-off command measures, is 0.87% on each rail.
+
+9. Release 1.2, figures and what was not run
+============================================
+
+The table below compares the figures of the release run with those of the
+recorded run of release 1.2 and of release 1.1.
+
+=============================== ================ ================ ================
+Figure                          Release 1.1      1.2, recorded    1.2, release run
+=============================== ================ ================ ================
+setup slack at SS, worst        +36.6 ps         +36.1 ps         +36.1 ps
+hold slack at FF, worst         +6.9 ps          +7.0 ps          +7.0 ps
+power                           58.4 mW          60.6 mW          60.6 mW
+static IR drop, worst rail      0.87%            0.87%            0.87%
+synthesized cells               60,975           64,223           64,223
+placed cells                    78,064           85,978           85,978
+wire length                     797,744 um       850,296 um       850,296 um
+hit throughput                  32.00 GB/s       32.00 GB/s       32.00 GB/s
+hits beside other indices       17.72 GB/s       32.00 GB/s       32.00 GB/s
+write burst, then reads         27.59 GB/s       32.00 GB/s       32.00 GB/s
+clk_core insertion, latest      329.9 ps         340.4 ps         340.4 ps
+skew among unscheduled flops    44.8 ps          69.8 ps          69.8 ps
+=============================== ================ ================ ================
+
+Release 1.1's two throughput figures of the ECO come from ``make
+eco-bench`` on the frozen RTL (``eco1_measure.rst``), since its own
+sign-off has no such goal. The protocol models were not run beside these
+runs; ``make model`` passed on the final RTL before them (``eco1.rst``,
+section 9). Not checked by either run: the 69 compare points of the ECC
+decoder in the final netlist that the ``rtl`` check decides by random
+cycles only (``eco1.rst``, section 7), and the ECO's coverage and mutants
+in CI, which run only here.
