@@ -201,6 +201,30 @@ park register, and idle power from 2.84 to 3.18 mW, so the ratio stays at
 12.8%. The longest scan chain grows from 1,158 to 1,528 flops, because the
 new flops join the chains nearest them.
 
+The skew schedule was derived again from the paths of run 11, read from
+the sign-off timer's worst path to each endpoint in func mode at SS in the
+release run (section 7). The table below gives the worst setup slack of
+the paths that decide each row, with the schedule in place.
+
+=============================================== =========== =============================================================
+Paths                                           Worst slack Path
+=============================================== =========== =============================================================
+launched by an SRAM read                        +208.7 ps   stage mask RAM -> ``u_lookup.park_data[206]``
+into an SRAM address or data pin                +99.1 ps    ``u_mshr.command_entry[2]`` -> target RAM
+launched by ``u_lookup.request_*``, 60 ps early +131.4 ps   ``request_slot[0]`` -> ``u_tracker.reserved_count[5]``
+captured by ``u_lookup.request_*``              +265.8 ps   ``u_tracker.stale[59]`` -> ``request_valid``
+every clk_core path                             +36.1 ps    ``u_victim.free_count[3]`` -> ``u_lookup.chain_coverage[27]``
+=============================================== =========== =============================================================
+
+An early SRAM clock would take time from the SRAM inputs, which keep only
+99 ps, to give it to SRAM reads that already keep 209 ps, so the SRAMs
+stay without a row. The lookup row keeps its reason, since its captures
+still have over 260 ps to give. The new paths of the ECO meet setup at SS
+with 36 ps or more and their hold at FF with 8 ps or more, so none needs
+an offset, and the schedule of release 1.1 stands unchanged. The slack
+above counts only the worst path to each endpoint, so a path from a
+scheduled register that is not the worst to its endpoint is not in it.
+
 The hand-back views of run 11 were written by ``make views`` on the ECO's
 build folder and read back by ``make check-views``. All 7 checks pass, and
 the cut model fails as it should. Their SDC now carries the ECO's output
