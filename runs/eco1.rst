@@ -354,7 +354,9 @@ The items below are open on release 1.2, or were not run for it.
   final RTL in 18 min 40 s, with 7,144,316 states in 127 s (messages),
   3,709,394 in 261 s (pipeline), 10,510,142 in 160 s (limit) and
   5,454,042 in 81 s (wide), and all 25 hazard switches failed as they
-  should. It was not run again on the machine of the recorded run.
+  should. On the machine of the recorded run, ``make model THREADS=4`` on
+  commit a99abcb passed again in 12 min 33 s with the same state counts
+  (97, 196, 124 and 63 s), and all 25 hazard switches failed again.
 * The final netlist's 69 compare points in the ECC decoder rest on random
   cycles in the ``rtl`` check (section 7).
 * The ECO's coverage and mutants run in ``make eco-signoff`` and not in

@@ -296,8 +296,33 @@ skew among unscheduled flops    44.8 ps          69.8 ps          69.8 ps
 Release 1.1's two throughput figures of the ECO come from ``make
 eco-bench`` on the frozen RTL (``eco1_measure.rst``), since its own
 sign-off has no such goal. The protocol models were not run beside these
-runs; ``make model`` passed on the final RTL before them (``eco1.rst``,
+runs. ``make model THREADS=4`` passed on the final RTL before them and
+again after them, on commit a99abcb, in 12 min 33 s (``eco1.rst``,
 section 9). Not checked by either run: the 69 compare points of the ECC
 decoder in the final netlist that the ``rtl`` check decides by random
 cycles only (``eco1.rst``, section 7), and the ECO's coverage and mutants
 in CI, which run only here.
+
+10. Release 1.1 after ECO 1
+===========================
+
+Release 1.1 was built and judged again in the build of section 7, after
+the release run of release 1.2, to show that the ECO leaves it whole. Its
+final DEF came out equal to that of the release run of section 1, byte for
+byte. The sign-off command on ``signoff/dcc.toml`` at commit 234c627,
+without release bars, took 61 minutes on 6 threads and ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack       42 of 42 items passed, 878 s
+   PASS  mutants      2 of 2 items passed, 2986 s
+   PASS  sdc         22 of 22 items passed, 3648 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record      32 of 32 items passed, 0 s
+   SIGNOFF PASS dcc: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+``make own-checks`` and ``make views check-views`` on the same build gave
+the figures of section 2 again, every check passing, and the fault case of
+the views failed as it should.
