@@ -198,7 +198,7 @@ eco-bench: $(ECO_SOURCES)
 	done; exit $$status
 
 # The ECO's sign-off groups that need only the sources, for CI
-ECO_CI_GROUPS ?= lock,design,bench
+ECO_CI_GROUPS ?= lock,design,bench,coverage,mutants
 ECO_CI_DIR    := build/signoff/$(DESIGN)_eco1-ci
 
 eco-ci: $(ECO_SOURCES)

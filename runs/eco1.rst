@@ -359,8 +359,10 @@ The items below are open on release 1.2, or were not run for it.
   (97, 196, 124 and 63 s), and all 25 hazard switches failed again.
 * The final netlist's 69 compare points in the ECC decoder rest on random
   cycles in the ``rtl`` check (section 7).
-* The ECO's coverage and mutants run in ``make eco-signoff`` and not in
-  CI.
+* Up to commit 191f610 the ECO's coverage and mutants ran only in ``make
+  eco-signoff``. They now run in CI as well (``make eco-ci``), where the
+  main bench catches 27 of 30 mutants and 19 of 20 in control logic, as
+  in the recorded run, and the whole of ``make ci`` took 17 min 10 s.
 * Margins are thinner than in release 1.1. clk_core insertion is 340.4 ps
   against 350 ps, skew 69.8 ps against 80 ps and utilization 61.38%
   against the band's top of 62%, so a second ECO on this floorplan has
