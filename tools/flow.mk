@@ -20,6 +20,13 @@ WORK_HOME := $(BUILD_DIR)/orfs
 RESULTS   := $(WORK_HOME)/results/asap7/$(DESIGN)/base
 LOGS      := $(WORK_HOME)/logs/asap7/$(DESIGN)/base
 
+# Layout settings and the constraints that the layout reads. A
+# derivative names its own; synthesis always reads constraints/func.sdc.
+LAYOUT_CONFIG        ?= $(CURDIR)/flow/config.mk
+LAYOUT_EXTRA_SCRIPTS ?=
+FUNC_SDC             ?= constraints/func.sdc
+SHIFT_SDC            ?= constraints/shift.sdc
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MACROS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 
@@ -73,19 +80,20 @@ $(NETLIST): $(UNITS_NETLIST) $(RTL_FILES) tools/synth.tcl tools/views/dcc_clock_
 # ----------------------------------------------------------------------
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+       DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(WORK_HOME) \
        FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # A stage reruns only when its database or scripts change; ORFS's own
 # do- targets then run its steps without looking at dependencies
-$(RESULTS)/1_synth.odb: $(NETLIST) flow/config.mk
+$(RESULTS)/1_synth.odb: $(NETLIST) flow/config.mk $(LAYOUT_CONFIG) $(FUNC_SDC)
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/config.mk flow/outline.tcl \
-                            flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
+                            flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl \
+                            $(LAYOUT_EXTRA_SCRIPTS)
 	$(ORFS) do-floorplan
 	@mkdir -p $(FLOW_DIR)
 	env ODB_FILE=$@ DEF_FILE=$(FLOW_DIR)/floorplan.def $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
@@ -97,7 +105,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.tcl flow/pin_chann
 
 # Clock tree, skew schedule and repair at both corners, in the hooks
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.tcl flow/skew.tcl \
-                      constraints/skew_schedule.tsv constraints/func.sdc
+                      constraints/skew_schedule.tsv $(FUNC_SDC) $(SHIFT_SDC)
 	$(ORFS) do-cts
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.tcl
@@ -109,7 +117,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 # The ECO writes the database that the final report and the GDS merge
 # read (6_1_fill.odb); the flow's density fill is not used on this kit
-$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb flow/eco.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_ODB=$(RESULTS)/5_4_eco.odb > $(LOGS)/5_4_eco.tmp 2>&1 \
 	    || { tail -30 $(LOGS)/5_4_eco.tmp; exit 1; }
@@ -135,7 +143,8 @@ $(FLOW_DIR)/final.gds: $(RESULTS)/6_final.gds
 # Sign-off run on the routed design
 # ----------------------------------------------------------------------
 
-SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_DIR    ?= build/signoff/$(DESIGN)
 
 # Extra options of the sign-off run, such as --record or --release
 SIGNOFF_FLAGS ?=
@@ -143,18 +152,18 @@ SIGNOFF_FLAGS ?=
 # Runs every time it is asked for, so that a failed run is never taken
 # as done
 $(SIGNOFF_DIR).verdict: $(NETLIST) $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds \
-                        constraints/func.sdc constraints/shift.sdc FORCE
+                        $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	@mkdir -p $(dir $@)
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR).log 2>&1; \
 	    status=$$?; tail -1 $(SIGNOFF_DIR).log > $@; cat $@; exit $$status
 
 # ----------------------------------------------------------------------
 # Checks and reports on the placed design (laypnr)
 # ----------------------------------------------------------------------
 
-$(FLOW_DIR)/place_checks.log: $(RESULTS)/3_place.odb flow/place_checks.tcl constraints/func.sdc
+$(FLOW_DIR)/place_checks.log: $(RESULTS)/3_place.odb flow/place_checks.tcl $(FUNC_SDC)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
-	    PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/constraints/func.sdc > $@.tmp 2>&1 \
+	    PLACED_ODB=$(RESULTS)/3_place.odb CHECK_SDC=$(abspath $(FUNC_SDC)) > $@.tmp 2>&1 \
 	    || { grep -E "^FAIL|ERROR" $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@grep "Placement checks" $@
@@ -262,11 +271,11 @@ $(EQ_DIR)/verdict.txt: $(UNITS:%=$(EQ_DIR)/%/verdict.txt) $(EQ_DIR)/$(EQ_TOP)/ve
 # Early sign-off on the placed DEF
 # ----------------------------------------------------------------------
 
-EARLY_DIR := build/signoff-early
+EARLY_DIR ?= build/signoff-early
 
-$(EARLY_DIR)/verdict.txt: $(RESULTS)/3_place.odb constraints/func.sdc constraints/shift.sdc
+$(EARLY_DIR)/verdict.txt: $(RESULTS)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(dir $(EARLY_DIR))
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/placed.def \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/placed.def \
 	    --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1 || { tail -30 $(EARLY_DIR).log; exit 1; }
 	tail -1 $(EARLY_DIR).log > $@
 	@cat $@
@@ -283,13 +292,16 @@ $(SYNTH_DIR)/unit_counts.txt: $(NETLIST) scripts/unit_counts.py
 	python3 scripts/unit_counts.py $(NETLIST) $(CELL_LEFS) > $@
 	cat $@
 
-runs/placed.png: $(RESULTS)/3_place.odb flow/image.tcl
+PLACED_PICTURE ?= runs/placed.png
+FINAL_PICTURE  ?= runs/final.png
+
+$(PLACED_PICTURE): $(RESULTS)/3_place.odb flow/image.tcl
 	env LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    DEF_FILE=$(FLOW_DIR)/placed.def IMAGE_FILE=$(CURDIR)/$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    timeout 300 openroad -gui -no_init flow/image.tcl > $(FLOW_DIR)/image.log 2>&1
 	test -s $@
 
-runs/final.png: $(FLOW_DIR)/final.def flow/final_image.tcl
+$(FINAL_PICTURE): $(FLOW_DIR)/final.def flow/final_image.tcl
 	env LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    DEF_FILE=$(FLOW_DIR)/final.def IMAGE_FILE=$(CURDIR)/$@ IMAGE_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	    timeout 300 openroad -gui -no_init flow/final_image.tcl > $(FLOW_DIR)/final_image.log 2>&1
