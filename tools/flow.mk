@@ -195,6 +195,14 @@ $(FLOW_DIR)/check_floorplan_fault.log: $(FLOW_DIR)/check_floorplan.log tests/cas
 	mv $@.tmp $@
 	@grep -E "^PASS|^FAIL|^ {8}|Floorplan check" $@
 
+# And on one with a clk_core chain cut short
+$(FLOW_DIR)/check_floorplan_chain_fault.log: $(FLOW_DIR)/check_floorplan.log tests/cases/floorplan_short_chain.tcl
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_chain_fault \
+	    CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_FAULT=$(CURDIR)/tests/cases/floorplan_short_chain.tcl > $@.tmp 2>&1
+	grep -q "^ *clk_core chains hold .* more than 1% apart" $@.tmp
+	mv $@.tmp $@
+	@grep -E "^FAIL  chains|1% apart" $@
+
 # ----------------------------------------------------------------------
 # Equivalence (eqcheck)
 # ----------------------------------------------------------------------
