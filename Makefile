@@ -11,7 +11,9 @@ include tools/eco_layout.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
         equivalence early flow-ci picture model signoff own-checks views check-views ci \
-        eco-src eco-synth eco-netlist eco-equivalence eco-bench eco-ci eco-layout eco-signoff
+        eco-src eco-synth eco-netlist eco-equivalence eco-bench eco-ci eco-layout eco-signoff \
+        dcc48-src dcc48-synth dcc48-equivalence dcc48-place dcc48-flow-ci dcc48-ci dcc48-gds \
+        dcc48-signoff dcc48-own-checks dcc48-views dcc48-picture
 
 # ----------------------------------------------------------------------
 # Stages
@@ -43,7 +45,7 @@ place-checks: $(FLOW_DIR)/place_checks.log $(FLOW_DIR)/place_checks_fault.log
 place-report: $(FLOW_DIR)/place_report_slow.log $(FLOW_DIR)/place_report_fast.log
 	@grep -h "Corner\|worst slack\|total negative\|Design area" $^
 
-check-floorplan: $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_floorplan_fault.log
+check-floorplan: $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_floorplan_fault.log $(FLOW_DIR)/check_floorplan_chain_fault.log
 
 equivalence: $(EQ_DIR)/verdict.txt
 
@@ -53,7 +55,7 @@ early: $(EARLY_DIR)/verdict.txt
 # the layout to
 flow-ci: place-checks equivalence early check-floorplan place-report
 
-picture: runs/placed.png runs/final.png
+picture: $(PLACED_PICTURE) $(FINAL_PICTURE)
 
 # ----------------------------------------------------------------------
 # Hand-back views
@@ -233,3 +235,102 @@ eco-signoff: eco-layout
 	    -o $(ECO1_RESULTS)/5_route.odb -o $(ECO1_DIR)/final.gds \
 	    || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Derivative dcc48
+# ----------------------------------------------------------------------
+
+# Release 1.2's function at 48 MSHRs on an outline of its own. The
+# frozen RTL and testbench take ECO 1's patches and then the
+# derivative's own pair in a copy, as the ECO's copy is built, and the
+# derivative then runs the plain flow from synthesis in build/dcc48.
+DCC48_DIR         := $(BUILD_DIR)/dcc48
+DCC48_SRC         := $(DCC48_DIR)/src
+DCC48_DESIGN      := dcc48/design.json
+DCC48_CONFIG      := signoff/dcc48.toml
+DCC48_RTL_PATCH   ?= dcc48/rtl.patch
+DCC48_BENCH_PATCH ?= dcc48/bench.patch
+DCC48_PATCHES     := eco/rtl.patch eco/bench.patch $(DCC48_RTL_PATCH) $(DCC48_BENCH_PATCH)
+
+dcc48_design      = $(shell python3 -c 'import json; d = json.load(open("$(DCC48_DESIGN)")); print(" ".join($(1)))')
+DCC48_RTL_FILES   := $(call dcc48_design,d["files"])
+DCC48_BENCH_FILES := $(call dcc48_design,d["bench"]["files"])
+DCC48_SOURCES     := $(DCC48_DIR)/sources.done
+
+$(DCC48_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(DCC48_PATCHES)" | cmp -s - $@ || echo "$(DCC48_PATCHES)" > $@
+
+$(DCC48_SOURCES): $(shell find rtl tb -type f) $(DCC48_PATCHES) $(DCC48_DIR)/patches.txt
+	rm -rf $(DCC48_SRC) $@
+	mkdir -p $(DCC48_SRC)
+	cp -R rtl tb $(DCC48_SRC)/
+	: > $(DCC48_DIR)/patch.log
+	for patch in $(DCC48_PATCHES); do \
+	    patch --dry-run --fuzz=0 -p1 -d $(DCC48_SRC) < $$patch >> $(DCC48_DIR)/patch.log 2>&1 \
+	        || { cat $(DCC48_DIR)/patch.log; echo "dcc48-src: $$patch does not apply"; exit 1; }; \
+	    patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(DCC48_SRC) < $$patch >> $(DCC48_DIR)/patch.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+dcc48-src: $(DCC48_SOURCES)
+
+# The layout reads the functional and shift constraints with release
+# 1.2's output transition limit, as the sign-off modes do
+DCC48_SDC := $(DCC48_DIR)/constraints
+
+$(DCC48_SDC)/%.sdc: constraints/%.sdc constraints/eco1_ports.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# The plain flow's rules with the derivative's folders, sources, layout
+# settings and sign-off configuration
+DCC48_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(DCC48_DIR) RTL_FILES="$(DCC48_RTL_FILES)" \
+             LAYOUT_CONFIG=$(CURDIR)/flow/dcc48.mk LAYOUT_EXTRA_SCRIPTS="flow/dcc48.mk flow/spare_cells.tcl" \
+             FUNC_SDC=$(DCC48_SDC)/func.sdc SHIFT_SDC=$(DCC48_SDC)/shift.sdc \
+             SIGNOFF_CONFIG=$(DCC48_CONFIG) SIGNOFF_DIR=build/signoff/dcc48 EARLY_DIR=build/signoff-early-dcc48
+
+DCC48_INPUTS := $(DCC48_SOURCES) $(DCC48_SDC)/func.sdc $(DCC48_SDC)/shift.sdc
+
+dcc48-synth: $(DCC48_INPUTS)
+	$(DCC48_MAKE) synth counts
+
+dcc48-equivalence: $(DCC48_INPUTS)
+	$(DCC48_MAKE) equivalence
+
+dcc48-place: $(DCC48_INPUTS)
+	$(DCC48_MAKE) place place-report
+
+# Through placement, with the checks that CI holds the layout to
+dcc48-flow-ci: $(DCC48_INPUTS)
+	$(DCC48_MAKE) flow-ci
+
+dcc48-gds: $(DCC48_INPUTS)
+	$(DCC48_MAKE) gds
+
+dcc48-picture: dcc48-gds
+	$(DCC48_MAKE) PLACED_PICTURE=runs/dcc48_placed.png FINAL_PICTURE=runs/dcc48_final.png picture
+
+DCC48_CHECK_FILES = RTL_FILES="$(DCC48_RTL_FILES)" BENCH_FILES="$(DCC48_BENCH_FILES)" SDC=$(DCC48_SDC)/func.sdc
+
+dcc48-own-checks: dcc48-gds
+	$(MAKE) own-checks BUILD_DIR=$(DCC48_DIR) $(DCC48_CHECK_FILES)
+
+dcc48-views: dcc48-gds
+	$(DCC48_MAKE) views check-views VIEWS_EXTRA_SDC=constraints/eco1_ports.sdc
+
+# The sign-off command on the derivative's configuration, then its own
+# checks and views. Each part runs even when one before it fails.
+dcc48-signoff: dcc48-gds
+	status=0; $(DCC48_MAKE) build/signoff/dcc48.verdict || status=1; \
+	$(MAKE) dcc48-own-checks || status=1; \
+	$(MAKE) dcc48-views || status=1; exit $$status
+
+# The derivative's sign-off groups that need only the sources, for CI
+DCC48_CI_GROUPS ?= lock,design,bench
+DCC48_CI_DIR    := build/signoff/dcc48-ci
+
+dcc48-ci: $(DCC48_INPUTS)
+	@mkdir -p $(dir $(DCC48_CI_DIR))
+	$(SIGNOFF) run $(DCC48_CONFIG) -j $(THREADS) --only $(DCC48_CI_GROUPS) --out $(DCC48_CI_DIR) > $(DCC48_CI_DIR).log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|N/A) |^ {8}|^SIGNOFF" $(DCC48_CI_DIR).log; exit $$status

@@ -45,6 +45,11 @@ foreach inst [$block getInsts] {
         CORE_SPACER  { set kind filler }
         default      { set kind cell }
     }
+
+    # Spare-cell clusters stand apart from the design's size
+    if {$kind eq "cell" && [string match spare_* [$inst getName]]} {
+        set kind spare
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     puts $output [format "%s\t%s\t%s\t%d\t%.4f" [$inst getName] [$master getName] $kind \
         [$master isSequential] $area]

@@ -91,7 +91,7 @@ def read_inventory(path):
         fields = line.split("\t")
         if fields[0] == "instance":
             continue
-        if len(fields) != 5 or fields[2] not in ("cell", "macro", "tap", "filler") or fields[3] not in ("0", "1"):
+        if len(fields) != 5 or fields[2] not in ("cell", "macro", "tap", "filler", "spare") or fields[3] not in ("0", "1"):
             raise CheckError(f"{path}:{number}: unparsed line '{line}'")
         try:
             area = float(fields[4])

@@ -59,7 +59,7 @@ set aspect [expr {$width / $height}]
 set area 0.0
 foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
-    if {![string match TAPCELL* [$master getName]]} {
+    if {![string match TAPCELL* [$master getName]] && ![string match spare_* [$inst getName]]} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
@@ -452,6 +452,20 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
         lappend faults "[$inst getName] is in no chain"
+    }
+}
+
+# The clk_core chains shift in one pattern, so they are balanced within
+# 1% of the longest; the hclk chain is the shorter one
+set core_lengths [lrange $lengths 0 end-1]
+if {[llength $core_lengths]} {
+    set longest  [tcl::mathfunc::max {*}$core_lengths]
+    set shortest [tcl::mathfunc::min {*}$core_lengths]
+    if {$longest - $shortest > 0.01 * $longest} {
+        set faults [linsert $faults 0 "clk_core chains hold $shortest to $longest flops, more than 1% apart"]
+    }
+    if {[lindex $lengths end] > $longest} {
+        set faults [linsert $faults 0 "the hclk chain holds [lindex $lengths end] flops, more than the longest clk_core chain"]
     }
 }
 verdict chains $faults "([llength $lengths] chains of [join $lengths {, }] flops)"
