@@ -484,3 +484,108 @@ must fail, or the counterexample run (Specification, section 12.4).
      - Text fixed in rule 2 and in the table (not a retry, a request
        after it, no install in that cycle).
      - Text only
+
+Derivative dcc48
+================
+
+The architecture of the derivative dcc48 (48 MSHRs, the target list in one
+fakeram_256x64, its own outline) was checked by one reader who had only
+the requirements and the architecture, across ordinary operation, limits
+and errors, and the budgets. Cases D-1 to D-7 come from that check. The
+fixes are part of the Specification, section 14, and the testbench runs
+named below are those of the dcc48 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D-1
+     - The testbench keeps its own MSHR count of 24 and cannot read the
+       parameter, and a netlist has none. The 25th miss in flight gets
+       MSHR 24, which the media model takes for no MSHR and stops the run.
+       The case that fills every MSHR holds only 24 of 48, so its rule 4
+       check fails on a correct design.
+     - high
+     - A testbench patch sets ``MSHR_COUNT`` to 48 in the copy of dcc48,
+       beside the RTL patch that sets the default of MSHR_ENTRIES
+       (section 14.2).
+     - Every run of the dcc48 testbench on the RTL and on both netlists
+       (``MSHR_COUNT`` 48), and the deep phase of ``miss_storm`` (48
+       misses in flight, each MSHR with merged targets, target rows up to
+       191, and a waiting chain)
+   * - D-2
+     - A figure of 48 x 64 B per 1 us (3.07 GB/s) and a goal of 3.0 GB/s
+       cannot be met. Under a steady miss load each MSHR is also held for
+       its own turnaround, from its allocation to the allocation of the
+       waiting chain that rule 4 hands it to.
+     - high
+     - The read-miss bandwidth is N x 64 B / (1,000 + T). T counted from
+       the RTL is 49 cycles at the testbench's DRAM latency of 20 cycles,
+       which gives 2.93 GB/s. The goal is 2.9 GB/s, which allows T up to
+       59. The table of section 11.5 is corrected the same way
+       (section 14.7).
+     - The stream phase of ``miss_storm``, ``FIGURE miss_gbps``, goal
+       ``bench_miss_gbps`` at least 2.9
+   * - D-3
+     - Write misses do not gain. At most 16 write targets hold slots
+       (rule 7), so a stream of write misses to distinct lines keeps at
+       most 16 MSHRs busy, about 1.0 GB/s. A limit of 48 would leave 16
+       slots for lookups, which cover a DRAM round trip of 32 cycles
+       instead of 96 and lose the hit figure.
+     - medium
+     - The figure of dcc48 is for read misses. Write misses stay at about
+       1.0 GB/s, and the limit of 16 is kept (section 14.8).
+     - The same phase's ``FIGURE write_miss_gbps``
+   * - D-4
+     - The victim buffer of 32 lines can now fill. With ``media_wq`` held,
+       32 dirty misses take every victim entry, the 33rd waits, and rule 4
+       then retries every later miss, a clean one with 16 MSHRs free too.
+       No released run reaches a full victim buffer.
+     - medium
+     - No RTL change. The outcome of the RTL is stated: waiting chains
+       are granted in retry order, each grant needs a free MSHR and a free
+       victim entry, and a clean miss behind n waiting dirty chains is
+       granted 2 cycles after ``media_wq`` accepts the (n + 1)-th victim
+       (section 14.9).
+     - The victim_full phase of ``miss_storm``: ``media_wq`` held, more
+       than 32 dirty misses, then clean misses, wait bound and data
+       checked
+   * - D-5
+     - The read-miss stream would be a thirteenth testbench run, above the
+       limit of twelve that ECO 1 already reached.
+     - medium
+     - The new cases are phases of ``miss_storm`` (section 14.12).
+     - The dcc48 testbench's list holds twelve runs, and the new phases
+       are parts of ``miss_storm``
+   * - D-6
+     - The size used the step of 994 flops from 32 to 48 entries, but
+       release 1.2 runs 24, and the step from 24 is 1,490 flops, so dcc48
+       has about 21,000 flops.
+     - low
+     - Corrected. The trial synthesis at 48 entries counts 69,152 cells
+       and 20,879 flops (section 14.4).
+     - First synthesis of dcc48 (runs, Derivative dcc48)
+   * - D-7
+     - Balanced chains cannot include chain 15, which holds the hclk
+       flops. The tree of release 1.2 has 9.6 ps left below the
+       insertion cap, and dcc48's tree carries about 3,100 more flops
+       than release 1.1's on a larger die, with no budget.
+     - low
+     - The clk_core chains differ by at most one flop, and chain 15 holds
+       the 408 hclk flops as the shorter chain (section 14.11). The tree
+       has an insertion budget by stage of 345 ps, derived before it is
+       built (section 14.10).
+     - Scan-chain figures in the floorplan check, and the insertion own
+       check on the dcc48 database
+
+Specification of dcc48
+----------------------
+
+The Specification of dcc48 (section 14) is checked by one reader who has
+only the requirements and the Specification, and the cases of that check
+are listed below.

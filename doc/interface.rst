@@ -16,17 +16,19 @@ slave on hclk at 200 MHz, which is asynchronous to clk_core.
 
 The module has the parameters below. The values given are the defaults, and
 the design is verified at them. MSHR_ENTRIES is the only one that may change
-(24 to 48), and it is chosen after the first synthesis.
+(24 to 48). Releases 1.1 and 1.2 set it to 24. The derivative dcc48 is the
+same module with its default set to 48, and everything below holds for it
+unless a row names it.
 
-============== ======= ==========================================
-Parameter      Default Meaning
-============== ======= ==========================================
-ADDR_WIDTH     46      host byte address bits
-INDEX_WIDTH    28      DRAM index bits (2^28 lines, 16 GiB)
-TAG_WIDTH      12      tag bits stored with each line
-ID_WIDTH       16      host request identifier bits
-MSHR_ENTRIES   24      miss status holding registers
-============== ======= ==========================================
+============== ======== ======= ==========================================
+Parameter      Releases dcc48   Meaning
+============== ======== ======= ==========================================
+ADDR_WIDTH     46       46      host byte address bits
+INDEX_WIDTH    28       28      DRAM index bits (2^28 lines, 16 GiB)
+TAG_WIDTH      12       12      tag bits stored with each line
+ID_WIDTH       16       16      host request identifier bits
+MSHR_ENTRIES   24       48      miss status holding registers
+============== ======== ======= ==========================================
 
 Ports
 =====
@@ -310,7 +312,8 @@ The media controller channels are on the south edge.
      - out
      - 6
      - clk_core
-     - Number of the MSHR that reads the line (0 to MSHR_ENTRIES-1).
+     - Number of the MSHR that reads the line (0 to MSHR_ENTRIES-1, that
+       is 0 to 23 in the releases and 0 to 47 in dcc48).
    * - ``media_rd_valid``
      - in
      - 1
@@ -586,9 +589,10 @@ Media controller
 ----------------
 
 A media read request carries the line address and the number of the MSHR
-that waits for the line. At most one request of each MSHR number is
-outstanding. The media controller returns each request once on
-``media_rd``, as two consecutive beats with the request's ``media_rd_id`` on
+that waits for the line. The 6-bit id covers the 48 MSHRs of dcc48, and an
+id of MSHR_ENTRIES or above is never presented. At most one request of each
+MSHR number is outstanding. The media controller returns each request once
+on ``media_rd``, as two consecutive beats with the request's ``media_rd_id`` on
 both, beat 0 (bytes 0 to 31) and then beat 1 (bytes 32 to 63,
 ``media_rd_last`` = 1). The returns of different requests may come in any
 order, but the beats of two returns are never interleaved.
@@ -766,9 +770,30 @@ wherever requests meet on one address or one resource.
      - The rest of the chain is retried. A freed MSHR goes to the oldest
        retried chain that waits for one, which keeps it through its new
        lookup read until its head is decided again. A new miss that needs
-       one is retried while any chain waits.
+       one is retried while any chain waits. In dcc48 the grant also needs
+       a free victim entry (next row).
    * - Dirty miss with the victim buffer full (32 lines)
-     - As for a full MSHR file, with freed victim entries.
+     - Occurs in dcc48 only, because at 24 MSHRs the pending victims never
+       fill the 32 entries. The rest of the chain is retried and waits with
+       the chains retried for an MSHR, in the order of their retries. The
+       oldest waiting chain is granted only when a free MSHR and a free
+       victim entry are both left beyond the chains already granted,
+       whether it needs a victim or not, and it keeps both through its new
+       lookup read until its head is decided again. While any chain waits,
+       every new miss without an MSHR match is retried and waits behind
+       it, also one to an invalid or clean line while MSHRs are free. A
+       victim entry is freed 2 cycles after ``media_wq`` accepts beat 1 of
+       its line. With n dirty chains waiting ahead of a clean miss C, C is
+       granted in cycle v + 2 and not earlier, where v is the cycle in which
+       ``media_wq`` accepts beat 1 of the (n + 1)-th victim after the
+       buffer filled, so no waiting chain is granted while ``media_wq`` is
+       held. With every other port ready and no other lookup read pending,
+       C is decided as an allocation in cycle v + R + 10, where R is the
+       DRAM round trip (Specification, section 14.9). Once the fill of the
+       line of one of the dirty misses has begun, no other MSHR is served
+       until ``media_wq`` has accepted that miss's victim, because MSHRs
+       are served one at a time and the install waits for its victim. Read
+       misses served after it, clean ones included, wait as long.
    * - Write hit with the write-back buffer full (2 lines)
      - Only a write hit reserves a write-back line, when its chain holds
        none. If none is free, the requests before it are answered and the
@@ -1246,6 +1271,10 @@ Every other address in the 4 KiB window is unmapped. The Reset column gives
 the value after ``hresetn``. ``rst_core_n`` sets the counters and the error
 log in clk_core to 0, and the snapshot registers show this at the next
 snapshot.
+
+No register field depends on MSHR_ENTRIES. ID reads 0x0DCC0100 in dcc48 as
+well, because the derivative changes only the parameter's default, so
+software cannot tell the two apart by it.
 
 Counters and error log
 ----------------------

@@ -1369,9 +1369,9 @@ count is still about 12,600 above the estimate, so the planned size of the
 design is corrected to about 63,000 cells (17,900 flops). The excess over
 the estimate lies mainly in the lookup tracker (22,600 cells and 5,194
 flops for 64 entries, against 12,000 cells for ingress and tracker
-together in the estimate). Miss bandwidth at 24 entries is 1.5 GB/s
-(section 11.5). The counts by unit at 32 MSHRs are kept with the synthesis
-notes of the build.
+together in the estimate). Read-miss bandwidth at 24 entries is about
+1.5 GB/s (section 11.5). The counts by unit at 32 MSHRs are kept with the
+synthesis notes of the build.
 
 RTL freeze and outline
 ----------------------
@@ -1507,17 +1507,20 @@ a DRAM round trip of up to 96 cycles.
 MSHR count and miss bandwidth
 -----------------------------
 
-Each MSHR holds one line for one media read of about 1 us, so the miss
-bandwidth is the entry count times 64 bytes per microsecond. The figures
-for the accepted range are given below.
+Under a steady read-miss load each MSHR holds one line for the media read
+of 1,000 cycles (1 us) and for its own turnaround T, which section 14.7
+counts from the RTL. The read-miss bandwidth is therefore
+N x 64 B / (1,000 + T) cycles at 1 GHz, where N is MSHR_ENTRIES. T is 49
+cycles at the testbench's DRAM latency of 20 cycles, and the figures for
+the accepted range are given below.
 
-============= =================================
-MSHR_ENTRIES  Miss bandwidth (1 us media read)
-============= =================================
-24            1.5 GB/s
-32            2.0 GB/s (32 x 64 B / 1 us)
-48            3.1 GB/s
-============= =================================
+============= ===================================
+MSHR_ENTRIES  Read-miss bandwidth (derived)
+============= ===================================
+24            1.46 GB/s (24 x 64 B / 1,049 ns)
+32            1.95 GB/s (32 x 64 B / 1,049 ns)
+48            2.93 GB/s (48 x 64 B / 1,049 ns)
+============= ===================================
 
 Hit throughput
 --------------
@@ -1907,3 +1910,416 @@ kit's SS, TT and FF corners. The project's own scripts measure insertion
 delay, skew, the scheduled offsets, the SLVT share, the hold-buffer area,
 idle power (at SS 100 C, the targets' corner, and at TT), utilization and
 the scan shift through every chain.
+
+Derivative dcc48
+================
+
+Purpose and names
+-----------------
+
+The derivative dcc48 sets MSHR_ENTRIES to 48, the top of the accepted
+range, which doubles the read-miss bandwidth of release 1.2
+(section 14.7). Its function is that of release 1.2, ECO 1 included. The
+ports, registers, ordering rules, fixed latencies and hit figures are
+those of release 1.2.
+
+The level and its sign-off configuration are named ``dcc48``, and the top
+module stays ``dcc``. The clocks (clk_core, hclk and scan_clk), the modes
+(func and shift), the corners and the port prefixes (``host_``, ``dram_``,
+``media_``, ``ahb_`` and ``scan_``) are those of ``dcc``. Releases 1.1 and
+1.2 keep building and signing off unchanged.
+
+Sources
+-------
+
+The sources of dcc48 are the frozen RTL and testbench with the patches of
+ECO 1 and one more pair of patches, which make applies to a copy of the
+sources as it does for ECO 1. The RTL patch sets the default of
+MSHR_ENTRIES in ``dcc.sv`` to 48. The testbench patch sets the testbench's
+own MSHR count (``MSHR_COUNT``) to 48. Both are needed, because neither the
+testbench nor the sign-off command can override a parameter, and a netlist
+has none. Any further RTL change for dcc48 needs its reason from a report,
+a review or a failing test.
+
+Memories
+--------
+
+dcc48 has the seven macros listed below. Only the target list differs from
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 36 12
+
+   * - Memory
+     - Macro
+     - Instances
+     - Count
+   * - fill buffer, beats 0 and 1
+     - fakeram7_64x256
+     - ``u_fill_ram0``, ``u_fill_ram1``
+     - 2
+   * - write staging, beats 0 and 1
+     - fakeram7_64x256
+     - ``u_stage_ram0``, ``u_stage_ram1``
+     - 2
+   * - staging byte mask
+     - fakeram7_128x64
+     - ``u_stage_mask_ram``
+     - 1
+   * - victim buffer, 32 lines
+     - fakeram7_64x256
+     - ``u_victim_ram``
+     - 1
+   * - target list, 48 MSHRs of 4 targets
+     - fakeram_256x64
+     - ``u_target_ram``
+     - 1
+
+The word address of the target list is {MSHR, target}, with 6 bits of MSHR
+and 2 of target. MSHRs 0 to 31 use rows 0 to 127 as in release 1.2, MSHRs
+32 to 47 use rows 128 to 191, and rows 192 to 255 are never addressed. The
+256x64 measures 16.72 x 42.00 um (702.2 um2), twice the height of the
+128x64, and has its signal pins on its west edge on M4 like the other
+macros.
+
+The SRAM power for IR analysis is given below. The requirements give no
+figure for the 256x64, so it takes that of the 64x256 of equal capacity,
+as an estimate.
+
+================= ========= =================================
+Macro             Power     Source
+================= ========= =================================
+fakeram7_64x256   4.0 mW    requirements
+fakeram7_128x64   1.5 mW    requirements
+fakeram_256x64    4.0 mW    estimate, figure of the 64x256
+================= ========= =================================
+
+Size
+----
+
+A trial synthesis of release 1.2's RTL with MSHR_ENTRIES at 48 counted
+69,152 cells and 20,879 flops, against an estimate of about 69,500 cells
+and 21,000 flops. The counts by unit are given below.
+
+=================================================== ======== ========
+Unit                                                Cells    Flops
+=================================================== ======== ========
+lookup tracker (``u_tracker``)                      22,737   5,194
+lookup decision (``u_lookup``)                      9,532    3,326
+MSHR file (``u_mshr``)                              9,525    2,772
+fill (``u_fill``)                                   4,352    1,095
+ingress (``u_ingress``)                             4,346    1,135
+victim buffer (``u_victim``)                        4,326    2,113
+response merge (``u_rsp_merge``)                    4,248    1,968
+write path (``u_wr_path``)                          3,785    1,342
+registers (``u_regs``)                              3,428    1,192
+ECC decode (``u_ecc_dec``)                          1,954    568
+DRAM command (``u_dram_cmd``)                       854      172
+top level, reset synchronizer, clock muxes, gates   65       2
+total                                               69,152   20,879
+=================================================== ======== ========
+
+Against release 1.2's synthesis by unit (section 10.4, 64,645 cells and
+19,563 flops), the trial has 4,507 cells and 1,316 flops more. The lookup
+decision and the response merge keep their flop counts, so every added
+flop lies in the other units. The step is smaller than the 5,278 cells and
+1,490 flops measured from 24 to 48 entries on release 1.1's RTL
+(section 10.2), on which the estimate rested. The trial has about 3,100
+flops more than the assembled top of release 1.1 (17,779) and about 1,350
+more than that of release 1.2 (19,533). The counts of the first synthesis
+of dcc48 replace these and are recorded in the runs (Derivative dcc48).
+
+Outline
+-------
+
+dcc48 has an outline of its own, computed by the method of
+section 10.3, at 52% utilization of the scan netlist with its macros and
+1.3 wide to 1 high, with every flop counted at the size of its scan twin.
+The macros take 8,843.9 um2 (five 64x256, one 128x64 and one 256x64, from
+the LEF sizes of section 9.2). The outline is computed at the first
+synthesis of dcc48 and then frozen, and its die area becomes a locked goal
+of the dcc48 sign-off. The computed core and die are recorded in the runs
+(Derivative dcc48). The estimate of about 12,200 um2 of cells with scan
+flops gives a core of about 229 x 176 um, about 4% wider and taller than
+the frozen core of section 10.3.
+
+Floorplan
+---------
+
+The data flow and the pin edges are those of the frozen design, so the
+floorplan keeps the two macro columns at the west edge and the logic east
+of them (section 9.1). The west column holds ``u_fill_ram0``,
+``u_fill_ram1`` and ``u_victim_ram``. The second column holds
+``u_stage_ram0`` and ``u_stage_ram1`` at the north end, then
+``u_stage_mask_ram`` and the 256x64 ``u_target_ram``. The height of each
+column, with a 2 um halo on both sides of every macro, is given below.
+
+================= =========================== ============= =============
+Column            Macros                      Macros (um)   Halos (um)
+================= =========================== ============= =============
+west              3 x 64x256                  140.4         152.4
+second            2 x 64x256, 128x64, 256x64  157.2         173.2
+================= =========================== ============= =============
+
+The second column needs a core at least 173.2 um high, which the estimated
+core of about 176 um holds with about 3 um to spare. The floorplan check
+compares both columns with the frozen core before the first placement.
+
+Pins stand on the same edges and layers, and in the same numbers, as in
+section 9.3, because the ports are unchanged. The power grid is that of
+section 9.4, with M5 straps over every macro, the 256x64 included, to
+reach its M4 supply pins.
+
+The placement carries spare-cell clusters for metal-only changes after
+tape-out. Small clusters of combinational cells of the kit (inverters, a
+buffer and two-input gates) stand on a regular grid over the logic area.
+Their inputs are tied low and their outputs are left unconnected, and the
+structure check lists those pins as exceptions for that reason. Spare
+cells are counted apart from the design's size and utilization.
+
+Miss bandwidth
+--------------
+
+Under a steady read-miss load every MSHR is held for the media read and
+for its own turnaround T. In such a load a chain always waits for an
+MSHR, so a freed MSHR goes to the oldest waiting chain (rule 4), and the
+turnaround ends when that chain allocates it. T is counted below from the
+RTL for misses with one read target each, with every port ready and no
+other traffic. The testbench's DRAM model returns beat 0 on ``dram_rd`` 20
+cycles after it accepts a read on ``dram_cmd``, and its media model
+returns beat 0 on ``media_rd`` 1,000 cycles after it accepts a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 14
+
+   * - Step
+     - Interval
+     - Cycles
+   * - 1
+     - Allocation at L3 to ``media_req`` valid and accepted (pick, check
+       and issue of the request register)
+     - 4
+   * -
+     - Media read, ``media_req`` accepted to beat 0 on ``media_rd`` (not
+       part of T)
+     - (1,000)
+   * - 2
+     - Beat 0 to beat 1 on ``media_rd``
+     - 1
+   * - 3
+     - Beat 1 accepted to the start of service (beat register and line
+       complete flag)
+     - 2
+   * - 4
+     - Start of service to the target taken by the fill unit (both fill
+       RAMs read, target word read)
+     - 4
+   * - 5
+     - Target taken to both response beats taken by the response merge
+     - 3
+   * - 6
+     - Last response beat to the install request
+     - 2
+   * - 7
+     - Install request to the install accepted on ``dram_cmd``
+     - 2
+   * - 8
+     - Install accepted to the MSHR in the free count (release register)
+     - 3
+   * - 9
+     - Free count to the oldest waiting chain's lookup read accepted on
+       ``dram_cmd`` (grant, pick, I2)
+     - 3
+   * - 10
+     - DRAM read, command accepted to beat 0 on ``dram_rd``
+     - 20
+   * - 11
+     - Beat 0 on ``dram_rd`` to the decision at L3, which allocates the
+       freed MSHR
+     - 5
+   * -
+     - T
+     - 49
+
+The read-miss bandwidth is 48 x 64 B / (1,000 + 49) cycles at 1 GHz, which
+is 2.93 GB/s (derived), against about 1.46 GB/s for release 1.2. The goal
+is 2.9 GB/s, which allows T up to 59 cycles. The 10 cycles left cover the
+waits that the count leaves out, such as an install behind a write-back
+or a lookup read on ``dram_cmd``, a target read behind a target-list write
+and a media request behind the request of another MSHR, which the MSHR
+file issues at one every three cycles.
+
+The fill unit serves one MSHR at a time, and a line with one read target
+holds it for 13 cycles, from the start of its service to the next start.
+It can therefore serve up to one line every 13 cycles (about 4.9 GB/s).
+Lines that return closer together wait for it, which happens in the first
+round of a stream, whose misses are allocated at one every two cycles.
+The testbench measures the figure over a steady window after that round,
+in the stream phase of its ``miss_storm`` run, and prints it as
+``FIGURE miss_gbps``. The goal ``bench_miss_gbps`` is at least 2.9.
+
+Write misses
+------------
+
+Write misses do not gain from the larger MSHR file. A write target keeps
+its slot until its MSHR is served, and at most 16 slots are held that way
+(rule 7). A stream of write misses to distinct lines therefore keeps at
+most 16 MSHRs busy, which gives at most 16 x 64 B / 1 us = 1.02 GB/s, and
+about 1.0 GB/s once each MSHR's turnaround is counted, as in release 1.2.
+The limit of 16 is kept, so that the other 48 slots cover a DRAM round
+trip of 96 cycles at the full hit rate (section 11.4). The testbench
+prints the figure of the write-miss phase of the same run as
+``FIGURE write_miss_gbps``.
+
+Victim buffer full
+------------------
+
+Pending victims never outnumber active MSHRs, so the victim buffer of 32
+lines never fills at 24 entries. At 48 it can. The outcome below is that
+of the RTL, which dcc48 does not change.
+
+With ``media_wq`` held not ready, 32 dirty misses to different indices
+allocate 32 MSHRs and take all 32 victim entries. Their installs wait for
+their victims (rule 5), so these MSHRs stay active and 16 stay free. The
+33rd dirty miss finds no free victim entry, and the rest of its chain is
+retried for a resource. While any chain waits in this way, every later
+miss without an MSHR match is retried for a resource too, a miss to an
+invalid or clean line included, although it needs no victim entry and
+MSHRs are free. Hits and merges into an active MSHR are decided as usual.
+
+A chain retried for a resource issues no DRAM read while it waits. The
+waiting chains are granted one at a time, in the order of their retries.
+The oldest one is granted in a cycle in which the free MSHRs and the free
+victim entries both outnumber the grants whose chains are not yet decided
+again. A grant reserves an MSHR and a victim entry, whether the chain
+needs a victim or not, until its head is decided. A victim entry is freed
+two cycles after ``media_wq`` accepts the last beat of its line.
+
+Let v(k) be the cycle in which ``media_wq`` accepts beat 1 of the k-th
+victim after the buffer filled, and let n dirty chains wait ahead of a
+clean miss C, each of which takes a victim entry when it is decided. C is
+then granted in cycle v(n + 1) + 2 and not earlier, as long as an MSHR is
+free, so no waiting chain is granted while ``media_wq`` is held. With
+every other port ready and no other lookup read pending, C's lookup read
+is accepted on ``dram_cmd`` in cycle v(n + 1) + 5, and C is decided at L3
+as an allocation R + 5 cycles later, in cycle v(n + 1) + R + 10, where R
+is the DRAM latency of section 4.3. Its response then follows its media
+read as for any miss.
+
+The fill unit also waits for victims. It serves one MSHR at a time and
+keeps it until the install is accepted (rule 6), and the install waits
+for its own victim (rule 5). Once the fill unit has begun on the line of
+one of the 32 dirty misses while ``media_wq`` is held, its targets are
+answered, and the fill unit then serves no other MSHR until ``media_wq``
+has accepted that victim. Read misses served after it, clean ones
+included, wait as long.
+
+Clock tree budget
+-----------------
+
+The clk_core tree of dcc48 is built again with the structure of release
+1.1 (sections 7.3 and 8.2): a trunk of fast x12 buffers from the west
+edge, the unit gates kept, leaf gates copied for clusters of up to 16
+registers within 12 um, and the skew schedule method of section 8.3.
+Release 1.1's latest unscheduled flop arrives at 329.9 ps at SS and
+release 1.2's at 340.4 ps. ECO 1 added 1,754 flops to release 1.1's tree
+and cost 10.5 ps, at the taps that took the gate copies of the new
+registers. dcc48 has about 20,900 flops, about 3,100 more than release
+1.1 and about 1,350 more than release 1.2, on a die about 4% wider and
+taller.
+
+The budget below is derived before the tree is built. The release column
+gives the stages of release 1.1's latest path on extracted parasitics
+(layout run 14, at SS with the late derate, from the ``clk_core`` port
+with its BUFx2 driver). Its routing row is the 5.2 ps by which the release
+database (run 15, which changed the M6 straps over the SRAMs and so the
+routes) came later than run 14. Each stage runs from the input of its
+first cell to the input of the next stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Stage
+     - Release 1.1 (ps)
+     - dcc48 budget (ps)
+     - Basis
+   * - clock port, BUFx3 and clock mux
+     - 62.7
+     - 63
+     - same cells, and the mux stays in the channel between the columns
+   * - root and trunk buffers (four BUFx12f levels)
+     - 154.8
+     - 165
+     - wire 4% longer (about 6 ps) and about 4 ps for a sixth more taps,
+       with four levels kept
+   * - unit gate copy
+     - 54.8
+     - 56
+     - copies split over the places of their leaf gates
+   * - branch buffers below the unit gate
+     - 22.3
+     - 23
+     - one buffer level, as in release 1.1
+   * - leaf gates and their clusters
+     - 30.1
+     - 30
+     - cluster rule unchanged
+   * - routing
+     - 5.2
+     - 8
+     - longer routes on the larger die
+   * - total
+     - 329.9
+     - 345
+     - cap 350
+
+All figures of the budget are estimates until the tree is built. The skew
+among unscheduled flops is limited to 80 ps (44.8 ps in release 1.1 and
+69.8 ps in release 1.2), so with the latest flop at 345 ps the earliest
+may arrive no earlier than 265 ps. The insertion own check measures the
+latest and mean unscheduled clk_core flop and the skew among them on the
+routed database of dcc48, against 350 ps and 80 ps. A latest flop after
+345 ps means that a stage has exceeded its budget.
+
+Scan
+----
+
+Scan uses 16 chains, stitched by location after global placement as in
+section 7.4. Chains 0 to 14 hold the clk_core flops, and the stitch splits
+them into 15 parts whose lengths differ by at most one flop, which is
+within 1%. At the counts of the trial synthesis each of these chains holds
+about 1,365 flops (20,879 flops less 408 hclk flops and the four
+asynchronous reset synchronizer flops, over 15 chains, derived).
+
+Chain 15 holds the 408 hclk flops of ``dcc_regs``: the snapshot registers
+of the ten counters and the error log (361), the read data register (32),
+the transfer sequencer, control and snapshot flags (11) and two two-flop
+synchronizers (4). It is the shorter chain by design. The same 408 flops
+form the shortest chain in the scan checks of releases 1.1 and 1.2. No
+chain crosses between the clock trees.
+
+Verification
+------------
+
+The testbench of dcc48 is that of release 1.2 with ``MSHR_COUNT`` at 48,
+and it runs on the RTL and on both netlists. Its list keeps twelve runs.
+The read-miss stream and the write-miss phase (sections 14.7 and 14.8),
+the case of section 14.9 and a deep phase are phases of the ``miss_storm``
+run. The deep phase holds 48 misses in flight, each MSHR with merged
+targets, so that target rows up to 191 are used, and a chain that waits
+for an MSHR.
+
+Protocol models
+---------------
+
+The protocol models (section 12) check the ordering rules at the smallest
+sizes at which requests collide, with one MSHR of two targets and one
+victim entry. No rule depends on the number of MSHRs, and a table of 48
+entries in place of 24 adds states of the same kinds but no new order or
+ownership case. The RTL of dcc48 differs from release 1.2's only in the
+default of the parameter, so the models are not run again for it. A full
+victim buffer with MSHRs free (section 14.9) needs more MSHRs than victim
+entries, which the models do not have, and is covered by the testbench.
