@@ -261,16 +261,23 @@ $(DCC48_DIR)/patches.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(DCC48_PATCHES)" | cmp -s - $@ || echo "$(DCC48_PATCHES)" > $@
 
+# The copy is patched beside the last one and only files whose content
+# changed replace theirs, so that a bench patch never reruns synthesis
+# and layout
 $(DCC48_SOURCES): $(shell find rtl tb -type f) $(DCC48_PATCHES) $(DCC48_DIR)/patches.txt
-	rm -rf $(DCC48_SRC) $@
-	mkdir -p $(DCC48_SRC)
-	cp -R rtl tb $(DCC48_SRC)/
+	rm -rf $(DCC48_SRC).new $@
+	mkdir -p $(DCC48_SRC).new $(DCC48_SRC)
+	cp -R rtl tb $(DCC48_SRC).new/
 	: > $(DCC48_DIR)/patch.log
 	for patch in $(DCC48_PATCHES); do \
-	    patch --dry-run --fuzz=0 -p1 -d $(DCC48_SRC) < $$patch >> $(DCC48_DIR)/patch.log 2>&1 \
+	    patch --dry-run --fuzz=0 -p1 -d $(DCC48_SRC).new < $$patch >> $(DCC48_DIR)/patch.log 2>&1 \
 	        || { cat $(DCC48_DIR)/patch.log; echo "dcc48-src: $$patch does not apply"; exit 1; }; \
-	    patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(DCC48_SRC) < $$patch >> $(DCC48_DIR)/patch.log 2>&1 || exit 1; \
+	    patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(DCC48_SRC).new < $$patch >> $(DCC48_DIR)/patch.log 2>&1 || exit 1; \
 	done
+	cd $(DCC48_SRC).new && find . -type f | while read -r file; do \
+	    cmp -s $$file $(DCC48_SRC)/$$file || { mkdir -p $$(dirname $(DCC48_SRC)/$$file); cp $$file $(DCC48_SRC)/$$file; }; \
+	done
+	rm -rf $(DCC48_SRC).new
 	touch $@
 
 dcc48-src: $(DCC48_SOURCES)

@@ -19,9 +19,10 @@ export SHIFT_CONSTRAINTS_SDC = $(abspath $(SHIFT_SDC))
 # Floorplan
 # ----------------------------------------------------------------------
 
-# The outline is derived from the derivative's own scan netlist
-export CORE_AREA =
-export DIE_AREA  =
+# The outline was derived from the derivative's scan netlist at 52%
+# utilization and 1.3 to 1 (core 232.2 x 178.2 um), and is now fixed
+export CORE_AREA = 1.08 1.08 233.280 179.280
+export DIE_AREA  = 0 0 234.360 180.360
 
 # ----------------------------------------------------------------------
 # Placement

@@ -164,3 +164,11 @@ timescale = "1ns/1ps"
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Frozen outline, 234.36 x 180.36 um (1.3:1 at 52% utilization)
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 42270
