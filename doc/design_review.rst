@@ -551,7 +551,7 @@ named below are those of the dcc48 testbench.
        are granted in retry order, each grant needs a free MSHR and a free
        victim entry, and a clean miss behind n waiting dirty chains is
        granted 2 cycles after ``media_wq`` accepts the (n + 1)-th victim
-       (section 14.9).
+       (section 14.9, revised in DS-1 to DS-3).
      - The victim_full phase of ``miss_storm``: ``media_wq`` held, more
        than 32 dirty misses, then clean misses, wait bound and data
        checked
@@ -578,14 +578,150 @@ named below are those of the dcc48 testbench.
      - low
      - The clk_core chains differ by at most one flop, and chain 15 holds
        the 408 hclk flops as the shorter chain (section 14.11). The tree
-       has an insertion budget by stage of 345 ps, derived before it is
-       built (section 14.10).
+       has an insertion budget by stage, derived before it is built
+       (section 14.10, revised in DS-6).
      - Scan-chain figures in the floorplan check, and the insertion own
        check on the dcc48 database
 
 Specification of dcc48
 ----------------------
 
-The Specification of dcc48 (section 14) is checked by one reader who has
-only the requirements and the Specification, and the cases of that check
-are listed below.
+The Specification of dcc48 (section 14) was checked by one reader who had
+only the requirements and the Specification. Cases DS-1 to DS-8 come from
+that check. The fixes are part of the Specification and of Ports and
+Registers, section 4.1, and the testbench runs named below are those of
+the dcc48 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DS-1
+     - Section 14.9 granted one queue in retry order, each grant needing a
+       free MSHR and a free victim entry beyond the grants held, while rule
+       4 read as one queue for each resource. Nothing said whether a write
+       hit retried for a write-back line (rule 1) or a write miss retried
+       for a write-target slot (rule 7) joined that queue, so either could
+       be read as holding back every later miss.
+     - medium
+     - Rule 4 and the matching row of Ports and Registers state, in one
+       wording, what the tracker and the lookup unit do. A miss without an
+       MSHR match and without a grant joins the resource queue when a chain
+       waits or too few entries are free. Retries for a write-back line or
+       a write-target slot wait apart and hold back no miss. The oldest
+       chain is granted when the free MSHRs and the free victim entries
+       both outnumber the grants held, and a grant holds one of each until
+       the granted request is next decided. The property no overtaking
+       (section 12.2) is reworded to match. The RTL of releases 1.1 and
+       1.2 does the same, so the new rule 4 corrects release text and
+       changes no RTL.
+     - The deep and victim_full phases of ``miss_storm``, and the property
+       no overtaking with its hazard run (freed entry to another index)
+   * - DS-2
+     - Dirty chains D1 to D3, then a clean chain K, wait ahead of a clean
+       miss C, and ``media_wq`` accepts one victim at a time. The fourth
+       freed entry goes to K, whose grant holds it until K is decided, so
+       C is not granted in cycle v(4) + 2 as the exact formula gave.
+     - medium
+     - The cycle v(n + 1) + 2 is given only when each of the n chains
+       ahead of C takes a victim entry. Otherwise the general rule of rule
+       4 applies, with v(n + 1) + 2 as the earliest cycle, and clean chains
+       ahead are granted one after another while no victim is freed
+       (section 14.9).
+     - The victim_full phase of ``miss_storm``. With ``media_wq`` held, 34
+       dirty misses give exactly 32 media reads and 8 clean misses none in
+       400 cycles. Three victims are then let through one at a time, and
+       each must be followed by the media read of the oldest waiting chain
+       (the first clean miss after two dirty ones, n = 2) within R + 15
+       cycles and by no other read within 200 cycles.
+   * - DS-3
+     - When the victim's own MSHR has been served, its install is taken at
+       I2 ahead of C's lookup read, which is then accepted in cycle
+       v(n + 1) + 6. A write-back or a low ``dram_cmd_ready`` delays it
+       further, so the exact cycles v(n + 1) + 5 and v(n + 1) + R + 10 did
+       not hold.
+     - medium
+     - Both are stated as earliest cycles, with ``dram_cmd_ready`` at 1
+       and no write or other lookup read waiting at I2. The bound that the
+       testbench asserts is stated as an upper bound with its count:
+       ``media_req`` accepts the granted chain's read at most R + 15 cycles
+       after beat 1 of the victim, the install taken first included
+       (section 14.9).
+     - The victim_full phase of ``miss_storm``, bound of 35 cycles at
+       R = 20. The run measured 35 cycles (``FIGURE victim_wait_cycles``).
+   * - DS-4
+     - The models were not run again for 48 MSHRs, on the ground that no
+       rule depends on the number of MSHRs. A full victim buffer with
+       MSHRs free is newly reachable at 48 entries (section 14.9), and the
+       models, with one MSHR and one victim entry, cannot reach it, so the
+       chains that wait with MSHRs free and the joint grant are checked by
+       no model.
+     - medium
+     - Accepted. Section 14.13 states what is newly reachable in place of
+       that sentence. The pipeline model is to be run with two MSHRs and
+       one victim entry. Status: open.
+     - The pipeline model with two MSHRs and one victim entry, not yet
+       run. Until then the victim_full phase of ``miss_storm``
+   * - DS-5
+     - The second column needs a core 173.2 um high, which a core at 52%
+       and 1.3:1 reaches only with at least about 11,430 um2 of cells. The
+       fit rested on an underived estimate of about 12,200 um2, so a cell
+       area 6% lower would have left the column taller than the core.
+     - medium
+     - The first synthesis of dcc48 gives 12,654.3 um2 of cells with scan
+       flops and 8,843.9 um2 of macros. At 52% and 1.3:1 the core is
+       232.2 x 178.2 um and the die 234.36 x 180.36 um (42,269 um2), which
+       is now frozen (section 14.5). The second column fits with 5.0 um to
+       spare, and the floorplan step stops with an error when a column
+       does not fit (section 14.6).
+     - First synthesis of dcc48 (runs, Derivative dcc48), the floorplan
+       step's fit check, and the die area as a locked goal of the dcc48
+       sign-off
+   * - DS-6
+     - The clock tree budget gave the added flops about 4 ps in the trunk
+       row, although ECO 1 measured 10.5 ps for 1,754 flops, which scales
+       to about 18.6 ps for the 3,100 added in dcc48. Its routing row of
+       8 ps belonged to no stage and could not be measured on the dcc48
+       database.
+     - medium
+     - The budget takes the load term from ECO 1 (18.6 ps, linear) and
+       gives the reason why a tree built again from the placement recovers
+       part of it. The routing row is replaced by the 5.2 ps of release
+       1.1's strap change, defined as the difference of two totals. The
+       budget sums to 358.8 ps and needs at least 8.8 ps of the load term
+       recovered. A trial layout measured 337.2 ps derated (321.2 ps
+       without), a mean of 311.9 ps and 49.4 ps of skew over 20,431
+       unscheduled flops, and offsets within 10.0 ps (section 14.10).
+     - The insertion, skew and offset own checks on the dcc48 database.
+       The figures of the sign-off database are in the runs.
+   * - DS-7
+     - The spare-cell clusters had no reason, count or grid, so their area
+       could not be checked, and it was unclear whether the utilization
+       figure and the shares of hold buffers and SLVT cells counted them.
+       They could be read as logic added to reach a size.
+     - medium
+     - Section 14.6 gives the reason (metal-only fixes after tape-out), 20
+       clusters on a 4 x 5 grid at equal pitch over the logic area, ten
+       RVT cells and one TIELOx1 in each, and the names
+       ``spare_ROW_COLUMN_*``. They add no function and are left out of
+       every size figure, of utilization and of the hold-buffer and SLVT
+       shares.
+     - The floorplan check and the hold-buffer and SLVT own checks, which
+       leave the ``spare_*`` instances out, and the structure check's
+       exceptions for their tied inputs and open outputs
+   * - DS-8
+     - Section 14.3 gave the 256x64 as twice the height of the 128x64,
+       which is 21.60 um high, against its 42.00 um. It did not say that
+       the kit name fakeram_256x64 lacks the 7 of the other macros, so a
+       query for ``fakeram7*`` misses the target list.
+     - low
+     - Text fixed. The macro measures 16.72 x 42.00 um, as wide as the
+       128x64 and a little less than twice as high. The floorplan and the
+       power grid find it by the pattern ``fakeram*``.
+     - The floorplan step, which stops when a macro query does not match
+       exactly one instance, and the macro straps of the power grid

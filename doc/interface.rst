@@ -766,33 +766,53 @@ wherever requests meet on one address or one resource.
        served with the other targets or retried, and never lost.
    * - Target list full (4 targets)
      - The rest of the chain is retried.
-   * - Miss with every MSHR active
-     - The rest of the chain is retried. A freed MSHR goes to the oldest
-       retried chain that waits for one, which keeps it through its new
-       lookup read until its head is decided again. A new miss that needs
-       one is retried while any chain waits. In dcc48 the grant also needs
-       a free victim entry (next row).
+   * - Miss without an MSHR match, with MSHRs or victim entries short or a
+       chain waiting for one
+     - A miss without an MSHR match that holds no grant allocates only
+       while no chain waits for a resource and the free MSHRs, and for a
+       dirty line also the free victim entries, outnumber the grants held.
+       Otherwise it is retried for a resource, and the rest of its chain
+       waits in the resource queue, in the order of these retries. While
+       any chain waits, a miss to an invalid or clean line is therefore
+       retried as well, even with MSHRs free. A write miss that finds 16
+       slots held by write targets is retried for a slot before its
+       resources are checked. Retries for a write-back line or for a
+       write-target slot do not join the resource queue and hold back no
+       miss. They wait apart and are issued again once a write-back line is
+       free and fewer than 16 slots are held by write targets. The oldest chain in the resource queue is granted, at most one
+       a cycle, in the first cycle in which the free MSHRs and the free
+       victim entries both outnumber the grants held, whether or not it
+       needs a victim entry. A grant holds one MSHR and one victim entry
+       from the cycle of the grant until the granted request is next
+       decided, whatever that decision is. The granted request reads its
+       line again and allocates at that decision if it still misses. A
+       request decided otherwise ends its grant, and a later retry for a
+       resource puts its chain at the back of the queue. At 24 MSHRs the
+       victim entries always outnumber the grants held, so the grant waits
+       for MSHRs only.
    * - Dirty miss with the victim buffer full (32 lines)
      - Occurs in dcc48 only, because at 24 MSHRs the pending victims never
-       fill the 32 entries. The rest of the chain is retried and waits with
-       the chains retried for an MSHR, in the order of their retries. The
-       oldest waiting chain is granted only when a free MSHR and a free
-       victim entry are both left beyond the chains already granted,
-       whether it needs a victim or not, and it keeps both through its new
-       lookup read until its head is decided again. While any chain waits,
-       every new miss without an MSHR match is retried and waits behind
-       it, also one to an invalid or clean line while MSHRs are free. A
-       victim entry is freed 2 cycles after ``media_wq`` accepts beat 1 of
-       its line. With n dirty chains waiting ahead of a clean miss C, C is
-       granted in cycle v + 2 and not earlier, where v is the cycle in which
-       ``media_wq`` accepts beat 1 of the (n + 1)-th victim after the
-       buffer filled, so no waiting chain is granted while ``media_wq`` is
-       held. With every other port ready and no other lookup read pending,
-       C is decided as an allocation in cycle v + R + 10, where R is the
-       DRAM round trip (Specification, section 14.9). Once the fill of the
-       line of one of the dirty misses has begun, no other MSHR is served
-       until ``media_wq`` has accepted that miss's victim, because MSHRs
-       are served one at a time and the install waits for its victim. Read
+       fill the 32 entries. The miss is retried for a resource (row above),
+       and every later miss without an MSHR match waits behind it, also
+       one to an invalid or clean line while MSHRs are free. No chain is
+       granted while ``media_wq`` is held. A victim entry is freed 2
+       cycles after ``media_wq`` accepts beat 1 of its line. Let v be the
+       cycle in which ``media_wq`` accepts beat 1 of the (n + 1)-th victim
+       after the buffer filled. A miss C behind n waiting chains that each
+       take a victim entry is granted in cycle v + 2, as long as the free
+       MSHRs outnumber the grants held. With chains ahead of it that take
+       no victim entry, C is granted in the first cycle after their grants
+       in which the condition of the row above holds, and never earlier
+       than v + 2 with n counting only the chains that take a victim entry.
+       C's lookup read is accepted on ``dram_cmd`` at the earliest 3
+       cycles after the grant, when no write or other lookup read is
+       waiting, and C is decided as an allocation at the earliest R + 5
+       cycles after that, where R is the DRAM round trip. A write taken
+       first, such as the install that waited for the same victim, makes
+       both later (Specification, section 14.9). Once the fill of the line
+       of one of the dirty misses has begun, no other MSHR is served until
+       ``media_wq`` has accepted that miss's victim, because MSHRs are
+       served one at a time and the install waits for its victim. Read
        misses served after it, clean ones included, wait as long.
    * - Write hit with the write-back buffer full (2 lines)
      - Only a write hit reserves a write-back line, when its chain holds

@@ -297,14 +297,32 @@ The rules below hold in addition to the chains.
    The line is dirty if it is dirty in DRAM or if any write of the chain has
    merged into it, also one whose write-back has already been queued, because
    the media does not hold the line that the write-back writes (M-3).
-   An invalid or clean line is dropped. Without a free MSHR, or without a
-   free victim entry when one is needed, the rest of the chain is retried.
-   Freed MSHRs and victim entries go to the oldest retried chain that waits
-   for one. That chain keeps its claim on the freed entry through its
-   reissue and while its lookup read is in flight, until its head is
-   decided again at L3, and no other chain of any index takes the entry
-   meanwhile. A new miss that needs an entry is retried while any chain
-   waits, so that no chain starves.
+   An invalid or clean line is dropped.
+
+   A miss without an MSHR match that holds no grant allocates only while
+   no chain waits for a resource and the free MSHRs, and for a dirty line
+   also the free victim entries, outnumber the grants held. Otherwise it is
+   retried for a resource, and the rest of its chain waits in the resource
+   queue, in the order of these retries. While any chain waits, a miss to
+   an invalid or clean line is therefore retried as well, even with MSHRs
+   free. A write miss that finds 16 slots held by write targets is retried
+   for a slot before its resources are checked. Retries for a write-back
+   line or for a write-target slot do not join the resource queue and hold
+   back no miss. They wait apart and are issued again once a write-back
+   line is free and fewer than 16 slots are held by write targets.
+
+   The oldest chain in the resource queue is granted, at most one a cycle,
+   in the first cycle in which the free MSHRs and the free victim entries
+   both outnumber the grants held, whether or not it needs a victim entry.
+   A grant holds one MSHR and one victim entry from the cycle of the grant
+   until the granted request is next decided, whatever that decision is.
+   The granted request reads its line again and allocates at that
+   decision if it still misses. A request decided otherwise ends its
+   grant, and a later retry for a resource puts its chain at the back of
+   the queue. A waiting chain is therefore never overtaken by a later miss
+   for an MSHR or a victim entry, and no chain starves. At 24 MSHRs the
+   victim entries always outnumber the grants held, so the grant waits for
+   MSHRs only.
 5. An install waits until its own victim, if any, has been accepted by
    ``media_wq``. The dirty line thus stays in DRAM until the media holds it.
    A miss never finds its own line in the victim buffer. An index has at
@@ -367,6 +385,9 @@ Release 1.2 (ECO 1) fixes the throughput costs of F-3 and F-4 with the park
 register of section 4.3, the write-back batch of 4 in rule 1 and the skid
 buffer with its completion bypass in section 4.4. The neighbours of the
 block must follow the rules given in the Integration Notes, section 1.
+The resource queue and its grant in rule 4 were described again after
+DS-1 of the Design Review. The new text corrects the description of every
+release and changes no RTL.
 
 Passes, park register and bounds
 --------------------------------
@@ -897,9 +918,9 @@ are among the 1134. The fixed steps of a retried head, its beat 0 and an
 MSHR's media read add 14 cycles.
 
 The bound holds while no MSHR, victim entry or write-back line is short.
-Rule 4 hands freed MSHRs and victim entries to the oldest waiting chain, so
-its retries are bounded in turn, but rule 1 gives a freed write-back line
-no order, so a chain retried for one, also a resumed chain (rule 1), is
+Rule 4 grants the chains that wait for a resource in the order of their
+retries, so their retries are bounded in turn, but rule 1 gives a freed
+write-back line no order, so a chain retried for one, also a resumed chain (rule 1), is
 left out of the bound. Completions that wait beside a read-miss response go
 first, up to 3 cycles each, which the bound also leaves out. With every
 port ready (H = 0) and N = 0 the bound is 13R + 8L + 4568 cycles at M = 6,
@@ -1650,8 +1671,12 @@ wide run drops the cover of a full tracker, which three slots never reach.
      - From every state, a state without an outstanding request can be
        reached.
    * - no overtaking
-     - A chain that lacked an MSHR or a victim entry is never overtaken by
-       another index for the freed entry.
+     - A chain retried for a resource (rule 4) is never overtaken by
+       another index. While it waits, only chains granted before it take
+       an MSHR or a victim entry, and while its grant is held one of each
+       stays free for it. The models, with one MSHR, one victim entry and
+       one waiting chain, check that no other index takes the entry that
+       the chain lacked.
    * - victim match not needed
      - No miss allocates an MSHR while a victim of its line waits in the
        victim buffer (rule 5).
@@ -1979,9 +2004,11 @@ release 1.2.
 The word address of the target list is {MSHR, target}, with 6 bits of MSHR
 and 2 of target. MSHRs 0 to 31 use rows 0 to 127 as in release 1.2, MSHRs
 32 to 47 use rows 128 to 191, and rows 192 to 255 are never addressed. The
-256x64 measures 16.72 x 42.00 um (702.2 um2), twice the height of the
-128x64, and has its signal pins on its west edge on M4 like the other
-macros.
+256x64 measures 16.72 x 42.00 um (702.2 um2). It is as wide as the 128x64
+(16.72 x 21.60 um) and a little less than twice as high, and its signal
+pins are on its west edge on M4 like those of the other macros. Its kit
+name is fakeram_256x64, without the 7 of the other two macros, so the
+floorplan and the power grid find it by the pattern ``fakeram*``.
 
 The SRAM power for IR analysis is given below. The requirements give no
 figure for the 256x64, so it takes that of the 64x256 of equal capacity,
@@ -2027,22 +2054,30 @@ flop lies in the other units. The step is smaller than the 5,278 cells and
 1,490 flops measured from 24 to 48 entries on release 1.1's RTL
 (section 10.2), on which the estimate rested. The trial has about 3,100
 flops more than the assembled top of release 1.1 (17,779) and about 1,350
-more than that of release 1.2 (19,533). The counts of the first synthesis
-of dcc48 replace these and are recorded in the runs (Derivative dcc48).
+more than that of release 1.2 (19,533). The first synthesis of dcc48 gives
+the same 69,152 cells and 20,879 flops, and its report is recorded in the
+runs (Derivative dcc48).
 
 Outline
 -------
 
-dcc48 has an outline of its own, computed by the method of
-section 10.3, at 52% utilization of the scan netlist with its macros and
-1.3 wide to 1 high, with every flop counted at the size of its scan twin.
-The macros take 8,843.9 um2 (five 64x256, one 128x64 and one 256x64, from
-the LEF sizes of section 9.2). The outline is computed at the first
-synthesis of dcc48 and then frozen, and its die area becomes a locked goal
-of the dcc48 sign-off. The computed core and die are recorded in the runs
-(Derivative dcc48). The estimate of about 12,200 um2 of cells with scan
-flops gives a core of about 229 x 176 um, about 4% wider and taller than
-the frozen core of section 10.3.
+dcc48 has an outline of its own, computed by the method of section 10.3
+from the scan netlist of its first synthesis. The cells take 12,654.3 um2
+with every flop counted at the size of its scan twin, and the macros
+8,843.9 um2 (five 64x256, one 128x64 and one 256x64, from the LEF sizes of
+section 9.2). At 52% utilization and 1.3 wide to 1 high they give the
+outline below, which is frozen. Its die area is a locked goal of the dcc48
+sign-off.
+
+============ =================== ==============
+Item         Size (um)           Area (um2)
+============ =================== ==============
+core         232.2 x 178.2       41,378
+die          234.36 x 180.36     42,269
+============ =================== ==============
+
+The core is about 5% wider and taller than the frozen core of release 1.1
+(section 10.3).
 
 Floorplan
 ---------
@@ -2053,30 +2088,53 @@ of them (section 9.1). The west column holds ``u_fill_ram0``,
 ``u_fill_ram1`` and ``u_victim_ram``. The second column holds
 ``u_stage_ram0`` and ``u_stage_ram1`` at the north end, then
 ``u_stage_mask_ram`` and the 256x64 ``u_target_ram``. The height of each
-column, with a 2 um halo on both sides of every macro, is given below.
+column, with a 2 um halo on both sides of every macro, is compared with the
+core height of 178.2 um below.
 
-================= =========================== ============= =============
-Column            Macros                      Macros (um)   Halos (um)
-================= =========================== ============= =============
-west              3 x 64x256                  140.4         152.4
-second            2 x 64x256, 128x64, 256x64  157.2         173.2
-================= =========================== ============= =============
+================= =========================== ============= ============= ==========
+Column            Macros                      Macros (um)   Halos (um)    Spare (um)
+================= =========================== ============= ============= ==========
+west              3 x 64x256                  140.4         152.4         25.8
+second            2 x 64x256, 128x64, 256x64  157.2         173.2         5.0
+================= =========================== ============= ============= ==========
 
-The second column needs a core at least 173.2 um high, which the estimated
-core of about 176 um holds with about 3 um to spare. The floorplan check
-compares both columns with the frozen core before the first placement.
+Both columns fit the frozen core, the second with 5.0 um to spare. The
+floorplan step stops with an error when a column does not fit the core
+height.
 
 Pins stand on the same edges and layers, and in the same numbers, as in
 section 9.3, because the ports are unchanged. The power grid is that of
 section 9.4, with M5 straps over every macro, the 256x64 included, to
 reach its M4 supply pins.
 
-The placement carries spare-cell clusters for metal-only changes after
-tape-out. Small clusters of combinational cells of the kit (inverters, a
-buffer and two-input gates) stand on a regular grid over the logic area.
-Their inputs are tied low and their outputs are left unconnected, and the
-structure check lists those pins as exceptions for that reason. Spare
-cells are counted apart from the design's size and utilization.
+Spare cells are placed so that faults found after tape-out can be fixed
+by a change of the metal layers alone. There are 20 clusters on a grid of
+4 columns and 5 rows over the logic area, which runs from the halo of the
+second column to the east edge of the core over its full height. The
+columns and the rows are at equal pitch, and the centre of the cluster in
+column i and row j lies (i + 0.5) column pitches from the west edge of the
+logic area and (j + 0.5) row pitches from its south edge. The instances of
+a cluster are named ``spare_ROW_COLUMN_*``. Each cluster contains the ten
+RVT cells listed below and one TIELOx1, which ties every input of the
+cluster low.
+
+========== =====
+Cell       Count
+========== =====
+INVx2      2
+BUFx4      1
+NAND2x2    2
+NOR2x2     2
+AOI22x1    1
+OAI22x1    1
+XOR2x2     1
+========== =====
+
+The outputs are left unconnected, and the structure check lists those pins
+as exceptions for that reason. Spare cells add no function and are left
+out of every size figure. The utilization figure and the shares of hold
+buffers and SLVT cells count only the design's cells, and the floorplan
+check leaves the spare cells out of utilization.
 
 Miss bandwidth
 --------------
@@ -2177,36 +2235,62 @@ Victim buffer full
 ------------------
 
 Pending victims never outnumber active MSHRs, so the victim buffer of 32
-lines never fills at 24 entries. At 48 it can. The outcome below is that
-of the RTL, which dcc48 does not change.
+lines never fills at 24 entries. At 48 it can. The outcome below follows
+from rule 4 and is that of the RTL, which dcc48 does not change.
 
 With ``media_wq`` held not ready, 32 dirty misses to different indices
 allocate 32 MSHRs and take all 32 victim entries. Their installs wait for
 their victims (rule 5), so these MSHRs stay active and 16 stay free. The
-33rd dirty miss finds no free victim entry, and the rest of its chain is
-retried for a resource. While any chain waits in this way, every later
-miss without an MSHR match is retried for a resource too, a miss to an
-invalid or clean line included, although it needs no victim entry and
-MSHRs are free. Hits and merges into an active MSHR are decided as usual.
+33rd dirty miss finds no free victim entry and is retried for a resource.
+From then on every miss without an MSHR match is retried for a resource as
+well, a miss to an invalid or clean line included, although 16 MSHRs are
+free. Hits and merges into an active MSHR are decided as usual. A chain in
+the resource queue issues no DRAM read until it is granted, and no chain is
+granted while ``media_wq`` is held, because no victim entry is free.
 
-A chain retried for a resource issues no DRAM read while it waits. The
-waiting chains are granted one at a time, in the order of their retries.
-The oldest one is granted in a cycle in which the free MSHRs and the free
-victim entries both outnumber the grants whose chains are not yet decided
-again. A grant reserves an MSHR and a victim entry, whether the chain
-needs a victim or not, until its head is decided. A victim entry is freed
-two cycles after ``media_wq`` accepts the last beat of its line.
+A victim entry is freed two cycles after ``media_wq`` accepts beat 1 of its
+line, and it can be granted in that cycle. Let v(k) be the cycle in which
+``media_wq`` accepts beat 1 of the k-th victim after the buffer filled, and
+let C be a miss with n chains waiting ahead of it. When each of those n
+chains takes a victim entry at its decision, C is granted in cycle
+v(n + 1) + 2, as long as the free MSHRs outnumber the grants held in that
+cycle (for n up to 15 in the case above).
 
-Let v(k) be the cycle in which ``media_wq`` accepts beat 1 of the k-th
-victim after the buffer filled, and let n dirty chains wait ahead of a
-clean miss C, each of which takes a victim entry when it is decided. C is
-then granted in cycle v(n + 1) + 2 and not earlier, as long as an MSHR is
-free, so no waiting chain is granted while ``media_wq`` is held. With
-every other port ready and no other lookup read pending, C's lookup read
-is accepted on ``dram_cmd`` in cycle v(n + 1) + 5, and C is decided at L3
-as an allocation R + 5 cycles later, in cycle v(n + 1) + R + 10, where R
-is the DRAM latency of section 4.3. Its response then follows its media
-read as for any miss.
+In general, C is granted in the first cycle after the grants of all chains
+ahead of it in which the free MSHRs and the free victim entries both
+outnumber the grants held (rule 4). With n taken as the number of chains
+ahead of C that take a victim entry, this is never earlier than
+v(n + 1) + 2. A chain ahead that takes no victim entry gives back the entry
+of its grant at its decision, so while no further victim is freed, such
+chains are granted one after another, each after the decision of the chain
+granted before it, and C waits for all of them.
+
+C's lookup read is accepted on ``dram_cmd`` at the earliest 3 cycles after
+the grant. This needs ``dram_cmd_ready`` at 1 and no write or other lookup
+read waiting at I2 (section 3). C is then decided at L3 as an allocation at
+the earliest R + 5 cycles after its read is accepted, where R is the DRAM
+latency of section 4.3. With n chains ahead that each take a victim entry,
+these are cycles v(n + 1) + 5 and v(n + 1) + R + 10. Every write or lookup
+read that I2 takes ahead of C's read makes both later. In the case above
+one such write is expected. When the targets of the victim's own MSHR have
+been served, its install waits for the victim (rule 5), becomes ready
+once the victim is accepted and is taken first.
+
+The victim_full phase of ``miss_storm`` checks the case with an upper
+bound. It holds ``media_wq``, sends 34 dirty misses and then 8 clean
+misses, and asserts that exactly 32 lines are read from the media and that
+no further line is read in the 400 cycles after the clean misses. It then lets ``media_wq`` accept
+one victim at a time, three times. After each victim the next media read
+must be that of the oldest waiting chain (the 33rd and the 34th dirty
+miss, and then the first clean miss, which is C with n = 2). ``media_req``
+must accept it at most R + 15 cycles after ``media_wq`` accepted beat 1 of
+the victim, which counts 5 cycles to the lookup read, 1 for the install
+taken first, R to beat 0, 5 to the allocation and 4 to ``media_req``. At
+the phase's DRAM latency of 20 cycles the bound is 35 cycles. After each
+of the first two victims no further media read may follow within 200
+cycles. The testbench prints the longest wait as
+``FIGURE victim_wait_cycles``, then lets ``media_wq`` run, checks that
+every dirty miss wrote its victim and reads every line of the phase back.
 
 The fill unit also waits for victims. It serves one MSHR at a time and
 keeps it until the install is accepted (rule 6), and the install waits
@@ -2223,20 +2307,18 @@ The clk_core tree of dcc48 is built again with the structure of release
 1.1 (sections 7.3 and 8.2): a trunk of fast x12 buffers from the west
 edge, the unit gates kept, leaf gates copied for clusters of up to 16
 registers within 12 um, and the skew schedule method of section 8.3.
-Release 1.1's latest unscheduled flop arrives at 329.9 ps at SS and
-release 1.2's at 340.4 ps. ECO 1 added 1,754 flops to release 1.1's tree
-and cost 10.5 ps, at the taps that took the gate copies of the new
-registers. dcc48 has about 20,900 flops, about 3,100 more than release
-1.1 and about 1,350 more than release 1.2, on a die about 4% wider and
-taller.
+dcc48 has 20,879 flops, 3,100 more than release 1.1 and 1,346 more than
+release 1.2, on a core about 5% wider and taller.
 
-The budget below is derived before the tree is built. The release column
+The budget below was derived before the tree was built. The release column
 gives the stages of release 1.1's latest path on extracted parasitics
 (layout run 14, at SS with the late derate, from the ``clk_core`` port
-with its BUFx2 driver). Its routing row is the 5.2 ps by which the release
-database (run 15, which changed the M6 straps over the SRAMs and so the
-routes) came later than run 14. Each stage runs from the input of its
-first cell to the input of the next stage.
+with its BUFx2 driver), which add up to 324.7 ps. Each stage runs from the
+input of its first cell to the input of the next stage. The release
+database (run 15) came 5.2 ps later, at 329.9 ps, because its new M6
+straps over the SRAMs moved routes along the whole path. That term belongs
+to no stage and is known only as the difference of the two totals. dcc48
+has the same straps, so the term is carried over unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -2252,9 +2334,9 @@ first cell to the input of the next stage.
      - same cells, and the mux stays in the channel between the columns
    * - root and trunk buffers (four BUFx12f levels)
      - 154.8
-     - 165
-     - wire 4% longer (about 6 ps) and about 4 ps for a sixth more taps,
-       with four levels kept
+     - 163
+     - wire about 5% longer (8 ps, the stage scaled with the core), four
+       levels kept
    * - unit gate copy
      - 54.8
      - 56
@@ -2267,22 +2349,47 @@ first cell to the input of the next stage.
      - 30.1
      - 30
      - cluster rule unchanged
-   * - routing
+   * - load of the added flops
+     - 0
+     - 18.6
+     - ECO 1 measured 10.5 ps for 1,754 flops, scaled linearly to 3,100
+   * - strap change of run 15, not a stage
      - 5.2
-     - 8
-     - longer routes on the larger die
+     - 5.2
+     - same straps, measured in the total only
    * - total
      - 329.9
-     - 345
+     - 358.8
      - cap 350
 
-All figures of the budget are estimates until the tree is built. The skew
-among unscheduled flops is limited to 80 ps (44.8 ps in release 1.1 and
-69.8 ps in release 1.2), so with the latest flop at 345 ps the earliest
-may arrive no earlier than 265 ps. The insertion own check measures the
-latest and mean unscheduled clk_core flop and the skew among them on the
-routed database of dcc48, against 350 ps and 80 ps. A latest flop after
-345 ps means that a stage has exceeded its budget.
+ECO 1 measured its 10.5 ps on release 1.2's database against release 1.1's
+(340.4 against 329.9 ps). It added the gate copies of its new registers at
+existing taps of the finished tree, so each added flop loaded a buffer that
+had been sized for fewer. The tree of dcc48 is built again, with leaf
+clusters formed from its own placement, so the added flops get leaf gates
+of their own and the trunk and branch buffers are sized and placed for the
+whole load. Only part of the linear load term is therefore expected, and
+the tree has to recover at least 8.8 ps of it to stay within the cap. All
+figures of the budget are estimates.
+
+A trial layout of the dcc48 netlist gave the first measurement of the
+tree, given below. The figures are those of the project's own checks on
+extracted parasitics at SS.
+
+=============================================== ============ ==========
+Figure                                          Trial        Limit
+=============================================== ============ ==========
+latest unscheduled clk_core flop, derated       337.2 ps     350 ps
+latest unscheduled clk_core flop, no derate     321.2 ps
+mean unscheduled clk_core flop, derated         311.9 ps
+skew among unscheduled flops (20,431)           49.4 ps      80 ps
+largest offset error, routed against scheduled  10.0 ps      15 ps
+=============================================== ============ ==========
+
+The trial comes 21.6 ps below the budget total and 12.8 ps below the cap.
+The insertion own check measures the same figures on the routed database
+of dcc48, and those of the sign-off database are recorded in the runs
+(Derivative dcc48).
 
 Scan
 ----
@@ -2307,8 +2414,8 @@ Verification
 The testbench of dcc48 is that of release 1.2 with ``MSHR_COUNT`` at 48,
 and it runs on the RTL and on both netlists. Its list keeps twelve runs.
 The read-miss stream and the write-miss phase (sections 14.7 and 14.8),
-the case of section 14.9 and a deep phase are phases of the ``miss_storm``
-run. The deep phase holds 48 misses in flight, each MSHR with merged
+the victim_full phase of section 14.9 and a deep phase are phases of the
+``miss_storm`` run. The deep phase holds 48 misses in flight, each MSHR with merged
 targets, so that target rows up to 191 are used, and a chain that waits
 for an MSHR.
 
@@ -2316,10 +2423,19 @@ Protocol models
 ---------------
 
 The protocol models (section 12) check the ordering rules at the smallest
-sizes at which requests collide, with one MSHR of two targets and one
-victim entry. No rule depends on the number of MSHRs, and a table of 48
-entries in place of 24 adds states of the same kinds but no new order or
-ownership case. The RTL of dcc48 differs from release 1.2's only in the
-default of the parameter, so the models are not run again for it. A full
-victim buffer with MSHRs free (section 14.9) needs more MSHRs than victim
-entries, which the models do not have, and is covered by the testbench.
+sizes at which requests collide, with one MSHR of two targets, one victim
+entry and one waiting chain. At 24 MSHRs the pending victims never fill
+the victim buffer, so in the design a chain waits for a resource only
+while no MSHR is free beyond the grants held. At 48 MSHRs a full victim
+buffer with MSHRs free is newly reachable (section 14.9). Chains then wait
+for victim entries while MSHRs are free, a miss to a clean line is retried
+behind them although it needs no victim entry, and each grant holds an
+MSHR and a victim entry together. The models treat a wait for an MSHR and
+a wait for a victim entry apart, and with one MSHR and one waiting chain
+they cannot reach these states.
+
+The RTL of dcc48 differs from release 1.2's only in the default of the
+parameter, but the rules act in these new states, so the pipeline model is
+to be run again with two MSHRs and one victim entry. That run has not been
+made. Until it is, the case is covered by the victim_full phase of the
+testbench only.
