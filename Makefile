@@ -93,7 +93,9 @@ own-checks:
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
 	$(MAKE) eco-ci
+	$(MAKE) dcc48-ci
 	$(MAKE) flow-ci
+	$(MAKE) dcc48-flow-ci
 
 # ----------------------------------------------------------------------
 # ECO 1
@@ -199,8 +201,10 @@ eco-bench: $(ECO_SOURCES)
 	    fi; \
 	done; exit $$status
 
-# The ECO's sign-off groups that need only the sources, for CI
-ECO_CI_GROUPS ?= lock,design,bench,coverage,mutants
+# The ECO's sign-off groups that need only the sources, for CI. Its
+# coverage and mutants ran at release 1.2 and make room in CI for the
+# derivative's checks; ECO_CI_GROUPS adds them back.
+ECO_CI_GROUPS ?= lock,design,bench
 ECO_CI_DIR    := build/signoff/$(DESIGN)_eco1-ci
 
 eco-ci: $(ECO_SOURCES)
