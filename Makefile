@@ -95,6 +95,7 @@ ci:
 	$(MAKE) eco-ci
 	$(MAKE) dcc48-ci
 	$(MAKE) flow-ci
+	$(MAKE) dcc48-flow-ci
 
 # ----------------------------------------------------------------------
 # ECO 1
@@ -294,8 +295,12 @@ $(DCC48_SDC)/%.sdc: constraints/%.sdc constraints/eco1_ports.sdc
 	cat $^ > $@
 
 # The plain flow's rules with the derivative's folders, sources, layout
-# settings and sign-off configuration
+# settings and sign-off configuration. The patch sets only the top's
+# default, so the parameter is also given to synthesis, which passes it
+# on to each unit's reference model in the proof (dcc_mshr's own default
+# is 24).
 DCC48_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(DCC48_DIR) RTL_FILES="$(DCC48_RTL_FILES)" \
+             SYNTH_PARAMETERS="MSHR_ENTRIES=48" \
              LAYOUT_CONFIG=$(CURDIR)/flow/dcc48.mk LAYOUT_EXTRA_SCRIPTS="flow/dcc48.mk flow/spare_cells.tcl" \
              FUNC_SDC=$(DCC48_SDC)/func.sdc SHIFT_SDC=$(DCC48_SDC)/shift.sdc \
              SIGNOFF_CONFIG=$(DCC48_CONFIG) SIGNOFF_DIR=build/signoff/dcc48 EARLY_DIR=build/signoff-early-dcc48
