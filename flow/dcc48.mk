@@ -34,3 +34,21 @@ export POST_GLOBAL_PLACE_TCL = $(LAYOUT_SCRIPTS)/spare_cells.tcl
 
 export SPARE_COLUMNS = 4
 export SPARE_ROWS    = 5
+
+# ----------------------------------------------------------------------
+# Timing ECO
+# ----------------------------------------------------------------------
+
+# A lookup row's driver sized only for its offset came out as BUFx3,
+# which gave its 18 registers 80.1 ps of clock slew at TT against the
+# limit of 60. The row drivers are held to 80 ps at SS, which the ECO's
+# slow corner sees. On this layout the SS to TT ratio of that slew was
+# 1.36 to 1.45 for the drivers that give 75 to 90 ps at SS, so 80 ps at
+# SS stays below 59 ps at TT. The stronger driver brings the row early, so the row gate
+# is sized as well, and both may also be RVT cells, whose longer delay at
+# the same drive wins back the offset.
+export ROW_SLEW_LIMIT_PS    = 80
+export ROW_ECO_DRIVER_SIZES = $(ROW_DRIVER_SIZES) BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+                              BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export ROW_GATE_SIZES       = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+                              ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R

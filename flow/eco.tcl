@@ -106,13 +106,46 @@ schedule_report $rows
 
 # The buffer below each of a row's gates is sized again on extracted
 # arrivals, which the timer gives for each size with the routes kept.
-# Only its own two nets are routed again afterwards.
+# Only the nets of the resized cells are routed again afterwards.
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
     }
     return [expr {$total / [llength $pins]}]
+}
+
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Where ROW_SLEW_LIMIT_PS is set, a size whose registers see more slew at
+# SS is passed over, and the gate above the driver may be sized from
+# ROW_GATE_SIZES as well, to win back the offset that a stronger driver
+# gives away, and ROW_ECO_DRIVER_SIZES may widen the drivers' choice.
+# None of them is set for the release.
+set slew_limit   [expr {[info exists ::env(ROW_SLEW_LIMIT_PS)] ? $::env(ROW_SLEW_LIMIT_PS) : ""}]
+set gate_sizes   [expr {[info exists ::env(ROW_GATE_SIZES)] ? $::env(ROW_GATE_SIZES) : ""}]
+set driver_sizes [expr {[info exists ::env(ROW_ECO_DRIVER_SIZES)] ? $::env(ROW_ECO_DRIVER_SIZES) : $::env(ROW_DRIVER_SIZES)}]
+
+proc row_gate {driver gate_sizes} {
+    if {$gate_sizes eq ""} {
+        return ""
+    }
+    set net [[$driver findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    return $gate
 }
 
 set block [ord::get_db_block]
@@ -145,16 +178,49 @@ dict for {name offset} $drivers {
     set start [[$driver getMaster] getName]
     set best $start
     set best_error [expr {abs([mean_arrival $loads] - $target)}]
-    foreach master $::env(ROW_DRIVER_SIZES) {
-        replace_cell $name $master
-        set error [expr {abs([mean_arrival $loads] - $target)}]
-        if {$error < $best_error} {
-            set best $master
-            set best_error $error
+    if {$slew_limit ne "" && [worst_slew $loads] > $slew_limit} {
+        set best_error inf
+    }
+
+    set gate [row_gate $driver $gate_sizes]
+    set gate_masters {}
+    if {$gate ne ""} {
+        set gate_name [$gate getName]
+        set gate_start [[$gate getMaster] getName]
+        set gate_best $gate_start
+        set gate_masters $gate_sizes
+    }
+    foreach gate_master [linsert $gate_masters 0 ""] {
+        if {$gate_master ne ""} {
+            replace_cell $gate_name $gate_master
+        }
+        foreach master $driver_sizes {
+            replace_cell $name $master
+            if {$slew_limit ne "" && [worst_slew $loads] > $slew_limit} {
+                continue
+            }
+            set error [expr {abs([mean_arrival $loads] - $target)}]
+            if {$error < $best_error} {
+                set best $master
+                set best_error $error
+                if {$gate ne ""} {
+                    set gate_best [expr {$gate_master eq "" ? $gate_start : $gate_master}]
+                }
+            }
+        }
+        if {$gate ne ""} {
+            replace_cell $gate_name $gate_start
         }
     }
     replace_cell $name $best
-    puts [format "ECO: %-48s %-20s %6.1f ps off its offset" $name $best $best_error]
+    if {$gate ne ""} {
+        replace_cell $gate_name $gate_best
+        if {$gate_best ne $gate_start} {
+            lappend resized $gate
+        }
+    }
+    puts [format "ECO: %-48s %-20s %6.1f ps off its offset, %.1f ps slew" $name $best $best_error \
+        [worst_slew $loads]]
     if {$best ne $start} {
         lappend resized $driver
     }
@@ -163,9 +229,13 @@ dict for {name offset} $drivers {
 if {[llength $resized]} {
     remove_fillers
     global_route -start_incremental
-    foreach driver $resized {
-        foreach pin {A Y} {
-            set wire [[[$driver findITerm $pin] getNet] getWire]
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
             }
