@@ -232,7 +232,7 @@ if {[llength $resized]} {
     foreach inst $resized {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
                 continue
             }
             set wire [$net getWire]
