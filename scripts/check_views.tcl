@@ -126,8 +126,14 @@ if {![llength $faults]} {
                 continue
             }
             set iterm [[ord::get_db_block] findITerm $name]
-            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-            if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            if {$iterm eq "NULL"} {
+                lappend faults "parasitics: no pin $name in the layout"
+                continue
+            }
+
+            # An output left unconnected, such as a spare cell's, has no load
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
                 lappend faults "parasitics: no wire for $name"
             }
         }
