@@ -24,19 +24,21 @@ PIPELINE_HAZARDS := RULE2_RETRIED CHAINING RETRY_KEEPS_CHAIN WB_RESERVED_AT_HEAD
                     PARK_SWAP_STALE
 LIMIT_HAZARDS    := PASS_LIMITED
 WIDE_HAZARDS     := PASS_REST_HELD
+MSHR2_HAZARDS    := QUEUE_HOLDS_CLEAN
 
 HAZARD_RUNS := $(MESSAGES_HAZARDS:%=hazard-messages-%) $(PIPELINE_HAZARDS:%=hazard-pipeline-%) \
-               $(LIMIT_HAZARDS:%=hazard-limit-%) $(WIDE_HAZARDS:%=hazard-wide-%)
+               $(LIMIT_HAZARDS:%=hazard-limit-%) $(WIDE_HAZARDS:%=hazard-wide-%) \
+               $(MSHR2_HAZARDS:%=hazard-mshr2-%)
 
-.PHONY: all messages pipeline pipeline-limit pipeline-wide hazards $(HAZARD_RUNS) counterexample \
-        model-counterexample clean
+.PHONY: all messages pipeline pipeline-limit pipeline-wide pipeline-mshr2 hazards $(HAZARD_RUNS) \
+        counterexample model-counterexample clean
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 # One verifier at a time, to keep to THREADS cores
 .NOTPARALLEL:
 
-all: messages pipeline pipeline-limit pipeline-wide hazards
+all: messages pipeline pipeline-limit pipeline-wide pipeline-mshr2 hazards
 
 # ----------------------------------------------------------------------
 # Models as designed
@@ -54,6 +56,9 @@ pipeline-limit: $(BUILD)/dcc_pipeline_limit
 pipeline-wide: $(BUILD)/dcc_pipeline_wide
 	./verify.sh pass $< $<.log
 
+pipeline-mshr2: $(BUILD)/dcc_pipeline_mshr2
+	./verify.sh pass $< $<.log
+
 # The liveness pass of the two-slot run does not fit the time limit with
 # the swap back of another index, which the limit and wide runs keep.
 SWAP_BACK := -e 's/^\(  OTHER_SWAP_BACK *\): true;/\1: false;/' \
@@ -68,8 +73,15 @@ LIMIT_COVERS := -e '/^ *cover "chain retried at the pass limit"/d' \
                 -e '/^ *cover "pass ended at the limit while/d' \
                 -e '/^cover "rest of a pass held by rule 2"/d'
 
+# With one MSHR, the MSHR that a victim came with is the only one, and
+# other indices join the resource queue only in the two-MSHR run.
+QUEUE_COVERS := -e '/^cover "victim held with its MSHR/d' \
+                -e '/^cover "two chains in the resource queue"/d' \
+                -e '/^ *cover "clean miss retried behind a waiting chain"/d'
+
 $(BUILD)/dcc_pipeline.m: dcc_pipeline.m | $(BUILD)
-	sed -e '/^ *cover "write-back queued at a park"/d' $(LIMIT_COVERS) $(SWAP_BACK) $< > $@
+	sed -e '/^ *cover "write-back queued at a park"/d' $(LIMIT_COVERS) $(SWAP_BACK) $(QUEUE_COVERS) \
+	    $< > $@
 	grep -q '^  OTHER_SWAP_BACK *: false;' $@
 	! grep -Eq '^ *cover "(write-back queued at a park|chain retried at the pass|pass ended at the|rest of a pass)' $@
 
@@ -78,7 +90,8 @@ $(BUILD)/dcc_pipeline.m: dcc_pipeline.m | $(BUILD)
 # time limit, so the limit run checks the invariants only.
 $(BUILD)/dcc_pipeline_limit.m: dcc_pipeline.m | $(BUILD)
 	sed -e 's/^\(  OTHER_PARK_APART *\): false;/\1: true;/' \
-	    -e '/^ *cover "write-back queued at a park"/d' -e '/^liveness "/,/;$$/d' $< > $@
+	    -e '/^ *cover "write-back queued at a park"/d' $(QUEUE_COVERS) -e '/^liveness "/,/;$$/d' \
+	    $< > $@
 	grep -q '^  OTHER_PARK_APART *: true;' $@
 	! grep -q '^liveness' $@
 
@@ -89,11 +102,30 @@ $(BUILD)/dcc_pipeline_limit.m: dcc_pipeline.m | $(BUILD)
 $(BUILD)/dcc_pipeline_wide.m: dcc_pipeline.m | $(BUILD)
 	sed -e 's/^\(  SLOTS *\): 2;/\1: 3;/' -e 's/^\(  CHAINS *\): 2;/\1: 3;/' \
 	    -e 's/^\(  WB_BATCH *\): 1;/\1: 2;/' -e '/^cover "host_req_ready low"/d' \
-	    $(LIMIT_COVERS) -e '/^liveness "/,/;$$/d' $< > $@
+	    $(LIMIT_COVERS) $(QUEUE_COVERS) -e '/^liveness "/,/;$$/d' $< > $@
 	grep -q '^  SLOTS *: 3;' $@
 	grep -q '^  CHAINS *: 3;' $@
 	grep -q '^  WB_BATCH *: 2;' $@
 	! grep -q '^liveness' $@
+
+# Two MSHRs and one victim entry, with a chain of another index in the
+# resource queue, reach a full victim buffer while an MSHR is free. With
+# the command of another index the search alone runs past the time limit,
+# so other indices send none in this run, and the covers of the park
+# register, the pass limit and a foreign write-back line are dropped.
+COMMAND_COVERS := -e '/^ *cover ".*park/d' -e '/^ *cover ".*swap/d' \
+                  -e '/^ *cover ".*pass limit"/d' -e '/^ *cover "pass ended at the limit/d' \
+                  -e '/^cover "rest of a pass held by rule 2"/d' \
+                  -e '/^ *cover "chain retried for a write-back line"/d' \
+                  -e '/^ *cover "write-back queued at a read decision"/d'
+
+$(BUILD)/dcc_pipeline_mshr2.m: dcc_pipeline.m | $(BUILD)
+	sed -e 's/^\(  MSHRS *\): 1;/\1: 2;/' -e 's/^\(  OTHER_WAITS *\): 0;/\1: 1;/' \
+	    -e 's/^\(  OTHER_COMMANDS *\): 1;/\1: 0;/' $(COMMAND_COVERS) $< > $@
+	grep -q '^  MSHRS *: 2;' $@
+	grep -q '^  OTHER_WAITS *: 1;' $@
+	grep -q '^  OTHER_COMMANDS *: 0;' $@
+	grep -q '^liveness' $@
 
 # ----------------------------------------------------------------------
 # Hazards of the design review, one switch at a time
@@ -115,6 +147,11 @@ $(WIDE_HAZARDS:%=hazard-wide-%): hazard-wide-%: $(BUILD)/wide_%
 $(LIMIT_HAZARDS:%=hazard-limit-%): hazard-limit-%: $(BUILD)/limit_%
 	./verify.sh fail $< $<.log
 
+# The clean miss that passes a waiting chain is run where an MSHR is free
+# beside the one that holds the victim entry.
+$(MSHR2_HAZARDS:%=hazard-mshr2-%): hazard-mshr2-%: $(BUILD)/mshr2_%
+	./verify.sh fail $< $<.log
+
 # A switch can make a path of the design unreachable, so the hazard runs
 # drop the cover statements.
 $(BUILD)/messages_%.m: dcc_messages.m | $(BUILD)
@@ -126,6 +163,10 @@ $(BUILD)/pipeline_%.m: dcc_pipeline.m | $(BUILD)
 	grep -q '^  $* *: false;' $@
 
 $(BUILD)/limit_%.m: $(BUILD)/dcc_pipeline_limit.m
+	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
+	grep -q '^  $* *: false;' $@
+
+$(BUILD)/mshr2_%.m: $(BUILD)/dcc_pipeline_mshr2.m
 	sed -e 's/^\(  $* *\): true;/\1: false;/' -e '/^ *cover "/d' $< > $@
 	grep -q '^  $* *: false;' $@
 

@@ -13,11 +13,16 @@ const
   CHAINS               : 2;
   WB_LINES             : 2;
   TARGETS              : 2;
+  MSHRS                : 1;
   WRITE_TARGET_SLOTS   : 1;
   CMD_DEPTH            : 2;
   OTHER_COMMANDS       : 1;
   PASS_LIMIT           : 1;
   WB_BATCH             : 1;
+
+  -- Chains of other indices that may wait in the resource queue or hold a
+  -- grant at one time
+  OTHER_WAITS          : 0;
 
   -- False gives one write-back per chain, at its end or at a retry
   WB_BY_DECISIONS      : true;
@@ -44,6 +49,7 @@ const
   RETRY_KEEPS_CHAIN    : true;
   WB_RESERVED_AT_HEAD  : true;
   MSHR_TO_WAITING      : true;
+  QUEUE_HOLDS_CLEAN    : true;
   INSTALL_AFTER_VICTIM : true;
   COMPLETE_AT_DRAM_WR  : true;
   STALE_AT_L3          : true;
@@ -62,6 +68,7 @@ const
   ZERO                 : 0;
   START_DIRTY          : 1;
   VALUES               : REQUESTS + 1;
+  QUEUE_DEPTH          : CHAINS + OTHER_WAITS;
 
 type
   Tag        : 0..1;
@@ -104,7 +111,7 @@ type
     chain   : ChainId;
   end;
 
-  Reason : enum { NONE, WB_FULL, MSHR_FULL, VICTIM_FULL, INDEX_MSHR, TARGET_SLOTS, PASS_ENDED };
+  Reason : enum { NONE, WB_FULL, RESOURCE, INDEX_MSHR, TARGET_SLOTS, PASS_ENDED };
 
   Chain : record
     state   : enum { IDLE, WAITING, ISSUED, LOADED, PARKED };
@@ -112,6 +119,7 @@ type
     stale   : boolean;
     retried : boolean;
     visible : boolean;
+    granted : boolean;
   end;
 
   WriteBack : record
@@ -124,7 +132,7 @@ type
   end;
 
   Mshr : record
-    state       : enum { M_FREE, M_OTHER, M_READY, M_SENT, M_RETURNED, M_SERVED, M_QUEUED };
+    state       : enum { M_FREE, M_READY, M_SENT, M_RETURNED, M_SERVED, M_QUEUED };
     tag         : Tag;
     count       : 0..TARGETS;
     targets     : array [TargetId] of RequestId;
@@ -138,6 +146,12 @@ type
     state : enum { V_FREE, V_OTHER, V_HELD };
     tag   : Tag;
     data  : Data;
+  end;
+
+  -- Resource queue entry: a chain of the index or of another index
+  QueueEntry : record
+    other : boolean;
+    chain : ChainId;
   end;
 
   CommandKind : enum { C_NONE, C_READ, C_WRITE, C_DIRECT, C_OTHER, C_FOREIGN };
@@ -172,7 +186,12 @@ var
   wb_count     : 0..WB_LINES;
   wb           : array [WbId] of WriteBack;
   mshr         : Mshr;
+  mshr_others  : 0..MSHRS;
   victim       : Victim;
+
+  queue_count  : 0..QUEUE_DEPTH;
+  queue        : array [0..QUEUE_DEPTH - 1] of QueueEntry;
+  other_grants : 0..OTHER_WAITS;
 
   i2           : Register;
   other_commands : 0..OTHER_COMMANDS;
@@ -274,7 +293,58 @@ end;
 
 function MshrOurs() : boolean;
 begin
-  return mshr.state != M_FREE & mshr.state != M_OTHER;
+  return mshr.state != M_FREE;
+end;
+
+-- MSHRs are interchangeable, so other indices are counted, not placed
+function FreeMshrs() : 0..MSHRS;
+begin
+  if MshrOurs() then
+    return MSHRS - mshr_others - 1;
+  endif;
+  return MSHRS - mshr_others;
+end;
+
+function FreeVictims() : 0..1;
+begin
+  if victim.state = V_FREE then
+    return 1;
+  endif;
+  return 0;
+end;
+
+function Grants() : 0..CHAINS + OTHER_WAITS;
+var n : 0..CHAINS + OTHER_WAITS;
+begin
+  n := other_grants;
+  for c : ChainId do
+    if chains[c].state != IDLE then
+      if chains[c].granted then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function OtherWaiting() : 0..OTHER_WAITS;
+var n : 0..OTHER_WAITS;
+begin
+  n := 0;
+  for i : 0..QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      if queue[i].other then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function IndexWaits() : boolean;
+begin
+  return (exists i : 0..QUEUE_DEPTH - 1 do i < queue_count & !queue[i].other endexists)
+       | (exists c : ChainId do chains[c].state != IDLE & chains[c].granted endexists);
 end;
 
 function TargetSlots() : 0..SLOTS;
@@ -338,12 +408,33 @@ begin
   chains[c].state := IDLE;
 end;
 
+procedure Enqueue(other : boolean; c : ChainId);
+begin
+  assert queue_count < QUEUE_DEPTH "resource queue overflow";
+  queue[queue_count].other := other;
+  if !other then
+    queue[queue_count].chain := c;
+  endif;
+  queue_count := queue_count + 1;
+end;
+
+procedure Dequeue();
+begin
+  for i : 0..QUEUE_DEPTH - 2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    endif;
+  endfor;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+end;
+
+-- Any decision of the head ends its grant, and a retry for a resource puts
+-- the chain at the back of the queue.
 procedure RetryChain(c : ChainId; why : Reason);
 begin
   cover "chain retried as stale" why = NONE;
   cover "chain retried for a write-back line" why = WB_FULL;
-  cover "chain retried for the MSHR" why = MSHR_FULL;
-  cover "chain retried for the victim entry" why = VICTIM_FULL;
   cover "chain retried on the index's MSHR" why = INDEX_MSHR;
   cover "chain retried for write-target slots" why = TARGET_SLOTS;
   cover "chain retried at the pass limit" why = PASS_ENDED;
@@ -352,15 +443,18 @@ begin
   chains[c].stale := false;
   chains[c].retried := true;
   chains[c].visible := RETRY_KEEPS_CHAIN;
+  chains[c].granted := false;
+  if why = RESOURCE then
+    Enqueue(false, c);
+  endif;
 end;
 
-function ReasonCleared(why : Reason) : boolean;
+function ReasonCleared(c : ChainId) : boolean;
 begin
-  switch why
+  switch chains[c].reason
   case NONE:         return true;
   case WB_FULL:      return wb_count < WB_LINES;
-  case MSHR_FULL:    return mshr.state = M_FREE;
-  case VICTIM_FULL:  return victim.state = V_FREE;
+  case RESOURCE:     return chains[c].granted;
   case INDEX_MSHR:   return !MshrOurs();
   case TARGET_SLOTS: return TargetSlots() < WRITE_TARGET_SLOTS;
   case PASS_ENDED:   return true;
@@ -368,20 +462,34 @@ begin
   return false;
 end;
 
--- A chain that lacked a resource keeps its reason until it is loaded at L3
--- again, so that rule 4 holds the freed resource for it meanwhile.
-function ChainWaitsFor(why : Reason) : boolean;
+-- Rule 4 outside a grant: an MSHR, or a victim entry for a dirty line, is
+-- taken only while no chain waits and the free entries outnumber the
+-- grants held.
+function MayAllocate(dirty : boolean) : boolean;
 begin
-  return exists c : ChainId do
-    (chains[c].state = WAITING | chains[c].state = ISSUED) & chains[c].reason = why
-  endexists;
+  return FreeMshrs() > Grants()
+       & (!dirty | FreeVictims() > Grants())
+       & (queue_count = 0 | (!dirty & !QUEUE_HOLDS_CLEAN));
 end;
 
-function OtherChainWaitsFor(c : ChainId; why : Reason) : boolean;
+-- The oldest waiting chain, at most one a cycle, once the free MSHRs and
+-- the free victim entries both outnumber the grants held. The grant holds
+-- one of each, whether or not the line turns out dirty.
+procedure Grant();
+var c : ChainId;
 begin
-  return exists j : ChainId do
-    j != c & (chains[j].state = WAITING | chains[j].state = ISSUED) & chains[j].reason = why
-  endexists;
+  if queue_count > 0 & FreeMshrs() > Grants() & FreeVictims() > Grants() then
+    if queue[0].other then
+      other_grants := other_grants + 1;
+    else
+      c := queue[0].chain;
+      assert chains[c].state = WAITING & chains[c].reason = RESOURCE
+        "grant for a chain that does not wait";
+      cover "chain granted" true;
+      chains[c].granted := true;
+    endif;
+    Dequeue();
+  endif;
 end;
 
 -- Rule 2: a write-back or install of the index that dram_cmd has not taken
@@ -398,7 +506,7 @@ begin
   found := false;
   for j : ChainId do
     if chains[j].state = WAITING then
-      if ReasonCleared(chains[j].reason)
+      if ReasonCleared(j)
          & (!WriteBackPending()
             | (!RULE2_RETRIED & chains[j].retried)
             | (!PASS_REST_HELD & chains[j].reason = PASS_ENDED)) then
@@ -804,6 +912,7 @@ end;
 
 procedure Allocate(k : RequestId; t : Tag);
 begin
+  assert FreeMshrs() > 0 "MSHR allocated while none is free";
   undefine mshr;
   mshr.state := M_READY;
   mshr.tag := t;
@@ -813,6 +922,7 @@ begin
   mshr.own_victim := false;
   if l3_line.valid & l3_line.dirty then
     cover "dirty line sent to the victim buffer" true;
+    assert victim.state = V_FREE "victim entry allocated while taken";
     victim.state := V_HELD;
     victim.tag := l3_line.tag;
     victim.data := l3_line.data;
@@ -828,12 +938,16 @@ var s : SlotId;
     why : Reason;
     i : WbId;
     write : boolean;
+    dirty : boolean;
+    granted : boolean;
 begin
   s := OldestMember(c);
   k := slots[s].request;
   t := requests[k].tag;
   write := requests[k].write;
   why := NONE;
+  granted := chains[c].granted;
+  chains[c].granted := false;
 
   if MshrOurs() then
     -- Rule 3: an active MSHR of the index overrides the tag compare
@@ -882,15 +996,17 @@ begin
     endif;
 
   else
-    -- Rule 4: a miss allocates the MSHR and, for a dirty line, the victim
-    if mshr.state != M_FREE | (MSHR_TO_WAITING & OtherChainWaitsFor(c, MSHR_FULL)) then
-      why := MSHR_FULL;
-    elsif l3_line.valid & l3_line.dirty
-          & (victim.state != V_FREE | (MSHR_TO_WAITING & OtherChainWaitsFor(c, VICTIM_FULL))) then
-      why := VICTIM_FULL;
-    elsif write & TargetSlots() >= WRITE_TARGET_SLOTS then
+    -- Rule 4: a miss allocates an MSHR and, for a dirty line, the victim
+    dirty := l3_line.valid & l3_line.dirty;
+    if write & TargetSlots() >= WRITE_TARGET_SLOTS then
       why := TARGET_SLOTS;
+    elsif !granted & !MayAllocate(dirty) then
+      cover "chain retried for the MSHR" FreeMshrs() <= Grants();
+      cover "chain retried for the victim entry" dirty & FreeMshrs() > Grants();
+      cover "clean miss retried behind a waiting chain" !dirty & FreeMshrs() > Grants();
+      why := RESOURCE;
     else
+      cover "granted clean miss leaves the victim entry free" granted & !dirty;
       Allocate(k, t);
       if write then
         slots[s].state := TARGET;
@@ -1177,6 +1293,7 @@ begin
     chains[c].stale := false;
     chains[c].retried := false;
     chains[c].visible := true;
+    chains[c].granted := false;
   endif;
 
   s := 0;
@@ -1332,8 +1449,12 @@ begin
   wb_count := 0;
   undefine mshr;
   mshr.state := M_FREE;
+  mshr_others := 0;
   undefine victim;
   victim.state := V_FREE;
+  undefine queue;
+  queue_count := 0;
+  other_grants := 0;
   undefine i2;
   i2.kind := C_NONE;
   other_commands := 0;
@@ -1432,6 +1553,9 @@ ruleset host : HostChoice; ready : boolean; arb : ArbChoice; other : OtherChoice
       endif;
     endif;
 
+    -- Resource queue
+    Grant();
+
     -- I1
     if host != 0 then
       if host <= 2 then
@@ -1476,31 +1600,46 @@ begin
   VictimAccepted();
 end;
 
--- Rule 4: a freed MSHR or victim entry goes to the chain that lacked it
-rule "MSHR taken by another index"
-  mshr.state = M_FREE & (!MSHR_TO_WAITING | !ChainWaitsFor(MSHR_FULL))
-==>
+-- Rule 4 for other indices. Outside a grant they take an entry only while
+-- no chain waits and the free entries outnumber the grants held.
+function OtherMayTake(free : 0..MSHRS; dirty : boolean) : boolean;
 begin
-  if ChainWaitsFor(MSHR_FULL) then
+  if free = 0 then
+    return false;
+  endif;
+  if !MSHR_TO_WAITING then
+    return true;
+  endif;
+  return free > Grants() & (queue_count = 0 | (!dirty & !QUEUE_HOLDS_CLEAN));
+end;
+
+procedure CheckOvertaking(free : 0..MSHRS);
+begin
+  if IndexWaits() & !(queue_count = 0 & free > Grants()) then
     overtaken := true;
   endif;
-  mshr.state := M_OTHER;
+end;
+
+rule "MSHR taken by another index"
+  OtherMayTake(FreeMshrs(), false)
+==>
+begin
+  CheckOvertaking(FreeMshrs());
+  mshr_others := mshr_others + 1;
 end;
 
 rule "MSHR freed by another index"
-  mshr.state = M_OTHER
+  mshr_others > 0
 ==>
 begin
-  mshr.state := M_FREE;
+  mshr_others := mshr_others - 1;
 end;
 
 rule "victim taken by another index"
-  victim.state = V_FREE & (!MSHR_TO_WAITING | !ChainWaitsFor(VICTIM_FULL))
+  OtherMayTake(FreeVictims(), true)
 ==>
 begin
-  if ChainWaitsFor(VICTIM_FULL) then
-    overtaken := true;
-  endif;
+  CheckOvertaking(FreeVictims());
   victim.state := V_OTHER;
 end;
 
@@ -1510,6 +1649,31 @@ rule "victim freed by another index"
 begin
   victim.state := V_FREE;
 end;
+
+rule "chain of another index waits for a resource"
+  OtherWaiting() + other_grants < OTHER_WAITS
+  & (queue_count > 0 | FreeMshrs() <= Grants() | FreeVictims() <= Grants())
+==>
+begin
+  Enqueue(true, 0);
+end;
+
+-- The granted chain of another index takes nothing (a hit or another
+-- retry), an MSHR, or an MSHR and the victim entry
+ruleset take : 0..2 do
+  rule "granted chain of another index decided"
+    other_grants > 0 & (take = 0 | FreeMshrs() > 0) & (take < 2 | victim.state = V_FREE)
+  ==>
+  begin
+    other_grants := other_grants - 1;
+    if take > 0 then
+      mshr_others := mshr_others + 1;
+    endif;
+    if take = 2 then
+      victim.state := V_OTHER;
+    endif;
+  end;
+endruleset;
 
 rule "write-back of another index queued"
   wb_count < WB_LINES & other_commands < OTHER_COMMANDS
@@ -1547,11 +1711,19 @@ begin
   return n;
 end;
 
+-- The victim entry is taken together with an MSHR, as in the design,
+-- while another MSHR is free beyond the grants and a chain waits
+function VictimBesideFreeMshr() : boolean;
+begin
+  return ((victim.state = V_HELD & MshrOurs()) | (victim.state = V_OTHER & mshr_others > 0))
+       & FreeMshrs() > Grants() & queue_count > 0;
+end;
+
 function RetriedHeadHeld() : boolean;
 begin
   return exists c : ChainId do
     chains[c].state = WAITING & chains[c].retried
-    & ReasonCleared(chains[c].reason) & WriteBackPending()
+    & ReasonCleared(c) & WriteBackPending()
   endexists;
 end;
 
@@ -1580,6 +1752,9 @@ invariant "quiet state holds every write"
 invariant "freed MSHR or victim goes to the waiting chain"
   !overtaken;
 
+invariant "granted MSHR and victim stay free"
+  FreeMshrs() >= Grants() & FreeVictims() >= Grants();
+
 -- An MSHR of the index is freed only after its own victim has gone to the
 -- media, so a later miss of the index never finds its line there.
 invariant "victim match at allocation never needed"
@@ -1600,6 +1775,10 @@ cover "every write-back line in use" wb_count = WB_LINES;
 cover "full target list" MshrOurs() & mshr.count = TARGETS;
 
 cover "dram_cmd refused while dram_rd waits" i2.kind != C_NONE & rd_valid;
+
+cover "victim held with its MSHR while another MSHR is free and a chain waits" VictimBesideFreeMshr();
+
+cover "two chains in the resource queue" queue_count = 2;
 
 liveness "every request is answered"
   forall k : RequestId do requests[k].state != OUTSTANDING endforall;
