@@ -663,10 +663,17 @@ the dcc48 testbench.
        no model.
      - medium
      - Accepted. Section 14.13 states what is newly reachable in place of
-       that sentence. The pipeline model is to be run with two MSHRs and
-       one victim entry. Status: open.
-     - The pipeline model with two MSHRs and one victim entry, not yet
-       run. Until then the victim_full phase of ``miss_storm``
+       that sentence. The pipeline model now holds rule 4 as one resource
+       queue with a joint grant and has a run with two MSHRs and one
+       victim entry, in which a chain of another index can wait too.
+       Other indices send no command in that run, to fit the time limit.
+       The one-MSHR model could already reach the victim entry taken with
+       an MSHR free, since other indices hold the victim entry apart from
+       their MSHRs, so what no model checked was the single queue, the
+       joint grant and a clean miss held behind a waiting chain.
+     - ``make -C model pipeline-mshr2`` (1,502,574 states, pass with
+       liveness) and its hazard run ``QUEUE_HOLDS_CLEAN``, with the
+       victim_full phase of ``miss_storm``
    * - DS-5
      - The second column needs a core 173.2 um high, which a core at 52%
        and 1.3:1 reaches only with at least about 11,430 um2 of cells. The

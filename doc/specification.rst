@@ -1674,9 +1674,10 @@ wide run drops the cover of a full tracker, which three slots never reach.
      - A chain retried for a resource (rule 4) is never overtaken by
        another index. While it waits, only chains granted before it take
        an MSHR or a victim entry, and while its grant is held one of each
-       stays free for it. The models, with one MSHR, one victim entry and
-       one waiting chain, check that no other index takes the entry that
-       the chain lacked.
+       stays free for it. The message model, with one MSHR and one victim
+       entry, checks that no other index takes the entry that the chain
+       lacked. The pipeline model holds the resource queue itself, and its
+       two-MSHR run also holds a waiting chain of another index.
    * - victim match not needed
      - No miss allocates an MSHR while a victim of its line waits in the
        victim buffer (rule 5).
@@ -1759,6 +1760,11 @@ in wall-clock time including the liveness pass.
    counterexample run, 1 thread       2,611,149  54 s   fails as expected, trace of 21 steps
    =================================  =========  =====  =====================================
 
+The figures above are those of release 1.1's models. For dcc48 the
+pipeline model took the resource queue of rule 4 (section 14), and its
+two-MSHR run passes with 1,502,574 states in 92 s. The model's README
+gives the current figures of every run.
+
 With the write-back by decided members turned off and its covers dropped,
 the pipeline model passes with 3,504,622 states in 94 s, against 3,263,508
 states before the pass limit and the batch were added.
@@ -1789,6 +1795,7 @@ minutes in all.
    rest of a pass not held       rule 2      wide run   data and order
    chain's next line sent first  rule 10     pipeline   completed write survives a reset
    register clean after a batch  M-3         pipeline   completed write survives a reset
+   clean miss passes the queue   DS-4        two-MSHR   no overtaking
    ============================  ==========  =========  =================================
 
 With a batch of one member, the write-back of a pass is queued at the
@@ -2391,6 +2398,17 @@ The insertion own check measures the same figures on the routed database
 of dcc48, and those of the sign-off database are recorded in the runs
 (Derivative dcc48).
 
+The timing ECO sizes the buffer below each gate of a scheduled row on
+routed arrivals, as in the releases. Sized for its offset alone, the
+driver of one lookup row came out as BUFx3, which left its 18 registers
+with 80.1 ps of clock slew at TT, over the limit of 60 ps. In dcc48 a row
+driver is therefore held to 80 ps at SS, the corner that the ECO times,
+and the row gate is sized together with it, both from LVT and RVT cells.
+The ratio of that slew from SS to TT was 1.36 to 1.45 for drivers near
+80 ps at SS, so the hold keeps TT below 59 ps. The stronger driver
+brings the row early, and an RVT gate and driver, whose delay is longer
+at the same drive, win the offset back.
+
 Scan
 ----
 
@@ -2430,12 +2448,17 @@ while no MSHR is free beyond the grants held. At 48 MSHRs a full victim
 buffer with MSHRs free is newly reachable (section 14.9). Chains then wait
 for victim entries while MSHRs are free, a miss to a clean line is retried
 behind them although it needs no victim entry, and each grant holds an
-MSHR and a victim entry together. The models treat a wait for an MSHR and
-a wait for a victim entry apart, and with one MSHR and one waiting chain
-they cannot reach these states.
+MSHR and a victim entry together.
 
 The RTL of dcc48 differs from release 1.2's only in the default of the
-parameter, but the rules act in these new states, so the pipeline model is
-to be run again with two MSHRs and one victim entry. That run has not been
-made. Until it is, the case is covered by the victim_full phase of the
-testbench only.
+parameter, but the rules act in these new states. The pipeline model
+therefore holds rule 4 as one resource queue with a joint grant, as the
+tracker does, and has a run with two MSHRs and one victim entry, the
+smallest size at which the victim entry is held with an MSHR while another
+MSHR is free. In that run a chain of another index can also wait in the
+queue. It reaches the victim entry held while an MSHR is free and a chain
+waits, a clean miss retried behind a waiting chain, and two chains in the
+queue, and it passes every property with its liveness pass. To fit the
+time limit, other indices send no command in it, so the park register,
+the swap and the pass limit are checked at one MSHR only (the model's
+README gives the sizes and figures).
