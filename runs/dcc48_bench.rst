@@ -48,6 +48,10 @@ phase            traffic                                                      ch
                                                                               waiting chain within 15 cycles plus the DRAM latency of the
                                                                               victim, one media read and one victim per round, 34 victims
                                                                               in all. Every line is read back.
+``victim_upper`` Part of ``victim_full``. Dirty misses on MSHRs 0, 1 and 32   The three dirty misses are the media reads of MSHRs 0, 1 and
+                 with victim entries 0, 1 and 2, clean misses on MSHRs 2 to   32. Each install waits for its own victim and for no other,
+                 31, media reads and ``media_wq`` held, then released one by  ``media_wq`` takes the victims in order, one at a time. Every
+                 one (section 6).                                             line is read back.
 ================ ============================================================ ================================================================
 
 The bound of ``victim_full`` is ``VICTIM_WAIT_CYCLES`` (5 + 1 + 5 + 4)
@@ -58,8 +62,9 @@ specification gives the grant cycle exactly.
 3. Figures
 ==========
 
-The figures below are those of ``+test=miss_storm`` at a 1.0 ns period,
-the same in the earlier log and in this run.
+The figures below are those of ``+test=miss_storm`` at a 1.0 ns period.
+They are the same with and without the ``victim_upper`` part, which comes
+after every measured phase and adds only to the whole run's cycles.
 
 ================================ ========= ====================================
 figure                           value     note
@@ -74,23 +79,23 @@ figure                           value     note
 ``write_miss_turnaround_cycles`` 50.8
 ``victim_wait_cycles``           35        bound 35
 ``longest_wait_cycles``          3763
-``cycles``                       43783     whole run
+``cycles``                       45169     whole run
 ================================ ========= ====================================
 
 The run ends with:
 
 .. code-block:: text
 
-   requests 2112, reads answered 1846, writes completed 266, poisoned 0
-   DRAM lines read 3092 written 1672, media lines read 1658 written 187, longest wait 6419 cycles
-   FIGURE cycles 43783
+   requests 2181, reads answered 1915, writes completed 266, poisoned 0
+   DRAM lines read 3161 written 1711, media lines read 1697 written 190, longest wait 6419 cycles
+   FIGURE cycles 45169
    BENCH PASS
 
 The twelve runs were timed again with the testbench built from
 ``build/dcc48/src`` by the simulator with 4 threads, run one after the
 other with ``+period_ns=1.0``. Every run ends with ``BENCH PASS``. They
-took 4.73 s and 4.45 s in two passes, of which 0.58 s is ``miss_storm``,
-far below the 40 s of ``design.json``.
+took 4.70 s and 4.69 s in two passes, of which 0.64 s and 0.58 s are
+``miss_storm``, far below the 40 s of ``design.json``.
 
 4. Checks seen to fail
 ======================
@@ -154,34 +159,41 @@ Note the following about these cases:
   ``dcc_victim.sv:332`` stops the run at 47.5 ns, before any phase, so the
   victim-entry check was not seen to fail on a design fault.
 
-5. Coverage and mutants of the current patch
-============================================
+5. Coverage and mutants
+=======================
 
-The sign-off command was run with ``--only coverage,mutants`` on
-``build/dcc48/src`` with the current ``dcc48/bench.patch``. Its summary:
+The sign-off command was run with ``--only bench,coverage,mutants -j 4``
+and its own output folder on the current ``dcc48/bench.patch``, in a
+clone of the repository at the commit that adds the ``victim_upper`` part
+(9 min 33 s). Its summary:
 
 .. code-block:: text
 
-   PASS  coverage     3 of 3 items passed, 137 s
-   PASS  mutants      2 of 2 items passed, 350 s
-           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   PASS  coverage     3 of 3 items passed, 265 s
+           note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+           note: branches: 98.8% by the design's own bench alone, which is what binds at a release
+   PASS  bench        17 of 17 items passed, 265 s
+   PASS  mutants      2 of 2 items passed, 572 s
+           note: all: 86.7% by the design's own bench alone, which is what binds at a release
            note: control: 95.0% by the design's own bench alone, which is what binds at a release
 
-The results are summarized in the following table.
+The table below compares it with the patch before the part was added.
 
-============================ ============= ================
-measure                      result        needed at release
-============================ ============= ================
-lines                        99.5%
-branches                     98.8%
-mutants, all                 25 of 30      26
-mutants, control             19 of 20      14
-============================ ============= ================
+============================ ============== ============== ================
+measure                      without part   with part      needed at release
+============================ ============== ============== ================
+lines                        99.5%          99.5%
+branches                     98.8%          98.8%
+mutants, all                 25 of 30       26 of 30       26
+mutants, control             19 of 20       19 of 20       14
+survivors                    8, 19, 24,     8, 19, 24,
+                             29, 108        108
+============================ ============== ============== ================
 
-The main testbench alone catches 25 of the 30 mutants drawn over all
-modules, one fewer than the 26 needed at a release, so the current patch
-would not pass a release. The survivors and their RTL lines are listed in
-the next table.
+With the extra benches, 27 of the 30 mutants drawn over all modules are
+caught, and mutant 18 was proved equivalent. The main testbench alone
+reaches the release bar of 26 exactly, with no margin. The survivors and
+their RTL lines are listed in the next table.
 
 ====== ======= ============================================== =========================================================
 number draw    RTL line                                       change
@@ -191,8 +203,6 @@ number draw    RTL line                                       change
 19     all     ``dcc_sram_256x64.sv:15``                      clock of ``u_mshr.target_list.u_target_ram.u_macro``
                                                               inverted
 24     all     ``dcc_mshr.sv:297``                            ``reset_n`` stuck at 1 for ``u_mshr.reader_read_last``
-29     all     ``dcc_mshr.sv:176``                            bit 5 of the write address of
-                                                              ``u_mshr.entry_own_victim_entry`` inverted
 108    control ``dcc_dram_cmd.sv:109``                        ``install_valid && !install_started`` stuck at 1 in
                                                               ``u_dram_cmd.install_eligible``
 ====== ======= ============================================== =========================================================
@@ -200,15 +210,16 @@ number draw    RTL line                                       change
 Survivors 8, 24 and 108 are the known survivors of release 1.2 (a counter
 add of zero, an unread reset value of ``reader_read_last``, and an install
 condition that ``install_clear`` already implies). Their reasons are in
-``mutants.rst``, section 3, and no new work was done on them. Survivors 19
-and 29 are new in the derivative.
+``mutants.rst``, section 3, and no new work was done on them. Survivor 19
+is new in the derivative (section 6.2).
 
-6. Candidate bench patch for survivors 19 and 29
-================================================
+6. Victim links of the upper MSHRs
+==================================
 
-The candidate follows ``dcc48/bench.patch`` and contains all of it. It
-adds one part, ``victim_upper``, at the end of the ``victim_full`` phase.
-No run is added.
+Mutant 29 survived the first bench patch. It inverts bit 5 of the write
+address of ``u_mshr.entry_own_victim_entry``. The ``victim_upper`` part,
+at the end of the ``victim_full`` phase, was added for it. No run is
+added.
 
 6.1 Survivor 29
 ---------------
@@ -235,7 +246,7 @@ MSHR 0 and MSHR 32 differ:
 
 #. Dirty misses take MSHR 0 and MSHR 1 with victim entries 0 and 1, clean
    misses fill MSHRs 2 to 31, and a third dirty miss takes MSHR 32 with
-   victim entry 2. The media request ids confirm MSHR 0 and MSHR 32.
+   victim entry 2. The media request ids confirm MSHRs 0, 1 and 32.
 #. The media read of MSHR 0 is released. No install of its index may
    appear in 200 cycles. Then ``media_wq`` takes one victim, entry 0, and
    the install of MSHR 0 must appear within 200 cycles.
@@ -247,11 +258,12 @@ MSHR 0 and MSHR 32 differ:
 In the unmutated RTL the install of MSHR 0 comes 5 cycles after its
 victim. The mutant was applied by hand to a copy of the RTL, as a write of
 row 0 in place of row 32 (``entry_own_victim_entry[e == 32 ? 0 : e]``).
-The current testbench passes it, and the candidate fails at step 2:
+The testbench without the part passes it, and with the part it fails at
+step 2:
 
 .. code-block:: text
 
-   BENCH FAIL cycle 44571: no install of line 0e5:004a000 on MSHR 0 in 200 cycles after media_wq took its victim at 44370
+   BENCH FAIL cycle 44583: no install of line 0e5:004a000 on MSHR 0 in 200 cycles after media_wq took its victim at 44383
 
 Step 3 covers the opposite case, an MSHR 32 install that goes before its
 own victim. The DRAM model also fails such an install (``DRAM write of
@@ -263,7 +275,7 @@ current testbench.
 ---------------
 
 No port-level case was found for the inverted clock of the target RAM,
-and the candidate does not catch it (hand mutant ``.clk (~clk)``, run
+and the testbench does not catch it (hand mutant ``.clk (~clk)``, run
 passes). The macro then samples on the falling edge of the gated MSHR
 clock, half a cycle after the rising edge that clocks its inputs. The
 result is the same in every cycle, for three reasons:
@@ -282,74 +294,49 @@ The mutant only moves the macro's paths to half a cycle, which timing
 analysis sees and a zero-delay simulation does not. It should be
 reviewed as equivalent at the ports.
 
-6.3 Check of the candidate
---------------------------
+6.3 Checks of the part seen to fail
+-----------------------------------
 
-The candidate was applied with ``patch --fuzz=0 -p1`` to the ECO-patched
-``tb`` and to a copy of ``build/dcc48/src``, built by the simulator with
-4 threads and run with the twelve plusargs of ``dcc48/design.json`` at
-``+period_ns=1.0``. Every run ends with ``BENCH PASS``. The table below
-compares the two patches.
+Each check of the part was run once on a bad input with
+``+test=miss_storm``. The table lists the edit and the failing line.
 
-============================ ================= =================
-measure                      current patch     candidate
-============================ ================= =================
-``miss_storm`` cycles        43783             45526
-``miss_storm`` run time      0.58 s            0.56 s
-twelve runs                  4.73 s, 4.45 s    4.42 s, 4.45 s
-figures of section 3         as listed         unchanged
-hand mutant 29               passes            fails
-hand mutant 19               passes            passes
-============================ ================= =================
+=========================================== =================================================== ===========================================================
+check                                       bad input                                           failing line
+=========================================== =================================================== ===========================================================
+media reads of MSHRs 0, 1 and 32            testbench expects MSHR 33                           ``dirty miss of line 0e5:004a004 is not the media read of
+                                                                                                MSHR 33``
+one victim per take                         testbench lets two victims through                  ``2 victims taken while one was allowed``
+victims in order                            testbench expects MSHR 1's victim first             ``media_wq took the victim line 0e4:004a000 first, not line
+                                                                                                0e4:004a002 of MSHR 0``
+no install of MSHR 0 before its victim      RTL in which an install never waits for its         ``install of line 0e5:004a000 on MSHR 0 at 263 while
+                                            victim, part moved to the start of ``miss_storm``   media_wq holds its victim``
+install of MSHR 0 within 200 cycles         RTL of mutant 29                                    ``no install of line 0e5:004a000 on MSHR 0 in 200 cycles
+                                                                                                after media_wq took its victim at 44383``
+no install of MSHR 32 while entry 2 is held RTL in which MSHR 32 reads its link from row 1      ``install of line 0e5:004a004 on MSHR 32 at 44220 while
+                                            (``dcc_mshr.sv:379``)                               media_wq holds its victim``
+=========================================== =================================================== ===========================================================
 
-6.4 Coverage and mutants of the candidate
------------------------------------------
-
-The sign-off command was run from the repository with
-``--only coverage,mutants -j 4`` and its own output folder, on a copy of
-``signoff/dcc48.toml`` and ``dcc48/design.json`` that points at the
-patched copy of ``build/dcc48/src``. Its summary:
-
-.. code-block:: text
-
-   PASS  coverage     3 of 3 items passed, 113 s
-           note: lines: 99.5% by the design's own bench alone, which is what binds at a release
-           note: branches: 98.8% by the design's own bench alone, which is what binds at a release
-   PASS  mutants      2 of 2 items passed, 519 s
-           note: all: 86.7% by the design's own bench alone, which is what binds at a release
-           note: control: 95.0% by the design's own bench alone, which is what binds at a release
-   29,all,caught,test=miss_storm,"bit 5 of a constant inverted in 'memwr_v2', in the logic of
-     u_mshr.entry_own_victim_entry (Yosys's $memwr_v2, pin ADDR, bit 5 of 6)"
-
-The table below compares the candidate with the current patch.
-
-============================ ============= ============= ================
-measure                      current patch candidate     needed at release
-============================ ============= ============= ================
-lines                        99.5%         99.5%
-branches                     98.8%         98.8%
-mutants, all                 25 of 30      26 of 30      26
-mutants, control             19 of 20      19 of 20      14
-survivors                    8, 19, 24,    8, 19, 24,
-                             29, 108       108
-============================ ============= ============= ================
-
-With the candidate the main testbench catches survivor 29 in
-``miss_storm`` and reaches the release bar of 26 exactly, with no margin.
-Survivor 19 stays and needs a review as equivalent, and 8, 24 and 108
-remain as in release 1.2.
+The last case is a design fault that the bench without the part passes.
+With the part left in place, the RTL whose installs never wait stops
+earlier on the DRAM model's own check (``DRAM write of tag 0e2 replaces
+dirty line 0e1:0048000 before the media holds it`` at cycle 41011), so
+that case was run with the part moved first.
 
 7. Not done
 ===========
 
-* ``dcc48/bench.patch`` in the repository is unchanged. The candidate is
-  kept outside the repository until it is reviewed.
-* The candidate was checked with one seed and one period (1.0 ns), as the
-  sign-off command runs it. The new part depends on the allocation of the
+* The bench was run with one seed and one period (1.0 ns), as the
+  sign-off command runs it. The part depends on the allocation of the
   lowest free MSHR and victim entry and on the victim buffer draining in
-  order, which the specification does not state at the ports.
+  order, which the specification does not state at the ports. The part
+  checks both before it relies on them.
 * The hand mutant that writes the link of MSHR 0 into row 32, the reverse
-  of survivor 29, passes the candidate, because row 0 is then never
-  written and holds 0 from the start of the simulation, which is the
-  victim entry of MSHR 0. It is not among the drawn mutants.
-* The survivor 19 analysis was done by reading the RTL and was not proved.
+  of mutant 29, was not run with the part. Without it, it passed, because
+  row 0 is then never written and holds 0 from the start of the
+  simulation, which is the victim entry of MSHR 0. It is not among the
+  drawn mutants.
+* The analysis of survivor 19 was done by reading the RTL and was not
+  proved.
+* The checks of media read ids, victim count and victim order were seen to
+  fail only on testbench edits, which shows that they are live, not that
+  they catch a design fault.

@@ -136,3 +136,26 @@ spread over the unit by the placer. The path to the latest register of run
 mux, four trunk buffers to 292 ps (the last one pads the short u_regs
 branch), the unit gate to 324 ps, then one buffer, the leaf gate and two
 buffers to 455 ps.
+
+3. Runs of the derivative dcc48
+===============================
+
+The derivative dcc48 is built by ``make dcc48-gds`` on its own frozen
+outline (core 232.2 by 178.2 um) from its own synthesis, with 48 MSHRs. Its
+runs are given below with the same columns as the table of section 1, but
+with insertion as the own check's latest unscheduled flop at SS, derated.
+Both runs took about 10 minutes on 8 threads from synthesis.
+
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion (ps)  Area (um2)       Record
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+1    first layout of dcc48          +35.9  0     +10.4  8        0     337.2           not recorded     dcc48.rst
+2    row drivers held to 80 ps of   +36.0  0     +10.4  8        0     337.2           24,056 (58%)     dcc48.rst
+     slew at SS, gate sized with
+     them, RVT allowed
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+
+Run 2 differs from run 1 in the timing ECO only, so its placement, tree
+and global routing are those of run 1. It is the database of the
+derivative's sign-off runs.
+
