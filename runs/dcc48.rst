@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------
    dcc48.rst
-   First layout and sign-off run of the derivative dcc48
+   Layout and sign-off runs of the derivative dcc48
    ----------------------------------------------------------------------
 
 =====================
@@ -105,12 +105,136 @@ The timing ECO sizes the buffer below each of the row's gates on routed
 arrivals for the nearest offset, and chose BUFx3 (5.2 ps off its offset),
 which leaves 80.1 ps of slew at TT. One attempt held the sizing to 60 ps
 at SS: it chose BUFx8 (54.6 ps) but left the row 23.3 ps off its offset,
-over the 15 ps limit, so it was not kept. The miss stays in
-``signoff/pending`` with its next steps (a limit at TT, or two drivers for
-the row).
+over the 15 ps limit.
 
-6. Not run
+The sizes were then tabulated on the final database, each with the row
+gate's size, at SS and TT in sessions of one corner each. The lines below
+are from that table for the row gate ``u_lookup.clockgate$_24`` and its
+driver. The offset is the mean arrival of the row's registers against the
+mean of the unscheduled flops, and the aim is -60 ps at SS.
+
+=================== ============ ============= ============ =============
+gate, driver        SS offset    SS slew       TT offset    TT slew
+=================== ============ ============= ============ =============
+ICGx2 L, BUFx3 L    -62.4 ps     115.7 ps      -49.8 ps     81.1 ps
+ICGx2 L, BUFx5 L    -74.7 ps     78.0 ps       -57.1 ps     57.5 ps
+ICGx2 L, BUFx8 L    -81.7 ps     58.2 ps       -61.4 ps     45.5 ps
+ICGx4 L, BUFx5 L    -72.1 ps     73.7 ps       -54.9 ps     53.8 ps
+ICGx2 R, BUFx8 R    -62.2 ps     64.0 ps       -50.0 ps     46.7 ps
+ICGx4 R, BUFx8 R    -57.5 ps     64.0 ps       -46.1 ps     46.7 ps
+=================== ============ ============= ============ =============
+
+A stronger driver cuts the slew but brings the row early, and the gate's
+size moves the row by only 2 to 5 ps. An RVT driver of the same drive is
+about 10 ps slower and an RVT gate about 8 ps, which together win the
+offset back. The SS to TT ratio of the
+slew was 1.36 to 1.45 for the drivers that give 75 to 90 ps at SS.
+
+The ECO of dcc48 now holds a row driver to 80 ps of slew at SS, sizes the
+row gate together with it, and takes both from LVT and RVT cells
+(``flow/dcc48.mk``). It chose an RVT gate and BUFx8 RVT for the row,
+0.2 ps off its offset at 64.0 ps of slew at SS. The settings are not
+set for the releases, and release 1.1 rebuilt with the new ECO script (at
+4 threads, beside a build of the commit before it) gave a byte-equal final
+DEF. That comparison also found a fault in the first version of the
+change: the resized cells' clock nets were not routed again, and their
+old wires were kept. It was fixed before the runs below.
+
+============================================== ============ ============
+Figure (ECO log and own checks)                before       after
+============================================== ============ ============
+row driver                                     BUFx3 L      BUFx8 R
+scheduled pins off their offsets, ECO log      -10.0, +6.2  -1.7, +6.6
+setup at SS, hold at FF, ECO log               +35.9, +10.4 +36.0, +10.4
+clock slew at TT, sign-off clocks check        80.124 ps    51.034 ps
+offsets own check, worst error                 10.0 ps      6.6 ps
+============================================== ============ ============
+
+6. Second layout and sign-off runs
+==================================
+
+The second layout is ``make dcc48-gds`` at commit b75815c. Synthesis now
+also gets ``MSHR_ENTRIES=48`` as a parameter, so that each unit's
+reference of the equivalence proof is built at 48 entries; the proof of
+``dcc_mshr`` then passes (``make dcc48-flow-ci``, every unit and the top
+``EQUIVALENT``). The placed design reproduced the first layout's figures
+(placed WNS -41.3 ps at SS, the same ECO log up to the row drivers), and
+only the ECO differs. The layout took about 10 minutes on 8 threads from
+synthesis.
+
+The first whole run on this database was made with ``--record`` (commit
+b75815c with the new bench patch, 63 minutes on 8 threads). It ended::
+
+    FAIL  clocks       13 of 14 items passed, 3668 s
+            fail pending/slew*: nothing fails under the pending row dcc48:clocks:slew*: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row dcc48:record: remove the row
+            note: 159 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL dcc48 (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both failures are the two pending rows, under which nothing failed any
+more, so both rows were removed. The run wrote the derivative's figures
+to ``runs/signoff.csv``. Setup is +45.4 ps at SS and hold +4.4 ps at FF,
+and the clock slew at TT is 51.0 ps at ``u_lookup.request_slot[5]``, with
+no pin over 60 ps.
+
+The whole run was then made again without the two rows and without
+``--record``, on the same database and sources (66 minutes on 8
+threads). Every group passed, the record check compared its 161 figures
+with the recorded ones, and the clocks group took 3,964 s of the time::
+
+    PASS  slack        42 of 42 items passed, 779 s
+    PASS  bench        17 of 17 items passed, 1370 s
+    PASS  mutants      2 of 2 items passed, 2454 s
+    PASS  clocks       13 of 13 items passed, 3964 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       161 of 161 items passed, 0 s
+    SIGNOFF PASS dcc48: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks on the same database all passed:
+
+============================ ============================================
+Check                        Result
+============================ ============================================
+insertion_delay              337.2 ps derated, mean 311.9 ps (limit 350)
+skew                         49.4 ps over 20,431 flops (limit 80)
+offsets                      6.6 ps worst (limit 15)
+slvt                         1.14% of 87,627 cells
+hold_area                    4.60% of the standard-cell area
+idle_power                   12.6% at SS, 9.2% at TT (limit 15%)
+utilization                  57.73%
+scan_shift                   16 of 16 chains, 408 to 1,365 flops
+reset_x, reset_x_netlist     0 of 200 cycles unknown
+============================ ============================================
+
+7. Views
+========
+
+``make dcc48-views`` wrote the hand-back views of the second layout
+(GDS, LEF, netlists, SPEF, the timing models at SS, TT and FF, both
+modes' constraints and the skew schedule) and read them back. The first
+read-back failed on its own parasitics rule::
+
+    FAIL  netlist (1983 ports, 88134 instances, parasitics on every loaded net), faults 200
+            parasitics: no wire for spare_0_0_cell0/Y
+
+The 200 pins are the outputs of the spare cells, which are left
+unconnected and have no load. The rule took a pin without a net for a
+fault. It now counts such a pin as unloaded and reports a pin that the
+layout lacks as a fault of its own. The read-back then passed all seven
+checks, and its deliberate fault (a cut timing model,
+``tests/cases/views_cut_model.tcl``) failed on the models check as it
+should::
+
+    PASS  views: 7 checks
+
+The changed branch, an unconnected pin, was seen to fail only in the
+version before the fix. The rule for a loaded net without a wire is
+unchanged and was not tried again on a bad input.
+
+8. Not run
 ==========
 
-The hand-back views were not written, no ``--record`` run was made, and
-the pipeline model with two MSHRs and one victim entry was not run.
+The release run of the derivative (``--release``) is not part of this
+work. The views of releases 1.1 and 1.2 were not written again after the
+read-back change.
