@@ -96,7 +96,10 @@ The integrator supplies the clocks and resets below.
        data ports with this clock at the boundary.
    * - ``hclk``
      - fabric
-     - 200 MHz, asynchronous to clk_core.
+     - 200 MHz, asynchronous to clk_core. It may stop while clk_core runs,
+       because only register access and snapshots need it. The data
+       channels and the counters work without it, and the core keeps the
+       CTRL bits at their last synchronized value.
    * - ``scan_clk``
      - test pad
      - 100 MHz, used in shift mode only.
@@ -235,8 +238,9 @@ DRAM-Cache Controller: Ports and Registers, section 7.
      - unaffected, except for that ERROR response
      - 0
    * - ``ahb_hrdata``
-     - unaffected. STATUS.CORE_RESET reads 1 from the second hclk
-       edge.
+     - unaffected. STATUS.CORE_RESET reads 1 from the read whose address
+       phase ends at the third rising hclk edge after ``rst_core_n``
+       falls.
      - 0
    * - AHB inputs
      - taken
@@ -686,9 +690,11 @@ Controller: Ports and Registers gives them in full (sections 3.4, 4.1 and
        when no line waits, so two long chains alternate without a DRAM
        read.
 
-The fixed latencies (4 cycles from ``host_req`` to ``dram_cmd`` and 6 from
-``dram_rd`` to ``host_rsp``, without contention) are the same as in release
-1.1.
+The fixed latencies are the same as in release 1.1. Without contention,
+``host_req`` to ``dram_cmd`` takes at most 4 cycles and ``dram_rd`` to
+``host_rsp`` at most 6. A write is counted from one cycle before its beat 1
+and a read hit from one cycle before beat 1 of its line (DRAM-Cache
+Controller: Ports and Registers, section 4.2).
 
 Estimates and open items
 ========================

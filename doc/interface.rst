@@ -491,7 +491,9 @@ copies on beat 1. Any other framing is not allowed, and its outcome is not
 defined.
 
 A write may carry any byte enables, all zero included. Bytes whose enable is 0
-keep their value in the line.
+keep their value in the line. A write with no byte enabled is decided as a
+write hit or miss like any other. Its line is written back or installed
+with dirty = 1, and the write is completed after that line write.
 
 ``host_req_ready`` can be low in any cycle, also between the two beats of a
 write. The block takes requests into a two-entry input queue, and the ready
@@ -556,7 +558,8 @@ DRAM controller
 A command reads (``dram_cmd_write`` = 0) or writes (``dram_cmd_write`` = 1)
 one line at index ``dram_cmd_addr``. Each read command returns two beats on
 ``dram_rd``, beat 0 and then beat 1 with ``dram_rd_last`` = 1, and the
-returns come in command order. A write command returns nothing.
+returns come in command order. Idle cycles may separate the two beats of a
+return. A write command returns nothing.
 
 A write command is presented together with its first data beat.
 ``dram_cmd_valid`` (with ``dram_cmd_write`` = 1) and ``dram_wr_valid`` (beat
@@ -592,10 +595,11 @@ A media read request carries the line address and the number of the MSHR
 that waits for the line. The 6-bit id covers the 48 MSHRs of dcc48, and an
 id of MSHR_ENTRIES or above is never presented. At most one request of each
 MSHR number is outstanding. The media controller returns each request once
-on ``media_rd``, as two consecutive beats with the request's ``media_rd_id`` on
-both, beat 0 (bytes 0 to 31) and then beat 1 (bytes 32 to 63,
-``media_rd_last`` = 1). The returns of different requests may come in any
-order, but the beats of two returns are never interleaved.
+on ``media_rd``, as two beats with the request's ``media_rd_id`` on both,
+beat 0 (bytes 0 to 31) and then beat 1 (bytes 32 to 63,
+``media_rd_last`` = 1). Idle cycles may separate the two beats of a return.
+The returns of different requests may come in any order, but the beats of
+two returns are never interleaved.
 
 ``media_rd_error`` marks the line as bad. The block takes the line as bad when
 the bit is 1 on either beat. The media controller must return it for a line
@@ -692,9 +696,9 @@ The outcome seen at the ports is as follows.
   same line, because that write has already taken effect and only its
   completion waits for the DRAM write of its line. A completion can also be
   presented ahead of read responses decided before it (section 3.4).
-* A chain issues one DRAM read for its first pass and one for each retry,
-  however many requests its passes decide. Taking up a chain that was set
-  aside issues none.
+* A chain issues one DRAM read for its first pass and one for each retried
+  decision, however many requests its passes decide. Taking up a chain that
+  was set aside issues none.
 * A stream of writes to one line writes the line to DRAM once for every 4
   writes, and in addition whenever the chain is set aside, so the writes
   of a long stream to one line are written back and completed while the
@@ -889,10 +893,11 @@ MSHR or retry.
 
    * - Start
      - Bound
-   * - ``host_req`` accepts a read, or beat 0 of a write, in cycle c
+   * - ``host_req`` accepts a read in cycle c, or beat 1 of a write in
+       cycle c + 1
      - The request's lookup read is valid on ``dram_cmd`` in cycle c + 4 at
        the latest.
-   * - ``dram_rd`` accepts beat 0 of the head of a read hit in cycle c
+   * - ``dram_rd`` accepts beat 1 of the head of a read hit in cycle c + 1
      - Beat 0 of the response is valid on ``host_rsp`` in cycle c + 6 at the
        latest.
 
@@ -1104,8 +1109,8 @@ after its release.
      - After release
    * - ``host_req_ready``
      - 0
-     - 0 before edge 2, can be 1 from edge 2. A request presented in the
-       first cycle after edge 2 is accepted and served normally.
+     - 0 before edge 2, 1 from edge 2. A request presented in the first
+       cycle after edge 2 is accepted and served normally.
    * - ``host_rsp_valid``
      - 0
      - 0 until a request accepted after the reset is answered.
@@ -1125,15 +1130,16 @@ after its release.
      - not defined
      - not defined while their valid is 0.
    * - AHB slave
-     - unaffected. STATUS.CORE_RESET is 1 from the 2nd rising hclk edge
-       after ``rst_core_n`` falls, for a pulse of any length (the 3rd when
-       the fall comes within a setup time of an edge). A SNAP write ends
-       with ERROR.
-     - unaffected. STATUS.CORE_RESET is 0 from the 4th rising hclk edge
-       after ``rst_core_n`` rises (the 5th when the rise comes within a
-       recovery time of an edge), because the release passes a two-stage
-       reset synchronizer and then a two-flop synchronizer in hclk.
-       Counters and error log read 0 after the next snapshot.
+     - unaffected. STATUS.CORE_RESET reads 1 from the read whose address
+       phase ends at the 3rd rising hclk edge after ``rst_core_n`` falls,
+       for a pulse of any length (the 4th when the fall comes within a
+       setup time of an edge). A SNAP write ends with ERROR.
+     - unaffected. STATUS.CORE_RESET reads 0 from the read whose address
+       phase ends at the 5th rising hclk edge after ``rst_core_n`` rises
+       (the 6th when the rise comes within a recovery time of an edge),
+       because the release passes a two-stage reset synchronizer and then
+       a two-flop synchronizer in hclk. Counters and error log read 0 after
+       the next snapshot.
    * - ``scan_out``
      - 0
      - 0
@@ -1302,8 +1308,9 @@ Counters and error log
 The counters are 32 bits and wrap. They count while COUNT_EN is 1 as seen in
 clk_core, which follows a write of CTRL by a few clk_core cycles. Each request
 counts once in HITS or MISSES, when it is finally decided, whatever its
-retries. RETRIES counts each time a chain, or the rest of a chain, enters the
-retry queue, so a chain retried twice counts twice.
+retries. RETRIES counts each retried decision and each time a lookup read,
+new or retried, is held for a write-back or install of its index
+(section 4.1). A held lookup read issues no DRAM read.
 
 The error log holds the first DRAM ECC error, corrected or not, seen while
 LOG_EN is 1 after a reset of clk_core or after a clearing snapshot. It keeps

@@ -128,8 +128,11 @@ stage a cycle for each beat.
      - ``dram_wr`` output register
 
 Without contention, ``host_req`` to ``dram_cmd`` takes 4 cycles at most and
-``dram_rd`` to ``host_rsp`` 6 cycles at most. Both bounds are assertions of
-the testbench.
+``dram_rd`` to ``host_rsp`` 6 cycles at most. A write is counted from one
+cycle before its beat 1 is accepted, because I1 passes a write to the
+tracker with its beat 1. On ``dram_rd`` the count starts one cycle before
+beat 1 of the line, because L3 decides only once both beats are on the
+line register. Both bounds are assertions of the testbench.
 
 Every port is registered at the boundary, and no input reaches an output
 through logic alone. The one exception is the gating of ready and valid
