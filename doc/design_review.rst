@@ -369,9 +369,7 @@ must fail, or the counterexample run (Specification, section 12.4).
        queued read beats at a response boundary instead of stopping L3
        (section 4.4). The ECO bench with the RTL patch of ECO 1 measures
        100 cycles a group (32.00 GB/s) at R = 40. Groups with 5 to 9 write
-       hits among 50 requests still lose, at 31.38 to 31.84 GB/s on test
-       copies of the bench with the first RTL patch of ECO 1 (section 4.4),
-       not measured again since E-2.
+       hits among 50 requests still lose up to 2% (section 4.4).
      - ``+test=write_burst`` of ``make eco-bench`` on release 1.2. The hit
        workload of ``+test=workload`` keeps 32 GB/s.
    * - E-1

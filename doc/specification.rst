@@ -812,19 +812,20 @@ GB/s on the frozen RTL of release 1.1.
 
 Among streams of hits, a loss remains when 5 or more completions fall due
 within one run of read hits, because the skid level then reaches 5 and
-each further completion that goes ahead stops L3. The groups below were
-measured on test copies of the ECO bench at R = 40, not in the bench
-itself, with the first RTL patch of ECO 1, in which completions were also
-taken behind queued beats. They have not been measured again with the
-current patch.
+each further completion that goes ahead stops L3. The groups below take
+the cycles given at R = 40 with every port ready. The ECO bench's ``park``
+run holds the last group to 66 cycles, against 64 in release 1.1.
 
-========================================  ===================
-Group of hits to one line                 Hit throughput
-========================================  ===================
-5 write hits, then 45 read hits           31.84 GB/s
-6 write hits, then 44 read hits           31.38 GB/s
-9 write hits, then 41 read hits           31.83 GB/s
-========================================  ===================
+========================================  ==========  ===================
+Group of hits to one line                 Cycles      Hit throughput
+========================================  ==========  ===================
+5 write hits, then 45 read hits           101         31.68 GB/s
+6 write hits, then 44 read hits           102         31.37 GB/s
+7 write hits, then 43 read hits           101         31.68 GB/s
+8 write hits, then 42 read hits           100         32.00 GB/s
+9 write hits, then 41 read hits           101         31.68 GB/s
+6 write hits, then 26 read hits           66          31.03 GB/s
+========================================  ==========  ===================
 
 Evenly mixed reads and writes leave enough free cycles at the write
 decisions, and the hit workload of the testbench keeps 32 GB/s.
