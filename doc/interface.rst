@@ -568,7 +568,10 @@ own ready. Beat 1 (``dram_wr_last`` = 1) is presented from the cycle after
 beat 0 is accepted, and no beat of another line comes between them. The
 command and the beats can therefore be accepted in different cycles. Read
 commands may be presented while the beats of an earlier write are still
-waiting.
+waiting. A lookup read that the block has taken for ``dram_cmd`` waits for
+at most the command already presented and one more write, however many
+writes are queued, so a stream of write-backs does not hold lookup reads
+back (Specification, section 3).
 
 The block takes ``dram_rd`` beats into a queue of four beats, two lines,
 ahead of the line register of its lookup stage. ``dram_rd_ready`` is 0 in
@@ -828,7 +831,13 @@ wherever requests meet on one address or one resource.
        its next write hit, so every reservation ends in a write-back. A
        chain taken up again after it was set aside can find both lines
        taken and is then retried from that write in the same way. The
-       lookup stage never waits for ``dram_cmd``.
+       lookup stage never waits for ``dram_cmd``. A write retried twice in
+       a row for a line waits for its turn, and while any write waits, one
+       free line is kept for the write whose turn it is and no line is
+       queued after 4 decisions. Turns go round the waiting writes in slot
+       order, so a write retried for a line is never held without bound
+       by other chains that keep taking lines (Specification, section 4.2,
+       rule 1).
    * - All 64 slots held
      - ``host_req_ready`` is 0 until a slot frees.
    * - Write miss with 16 slots held by write targets
@@ -1335,3 +1344,10 @@ wait state, when the clk_core domain is in reset as the data phase starts
 before the acknowledge returns. A reset of clk_core is seen here for a pulse
 of any length. Nothing is cleared by the write, and the snapshot registers
 keep their values. clk_core must run for a snapshot to end.
+
+After a reset of clk_core, clk_core takes no snapshot and sends no
+acknowledge until it has seen the request low, and it keeps the copied
+values through the reset. A reset that comes while the acknowledge crosses
+to hclk can therefore end the write either way. It ends with OKAY and the
+values copied before the reset when the slave has taken the acknowledge,
+and otherwise with ERROR and the snapshot registers unchanged.

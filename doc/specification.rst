@@ -162,19 +162,27 @@ I2 loads the ``dram_cmd`` output register from three sources: write-backs
 from the two-line write-back buffer, installs from the fill unit and lookup
 reads from the tracker. It grants them in the order below.
 
-1. A write, whenever one is ready. When a write-back and an install are
+1. A lookup read in the one-entry hold register that has had its read
+   turn, that is, a write was loaded ahead of it since I2 took it.
+2. A write, whenever one is ready. When a write-back and an install are
    both ready they take turns, and the two write-back lines leave in the
    order in which they were queued.
-2. A lookup read that I2 has taken but could not load at once, from a
-   one-entry hold register.
-3. A new or retried lookup read.
+3. A lookup read that I2 has taken but could not load at once, from the
+   hold register.
+4. A new or retried lookup read.
 
-A queued write counts as ready only from the cycle after ``dram_wr`` has
-accepted beat 0 of the previous write, so lookup reads may be loaded while
-that beat waits. A ready write that waits for beat 1 of the previous write
-or for ``dram_cmd`` keeps lookup reads off the register. A lookup read of an
-index that rule 2 holds is not taken, and an install waits behind every
-write-back of its index reserved before it (rule 10).
+A lookup read that meets a ready write waits in the hold register, and I2
+takes no other lookup read while it does. Once one write has been loaded
+ahead of it, the read is loaded next, so a lookup read waits for at most
+the command already in the register and one write, however many writes
+are queued. A queued write counts as ready only from the cycle after
+``dram_wr`` has accepted beat 0 of the previous write, so lookup reads may
+be loaded while that beat waits. A ready write that waits for beat 1 of the
+previous write or for ``dram_cmd`` keeps lookup reads without their turn
+off the register. A lookup read of an index that rule 2 holds is not taken,
+and an install waits behind every write-back of its index reserved before
+it (rule 10). Releases 1.1 and 1.2 have no read turn, so there a write is
+loaded first whenever one is ready.
 
 A hit holds L3 for two cycles, one for each beat. One 64-byte hit every two
 cycles gives 32 GB/s. The two ``dram_wr`` beats of a write hit run on their
@@ -241,7 +249,8 @@ The rules below hold in addition to the chains.
    Decisions are counted from the write hit that reserved the line, that
    one included, reads and writes alike. The 4th of them
    (``WRITEBACK_BATCH``, 16 in release 1.1) queues the write-back of the
-   line if the other line is free. Otherwise the chain keeps merging into
+   line if the other line is free and no request waits for a turn (below).
+   Otherwise the chain keeps merging into
    the same line, and the first later decision that finds the other line
    free queues the write-back. The chain then holds no line, and its next
    write hit reserves the other one. Whatever has merged since the last
@@ -257,6 +266,26 @@ The rules below hold in addition to the chains.
    reserved by a chain decided while it was parked. Its write hit is then
    retried as above, and rule 2 holds the retried request until
    ``dram_cmd`` has accepted the write-backs of its index.
+
+   A request retried for a write-back line waits apart (rule 4) and is
+   issued again once a line is free. A request retried so twice in a row
+   waits for its turn, and keeps waiting until it is decided otherwise.
+   A turn pointer steps through the 64 slots, one a cycle, while no turn
+   is held, and stops at the next waiting request, also one that is being
+   decided in that cycle and still waits after it. The turn lasts until
+   that request is decided other than by another such retry, and the
+   pointer then goes on from the next slot. While any request waits, one
+   free line is kept for the turn. The request that holds the turn
+   reserves a line whenever one is free, any other write hit reserves one
+   only while both lines are free, and no chain queues its line after 4
+   decisions, so a chain on the register keeps merging into its own line
+   and queues it when it is parked or its pass ends. A waiting request
+   therefore meets at most 63 turns of other requests before its own, and
+   the request of each turn finds its line free when it is decided, unless
+   it is decided before any line has come free. A first retry does not
+   wait, so that a short lack of lines under a mixed load costs no turn.
+   Releases 1.1 and 1.2 have no turns, and there a freed line goes to the
+   first write hit that is decided.
 
    A write hit holds its slot until it is completed (rule 8). With a single
    write-back at the end of the chain, a stream of writes to one line
@@ -312,7 +341,8 @@ The rules below hold in addition to the chains.
    for a slot before its resources are checked. Retries for a write-back
    line or for a write-target slot do not join the resource queue and hold
    back no miss. They wait apart and are issued again once a write-back
-   line is free and fewer than 16 slots are held by write targets.
+   line is free and fewer than 16 slots are held by write targets, and
+   requests retried twice for a write-back line take turns (rule 1).
 
    The oldest chain in the resource queue is granted, at most one a cycle,
    in the first cycle in which the free MSHRs and the free victim entries
@@ -864,18 +894,34 @@ Its terms are given below.
      - longest time that ``host_rsp`` holds a response beat before taking it
 
 A request accepted on ``host_req`` (beat 0 for a write) is answered
-completely within W cycles. The formula below holds for release 1.2::
+completely within W cycles. The formula below holds for release 1.3::
 
-    W = (2N + 1) x T
-    T = 2R + L + (M + 1)(R + L + 20H + 156) + 1134(3 + 3H) + 4(R + 15) + 14
+    W = (2N + 1) x T + 129 x K x U
+    T = 2(D + E) + L + (M + 1)(6R + L + 20H + 156) + 1134(3 + 3H) + 4(D + E + 15) + 14
+    U = D + 2E + 1134(3 + 3H)
+    D = 3R + 2
+    E = 5R + 2
 
-T is the cost of one run of requests of one tag. The N requests of other
+K is the number of writes to the request's index that are outstanding when
+it is accepted, and one more if the request is a write, so K is 0 for a
+read behind no write of its index. D is the longest time of a lookup read
+from the cycle in which I2 takes it to its beat 0 on ``dram_rd``. The read
+waits for the command already in the output register (R) and for at most
+one write (R), which the read turn of section 3 allows ahead of it, is
+loaded within two more cycles and returns within R. E is the longest time
+from the cycle in which a write-back is queued to its acceptance by
+``dram_cmd``. It waits for the command in the register, the other line if
+that was queued first, and a lookup read after each of these writes, and
+is loaded within two more cycles and accepted within R. A lookup read can
+first wait for a write-back of its own index (rule 2), so each lookup read
+costs at most D + E. T is the cost of one run of requests of one tag. The N
+requests of other
 tags ahead form at most N runs, and runs of the request's own tag lie
 between them, so at most 2N + 1 runs exist, because a request of tag A
 behind one of tag B misses again once the line holds B (rules 3 and 4). The
 park register does not change this, because a parked chain keeps its order
 and resumes on the line as it left it. A run costs at most one media read
-(L) and two lookup reads of the line (2R), the second one for a rest
+(L) and two lookup reads of the line (2(D + E)), the second one for a rest
 retried at a full target list, at a serving MSHR or at a stale mark, also
 one set while the chain was parked.
 
@@ -889,7 +935,11 @@ beats ahead of it in the skid (4 cycles). Under back-pressure each response
 waits for two beats to leave the skid before it starts and then puts in
 its own two, and the last one waits for the 4 beats ahead of it
 (4 x 4H + 4H = 20H). A service also waits for its own victim on
-``media_wq`` (L) and for the acceptance of its install (R).
+``media_wq`` (L) and for the acceptance of its install (6R). Rule 10 can
+hold the install behind a write-back of its index that waits behind the
+other line, and a lookup read can go after each write, so at most five
+commands are presented ahead of the install, the one in the output
+register included.
 
 Every decision of L3 follows the one before by at most 3 cycles
 (section 4.4). Under back-pressure each also waits for three response
@@ -916,22 +966,43 @@ While the park register holds another chain, a pass of the run's own
 chain ends at the limit with a retry only when a line waits at its 16th
 decision, because otherwise it is swapped. Such a pass decides 16 of the
 at most 64 requests up to the request, so it ends at most 4 times, and
-each end costs the rest R + 15 cycles (section 4.3), which gives
-4(R + 15). A swap issues no DRAM read, and the decisions that follow it
-are among the 1134. The fixed steps of a retried head, its beat 0 and an
-MSHR's media read add 14 cycles.
+each end costs the rest D + E + 15 cycles (section 4.3) with the lookup
+read, which gives 4(D + E + 15). A swap issues no DRAM read, and the decisions
+that follow it are among the 1134. The fixed steps of a retried head, its
+beat 0 and an MSHR's media read add 14 cycles.
 
-The bound holds while no MSHR, victim entry or write-back line is short.
-Rule 4 grants the chains that wait for a resource in the order of their
-retries, so their retries are bounded in turn, but rule 1 gives a freed
-write-back line no order, so a chain retried for one, also a resumed chain (rule 1), is
-left out of the bound. Completions that wait beside a read-miss response go
+Retries for a write-back line add the term 129 x K x U. Only a write hit
+reserves a line, so the request meets such a retry only at a write of its
+index up to itself, at most K times. Each can meet one retry that does not
+wait, which costs at most U, and then at most 64 turns, 63 of other
+requests and its own (rule 1). A turn whose request is decided before any
+line has come free is taken again at its next decision, so a turn costs
+at most 2U, and each of the K writes at most U + 64 x 2U = 129U. In a turn,
+or after a first retry, one of the two lines has been queued by its chain
+or is queued when that chain's pass ends at the waiting line, and comes
+free within E. The request's lookup read then takes at most D + E, and its
+line waits behind the lines ahead of it at L3, at most 1134 decisions as
+above.
+
+The bound holds while no MSHR, victim entry or write-target slot is short.
+Rule 4 grants the chains that wait for an MSHR or a victim entry in the
+order of their retries, so their retries are bounded in turn, and rule 1
+does the same for write-back lines with its turns. A retry for a
+write-target slot waits for a write target's MSHR to be served, and the
+bound leaves it out. Completions that wait beside a read-miss response go
 first, up to 3 cycles each, which the bound also leaves out. With every
-port ready (H = 0) and N = 0 the bound is 13R + 8L + 4568 cycles at M = 6,
-or 8L + 5088 at R = 40, far above a single miss, so it detects starvation
-and lost requests rather than slow service. The testbench asserts W for
-every request of its stress runs, with R, L and H taken as the longest
-services seen so far in the run and M = 6, as those runs use seven indices.
+port ready (H = 0), N = 0, K = 0, M = 6 and R = 40, W is 8L + 8192
+cycles, far above a single miss, so the bound detects starvation and lost
+requests rather than slow service. U is 3,928 cycles at R = 40, so a write
+that meets write-back retries has a far looser bound, and the testbench
+also checks that such writes are answered before the streams beside them
+end. In releases 1.1 and 1.2 the bound is (2N + 1)(2R + L + (M + 1)(R + L +
+20H + 156) + 1134(3 + 3H) + 4(R + 15) + 14), and it holds only while no
+write-back line is short and no lookup read waits behind writes on
+``dram_cmd``. The testbench asserts W for every request of its stress runs
+and of its phases that stream writes beside a slow ``dram_cmd``, with R, L
+and H taken as the longest services seen so far in the run and M as the
+number of other indices in use, 6 in the random traffic of seven indices.
 
 Memories
 ========
@@ -1099,7 +1170,13 @@ ERROR response.
 
 The counters and the error log cross to hclk by a request and acknowledge
 handshake into held snapshot registers. The control bits cross to clk_core
-through two-flop synchronizers.
+through two-flop synchronizers. The request's synchronizer resets to 1,
+and after a reset of clk_core the core takes a snapshot and raises the
+acknowledge only for a request that it has seen low since that reset. A
+request that was up before a short reset of clk_core, which hclk may not
+yet have seen, therefore never reloads the held values that the slave may
+be loading, and the slave ends it with the values copied before the reset
+or with ERROR (Ports and Registers, section 8.3).
 
 Clock gating
 ------------
@@ -1446,6 +1523,31 @@ the two changed units from this synthesis, so it counts 64,230 cells and
 19,533 flops. Utilization on the frozen outline, the hold buffer area and
 idle power are measured again on the layout of release 1.2, under its own
 sign-off configuration.
+
+Release 1.3
+-----------
+
+ECO 2 adds the read turn to the DRAM command unit, the write-back line
+turns to the lookup unit and one flag to the registers. The copy with the
+RTL patches of ECO 1 and ECO 2 was synthesized with the same settings as
+release 1.2's copy, and the counts that change are given below.
+
+===================== =========== ========= =========== =========
+Unit                  Cells 1.2   Flops 1.2 Cells 1.3   Flops 1.3
+===================== =========== ========= =========== =========
+lookup                9,551       3,326     10,488      3,462
+DRAM command          849         172       848         173
+registers             3,430       1,192     3,504       1,193
+whole top             64,319      19,533    65,447      19,671
+===================== =========== ========= =========== =========
+
+The lookup unit gains the two 64-bit vectors of requests retried once and
+of waiting requests, the 6-bit turn pointer, its valid bit and the flag
+that any request waits (136 flops). The DRAM command unit gains the read
+turn and the registers the flag that the request was seen low. Cell area
+rises from 18,611 to 18,718 um2 (0.6%). Release 1.3 is a new layout of
+this netlist on release 1.1's outline, so its utilization, hold buffer
+area and idle power are those of its own layout.
 
 Derived sizes and margins
 =========================
