@@ -7,11 +7,12 @@
 
 include tools/flow.mk
 include tools/eco.mk
-include tools/eco_layout.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
         equivalence early flow-ci picture model signoff own-checks views check-views ci \
-        eco-src eco-synth eco-netlist eco-equivalence eco-bench eco-ci eco-layout eco-signoff \
+        eco-src eco-synth eco-bench eco-ci \
+        eco2-src eco2-synth eco2-equivalence eco2-place eco2-flow-ci eco2-ci eco2-gds eco2-signoff \
+        eco2-own-checks eco2-views eco2-picture eco2-bench \
         dcc48-src dcc48-synth dcc48-equivalence dcc48-place dcc48-flow-ci dcc48-ci dcc48-gds \
         dcc48-signoff dcc48-own-checks dcc48-views dcc48-picture
 
@@ -78,13 +79,14 @@ model:
 
 # From synthesis to the GDS with the timing ECO, then every group of the
 # sign-off command, the project's own checks and the hand-back views, of
-# release 1.1 and then of ECO 1 on it. Each part runs even when one before
-# it fails, so that one run shows every miss.
+# release 1.1, of release 1.3 (ECO 2) and of dcc48. Each part runs even
+# when one before it fails, so that one run shows every miss.
 signoff: gds
 	status=0; $(MAKE) $(SIGNOFF_DIR).verdict || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) views check-views || status=1; \
-	$(MAKE) eco-signoff || status=1; exit $$status
+	$(MAKE) eco2-signoff || status=1; \
+	$(MAKE) dcc48-signoff || status=1; exit $$status
 
 own-checks:
 	@test -f tools/checks.mk || { echo "own-checks: tools/checks.mk is missing"; exit 1; }
@@ -92,9 +94,10 @@ own-checks:
 
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-ci
+	$(MAKE) eco2-ci
 	$(MAKE) dcc48-ci
 	$(MAKE) flow-ci
+	$(MAKE) eco2-flow-ci
 	$(MAKE) dcc48-flow-ci
 
 # ----------------------------------------------------------------------
@@ -153,34 +156,6 @@ ECO_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_DIR)/synth EQ_DIR=$(ECO_
 eco-synth: $(ECO_SOURCES)
 	$(ECO_MAKE) synth counts
 
-# The ECO netlist keeps release 1.1's netlist of every unit whose RTL the
-# patch leaves alone, and takes the changed units from the synthesis of
-# the copy. Its top is assembled as the frozen build assembles its own,
-# and it is the netlist that the ECO's layout and sign-off compare with.
-# The unit netlist file is made here, never by the synthesis rule, and a
-# new one clears the proofs of the old.
-ECO_NETLIST_DIR := $(ECO_DIR)/netlist
-ECO_UNIT_NAMES  := dcc_lookup dcc_rsp_merge
-ECO_NETLIST_MAKE = $(MAKE) --no-print-directory SYNTH_DIR=$(ECO_NETLIST_DIR) EQ_DIR=$(ECO_DIR)/equivalence \
-                   EQ_TOP=synth RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_NETLIST_DIR)/units/units.v
-
-ifneq ($(SYNTH_DIR),$(ECO_NETLIST_DIR))
-$(ECO_NETLIST_DIR)/units/units.v: $(UNITS_NETLIST) $(ECO_DIR)/synth/units/units.v scripts/eco1_units.py
-	rm -rf $(ECO_DIR)/equivalence
-	@mkdir -p $(@D)
-	$(ECO_NETLIST_MAKE) $(ECO_NETLIST_DIR)/parameters.txt
-	python3 scripts/eco1_units.py --release $(UNITS_NETLIST) --changed $(ECO_DIR)/synth/units/units.v \
-	    --modules $(ECO_UNIT_NAMES) --out $@.tmp
-	mv $@.tmp $@
-endif
-
-eco-netlist: eco-synth
-	$(MAKE) --no-print-directory $(ECO_NETLIST_DIR)/units/units.v
-	$(ECO_NETLIST_MAKE) synth counts
-
-eco-equivalence: eco-netlist
-	$(ECO_NETLIST_MAKE) equivalence
-
 # The bench runs that eco/bench.patch adds to the testbench's list of
 # tests
 ECO_TESTS ?= $(shell sed -n 's/^+ *"\([a-z_]*\)": *test_[a-z_]*();$$/\1/p' $(ECO_BENCH_PATCH))
@@ -213,32 +188,116 @@ eco-ci: $(ECO_SOURCES)
 	    status=$$?; grep -E "^(PASS|FAIL|N/A) |^ {8}|^SIGNOFF" $(ECO_CI_DIR).log; exit $$status
 
 # ----------------------------------------------------------------------
-# ECO 1 layout and sign-off
+# ECO 2 (release 1.3)
 # ----------------------------------------------------------------------
 
-# The ECO's layout is a script on the final database of the plain build,
-# with the ECO's synthesis of the patched copy
-eco-layout: gds eco-netlist
-	$(MAKE) $(ECO1_OUTPUTS)
+# Release 1.2's function with the ECO 2 repairs of the DRAM command
+# order, the write-back line turns and the snapshot after a core reset.
+# The frozen RTL and testbench take ECO 1's patches and then ECO 2's in a
+# copy, and the copy runs the plain flow from synthesis in build/eco2 on
+# release 1.1's outline and pins.
+ECO2_DIR          := $(BUILD_DIR)/eco2
+ECO2_SRC          := $(ECO2_DIR)/src
+ECO2_DESIGN       := eco/eco2_design.json
+ECO2_CONFIG       := signoff/dcc_eco2.toml
+ECO2_RTL_PATCH    ?= eco/eco2_rtl.patch
+ECO2_BENCH_PATCH  ?= eco/eco2_bench.patch
+ECO2_PATCHES      := eco/rtl.patch eco/bench.patch $(ECO2_RTL_PATCH) $(ECO2_BENCH_PATCH)
 
-ECO_CHECK_FILES = RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_BENCH_FILES)"
-ECO_RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["bench"]["files"]))')
+eco2_design       = $(shell python3 -c 'import json; d = json.load(open("$(ECO2_DESIGN)")); print(" ".join($(1)))')
+ECO2_RTL_FILES   := $(call eco2_design,d["files"])
+ECO2_BENCH_FILES := $(call eco2_design,d["bench"]["files"])
+ECO2_SOURCES     := $(ECO2_DIR)/sources.done
 
-# The sign-off command on the ECO's configuration, then the own checks on
-# the ECO's database and its views. The ECO's routed database stands in
-# for the plain flow's 5_route.odb, so the views' rules are told not to
-# remake it, or its GDS, through stages that the ECO has not run.
-eco-signoff: eco-layout
-	@mkdir -p build/signoff
-	status=0; \
-	$(SIGNOFF) run signoff/dcc_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/dcc_eco1.log 2>&1 || status=1; \
-	tail -1 build/signoff/dcc_eco1.log; \
-	$(MAKE) own-checks BUILD_DIR=$(BUILD_DIR)/eco $(ECO_CHECK_FILES) || status=1; \
-	$(MAKE) views check-views BUILD_DIR=$(BUILD_DIR)/eco VIEWS_EXTRA_SDC=constraints/eco1_ports.sdc \
-	    -o $(ECO1_RESULTS)/5_route.odb -o $(ECO1_DIR)/final.gds \
-	    || status=1; \
-	exit $$status
+$(ECO2_DIR)/patches.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO2_PATCHES)" | cmp -s - $@ || echo "$(ECO2_PATCHES)" > $@
+
+# Only files whose content changed replace theirs, as for dcc48
+$(ECO2_SOURCES): $(shell find rtl tb -type f) $(ECO2_PATCHES) $(ECO2_DIR)/patches.txt
+	rm -rf $(ECO2_SRC).new $@
+	mkdir -p $(ECO2_SRC).new $(ECO2_SRC)
+	cp -R rtl tb $(ECO2_SRC).new/
+	: > $(ECO2_DIR)/patch.log
+	for patch in $(ECO2_PATCHES); do \
+	    patch --dry-run --fuzz=0 -p1 -d $(ECO2_SRC).new < $$patch >> $(ECO2_DIR)/patch.log 2>&1 \
+	        || { cat $(ECO2_DIR)/patch.log; echo "eco2-src: $$patch does not apply"; exit 1; }; \
+	    patch --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO2_SRC).new < $$patch >> $(ECO2_DIR)/patch.log 2>&1 || exit 1; \
+	done
+	cd $(ECO2_SRC).new && find . -type f | while read -r file; do \
+	    cmp -s $$file $(ECO2_SRC)/$$file || { mkdir -p $$(dirname $(ECO2_SRC)/$$file); cp $$file $(ECO2_SRC)/$$file; }; \
+	done
+	rm -rf $(ECO2_SRC).new
+	touch $@
+
+eco2-src: $(ECO2_SOURCES)
+
+ECO2_SDC := $(ECO2_DIR)/constraints
+
+$(ECO2_SDC)/%.sdc: constraints/%.sdc constraints/eco1_ports.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# The plain flow's rules with ECO 2's folders, sources, layout settings
+# and sign-off configuration
+ECO2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" \
+            LAYOUT_CONFIG=$(CURDIR)/flow/eco2.mk LAYOUT_EXTRA_SCRIPTS="flow/eco2.mk" \
+            FUNC_SDC=$(ECO2_SDC)/func.sdc SHIFT_SDC=$(ECO2_SDC)/shift.sdc \
+            SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_DIR=build/signoff/dcc_eco2 EARLY_DIR=build/signoff-early-eco2
+
+ECO2_INPUTS := $(ECO2_SOURCES) $(ECO2_SDC)/func.sdc $(ECO2_SDC)/shift.sdc
+
+eco2-synth: $(ECO2_INPUTS)
+	$(ECO2_MAKE) synth counts
+
+eco2-equivalence: $(ECO2_INPUTS)
+	$(ECO2_MAKE) equivalence
+
+eco2-place: $(ECO2_INPUTS)
+	$(ECO2_MAKE) place place-report
+
+# Through placement, with the checks that CI holds the layout to
+eco2-flow-ci: $(ECO2_INPUTS)
+	$(ECO2_MAKE) flow-ci
+
+eco2-gds: $(ECO2_INPUTS)
+	$(ECO2_MAKE) gds
+
+eco2-picture: eco2-gds
+	$(ECO2_MAKE) PLACED_PICTURE=runs/eco2_placed.png FINAL_PICTURE=runs/eco2_final.png picture
+
+ECO2_CHECK_FILES = RTL_FILES="$(ECO2_RTL_FILES)" BENCH_FILES="$(ECO2_BENCH_FILES)" SDC=$(ECO2_SDC)/func.sdc
+
+eco2-own-checks: eco2-gds
+	$(MAKE) own-checks BUILD_DIR=$(ECO2_DIR) $(ECO2_CHECK_FILES)
+
+eco2-views: eco2-gds
+	$(ECO2_MAKE) views check-views VIEWS_EXTRA_SDC=constraints/eco1_ports.sdc
+
+# The sign-off command on ECO 2's configuration, then its own checks and
+# views. Each part runs even when one before it fails. The [frozen] table
+# compares with release 1.1's final DEF, which make gds builds.
+eco2-signoff: eco2-gds gds
+	status=0; $(ECO2_MAKE) build/signoff/dcc_eco2.verdict || status=1; \
+	$(MAKE) eco2-own-checks || status=1; \
+	$(MAKE) eco2-views || status=1; exit $$status
+
+# The two runs that hold the phases of ECO 2's bench patch, on the
+# patched copy
+ECO2_TESTS ?= stress ahb
+
+eco2-bench: $(ECO2_SOURCES)
+	$(MAKE) --no-print-directory eco-bench ECO_DIR=$(ECO2_DIR) ECO_SRC=$(ECO2_SRC) ECO_SOURCES=$(ECO2_SOURCES) \
+	    ECO_RTL_FILES="$(ECO2_RTL_FILES)" ECO_BENCH_FILES="$(ECO2_BENCH_FILES)" ECO_TESTS="$(ECO2_TESTS)"
+
+# ECO 2's sign-off groups that need only the sources, for CI
+ECO2_CI_GROUPS ?= lock,design,bench
+ECO2_CI_DIR    := build/signoff/dcc_eco2-ci
+
+eco2-ci: $(ECO2_INPUTS)
+	@mkdir -p $(dir $(ECO2_CI_DIR))
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) --only $(ECO2_CI_GROUPS) --out $(ECO2_CI_DIR) > $(ECO2_CI_DIR).log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|N/A) |^ {8}|^SIGNOFF" $(ECO2_CI_DIR).log; exit $$status
 
 # ----------------------------------------------------------------------
 # Derivative dcc48
@@ -254,7 +313,7 @@ DCC48_DESIGN      := dcc48/design.json
 DCC48_CONFIG      := signoff/dcc48.toml
 DCC48_RTL_PATCH   ?= dcc48/rtl.patch
 DCC48_BENCH_PATCH ?= dcc48/bench.patch
-DCC48_PATCHES     := eco/rtl.patch eco/bench.patch $(DCC48_RTL_PATCH) $(DCC48_BENCH_PATCH)
+DCC48_PATCHES     := $(ECO2_PATCHES) $(DCC48_RTL_PATCH) $(DCC48_BENCH_PATCH)
 
 dcc48_design      = $(shell python3 -c 'import json; d = json.load(open("$(DCC48_DESIGN)")); print(" ".join($(1)))')
 DCC48_RTL_FILES   := $(call dcc48_design,d["files"])

@@ -730,3 +730,96 @@ the dcc48 testbench.
        power grid find it by the pattern ``fakeram*``.
      - The floorplan step, which stops when a macro query does not match
        exactly one instance, and the macro straps of the power grid
+
+Release 1.3 (ECO 2)
+===================
+
+The change of release 1.3, the read turn of I2, the write-back line turns
+of rule 1 and the snapshot after a core reset (Specification, sections 3,
+4.2, 4.5 and 7.2), was checked by one reader who had no part in it, with
+the RTL before and after the change and the changed documents, by reading
+only. Cases G-1 to G-10 come from that check. Cases G-1 and G-3 were found
+in a first form of the RTL patch, which is not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 27 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G-1
+     - The request synchronizer reset to 0, so in the first cycle after a
+       short core reset the core saw the request low, took the stale
+       request for a new one three cycles later and reloaded the held
+       words while hclk loaded them, as before the change.
+     - high
+     - The synchronizer resets to 1, so only a real low counts.
+     - ``+test=ahb``, the snapshot sweep, which fails on the first form
+   * - G-2
+     - Both qualified-crossing reasons of the sign-off configuration were
+       false of the first form, for the case of G-1.
+     - high
+     - Reasons written again for the RTL of G-1's fix.
+     - The crossings check of the sign-off run
+   * - G-3
+     - The turn pointer stepped past a waiting slot that was decided in
+       that cycle and still waited, so that request could wait a whole
+       round of the pointer more than the text allowed.
+     - medium
+     - The pointer holds on such a slot (rule 1).
+     - ``+test=stress``, the lone writes among two write streams
+   * - G-4
+     - The first write-back term of W was added to every request, which
+       made W about 15 million cycles, so the starvation that the change
+       repairs (57,884 cycles) passed it.
+     - medium
+     - The term counts only the writes of the request's index (K), so a
+       read behind no write keeps the bound without it (section 4.5).
+     - ``+test=stress``, the read among writes, which fails the bound on
+       release 1.2's RTL
+   * - G-5
+     - Some terms of W were too small: an install can have five commands
+       ahead of it, a queued line can need five presentations, a retried
+       rest can wait for its own write-back (rule 2), and a turn whose
+       request is decided before its line is free costs two rounds.
+     - low
+     - Terms counted again (6R, E, D + E per lookup read, 2U per turn).
+     - The stress runs' bound check
+   * - G-6
+     - Ports and Registers said that a lookup read follows at most one
+       write, but a read taken while a write is on the port lets one more
+       go first.
+     - low
+     - Text fixed (section 3.5).
+     - Reading only
+   * - G-7
+     - Ports and Registers, section 8.3, described the first form, and
+       said ERROR where a reset during the acknowledge's crossing can end
+       the write with OKAY.
+     - low
+     - Text fixed. Either outcome keeps the values copied before the
+       reset.
+     - ``+test=ahb``, the snapshot sweep
+   * - G-8
+     - The differences from release 1.2 were stated several times over.
+     - low
+     - Each is stated once, in the Specification.
+     - Reading only
+   * - G-9
+     - The Specification said that the testbench asserts the new bound,
+       which the bench of the first form did not.
+     - medium
+     - The bench patch of ECO 2 asserts it, with the phases of the stress
+       and ahb runs.
+     - ``+test=stress``, ``+test=ahb``
+   * - G-10
+     - Every waiting request is released whenever one line is free,
+       although only the request of the turn may then take it, so up to
+       63 lookup reads can be retried again.
+     - low
+     - Not changed. It costs DRAM reads while lines are short and no
+       order or bound, and RETRIES counts them.
+     - The stress runs' figures

@@ -137,6 +137,63 @@ if {$::env(CLOCK_GATE_FOLD)} {
     detailed_placement
 }
 
+# Gate copies by load location, used for the schedule rows and for every
+# other gate below
+proc split_cluster {points span count} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span && [llength $points] <= $count} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
+                   [split_cluster [lrange $sorted $half end] $span $count]]
+}
+
+proc split_gate {gate span count} {
+    set block [ord::get_db_block]
+    set output [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [[$load getInst] getLocation] x y
+            lappend points [list $load $x $y]
+        }
+    }
+    if {[llength $points] < 2} {
+        return 0
+    }
+    set number 0
+    foreach cluster [split_cluster $points $span $count] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / [llength $cluster])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 2 }]] / [llength $cluster])}]
+        if {$number == 0} {
+            set copy $gate
+        } else {
+            set name "[$gate getName]_copy_$number"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "${name}_clock"]
+            [$copy findITerm GCLK] connect $net
+            foreach point $cluster {
+                set load [lindex $point 0]
+                $load disconnect
+                $load connect $net
+            }
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr number
+    }
+    return [expr {$number - 1}]
+}
+
 # ----------------------------------------------------------------------
 # Own gates for the scheduled registers
 # ----------------------------------------------------------------------
@@ -209,6 +266,23 @@ foreach gate $row_gates {
 }
 puts "Clock tree: [llength $row_gates] clock gates clock only scheduled registers"
 
+# Where ROW_GATE_SPAN_UM is set, a row's gate whose registers spread wider
+# than that is copied once for each cluster of them, as every other gate
+# is below, so that no row driver reaches registers that stand far apart
+if {[info exists ::env(ROW_GATE_SPAN_UM)]} {
+    set row_span [expr {round($::env(ROW_GATE_SPAN_UM) * $dbu)}]
+    set split_gates {}
+    foreach gate $row_gates {
+        lappend split_gates $gate
+        set copies [split_gate $gate $row_span [llength [[[$gate findITerm GCLK] getNet] getITerms]]]
+        for {set number 1} {$number <= $copies} {incr number} {
+            lappend split_gates [$block findInst "[$gate getName]_copy_$number"]
+        }
+    }
+    puts "Clock tree: row gates split by location into [llength $split_gates]"
+    set row_gates $split_gates
+}
+
 # Each such gate drives its registers through one buffer of its own, and
 # the tree ends at the gate. Below the tree builder, a row's gate got two
 # levels of buffers, and every branch was balanced to that one.
@@ -246,61 +320,6 @@ set_cts_config -skip_nets $row_nets
 # the unit gates then over the places that their leaf gates have taken.
 # Split in one pass, a unit gate's copy could stand where its leaf gates
 # had been before they moved, up to 67 um from them.
-proc split_cluster {points span count} {
-    set xs [lmap point $points { lindex $point 1 }]
-    set ys [lmap point $points { lindex $point 2 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) <= $span && [llength $points] <= $count} {
-        return [list $points]
-    }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $span $count] \
-                   [split_cluster [lrange $sorted $half end] $span $count]]
-}
-
-proc split_gate {gate span count} {
-    set block [ord::get_db_block]
-    set output [[$gate findITerm GCLK] getNet]
-    set points {}
-    foreach load [$output getITerms] {
-        if {[$load isInputSignal]} {
-            lassign [[$load getInst] getLocation] x y
-            lappend points [list $load $x $y]
-        }
-    }
-    if {[llength $points] < 2} {
-        return 0
-    }
-    set number 0
-    foreach cluster [split_cluster $points $span $count] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / [llength $cluster])}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap point $cluster { lindex $point 2 }]] / [llength $cluster])}]
-        if {$number == 0} {
-            set copy $gate
-        } else {
-            set name "[$gate getName]_copy_$number"
-            set copy [odb::dbInst_create $block [$gate getMaster] $name]
-            foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block "${name}_clock"]
-            [$copy findITerm GCLK] connect $net
-            foreach point $cluster {
-                set load [lindex $point 0]
-                $load disconnect
-                $load connect $net
-            }
-        }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        incr number
-    }
-    return [expr {$number - 1}]
-}
-
 set cluster_span [expr {round(${::env(LEAF_CLUSTER_SPAN_UM)} * $dbu)}]
 set leaf_copies 0
 set unit_gates {}

@@ -36,6 +36,16 @@ export SPARE_COLUMNS = 4
 export SPARE_ROWS    = 5
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The lookup row's registers stand behind three gates, and the driver of
+# one of them reached registers 288 to 360 ps late against a target of
+# 269, because they stood in two groups far apart. Each row gate is
+# copied for every cluster of its registers within 20 um.
+export ROW_GATE_SPAN_UM = 20
+
+# ----------------------------------------------------------------------
 # Timing ECO
 # ----------------------------------------------------------------------
 

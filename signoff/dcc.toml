@@ -116,13 +116,13 @@ reason = "the core reset is asserted asynchronously and released through two-sta
 scheme = "qualified"
 from   = ["u_regs.counter_held_q", "u_regs.log_held_q"]
 to     = ["u_regs.snapshot_counter_q", "u_regs.snapshot_log_q"]
-reason = "the snapshot is held in clk_core from the acknowledge until the request falls, and hclk loads it when the synchronized acknowledge rises"
+reason = "the snapshot is held in clk_core from the acknowledge until the request falls, and hclk loads it when the synchronized acknowledge rises. A clk_core reset pulse that ends before hclk has seen it, just after the acknowledge has reached hclk, breaks this in releases 1.1 and 1.2, and release 1.3 repairs it."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.snapshot_clear_q"]
 to     = ["u_regs.counter_q", "u_regs.log_q"]
-reason = "the clear bit is held in hclk with the request, and clk_core acts on it only when the synchronized request rises"
+reason = "the clear bit is held in hclk with the request, and clk_core acts on it only when the synchronized request rises. A clk_core reset pulse that ends before hclk has seen it, just after the acknowledge has reached hclk, breaks this in releases 1.1 and 1.2, and release 1.3 repairs it."
 
 # ----------------------------------------------------------------------
 # Extra benches

@@ -116,13 +116,13 @@ reason = "the core reset is asserted asynchronously and released through two-sta
 scheme = "qualified"
 from   = ["u_regs.counter_held_q", "u_regs.log_held_q"]
 to     = ["u_regs.snapshot_counter_q", "u_regs.snapshot_log_q"]
-reason = "the snapshot is held in clk_core from the acknowledge until the request falls, and hclk loads it when the synchronized acknowledge rises"
+reason = "clk_core loads the held words only at a rise of the synchronized request that it has seen low since its own reset, and keeps them until that request has fallen and risen again, also across a core reset, so the words are stable whenever hclk loads them on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.snapshot_clear_q"]
 to     = ["u_regs.counter_q", "u_regs.log_q"]
-reason = "the clear bit is held in hclk with the request, and clk_core acts on it only when the synchronized request rises"
+reason = "the clear bit is held in hclk with the request, and clk_core acts on it only at a rise of the synchronized request that it has seen low since its own reset"
 
 # ----------------------------------------------------------------------
 # Extra benches

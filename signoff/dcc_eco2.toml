@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------
+# dcc_eco2.toml
+# Sign-off configuration of ECO 2 (release 1.3)
+# ----------------------------------------------------------------------
+
+include = "signoff/dcc.limits.toml"
+design  = "eco/eco2_design.json"
+
+# The constraint audit of each mode ran past its one-hour time-out on the
+# routed design, so every time-out is tripled
+patience = 3
+
+[files]
+synth = "build/eco2/synth/dcc.v"
+def   = "build/eco2/flow/final.def"
+gds   = "build/eco2/flow/final.gds"
+
+# ----------------------------------------------------------------------
+# Outline and pins of release 1.1
+# ----------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 is a new layout of the repaired RTL on release 1.1's outline with the same pin script, and changes no port, pin shape or pin order, so the top level takes it in place of release 1.1 or 1.2 unchanged"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/eco1_ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc", "constraints/eco1_ports.sdc"]
+
+# ----------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["build/eco2/src/rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["build/eco2/src/rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/eco2/src/rtl/macros/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[2]", "ahb_hwdata[3]",
+    "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]",
+    "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+    "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+    "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+    "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "host_req_last", "host_req_addr[0]",
+    "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]",
+]
+reason = "registers are word aligned and written whole, only CTRL and SNAP bits 1:0 are writable, htrans[0] only tells SEQ from NONSEQ, a line request ignores the byte offset, and the block counts the beats of a write instead of reading last"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.acknowledge_q", "u_regs.control_q", "u_regs.request_q"]
+reason = "snapshot request and acknowledge of the four-phase handshake, and the CTRL bits, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "u_regs.u_core_reset_catch.stage1_q", "u_regs.u_core_reset_catch.stage2_q"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through two-stage synchronizers in clk_core and in hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.counter_held_q", "u_regs.log_held_q"]
+to     = ["u_regs.snapshot_counter_q", "u_regs.snapshot_log_q"]
+reason = "clk_core loads the held words only at a rise of the synchronized request that it has seen low since its own reset, and keeps them until that request has fallen and risen again, also across a core reset, so the words are stable whenever hclk loads them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.snapshot_clear_q"]
+to     = ["u_regs.counter_q", "u_regs.log_q"]
+reason = "the clear bit is held in hclk with the request, and clk_core acts on it only at a rise of the synchronized request that it has seen low since its own reset"
+
+# ----------------------------------------------------------------------
+# Extra benches
+# ----------------------------------------------------------------------
+
+# The workload run again with an assertion on the MSHR unit's clock
+# gate, which no port shows. It reaches inside the design, so it runs on
+# the RTL alone and counts for coverage and mutants only.
+[[extra_bench]]
+top       = "dcc_mshr_gate_tb"
+files     = [
+    "build/eco2/src/rtl/macros/fakeram7_64x256.sv", "build/eco2/src/rtl/macros/fakeram7_128x64.sv",
+    "build/eco2/src/rtl/macros/fakeram_256x64.sv", "build/eco2/src/tb/dcc_tb_pkg.sv",
+    "build/eco2/src/tb/dcc_ref_model.sv", "build/eco2/src/tb/dcc_tb_host.sv", "build/eco2/src/tb/dcc_tb_dram.sv",
+    "build/eco2/src/tb/dcc_tb_media.sv", "build/eco2/src/tb/dcc_tb_ahb.sv", "build/eco2/src/tb/dcc_tb.sv",
+    "build/eco2/src/tb/dcc_gate_check_pkg.sv", "build/eco2/src/tb/dcc_mshr_gate_check.sv",
+    "build/eco2/src/tb/dcc_mshr_gate_tb.sv",
+]
+plusargs  = ["+test=workload"]
+timescale = "1ns/1ps"
+
+# Three runs of release 1.1 that differ from others of the bench only in
+# their seed make room for the ECO's three runs within the twelve that
+# the bench may hold. Here they still count for coverage and mutants.
+[[extra_bench]]
+top       = "dcc_tb"
+files     = [
+    "build/eco2/src/rtl/macros/fakeram7_64x256.sv", "build/eco2/src/rtl/macros/fakeram7_128x64.sv",
+    "build/eco2/src/rtl/macros/fakeram_256x64.sv", "build/eco2/src/tb/dcc_tb_pkg.sv",
+    "build/eco2/src/tb/dcc_ref_model.sv", "build/eco2/src/tb/dcc_tb_host.sv", "build/eco2/src/tb/dcc_tb_dram.sv",
+    "build/eco2/src/tb/dcc_tb_media.sv", "build/eco2/src/tb/dcc_tb_ahb.sv", "build/eco2/src/tb/dcc_tb.sv",
+]
+plusargs  = ["+test=workload +seed=7", "+test=stress +seed=2", "+test=stress +seed=4"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Hit throughput of the two streams of ECO 1
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_other_index_gbps"
+min    = 32.0
+
+[[goal]]
+figure = "bench_write_burst_gbps"
+min    = 32.0
