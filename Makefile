@@ -241,7 +241,7 @@ $(ECO2_SDC)/%.sdc: constraints/%.sdc constraints/eco1_ports.sdc
 # The plain flow's rules with ECO 2's folders, sources, layout settings
 # and sign-off configuration
 ECO2_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" \
-            LAYOUT_CONFIG=$(CURDIR)/flow/eco2.mk LAYOUT_EXTRA_SCRIPTS="flow/eco2.mk" \
+            LAYOUT_CONFIG=$(CURDIR)/flow/eco2.mk LAYOUT_EXTRA_SCRIPTS="flow/eco2.mk flow/release11_pins.tsv" \
             FUNC_SDC=$(ECO2_SDC)/func.sdc SHIFT_SDC=$(ECO2_SDC)/shift.sdc \
             SIGNOFF_CONFIG=$(ECO2_CONFIG) SIGNOFF_DIR=build/signoff/dcc_eco2 EARLY_DIR=build/signoff-early-eco2
 

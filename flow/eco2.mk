@@ -16,6 +16,15 @@ export CONSTRAINTS_SDC       = $(abspath $(FUNC_SDC))
 export SHIFT_CONSTRAINTS_SDC = $(abspath $(SHIFT_SDC))
 
 # ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The pins of release 1.1, so that the top level takes release 1.3 in
+# its place unchanged. The pin script places pins by the netlist, and a
+# new netlist moved 1,803 of the 1,983 signal pins.
+export FROZEN_PINS = $(LAYOUT_SCRIPTS)/release11_pins.tsv
+
+# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
 

@@ -5,6 +5,44 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Pins of a frozen layout
+# ----------------------------------------------------------------------
+
+# Where FROZEN_PINS is set, every signal pin takes its shape from that
+# table, so that a new layout on a frozen outline keeps the pins and
+# their order, and nothing below runs
+if {[info exists ::env(FROZEN_PINS)]} {
+    set tech   [[ord::get_db] getTech]
+    set table  [open $::env(FROZEN_PINS)]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[regexp {^(#|name\t)} $line]} {
+            continue
+        }
+        lassign [split $line "\t"] name layer x_lo y_lo x_hi y_hi
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            utl::error FLW 971 "Pins: $name of $::env(FROZEN_PINS) is no port of the design"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x_lo $y_lo $x_hi $y_hi
+        $bpin setPlacementStatus FIRM
+        incr placed
+    }
+    close $table
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            utl::error FLW 972 "Pins: port [$bterm getName] has no shape in $::env(FROZEN_PINS)"
+        }
+    }
+    puts "Pins: $placed pins placed from [file tail $::env(FROZEN_PINS)]"
+    return
+}
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
