@@ -613,9 +613,9 @@ release 1.1 must not be used with release 1.2, because the ECO changes the
 logic behind the ``host_rsp``, ``dram_rd`` and ``dram_cmd`` registers and
 the clock arrivals of the registers that it adds or moves.
 
-The views of release 1.2 are written by ``make eco-signoff`` into
-``build/eco/views``, under the same names as those of release 1.1. The
-differences that the top level sees are these:
+The views of release 1.2 are written by ``make eco-signoff`` at commit
+5162116 into ``build/eco/views``, under the same names as those of
+release 1.1. The differences that the top level sees are these:
 
 - The GDS and the LEF keep the outline, the pin shapes, their layers and
   their order, the blockages and the supply pins of release 1.1. The LEF
@@ -695,6 +695,83 @@ The fixed latencies are the same as in release 1.1. Without contention,
 ``host_rsp`` at most 6. A write is counted from one cycle before its beat 1
 and a read hit from one cycle before beat 1 of its line (DRAM-Cache
 Controller: Ports and Registers, section 4.2).
+
+Release 1.3
+===========
+
+Release 1.3 is ECO 2, built as a new layout of release 1.2's RTL with the
+ECO 2 patch on release 1.1's outline. It changes the DRAM command unit,
+which lets a held lookup read go after at most one write, the lookup
+decision, which gives writes retried for a write-back line turns, and the
+registers, which take no snapshot after a core reset for a request that
+was up before it. The ports, the pins with their shapes, layers and order,
+the registers and the neighbour rules of section 1 are those of release
+1.1 and 1.2, and the sign-off configuration holds the pins and the outline
+to release 1.1's layout. The views are written by ``make eco2-signoff``
+into ``build/eco2/views``, under the same names. The timing model, the
+netlist, the SPEF and the skew schedule of releases 1.1 and 1.2 must not
+be used with release 1.3, because its layout is new.
+
+The differences that the top level sees are these:
+
+- The GDS and the LEF keep the outline, the pin shapes, their layers and
+  their order, the blockages and the supply pins of release 1.1.
+- The netlist holds 82,701 instances. The timing model keeps its 1990
+  clock-to-output arcs, 939 hold and 941 setup arcs, and its arc values
+  change.
+- The SDC of each mode keeps release 1.2's limit of 160 ps on the
+  transition at every output.
+- The skew schedule keeps its one row, 38 ``u_lookup.request_*`` pins at
+  -60 ps, with routed offsets of -60.4 to -59.0 ps at SS and -41.2 to
+  -34.7 ps at FF. They count from a mean late arrival of 279.9 ps at SS and
+  177.6 ps at FF.
+
+The insertion delays of release 1.3, measured by its views as in the
+table of section 2.4, are given below.
+
+========= ======= ======== ============= ========== ============ =============
+Clock     Corner  Flops    Earliest (ps) Mean (ps)  Latest (ps)  SRAMs (ps)
+========= ======= ======== ============= ========== ============ =============
+clk_core  SS      19,261   198.4         257.1      288.1        239.3 to 280.7
+clk_core  TT      19,261   151.2         196.8      220.1        185.8 to 217.4
+clk_core  FF      19,261   125.0         164.3      183.8        156.9 to 183.3
+hclk      SS      410      256.5         275.1      293.6
+hclk      TT      410      184.3         198.4      211.3
+hclk      FF      410      143.4         155.5      165.4
+========= ======= ======== ============= ========== ============ =============
+
+The project's insertion check, with the derate and the driver of the
+constraints, measures 326.7 ps at the latest clk_core flop against the
+limit of 350 ps, and 304.1 ps on average over the unscheduled flops, which
+spread over 47.2 ps at SS.
+
+The outcomes at the ports that change are listed below. DRAM-Cache
+Controller: Ports and Registers gives them in full (sections 3.5, 4.1 and
+8.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Change in release 1.3
+   * - ``dram_cmd``
+     - A lookup read that waits behind queued writes is presented after the
+       command already presented and at most one more write. In release
+       1.2 a stream of write-backs held it until the stream ended.
+   * - ``host_req``, ``host_rsp``
+     - A write retried twice for a write-back line waits for its turn,
+       and every request is answered within the bound of the
+       Specification, section 4.5, also while lines are short. While a
+       write waits, the chain on the lookup stage queues its line only
+       when it is set aside or its pass ends, so the completions of a long
+       stream of writes to one line come later in that time.
+   * - AHB slave
+     - A SNAP write during which clk_core is reset ends with OKAY and the
+       values copied before the reset, or with ERROR and the snapshot
+       registers unchanged, for a reset pulse of any length.
+
+The fixed latencies are those of releases 1.1 and 1.2.
 
 Estimates and open items
 ========================

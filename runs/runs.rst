@@ -156,6 +156,45 @@ Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion
 ==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
 
 Run 2 differs from run 1 in the timing ECO only, so its placement, tree
-and global routing are those of run 1. It is the database of the
-derivative's sign-off runs.
+and global routing are those of run 1. It was the database of the
+derivative's sign-off runs before ECO 2.
+
+Runs 3 and 4 take the ECO 2 patches before the derivative's own
+(``eco2.rst``). In run 3 the driver of one lookup-row gate reached
+registers in two groups far apart and left them up to 113 ps late after
+the timing ECO. Run 4 copies each row gate for every cluster of its
+registers within 20 um and is the database of the derivative's current
+sign-off run.
+
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion (ps)  Area (um2)       Record
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+3    ECO 2 patches                  +23.0  0     +10.7  4        0     not measured    not recorded     eco2.rst
+4    row gates copied by cluster    +23.0  0     +10.7  4        0     336.9           24,387 (59%)     eco2.rst
+     within 20 um
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+
+4. Runs of release 1.3
+======================
+
+Release 1.3 is built by ``make eco2-gds`` from the synthesis of the ECO 2
+copy on release 1.1's frozen outline, in 4 to 8 minutes on 6 to 8 threads.
+The columns are those of section 3.
+
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion (ps)  Area (um2)       Record
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+1    first form of the ECO 2 RTL    +26.8  0     +10.7  not      0     326.9           not recorded     eco2.rst
+                                                        recorded
+2    RTL of the release             +35.4  0     +11.0  not      0     not measured    not recorded     eco2.rst
+                                                        recorded
+3    row gates copied by cluster    +45.0  0     +10.6  4        0     333.1           22,775 (61%)     eco2.rst
+     within 20 um
+4    pins of release 1.1 from a     +42.5  0     +10.6  1        0     326.7           22,748 (61%)     eco2.rst
+     table
+==== ============================== ====== ===== ====== ======== ===== =============== ================ ========
+
+Run 2 left 22 lookup-row pins up to 68.5 ps off their offsets. Run 3
+failed the frozen check of the sign-off run on the pins. Run 4 is the
+database of release 1.3's sign-off run.
 

@@ -1,0 +1,139 @@
+..
+   ----------------------------------------------------------------------
+   eco2.rst
+   RTL, testbench, layout and sign-off runs of release 1.3 (ECO 2)
+   ----------------------------------------------------------------------
+
+==========================
+Release 1.3 (ECO 2)
+==========================
+
+Release 1.3 repairs two faults of release 1.2 that dcc48 shares. A lookup
+read was held on ``dram_cmd`` for as long as write-backs were queued, and
+a write retried for a write-back line could be held by other chains that
+kept taking the lines. A short reset of clk_core just after the snapshot
+acknowledge had reached hclk reloaded the held words while hclk loaded
+them. The repairs are ``eco/eco2_rtl.patch`` and the checks
+``eco/eco2_bench.patch``, applied after ECO 1's patches. Release 1.3 is a
+new layout of the patched copy on release 1.1's outline and pins
+(``make eco2-gds``), and dcc48 takes the same patches before its own.
+
+1. Testbench checks
+===================
+
+The checks are phases of two existing runs, so the bench keeps its twelve
+runs. The input of each phase is given below.
+
+=================================== ==========================================================
+Phase (run)                         Input
+=================================== ==========================================================
+read among writes (stress)          Y dirty, X valid at another index, ``dram_cmd_ready`` 1 in
+                                    8 cycles, round trip 20, 6,000 full-line writes of Y back
+                                    to back, a read of X after the 1,100th
+read among two streams (stress)     the same with writes to Y and Y2 in turn
+lone writes (stress)                groups of 1 to 16 full-line writes to Y and Y2 in turn, a
+                                    write hit of Z every 400 to 500 requests, at 1 command in
+                                    4, 8, 9, 14 and 16 cycles, 5,000 requests a rate
+snapshot sweep (ahb)                20 reads, a SNAP write, a core reset of 100 ps falling at
+                                    every 100 ps from 1 ns before the address phase to one hclk
+                                    period after the data phase, at three hclk phases, and of
+                                    300, 600 and 900 ps at one phase each (2,460 points)
+=================================== ==========================================================
+
+Every request of the stress phases is held to the forward-progress bound
+W of the Specification, section 4.5, and each read of X and write of Z
+must be answered before the stream's last request is taken. A SNAP write
+of the sweep that ends with OKAY must show the values copied before the
+reset, and one that ends with ERROR must leave the snapshot registers
+unchanged. Each check was seen to fail on release 1.2's RTL with the new
+testbench::
+
+    BENCH FAIL cycle 34986: id e919 line 0f3:000c880 accepted at 29793 waited 5193 cycles, above 5192 (N 0, M 1, R 23, L 0, H 0)
+    BENCH FAIL cycle 27637: SNAP ended with OKAY, reset of 0.10 ns falling 15.05 ns after the address phase, hclk 0.80 ns after clk_core: READS 0 HITS 0 MISSES 0, expected 20 20 0
+
+With the bound switched off in a scratch copy, the end-of-stream check
+failed as well, after X had waited 9,874 cycles. In a copy that reported
+every point, 47 to 58 falls of each sweep, from 15.05 to about 20 ns
+after the address phase, ended with OKAY and zeros. The lone writes pass
+on release 1.2's RTL in 5 writes a rate (longest wait 2,312 cycles), and
+412 lone writes at 1 in 8 gave three waits above the old bound. They
+failed on a partial repair with the read turn alone (4,260 cycles, above
+4,259), and with the bound off that repair held them for 11,993 cycles at
+1 in 14 and 14,111 at 1 in 16.
+
+With ECO 2 every run passes, in release 1.3 and in dcc48, and so do the
+extra seeds of the sign-off configuration. The figures of the phases are
+below.
+
+============================== ==============
+Phase                          Longest wait
+============================== ==============
+read among writes              50 cycles
+read among two streams         55 cycles
+lone writes, 1 in 4 to 1 in 16 72 to 221 cycles
+snapshot sweep                 1,260 ERROR and 1,200 OKAY, none wrong
+============================== ==============
+
+The stress run grows from 27,632 to 129,972 cycles (0.8 to 3.1 s) and the
+ahb run from 6,907 to 252,657 (0.1 to 2.6 s). The other runs keep their
+cycles, but for the workload (16,745 against 16,423, mixed traffic at
+31.41 GB/s against 31.70) and miss_storm (19,401 against 19,413). The hit,
+other-index and write-burst figures stay at 32.00 GB/s.
+
+2. First forms of the RTL
+=========================
+
+A first form kept a line for the waiting chain from its first retry. At
+every short lack of lines in the workload run all write chains then
+retried behind one turn at a time, and a request waited 682 cycles after
+the load had ended. Turns start only at a second retry in a row. The
+check of the change by reading (Design Review, G-1 to G-10) then found
+that the request synchronizer reset to 0, so that the new flag took its
+reset value for a real low, and the sweep failed as on release 1.2. It
+also found that the turn pointer could step past a waiting slot that was
+being decided. Both were repaired before any layout that is kept.
+
+3. Layout runs
+==============
+
+Each run is ``make eco2-gds`` (or ``make dcc48-gds``) from synthesis, in
+4 to 8 minutes on 6 to 8 threads.
+
+==== ========================================= ============================================
+Run  Change                                    Result
+==== ========================================= ============================================
+1    first form of the RTL                     own checks pass (offsets 3.7 ps)
+2    RTL of the release                        22 lookup-row pins up to 68.5 ps late after
+                                               the timing ECO (113 ps on dcc48)
+3    late row gate moved earlier, or late      not kept: the gate found no earlier tap in
+     registers given their own driver          reach, and the new driver fed from the far
+                                               gate was later still (412 ps on dcc48)
+4    each row gate copied for every cluster    offsets within 1.9 ps (1.8 ps on dcc48)
+     of its registers within 20 um
+5    pins of release 1.1 from a table          frozen check to be judged on this run
+==== ========================================= ============================================
+
+Synthesis of the RTL of the release put the 38 registers of the lookup
+row behind three gates. One of them clocked ``request_id`` and six tag
+bits, which the placer had put in two groups far apart, and its one
+driver brought them to 288 to 360 ps against a target of 269 ps. The tree
+step's log of run 2 shows it::
+
+    Skew schedule: u_lookup.clockgate$_24_driver8016     BUFx10_ASAP7_75t_L     314.0 ps, target   269.0
+    Skew schedule: u_lookup.request_tag\[5\]$_DFF_P_/CLK                          359.8 ps, target   269.0
+
+With ``ROW_GATE_SPAN_UM`` at 20, the tree step copies each row gate for
+every cluster of its registers within 20 um, as it copies the other gates
+for clusters of 12 um, and the row has 7 gates (12 on dcc48), each with
+its own driver at 263 to 271 ps. The setting is unset for releases 1.1
+and 1.2.
+
+The first whole sign-off run on run 4 failed the frozen check, because
+the pin script places pins by the netlist, and the new netlist moved
+1,803 of the 1,983 signal pins and changed the order of 1,621::
+
+    fail pins: 1803 changes: dram_cmd_addr[0] (was M4 222.396 11.184 222.48 11.208, is M4 222.396 9.12 222.48 9.144), ...
+
+The run was stopped. ``scripts/frozen_pins.py`` writes release 1.1's pin
+shapes from its final DEF to ``flow/release11_pins.tsv``, and with
+``FROZEN_PINS`` set the pin script takes every signal pin from that table.
