@@ -49,9 +49,10 @@ models follow them too.
        accepted. A line written with ``media_wq_poison`` = 1 is returned
        with ``media_rd_error`` = 1.
    * - media controller
-     - Each read request is returned once, as two consecutive beats with its
-       ``media_req_id``. Returns of different requests may come in any
-       order.
+     - Each read request is returned once, as two beats with its
+       ``media_req_id``, which idle cycles may separate. Returns of
+       different requests may come in any order, but the beats of two
+       returns are never interleaved.
    * - host
      - ``host_rsp_ready`` does not depend on ``host_req``. An identifier is
        used again only after the complete response of its earlier request.

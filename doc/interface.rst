@@ -1128,7 +1128,7 @@ after its release.
      - 0 until a request accepted after the reset needs a command.
    * - ``dram_rd_ready``
      - 0
-     - 0 before edge 2, can be 1 from edge 2.
+     - 0 before edge 2, 1 from edge 2.
    * - ``media_req_valid``, ``media_wq_valid``
      - 0
      - 0 until a miss or victim after the reset.
@@ -1264,7 +1264,7 @@ which hold the values of the last snapshot.
      - RETRIES
      - RO
      - 0
-     - [31:0] chain retries.
+     - [31:0] retried decisions and held lookup reads (section 8.2).
    * - 0x024
      - CORRECTED
      - RO
