@@ -17,6 +17,7 @@ const
   WRITE_TARGET_SLOTS   : 1;
   CMD_DEPTH            : 2;
   OTHER_COMMANDS       : 1;
+  OTHER_WRITEBACKS     : 0;
   PASS_LIMIT           : 1;
   WB_BATCH             : 1;
 
@@ -62,6 +63,8 @@ const
   PARK_JOINS           : true;
   PARK_ENDS_PASS       : true;
   PARK_SWAP_STALE      : true;
+  READ_TURN            : true;
+  WB_TURNS             : true;
 
   -- Line values: 0 is the zeroed line, 1 the dirty line present at start,
   -- and request k writes value k + 1, so values grow in acceptance order.
@@ -84,8 +87,8 @@ type
 
   -- Host choice in one cycle: none, read of a tag, or write of a tag's half
   HostChoice : 0..6;
-  -- I2 preference: lookup read, write-back, read of another index
-  ArbChoice  : 0..2;
+  -- I2 preference: lookup read or write
+  ArbChoice  : 0..1;
   -- Another index at L3: none, its pass ends (or its chain is parked for a
   -- line of the index), or its chain changes places with the parked chain
   OtherChoice : 0..2;
@@ -105,10 +108,13 @@ type
     expect : Data;
   end;
 
+  -- A request retried once, or twice or more in a row, for a write-back line
   Slot : record
-    state   : enum { FREE, MEMBER, TARGET };
-    request : RequestId;
-    chain   : ChainId;
+    state        : enum { FREE, MEMBER, TARGET };
+    request      : RequestId;
+    chain        : ChainId;
+    line_retried : boolean;
+    line_waits   : boolean;
   end;
 
   Reason : enum { NONE, WB_FULL, RESOURCE, INDEX_MSHR, TARGET_SLOTS, PASS_ENDED };
@@ -194,8 +200,23 @@ var
   other_grants : 0..OTHER_WAITS;
 
   i2           : Register;
+
+  -- I2 hold register, and the writes loaded ahead of its read (the
+  -- count stops at 2)
+  hold         : Register;
+  hold_writes  : 0..2;
+
   other_commands : 0..OTHER_COMMANDS;
   other_parks    : 0..1;
+  other_writebacks : 0..OTHER_WRITEBACKS;
+
+  -- Write-back line turns. turn_decided and turn_decided_retry hold the
+  -- decision of the slot at the pointer within one cycle only.
+  turn_slot          : SlotId;
+  turn_valid         : boolean;
+  turn_decided       : boolean;
+  turn_decided_retry : boolean;
+  line_overtaken     : boolean;
 
   l3           : L3State;
   l3_chain     : ChainId;
@@ -429,10 +450,92 @@ begin
   undefine queue[queue_count];
 end;
 
+-- ----------------------------------------------------------------------
+-- Write-back line turns
+-- ----------------------------------------------------------------------
+
+function LineWaiting() : boolean;
+begin
+  return exists s : SlotId do slots[s].state = MEMBER & slots[s].line_waits endexists;
+end;
+
+function HoldsTurn(s : SlotId) : boolean;
+begin
+  return turn_valid & turn_slot = s;
+end;
+
+-- While a request waits, one free line is kept for the request of the
+-- turn, and any other write hit reserves only while both lines are free.
+function LineFree(s : SlotId) : boolean;
+begin
+  if wb_count = WB_LINES then
+    return false;
+  endif;
+  if !WB_TURNS | HoldsTurn(s) | !LineWaiting() then
+    return true;
+  endif;
+  return wb_count = 0;
+end;
+
+-- A write hit other than the turn's that takes the last free line while
+-- a request waits overtakes that request. other is a write hit of another
+-- index.
+procedure CheckLineTaken(other : boolean; s : SlotId);
+begin
+  if LineWaiting() & wb_count = WB_LINES - 1 then
+    if other | !HoldsTurn(s) then
+      line_overtaken := true;
+    endif;
+  endif;
+end;
+
+-- Every decision of a request, a retry included, ends its run of retries
+-- for a write-back line unless it is another one.
+procedure LineDecided(s : SlotId; retry : boolean);
+begin
+  if slots[s].state != FREE then
+    if retry then
+      cover "request waits for a write-back turn" slots[s].line_retried;
+      cover "turn request retried again" HoldsTurn(s);
+      slots[s].line_waits := slots[s].line_waits | slots[s].line_retried;
+      slots[s].line_retried := true;
+    else
+      cover "write-back turn ends at a decision" HoldsTurn(s);
+      slots[s].line_retried := false;
+      slots[s].line_waits := false;
+    endif;
+  endif;
+  if s = turn_slot then
+    turn_decided := true;
+    turn_decided_retry := retry;
+  endif;
+end;
+
+-- The pointer steps one slot a cycle while no turn is held and a request
+-- waits. It holds on a waiting slot that is decided in the cycle and takes
+-- the turn in the next one if the slot still waits.
+procedure StepTurn(waiting : boolean; owner_waited : boolean);
+begin
+  if !turn_valid then
+    if owner_waited & !turn_decided then
+      cover "write-back turn taken" true;
+      turn_valid := true;
+    elsif waiting & !owner_waited then
+      turn_slot := (turn_slot + 1) % SLOTS;
+    endif;
+  elsif turn_decided & !turn_decided_retry then
+    turn_valid := false;
+    turn_slot := (turn_slot + 1) % SLOTS;
+  endif;
+  turn_decided := false;
+  turn_decided_retry := false;
+end;
+
 -- Any decision of the head ends its grant, and a retry for a resource puts
 -- the chain at the back of the queue.
 procedure RetryChain(c : ChainId; why : Reason);
 begin
+  LineDecided(OldestMember(c), why = WB_FULL);
   cover "chain retried as stale" why = NONE;
   cover "chain retried for a write-back line" why = WB_FULL;
   cover "chain retried on the index's MSHR" why = INDEX_MSHR;
@@ -560,6 +663,7 @@ end;
 procedure ReserveWriteBack(c : ChainId);
 begin
   assert wb_count < WB_LINES "write-back buffer overflow";
+  assert hold.kind != C_READ "write-back line reserved while a read of its index is held";
   undefine wb[wb_count];
   wb[wb_count].state := RESERVED;
   wb[wb_count].install := false;
@@ -666,6 +770,7 @@ begin
   return (forall k : RequestId do requests[k].state != OUTSTANDING endforall)
        & (forall c : ChainId do chains[c].state = IDLE endforall)
        & wb_count = 0 & cmd_count = 0 & !rd_valid & i2.kind = C_NONE
+       & hold.kind = C_NONE
        & l3 = L3_IDLE & !MshrOurs() & victim.state != V_HELD;
 end;
 
@@ -880,8 +985,9 @@ end;
 
 -- Write-back by decided members: the count starts at the first write
 -- merged since the last write-back, and the chain goes on in the other
--- line at its next write hit.
-procedure Decided(c : ChainId; write : boolean);
+-- line at its next write hit. waiting is the wait flag as the cycle
+-- began, so the decision that ends a wait still holds the batch.
+procedure Decided(c : ChainId; write : boolean; waiting : boolean);
 var i : WbId;
 begin
   if l3_pass < PASS_LIMIT then
@@ -893,7 +999,7 @@ begin
       l3_batch := l3_batch + 1;
     endif;
     if l3_batch = WB_BATCH then
-      if wb_count < WB_LINES then
+      if wb_count < WB_LINES & (!WB_TURNS | !waiting) then
         cover "write-back queued by decided members" true;
         cover "write-back queued at a read decision" !write;
         QueueChainLine(i);
@@ -940,7 +1046,9 @@ var s : SlotId;
     write : boolean;
     dirty : boolean;
     granted : boolean;
+    waiting : boolean;
 begin
+  waiting := LineWaiting();
   s := OldestMember(c);
   k := slots[s].request;
   t := requests[k].tag;
@@ -972,8 +1080,9 @@ begin
     if write then
       -- Rule 1 for a write that joined after its head reached L3
       if WB_RESERVED_AT_HEAD & !ReservedLine(c, i) then
-        if wb_count < WB_LINES then
+        if LineFree(s) then
           cover "write-back line reserved by a later write" true;
+          CheckLineTaken(false, s);
           ReserveWriteBack(c);
         else
           why := WB_FULL;
@@ -1021,7 +1130,8 @@ begin
     EndDecided(c);
     RetryChain(c, why);
   else
-    Decided(c, write);
+    LineDecided(s, false);
+    Decided(c, write, waiting);
   endif;
 end;
 
@@ -1050,10 +1160,11 @@ begin
     if chains[c].stale then
       RetryChain(c, NONE);
     elsif WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i)
-          & wb_count = WB_LINES then
+          & !LineFree(OldestMember(c)) then
       RetryChain(c, WB_FULL);
     else
       if WB_RESERVED_AT_HEAD & ChainHasWrite(c) & !ReservedLine(c, i) then
+        CheckLineTaken(false, OldestMember(c));
         ReserveWriteBack(c);
       endif;
       chains[c].state := LOADED;
@@ -1303,6 +1414,8 @@ begin
   slots[s].state := MEMBER;
   slots[s].request := k;
   slots[s].chain := c;
+  slots[s].line_retried := false;
+  slots[s].line_waits := false;
 end;
 
 -- ----------------------------------------------------------------------
@@ -1355,13 +1468,7 @@ begin
   if a = 0 then
     return true;
   endif;
-  if i2.kind != C_NONE & !ready then
-    return false;
-  endif;
-  if a = 2 then
-    return other_commands < OTHER_COMMANDS;
-  endif;
-  return true;
+  return i2.kind = C_NONE | ready;
 end;
 
 function OldestWriteBack(var i : WbId) : boolean;
@@ -1401,22 +1508,70 @@ begin
   wb[i].sent := true;
 end;
 
--- I2 arbitration between lookup reads, write-backs and other indices
+procedure HoldRead(c : ChainId; writes : 0..1);
+begin
+  hold.kind := C_READ;
+  hold.chain := c;
+  chains[c].state := ISSUED;
+  hold_writes := writes;
+end;
+
+procedure LoadHeld();
+begin
+  cover "held lookup read loaded at its read turn" hold_writes > 0;
+  i2 := hold;
+  undefine hold;
+  hold.kind := C_NONE;
+  hold_writes := 0;
+end;
+
+-- I2 arbitration between lookup reads, write-backs and other indices. A
+-- lookup read that meets a write waits in the hold register, and once one
+-- write has been loaded ahead of it, it goes before the next write.
 procedure Arbitrate(a : ArbChoice);
 var c : ChainId;
     i : WbId;
+    turn : boolean;
+    write : boolean;
 begin
-  if a = 2 & other_commands < OTHER_COMMANDS then
-    i2.kind := C_OTHER;
-    other_commands := other_commands + 1;
-  elsif a = 1 & (!WB_IN_ORDER | !WB_BATCH_IN_ORDER) & YoungestWriteBack(i) then
+  turn := hold.kind != C_NONE & READ_TURN & hold_writes > 0;
+  write := false;
+  if a = 1 & !turn then
+    if !WB_IN_ORDER | !WB_BATCH_IN_ORDER then
+      write := YoungestWriteBack(i);
+    else
+      write := OldestWriteBack(i);
+    endif;
+  endif;
+
+  if write then
     LoadWriteBack(i);
-  elsif a = 1 & OldestWriteBack(i) then
-    LoadWriteBack(i);
+    if hold.kind != C_NONE then
+      cover "read of another index held behind a write" hold.kind = C_OTHER;
+      if hold_writes < 2 then
+        hold_writes := hold_writes + 1;
+      endif;
+    elsif ReadyChain(c) then
+      cover "lookup read held behind a write" true;
+      HoldRead(c, 1);
+    endif;
+  elsif hold.kind != C_NONE then
+    LoadHeld();
   elsif ReadyChain(c) then
     LoadRead(c);
   elsif OldestWriteBack(i) then
     LoadWriteBack(i);
+  endif;
+end;
+
+-- A lookup read that finds the output register full is taken into the
+-- hold register and counts the writes loaded ahead of it from there.
+procedure HoldWhileBusy();
+var c : ChainId;
+begin
+  if hold.kind = C_NONE & ReadyChain(c) then
+    cover "lookup read held while dram_cmd is busy" true;
+    HoldRead(c, 0);
   endif;
 end;
 
@@ -1457,8 +1612,17 @@ begin
   other_grants := 0;
   undefine i2;
   i2.kind := C_NONE;
+  undefine hold;
+  hold.kind := C_NONE;
+  hold_writes := 0;
   other_commands := 0;
   other_parks := 0;
+  other_writebacks := 0;
+  turn_slot := 0;
+  turn_valid := false;
+  turn_decided := false;
+  turn_decided_retry := false;
+  line_overtaken := false;
   l3 := L3_IDLE;
   undefine l3_chain;
   undefine l3_line;
@@ -1527,7 +1691,12 @@ ruleset host : HostChoice; ready : boolean; arb : ArbChoice; other : OtherChoice
     & ArbAllowed(arb, ready)
     & (other = 0 | OtherMayAct(other))
   ==>
+  var waiting : boolean;
+      owner_waited : boolean;
   begin
+    waiting := LineWaiting();
+    owner_waited := slots[turn_slot].state = MEMBER & slots[turn_slot].line_waits;
+
     -- dram_cmd
     if ready then
       CommandAccepted();
@@ -1544,6 +1713,9 @@ ruleset host : HostChoice; ready : boolean; arb : ArbChoice; other : OtherChoice
     -- L3
     L3Step(other);
 
+    -- Write-back turn pointer
+    StepTurn(waiting, owner_waited);
+
     -- I2
     if i2.kind = C_NONE then
       if l3 = L3_WAIT_CMD then
@@ -1551,6 +1723,8 @@ ruleset host : HostChoice; ready : boolean; arb : ArbChoice; other : OtherChoice
       else
         Arbitrate(arb);
       endif;
+    else
+      HoldWhileBusy();
     endif;
 
     -- Resource queue
@@ -1675,15 +1849,36 @@ ruleset take : 0..2 do
   end;
 endruleset;
 
-rule "write-back of another index queued"
-  wb_count < WB_LINES & other_commands < OTHER_COMMANDS
+-- I2 takes a lookup read of another index into the hold register, and
+-- loads it in the next cycle in which no write goes first. A read that I2
+-- loads at once is taken here between two cycles and loaded in the next,
+-- which changes no order on dram_cmd.
+rule "lookup read of another index taken"
+  hold.kind = C_NONE & other_commands < OTHER_COMMANDS
 ==>
 begin
+  hold.kind := C_OTHER;
+  other_commands := other_commands + 1;
+end;
+
+-- Other indices reserve as write hits that hold no turn, and use their
+-- own count of write-backs first
+rule "write-back of another index queued"
+  wb_count < WB_LINES
+  & (other_writebacks < OTHER_WRITEBACKS | other_commands < OTHER_COMMANDS)
+  & (!WB_TURNS | !LineWaiting() | wb_count = 0)
+==>
+begin
+  CheckLineTaken(true, 0);
   undefine wb[wb_count];
   wb[wb_count].state := FOREIGN;
   wb[wb_count].sent := false;
   wb_count := wb_count + 1;
-  other_commands := other_commands + 1;
+  if other_writebacks < OTHER_WRITEBACKS then
+    other_writebacks := other_writebacks + 1;
+  else
+    other_commands := other_commands + 1;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------
@@ -1752,6 +1947,15 @@ invariant "quiet state holds every write"
 invariant "freed MSHR or victim goes to the waiting chain"
   !overtaken;
 
+invariant "held lookup read waits for one write at most"
+  hold_writes <= 1;
+
+invariant "freed write-back line goes to the waiting request"
+  !line_overtaken;
+
+invariant "write-back turn held by a waiting request"
+  turn_valid -> (slots[turn_slot].state = MEMBER & slots[turn_slot].line_waits);
+
 invariant "granted MSHR and victim stay free"
   FreeMshrs() >= Grants() & FreeVictims() >= Grants();
 
@@ -1779,6 +1983,8 @@ cover "dram_cmd refused while dram_rd waits" i2.kind != C_NONE & rd_valid;
 cover "victim held with its MSHR while another MSHR is free and a chain waits" VictimBesideFreeMshr();
 
 cover "two chains in the resource queue" queue_count = 2;
+
+cover "line of another index kept for the turn" LineWaiting() & wb_count = 1 & (other_writebacks < OTHER_WRITEBACKS | other_commands < OTHER_COMMANDS);
 
 liveness "every request is answered"
   forall k : RequestId do requests[k].state != OUTSTANDING endforall;
