@@ -1849,7 +1849,7 @@ Results
 -------
 
 ``make model`` builds and runs both models, the wide run and the hazard
-runs, with 2 threads. A run that exceeds 300 s counts as a failure. The
+runs, with 4 threads. A run that exceeds 300 s counts as a failure. The
 counterexample run is the pipeline model with rule 2 for new requests only.
 It prints the shortest trace of the lost write of R-3 and is started by
 ``make -C model counterexample``. The runs of the design are given below,
@@ -1871,14 +1871,28 @@ pipeline model took the resource queue of rule 4 (section 14), and its
 two-MSHR run passes with 1,502,574 states in 92 s. The model's README
 gives the current figures of every run.
 
+For release 1.3 the pipeline model holds the read turn of I2 (section 3)
+and the write-back line turns of rule 1. The turns run gives other indices
+two write-back lines besides their one command, with two host requests,
+and passes with liveness (3,865,544 states in 193 s on 4 threads). Its
+liveness no longer fits the limit in one two-slot run, so the two-slot run
+checks the invariants and covers, and three more runs check liveness from
+a zeroed, a clean and a dirty line. The turn of a request behind up to 63
+others and the cycle bounds of both turns are left to the testbench
+(``stress`` run). In the model an install takes one of the two write-back
+lines in order, where the design holds it in the fill unit (rule 10), so
+an install can take the line kept for a turn there. Two hazard runs are
+added, a held read that lets more than one write pass and a freed line
+that goes past the waiting request, and both fail as they must.
+
 With the write-back by decided members turned off and its covers dropped,
 the pipeline model passes with 3,504,622 states in 94 s, against 3,263,508
 states before the pass limit and the batch were added.
 
 A hazard run sets one switch of the models false, which restores one hazard
-of the Design Review or breaks one rule, and must fail. All 21 hazard runs
+of the Design Review or breaks one rule, and must fail. All 28 hazard runs
 fail. The property that fails first is listed below as recorded, and for
-some switches it varies with thread timing. ``make model`` takes about 11
+some switches it varies with thread timing. ``make model`` takes about 30
 minutes in all.
 
 .. table:: Hazard runs
@@ -1902,6 +1916,8 @@ minutes in all.
    chain's next line sent first  rule 10     pipeline   completed write survives a reset
    register clean after a batch  M-3         pipeline   completed write survives a reset
    clean miss passes the queue   DS-4        two-MSHR   no overtaking
+   held read lets writes pass    section 3   pipeline   held read waits for one write
+   freed line past the waiter    rule 1      turns run  freed line goes to the waiter
    ============================  ==========  =========  =================================
 
 With a batch of one member, the write-back of a pass is queued at the
