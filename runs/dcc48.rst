@@ -232,7 +232,45 @@ The changed branch, an unconnected pin, was seen to fail only in the
 version before the fix. The rule for a loaded net without a wire is
 unchanged and was not tried again on a bad input.
 
-8. Not run
+8. Sign-off with ECO 2
+=====================
+
+The derivative now takes the ECO 2 patches before its own (``eco2.rst``),
+and its database is run 4 of the runs table. A whole run with
+``--record`` on run 4 gave ``SIGNOFF PASS dcc48: 28 passed`` and wrote
+the figures that change to ``runs/signoff.csv``: 16,745 bench cycles,
+mixed traffic at 31.41 GB/s against 31.70, and the lone-write wait of 221
+cycles. The build folder was then lost with the machine. Run 4 was built
+again from synthesis in an empty folder (setup +23.0 ps in the final
+report, as before), and one whole run on it, beside release 1.3's whole
+run, compared every figure with the recorded ones and passed::
+
+    PASS  mutants      2 of 2 items passed, 7736 s
+    PASS  sdc         22 of 22 items passed, 10671 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record     168 of 168 items passed, 0 s
+    SIGNOFF PASS dcc48: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup slack at SS is +29.6 ps and hold slack at FF +5.9 ps in sign-off,
+the power 63.7 mW and the synthesized netlist 70,067 cells. The own checks
+and the views read-back on the same database passed:
+
+============================ ============================================
+Check                        Result
+============================ ============================================
+insertion_delay              336.9 ps derated, mean 313.9 ps (limit 350)
+skew                         48.5 ps over 20,569 flops (limit 80)
+offsets                      1.8 ps worst (limit 15)
+slvt                         1.19% of 90,010 cells
+hold_area                    5.19% of the standard-cell area
+idle_power                   12.8% at SS, 9.5% at TT (limit 15%)
+utilization                  58.53%
+scan_shift                   16 of 16 chains, 408 to 1,374 flops
+reset_x, reset_x_netlist     0 of 200 cycles unknown
+views                        7 checks, and the cut model fails as it must
+============================ ============================================
+
+9. Not run
 ==========
 
 The release run of the derivative (``--release``) is not part of this

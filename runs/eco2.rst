@@ -137,3 +137,43 @@ the pin script places pins by the netlist, and the new netlist moved
 The run was stopped. ``scripts/frozen_pins.py`` writes release 1.1's pin
 shapes from its final DEF to ``flow/release11_pins.tsv``, and with
 ``FROZEN_PINS`` set the pin script takes every signal pin from that table.
+
+4. Sign-off of release 1.3
+==========================
+
+Every layout was rebuilt from synthesis in an empty build folder before
+these runs. Release 1.1's final DEF came out byte-equal to its signed-off
+one, and release 1.3's run 4 gave the figures of section 3 again (setup
++42.5 ps, hold +10.6 ps in the final report).
+
+The first whole run with run 4's pins, made before the build folder was
+lost, and the first whole run on the rebuilt database (``signoff run
+signoff/dcc_eco2.toml -j 6 --record``, beside dcc48's whole run, 9,114 s)
+both failed the ``rtl`` check alone. Every other group passed, with the
+frozen check among them::
+
+    FAIL  rtl          4 of 6 items passed, 4805 s
+            fail macros: 4 of 1473 macro inputs differ from the RTL: u_mshr.target_list.u_target_ram.u_macro/clk, u_ingress.u_stage_ram1.u_macro/clk, u_ingress.u_stage_ram0.u_macro/clk, u_fill.u_fill_ram0.u_macro/clk
+            note: 4 registers of the final netlist have no partner: u_cg_fill.u_icg_copy_21, u_cg_ingress.u_icg_copy_1, u_cg_ingress.u_icg_copy_11, u_cg_mshr.u_icg_copy_1
+    SIGNOFF FAIL dcc_eco2 (not signed off): 28 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+The four registers are the latches of copies of unit clock gates that the
+tree step makes for clusters of loads, and each clocks one SRAM. A trace
+of the final DEF shows that each copy takes its clock from the clk_core
+tree and ``SE`` from ``scan_en`` through buffers, and ``ENA`` either from
+the net of the unit gate that it copies (``u_cg_ingress.u_icg_copy_1``,
+``u_cg_mshr.u_icg_copy_1``) or from that gate's enable through an even
+number of inverters that repair inserted (``u_cg_fill.u_icg_copy_21``,
+``u_cg_ingress.u_icg_copy_11``). Releases 1.1 and dcc48 clock SRAMs from
+such copies too, and pass the check. On the same database, ``signoff run
+signoff/dcc_eco2.toml --only rtl`` passed, with two layouts building
+beside it::
+
+    PASS  rtl          7 of 7 items passed, 1774 s
+            note: not a full proof: 69 of 61539 compare points rest on 20000 random cycles (u_ecc_dec.l1_parity, u_ecc_dec.l1_syndrome[0], u_ecc_dec.l1_syndrome[1] and 66 more)
+
+The check pairs such copies with the RTL's gate by a guess that its proofs
+confirm, and each proof runs under a time limit, so a run on a loaded
+machine can drop the guess and leave the copies without a partner. This is
+a reading of the outcome, not a proof of its cause. No change was made to
+the design or the configuration for it.
