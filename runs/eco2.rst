@@ -177,3 +177,25 @@ confirm, and each proof runs under a time limit, so a run on a loaded
 machine can drop the guess and leave the copies without a partner. This is
 a reading of the outcome, not a proof of its cause. No change was made to
 the design or the configuration for it.
+
+The own checks on the rebuilt database all passed, with the figures of
+the lost build::
+
+    PASS  insertion_delay: max 326.7 ps derated, 311.1 ps without derate (limit 350); unscheduled flops max 326.7 mean 304.1 ps over 19223
+    PASS  skew: 47.2 ps derated, 44.9 ps without derate, over 19223 flops (limit 80)
+    PASS  offsets: worst error 1.0 ps at *u_lookup.request_*/CLK (limit 15)
+    PASS  slvt: 1.14% of 82694 cells (limit 25%), 0 SLVT flops (limit 0)
+    PASS  hold_area: 5.02% of 14124.1 um2 standard-cell area (limit 10%)
+    PASS  idle_power: idle over full load 12.0% at SS (2.898 of 24.140 mW), 9.0% at TT (2.598 of 28.840 mW) (limit 15%)
+    PASS  utilization: 60.76% (target 52%, allowed 51.5 to 62%)
+    PASS  scan_shift: 16 of 16 chains shift 200 bits through 408 to 1284 flops (limit: every chain)
+    PASS  reset_x: 0 of 200 cycles with an unknown control output (limit 0, 17 outputs)
+    PASS  reset_x_netlist: 0 of 200 cycles with an unknown control output (limit 0, 17 outputs)
+
+The views were written again from the rebuilt database by the rules of
+``make eco2-views``, with the layout's files taken as up to date while
+the sign-off run read them. The read-back passed all seven checks
+(82,701 instances, 38 schedule pins), the cut timing model failed as it
+must, and the insertion table and the schedule's reference arrivals
+(279.9 ps at SS, 177.6 ps at FF) equal those of the Integration Notes,
+section "Release 1.3".
