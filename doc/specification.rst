@@ -840,22 +840,25 @@ with the RTL patch of ECO 1, R = 40) measures 100 cycles a group in
 ``+test=write_burst``, that is 32.00 GB/s, against 116 cycles and 27.59
 GB/s on the frozen RTL of release 1.1.
 
-Among streams of hits, a loss remains when 5 or more completions fall due
-within one run of read hits, because the skid level then reaches 5 and
-each further completion that goes ahead stops L3. The groups below take
-the cycles given at R = 40 with every port ready. The ECO bench's ``park``
-run holds the last group to 66 cycles, against 64 in release 1.1.
+Among streams of hits, a loss can remain when 5 or more completions fall
+due within one run of read hits, because the skid level then reaches 5 and
+each further completion that goes ahead stops L3. The table below gives
+the cycles a group takes at R = 40 with every port ready, over groups 13
+to 40 of the ``write_burst`` run with the mix of its groups changed, and
+the hit throughput that the run reports. Seeds 1 to 3 give equal figures,
+and the RTL of release 1.2 gives the same as release 1.3. The ECO bench's
+``park`` run holds the last group to 66 cycles, against 64 in release 1.1.
 
-========================================  ==========  ===================
-Group of hits to one line                 Cycles      Hit throughput
-========================================  ==========  ===================
-5 write hits, then 45 read hits           101         31.68 GB/s
-6 write hits, then 44 read hits           102         31.37 GB/s
-7 write hits, then 43 read hits           101         31.68 GB/s
-8 write hits, then 42 read hits           100         32.00 GB/s
-9 write hits, then 41 read hits           101         31.68 GB/s
-6 write hits, then 26 read hits           66          31.03 GB/s
-========================================  ==========  ===================
+========================================  ==========  =======  ==============
+Group of hits to one line                 Mean        Longest  Hit throughput
+========================================  ==========  =======  ==============
+5 write hits, then 45 read hits           100         100      32.00 GB/s
+6 write hits, then 44 read hits           100         102      31.95 GB/s
+7 write hits, then 43 read hits           100         100      32.00 GB/s
+8 write hits, then 42 read hits           100         100      32.00 GB/s
+9 write hits, then 41 read hits           100         100      32.00 GB/s
+6 write hits, then 26 read hits           64          66       31.92 GB/s
+========================================  ==========  =======  ==============
 
 Evenly mixed reads and writes leave enough free cycles at the write
 decisions, and the hit workload of the testbench keeps 32 GB/s.

@@ -199,3 +199,31 @@ the sign-off run read them. The read-back passed all seven checks
 must, and the insertion table and the schedule's reference arrivals
 (279.9 ps at SS, 177.6 ps at FF) equal those of the Integration Notes,
 section "Release 1.3".
+
+5. Hit groups of other mixes
+============================
+
+The figures of groups with 5 to 9 write hits had been measured on release
+1.2's RTL only. They were measured again on copies of the bench in which
+``BURST_WRITES`` and ``BURST_READS`` of the ``write_burst`` run were set to
+each mix, built as ``make eco2-bench`` builds the bench and run with
+``+test=write_burst`` at seeds 1, 2 and 3. The same copies were made from
+release 1.2's sources (ECO 1's two patches). Every run passed, and all
+three seeds and both releases gave the figures below.
+
+========================= ====== ======= ==============
+Group                     Mean   Longest Hit throughput
+========================= ====== ======= ==============
+5 writes, then 45 reads   100    100     32.00 GB/s
+6 writes, then 44 reads   100    102     31.95 GB/s
+7 writes, then 43 reads   100    100     32.00 GB/s
+8 writes, then 42 reads   100    100     32.00 GB/s
+9 writes, then 41 reads   100    100     32.00 GB/s
+6 writes, then 26 reads   64     66      31.92 GB/s
+16 writes, then 34 reads  100    100     32.00 GB/s
+========================= ====== ======= ==============
+
+The Specification, section 4.4, had given 101, 102, 101, 100 and 101
+cycles for 5 to 9 write hits, from earlier copies of the bench. Those
+copies were not kept, and their figures for 5, 7 and 9 write hits were not
+seen again. The table of that section now holds the figures above.
