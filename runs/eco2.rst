@@ -178,6 +178,46 @@ machine can drop the guess and leave the copies without a partner. This is
 a reading of the outcome, not a proof of its cause. No change was made to
 the design or the configuration for it.
 
+A third whole run on the same database, ``signoff run
+signoff/dcc_eco2.toml -j 8 --record`` with nothing else running and
+``signoff/pending`` empty, passed every group in 8,140 s. The ``rtl``
+check proved the four copies' SRAM clock inputs equal::
+
+    PASS  mutants      2 of 2 items passed, 5116 s
+    PASS  rtl          7 of 7 items passed, 5515 s
+            note: not a full proof: 69 of 61539 compare points rest on 20000 random cycles (u_ecc_dec.l1_parity, u_ecc_dec.l1_syndrome[0], u_ecc_dec.l1_syndrome[1] and 66 more)
+    N/A   record       157 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dcc_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The 157 figures that it wrote equal, line for line, those of the first
+whole run, so ``runs/signoff.csv`` did not change. The constraint audits
+of the shift and func modes at SS ran for 114 and 120 minutes and set
+the run's length. The worst slacks by clock are below.
+
+=================== =========== ====================================================================
+Clock and mode      Slack       Path
+=================== =========== ====================================================================
+clk_core, func, SS  +48.8 ps    ``u_regs.events_q[1]`` to ``u_regs.counter_q[62]``
+hclk, func, SS      +501.5 ps   ``hresetn`` to ``ahb_hrdata[18]``
+scan_clk, shift, SS +5,551.5 ps ``hresetn`` to ``ahb_hrdata[18]``
+hold, func, FF      +9.8 ps     ``u_wr_path.line_data[789]`` to ``u_wr_path.line_data[21]``
+hold, shift, FF     +8.4 ps     ``u_regs.counter_held_q[277]`` to ``u_regs.snapshot_counter_q[277]``
+hold, shift, SS     +5.1 ps     ``u_regs.counter_held_q[277]`` to ``u_regs.snapshot_counter_q[277]``
+=================== =========== ====================================================================
+
+The mutants check caught 28 of 30 mutants (27 by the main testbench
+alone) and 18 of 20 control mutants, with one more proved equivalent.
+Three survivors are those of releases 1.1 and 1.2 (``runs/mutants.rst``,
+section 3), now at ``dcc_regs.sv`` line 198, ``dcc_mshr.sv`` line 297 and
+``dcc_dram_cmd.sv`` line 112. The fourth is new::
+
+    survivor 94 (control): dcc_lookup.sv:730: 'writeback_waiters[writeback_owner]' stuck at 0, in the logic of u_lookup.writeback_found
+
+With it no chain ever takes the write-back line turn, and every chain
+reserves a line only while both are free as long as any chain waits. No
+phase of the testbench needs the turn, which agrees with the lone-write
+phase passing on release 1.2's RTL (section 1). This survivor is open.
+
 The own checks on the rebuilt database all passed, with the figures of
 the lost build::
 

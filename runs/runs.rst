@@ -196,5 +196,5 @@ Run  Change                         WNS    TNS   Hold   Overflow DRC   Insertion
 
 Run 2 left 22 lookup-row pins up to 68.5 ps off their offsets. Run 3
 failed the frozen check of the sign-off run on the pins. Run 4 is the
-database of release 1.3's sign-off run.
+database of release 1.3's passing sign-off run (``eco2.rst``, section 4).
 
