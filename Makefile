@@ -10,6 +10,7 @@ include tools/eco.mk
 
 .PHONY: synth counts floorplan place cts route eco gds place-checks place-report check-floorplan \
         equivalence early flow-ci picture model signoff own-checks views check-views ci \
+        ci-checks ci-flow ci-eco2 ci-dcc48 \
         eco-src eco-synth eco-bench eco-ci \
         eco2-src eco2-synth eco2-equivalence eco2-place eco2-flow-ci eco2-ci eco2-gds eco2-signoff \
         eco2-own-checks eco2-views eco2-picture eco2-bench \
@@ -92,13 +93,27 @@ own-checks:
 	@test -f tools/checks.mk || { echo "own-checks: tools/checks.mk is missing"; exit 1; }
 	$(MAKE) -f tools/checks.mk
 
+# CI parts run side by side, each in order on its own build folders with
+# CI_THREADS threads, and each part's output is printed when it ends
+CI_THREADS ?= 4
+CI_PARTS   := ci-checks ci-flow ci-eco2 ci-dcc48
+
 ci:
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) --output-sync=target THREADS=$(CI_THREADS) $(CI_PARTS)
+
+ci-checks:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants
-	$(MAKE) eco2-ci
-	$(MAKE) dcc48-ci
-	$(MAKE) flow-ci
-	$(MAKE) eco2-flow-ci
-	$(MAKE) dcc48-flow-ci
+
+ci-flow:
+	$(MAKE) -j 1 flow-ci
+
+ci-eco2:
+	$(MAKE) -j 1 eco2-ci
+	$(MAKE) -j 1 eco2-flow-ci
+
+ci-dcc48:
+	$(MAKE) -j 1 dcc48-ci
+	$(MAKE) -j 1 dcc48-flow-ci
 
 # ----------------------------------------------------------------------
 # ECO 1
