@@ -322,7 +322,7 @@
    endtask
  
    // ----------------------------------------------------------------------
-@@ -4234,6 +4412,140 @@
+@@ -4234,6 +4412,179 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -459,22 +459,62 @@
 +      bound_used = progress_worst;
 +  endtask
 +
++  localparam int BLOCK_PERIOD        = 32;
++  localparam int BURST_LONE_REQUESTS = 2000;
++  localparam int BURST_LONE_TAIL     = 1000;
++
++  // Full-line writes to one line back to back, with a full-line write to a
++  // second line every 100 to 150 requests, while dram_cmd is blocked for
++  // part of every 32 cycles. Each lone write parks the stream's chain, whose
++  // line then waits for dram_cmd while the other line is free. Without its
++  // turn the lone write needs both lines free, so it is retried at every try
++  // and the resumed stream takes the lines.
++  task automatic lone_writes_in_bursts(line_addr_t stream, line_addr_t line, int blocked, inout longint wait_max,
++                                       inout longint bound_used);
++    int next_lone;
++    int sent;
++    stream_start(BLOCK_PERIOD, line, 1);
++    u_dram.block_length = blocked;
++    next_lone = rng.range(100, 150);
++    sent = 0;
++    for (int number = 0; number < BURST_LONE_REQUESTS; number++) begin
++      if (number == next_lone) begin
++        write_line(line, rng.line(), FULL_MASK);
++        sent++;
++        next_lone = number + rng.range(100, 150);
++        if (next_lone >= BURST_LONE_REQUESTS - BURST_LONE_TAIL)
++          next_lone = -1;
++      end else begin
++        write_line(stream, rng.line(), FULL_MASK);
++      end
++    end
++    stream_end($sformatf("lone writes beside a stream with dram_cmd blocked %0d cycles in %0d", blocked, BLOCK_PERIOD),
++               sent);
++    $display("lone writes beside a stream with dram_cmd blocked %0d cycles in %0d: %0d sent, longest wait %0d cycles",
++             blocked, BLOCK_PERIOD, sent, watch_wait_max);
++    if (watch_wait_max > wait_max)
++      wait_max = watch_wait_max;
++    if (progress_worst > bound_used)
++      bound_used = progress_worst;
++  endtask
++
 +  // ----------------------------------------------------------------------
    // Run stress, random requests and back-pressure
    // ----------------------------------------------------------------------
  
-@@ -4274,6 +4586,10 @@
+@@ -4274,6 +4625,11 @@
      longint unsigned totals [$];
      longint unsigned observed [$];
      string           names [$];
 +    line_addr_t      stream_lines [$];
 +    int              periods [5];
++    int              blocks [3];
 +    longint          wait_max;
 +    longint          bound_used;
      watchdog_cycles = 0;
      progress_check = 1;
      quiet_neighbours();
-@@ -4317,6 +4633,23 @@
+@@ -4317,6 +4673,32 @@
                               observed[position], totals[position]));
      $display("FIGURE retries %0d", snapshot_sums[4]);
      $display("FIGURE wait_bound_used_percent %0d", progress_worst);
@@ -494,6 +534,15 @@
 +      lone_writes(stream_lines[0:1], stream_lines[3], periods[position], wait_max, bound_used);
 +    $display("FIGURE lone_write_wait_cycles %0d", wait_max);
 +    $display("FIGURE lone_write_wait_bound_used_percent %0d", bound_used);
++
++    // lone writes beside one stream with dram_cmd in bursts
++    blocks = '{16, 20, 24};
++    wait_max = 0;
++    bound_used = 0;
++    foreach (blocks[position])
++      lone_writes_in_bursts(stream_lines[0], stream_lines[3], blocks[position], wait_max, bound_used);
++    $display("FIGURE burst_lone_write_wait_cycles %0d", wait_max);
++    $display("FIGURE burst_lone_write_wait_bound_used_percent %0d", bound_used);
 +    read_back(stream_lines);
    endtask
  
