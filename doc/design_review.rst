@@ -771,7 +771,8 @@ in a first form of the RTL patch, which is not released.
        round of the pointer more than the text allowed.
      - medium
      - The pointer holds on such a slot (rule 1).
-     - ``+test=stress``, the lone writes among two write streams
+     - ``+test=stress``, the lone writes among two write streams and the
+       lone writes beside one stream with ``dram_cmd`` in bursts
    * - G-4
      - The first write-back term of W was added to every request, which
        made W about 15 million cycles, so the starvation that the change

@@ -270,6 +270,13 @@ reset_x, reset_x_netlist     0 of 200 cycles unknown
 views                        7 checks, and the cut model fails as it must
 ============================ ============================================
 
+ECO 2's testbench later gained the phase of lone writes in bursts
+(``eco2.rst``, section 1), which dcc48's bench patch keeps. ``signoff run
+signoff/dcc48.toml -j 6 --only bench,coverage,mutants,gatesim --record``
+on the same database passed, with the phase's longest wait at 179 cycles.
+The mutants check caught 27 of 30 mutants (26 by the main testbench alone)
+and 19 of 20 control mutants, whose survivors are those of ``dcc48_bench.rst``, section 5.
+
 9. Not run
 ==========
 

@@ -34,6 +34,10 @@ read among two streams (stress)     the same with writes to Y and Y2 in turn
 lone writes (stress)                groups of 1 to 16 full-line writes to Y and Y2 in turn, a
                                     write hit of Z every 400 to 500 requests, at 1 command in
                                     4, 8, 9, 14 and 16 cycles, 5,000 requests a rate
+lone writes in bursts (stress)      full-line writes of Y back to back, a write hit of Z every
+                                    100 to 150 requests, ``dram_cmd_ready`` held low for 16,
+                                    20 and 24 cycles in every 32, round trip 20, 2,000
+                                    requests a setting
 snapshot sweep (ahb)                20 reads, a SNAP write, a core reset of 100 ps falling at
                                     every 100 ps from 1 ns before the address phase to one hclk
                                     period after the data phase, at three hclk phases, and of
@@ -61,6 +65,21 @@ failed on a partial repair with the read turn alone (4,260 cycles, above
 4,259), and with the bound off that repair held them for 11,993 cycles at
 1 in 14 and 14,111 at 1 in 16.
 
+The phase in bursts was added after release 1.3's sign-off run, whose
+mutation check left alive a mutant that holds the write-back line turn off
+(section 4). Each write of Z parks the chain of Y, whose write-back then
+waits for ``dram_cmd`` while the other line is free, so Z is decided while
+one line is taken and is served only by its turn. On a copy of release
+1.3's RTL with ``writeback_waiters[writeback_owner]`` held at 0 in
+``writeback_found``, the stress run failed at seeds 1, 3, 4, 6, 7 and 8 of
+seeds 1 to 8, with Z retried every 32 cycles until the stream ended::
+
+    BENCH FAIL cycle 138627: lone writes beside a stream with dram_cmd blocked 20 cycles in 32: request to line 0f4:000c8c0 answered at 138626, after the stream's last request taken at 138500
+
+Release 1.3 passes at seeds 1 to 8 (longest wait of Z 179 cycles at seed
+1, 97 to 148 at the others) and dcc48 at seed 1 (179 cycles). The phase
+was not run on release 1.2's RTL.
+
 With ECO 2 every run passes, in release 1.3 and in dcc48, and so do the
 extra seeds of the sign-off configuration. The figures of the phases are
 below.
@@ -71,10 +90,12 @@ Phase                          Longest wait
 read among writes              50 cycles
 read among two streams         55 cycles
 lone writes, 1 in 4 to 1 in 16 72 to 221 cycles
+lone writes in bursts          59 to 179 cycles
 snapshot sweep                 1,260 ERROR and 1,200 OKAY, none wrong
 ============================== ==============
 
-The stress run grows from 27,632 to 129,972 cycles (0.8 to 3.1 s) and the
+The stress run grows from 27,632 to 142,819 cycles (0.8 to 3.1 s without
+the phase in bursts, which adds about 1.2 s on the machine of these runs) and the
 ahb run from 6,907 to 252,657 (0.1 to 2.6 s). The other runs keep their
 cycles, but for the workload (16,745 against 16,423, mixed traffic at
 31.41 GB/s against 31.70) and miss_storm (19,401 against 19,413). The hit,
@@ -215,8 +236,28 @@ section 3), now at ``dcc_regs.sv`` line 198, ``dcc_mshr.sv`` line 297 and
 
 With it no chain ever takes the write-back line turn, and every chain
 reserves a line only while both are free as long as any chain waits. No
-phase of the testbench needs the turn, which agrees with the lone-write
-phase passing on release 1.2's RTL (section 1). This survivor is open.
+phase of the testbench needed the turn, which agrees with the lone-write
+phase passing on release 1.2's RTL (section 1).
+
+The phase of lone writes in bursts (section 1) was then added to the
+stress run (commit 696392e), and the groups that run the testbench were
+run again on the same databases with ``signoff run CONFIG -j 6 --only
+bench,coverage,mutants,gatesim --record``, release 1.3 and dcc48 side by
+side, in about 46 and 50 minutes. Both passed, and the mutants check now
+catches survivor 94::
+
+    dcc_eco2  PASS  mutants      2 of 2 items passed, 2721 s
+              all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+              control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    dcc48     PASS  mutants      2 of 2 items passed, 2979 s
+              all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+              control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+The four new figures of the phase (longest wait 179 cycles at both levels,
+0% of the bound) were added to ``runs/signoff.csv``, and every other
+figure that the runs wrote kept its recorded value. The other groups of
+the whole run were not run again, because the change touches only the
+testbench.
 
 The own checks on the rebuilt database all passed, with the figures of
 the lost build::

@@ -29,6 +29,8 @@ dcc,setup_slack_ns,0.036558
 dcc,synth_cells,60975
 dcc,timed_endpoints,83294
 dcc,wire_length_um,797744
+dcc48,bench_burst_lone_write_wait_bound_used_percent,0
+dcc48,bench_burst_lone_write_wait_cycles,179
 dcc48,bench_cycles,16745
 dcc48,bench_errors_ahead_poisoned_completions,20
 dcc48,bench_hit_done_gbps,32
@@ -345,6 +347,8 @@ dcc_eco1,setup_slack_ns,0.036123
 dcc_eco1,synth_cells,64223
 dcc_eco1,timed_endpoints,91176
 dcc_eco1,wire_length_um,850296
+dcc_eco2,bench_burst_lone_write_wait_bound_used_percent,0
+dcc_eco2,bench_burst_lone_write_wait_cycles,179
 dcc_eco2,bench_cycles,16745
 dcc_eco2,bench_errors_ahead_poisoned_completions,20
 dcc_eco2,bench_hit_done_gbps,32
