@@ -275,7 +275,8 @@ ECO 2's testbench later gained the phase of lone writes in bursts
 signoff/dcc48.toml -j 6 --only bench,coverage,mutants,gatesim --record``
 on the same database passed, with the phase's longest wait at 179 cycles.
 The mutants check caught 27 of 30 mutants (26 by the main testbench alone)
-and 19 of 20 control mutants, whose survivors are those of ``dcc48_bench.rst``, section 5.
+and 19 of 20 control mutants, whose survivors are those of
+``dcc48_bench.rst``, section 5.
 
 9. Not run
 ==========
