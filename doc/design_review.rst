@@ -368,9 +368,9 @@ must fail, or the counterexample run (Specification, section 12.4).
        2, and a completion that the age rule lets through goes ahead of the
        queued read beats at a response boundary instead of stopping L3
        (section 4.4). The ECO bench with the RTL patch of ECO 1 measures
-       100 cycles a group (32.00 GB/s) at R = 40. Groups that begin with 6
-       write hits among 50 requests still take up to 102 cycles (section
-       4.4).
+       100 cycles a group (32.00 GB/s) at R = 40. Once the slots are full,
+       groups of 50 requests that begin with 5, 6, 7 or 9 write hits take
+       101 or 102 cycles (section 4.4).
      - ``+test=write_burst`` of ``make eco-bench`` on release 1.2. The hit
        workload of ``+test=workload`` keeps 32 GB/s.
    * - E-1

@@ -843,22 +843,36 @@ GB/s on the frozen RTL of release 1.1.
 Among streams of hits, a loss can remain when 5 or more completions fall
 due within one run of read hits, because the skid level then reaches 5 and
 each further completion that goes ahead stops L3. The table below gives
-the cycles a group takes at R = 40 with every port ready, over groups 13
-to 40 of the ``write_burst`` run with the mix of its groups changed, and
-the hit throughput that the run reports. Seeds 1 to 3 give equal figures,
-and the RTL of release 1.2 gives the same as release 1.3. The ECO bench's
-``park`` run holds the last group to 66 cycles, against 64 in release 1.1.
+the cycles that a group takes once the slots are full, at R = 40 with
+every port ready, and the hit throughput that follows from them. The host
+presents each request as soon as the one before is taken, and every group
+from the third on takes the same number of cycles. A host that offers one
+request every two cycles sees 100 cycles a group (64 in the last row)
+while the 64 slots take up the lag of one or two cycles a group, and is
+held back from the group in the last column on. The figures were measured
+on copies of the ``write_burst`` run with the mix, the number of groups and
+the host's pace changed, at seeds 1 to 3 and on the RTL of releases 1.2
+and 1.3, which all gave the same cycles. The run record of release 1.3,
+section 5, gives the changes to the copies.
 
-========================================  ==========  =======  ==============
-Group of hits to one line                 Mean        Longest  Hit throughput
-========================================  ==========  =======  ==============
-5 write hits, then 45 read hits           100         100      32.00 GB/s
-6 write hits, then 44 read hits           100         102      31.95 GB/s
-7 write hits, then 43 read hits           100         100      32.00 GB/s
-8 write hits, then 42 read hits           100         100      32.00 GB/s
-9 write hits, then 41 read hits           100         100      32.00 GB/s
-6 write hits, then 26 read hits           64          66       31.92 GB/s
-========================================  ==========  =======  ==============
+========================================  ======  ==============  ==============
+Group of hits to one line                 Cycles  Hit throughput  Host held back
+========================================  ======  ==============  ==============
+5 write hits, then 45 read hits           101     31.68 GB/s      from group 71
+6 write hits, then 44 read hits           102     31.37 GB/s      from group 36
+7 write hits, then 43 read hits           101     31.68 GB/s      from group 69
+8 write hits, then 42 read hits           100     32.00 GB/s      never
+9 write hits, then 41 read hits           101     31.68 GB/s      from group 69
+16 write hits, then 34 read hits          100     32.00 GB/s      never
+6 write hits, then 26 read hits           66      31.03 GB/s      from group 35
+========================================  ======  ==============  ==============
+
+The ``write_burst`` run of the testbench offers its 40 groups of 16 write
+hits and 34 read hits at one request every two cycles. For the mixes with
+a loss, 40 groups lie within the time in which the slots take up the lag,
+so a run of that length measures the host and not the block. The ECO
+bench's ``park`` run holds its last group of 6 write hits and 26 read hits
+to 66 cycles, against 64 in release 1.1.
 
 Evenly mixed reads and writes leave enough free cycles at the write
 decisions, and the hit workload of the testbench keeps 32 GB/s.

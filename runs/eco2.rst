@@ -284,27 +284,51 @@ section "Release 1.3".
 5. Hit groups of other mixes
 ============================
 
-The figures of groups with 5 to 9 write hits had been measured on release
-1.2's RTL only. They were measured again on copies of the bench in which
-``BURST_WRITES`` and ``BURST_READS`` of the ``write_burst`` run were set to
-each mix, built as ``make eco2-bench`` builds the bench and run with
-``+test=write_burst`` at seeds 1, 2 and 3. The same copies were made from
-release 1.2's sources (ECO 1's two patches). Every run passed, and all
-three seeds and both releases gave the figures below.
+The groups of 50 requests to one line were first measured on copies of the
+bench in which ``BURST_WRITES`` and ``BURST_READS`` of the ``write_burst``
+run were set to each mix, timing groups 13 to 40 as that run does. Its host
+offers one request every two cycles, and every mix but 6 write hits gave
+100 cycles a group. Those copies measured the host and not the block. A
+group that the block takes in 101 cycles leaves the host one cycle behind,
+and the 64 slots take up that lag for about 70 groups before the host is
+held back.
 
-========================= ====== ======= ==============
-Group                     Mean   Longest Hit throughput
-========================= ====== ======= ==============
-5 writes, then 45 reads   100    100     32.00 GB/s
-6 writes, then 44 reads   100    102     31.95 GB/s
-7 writes, then 43 reads   100    100     32.00 GB/s
-8 writes, then 42 reads   100    100     32.00 GB/s
-9 writes, then 41 reads   100    100     32.00 GB/s
-6 writes, then 26 reads   64     66      31.92 GB/s
-16 writes, then 34 reads  100    100     32.00 GB/s
-========================= ====== ======= ==============
+The groups were therefore measured again on copies of the bench in which
+the mix, the number of groups and the host's pace of the ``write_burst``
+run are set by plusargs and the run prints the cycles of every group, from
+its first request taken to the next group's. The copies were made from
+``build/eco2/src`` (release 1.3) and ``build/eco/src`` (release 1.2), built
+as ``make eco2-bench`` builds the bench and run with ``+test=write_burst``
+at seeds 1, 2 and 3. Two settings were run.
 
-The Specification, section 4.4, had given 101, 102, 101, 100 and 101
-cycles for 5 to 9 write hits, from earlier copies of the bench. Those
-copies were not kept, and their figures for 5, 7 and 9 write hits were not
-seen again. The table of that section now holds the figures above.
+* Pace 0, 40 groups. The host presents each request as soon as the one
+  before is taken, so every group takes the block's own cycles.
+* Pace 2, 150 groups. The host offers one request every two cycles (32
+  GB/s), as the testbench's run does, for long enough to fill the slots.
+
+Every run passed its checks, and all three seeds and both releases gave the
+same cycles. Without pacing, the first two groups are shorter and every
+group from the third on takes the cycles below. With pacing, groups take
+100 cycles (64 for 6 write hits and 26 read hits) up to the group in the
+last column, and from then on the cycles of the first column.
+
+========================= ====== ========================= ================
+Group                     Pace 0 Hit throughput            First longer
+                                                           group at pace 2
+========================= ====== ========================= ================
+5 writes, then 45 reads   101    31.68 GB/s                71
+6 writes, then 44 reads   102    31.37 GB/s                36
+7 writes, then 43 reads   101    31.68 GB/s                69
+8 writes, then 42 reads   100    32.00 GB/s                none in 150
+9 writes, then 41 reads   101    31.68 GB/s                69
+16 writes, then 34 reads  100    32.00 GB/s                none in 150
+6 writes, then 26 reads   66     31.03 GB/s                35 (65 cycles),
+                                                           66 from 36
+========================= ====== ========================= ================
+
+The throughput follows from the cycles (32 GB/s x 100 / cycles, or x 64 /
+66). The runs without pacing reported 31.68, 31.37, 31.68, 32.00, 31.68,
+32.00 and 31.04 GB/s over their timed groups. These figures replace those
+of the first copies in the Specification, section 4.4, and in the README.
+The 101, 102, 101, 100 and 101 cycles that the Specification had given
+before the first copies are the block's figures once the slots are full.
