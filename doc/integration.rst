@@ -12,13 +12,14 @@ edge, and its data ports face the host (north), the DRAM controller (east)
 and the media controller (south).
 
 Unless stated otherwise, the figures in these notes were measured on the
-final database of layout run 15 (``runs/runs.rst``), the layout that the
-final sign-off run passed (``runs/signoff_run.rst``) and that release 1.1
-hands back (``runs/release.rst``). They are timed with
-the parasitics extracted from that database, and the views of section 8 were
-written from it by the same run. Each figure names what measured it: the
-views, the sign-off command or the project's own checks. A new final run
-changes them, and ``make views`` writes the views again.
+final database of layout run 15 (run record "Layout runs of dcc"), the
+layout that the final sign-off run passed (run record "Full sign-off runs 8
+to 15") and that release 1.1 hands back (run record "Release runs of dcc").
+They are timed with the parasitics extracted from that database, and the
+views of section 8 were written from it by the same run. Each figure names
+what measured it: the views, the sign-off command or the project's own
+checks. A new final run changes them, and ``make views`` writes the views
+again.
 
 Neighbour rules
 ===============
@@ -150,14 +151,12 @@ Clock trees
 The buffers of both clock trees and the two clock muxes are SLVT cells,
 and BUFx12f_ASAP7_75t_SL is the root and trunk cell. In the clk_core tree
 each unit has a clock gate, which stays in front of the leaf clock gates of
-its registers, so that an idle unit stops its whole branch. Each leaf clock
-gate is copied once for every cluster of up to 16 of its registers within
-12 um, and each copy drives its cluster without a buffer. Each unit gate is
-then copied for the places that its leaf gates have taken. Only the three
-gates of the skew schedule's row (section 7) have the unit enable folded
-in, so that they take their clock from the ungated tree at the scheduled
-offset. Each of them drives its registers through one LVT buffer of its
-own, which the tree builder leaves alone.
+its registers, so that an idle unit stops its whole branch. Both kinds of
+gate are copied by cluster as given in the Specification, section 7.3.
+Only the three gates of the skew schedule's row (section 7) have the unit
+enable folded in, so that they take their clock from the ungated tree at
+the scheduled offset. Each of them drives its registers through one LVT
+buffer of its own, which the tree builder leaves alone.
 
 Insertion delay
 ---------------
@@ -325,8 +324,8 @@ output's setup against the late value and its hold against the early one,
 and launches an input's hold path from the early value. An output is
 therefore checked up to that spread (48.5 ps at SS, 27.3 ps at FF) more
 loosely than against one fixed arrival. Every output of run 15 keeps a
-positive setup and hold slack with that spread taken off
-(``runs/output_delay.rst``).
+positive setup and hold slack with that spread taken off (run record
+"Run 15: output delays against the reference pin").
 
 Scan and shift mode
 ===================
@@ -609,10 +608,11 @@ lets a completion go ahead of queued read beats. The ports, the pins and
 their placement, the registers and the neighbour rules of section 1 do not
 change, and the views of section 8 keep their files, names, pins and arcs.
 Release 1.2 is signed off on its own sign-off configuration, at commit
-234c627, with the views described below. The timing model, the netlist, the SPEF and the skew schedule of
-release 1.1 must not be used with release 1.2, because the ECO changes the
-logic behind the ``host_rsp``, ``dram_rd`` and ``dram_cmd`` registers and
-the clock arrivals of the registers that it adds or moves.
+234c627, with the views described below. The timing model, the netlist,
+the SPEF and the skew schedule of release 1.1 must not be used with
+release 1.2, because the ECO changes the logic behind the ``host_rsp``,
+``dram_rd`` and ``dram_cmd`` registers and the clock arrivals of the
+registers that it adds or moves.
 
 The views of release 1.2 are written by ``make eco-signoff`` at commit
 5162116 into ``build/eco/views``, under the same names as those of
@@ -665,20 +665,21 @@ Controller: Ports and Registers gives them in full (sections 3.4, 4.1 and
      - Change in release 1.2
    * - ``host_rsp``
      - A write completion can be presented ahead of up to three read
-       responses decided before it. The order among responses was already
-       free. With ``host_rsp_ready`` at 1, a completion is accepted at
-       most 429 cycles after its line is accepted by ``dram_cmd`` and
-       ``dram_wr`` (225 while only read hits are decided, as in release
-       1.1), and within 4 and 36 cycles in the cases given there.
+       responses decided before it. As in release 1.1, the order among
+       responses is free. With ``host_rsp_ready`` at 1, a completion is
+       accepted at most 429 cycles after its line is accepted by
+       ``dram_cmd`` and ``dram_wr`` (225 while only read hits are decided,
+       as in release 1.1), and within 4 and 36 cycles in the cases given
+       there.
    * - ``dram_cmd``, ``dram_wr``
      - A stream of writes to one line writes the line once for every 4
        writes, and also whenever its chain is set aside. At one write every
        two cycles this is one 64-byte write every 8 cycles (8 GB/s), where
-       release 1.1 wrote once for every 16 writes.
+       release 1.1 writes once for every 16 writes.
    * - ``dram_cmd``
      - A stream to one line with reads of other indices issues no further
-       lookup read of its line, where release 1.1 read the line again for
-       each pass that such a read ended.
+       lookup read of its line, where release 1.1 reads the line again for
+       each pass that such a read ends.
    * - ``dram_rd``
      - ``dram_rd_ready`` falls only while a chain is set aside and the
        chain on the register decides up to 16 requests, while a chain taken
@@ -759,7 +760,7 @@ Controller: Ports and Registers gives them in full (sections 3.5, 4.1 and
    * - ``dram_cmd``
      - A lookup read that waits behind queued writes is presented after the
        command already presented and at most one more write. In release
-       1.2 a stream of write-backs held it until the stream ended.
+       1.2 a stream of write-backs holds it until the stream ends.
    * - ``host_req``, ``host_rsp``
      - A write retried twice for a write-back line waits for its turn,
        and every request is answered within the bound of the

@@ -16,7 +16,7 @@ slave on hclk at 200 MHz, which is asynchronous to clk_core.
 
 The module has the parameters below. The values given are the defaults, and
 the design is verified at them. MSHR_ENTRIES is the only one that may change
-(24 to 48). Releases 1.1 and 1.2 set it to 24. The derivative dcc48 is the
+(24 to 48). Every release sets it to 24. The derivative dcc48 is the
 same module with its default set to 48, and everything below holds for it
 unless a row names it.
 
@@ -534,14 +534,14 @@ two cycles uses every cycle of the channel. A write completion or a
 read-miss response that has waited 32 cycles in a row behind read hits
 takes the channel at the next boundary between two read responses. While
 such responses wait, one of them follows each read response. The order
-among all responses is free. In release 1.2 a completion that has waited
-32 cycles is presented ahead of the read beats already queued for
+among all responses is free. In releases 1.2 and 1.3 a completion that has
+waited 32 cycles is presented ahead of the read beats already queued for
 ``host_rsp``, while the read hits go on inside the block. It can overtake
 at most three read responses (6 beats), and at most 5 beats while
 ``host_rsp_ready`` stays 1. A completion that has not waited that long is
-taken only while no read beats are queued in the block, so it is
-presented next. A read-miss response waits for room behind the queued
-beats, and read hits wait inside the block while it is presented.
+taken only while no read beats are queued in the block, so it is presented
+next. A read-miss response waits for room behind the queued beats, and read
+hits wait inside the block while it is presented.
 
 With ``host_rsp_ready`` at 1 and no read-miss response, a completion is
 accepted at most 4 cycles after its line has been accepted (the later of
@@ -576,8 +576,8 @@ back (Specification, section 3).
 The block takes ``dram_rd`` beats into a queue of four beats, two lines,
 ahead of the line register of its lookup stage. ``dram_rd_ready`` is 0 in
 exactly the cycles in which four accepted beats have not yet been loaded
-into the line register, and 1 otherwise outside reset. In release 1.2 it
-falls only once two lines have been accepted behind the one on the
+into the line register, and 1 otherwise outside reset. In releases 1.2 and
+1.3 it falls only once two lines have been accepted behind the one on the
 register, in three cases: while the lookup stage decides up to 16 requests
 of one chain with another chain already set aside (section 4.1), while a
 chain taken up again is decided ahead of lines already queued, and while
@@ -632,9 +632,9 @@ Every read, and every write other than to SNAP, has a data phase of one
 cycle, the cycle after the address phase, with ``ahb_hreadyout`` = 1 and
 ``ahb_hresp`` = 0 (OKAY). Read data is on ``ahb_hrdata`` in that cycle. It
 is the register's value at the rising edge that ends the address phase, so
-a read of CTRL right after a CTRL write returns the value written. A read of an unmapped or write-only address returns
-0 with OKAY. A write to a read-only or unmapped address is ignored and ends
-with OKAY.
+a read of CTRL right after a CTRL write returns the value written. A read
+of an unmapped or write-only address returns 0 with OKAY. A write to a
+read-only or unmapped address is ignored and ends with OKAY.
 
 A write to SNAP is the only transfer with wait states and the only one that
 can end with ERROR (section 8.3). Its write data decides the response, so it
@@ -663,17 +663,17 @@ Operation and ordering
 Requests to one line and to one index
 -------------------------------------
 
-Every request holds one of 64 slots from its acceptance until it is decided.
-A write hit keeps its slot until it is completed, and a write miss until its
-MSHR is served.
-All undecided requests to one DRAM index form a chain in the order in which
-``host_req`` accepted them. Only the head of a chain reads the line from DRAM.
-When that line returns, the head and then each chained request are decided
-in order, one request every two cycles. A read hit is answered from the line
-and a write hit merges its bytes into the line. The decisions on one load
-of the line form a pass. A line waits while its first beat is next for the
-line register and the register holds another line. The text below holds
-for release 1.2, which is ECO 1 on release 1.1.
+Every request holds one of 64 slots from its acceptance until it is
+decided. A write hit keeps its slot until it is completed, and a write miss
+until its MSHR is served. All undecided requests to one DRAM index form a
+chain in the order in which ``host_req`` accepted them. Only the head of a
+chain reads the line from DRAM. When that line returns, the head and then
+each chained request are decided in order, one request every two cycles. A
+read hit is answered from the line and a write hit merges its bytes into
+the line. The decisions on one load of the line form a pass. A line waits
+while its first beat is next for the line register and the register holds
+another line. The text below holds for releases 1.2 and 1.3, but for the
+turns of writes retried for a write-back line, which release 1.3 alone has.
 
 When another line waits behind a chain, the chain is set aside with its
 line after its next decision, and the waiting line is decided next. The
@@ -747,13 +747,14 @@ wherever requests meet on one address or one resource.
        aside there in place of the other one, which is taken up in the
        same cycle without a DRAM read. No request is retried, and a
        write-back of the hits merged so far is queued. If a line waits,
-       the next request is retried with the rest of the chain, which keeps its slots and its order, and a
-       write-back of the hits merged so far is queued. The retried request
-       reads the line again once ``dram_cmd`` has accepted that
-       write-back, and requests that arrive meanwhile join the retried
-       chain. The chain that was set aside is taken up next, for at least
-       one decision, and then the waiting line. Two lines can wait in the
-       block's queue, and a third is held on ``dram_rd``.
+       the next request is retried with the rest of the chain, which keeps
+       its slots and its order, and a write-back of the hits merged so far
+       is queued. The retried request reads the line again once
+       ``dram_cmd`` has accepted that write-back, and requests that arrive
+       meanwhile join the retried chain. The chain that was set aside is
+       taken up next, for at least one decision, and then the waiting
+       line. Two lines can wait in the block's queue, and a third is held
+       on ``dram_rd``.
    * - Request to an index in or after the cycle in which the last request
        of its chain is decided
      - Starts a new chain, which the rule for a queued write-back or
@@ -786,17 +787,17 @@ wherever requests meet on one address or one resource.
        resources are checked. Retries for a write-back line or for a
        write-target slot do not join the resource queue and hold back no
        miss. They wait apart and are issued again once a write-back line is
-       free and fewer than 16 slots are held by write targets. The oldest chain in the resource queue is granted, at most one
-       a cycle, in the first cycle in which the free MSHRs and the free
-       victim entries both outnumber the grants held, whether or not it
-       needs a victim entry. A grant holds one MSHR and one victim entry
-       from the cycle of the grant until the granted request is next
-       decided, whatever that decision is. The granted request reads its
-       line again and allocates at that decision if it still misses. A
-       request decided otherwise ends its grant, and a later retry for a
-       resource puts its chain at the back of the queue. At 24 MSHRs the
-       victim entries always outnumber the grants held, so the grant waits
-       for MSHRs only.
+       free and fewer than 16 slots are held by write targets. The oldest
+       chain in the resource queue is granted, at most one a cycle, in the
+       first cycle in which the free MSHRs and the free victim entries both
+       outnumber the grants held, whether or not it needs a victim entry.
+       A grant holds one MSHR and one victim entry from the cycle of the
+       grant until the granted request is next decided, whatever that
+       decision is. The granted request reads its line again and allocates
+       at that decision if it still misses. A request decided otherwise
+       ends its grant, and a later retry for a resource puts its chain at
+       the back of the queue. At 24 MSHRs the victim entries always
+       outnumber the grants held, so the grant waits for MSHRs only.
    * - Dirty miss with the victim buffer full (32 lines)
      - Occurs in dcc48 only, because at 24 MSHRs the pending victims never
        fill the 32 entries. The miss is retried for a resource (row above),
@@ -915,12 +916,12 @@ Throughput
 
 On hits, the block accepts and answers one 64-byte request every two cycles
 (32 GB/s at 1.0 GHz) for a DRAM round trip of up to 96 cycles, outside the
-cases below. This holds for release 1.2. A stream of write hits to
+cases below. This holds for releases 1.2 and 1.3. A stream of write hits to
 different lines issues one read and one write command for each line, so it
 fills every ``dram_cmd`` cycle. A stream of requests to one line reaches
-this rate too, also with reads of other indices among its requests,
-because its chain is set aside for each of them without a retry (section
-4.1), and it writes the line back every 4 decisions.
+this rate too, also with reads of other indices among its requests, because
+its chain is set aside for each of them without a retry (section 4.1), and
+it writes the line back every 4 decisions.
 
 The rate is lower in the cases below. The Specification gives the
 resulting throughput and the worst remaining case (sections 4.3 and 4.4).
@@ -1106,8 +1107,8 @@ any write to it accepted after that one, and the value may change from one
 read to the next. The testbench accepts each of these values.
 
 Let edge 1, edge 2 and edge 3 be the first, second and third rising
-clk_core edges after ``rst_core_n`` rises. The table below gives every port during the reset and
-after its release.
+clk_core edges after ``rst_core_n`` rises. The table below gives every
+port during the reset and after its release.
 
 .. list-table::
    :header-rows: 1
@@ -1159,11 +1160,11 @@ Reset of hclk alone
 ``hresetn`` must be released synchronously to hclk, as AHB-Lite requires.
 The hclk flops use it directly, so an AHB transfer in the first hclk cycle
 after ``hresetn`` rises is taken. The reset returns the slave and every
-register to its default, the snapshot registers included. The core sees the default
-values of CTRL through its synchronizers, a few clk_core cycles late. Traffic
-on the data channels is not affected, and the counters and the error log keep
-their values. The table below gives every port during the reset and after its
-release.
+register to its default, the snapshot registers included. The core sees
+the default values of CTRL through its synchronizers, a few clk_core
+cycles late. Traffic on the data channels is not affected, and the
+counters and the error log keep their values. The table below gives every
+port during the reset and after its release.
 
 .. list-table::
    :header-rows: 1
@@ -1303,9 +1304,8 @@ which hold the values of the last snapshot.
      - [27:0] DRAM index of the logged beat.
 
 Every other address in the 4 KiB window is unmapped. The Reset column gives
-the value after ``hresetn``. ``rst_core_n`` sets the counters and the error
-log in clk_core to 0, and the snapshot registers show this at the next
-snapshot.
+the value after ``hresetn``. Section 7.1 gives the effect of ``rst_core_n``
+on the counters and the error log.
 
 No register field depends on MSHR_ENTRIES. ID reads 0x0DCC0100 in dcc48 as
 well, because the derivative changes only the parameter's default, so
