@@ -89,7 +89,7 @@ file and has its own clock gate.
      - every SRAM, clock gate, clock mux and synchronizer
 
 The tracker, the lookup decision and the MSHR file carry the ordering rules
-of section 4. They are the hardest units and are written first.
+of section 4.
 
 Pipeline and latency
 ====================
@@ -184,10 +184,10 @@ and an install waits behind every write-back of its index reserved before
 it (rule 10). Releases 1.1 and 1.2 have no read turn, so there a write is
 loaded first whenever one is ready.
 
-A hit holds L3 for two cycles, one for each beat. One 64-byte hit every two
-cycles gives 32 GB/s. The two ``dram_wr`` beats of a write hit run on their
-own port, and a stream of write hits uses every ``dram_cmd`` cycle with one
-read and one write command for each line.
+A hit holds L3 for two cycles, one for each beat, which gives the hit
+throughput of 32 GB/s (section 11.6). The two ``dram_wr`` beats of a write
+hit run on their own port, and a stream of write hits uses every
+``dram_cmd`` cycle with one read and one write command for each line.
 
 Ordering rules
 ==============
@@ -289,13 +289,13 @@ The rules below hold in addition to the chains.
 
    A write hit holds its slot until it is completed (rule 8). With a single
    write-back at the end of the chain, a stream of writes to one line
-   filled all 64 slots, the chain ran dry after about 80 requests and the
-   stream fell to about 24 GB/s. The write-back every 4 decisions keeps
-   such a stream at one request every two cycles, and a write in a stream
-   of reads is written back at most 3 decisions after its own while the
-   other line is free, or earlier when the chain is parked. Its completion
-   then takes ``host_rsp`` by the age rule of section 4.4. A stream of
-   writes to one line writes DRAM once for every 4 writes.
+   would fill all 64 slots and fall well below the full rate (B-1). The
+   write-back every 4 decisions keeps such a stream at one request every
+   two cycles, and a write in a stream of reads is written back at most 3
+   decisions after its own while the other line is free, or earlier when
+   the chain is parked. Its completion then takes ``host_rsp`` by the age
+   rule of section 4.4. A stream of writes to one line writes DRAM once for
+   every 4 writes.
 2. No lookup read of index I, new or retried, is issued from the cycle in
    which a write-back line is reserved for a chain of I, or the fill unit
    queues an install of I, until ``dram_cmd`` has accepted that write. The
@@ -408,26 +408,24 @@ Rules 2, 6 and 9 take in the fixes R-3, R-4 and R-2 of the Design Review,
 and the pass limit with the count of decided requests (rule 1, section 4.3)
 and the age rule of the response merge (section 4.4) are the fix of R-6.
 The stale mark at L3 (rule 2), rule 10 and the dirty line of rule 4 are
-the fixes of M-1, M-2 and M-3, which the protocol models found
-(section 12). The periodic write-back of rule 1 and the forwarding of a
-buffered staging beat (section 5) are the fixes of B-1 and B-2, which the
-testbench found. F-1 and F-2 found places where the text did not describe
-the design. The beat queue of section 3, the waiting line and bound (a) of
-section 4.3 and the reservation by write hits only in rule 1 correct them.
-Release 1.2 (ECO 1) fixes the throughput costs of F-3 and F-4 with the park
+the fixes of M-1, M-2 and M-3, cases of the protocol models (section 12).
+The periodic write-back of rule 1 and the forwarding of a buffered staging
+beat (section 5) are the fixes of B-1 and B-2, cases of the testbench. The
+beat queue of section 3, the waiting line and bound (a) of section 4.3 and
+the reservation by write hits only in rule 1 answer F-1 and F-2. Release
+1.2 (ECO 1) fixes the throughput costs of F-3 and F-4 with the park
 register of section 4.3, the write-back batch of 4 in rule 1 and the skid
-buffer with its completion bypass in section 4.4. The neighbours of the
-block must follow the rules given in the Integration Notes, section 1.
-The resource queue and its grant in rule 4 were described again after
-DS-1 of the Design Review. The new text corrects the description of every
-release and changes no RTL.
+buffer with its completion bypass in section 4.4. The resource queue and
+its grant in rule 4 answer DS-1 and describe the RTL of every release. The
+neighbours of the block must follow the rules given in the Integration
+Notes, section 1.
 
 Passes, park register and bounds
 --------------------------------
 
-This section holds for release 1.2, which is ECO 1 on release 1.1. In
-release 1.1 the park register does not exist and a pass ends at the limit
-of 16 decisions whenever another line waits.
+This section holds for releases 1.2 and 1.3. In release 1.1 the park
+register does not exist and a pass ends at the limit of 16 decisions
+whenever another line waits.
 
 A line waits from the cycle in which its beat 0 is at the decision input
 of L3 (section 3) while the line register holds both beats of another
@@ -523,10 +521,9 @@ The limit applies whenever a chain is parked, also when no line waits, so
 that a parked chain cannot be held without bound by a chain that the host
 keeps extending. Without it, a single request to line X that is parked
 behind a line of Y would stay undecided for as long as the host sends a
-stream to Y. In release 1.2 as first patched, the pass also ended with a
-retry when no line waited, and a stream to X behind a parked chain of Y
-lost about R + 9 cycles of L3 at every 16th decision (Design Review, E-4).
-The swap ends such a pass without a retry.
+stream to Y. When no line waits, the swap ends such a pass without a
+retry. A retry there would cost a stream to X behind a parked chain of Y
+about R + 9 cycles of L3 at every 16th decision (Design Review, E-4).
 
 Lines that return while the register is busy are decided in the order of
 their return, each in a pass of its own, and a parked chain is resumed for
@@ -628,7 +625,7 @@ Bound (b) is derived in the steps below.
   is due, the bound of section 4.4 for a stream in which writes are
   decided.
 
-The sum is 3 + 383 + 9 + 4 + 429 = 828 cycles. The bound no longer grows
+The sum is 3 + 383 + 9 + 4 + 429 = 828 cycles. The bound does not grow
 with R, because the stream's chain is never retried and so never reads its
 line again. The last step alone, from ``dram_wr`` to ``host_rsp``, is 4
 cycles when nothing else uses ``host_rsp``. Streams in which reads of one
@@ -650,7 +647,7 @@ its next member in cycle t + 4. Every L3 cycle is used, so the hit
 throughput of the stream with its reads of other indices is 32.0 GB/s for
 one read of another index in 9, 16 or 65 requests at R = 40, and for any
 such rate at which the park register is empty again before the next read
-returns. The stream no longer holds every slot, because its chain is never
+returns. The stream does not hold every slot, because its chain is never
 retried and its backlog stays at the requests taken during its first
 lookup read, about (R + 7) / 2, plus the reads of other indices in flight
 and the write hits that wait for completion.
@@ -683,7 +680,7 @@ response is two consecutive beats and a completion is one. Behind the
 ``host_rsp`` output register stands a skid buffer of 6 beats (2 in release
 1.1). Its level is counted without the beat that may leave in the same
 cycle, so ``host_rsp_ready`` only enables the port register and the skid.
-The text below holds for release 1.2.
+The text below holds for releases 1.2 and 1.3.
 
 A read hit goes first. L3 decides it only when the skid holds at most 4
 beats, so that both of its beats fit, and a held ``host_rsp`` therefore
@@ -827,7 +824,7 @@ lets through stops it for three, which a stream of hits at one every two
 cycles cannot make up.
 
 The write-back batch of 4 (rule 1) and the skid keep the stream of the
-example of release 1.1 at the full rate. In a group of 16 write hits to one
+``write_burst`` run at the full rate. In a group of 16 write hits to one
 line followed by 34 read hits of it, the write hits are decided in cycles 0
 to 30 and queue write-backs in cycles 6, 14, 22 and 30. The completions of
 the first three write-backs are due 3 cycles after their queueing and are
@@ -975,9 +972,9 @@ that is decided before the request thus costs at most 18 decisions, its
 own and 17 of other chains, and the request's k-th predecessor in the
 chain can meet k such passes. The lines ahead and the requests of the
 chain ahead of the request hold different slots, at most 63, so at most
-63 x 18 = 1134 decisions come before its own (1134(3 + 3H)). Release 1.2
-first counted 63 decisions here, as if a parked chain met only one pass
-in all (Design Review, E-5).
+63 x 18 = 1134 decisions come before its own (1134(3 + 3H)). A parked
+chain can meet a pass before each of its requests, not only one pass in
+all (Design Review, E-5).
 
 While the park register holds another chain, a pass of the run's own
 chain ends at the limit with a retry only when a line waits at its 16th
@@ -1086,8 +1083,8 @@ the beat from the buffer, because the staging RAM does not hold it yet.
 The kit's model gives 218 ps from clock to read data and 50 ps of setup at
 every corner. Sign-off derates these by 10%. The model does not slow down at
 SS as the kit's logic does, so the RTL is pipelined for a 320 ps read, which
-is the kit's SS-to-TT ratio of about 1.46 applied to 218 ps. Every figure that
-rests on this model is an estimate.
+is derived in section 11.3. Every figure that rests on this model is an
+estimate.
 
 Interfaces
 ==========
@@ -1211,15 +1208,14 @@ without a buffer below it. Each unit gate is then copied in the same way
 over the places that its leaf gates have taken. The unit gates stay in the
 tree, so a register behind a leaf gate sees two gates in series. Folding
 the unit enable into every leaf gate (each leaf gate then takes the root
-clock and the unit's enable ANDed into its own) took the latest clk_core
-flop from about 362 to 342 ps at SS with the tree of that time, but the tree
-then ran up to every leaf gate while the block was idle, and idle power rose
-from about 9% to 34% of full load. The fold is therefore applied only to the
-gates of the skew schedule's row, which must move to taps of the ungated
-tree, and ``CLOCK_GATE_FOLD`` in the layout settings turns it on for every
-gate. Both latches of a folded gate sample their enables at the same rising
-edge, so the registers see the same edges as in the RTL, and the
-equivalence check proves the clock gates as enables.
+clock and the unit's enable ANDed into its own) shortens the insertion
+delay, but the tree then runs up to every leaf gate while the block is
+idle, and idle power is far above its target. The fold is therefore
+applied only to the gates of the skew schedule's row, which must move to
+taps of the ungated tree, and ``CLOCK_GATE_FOLD`` in the layout settings
+turns it on for every gate. Both latches of a folded gate sample their
+enables at the same rising edge, so the registers see the same edges as in
+the RTL, and the equivalence check proves the clock gates as enables.
 
 Scan
 ----
@@ -1305,8 +1301,8 @@ Threshold voltages
 
 Synthesis maps to LVT and RVT. SLVT is used by the clock tree's buffers and
 the two clock muxes only, never on flops or clock gates. No repair step may
-pick an SLVT cell. The SLVT buffers took 36 ps off the latest register of the
-same tree in LVT. SLVT is limited to 25% of the cells, and its leakage
+pick an SLVT cell. The SLVT buffers take 36 ps off the latest register of
+the same tree in LVT. SLVT is limited to 25% of the cells, and its leakage
 counts in the idle power.
 
 Floorplan, power grid and layers
@@ -1315,9 +1311,10 @@ Floorplan, power grid and layers
 Outline and macros
 ------------------
 
-The outline is a rectangle, 1.3 wide to 1 high. It is fixed at RTL freeze at
-52% utilization of the scan netlist with its macros, which the size estimate
-puts at about 200 by 155 um (an estimate until RTL freeze, section 11.7).
+The outline is a rectangle, 1.3 wide to 1 high. It is fixed at RTL freeze
+at 52% utilization of the scan netlist with its macros, at a die of 222.48
+by 171.18 um (section 10.3), against about 200 by 155 um from the size
+estimate (section 11.7).
 
 The SRAMs have all their signal pins on one side edge, on M4 (about 520 pins
 on the 46.8 um edge of the 64x256). The macros therefore stand in columns
@@ -1387,11 +1384,11 @@ compared with the outline height of about 155 um below.
      - -18.2
 
 Both columns fit at 32 MSHRs, with about 2 um to spare. The outline can
-therefore not be lower than about 153 um, whatever the first synthesis
-gives. Above 32 MSHRs the second column is 18 um taller than the outline, so
-a larger MSHR_ENTRIES needs either an outline at least about 174 um high or
-another place for the target list. It is adopted only with a floorplan that
-passes the floorplan check against the LEF sizes.
+therefore not be lower than about 153 um, whatever the cell area. Above 32
+MSHRs the second column is 18 um taller than the outline, so a larger
+MSHR_ENTRIES needs either an outline at least about 174 um high or another
+place for the target list. It is adopted only with a floorplan that passes
+the floorplan check against the LEF sizes.
 
 Across the outline, the west column takes 33.25 um, the channel between the
 columns 15 um, the second column 33.25 um and its pin channel at least
@@ -1460,36 +1457,35 @@ registers and crossings                                     500     2,000
 total                                                       13,900  45,500
 =========================================================== ======= =======
 
-The parameter MSHR_ENTRIES (24 to 48) is set after the first synthesis to
-bring the count nearest 50,000. Above 32 the target list uses
-fakeram_256x64, which needs the floorplan change of section 9.2.
+The parameter MSHR_ENTRIES (24 to 48) is set from the synthesized counts
+(section 10.2). Above 32 the target list uses fakeram_256x64, which needs
+the floorplan change of section 9.2.
 
 Measured size
 -------------
 
-The first synthesis of the complete RTL (SS libraries, LVT and RVT, every
-register kept) counted 87,405 cells and 18,353 flops at 32 MSHRs. About
-21,000 of the cells were AO32 hold multiplexers and about 20,800 were
-inverters, because no leaf clock gate was inferred behind the clock mux.
-Synthesis now builds each unit with the mux seen as a pass-through, which
-puts a leaf gate on 17,041 of the flops, and then assembles the top. The
-counts by MSHR_ENTRIES before and after that change are given below.
+Synthesis (SS libraries, LVT and RVT, every register kept) builds each
+unit with the clock mux seen as a pass-through, which puts a leaf gate on
+17,041 of the flops, and then assembles the top. Synthesis infers no leaf
+clock gate behind the clock mux itself, and would build the load enables
+from AO32 hold multiplexers and inverters instead. The counts by
+MSHR_ENTRIES are given below.
 
-============= ============== ============= ============ ============
-MSHR_ENTRIES  Cells before   Cells after   Flops after  Leaf gates
-============= ============== ============= ============ ============
-24            83,494         62,631        17,912       963
-32            87,058         64,104        18,408       989
-48            92,358         67,909        19,402       1,037
-============= ============== ============= ============ ============
+============= ============= ============ ============
+MSHR_ENTRIES  Cells         Flops        Leaf gates
+============= ============= ============ ============
+24            62,631        17,912       963
+32            64,104        18,408       989
+48            67,909        19,402       1,037
+============= ============= ============ ============
 
 MSHR_ENTRIES is set to 24, the value that comes nearest 50,000 cells. The
-count is still about 12,600 above the estimate, so the planned size of the
-design is corrected to about 63,000 cells (17,900 flops). The excess over
-the estimate lies mainly in the lookup tracker (22,600 cells and 5,194
-flops for 64 entries, against 12,000 cells for ingress and tracker
-together in the estimate). Read-miss bandwidth at 24 entries is about
-1.5 GB/s (section 11.5). The counts by unit at 32 MSHRs are kept with the
+count is about 12,600 above the estimate, so the design is planned at
+about 63,000 cells (17,900 flops) instead of 50,000. The excess over the
+estimate lies mainly in the lookup tracker (22,600 cells and 5,194 flops
+for 64 entries, against 12,000 cells for ingress and tracker together in
+the estimate). Read-miss bandwidth at 24 entries is about 1.5 GB/s
+(section 11.5). The counts by unit at 32 MSHRs are kept with the
 synthesis notes of the build.
 
 RTL freeze and outline
@@ -1675,8 +1671,8 @@ matches the x8 CXL port at 32 GT/s.
 Outline
 -------
 
-The outline figures below follow from the size estimate and are estimates
-until RTL freeze.
+The outline figures below follow from the size estimate. Section 10.3
+gives the frozen outline.
 
 =================================================== =================
 Figure                                              Value
@@ -1884,27 +1880,27 @@ in wall-clock time including the liveness pass.
    =================================  =========  =====  =====================================
 
 The figures above are those of release 1.1's models. For dcc48 the
-pipeline model took the resource queue of rule 4 (section 14), and its
+pipeline model holds the resource queue of rule 4 (section 14), and its
 two-MSHR run passes with 1,502,574 states in 92 s. The model's README
 gives the current figures of every run.
 
 For release 1.3 the pipeline model holds the read turn of I2 (section 3)
 and the write-back line turns of rule 1. The turns run gives other indices
 two write-back lines besides their one command, with two host requests,
-and passes with liveness (3,865,544 states in 193 s on 4 threads). Its
-liveness no longer fits the limit in one two-slot run, so the two-slot run
-checks the invariants and covers, and three more runs check liveness from
-a zeroed, a clean and a dirty line. The turn of a request behind up to 63
-others and the cycle bounds of both turns are left to the testbench
-(``stress`` run). In the model an install takes one of the two write-back
-lines in order, where the design holds it in the fill unit (rule 10), so
-an install can take the line kept for a turn there. Two hazard runs are
-added, a held read that lets more than one write pass and a freed line
-that goes past the waiting request, and both fail as they must.
+and passes with liveness (3,865,544 states in 193 s on 4 threads). With
+the turns, liveness does not fit the limit in one two-slot run, so the
+two-slot run checks the invariants and covers, and three more runs check
+liveness from a zeroed, a clean and a dirty line. The turn of a request
+behind up to 63 others and the cycle bounds of both turns are left to the
+testbench (``stress`` run). In the model an install takes one of the two
+write-back lines in order, where the design holds it in the fill unit
+(rule 10), so an install can take the line kept for a turn there. Two
+hazard runs cover the turns, a held read that lets more than one write
+pass and a freed line that goes past the waiting request, and both fail
+as they must.
 
 With the write-back by decided members turned off and its covers dropped,
-the pipeline model passes with 3,504,622 states in 94 s, against 3,263,508
-states before the pass limit and the batch were added.
+the pipeline model passes with 3,504,622 states in 94 s.
 
 A hazard run sets one switch of the models false, which restores one hazard
 of the Design Review or breaks one rule, and must fail. All 28 hazard runs
@@ -2042,15 +2038,12 @@ and the testbench run that holds the test are listed below.
        write.
      - ``retry_order``
 
-The models found one point that the rules do not state. After a
-write-back by decided members the line on the register must stay dirty,
-because DRAM then holds a dirty line that the media does not (M-3). The
-dirty line of rule 4 is therefore dirty in DRAM or by any write of the
-chain, written back or not. The pass limit was checked with the head
-counted among the decisions of the pass and with any line on ``dram_rd``
-as a waiting line. The retry at the limit lacks no resource, so the rest
-waits only for rule 2. Apart from M-3, both rules hold as written at these
-sizes.
+The models check the pass limit with the head counted among the
+decisions of the pass and with any line on ``dram_rd`` as a waiting line.
+The retry at the limit lacks no resource, so the rest waits only for
+rule 2. At these sizes the pass limit and the write-back by decided
+members hold as section 4 states them, with the dirty line of rule 4,
+which stays dirty after a write-back by decided members (M-3).
 
 The run is selected with ``+test=`` on the testbench. In release 1.1 the
 retry of rule 1 never occurs at one index. Rule 2 holds a new chain of the
@@ -2456,15 +2449,15 @@ registers within 12 um, and the skew schedule method of section 8.3.
 dcc48 has 20,879 flops, 3,100 more than release 1.1 and 1,346 more than
 release 1.2, on a core about 5% wider and taller.
 
-The budget below was derived before the tree was built. The release column
+The budget below is derived from release 1.1's tree. The release column
 gives the stages of release 1.1's latest path on extracted parasitics
 (layout run 14, at SS with the late derate, from the ``clk_core`` port
 with its BUFx2 driver), which add up to 324.7 ps. Each stage runs from the
 input of its first cell to the input of the next stage. The release
-database (run 15) came 5.2 ps later, at 329.9 ps, because its new M6
-straps over the SRAMs moved routes along the whole path. That term belongs
-to no stage and is known only as the difference of the two totals. dcc48
-has the same straps, so the term is carried over unchanged.
+database (run 15) is 5.2 ps later, at 329.9 ps, because its M6 straps over
+the SRAMs, which run 14 lacks, move routes along the whole path. That term
+belongs to no stage and is known only as the difference of the two
+totals. dcc48 has the same straps, so the term is carried over unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -2508,19 +2501,18 @@ has the same straps, so the term is carried over unchanged.
      - 358.8
      - cap 350
 
-ECO 1 measured its 10.5 ps on release 1.2's database against release 1.1's
-(340.4 against 329.9 ps). It added the gate copies of its new registers at
-existing taps of the finished tree, so each added flop loaded a buffer that
-had been sized for fewer. The tree of dcc48 is built again, with leaf
-clusters formed from its own placement, so the added flops get leaf gates
-of their own and the trunk and branch buffers are sized and placed for the
-whole load. Only part of the linear load term is therefore expected, and
-the tree has to recover at least 8.8 ps of it to stay within the cap. All
-figures of the budget are estimates.
+The 10.5 ps of ECO 1 is measured on release 1.2's database against
+release 1.1's (340.4 against 329.9 ps). ECO 1 adds the gate copies of its
+new registers at existing taps of the finished tree, so each added flop
+loads a buffer that is sized for fewer. The tree of dcc48 is built again,
+with leaf clusters formed from its own placement, so the added flops get
+leaf gates of their own and the trunk and branch buffers are sized and
+placed for the whole load. Only part of the linear load term is therefore
+expected, and the tree has to recover at least 8.8 ps of it to stay within
+the cap. All figures of the budget are estimates.
 
-A trial layout of the dcc48 netlist gave the first measurement of the
-tree, given below. The figures are those of the project's own checks on
-extracted parasitics at SS.
+A trial layout of the dcc48 netlist gives the figures of the tree below,
+from the project's own checks on extracted parasitics at SS.
 
 =============================================== ============ ==========
 Figure                                          Trial        Limit
@@ -2539,11 +2531,11 @@ of dcc48, and those of the sign-off database are recorded in the runs
 
 The timing ECO sizes the buffer below each gate of a scheduled row on
 routed arrivals, as in the releases. Sized for its offset alone, the
-driver of one lookup row came out as BUFx3, which left its 18 registers
-with 80.1 ps of clock slew at TT, over the limit of 60 ps. In dcc48 a row
+driver of a lookup row can be as small as BUFx3, which leaves the row's
+18 registers over the clock slew limit of 60 ps at TT. In dcc48 a row
 driver is therefore held to 80 ps at SS, the corner that the ECO times,
 and the row gate is sized together with it, both from LVT and RVT cells.
-The ratio of that slew from SS to TT was 1.36 to 1.45 for drivers near
+The ratio of that slew from SS to TT is 1.36 to 1.45 for drivers near
 80 ps at SS, so the hold keeps TT below 59 ps. The stronger driver
 brings the row early, and an RVT gate and driver, whose delay is longer
 at the same drive, win the offset back.
